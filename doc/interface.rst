@@ -1,0 +1,149 @@
+Interface
+=========
+
+The block has three valid/ready inputs (block vectors on the west edge, two
+luma streams on the north edge), one valid/ready output on the east edge, and
+a request/acknowledge register port on the south edge. The function behind
+the ports is defined in :doc:`specification`.
+
+Ports
+-----
+
+=================== ===== ===== ========= ==================================================
+port                dir   width clock     meaning
+=================== ===== ===== ========= ==================================================
+``clk``             in    1     --        core clock, 120 MHz
+``rst_n``           in    1     async     core reset, active low
+``cfg_clk``         in    1     --        configuration clock, 50 MHz
+``cfg_rst_n``       in    1     async     configuration reset, active low
+``vec_valid``       in    1     clk       a block vector is offered
+``vec_ready``       out   1     clk       the block takes it
+``vec_mvx``         in    8     clk       horizontal vector, two's complement pixels
+``vec_mvy``         in    5     clk       vertical vector, two's complement pixels
+``vec_edge``        in    1     clk       edge-band flag
+``ref_prev_valid``  in    1     clk       a previous-frame word is offered
+``ref_prev_ready``  out   1     clk       the block takes it
+``ref_prev_data``   in    32    clk       four previous-frame pixels, lowest column in bits 7:0
+``ref_next_valid``  in    1     clk       a next-frame word is offered
+``ref_next_ready``  out   1     clk       the block takes it
+``ref_next_data``   in    32    clk       four next-frame pixels, lowest column in bits 7:0
+``out_valid``       out   1     clk       an assigned record is offered
+``out_ready``       in    1     clk       the interpolator takes it
+``out_mvx``         out   8     clk       vector of the chosen layer
+``out_mvy``         out   5     clk       vector of the chosen layer
+``out_layer``       out   1     clk       0 foreground, 1 background
+``out_x``           out   11    clk       frame column of the pixel
+``out_y``           out   11    clk       frame line of the pixel
+``cfg_req``         in    1     cfg_clk   an access is requested
+``cfg_write``       in    1     cfg_clk   1 write, 0 read
+``cfg_addr``        in    4     cfg_clk   register address
+``cfg_wdata``       in    16    cfg_clk   write data
+``cfg_ack``         out   1     cfg_clk   the access completes in this cycle
+``cfg_rdata``       out   16    cfg_clk   read data, valid while ``cfg_ack`` is high
+``scan_en``         in    1     both      scan shift enable
+``test_mode``       in    1     both      scan test mode, bypasses the reset synchronizers
+``scan_in``         in    8     both      scan chain inputs, chains 0 to 6 on ``clk``, 7 on ``cfg_clk``
+``scan_out``        out   8     both      scan chain outputs
+=================== ===== ===== ========= ==================================================
+
+In the functional mode ``scan_en`` and ``test_mode`` are held low.
+
+Valid/ready transfers
+---------------------
+
+A transfer happens on a rising edge of ``clk`` at which valid and ready are
+both high. A source holds its data stable and its valid high until the
+transfer. A ready output may rise and fall at any time and never depends
+combinationally on an input. The block holds ``out_valid`` and the east data
+stable until the transfer.
+
+Each input stream must be served on its own: the block may hold one ready low
+until the other streams have advanced, and a source that waits for one stream
+before it offers another can deadlock the block. The three input streams of
+strip ``k + 1`` may start while records of strip ``k`` are still being
+emitted.
+
+The order of a record at the east port is exact (see the specification,
+Processing order). When the block holds a ready low, and for how long, is free
+within these rules, except that at full input rate with every active block
+edge-band and ``out_ready`` high the east port carries one record in every
+cycle.
+
+Register port
+-------------
+
+An access starts when the host raises ``cfg_req`` with ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` stable. The block raises ``cfg_ack`` for one
+cycle, one or more cycles later. The access completes in that cycle: a write
+takes effect at its end, and a read returns ``cfg_rdata`` in it. The host must
+hold the request until the acknowledge, and may then drop ``cfg_req`` or
+present the next access in the following cycle. The block never acknowledges
+in two consecutive cycles, so a request held high after an acknowledge starts
+a new access.
+
+================ ===== ======== ========= ===============================================
+register         addr  access   reset     meaning
+================ ===== ======== ========= ===============================================
+``ID``           0x0   read     0x4C56    identifies the block
+``HYSTERESIS``   0x1   read and 0x0010    bits 11:0, the hysteresis of the layer switch
+                       write
+``PENALTY``      0x2   read and 0x0040    bits 11:0, the occlusion penalty
+                       write
+``STRIP_X``      0x3   read and 0x0000    bits 10:0, the frame column of the strip's
+                       write              first active column; 0 starts a frame
+``BLOCK_ROWS``   0x4   read and 0x0087    bits 7:0, block rows of the strip, ``R``;
+                       write              0 is taken as 1, above 135 as 135
+``STATUS``       0x5   read     0x0000    bits 7:0, strips completed since the core
+                                          left reset, modulo 256; bit 15, the core is
+                                          out of reset and has taken a register copy
+================ ===== ======== ========= ===============================================
+
+Unused bits read as 0, and writes to them are ignored. Addresses 0x6 to 0xF
+read as 0, and writes to them or to ``ID`` and ``STATUS`` are acknowledged and
+ignored.
+
+A strip is completed when its last record has been transferred at the east
+port. ``STATUS`` is copied from the core by a handshake and lags the core by a
+few cycles of each clock. During a core reset it holds its last value; the
+strip count restarts from 0 when the core leaves reset.
+
+Where requests meet
+-------------------
+
+Register write and strip start
+  A strip uses the registers as they were when its copy was taken. The copy
+  for strip ``k + 1`` is taken after the last words of strip ``k`` have been
+  accepted on both luma streams, and before the first input transfer of strip
+  ``k + 1`` on any stream; for the first strip after a core reset, after the
+  reset ends and before the first transfer. A write acknowledged before that
+  window applies to the strip, one acknowledged after it does not, and for one
+  inside it the order is free. No stream of strip ``k + 1`` is accepted before
+  its copy has been taken.
+
+Register write and read of one address
+  Accesses complete one at a time, in order. A read after a write to the same
+  address returns the written value.
+
+Register write during a configuration reset
+  The block does not acknowledge while ``cfg_rst_n`` is low or the
+  configuration synchronizer still holds the reset. A request held across the
+  reset is acknowledged after it, and acts on the reset values.
+
+Register access during a core reset
+  Reads and writes proceed. Writes are taken by the first strip after the core
+  reset.
+
+Core reset during traffic
+  Every record not yet transferred at the east port is dropped, and all input
+  data accepted so far is discarded. The sources restart each stream at the
+  first transfer of a new strip. A transfer in the first cycle after the
+  reset ends is allowed on every stream, and is taken once the ready is high.
+
+Line slots
+  A luma word and a window read never meet on one SRAM word: a word is written
+  only once every window that needs the line it replaces has been loaded. Reads
+  have priority for the SRAM port, and writes wait in a four-word buffer.
+
+Vector pair memory and depth-order map
+  Each entry is written once per pass of its block, before any read of the
+  same pass.

@@ -1,0 +1,451 @@
+Sidneyia-LVA specification
+==========================
+
+Sidneyia-LVA is the layered vector assigner of a 1080p, 120 Hz frame-rate
+converter. For every pixel of every edge-band block it chooses one of two
+motion layers, foreground or background, and sends that layer's vector to the
+interpolator. The block is one flat design, ``lva``, in IHP SG13G2, clocked at
+120 MHz, with eight single-port SRAM macros. It sustains one edge-band pixel
+per cycle, 120 Mpixel/s, which is above the boundary detector's cap of 90% of
+an interpolated 1080p stream at 60 frames/s (112 Mpixel/s).
+
+The port and register level behaviour is in :doc:`interface`. This document
+defines the function, which the reference model in ``model/`` follows bit for
+bit, and the implementation plan: units, memories, clocks and floorplan.
+
+Geometry
+--------
+
+A frame is processed in strips. A strip is 256 pixels wide: 192 active
+columns and an apron of 32 columns on each side. Strip coordinates run from
+column 0 to 255, so the active columns are 32 to 223. A strip is divided into
+blocks of 8 by 8 pixels, 32 blocks across. Blocks 0 to 3 and 28 to 31 lie in
+the aprons, blocks 4 to 27 are active.
+
+A strip covers the whole frame height, ``R`` block rows of 8 lines
+(``R`` = ``BLOCK_ROWS``, 1 to 135; 135 for 1080 lines). Lines are numbered 0
+to 8R-1 within the strip.
+
+Pixel ``(i, j)`` of block ``(r, b)`` is strip column ``x = 8b + j`` and line
+``y = 8r + i``. Its frame position, sent at the east port, is
+``out_x = (STRIP_X + x - 32) mod 2048`` and ``out_y = y``.
+
+The window width ``W`` is a parameter of the design, odd, from 3 to 7 (see
+`Size`_). ``K = (W - 1) / 2``.
+
+Inputs
+------
+
+Block vectors
+~~~~~~~~~~~~~
+
+The motion estimator sends, for each strip, ``R`` rows of 32 block vectors in
+raster order: blocks 0 to 31 of block row 0, then of block row 1, and so on.
+Each vector has a horizontal part ``mvx`` (8 bits, two's complement), a
+vertical part ``mvy`` (5 bits, two's complement) and the edge-band flag. The
+vectors are integer pixels. On input, ``mvx`` is clamped to -58..58 and
+``mvy`` to -8..8. Every later step uses the clamped vector.
+
+Reference luma
+~~~~~~~~~~~~~~
+
+The frame fetch unit sends each strip's previous-frame and next-frame luma as
+two independent streams. Each stream carries lines 0 to 8R-1 of the strip,
+each line as 64 words of 32 bits, word ``w`` holding columns ``4w`` to
+``4w + 3`` with column ``4w + k`` in bits ``8k + 7`` to ``8k``. Luma is 8-bit
+unsigned.
+
+Strips follow one another on all three streams without a gap in the data: the
+first vector and the first word of strip ``k + 1`` come right after the last
+ones of strip ``k``.
+
+Processing order
+----------------
+
+Within a strip, block rows are processed from top to bottom, and within a
+block row the active blocks from left to right. A block is edge-band when its
+flag is set. Every pixel of an edge-band active block is processed, in raster
+order within the block (row 0 columns 0 to 7, then row 1, up to row 7). A
+block that is not edge-band, and every apron block, emits nothing and costs no
+pixel cycle. Apron blocks supply neighbour vectors and reference pixels only.
+
+The east port therefore carries exactly one record for each pixel of each
+edge-band active block, in this order, strip after strip.
+
+Clusterer
+---------
+
+For an edge-band active block ``(r, b)`` the clusterer takes the nine vectors
+``n[k]``, ``k = 0..8``, of blocks ``(clamp(r + dr), b + db)`` with
+``dr = k div 3 - 1`` and ``db = k mod 3 - 1``, where ``clamp`` limits the row
+to 0..R-1. Above the first block row and below the last, the neighbours are
+therefore taken from the block's own row. ``n[4]`` is the block's own vector.
+
+The distance of two vectors is ``d(a, p) = |a.x - p.x| + |a.y - p.y|``.
+
+1. ``c = n[4]``. For each ``k``, ``dc[k] = d(n[k], c)``.
+2. The seed ``s = n[m]``, where ``m`` is the lowest index with the largest
+   ``dc``.
+3. If ``dc[m] = 0``, all nine vectors are equal. Both layers get ``c``, and the
+   block's depth order is undecided. Steps 4 to 7 are skipped.
+4. ``n[k]`` joins the seed's cluster ``S`` when ``d(n[k], s) < dc[k]``, and the
+   centre's cluster ``C`` otherwise. Ties go to ``C``. Both clusters are
+   non-empty, with ``nS + nC = 9``.
+5. Each cluster's vector is its rounded mean, component by component:
+   ``mean = floor((2 * sum + n) / (2 * n))``, so halves round up.
+   This gives ``mC`` and ``mS``.
+6. The centroid offset, scaled by ``nS * nC``, is
+   ``Px = nC * sum(db over S) - nS * sum(db over C)`` and
+   ``Py = nC * sum(dr over S) - nS * sum(dr over C)``, and
+   ``dot = Px * (mC.x - mS.x) + Py * (mC.y - mS.y)``.
+7. A layer that moves toward the other covers it. With ``dot > 0`` the centre's
+   cluster covers: foreground ``mC``, background ``mS``, depth order decided.
+   With ``dot < 0``: foreground ``mS``, background ``mC``, decided. With
+   ``dot = 0``: foreground ``mC``, background ``mS``, undecided.
+
+Layer 0 is the foreground and layer 1 the background. Steps 4 to 7 keep
+``|Px|`` and ``|Py|`` at most 27 and ``|dot|`` below 4096.
+
+Matcher
+-------
+
+For each pixel of an edge-band block and each layer with vector ``v``, the
+matcher computes the bidirectional sum of absolute differences between the
+previous frame displaced by ``-v/2`` and the next frame displaced by
+``+v/2``.
+
+Let ``hx = floor(v.x / 2)`` and ``fx = v.x mod 2`` (so ``v.x = 2hx + fx``,
+``fx`` in 0..1), and ``hy``, ``fy`` alike. For window row ``wi`` in -1..1 and
+window column ``wj`` in -K..K:
+
+* previous-frame sample at column ``xp = x + wj - hx - fx`` and line
+  ``yp = y + wi - hy - fy``,
+* next-frame sample at column ``xn = x + wj + hx`` and line ``yn = y + wi + hy``,
+
+each taken by the interpolation ``I(frame, col, line)``:
+
+==== ==== ===========================================================
+fx   fy   value
+==== ==== ===========================================================
+0    0    ``p(col, line)``
+1    0    ``(p(col, line) + p(col + 1, line) + 1) >> 1``
+0    1    ``(p(col, line) + p(col, line + 1) + 1) >> 1``
+1    1    ``(p(col, line) + p(col + 1, line) + p(col, line + 1) + p(col + 1, line + 1) + 2) >> 2``
+==== ==== ===========================================================
+
+A line outside 0..8R-1 is read as line 0 or line 8R-1; each of the two lines
+of a vertical average is clamped on its own. Columns never leave the strip:
+with ``|v.x| <= 58`` and ``K <= 3`` every column lies within ``x - 32`` to
+``x + 32``, inside the aprons.
+
+``SAD = sum over the W * 3 taps of |I(prev, xp, yp) - I(next, xn, yn)|``.
+
+It is 12 bits wide at W = 5 (at most 15 * 255 = 3825) and 13 bits at W = 7.
+``SAD0`` belongs to the foreground and ``SAD1`` to the background.
+
+Occlusion unit and depth-order state
+------------------------------------
+
+Every pixel carries a two-bit state: the chosen layer ``L`` and the layer in
+front ``F``. The default state is ``L = 0``, ``F = 0``.
+
+The left state of pixel ``(i, j)`` of block ``(r, b)`` is:
+
+* for ``j > 0``, the state that pixel ``(i, j - 1)`` of the same block
+  produced;
+* for ``j = 0`` and ``b > 4``, the state that pixel ``(i, 7)`` of block
+  ``(r, b - 1)`` produced if that block is edge-band, else the default;
+* for ``j = 0`` and ``b = 4``, the seam state (below).
+
+The front above, ``A``, of pixel ``(i, j)`` is:
+
+* for ``i > 0``, the ``F`` that pixel ``(i - 1, j)`` of the same block
+  produced;
+* for ``i = 0`` and ``r > 0``, the ``F`` that pixel ``(7, j)`` of block
+  ``(r - 1, b)`` produced if that block is edge-band, else 0;
+* for ``i = 0`` and ``r = 0``, 0.
+
+The seam state of row ``i`` of block ``(r, 4)`` is the state that pixel
+``(i, 7)`` of block ``(r, 27)`` of the previous strip produced, or the default
+where that block was not edge-band. It is the default for the whole block when
+any of these holds: the strip's ``STRIP_X`` is 0 (the first strip of a frame),
+the strip is the first since the core left reset, or ``r`` is not below the
+previous strip's ``R``.
+
+The block's depth order ``D`` is the decided flag of the clusterer.
+
+Assigner and the depth-order loop
+---------------------------------
+
+For each pixel, from its left state ``(L, F)``, its front above ``A``, the
+block's ``D`` and the strip's ``HYSTERESIS`` and ``PENALTY``:
+
+1. ``cost0 = SAD0 + (F = 0 ? 0 : PENALTY)`` and
+   ``cost1 = SAD1 + (F = 1 ? 0 : PENALTY)``. A layer behind pays the penalty.
+2. The layer switches when ``cost[1 - L] + HYSTERESIS < cost[L]``. Ties keep
+   the current layer. ``L' = switch ? 1 - L : L``.
+3. ``F' = D ? 0 : (A = F ? F : L')``. In a decided block the foreground is in
+   front. Elsewhere the front carries on where the left and the pixel above
+   agree, and follows the chosen layer where they differ.
+4. The pixel's state becomes ``(L', F')``. The pixel is emitted with
+   ``out_layer = L'`` and the vector of layer ``L'``.
+
+All sums are exact (no saturation): ``cost`` is at most 13 + 1 bits wide.
+
+Registers
+---------
+
+The register file lives on ``cfg_clk``. The map and the port protocol are in
+:doc:`interface`.
+
+A strip uses one copy of the registers for its whole length. The copy is taken
+when the strip enters the line-buffer controller, that is ahead of its first
+input transfer on any stream, and it travels with the strip through a
+two-entry queue, so each unit switches to the new values when the strip
+reaches it. A register written in mid-strip therefore affects the next strip
+only.
+
+Resets
+------
+
+``rst_n`` resets the core and ``cfg_rst_n`` the configuration domain. Each is
+asserted asynchronously and released through a two-stage synchronizer in its
+own domain. ``test_mode`` bypasses both synchronizers, so that scan controls
+the resets directly.
+
+A core reset alone empties the pipeline and the line buffer and drops every
+queue, including records not yet taken at the east port. The registers keep
+their values. After it, all three input streams restart at the first transfer
+of a new strip, which takes a new register copy and starts from the default
+seam state. While the core is in reset ``vec_ready``, ``ref_prev_ready``,
+``ref_next_ready`` and ``out_valid`` are low.
+
+A configuration reset alone restores the registers' reset values. The core
+keeps running, and the strip whose copy is taken after the reset uses the
+reset values. While the configuration domain is in reset ``cfg_ack`` is low.
+
+Clock-domain crossing
+---------------------
+
+The core copies the registers through a four-phase request and acknowledge
+handshake, in which both signals return to zero and each passes a two-stage
+synchronizer. The configuration side loads a holding register only while the
+acknowledge is low and its domain is out of reset, and the core samples it
+only while the synchronized acknowledge is high, so the copy is a qualified
+crossing with data stable for at least two ``cfg_clk`` cycles before it is
+sampled. A core leaving reset waits for a low acknowledge before its first
+request, and a configuration reset drops the acknowledge, so a reset of either
+side alone cannot put the two out of step.
+
+Status flows from the core to the configuration domain by a second handshake
+of the same kind.
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``. There is no false or multicycle path inside one
+clock.
+
+Units
+-----
+
+================ =============== ==========================================================
+unit             instance        function
+================ =============== ==========================================================
+line buffer      ``u_linebuf``   writes both luma streams into the reference SRAMs,
+                                 schedules window reads, frees line slots, owns the
+                                 register port and its crossing
+clusterer        ``u_clusterer`` clamps and stores block vectors, splits the nine
+                                 neighbours of each edge-band block into two layers
+matcher          ``u_matcher``   four window arrays and two SAD pipelines, one per layer
+occlusion unit   ``u_occlusion`` depth-order map, front above, left and seam states
+assigner         ``u_assigner``  biased compare with hysteresis, the depth-order loop
+                                 register and the east output queue
+================ =============== ==========================================================
+
+The clusterer runs at least one block row ahead of the matcher, since it needs
+the vectors of the row below. Its results, with each block's own vector and
+flag, stay in the vector pair memory until the matcher reaches the block.
+
+The matcher's window array for one layer and one frame holds the reference
+pixels around the current pixel. Each array has an active band of four rows
+(three window rows and one for vertical half-pixel positions) and 16 columns,
+a preload band of the same size for the next block, and a staging row. A
+loader aligns two SRAM words to the vector's pixel offset before they enter
+the array. The band is reused for all eight pixels of a row, and each new
+pixel row needs one new line, so a block reads 11 lines for each array.
+
+The depth-order loop closes in one cycle. The stage ahead of it computes, for
+each of the four states ``(L, F)``, the switch decision and ``F'`` from the
+two SADs, the penalty, the hysteresis, ``D`` and ``A``. The loop itself is a
+selection of one of the four precomputed results by the state register, with
+column 0 selecting the left or seam state instead. No timing exception touches
+this path. The assigner's record enters a four-entry queue at the east edge,
+so ``out_valid`` and the output data leave the block from flip-flops and
+``out_ready`` enters only that queue's control.
+
+Back pressure is registered. The pixel pipeline advances while the queue has
+room for everything already in flight, and that enable drives the clock gates
+of the pipeline, so a stall costs no pixel and no path runs from
+``out_ready`` into the pipeline.
+
+Memories
+--------
+
+All eight memories are the kit's single-port macros, each behind a wrapper
+that ties ``A_DLY`` to 1 and parks the BIST port.
+
+====================== ================================ ===== ====================================
+memory                 macro                            count contents
+====================== ================================ ===== ====================================
+reference window       RM_IHPSG13_1P_512x32_c2_bm_bist  3 per 24 line slots of 64 words
+                                                        frame
+vector pair memory     RM_IHPSG13_1P_256x48_c2_bm_bist  1     one entry a block, eight block rows
+                                                              of 32
+depth-order map        RM_IHPSG13_1P_256x16_c2_bm_bist  1     bottom-row states of the row above,
+                                                              seam states of each block row
+====================== ================================ ===== ====================================
+
+Reference windows
+~~~~~~~~~~~~~~~~~
+
+Lines are numbered by a running counter that continues across strips and
+frames. Line ``L`` of the counter is held in slot ``L mod 24``. Word ``c`` of
+slot ``s`` has the linear index ``64s + c`` and is held in SRAM
+``(64s + c) mod 3`` of its frame at address ``(64s + c) div 3``. Consecutive
+words and consecutive lines rotate over the three SRAMs, so a window row and a
+written line both spread evenly.
+
+A block row reads 18 lines, from 5 above to 12 below its first line, clamped
+to the strip. Line ``L`` may be written at word ``c`` once every window that
+needs line ``L - 24`` at word ``c`` has been loaded into its array. Reads have
+priority over writes, and writes wait in a four-word buffer for each stream.
+Each strip keeps its own first line for the clamp.
+
+Per edge-band block and frame the two arrays read 11 lines of four words at
+W = 5, or of five words at W = 7: 88 to 110 words, at most 38 for one SRAM.
+The fetch writes 512 words of each frame per block row, which is 8 words for
+each SRAM per block when every block is edge-band. Each SRAM is therefore
+busy in at most 46 of 64 cycles.
+
+Vector pair memory
+~~~~~~~~~~~~~~~~~~
+
+Entry ``32 * (r mod 8) + b`` holds block ``(r, b)``: the clamped own vector
+(13 bits), the edge-band flag, the foreground and background vectors (13 bits
+each) and the decided flag.
+
+Depth-order map
+~~~~~~~~~~~~~~~
+
+Entries 0 to 31 hold, for block ``b`` of the row above, the states of its
+bottom pixel row, two bits for each of its eight columns. Entries 32 to 166
+hold, for block row ``r`` at entry ``32 + r``, the states of column 7 of
+block 27, two bits for each of its eight rows, for the next strip.
+
+Every active block writes its entry as it passes, and a block that is not
+edge-band writes the default state. The first block row of a strip takes the
+default above without reading, and block 4 reads its seam entry only where the
+seam rule above allows, so no entry is read before it is written and no
+unknown value from the macro's unwritten contents reaches the loop.
+
+SRAM timing
+~~~~~~~~~~~
+
+Each SRAM's read data is captured in a register beside its pins, with no
+logic in between. The macro's clock-to-output is 6.4 to 6.6 ns at the slow
+corner. After the 0.25 ns uncertainty, the 5% derate and the capture
+flip-flop's setup, about 0.9 ns of the 8.333 ns period is left for the wire
+and the clock skew. The SRAM inputs need about 0.9 ns of hold at the slow
+corner, which costs about two delay cells on each input.
+
+Clocks
+------
+
+============== ============= =========== =========================================
+clock          port          period      domain
+============== ============= =========== =========================================
+core           ``clk``       8.333 ns    everything but the register file
+configuration  ``cfg_clk``   20 ns       register port and register file,
+                                         asynchronous to ``clk``
+scan shift     both ports    40 ns       every scan chain, in mode ``shift``
+============== ============= =========== =========================================
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
+their test enable on ``scan_en``.
+
+Test
+----
+
+The modes are ``func`` and ``shift``. Every flip-flop is a scan flip-flop.
+Chains 0 to 6 are on ``clk`` and balanced, and chain 7 is on ``cfg_clk``, so
+no chain changes clock. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a 1.6 to 1 rectangle, wide side horizontal, with the core
+20 um inside the die, sized for 53% starting utilization (standard cells and
+macros over the core) from the scan netlist at the chosen W.
+
+========================= ================================================= ============
+row                       macros, west to east                              orientation
+========================= ================================================= ============
+north, on the core edge   prev 0, prev 1, channel, next 0, next 1           R0, pins south
+south, on the core edge   vector pair memory, prev 2, pin gap, next 2,      MX, pins north
+                          depth-order map
+========================= ================================================= ============
+
+The luma pins sit on the north edge over the channel between prev 1 and
+next 0, because signals cannot cross an SRAM on Metal1 to Metal4 and Metal5
+runs east to west. The clock, reset, register and scan pins sit in the gap of
+the south row. The west group of that row (596.48 + 416.64 = 1013 um) is wider
+than the east group (416.64 + 236.8 = 653 um), so the gap lies about 180 um
+east of the core's centre, and the clock runs from its pin to a root buffer at
+the centre of the logic band. Vector pins are on the west edge between the
+rows, and output pins on the east edge.
+
+The logic fills the band between the rows. The clusterer sits in the west,
+next to the vector pins and the vector pair memory. The previous-frame window
+arrays lie west of the centre and the next-frame arrays east of it, each
+facing its layer's SAD pipeline in the centre. The occlusion unit and the
+assigner lie east of the centre, next to the depth-order map and the east
+queue.
+
+The power grid uses Metal1 rails, Metal5 stripes running east to west (also
+across the SRAMs, whose supply pins are upright on Metal4) and TopMetal1
+stripes running north to south, with the block's supply pins on TopMetal1.
+TopMetal2 is left to the chip. Static drop must stay within 3% of the supply
+on each rail.
+
+Size
+----
+
+The macros take 6 x 416.64 x 191.34 + 596.48 x 118.78 + 236.8 x 118.78 =
+577,296 um2. W is chosen first, as the value whose synthesized cell count lies
+nearest 31,000, and the core is then sized from the scan netlist at that W.
+
+Internal interfaces
+-------------------
+
+The clusterer sends the matcher side (line buffer and matcher) one descriptor
+for each edge-band active block, in processing order, and one row-end
+descriptor after the last block of every block row, also of a row with no
+edge-band block. A block descriptor carries the block row and column and the
+foreground and background vectors. The row-end descriptors let the line
+buffer free the line slots of rows that match nothing. The occlusion unit and
+the assigner keep their own copy of each block descriptor that the matcher
+side has taken, with the decided flag and three flags that the clusterer
+derives from its stored rows: the left block is edge-band, the block above is
+edge-band, and the seam state may be read. An entry of the depth-order map is
+therefore read only where the block that wrote it was edge-band, and blocks
+that are not edge-band write nothing.
+
+The matcher returns exactly 64 pairs of SADs for each block descriptor, in
+pixel order. The assigner's ``advance`` enable moves the whole matcher
+pipeline, and a pair is taken in a cycle in which both its valid and
+``advance`` are high.
+
+The line-buffer controller asks for a register copy when it starts a strip.
+The copy enters the two-entry strip queue, from which the line buffer, the
+clusterer and the assigner each take the strip's values when the strip
+reaches them. An entry is freed when the assigner has emitted the strip's
+last record.

@@ -1,0 +1,91 @@
+# sidneyia-lva: layered vector assigner, one flat block in IHP SG13G2
+# corners are the kit's defaults: slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000                         # ceiling: twice the planned 31,000
+
+[limits]
+ir_drop_pct = 3.0                     # static drop per rail
+
+[routing]
+top_layer = "Metal5"                  # signals on Metal1 to Metal5
+top_supply_layer = "TopMetal1"        # TopMetal2 belongs to the chip
+
+# clocks: mode-specific entries first, since the first match binds
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 8.333                     # 120 MHz core clock
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func"]
+period_ns = 20.0                      # 50 MHz configuration clock, asynchronous to clk
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0                      # scan shift at 25 MHz
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.25]         # any other clock, in any mode
+
+# port budgets by interface, in percent of the delay's clock period
+[[timing.port]]
+name = ["out_*"]                      # east: vector out and its ready input
+modes = ["func"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["ref_*"]                      # north: previous and next frame luma
+modes = ["func"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["vec_*"]                      # west: block vectors
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["cfg_*"]                      # south: register port on cfg_clk
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]                          # scan and test ports in the functional mode
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]                          # every port in scan shift
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# the eight SRAMs: six 512x32, one 256x48, one 256x16
+[[goal]]
+figure = "macro_area_um2"
+min = 577000
+
+# sustained alternating-layer workload: one edge-band pixel per cycle
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_stall_cycles"
+max = 0
