@@ -341,10 +341,11 @@ bottom pixel row, two bits for each of its eight columns. Entries 32 to 166
 hold, for block row ``r`` at entry ``32 + r``, the states of column 7 of
 block 27, two bits for each of its eight rows, for the next strip.
 
-Every active block writes its entry as it passes, and a block that is not
-edge-band writes the default state. The first block row of a strip takes the
-default above without reading, and block 4 reads its seam entry only where the
-seam rule above allows, so no entry is read before it is written and no
+Every edge-band active block writes its entries as it passes. A block reads
+the entry above only when the block above is edge-band, and block 4 reads its
+seam entry only when block 27 of the previous strip's row was edge-band and
+the seam rule above allows it. The first block row of a strip takes the
+default without reading. So no entry is read before it is written, and no
 unknown value from the macro's unwritten contents reaches the loop.
 
 SRAM timing
