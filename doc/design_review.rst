@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by three independent reads that had
+only the requirements and the plan: one for ordinary operation, one for limits
+and mode changes, and one for budgets. Each finding below was shown with a
+failing case, and each is covered by a bench run or a flow run. The status
+column says whether that run has been made and what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Block 4 of strip 1 has its left neighbour in block 27 of strip 0,
+       processed about a strip earlier. The eight-entry left register has been
+       overwritten, so a pixel whose tie only the left state decides (SADs 100
+       and 95, hysteresis 16, foreground chosen on its left) picks the
+       background and differs from the model. Nine seams a frame.
+     - serious
+     - Block 27's column-7 states of each block row are stored in the
+       depth-order map (entries 32 to 166) and read when the next strip
+       reaches that block row. The first strip of a frame, and the first after
+       a core reset, start from the default.
+     - Bench run ``+test=seam``: two strips whose seam blocks are edge-band,
+       with a tie that only the seam state decides, bit-exact against the
+       model.
+   * - DR-2
+     - Line slots freed by a line number that restarts at each strip: during
+       block row 133 the fetch writes the next strip's line 3 into slot 3,
+       which still holds line 1059, so rows 133 and 134 read the wrong strip.
+     - serious
+     - A running line counter that continues across strips and frames gives
+       the slot (counter mod 24) and the freeing rule. Each strip keeps its
+       own first line for the clamp.
+     - Bench run ``+test=short_strips``: consecutive strips of 1, 2, 4 and 5
+       block rows at full input rate, with vertical vectors of ±8 and ±7 in
+       the last block rows, against the model.
+   * - DR-3
+     - A toggle handshake is left out of step by a reset of one domain alone:
+       after an odd number of strips both toggles are 1, a core reset clears
+       the request only, and every later strip copies stale registers.
+     - serious
+     - A four-phase request and acknowledge that return to zero, a holding
+       register that changes only while the acknowledge is low, and a core
+       that waits for a low acknowledge after its reset.
+     - Bench runs ``+test=reset_core`` and ``+test=reset_cfg``: each reset
+       alone in mid-handshake and mid-traffic, register writes before and
+       after, and a check of the values that the next strip uses.
+   * - DR-4
+     - Block (r, 10) is edge-band and block (r-1, 10) is not. Entry 10 of the
+       depth-order map holds an older row's state, or an unknown value after
+       power-up, so ``out_layer`` differs from the model or is unknown.
+     - serious
+     - An entry is read only where the block that writes it was edge-band,
+       which the block's descriptor carries from the clusterer. The first
+       block row of a strip and the first strip of a frame take the default
+       without reading. The plan's fix (every block writes, blocks that are
+       not edge-band write the default) was replaced by this one, which needs
+       no extra map writes.
+     - Bench run ``+test=diagonal``, and the four-state check after reset
+       (``make xcheck``) with no unknown on any control output or on
+       ``out_layer``.
+   * - DR-5
+     - Sizing the core from the W = 5 netlist and then raising W toward
+       31,000 cells gives (712,700 + 577,296) / 2,253,800 = 57% starting
+       utilization, against 53%.
+     - serious
+     - W is chosen first, and the core is sized from the scan netlist at that
+       W.
+     - The CI floorplan check, which reports starting utilization of the
+       placed design against 53%.
+   * - DR-6
+     - The line-buffer controller starts strip k+1 while the assigner still
+       emits rows of strip k, so one register copy gives some unit the wrong
+       strip origin or block-row count.
+     - minor
+     - The copy is taken when a strip enters the line-buffer controller and
+       travels with the strip through a two-entry queue.
+     - Bench run ``+test=strip_registers``: strip origin, block rows,
+       hysteresis and penalty changed between strips of one and two block
+       rows.
+   * - DR-7
+     - The last block of a row with vector (-58, -8), followed by block 0 of
+       the next row with (+58, +8), leaves about 10 cycles of margin, and a
+       row that starts at block 16 stalls unless the fetch sends a full-rate
+       burst.
+     - minor
+     - A word is freed once every window that needs it has been loaded into
+       its array, which for the two shared lines is one block earlier.
+     - Bench run ``+test=row_transition`` with gaps on the luma inputs, which
+       must show no stall cycles.
+   * - DR-8
+     - The west group of the south row is 1013 um and the east group 653 um,
+       so the pin gap and the clock pin lie about 180 um east of the core's
+       centre.
+     - minor
+     - The plan states the real position, and the clock runs from the pin to
+       a root buffer at the centre of the logic band.
+     - The clock tree run, which reports insertion delay and skew at the
+       flip-flops and at the SRAMs' clock pins.
+
+The review also corrected two figures of the plan: the SRAM read path keeps
+about 0.9 ns after the capture flip-flop's setup (the plan said 1.2), and an
+SRAM is busy in at most 46 of 64 cycles at W = 7 (the plan said 44). The SRAM
+inputs need about 0.9 ns of hold at the slow corner.
+
+Found sound: the east queue with a registered stall loses and repeats no
+record, and ``out_ready`` reaches only its control. The horizontal and
+vertical extremes fit the aprons and the 24-line window at W = 7. The word
+interleave spreads window rows and written lines over the three SRAMs. The
+precomputed loop is a two-bit selection. The north, west and east port
+budgets hold with capture and launch at the edge. The pin counts fit their
+edges, the macro rows fit the width, and no bus needs to cross a macro.
