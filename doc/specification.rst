@@ -184,9 +184,10 @@ block's ``D`` and the strip's ``HYSTERESIS`` and ``PENALTY``:
    ``cost1 = SAD1 + (F = 1 ? 0 : PENALTY)``. A layer behind pays the penalty.
 2. The layer switches when ``cost[1 - L] + HYSTERESIS < cost[L]``. Ties keep
    the current layer. ``L' = switch ? 1 - L : L``.
-3. ``F' = D ? 0 : (A = F ? F : L')``. In a decided block the foreground is in
-   front. Elsewhere the front carries on where the left and the pixel above
-   agree, and follows the chosen layer where they differ.
+3. ``F' = D ? 0 : (A = F ? L' : F)``. In a decided block the foreground is in
+   front. Elsewhere the chosen layer comes to the front where the left and the
+   pixel above agree on the front, and the left's front carries on along the
+   row where they differ.
 4. The pixel's state becomes ``(L', F')``. The pixel is emitted with
    ``out_layer = L'`` and the vector of layer ``L'``.
 

@@ -1,0 +1,151 @@
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import lva_model as model
+
+
+def test_interpolation():
+    frame = [[0] * 256 for _ in range(2)]
+    frame[0][0], frame[0][1] = 10, 13
+    frame[1][0], frame[1][1] = 20, 22
+    frame[0][2], frame[0][3] = 10, 11
+    assert model.sample(frame, 0, 0, 0, 0) == 10
+    assert model.sample(frame, 0, 0, 1, 0) == 12
+    assert model.sample(frame, 0, 0, 0, 1) == 15
+    assert model.sample(frame, 0, 0, 1, 1) == 16
+    assert model.sample(frame, 2, 0, 1, 0) == 11
+
+    # each line of a vertical average is clamped on its own
+    assert model.sample(frame, 0, -1, 0, 1) == 10
+    assert model.sample(frame, 0, 1, 0, 1) == 20
+    assert model.sample(frame, 0, 5, 1, 1) == 21
+
+
+def test_half_pixel_columns():
+    # v.x = -57 gives hx = -29 and fx = 1: previous columns x + wj + 28 and 29, next x + wj - 29 and - 28
+    previous = [[0] * 256 for _ in range(8)]
+    following = [[0] * 256 for _ in range(8)]
+    for line in previous:
+        line[128], line[129] = 100, 40
+    for line in following:
+        line[70] = 30
+    assert model.sad(previous, following, 100, 3, (-57, 0), 3) == 3 * (35 + 70 + 20)
+    assert model.sad(previous, following, 100, 3, (-58, 0), 3) == 3 * (70 + 40 + 0)
+    assert model.sad(previous, following, 100, 3, (56, 0), 3) == 0
+
+
+def test_rounded_mean():
+    assert model.rounded_mean(-7, 2) == -3
+    assert model.rounded_mean(-5, 3) == -2
+    assert model.rounded_mean(-1, 2) == 0
+    assert model.rounded_mean(-3, 2) == -1
+    assert model.rounded_mean(-4, 3) == -1
+    assert model.rounded_mean(5, 2) == 3
+    assert model.rounded_mean(1, 7) == 0
+    assert model.rounded_mean(-116, 2) == -58
+
+
+def test_cluster_negative_mean():
+    n = [(-3, 1), (-4, 1), (0, 0), (0, 0), (0, 0), (1, 0), (0, 0), (0, 0), (0, 0)]
+    result = model.cluster(n)
+    assert result.seed_index == 1
+    assert result.seed_cluster == (0, 1)
+    assert result.mean_seed == (-3, 1)
+    assert result.mean_centre == (0, 0)
+    assert (result.px, result.py, result.dot) == (-9, -18, -9)
+    assert (result.foreground, result.background, result.decided) == ((-3, 1), (0, 0), True)
+
+
+def test_cluster_membership_tie():
+    # (2, 0) lies at distance 2 from both the centre and the seed, so it stays with the centre
+    n = [(0, 0), (0, 0), (4, 0), (0, 0), (0, 0), (2, 0), (0, 0), (0, 0), (0, 0)]
+    result = model.cluster(n)
+    assert result.seed_cluster == (2,)
+    assert result.mean_centre == (0, 0)
+    assert (result.px, result.py, result.dot) == (9, -9, -36)
+    assert (result.foreground, result.background, result.decided) == ((4, 0), (0, 0), True)
+
+
+def test_cluster_equal_and_undecided():
+    result = model.cluster([(5, -3)] * 9)
+    assert (result.foreground, result.background, result.decided) == ((5, -3), (5, -3), False)
+
+    centre, other = (3, 0), (-1, 0)
+    result = model.cluster([other, centre, other] * 3)
+    assert (result.px, result.py, result.dot) == (0, 0, 0)
+    assert (result.foreground, result.background, result.decided) == (centre, other, False)
+
+
+def test_clamp_and_packing():
+    assert model.clamp_vector(-128, -16) == (-58, -8)
+    assert model.clamp_vector(127, 15) == (58, 8)
+    assert model.clamp_vector(0xC7, 0x19) == (-57, -7)
+    assert model.unpack_vector(0x3880) == (-128, -8, 1)
+    record = model.Record(-58, -8, 1, 2047, 1079)
+    assert model.pack_record(record) == 0xC6C7FFC37
+    assert model.unpack_record(0xC6C7FFC37) == record
+    assert model.decode_registers((0x0800, 0, 0x8005, 0xF00A)) == (0, 1, 5, 10)
+    assert model.decode_registers((2047, 200, 16, 64)).block_rows == 135
+
+
+def test_assign_ties_keep_layer():
+    assert model.assign(84, 100, (1, 0), 0, False, 16, 0)[0] == 1
+    assert model.assign(83, 100, (1, 0), 0, False, 16, 0)[0] == 0
+    assert model.assign(180, 100, (0, 0), 0, False, 16, 64)[0] == 0
+    assert model.assign(181, 100, (0, 0), 0, False, 16, 64)[0] == 1
+    assert model.assign(100, 100, (1, 1), 1, False, 0, 0) == (1, 1)
+
+
+def test_assign_front():
+    assert model.assign(0, 500, (1, 1), 1, True, 16, 64) == (0, 0)
+    assert model.assign(0, 500, (1, 1), 1, False, 16, 64) == (0, 0)
+    assert model.assign(0, 500, (1, 1), 0, False, 16, 64) == (0, 1)
+    assert model.assign(500, 0, (0, 0), 1, False, 16, 64) == (1, 0)
+    assert model.assign(500, 0, (0, 0), 0, False, 16, 64) == (1, 1)
+
+
+def test_seam_rules():
+    assert not model.seam_allowed(0, 192, 0, 135)
+    assert not model.seam_allowed(1, 0, 0, 135)
+    assert not model.seam_allowed(1, 192, 3, 3)
+    assert model.seam_allowed(1, 192, 2, 3)
+
+
+SQUARE = 0x64640000
+SQUARE_LEFT = 0x00006464
+
+
+def seam_run(second_strip_x=192, seam_block=27):
+    # strip one: block 27 sees motion (-2, 0) against layers (0, 0) and (-2, 0), so every pixel takes layer 1
+    first = []
+    for b in range(32):
+        first.append((-2 if b == 28 else 0, 0, int(b == seam_block)))
+    strips = [(0, 1, 0, 0), (second_strip_x, 2, 0, 0)]
+    vectors = first + [(0, 0, int(b == 4)) for _ in range(2) for b in range(32)]
+    prev_words = [SQUARE] * 512 + [0] * 1024
+    next_words = [SQUARE_LEFT] * 512 + [0] * 1024
+    records, _ = model.run(5, strips, vectors, prev_words, next_words)
+    return records[:64], records[64:128], records[128:]
+
+
+def test_seam_end_to_end():
+    first, row0, row1 = seam_run()
+    assert all(r.layer == 1 and (r.mvx, r.mvy) == (-2, 0) for r in first)
+    assert [r.x for r in row0[:8]] == list(range(192, 200))
+
+    # flat luma gives SAD0 = SAD1 = 0, so every pixel keeps the layer on its left
+    assert all(r.layer == 1 for r in row0)
+    assert all(r.layer == 0 for r in row1)
+
+    _, row0, _ = seam_run(second_strip_x=0)
+    assert all(r.layer == 0 for r in row0)
+    first, row0, _ = seam_run(seam_block=26)
+    assert all(r.layer == 0 for r in row0)
+
+
+if __name__ == "__main__":
+    tests = [name for name in sorted(globals()) if name.startswith("test_")]
+    for name in tests:
+        globals()[name]()
+    print("%d model tests passed" % len(tests))
