@@ -1,0 +1,79 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+ROOT := $(CURDIR)
+DESIGN_TOP := lva
+NUM_CORES := 8
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+RTL_FILES ?= $(wildcard rtl/*.sv)
+FLOW_SDC := constraints/flow.sdc
+
+# build folders
+FLOW_DIR ?= build/flow
+SYNTH_DIR := $(FLOW_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+FLOORPLAN_MK := $(FLOW_DIR)/floorplan.mk
+RESULTS := $(ROOT)/$(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_TOP)/base
+
+# register of the depth-order loop, for the report at placement
+LOOP_REGISTERS ?= u_assigner.loop_register*
+
+include tools/tools.mk
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(ROOT)/$(FLOW_DIR) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	LVA_ROOT=$(ROOT) \
+	LVA_NETLIST=$(ROOT)/$(SYNTH_NETLIST) \
+	LVA_FLOORPLAN=$(ROOT)/$(FLOORPLAN_MK) \
+	NUM_CORES=$(NUM_CORES) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place check-floorplan cts route gds views signoff clean-flow
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/lva.sdc $(FLOW_SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# outline from the netlist, then the flow's floorplan stages
+$(FLOORPLAN_MK): $(SYNTH_NETLIST) flow/size_floorplan.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	DESIGN_TOP=$(DESIGN_TOP) FLOORPLAN_MK=$(FLOORPLAN_MK) \
+	$(PNR_SCRIPT) flow/size_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/size_floorplan.log
+
+floorplan: $(FLOORPLAN_MK)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_*
+	cp -p $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp -p $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) clean_floorplan floorplan
+
+# placement, the placed DEF for the early sign-off and the timing report
+place: floorplan
+	$(FLOW) place
+	LOOP_REGISTERS='$(LOOP_REGISTERS)' RESULTS=$(RESULTS) FLOW_DIR=$(FLOW_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	$(PNR_SCRIPT) flow/report_place.tcl 2>&1 | tee $(FLOW_DIR)/report_place.log
+	RESULTS=$(RESULTS) FLOW_DIR=$(FLOW_DIR) $(PNR_SCRIPT) flow/write_floorplan_def.tcl > $(FLOW_DIR)/write_floorplan_def.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=$(FLOW_DIR) \
+	openroad -exit -no_splash flow/place_image.tcl > $(FLOW_DIR)/place_image.log 2>&1
+
+# floorplan and scan targets on the placed design
+check-floorplan:
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/placed.def \
+		--settings flow/config.mk
+
+# later stages
+cts route gds views signoff:
+	@echo "make $@: this stage is not written yet" >&2
+	@exit 1
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,2 @@
+set lva_mode func
+source constraints/lva.sdc

@@ -1,0 +1,55 @@
+export DESIGN_NAME = lva
+export DESIGN_NICKNAME = lva
+export PLATFORM = ihp-sg13g2
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(LVA_NETLIST)
+export SDC_FILE = $(LVA_ROOT)/constraints/flow.sdc
+export LVA_FLOW_SDC = $(SDC_FILE)
+
+# SRAM views at every corner
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+export NUM_CORES = 8
+
+# floorplan
+include $(LVA_FLOORPLAN)
+export MAKE_TRACKS = $(LVA_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(LVA_ROOT)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(LVA_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LVA_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO = 10 20
+export TAPCELL_TCL = $(LVA_ROOT)/flow/rows.tcl
+export PDN_TCL = $(LVA_ROOT)/flow/pdn.tcl
+
+export REMOVE_ABC_BUFFERS = 1
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LVA_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(LVA_ROOT)/flow/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export TNS_END_PERCENT = 100
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LVA_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing and finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
