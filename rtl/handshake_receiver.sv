@@ -1,0 +1,101 @@
+module handshake_receiver #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             scan_en,
+  input  logic             start,
+  input  logic             acknowledge,
+  input  logic [WIDTH-1:0] held_data,
+  output logic             request,
+  output logic             done,
+  output logic [WIDTH-1:0] data_out
+);
+
+  typedef enum logic [1:0] {
+    WAIT_RELEASE,
+    IDLE,
+    REQUESTING
+  } state_t;
+
+  state_t     state;
+  logic [1:0] settle_count;
+  logic       settled;
+  logic       acknowledge_synced;
+  logic   capture;
+  logic   data_clk;
+
+  synchronizer #(
+    .WIDTH (1)
+  ) u_acknowledge_sync (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_synced)
+  );
+
+  // The synchronizer leaves reset at 0, whatever the acknowledge is, so it is
+  // trusted only once it has sampled for two cycles. After a reset the acknowledge
+  // must then be seen low before the first request.
+  assign settled = settle_count == 2'd2;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      settle_count <= 2'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state   <= WAIT_RELEASE;
+      request <= 1'b0;
+      done    <= 1'b0;
+    end else begin
+      done <= capture;
+      case (state)
+        WAIT_RELEASE: begin
+          if (settled && !acknowledge_synced) begin
+            state <= IDLE;
+          end
+        end
+        IDLE: begin
+          if (start) begin
+            state   <= REQUESTING;
+            request <= 1'b1;
+          end
+        end
+        REQUESTING: begin
+          if (acknowledge_synced) begin
+            state   <= WAIT_RELEASE;
+            request <= 1'b0;
+          end
+        end
+        default: begin
+          state   <= WAIT_RELEASE;
+          request <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // qualified crossing: the held data is sampled only under the synchronized acknowledge
+  assign capture = (state == REQUESTING) && acknowledge_synced;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .scan_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      data_out <= '0;
+    end else begin
+      data_out <= held_data;
+    end
+  end
+
+endmodule
