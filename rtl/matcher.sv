@@ -1,0 +1,237 @@
+module matcher #(
+  parameter int W = 5,
+  localparam int SAD_WIDTH = (W <= 5) ? 12 : 13
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 load_valid,
+  input  logic                 load_tail,
+  input  logic                 load_layer,
+  input  logic                 load_staging,
+  input  logic [1:0]           load_row,
+  input  logic [1:0]           load_prev_base,
+  input  logic [1:0]           load_prev_shift,
+  input  logic [1:0]           load_next_base,
+  input  logic [1:0]           load_next_shift,
+  input  logic [95:0]          load_prev_words,
+  input  logic [95:0]          load_next_words,
+
+  input  logic [1:0]           next_fx,
+  input  logic [1:0]           next_fy,
+  output logic                 band_block,
+  output logic [2:0]           band_row,
+  output logic                 last_column,
+
+  input  logic                 advance,
+  output logic                 sad_valid,
+  output logic [SAD_WIDTH-1:0] sad0,
+  output logic [SAD_WIDTH-1:0] sad1
+);
+
+  localparam int TAP_BITS    = 4 * (W + 1) * 8;
+  localparam int SAMPLE_BITS = 3 * W * 8;
+
+  // loads
+  logic         line_write [2];
+  logic [127:0] line_data [2];
+
+  // pixel front
+  logic         block_active;
+  logic [2:0]   row_index;
+  logic [2:0]   column;
+  logic [3:0]   preload_count;
+  logic [1:0]   staging_ready;
+  logic [1:0]   fraction_x;
+  logic [1:0]   fraction_y;
+  logic         pixel_ready;
+  logic         end_of_block;
+  logic         tap_now;
+  logic         load_now;
+  logic         shift_now;
+  logic         preload_landed;
+
+  // pipeline, index [layer][frame]
+  logic [TAP_BITS-1:0]    taps [2][2];
+  logic [SAMPLE_BITS-1:0] samples [2][2];
+  logic [SAMPLE_BITS-1:0] sample_stage [2][2];
+  logic                   sample_clock [2];
+  logic [2:0]             valid_stage;
+
+  window_loader u_prev_loader (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .load_valid   (load_valid),
+    .load_tail    (load_tail),
+    .load_base    (load_prev_base),
+    .load_shift   (load_prev_shift),
+    .load_words   (load_prev_words),
+    .line_write   (line_write[0]),
+    .line_data    (line_data[0])
+  );
+
+  window_loader u_next_loader (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .load_valid   (load_valid),
+    .load_tail    (load_tail),
+    .load_base    (load_next_base),
+    .load_shift   (load_next_shift),
+    .load_words   (load_next_words),
+    .line_write   (line_write[1]),
+    .line_data    (line_data[1])
+  );
+
+  // front control; the last pixel of a row is tapped even when the next line is late, and the band
+  // then catches up before the first pixel of the next row
+  assign pixel_ready    = block_active && (band_row == row_index);
+  assign end_of_block   = pixel_ready && (row_index == 3'd7) && (column == 3'd7);
+  assign tap_now        = advance && pixel_ready;
+  assign load_now       = advance && (preload_count == 4'd8) && (!block_active || end_of_block);
+  assign shift_now      = advance && block_active && (band_row != 3'd7) && (staging_ready == 2'b11)
+                          && ((pixel_ready && (column == 3'd7)) || (band_row != row_index));
+  assign preload_landed = line_write[0] && !load_staging;
+  assign last_column    = block_active && (column == 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_active  <= 1'b0;
+      row_index     <= '0;
+      column        <= '0;
+      band_row      <= '0;
+      band_block    <= 1'b0;
+      preload_count <= '0;
+      staging_ready <= '0;
+      fraction_x    <= '0;
+      fraction_y    <= '0;
+    end else begin
+      if (tap_now) begin
+        column <= column + 3'd1;
+        if (column == 3'd7) begin
+          row_index <= row_index + 3'd1;
+        end
+      end
+
+      if (load_now) begin
+        load_or_shift : assert (!shift_now);
+        block_active  <= 1'b1;
+        band_row      <= '0;
+        band_block    <= ~band_block;
+        preload_count <= '0;
+        fraction_x    <= next_fx;
+        fraction_y    <= next_fy;
+      end else begin
+        if (tap_now && end_of_block) begin
+          block_active <= 1'b0;
+        end
+        if (shift_now) begin
+          band_row <= band_row + 3'd1;
+        end
+        if (preload_landed) begin
+          preload_count <= preload_count + 4'd1;
+        end
+      end
+
+      for (int layer = 0; layer < 2; layer++) begin
+        if (line_write[0] && load_staging && (load_layer == layer[0])) begin
+          staging_ready[layer] <= 1'b1;
+        end else if (shift_now) begin
+          staging_ready[layer] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // window arrays
+  for (genvar layer = 0; layer < 2; layer++) begin : g_layer
+    for (genvar frame = 0; frame < 2; frame++) begin : g_frame
+      window_array #(
+        .W (W)
+      ) u_window (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (scan_en),
+        .line_data     (line_data[frame]),
+        .preload_write (line_write[frame] && !load_staging && (load_layer == layer)),
+        .preload_row   (load_row),
+        .staging_write (line_write[frame] && load_staging && (load_layer == layer)),
+        .band_load     (load_now),
+        .band_shift    (shift_now),
+        .column        (column),
+        .taps          (taps[layer][frame])
+      );
+
+      interpolator #(
+        .W (W)
+      ) u_interpolator (
+        .taps       (taps[layer][frame]),
+        .fraction_x (fraction_x[layer]),
+        .fraction_y (fraction_y[layer]),
+        .samples    (samples[layer][frame])
+      );
+    end
+
+    // interpolated samples
+    clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      (advance),
+      .scan_enable (scan_en),
+      .gated_clk   (sample_clock[layer])
+    );
+
+    logic [SAMPLE_BITS-1:0] prev_stage;
+    logic [SAMPLE_BITS-1:0] next_stage;
+
+    always_ff @(posedge sample_clock[layer] or negedge rst_n) begin
+      if (!rst_n) begin
+        prev_stage <= '0;
+        next_stage <= '0;
+      end else begin
+        prev_stage <= samples[layer][0];
+        next_stage <= samples[layer][1];
+      end
+    end
+
+    assign sample_stage[layer][0] = prev_stage;
+    assign sample_stage[layer][1] = next_stage;
+  end
+
+  sad_tree #(
+    .W (W)
+  ) u_foreground_sum (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .advance      (advance),
+    .prev_samples (sample_stage[0][0]),
+    .next_samples (sample_stage[0][1]),
+    .sad          (sad0)
+  );
+
+  sad_tree #(
+    .W (W)
+  ) u_background_sum (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .advance      (advance),
+    .prev_samples (sample_stage[1][0]),
+    .next_samples (sample_stage[1][1]),
+    .sad          (sad1)
+  );
+
+  // valid bits of the four pipeline stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_stage <= '0;
+      sad_valid   <= 1'b0;
+    end else if (advance) begin
+      valid_stage <= {valid_stage[1:0], pixel_ready};
+      sad_valid   <= valid_stage[2];
+    end
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+module sad_tree #(
+  parameter int W = 5,
+  localparam int SAD_WIDTH = (W <= 5) ? 12 : 13
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 advance,
+  input  logic [3*W*8-1:0]     prev_samples,
+  input  logic [3*W*8-1:0]     next_samples,
+  output logic [SAD_WIDTH-1:0] sad
+);
+
+  localparam int TAPS   = 3 * W;
+  localparam int PAIRS  = (TAPS + 1) / 2;
+  localparam int GROUPS = (PAIRS + 3) / 4;
+
+  logic [8:0]           pair_sum [PAIRS];
+  logic [8:0]           pair_next [PAIRS];
+  logic [10:0]          group_sum [GROUPS];
+  logic [10:0]          group_next [GROUPS];
+  logic [SAD_WIDTH-1:0] sad_next;
+  logic                 stage_clock;
+
+  // absolute differences, summed in pairs
+  always_comb begin
+    logic [7:0] difference [TAPS];
+    for (int tap = 0; tap < TAPS; tap++) begin
+      logic [7:0] prev_value;
+      logic [7:0] next_value;
+      prev_value = prev_samples[8*tap +: 8];
+      next_value = next_samples[8*tap +: 8];
+      difference[tap] = (prev_value >= next_value) ? prev_value - next_value : next_value - prev_value;
+    end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (2 * pair + 1 < TAPS) begin
+        pair_next[pair] = {1'b0, difference[2*pair]} + {1'b0, difference[2*pair+1]};
+      end else begin
+        pair_next[pair] = {1'b0, difference[2*pair]};
+      end
+    end
+  end
+
+  // groups of up to four pairs
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_next[group] = '0;
+      for (int member = 0; member < 4; member++) begin
+        if (4 * group + member < PAIRS) begin
+          group_next[group] = group_next[group] + {2'b00, pair_sum[4*group+member]};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    sad_next = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      sad_next = sad_next + SAD_WIDTH'(group_sum[group]);
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .scan_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_sum[pair] <= '0;
+      end
+      for (int group = 0; group < GROUPS; group++) begin
+        group_sum[group] <= '0;
+      end
+      sad <= '0;
+    end else begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_sum[pair] <= pair_next[pair];
+      end
+      for (int group = 0; group < GROUPS; group++) begin
+        group_sum[group] <= group_next[group];
+      end
+      sad <= sad_next;
+    end
+  end
+
+endmodule
