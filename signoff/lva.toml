@@ -1,0 +1,57 @@
+include = "signoff/lva.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/lva.v"
+def = "build/flow/final/lva.def"
+gds = "build/flow/final/lva.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# resets: the raw pins reach only their two-stage synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
+
+# register copy and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.u_copy_receiver.request", "u_regport.u_copy_sender.acknowledge", "u_regport.u_status_receiver.request", "u_regport.u_status_sender.acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_copy_sender.held_data", "u_regport.u_status_sender.held_data"]
+reason = "holding registers change only while the acknowledge is low and are sampled only under the synchronized acknowledge"
+
+[power]
+workload = "test=workload"
