@@ -416,7 +416,7 @@ def layer_summary(records):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--width", type=int, default=5, choices=(3, 5, 7))
+    parser.add_argument("--width", type=int, default=3, choices=(3, 5, 7))
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--check", action="store_true")
     parser.add_argument("cases", nargs="*", default=list(CASES))

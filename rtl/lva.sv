@@ -1,5 +1,5 @@
 module lva #(
-  parameter int W = 5
+  parameter int W = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
