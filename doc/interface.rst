@@ -67,7 +67,9 @@ The order of a record at the east port is exact (see the specification,
 Processing order). When the block holds a ready low, and for how long, is free
 within these rules, except that at full input rate with every active block
 edge-band and ``out_ready`` high the east port carries one record in every
-cycle.
+cycle, from the first record after a reset to the last record of the run.
+Within a block the records follow each other without a gap whenever
+``out_ready`` is high.
 
 Register port
 -------------
@@ -92,7 +94,8 @@ register         addr  access   reset     meaning
 ``STRIP_X``      0x3   read and 0x0000    bits 10:0, the frame column of the strip's
                        write              first active column; 0 starts a frame
 ``BLOCK_ROWS``   0x4   read and 0x0087    bits 7:0, block rows of the strip, ``R``;
-                       write              0 is taken as 1, above 135 as 135
+                       write              reads back as written; the strip takes
+                                          0 as 1 and above 135 as 135
 ``STATUS``       0x5   read     0x0000    bits 7:0, strips completed since the core
                                           left reset, modulo 256; bit 15, the core is
                                           out of reset and has taken a register copy
@@ -103,9 +106,13 @@ read as 0, and writes to them or to ``ID`` and ``STATUS`` are acknowledged and
 ignored.
 
 A strip is completed when its last record has been transferred at the east
-port. ``STATUS`` is copied from the core by a handshake and lags the core by a
-few cycles of each clock. During a core reset it holds its last value; the
-strip count restarts from 0 when the core leaves reset.
+port, or, for a strip without records, when its last block row has passed the
+assigner. ``STATUS`` is copied from the core by a handshake and lags the core
+by a few cycles of each clock. During a core reset it holds its last value,
+both fields. After the reset the core sends a count of 0 with bit 15 set once
+it has taken its first register copy. A configuration reset sets ``STATUS``
+to 0x0000 until the core's next update, which follows within a few cycles of
+each clock.
 
 Where requests meet
 -------------------

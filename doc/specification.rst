@@ -274,6 +274,13 @@ loader aligns two SRAM words to the vector's pixel offset before they enter
 the array. The band is reused for all eight pixels of a row, and each new
 pixel row needs one new line, so a block reads 11 lines for each array.
 
+The matcher starts a block only once both luma streams have been written
+through the last line and word that the block reads, so a block, once
+started, never waits for luma and emits its 64 records in 64 cycles while
+``out_ready`` stays high. In steady state the streams run far enough ahead
+that this costs nothing. It delays only the first block after a reset, or
+after an input gap longer than the slack of the line buffer.
+
 The depth-order loop closes in one cycle. The stage ahead of it computes, for
 each of the four states ``(L, F)``, the switch decision and ``F'`` from the
 two SADs, the penalty, the hysteresis, ``D`` and ``A``. The loop itself is a
@@ -330,9 +337,12 @@ busy in at most 46 of 64 cycles.
 Vector pair memory
 ~~~~~~~~~~~~~~~~~~
 
-Entry ``32 * (r mod 8) + b`` holds block ``(r, b)``: the clamped own vector
-(13 bits), the edge-band flag, the foreground and background vectors (13 bits
-each) and the decided flag.
+Entry ``32 * (n mod 8) + b`` holds block ``b`` of the block row that is
+``n``-th since the core left reset, counted across strips: the clamped own
+vector (13 bits), the edge-band flag, the foreground and background vectors
+(13 bits each) and the decided flag. Counting rows across strips lets the
+first rows of a strip be written while the last rows of the previous strip
+are still waiting for the matcher, whatever the strip's height.
 
 Depth-order map
 ~~~~~~~~~~~~~~~
