@@ -31,9 +31,17 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LVA_NETLIST=$(ROOT)/$(SYNTH_NETLIST) \
 	LVA_FLOORPLAN=$(ROOT)/$(FLOORPLAN_MK) \
 	NUM_CORES=$(NUM_CORES) \
+	PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place check-floorplan cts route gds views signoff clean-flow
+# settings of the report and view scripts
+LAYOUT_ENV = LVA_ROOT=$(ROOT) RESULTS=$(RESULTS) FLOW_DIR=$(FLOW_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) LOOP_REGISTERS='$(LOOP_REGISTERS)'
+LOGS := $(ROOT)/$(FLOW_DIR)/logs/ihp-sg13g2/$(DESIGN_TOP)/base
+REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
+HANDOFF := $(FLOW_DIR)/handoff
+
+.PHONY: synth floorplan place check-floorplan cts grt route gds views image signoff clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -70,9 +78,53 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/placed.def \
 		--settings flow/config.mk
 
-# later stages
-cts route gds views signoff:
-	@echo "make $@: this stage is not written yet" >&2
+# Each stage below starts from the database of the one before it and first
+# removes its own results, so a changed setting reruns from that stage on.
+
+# clock tree and its timing repair
+cts:
+	$(FLOW) clean_cts cts
+	CORNERS='slow fast' $(LAYOUT_ENV) $(PNR_SCRIPT) flow/report_cts.tcl 2>&1 | tee $(FLOW_DIR)/report_cts.log
+
+# global route, timing repair on its wires and antenna repair
+grt:
+	$(FLOW) clean_route grt
+	python3 flow/route_summary.py --stage grt --logs $(LOGS) --reports $(REPORTS) | tee $(FLOW_DIR)/grt_summary.txt
+
+# detailed route and fill cells, once the global route has no overflow and
+# nearly meets setup
+route:
+	python3 flow/route_summary.py --stage grt --logs $(LOGS) --reports $(REPORTS) > /dev/null
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(FLOW) route
+	python3 flow/route_summary.py --stage route --logs $(LOGS) --reports $(REPORTS) | tee $(FLOW_DIR)/route_summary.txt
+
+# extraction, final DEF, netlist and the merged GDS
+gds:
+	$(FLOW) clean_finish finish
+	cp -p $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(FLOW_DIR)/
+	CORNERS='slow fast' $(LAYOUT_ENV) $(PNR_SCRIPT) flow/report_route.tcl 2>&1 | tee $(FLOW_DIR)/report_route.log
+
+# picture of the routed design
+image:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=$(FLOW_DIR) \
+	openroad -exit -no_splash flow/route_image.tcl > $(FLOW_DIR)/route_image.log 2>&1
+
+# hand-off views, one timing view a session
+views:
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+		CORNERS=$$corner HANDOFF=$(HANDOFF) $(LAYOUT_ENV) $(PNR_SCRIPT) flow/write_views.tcl \
+			> $(FLOW_DIR)/write_views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp -p $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN_TOP).gds
+	cp -p $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN_TOP).v
+	cp -p $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN_TOP).spef
+	cp -p $(FLOW_DIR)/lva_func.sdc $(HANDOFF)/$(DESIGN_TOP).sdc
+	ls -l $(HANDOFF)
+
+signoff:
+	@echo "make signoff: not written yet" >&2
 	@exit 1
 
 clean-flow:

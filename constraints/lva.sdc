@@ -24,7 +24,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views are written without the port driver, which the model would
+# otherwise count into every arc.
+if {![info exists lva_port_driver] || $lva_port_driver} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -45,11 +45,17 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export TNS_END_PERCENT = 100
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# These options replace the flow's CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so
+# the kit's fanout limit of 8 is repeated here. A buffer distance is left out
+# because, given one, the tree builder replaced the root buffer and the
+# insertion delay grew from 1.3 to 2.1 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 $(PNR_CTS_OPTIONS)
+export PRE_CTS_TCL = $(LVA_ROOT)/flow/clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LVA_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing and finishing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
