@@ -327,14 +327,13 @@ def row_transition():
     # columns up to 17 clamp to (58, 8), from 19 on to (-58, -8), and column 18 holds (57, 7)
     down = [(58, 8), (127, 15), (100, 9)]
     up = [(-58, -8), (-128, -16), (-70, -9)]
-    firsts = [4, 16, 10, 17, 4]
-    lasts = [27, 20, 24, 19, 27]
-    for registers in [(0, 8, 16, 64), (192, 8, 0, 0)]:
+    # each row is edge-band from its first block to block 27, so the matcher and not the luma sets the pace
+    firsts = [4, 16, 10, 4, 16]
+    for registers in [(0, 5, 16, 64), (192, 5, 0, 0)]:
         rows = registers[1]
         vectors = []
         for r in range(rows):
             first = firsts[r % len(firsts)]
-            last = lasts[(r + 1) % len(lasts)]
             for b in range(32):
                 if b <= 17:
                     mvx, mvy = rng.choice(down)
@@ -342,7 +341,7 @@ def row_transition():
                     mvx, mvy = (57, 7)
                 else:
                     mvx, mvy = rng.choice(up)
-                vectors.append((mvx, mvy, int(b in (first, last))))
+                vectors.append((mvx, mvy, int(first <= b <= 27)))
         previous = [random_line(rng) for _ in range(8 * rows)]
         following = [random_line(rng) for _ in range(8 * rows)]
         case.add_strip(registers, vectors, previous, following)

@@ -738,6 +738,15 @@ module lva_tb;
                      window - longint'(records_seen)));
     if (full_rate && !all_edge_band)
       $display("note: case %s has active blocks that are not edge-band, so no rate is promised", name);
+
+    // luma with gaps but enough on average, and the matcher the bottleneck
+    if (!full_rate && throughput && records_seen > 0 && window != longint'(records_seen))
+      fail($sformatf("%0d stall cycles at the east port in a run whose luma keeps ahead of the matcher",
+                     window - longint'(records_seen)));
+
+    // records of one block follow each other while out_ready stays high
+    if (sink == SinkAlways && block_stall_cycles != 0)
+      fail($sformatf("%0d stall cycles inside blocks with out_ready high", block_stall_cycles));
   endtask
 
   // core reset alone in mid-strip, with a register write in flight
