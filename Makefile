@@ -39,6 +39,7 @@ LAYOUT_ENV = LVA_ROOT=$(ROOT) RESULTS=$(RESULTS) FLOW_DIR=$(FLOW_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) LOOP_REGISTERS='$(LOOP_REGISTERS)'
 LOGS := $(ROOT)/$(FLOW_DIR)/logs/ihp-sg13g2/$(DESIGN_TOP)/base
 REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
+FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
 .PHONY: synth floorplan place check-floorplan cts grt route gds views image signoff clean-flow
@@ -94,6 +95,7 @@ grt:
 # detailed route and fill cells, once the global route has no overflow and
 # nearly meets setup
 route:
+	test $(RESULTS)/5_1_grt.odb -nt $(RESULTS)/4_cts.odb || { echo "make route: the global route is older than the clock tree, run make grt" >&2; exit 1; }
 	python3 flow/route_summary.py --stage grt --logs $(LOGS) --reports $(REPORTS) > /dev/null
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	$(FLOW) route
@@ -102,13 +104,16 @@ route:
 # extraction, final DEF, netlist and the merged GDS
 gds:
 	$(FLOW) clean_finish finish
-	cp -p $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(FLOW_DIR)/
+	mkdir -p $(FINAL)
+	cp -p $(RESULTS)/6_final.def $(FINAL)/$(DESIGN_TOP).def
+	cp -p $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN_TOP).gds
+	cp -p $(RESULTS)/6_final.v $(FINAL)/$(DESIGN_TOP).v
 	CORNERS='slow fast' $(LAYOUT_ENV) $(PNR_SCRIPT) flow/report_route.tcl 2>&1 | tee $(FLOW_DIR)/report_route.log
 
 # picture of the routed design
 image:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=$(FLOW_DIR) \
-	openroad -exit -no_splash flow/route_image.tcl > $(FLOW_DIR)/route_image.log 2>&1
+	DEF=$(FINAL)/$(DESIGN_TOP).def openroad -exit -no_splash flow/route_image.tcl > $(FLOW_DIR)/route_image.log 2>&1
 
 # hand-off views, one timing view a session
 views:
@@ -117,8 +122,7 @@ views:
 		CORNERS=$$corner HANDOFF=$(HANDOFF) $(LAYOUT_ENV) $(PNR_SCRIPT) flow/write_views.tcl \
 			> $(FLOW_DIR)/write_views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp -p $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN_TOP).gds
-	cp -p $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN_TOP).v
+	cp -p $(FINAL)/$(DESIGN_TOP).gds $(FINAL)/$(DESIGN_TOP).v $(HANDOFF)/
 	cp -p $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN_TOP).spef
 	cp -p $(FLOW_DIR)/lva_func.sdc $(HANDOFF)/$(DESIGN_TOP).sdc
 	ls -l $(HANDOFF)

@@ -47,8 +47,7 @@ export TNS_END_PERCENT = 100
 # clock tree
 # These options replace the flow's CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so
 # the kit's fanout limit of 8 is repeated here. A buffer distance is left out
-# because, given one, the tree builder replaced the root buffer and the
-# insertion delay grew from 1.3 to 2.1 ns.
+# because, given one, the tree builder replaced the root buffer.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 $(PNR_CTS_OPTIONS)
 export PRE_CTS_TCL = $(LVA_ROOT)/flow/clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

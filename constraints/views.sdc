@@ -1,0 +1,2 @@
+set lva_port_driver 0
+source constraints/func.sdc
