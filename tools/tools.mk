@@ -7,8 +7,8 @@ LAYPNR ?= /usr/local/bin/laypnr
 PNR_EXE := $(LAYPNR)
 PNR_SCRIPT = $(LAYPNR) -exit -no_splash -threads $(NUM_CORES)
 
-# laypnr's tree builder spends skew on setup slack unless -max_skew bounds it
-# (0.85 ns on the stand-in netlist), and a skew bound is its own option.
+# laypnr's tree builder spends skew on setup slack unless -max_skew bounds it,
+# and the bound is an option of its own.
 PNR_CTS_OPTIONS := -max_skew 0.15
 
 # synthesis at the slow corner, with its stages kept for the equivalence check
