@@ -70,6 +70,8 @@ place: floorplan
 	LOOP_REGISTERS='$(LOOP_REGISTERS)' RESULTS=$(RESULTS) FLOW_DIR=$(FLOW_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	$(PNR_SCRIPT) flow/report_place.tcl 2>&1 | tee $(FLOW_DIR)/report_place.log
+	RESULTS=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	$(PNR_SCRIPT) flow/check_place.tcl 2>&1 | tee $(FLOW_DIR)/check_place.log
 	RESULTS=$(RESULTS) FLOW_DIR=$(FLOW_DIR) $(PNR_SCRIPT) flow/write_floorplan_def.tcl > $(FLOW_DIR)/write_floorplan_def.log 2>&1
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=$(FLOW_DIR) \
 	openroad -exit -no_splash flow/place_image.tcl > $(FLOW_DIR)/place_image.log 2>&1
