@@ -61,11 +61,11 @@ module line_buffer #(
   logic [6:0]  free_word;
   logic        hold_valid;
   logic [11:0] hold_line;
-  logic        write_request [2];
-  logic [1:0]  write_sram [2];
-  logic [8:0]  write_address [2];
-  logic [31:0] write_data [2];
-  logic        write_grant [2];
+  logic [1:0]  write_request [2];
+  logic [3:0]  write_sram [2];
+  logic [17:0] write_address [2];
+  logic [63:0] write_data [2];
+  logic [1:0]  write_grant [2];
   logic [17:0] commit_pointer [2];
 
   // reads
@@ -200,12 +200,13 @@ module line_buffer #(
     .tag_next_shift    (tag_next_shift)
   );
 
-  // SRAM ports: reads first, a buffered write takes an SRAM that no read uses
+  // SRAM ports: reads first, buffered writes take SRAMs that no read uses
   always_comb begin
     for (int frame = 0; frame < 2; frame++) begin
       logic [3:0] busy;
       busy = {1'b1, read_enable[frame]};
-      write_grant[frame] = write_request[frame] && !busy[write_sram[frame]];
+      write_grant[frame][0] = write_request[frame][0] && !busy[write_sram[frame][1:0]];
+      write_grant[frame][1] = write_grant[frame][0] && write_request[frame][1] && !busy[write_sram[frame][3:2]];
     end
   end
 
@@ -223,17 +224,23 @@ module line_buffer #(
     end else begin
       for (int frame = 0; frame < 2; frame++) begin
         for (int x = 0; x < 3; x++) begin
-          logic writing;
-          writing = write_grant[frame] && (write_sram[frame] == 2'(x));
-          sram_enable[frame][x] <= read_enable[frame][x] || writing;
-          sram_write[frame][x]  <= writing;
+          logic first;
+          logic second;
+          first  = write_grant[frame][0] && (write_sram[frame][1:0] == 2'(x));
+          second = write_grant[frame][1] && (write_sram[frame][3:2] == 2'(x));
+          sram_enable[frame][x] <= read_enable[frame][x] || first || second;
+          sram_write[frame][x]  <= first || second;
           if (read_enable[frame][x]) begin
             sram_address[frame][x] <= read_address[frame][9*x +: 9];
-          end else if (writing) begin
-            sram_address[frame][x] <= write_address[frame];
+          end else if (first) begin
+            sram_address[frame][x] <= write_address[frame][8:0];
+          end else if (second) begin
+            sram_address[frame][x] <= write_address[frame][17:9];
           end
-          if (writing) begin
-            sram_data[frame][x] <= write_data[frame];
+          if (first) begin
+            sram_data[frame][x] <= write_data[frame][31:0];
+          end else if (second) begin
+            sram_data[frame][x] <= write_data[frame][63:32];
           end
           sram_reading[frame][x] <= read_enable[frame][x];
         end

@@ -16,11 +16,11 @@ module luma_writer (
   input  logic        hold_valid,
   input  logic [11:0] hold_line,
 
-  output logic        write_request,
-  output logic [1:0]  write_sram,
-  output logic [8:0]  write_address,
-  output logic [31:0] write_data,
-  input  logic        write_grant,
+  output logic [1:0]  write_request,
+  output logic [3:0]  write_sram,
+  output logic [17:0] write_address,
+  output logic [63:0] write_data,
+  input  logic [1:0]  write_grant,
 
   output logic [17:0] commit_pointer
 );
@@ -38,14 +38,16 @@ module luma_writer (
   logic [1:0]  read_pointer;
   logic [2:0]  count;
   logic        push;
-  logic        pop;
+  logic [1:0]  pop;
 
   logic [11:0] line;
   logic [5:0]  word;
-  logic [11:0] following_line;
-  logic        released_now;
-  logic        released_next;
-  logic        permitted;
+  logic [17:0] one_ahead;
+  logic [17:0] two_ahead;
+  logic [1:0]  head_sram;
+  logic [8:0]  head_address;
+  logic [3:0]  released;
+  logic [1:0]  permitted;
 
   // input capture at the edge
   assign accept = in_valid && in_ready;
@@ -55,8 +57,10 @@ module luma_writer (
       capture_valid <= 1'b0;
       capture_data  <= '0;
     end else begin
+      // data is taken whenever ready, which keeps the valid input off the 32 enables; it is used
+      // only in the cycle after an accept
       capture_valid <= accept;
-      if (accept) begin
+      if (in_ready) begin
         capture_data <= in_data;
       end
     end
@@ -85,19 +89,20 @@ module luma_writer (
     end
   end
 
-  // ready counts the word in capture and the one accepted now, and ignores this cycle's write
+  // ready counts the word in capture, the one accepted now and this cycle's writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
       in_ready <= (strip_start || (strip_open && !(accept && last_word)))
-                  && ({1'b0, count} + {3'b000, capture_valid} + {3'b000, accept} <= 4'd3);
+                  && ({1'b0, count} + {3'b000, capture_valid} + {3'b000, accept} <= 4'd3 + {2'b00, pop});
     end
   end
 
-  // write buffer
+  // write buffer; the oldest two words lie in different SRAMs and may be written together, the
+  // second only with the first, so that words are committed in order
   assign push = capture_valid;
-  assign pop  = write_grant;
+  assign pop  = {1'b0, write_grant[0]} + {1'b0, write_grant[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,10 +113,8 @@ module luma_writer (
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      count <= count + {2'b00, push} - {2'b00, pop};
+      read_pointer <= read_pointer + pop;
+      count        <= count + {2'b00, push} - {1'b0, pop};
     end
   end
 
@@ -125,60 +128,78 @@ module luma_writer (
     end
   end
 
-  // commit pointer and SRAM position of the oldest buffered word
+  // commit pointer and SRAM position of the oldest buffered word; both steps are formed ahead of
+  // the grant, which arrives late
+  always_comb begin
+    one_ahead = {line, word} + 18'd1;
+    two_ahead = {line, word} + 18'd2;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line          <= '0;
-      word          <= '0;
-      write_sram    <= '0;
-      write_address <= '0;
-    end else if (pop) begin
-      word <= word + 6'd1;
-      if (word == 6'd63) begin
-        line <= line + 12'd1;
-      end
-      if (write_sram == 2'd2) begin
-        write_sram    <= 2'd0;
-        write_address <= write_address + 9'd1;
-      end else begin
-        write_sram <= write_sram + 2'd1;
-      end
+      line         <= '0;
+      word         <= '0;
+      head_sram    <= '0;
+      head_address <= '0;
+    end else if (write_grant[1]) begin
+      {line, word} <= two_ahead;
+      head_sram    <= (head_sram == 2'd0) ? 2'd2 : head_sram - 2'd1;
+      head_address <= (head_sram == 2'd0) ? head_address : head_address + 9'd1;
+    end else if (write_grant[0]) begin
+      {line, word} <= one_ahead;
+      head_sram    <= (head_sram == 2'd2) ? 2'd0 : head_sram + 2'd1;
+      head_address <= (head_sram == 2'd2) ? head_address + 9'd1 : head_address;
     end
   end
 
   assign commit_pointer = {line, word};
 
-  // slot release test on the line that a word replaces, for the oldest buffered word and the one
-  // after it, registered so that the SRAM grant does not wait for the compares
-  function automatic logic releases(input logic [11:0] test_line, input logic [5:0] test_word,
-                                    input logic [11:0] free_limit, input logic [11:0] partial_limit,
-                                    input logic [6:0] word_limit, input logic hold_on,
-                                    input logic [11:0] hold_limit);
-    logic [11:0]        replaced;
-    logic signed [11:0] free_difference;
-    logic signed [11:0] partial_difference;
-    logic signed [11:0] hold_difference;
-    replaced           = test_line - 12'd24;
-    free_difference    = replaced - free_limit;
-    partial_difference = replaced - partial_limit;
-    hold_difference    = replaced - hold_limit;
-    return ((free_difference < 0) || ((partial_difference < 0) && ({1'b0, test_word} < word_limit)))
-           && (!hold_on || (hold_difference < 0));
+  // slot release test on the line that a word replaces, for the next four words, registered so
+  // that the SRAM grant does not wait for the compares. A word of line L replaces line L - 24,
+  // which is released when it lies below a limit, that is when L - limit, taken modulo the line
+  // count, is below 24 (or in the lower half of the range, when the limit has gone past it).
+  function automatic logic below(input logic [11:0] distance, input logic next_line);
+    logic [11:0] shifted;
+    shifted = distance + {11'd0, next_line};
+    return (shifted < 12'd24) || (shifted >= 12'd2072);
   endfunction
 
-  assign following_line = (word == 6'd63) ? line + 12'd1 : line;
-  assign released_now   = releases(line, word, free_line, partial_line, free_word, hold_valid, hold_line);
-  assign released_next  = releases(following_line, word + 6'd1, free_line, partial_line, free_word, hold_valid, hold_line);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      permitted <= 1'b0;
-    end else begin
-      permitted <= pop ? released_next : released_now;
+  always_comb begin
+    logic [11:0] free_distance;
+    logic [11:0] partial_distance;
+    logic [11:0] hold_distance;
+    free_distance    = line - free_line;
+    partial_distance = line - partial_line;
+    hold_distance    = line - hold_line;
+    for (int ahead = 0; ahead < 4; ahead++) begin
+      logic [6:0] position;
+      position = {1'b0, word} + 7'(ahead);
+      released[ahead] = (below(free_distance, position[6])
+                         || (below(partial_distance, position[6]) && ({1'b0, position[5:0]} < free_word)))
+                        && (!hold_valid || below(hold_distance, position[6]));
     end
   end
 
-  assign write_request = (count != 3'd0) && permitted;
-  assign write_data    = buffer[read_pointer];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      permitted <= '0;
+    end else begin
+      case (pop)
+        2'd1:    permitted <= released[2:1];
+        2'd2:    permitted <= released[3:2];
+        default: permitted <= released[1:0];
+      endcase
+    end
+  end
+
+  // the two oldest words
+  assign write_request[0] = (count != 3'd0) && permitted[0];
+  assign write_request[1] = (count >= 3'd2) && permitted[1];
+  assign write_sram[1:0]  = head_sram;
+  assign write_sram[3:2]  = (head_sram == 2'd2) ? 2'd0 : head_sram + 2'd1;
+  assign write_address[8:0]  = head_address;
+  assign write_address[17:9] = (head_sram == 2'd2) ? head_address + 9'd1 : head_address;
+  assign write_data[31:0]  = buffer[read_pointer];
+  assign write_data[63:32] = buffer[read_pointer + 2'd1];
 
 endmodule

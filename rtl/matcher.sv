@@ -43,8 +43,8 @@ module matcher #(
   logic [2:0]   column;
   logic [3:0]   preload_count;
   logic [1:0]   staging_ready;
-  logic [1:0]   fraction_x;
-  logic [1:0]   fraction_y;
+  logic [3:0]   fraction_x [2][2];
+  logic         fraction_y [2][2];
   logic         pixel_ready;
   logic         end_of_block;
   logic         tap_now;
@@ -57,7 +57,7 @@ module matcher #(
   logic [SAMPLE_BITS-1:0] samples [2][2];
   logic [SAMPLE_BITS-1:0] sample_stage [2][2];
   logic                   sample_clock [2];
-  logic [2:0]             valid_stage;
+  logic [3:0]             valid_stage;
 
   window_loader u_prev_loader (
     .clk          (clk),
@@ -94,7 +94,16 @@ module matcher #(
   assign shift_now      = advance && block_active && (band_row != 3'd7) && (staging_ready == 2'b11)
                           && ((pixel_ready && (column == 3'd7)) || (band_row != row_index));
   assign preload_landed = line_write[0] && !load_staging;
-  assign last_column    = block_active && (column == 3'd7);
+
+  // the last column flag leaves from a register, as it reaches the read scheduler's choice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_column <= 1'b0;
+    end else begin
+      last_column <= (load_now || (block_active && !(tap_now && end_of_block)))
+                     && ((tap_now ? column + 3'd1 : column) == 3'd7);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,8 +114,12 @@ module matcher #(
       band_block    <= 1'b0;
       preload_count <= '0;
       staging_ready <= '0;
-      fraction_x    <= '0;
-      fraction_y    <= '0;
+      for (int layer = 0; layer < 2; layer++) begin
+        for (int frame = 0; frame < 2; frame++) begin
+          fraction_x[layer][frame] <= '0;
+          fraction_y[layer][frame] <= 1'b0;
+        end
+      end
     end else begin
       if (tap_now) begin
         column <= column + 3'd1;
@@ -121,8 +134,14 @@ module matcher #(
         band_row      <= '0;
         band_block    <= ~band_block;
         preload_count <= '0;
-        fraction_x    <= next_fx;
-        fraction_y    <= next_fy;
+        // copies of the halves for each window, and of the horizontal one for each window row, as
+        // they select every tap
+        for (int layer = 0; layer < 2; layer++) begin
+          for (int frame = 0; frame < 2; frame++) begin
+            fraction_x[layer][frame] <= {4{next_fx[layer]}};
+            fraction_y[layer][frame] <= next_fy[layer];
+          end
+        end
       end else begin
         if (tap_now && end_of_block) begin
           block_active <= 1'b0;
@@ -167,14 +186,16 @@ module matcher #(
       interpolator #(
         .W (W)
       ) u_interpolator (
+        .clk        (sample_clock[layer]),
+        .rst_n      (rst_n),
         .taps       (taps[layer][frame]),
-        .fraction_x (fraction_x[layer]),
-        .fraction_y (fraction_y[layer]),
+        .fraction_x (fraction_x[layer][frame]),
+        .fraction_y (fraction_y[layer][frame]),
         .samples    (samples[layer][frame])
       );
     end
 
-    // interpolated samples
+    // pair and sample stages
     clock_gate u_sample_gate (
       .clk         (clk),
       .enable      (advance),
@@ -223,14 +244,14 @@ module matcher #(
     .sad          (sad1)
   );
 
-  // valid bits of the four pipeline stages
+  // valid bits of the five pipeline stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage <= '0;
       sad_valid   <= 1'b0;
     end else if (advance) begin
-      valid_stage <= {valid_stage[1:0], pixel_ready};
-      sad_valid   <= valid_stage[2];
+      valid_stage <= {valid_stage[2:0], pixel_ready};
+      sad_valid   <= valid_stage[3];
     end
   end
 

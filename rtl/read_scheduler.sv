@@ -92,14 +92,19 @@ module read_scheduler #(
   logic [11:0] line        [2][2][2];
   logic [4:0]  line_slot   [2][2][2];
   logic [8:0]  address     [2][2][2];
+  logic [8:0]  address_next [2][2][2];
   logic [1:0]  base        [2][2][2];
   logic [7:0]  start_column [2][2][2];
   logic [1:0]  shift       [2][2][2];
   logic [5:0]  last_word   [2][2][2];
+  logic        four_words  [2][2][2];
   logic        five_words  [2][2][2];
   logic [4:0]  word_third  [2][2][2];
   logic [1:0]  word_rest   [2][2][2];
-  logic        available   [2][2];
+  logic [11:0] last_line   [2][2][2];
+  logic        complete    [2];
+  logic        started;
+  logic [11:0] row_reach   [2];
 
   // fill values from the held descriptor
   logic        fill;
@@ -113,11 +118,13 @@ module read_scheduler #(
 
   logic        band_block_seen;
   logic        clearing;
+  logic        layer_behind [2];
   logic        current;
   logic        upcoming;
 
   // issue
   logic        eligible [2][2];
+  logic        granted [2][2];
   logic        issue;
   logic        issue_slot;
   logic        issue_layer;
@@ -128,10 +135,13 @@ module read_scheduler #(
   logic [8:0]  pending_address [2];
   logic [1:0]  pending_base [2];
   logic [1:0]  pending_shift [2];
+  logic        pending_four [2];
   logic        pending_five [2];
   logic [8:0]  issue_address [2];
+  logic [8:0]  issue_address_next [2];
   logic [1:0]  issue_base [2];
   logic [1:0]  issue_shift [2];
+  logic        issue_four [2];
   logic        issue_five [2];
   logic [3:0]  issue_index;
 
@@ -142,6 +152,7 @@ module read_scheduler #(
   logic        progress_first;
   logic        progress_last;
   logic [4:0]  progress_col;
+  logic        stream_last;
 
   assign current  = band_block;
   assign upcoming = ~band_block;
@@ -173,7 +184,7 @@ module read_scheduler #(
 
   // descriptor intake
   assign desc_ready = !held_valid && (queue_count != 3'd0);
-  assign fill       = held_valid && !held_row_end && !filled[upcoming] && !clearing;
+  assign fill       = held_valid && !held_row_end && (!filled[upcoming] || clearing);
   assign fill_slot  = upcoming;
   assign queue_pop  = held_valid && held_row_end && (held_row == head_rows - 8'd1);
   assign held_take  = fill || (held_valid && held_row_end);
@@ -285,10 +296,12 @@ module read_scheduler #(
             offset[s][layer][frame]       <= '0;
             line[s][layer][frame]         <= '0;
             line_slot[s][layer][frame]    <= '0;
+            last_line[s][layer][frame]    <= '0;
             address[s][layer][frame]      <= '0;
             base[s][layer][frame]         <= '0;
             shift[s][layer][frame]        <= '0;
             last_word[s][layer][frame]    <= '0;
+            four_words[s][layer][frame]   <= 1'b0;
             five_words[s][layer][frame]   <= 1'b0;
             word_third[s][layer][frame]   <= '0;
             word_rest[s][layer][frame]    <= '0;
@@ -327,11 +340,15 @@ module read_scheduler #(
             for (int frame = 0; frame < 2; frame++) begin
               logic [5:0] word;
               logic [4:0] slot_third;
+              logic       fourth;
               logic       fifth;
+              logic signed [5:0] reach;
               word         = start_column[s][layer][frame][7:2];
               slot_third   = third_of({1'b0, line_slot[s][layer][frame]});
+              fourth       = {2'b00, start_column[s][layer][frame][1:0]} + 4'(W) + {3'b000, fraction_x[s][layer]} > 4'd5;
               fifth        = {2'b00, start_column[s][layer][frame][1:0]} + 4'(W) + {3'b000, fraction_x[s][layer]} > 4'd9;
               shift[s][layer][frame]      <= start_column[s][layer][frame][1:0];
+              four_words[s][layer][frame] <= fourth;
               five_words[s][layer][frame] <= fifth;
               if (fifth) begin
                 last_word[s][layer][frame] <= (word >= 6'd60) ? 6'd63 : word + 6'd4;
@@ -339,6 +356,14 @@ module read_scheduler #(
                 last_word[s][layer][frame] <= (word >= 6'd61) ? 6'd63 : word + 6'd3;
               end
               word_third[s][layer][frame] <= third_of(word);
+
+              // last line read: index 10 with a vertical half, else index 9
+              reach = $signed({offset[s][layer][frame][4], offset[s][layer][frame]}) + 6'sd9
+                      + $signed({5'd0, fraction_y[s][layer]});
+              if (last_row[s] && (reach > 6'sd7)) begin
+                reach = 6'sd7;
+              end
+              last_line[s][layer][frame] <= row_line[s] + {6'd0, reach};
               word_rest[s][layer][frame]  <= 2'(word - 6'd3 * {1'b0, third_of(word)});
               address[s][layer][frame]    <= 9'd21 * {4'd0, line_slot[s][layer][frame]} + {4'd0, slot_third};
               base[s][layer][frame]       <= 2'(line_slot[s][layer][frame] - 5'd3 * slot_third);
@@ -391,22 +416,52 @@ module read_scheduler #(
     end
   end
 
-  // a line is ready once the writer has committed its last needed word
+  // A block is complete once both writers have committed the last word of its last line in every
+  // window, so that no read of the block waits for luma; last_word is valid from preparation 1 on.
+  // The first block after a reset waits for every line that its block row can read, because at
+  // full input rate the writers could not otherwise get far enough ahead of the blocks after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      started <= 1'b0;
       for (int s = 0; s < 2; s++) begin
-        for (int layer = 0; layer < 2; layer++) begin
-          available[s][layer] <= 1'b0;
-        end
+        complete[s]  <= 1'b0;
+        row_reach[s] <= '0;
       end
     end else begin
+      if (clearing) begin
+        started <= 1'b1;
+      end
       for (int s = 0; s < 2; s++) begin
+        logic committed;
+        row_reach[s] <= last_row[s] ? row_line[s] + 12'd8 : row_line[s] + 12'd13;
+        committed = 1'b1;
         for (int layer = 0; layer < 2; layer++) begin
           logic signed [17:0] prev_margin;
           logic signed [17:0] next_margin;
-          prev_margin = prev_commit - {line[s][layer][0], last_word[s][layer][0]} - 18'd1;
-          next_margin = next_commit - {line[s][layer][1], last_word[s][layer][1]} - 18'd1;
-          available[s][layer] <= (prev_margin >= 0) && (next_margin >= 0);
+          if (started) begin
+            prev_margin = prev_commit - {last_line[s][layer][0], last_word[s][layer][0]} - 18'd1;
+            next_margin = next_commit - {last_line[s][layer][1], last_word[s][layer][1]} - 18'd1;
+          end else begin
+            prev_margin = prev_commit - {row_reach[s], 6'd0};
+            next_margin = next_commit - {row_reach[s], 6'd0};
+          end
+          committed   = committed && (prev_margin >= 0) && (next_margin >= 0);
+        end
+        if (fill && (fill_slot == s[0])) begin
+          complete[s] <= 1'b0;
+        end else begin
+          complete[s] <= (preparation[s] != 2'd0) && committed;
+        end
+      end
+    end
+  end
+
+  // the following address of every window, formed ahead of the choice
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int layer = 0; layer < 2; layer++) begin
+        for (int frame = 0; frame < 2; frame++) begin
+          address_next[s][layer][frame] = address[s][layer][frame] + 9'd1;
         end
       end
     end
@@ -424,7 +479,7 @@ module read_scheduler #(
           // no preload starts in the last pixel column, so the staging read of the next row finds the port free
           ready_to_load = (line_index[s][layer] <= 4'd3) && !last_column && !clearing;
         end
-        eligible[s][layer] = filled[s] && (preparation[s] == 2'd2) && available[s][layer] && ready_to_load && !pending_tail;
+        eligible[s][layer] = filled[s] && (preparation[s] == 2'd2) && complete[s] && ready_to_load && !pending_tail;
       end
     end
 
@@ -437,22 +492,68 @@ module read_scheduler #(
     end else if (eligible[current][1]) begin
       issue_slot  = current;
       issue_layer = 1'b1;
-    end else if (eligible[upcoming][0]) begin
+    end else if (eligible[upcoming][layer_behind[upcoming]]) begin
       issue_slot  = upcoming;
-      issue_layer = 1'b0;
-    end else if (eligible[upcoming][1]) begin
+      issue_layer = layer_behind[upcoming];
+    end else if (eligible[upcoming][!layer_behind[upcoming]]) begin
       issue_slot  = upcoming;
-      issue_layer = 1'b1;
+      issue_layer = !layer_behind[upcoming];
     end else begin
       issue = 1'b0;
     end
 
-    issue_index = line_index[issue_slot][issue_layer];
+    // the chosen window's fields by one-hot selects, to keep the fan-out of each select small
+    for (int s = 0; s < 2; s++) begin
+      logic first_choice;
+      logic second_choice;
+      first_choice  = !eligible[current][0] && !eligible[current][1] && eligible[s][layer_behind[s]];
+      second_choice = !eligible[current][0] && !eligible[current][1] && !eligible[s][layer_behind[s]]
+                      && eligible[s][!layer_behind[s]];
+      if (s[0] == current) begin
+        granted[s][0] = eligible[s][0];
+        granted[s][1] = !eligible[s][0] && eligible[s][1];
+      end else begin
+        granted[s][0] = layer_behind[s] ? second_choice : first_choice;
+        granted[s][1] = layer_behind[s] ? first_choice : second_choice;
+      end
+    end
+
+    issue_index = '0;
     for (int frame = 0; frame < 2; frame++) begin
-      issue_address[frame] = address[issue_slot][issue_layer][frame];
-      issue_base[frame]    = base[issue_slot][issue_layer][frame];
-      issue_shift[frame]   = shift[issue_slot][issue_layer][frame];
-      issue_five[frame]    = five_words[issue_slot][issue_layer][frame];
+      issue_address[frame]      = '0;
+      issue_address_next[frame] = '0;
+      issue_base[frame]         = '0;
+      issue_shift[frame]        = '0;
+      issue_four[frame]         = 1'b0;
+      issue_five[frame]         = 1'b0;
+    end
+    for (int s = 0; s < 2; s++) begin
+      for (int layer = 0; layer < 2; layer++) begin
+        issue_index = issue_index | ({4{granted[s][layer]}} & line_index[s][layer]);
+        for (int frame = 0; frame < 2; frame++) begin
+          issue_address[frame]      = issue_address[frame] | ({9{granted[s][layer]}} & address[s][layer][frame]);
+          issue_address_next[frame] = issue_address_next[frame]
+                                      | ({9{granted[s][layer]}} & address_next[s][layer][frame]);
+          issue_base[frame]         = issue_base[frame] | ({2{granted[s][layer]}} & base[s][layer][frame]);
+          issue_shift[frame]        = issue_shift[frame] | ({2{granted[s][layer]}} & shift[s][layer][frame]);
+          issue_four[frame]         = issue_four[frame] | (granted[s][layer] & four_words[s][layer][frame]);
+          issue_five[frame]         = issue_five[frame] | (granted[s][layer] & five_words[s][layer][frame]);
+        end
+      end
+    end
+  end
+
+  // preloads alternate between the layers, so that the lowest line of the block, which the writers
+  // wait for, is passed early
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        layer_behind[s] <= 1'b0;
+      end
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        layer_behind[s] <= line_index[s][1] < line_index[s][0];
+      end
     end
   end
 
@@ -467,6 +568,7 @@ module read_scheduler #(
         pending_address[frame] <= '0;
         pending_base[frame]    <= '0;
         pending_shift[frame]   <= '0;
+        pending_four[frame]    <= 1'b0;
         pending_five[frame]    <= 1'b0;
       end
     end else begin
@@ -479,14 +581,16 @@ module read_scheduler #(
           pending_address[frame] <= issue_address[frame];
           pending_base[frame]    <= issue_base[frame];
           pending_shift[frame]   <= issue_shift[frame];
+          pending_four[frame]    <= issue_four[frame];
           pending_five[frame]    <= issue_five[frame];
         end
       end
     end
   end
 
-  // SRAM read requests; SRAM x holds word w of the line where x = (base + w) mod 3, and word 4 is
-  // read only where the window reaches into it, which never happens below W = 7
+  // SRAM read requests; SRAM x holds word w of the line where x = (base + w) mod 3. Words 3 and 4
+  // are read only where the window reaches into them (word 4 never below W = 7). The tail cycle is
+  // kept for the load tags in any case, and an SRAM that it leaves idle takes a buffered write.
   always_comb begin
     logic [2:0]  enable [2];
     logic [26:0] addresses [2];
@@ -495,12 +599,12 @@ module read_scheduler #(
       addresses[frame] = '0;
       for (int x = 0; x < 3; x++) begin
         if (pending_tail) begin
-          enable[frame][x] = (2'(x) == pending_base[frame])
+          enable[frame][x] = (pending_four[frame] && (2'(x) == pending_base[frame]))
                              || (pending_five[frame] && (2'(x) == ((pending_base[frame] == 2'd2) ? 2'd0 : pending_base[frame] + 2'd1)));
           addresses[frame][9*x +: 9] = pending_address[frame] + 9'd1 + {8'd0, 2'(x) < pending_base[frame]};
         end else if (issue) begin
           enable[frame][x] = 1'b1;
-          addresses[frame][9*x +: 9] = issue_address[frame] + {8'd0, 2'(x) < issue_base[frame]};
+          addresses[frame][9*x +: 9] = (2'(x) < issue_base[frame]) ? issue_address_next[frame] : issue_address[frame];
         end
       end
     end
@@ -523,8 +627,10 @@ module read_scheduler #(
   assign next_fx = {fraction_x[upcoming][1], fraction_x[upcoming][0]};
   assign next_fy = {fraction_y[upcoming][1], fraction_y[upcoming][0]};
 
-  // release point for the writers: the lowest line that the block in the band still has to load,
-  // and the row position of the oldest block behind it
+  // release point for the writers: the lowest line that a block in either slot still has to load,
+  // and the position of the next block to be filled. The upcoming block stands in for that position
+  // until its own lines are in the hold, two cycles after the fill, so that no word that it needs is
+  // released in between.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
@@ -533,36 +639,61 @@ module read_scheduler #(
       end
     end else begin
       for (int s = 0; s < 2; s++) begin
-        logic               open [2];
-        logic [11:0]        lowest [2];
-        logic signed [11:0] difference;
-        for (int layer = 0; layer < 2; layer++) begin
-          difference    = line[s][layer][1] - line[s][layer][0];
-          open[layer]   = filled[s] && (line_index[s][layer] <= 4'd10);
-          lowest[layer] = (difference < 0) ? line[s][layer][1] : line[s][layer][0];
+        logic        open [4];
+        logic [11:0] candidate [4];
+        logic        lowest [4];
+        for (int index = 0; index < 4; index++) begin
+          open[index]      = filled[s] && (line_index[s][index / 2] <= 4'd10);
+          candidate[index] = line[s][index / 2][index % 2];
         end
-        difference   = lowest[1] - lowest[0];
-        slot_open[s] <= open[0] || open[1];
-        if (open[0] && (!open[1] || (difference >= 0))) begin
-          slot_lowest[s] <= lowest[0];
-        end else begin
-          slot_lowest[s] <= lowest[1];
+
+        // every pair compared at once; ties go to the lower index
+        for (int index = 0; index < 4; index++) begin
+          lowest[index] = open[index];
+          for (int other = 0; other < 4; other++) begin
+            logic signed [11:0] difference;
+            difference = candidate[other] - candidate[index];
+            if (other < index) begin
+              lowest[index] = lowest[index] && !(open[other] && (difference <= 0));
+            end else if (other > index) begin
+              lowest[index] = lowest[index] && !(open[other] && (difference < 0));
+            end
+          end
         end
+
+        slot_open[s]   <= open[0] || open[2];
+        slot_lowest[s] <= ({12{lowest[0]}} & candidate[0]) | ({12{lowest[1]}} & candidate[1])
+                          | ({12{lowest[2]}} & candidate[2]) | ({12{lowest[3]}} & candidate[3]);
       end
     end
   end
 
+  // The slot flag is taken a cycle late, to keep the matcher's register off this path. It differs
+  // only in the clearing cycle, in which both slots are past preparation and give the stream.
   always_comb begin
-    if (filled[upcoming]) begin
-      progress_line  = row_line[upcoming];
-      progress_first = first_row[upcoming];
-      progress_last  = last_row[upcoming];
-      progress_col   = block_col[upcoming];
+    logic settled;
+    settled = !band_block_seen;
+    if (filled[settled] && (preparation[settled] != 2'd2)) begin
+      progress_line  = row_line[settled];
+      progress_first = first_row[settled];
+      progress_last  = last_row[settled];
+      progress_col   = block_col[settled];
     end else begin
       progress_line  = stream_line;
       progress_first = stream_row == 8'd0;
-      progress_last  = (queue_count != 3'd0) && (stream_row == head_rows - 8'd1);
+      progress_last  = stream_last;
       progress_col   = stream_col;
+    end
+  end
+
+  // The stream's last-row flag is registered, which holds back the last row's release by a cycle.
+  // It is early only after the last row end, at column 0 of the next strip, where the row rule
+  // releases no word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_last <= 1'b0;
+    end else begin
+      stream_last <= (queue_count != 3'd0) && (stream_row == head_rows - 8'd1);
     end
   end
 
@@ -574,11 +705,24 @@ module read_scheduler #(
       hold_valid   <= 1'b0;
       hold_line    <= '0;
     end else begin
-      free_line    <= progress_first ? progress_line : progress_line - 12'd5;
+      logic signed [11:0] difference;
+      difference   = slot_lowest[1] - slot_lowest[0];
       partial_line <= progress_last ? progress_line + 12'd8 : progress_line + 12'd3;
+      if (progress_col >= 5'd28) begin
+        // past block 27 the row is done, so its lines go as far as the next row allows
+        free_line <= progress_last ? progress_line + 12'd8 : progress_line + 12'd3;
+      end else if (progress_first) begin
+        free_line <= progress_line;
+      end else begin
+        free_line <= progress_line - 12'd5;
+      end
       free_word    <= (progress_col >= 5'd4) ? {1'b0, progress_col, 1'b0} - 7'd8 : 7'd0;
-      hold_valid   <= slot_open[current];
-      hold_line    <= slot_lowest[current];
+      hold_valid   <= slot_open[0] || slot_open[1];
+      if (slot_open[0] && (!slot_open[1] || (difference >= 0))) begin
+        hold_line <= slot_lowest[0];
+      end else begin
+        hold_line <= slot_lowest[1];
+      end
     end
   end
 
