@@ -94,6 +94,12 @@ module assigner #(
   logic [SadWidth-1:0] sad1_1;
   logic [1:0]          entry_1;
   logic [5:0]          pixel_1;
+  logic [7:0]          row_1;
+  logic [4:0]          col_1;
+  logic                strip_1;
+
+  // the block's position is looked up as its pair is taken
+  assign address_index = take_entry;
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,12 +108,18 @@ module assigner #(
       sad1_1  <= '0;
       entry_1 <= 2'd0;
       pixel_1 <= 6'd0;
+      row_1   <= 8'd0;
+      col_1   <= 5'd0;
+      strip_1 <= 1'b0;
     end else begin
       valid_1 <= sad_valid;
       sad0_1  <= sad0;
       sad1_1  <= sad1;
       entry_1 <= take_entry;
       pixel_1 <= take_pixel;
+      row_1   <= address_row;
+      col_1   <= address_col;
+      strip_1 <= address_strip;
     end
   end
 
@@ -121,14 +133,26 @@ module assigner #(
   logic [10:0]                 y_2;
   logic [1:0]                  entry_2;
   logic [5:0]                  pixel_2;
-  logic [11:0]                 hysteresis_1;
-  logic [11:0]                 penalty_1;
-  logic [10:0]                 strip_x_1;
+  logic [1:0][CostWidth-1:0]   entry_both;
+  logic [1:0][CostWidth-1:0]   entry_gap;
+  logic [1:0][10:0]            entry_origin;
 
-  assign address_index = entry_1;
-  assign hysteresis_1  = entry_hysteresis[address_strip];
-  assign penalty_1     = entry_penalty[address_strip];
-  assign strip_x_1     = entry_strip_x[address_strip];
+  // The sums that depend on the strip alone are registered for each strip
+  // entry, because the entry select and an adder do not fit in one cycle. A
+  // strip's copy is taken long before its first pixel gets here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_both   <= '0;
+      entry_gap    <= '0;
+      entry_origin <= '0;
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        entry_both[entry]   <= CostWidth'(entry_penalty[entry]) + CostWidth'(entry_hysteresis[entry]);
+        entry_gap[entry]    <= CostWidth'(entry_hysteresis[entry]) - CostWidth'(entry_penalty[entry]);
+        entry_origin[entry] <= entry_strip_x[entry] - 11'd32;
+      end
+    end
+  end
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,10 +169,10 @@ module assigner #(
       valid_2      <= valid_1;
       difference_2 <= CostWidth'(sad0_1) - CostWidth'(sad1_1);
       reverse_2    <= CostWidth'(sad1_1) - CostWidth'(sad0_1);
-      both_2       <= CostWidth'(penalty_1) + CostWidth'(hysteresis_1);
-      gap_2        <= CostWidth'(hysteresis_1) - CostWidth'(penalty_1);
-      x_2          <= strip_x_1 + {3'd0, address_col, pixel_1[2:0]} - 11'd32;
-      y_2          <= {address_row, pixel_1[5:3]};
+      both_2       <= entry_both[strip_1];
+      gap_2        <= entry_gap[strip_1];
+      x_2          <= entry_origin[strip_1] + {3'd0, col_1, pixel_1[2:0]};
+      y_2          <= {row_1, pixel_1[5:3]};
       entry_2      <= entry_1;
       pixel_2      <= pixel_1;
     end
@@ -282,9 +306,11 @@ module assigner #(
     end
   end
 
-  // strip completion: the record count at each strip end is compared with the records sent
+  // Strip completion: the record count at each strip end is compared with the
+  // records sent. The count takes the pop a cycle late to keep out_ready off its adder.
   logic [3:0]      blocks_pushed;
   logic [9:0]      records_sent;
+  logic            record_sent;
   logic [1:0][9:0] marker;
   logic [1:0]      marker_count;
   logic            marker_write;
@@ -303,6 +329,7 @@ module assigner #(
     if (!rst_n) begin
       blocks_pushed <= 4'd0;
       records_sent  <= 10'd0;
+      record_sent   <= 1'b0;
       marker        <= '0;
       marker_count  <= 2'd0;
       marker_write  <= 1'b0;
@@ -312,7 +339,8 @@ module assigner #(
       if (block_push) begin
         blocks_pushed <= blocks_pushed + 4'd1;
       end
-      if (queue_pop) begin
+      record_sent <= queue_pop;
+      if (record_sent) begin
         records_sent <= records_sent + 10'd1;
       end
       if (strip_end_push) begin

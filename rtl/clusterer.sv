@@ -50,12 +50,14 @@ module clusterer (
     ENGINE_COLLECT,
     ENGINE_SEED,
     ENGINE_MEMBER,
+    ENGINE_CLASSIFY,
     ENGINE_TALLY,
     ENGINE_START,
     ENGINE_DIVIDE,
-    ENGINE_OFFSET,
+    ENGINE_DIFFERENCE,
     ENGINE_PRODUCT,
     ENGINE_DOT,
+    ENGINE_DECIDE,
     ENGINE_WRITE
   } engine_state_t;
 
@@ -65,16 +67,16 @@ module clusterer (
     EMIT_ROW_END
   } emit_state_t;
 
-  function automatic logic [7:0] distance(input logic [12:0] a, input logic [12:0] b);
+  function automatic logic [7:0] horizontal_distance(input logic [7:0] a, input logic [7:0] b);
     logic signed [8:0] dx;
+    dx = signed'({a[7], a}) - signed'({b[7], b});
+    return dx[8] ? 8'(-dx) : dx[7:0];
+  endfunction
+
+  function automatic logic [4:0] vertical_distance(input logic [4:0] a, input logic [4:0] b);
     logic signed [5:0] dy;
-    logic [7:0]        ax;
-    logic [4:0]        ay;
-    dx = signed'({a[7], a[7:0]}) - signed'({b[7], b[7:0]});
-    dy = signed'({a[12], a[12:8]}) - signed'({b[12], b[12:8]});
-    ax = dx[8] ? 8'(-dx) : dx[7:0];
-    ay = dy[5] ? 5'(-dy) : dy[4:0];
-    return ax + {3'd0, ay};
+    dy = signed'({a[4], a}) - signed'({b[4], b});
+    return dy[5] ? 5'(-dy) : dy[4:0];
   endfunction
 
   // input
@@ -90,12 +92,27 @@ module clusterer (
   logic             intake_index;
   logic [7:0]       intake_row;
   logic [4:0]       intake_col;
-  logic [7:0]       intake_rows;
+  logic [7:0]       intake_last;
+
+  // Each strip entry's last row is registered, so that no row test has a
+  // subtractor behind the entry select. A strip's copy is loaded several cycles
+  // before its first vector is accepted.
+  logic [1:0][7:0] entry_last_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_last_row <= '0;
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        entry_last_row[entry] <= entry_block_rows[entry] - 8'd1;
+      end
+    end
+  end
 
   assign vec_ready    = intake_active && (input_count != 2'd2);
   assign input_accept = vec_valid && vec_ready;
   assign strip_take   = !intake_active && strip_valid;
-  assign intake_rows  = entry_block_rows[intake_index];
+  assign intake_last  = entry_last_row[intake_index];
 
   // vector capture at the edge
   for (genvar slot = 0; slot < 2; slot++) begin : g_input
@@ -143,7 +160,7 @@ module clusterer (
       end else if (input_accept) begin
         intake_col <= intake_col + 5'd1;
         if (intake_col == 5'd31) begin
-          if (intake_row == intake_rows - 8'd1) begin
+          if (intake_row == intake_last) begin
             intake_row    <= 8'd0;
             intake_active <= 1'b0;
           end else begin
@@ -174,23 +191,29 @@ module clusterer (
   logic             tag_valid_2;
   logic             tag_engine_2;
   logic [3:0]       tag_neighbour_2;
+  logic             tag_seed_3;
+  logic [3:0]       tag_neighbour_3;
+  logic             tag_seed_4;
+  logic [3:0]       tag_neighbour_4;
 
   // writer
 
   logic [7:0]  writer_row;
+  logic [2:0]  writer_slot;
   logic [4:0]  writer_col;
   logic        writer_index;
   logic [3:0]  writer_run;
-  logic [7:0]  writer_rows;
+  logic [7:0]  writer_last;
   logic [13:0] writer_head;
   logic [7:0]  clamped_mvx;
   logic [4:0]  clamped_mvy;
   logic        writer_request;
   logic        writer_grant;
 
-  assign writer_rows    = entry_block_rows[writer_index];
+  assign writer_last    = entry_last_row[writer_index];
+  assign writer_slot    = writer_run[2:0];
   assign writer_head    = input_entry[input_read];
-  assign writer_request = (input_count != 2'd0) && ((writer_col != 5'd0) || !slot_busy[writer_row[2:0]]);
+  assign writer_request = (input_count != 2'd0) && ((writer_col != 5'd0) || !slot_busy[writer_slot]);
   assign input_pop      = writer_grant;
 
   // clamp to -58..58 and -8..8
@@ -221,7 +244,7 @@ module clusterer (
       writer_col <= writer_col + 5'd1;
       if (writer_col == 5'd31) begin
         writer_run <= writer_run + 4'd1;
-        if (writer_row == writer_rows - 8'd1) begin
+        if (writer_row == writer_last) begin
           writer_row   <= 8'd0;
           writer_index <= !writer_index;
         end else begin
@@ -235,7 +258,7 @@ module clusterer (
     if (!rst_n) begin
       edge_map <= '0;
     end else if (writer_grant) begin
-      edge_map[writer_row[2:0]][writer_col] <= writer_head[13];
+      edge_map[writer_slot][writer_col] <= writer_head[13];
     end
   end
 
@@ -246,7 +269,7 @@ module clusterer (
   logic [7:0]        engine_row;
   logic [4:0]        engine_col;
   logic              engine_index;
-  logic [7:0]        engine_rows;
+  logic [7:0]        engine_last;
   logic [2:0]        engine_slot;
   logic              engine_row_ready;
   logic [3:0]        rows_ahead;
@@ -261,6 +284,8 @@ module clusterer (
   logic [8:0][12:0]  neighbour;
   logic [8:0]        neighbour_clk;
   logic [12:0]       arrival;
+  logic [7:0]        arrival_horizontal;
+  logic [4:0]        arrival_vertical;
   logic [7:0]        arrival_distance;
   logic [7:0]        seed_distance;
   logic [3:0]        seed_index;
@@ -272,11 +297,17 @@ module clusterer (
   logic [3:0]        member_held_index;
   logic              member_held_valid;
   logic [12:0]       seed_held;
-  logic [7:0]        member_to_centre;
-  logic [7:0]        member_to_seed;
-  logic              member_in_seed;
   logic signed [1:0] member_col_offset;
   logic signed [1:0] member_row_offset;
+  logic [12:0]       class_vector;
+  logic              class_valid;
+  logic [7:0]        class_centre_x;
+  logic [4:0]        class_centre_y;
+  logic [7:0]        class_seed_x;
+  logic [4:0]        class_seed_y;
+  logic              class_in_seed;
+  logic signed [1:0] class_col_offset;
+  logic signed [1:0] class_row_offset;
 
   logic [3:0]        seed_count;
   logic [3:0]        centre_count;
@@ -286,8 +317,6 @@ module clusterer (
   logic signed [7:0] centre_sum_y;
   logic signed [3:0] seed_col_sum;
   logic signed [3:0] seed_row_sum;
-  logic signed [3:0] centre_col_sum;
-  logic signed [3:0] centre_row_sum;
 
   logic              divide_start;
   logic [3:0]        divide_busy;
@@ -300,15 +329,11 @@ module clusterer (
   logic signed [10:0] centre_numerator_y;
   logic signed [10:0] seed_numerator_x;
   logic signed [10:0] seed_numerator_y;
-  logic signed [7:0]  centre_weight;
-  logic signed [7:0]  seed_weight;
-  logic signed [7:0]  offset_x;
-  logic signed [7:0]  offset_y;
   logic signed [8:0]  mean_difference_x;
   logic signed [5:0]  mean_difference_y;
-  logic signed [17:0] product_x;
-  logic signed [17:0] product_y;
-  logic signed [17:0] dot;
+  logic signed [11:0] product_x;
+  logic signed [7:0]  product_y;
+  logic signed [12:0] dot;
 
   logic [12:0]       foreground;
   logic [12:0]       background;
@@ -316,9 +341,9 @@ module clusterer (
   logic              engine_port;
   logic              engine_write;
 
-  assign engine_rows     = entry_block_rows[engine_index];
-  assign engine_slot     = engine_row[2:0];
-  assign engine_last_row = engine_row == engine_rows - 8'd1;
+  assign engine_last     = entry_last_row[engine_index];
+  assign engine_slot     = engine_run[2:0];
+  assign engine_last_row = engine_row == engine_last;
   assign rows_ahead      = writer_run - engine_run;
   assign engine_row_ready = engine_last_row ? (rows_ahead >= 4'd1) : (rows_ahead >= 4'd2);
   assign centre          = neighbour[4];
@@ -396,7 +421,7 @@ module clusterer (
           end
         end
         ENGINE_COLLECT: begin
-          if (tag_valid_2 && tag_engine_2 && (tag_neighbour_2 == 4'd8)) begin
+          if (tag_seed_4 && (tag_neighbour_4 == 4'd8)) begin
             engine_state <= ENGINE_SEED;
           end
         end
@@ -411,8 +436,11 @@ module clusterer (
         ENGINE_MEMBER: begin
           member_neighbour <= member_neighbour + 4'd1;
           if (member_neighbour == 4'd8) begin
-            engine_state <= ENGINE_TALLY;
+            engine_state <= ENGINE_CLASSIFY;
           end
+        end
+        ENGINE_CLASSIFY: begin
+          engine_state <= ENGINE_TALLY;
         end
         ENGINE_TALLY: begin
           engine_state <= ENGINE_START;
@@ -422,16 +450,19 @@ module clusterer (
         end
         ENGINE_DIVIDE: begin
           if (divide_busy == 4'd0) begin
-            engine_state <= ENGINE_OFFSET;
+            engine_state <= ENGINE_DIFFERENCE;
           end
         end
-        ENGINE_OFFSET: begin
+        ENGINE_DIFFERENCE: begin
           engine_state <= ENGINE_PRODUCT;
         end
         ENGINE_PRODUCT: begin
           engine_state <= ENGINE_DOT;
         end
         ENGINE_DOT: begin
+          engine_state <= ENGINE_DECIDE;
+        end
+        ENGINE_DECIDE: begin
           engine_state <= ENGINE_WRITE;
         end
         ENGINE_WRITE: begin
@@ -466,26 +497,44 @@ module clusterer (
     assign neighbour[k] = vector;
   end
 
-  // seed: the lowest index with the largest distance to the centre
-  assign arrival_distance = distance(arrival, centre);
+  // seed: the lowest index with the largest distance to the centre, over two
+  // stages of the distance
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_horizontal <= 8'd0;
+      arrival_vertical   <= 5'd0;
+      arrival_distance   <= 8'd0;
+      tag_seed_3         <= 1'b0;
+      tag_neighbour_3    <= 4'd0;
+      tag_seed_4         <= 1'b0;
+      tag_neighbour_4    <= 4'd0;
+    end else begin
+      arrival_horizontal <= horizontal_distance(arrival[7:0], centre[7:0]);
+      arrival_vertical   <= vertical_distance(arrival[12:8], centre[12:8]);
+      arrival_distance   <= arrival_horizontal + {3'd0, arrival_vertical};
+      tag_seed_3         <= tag_valid_2 && tag_engine_2;
+      tag_neighbour_3    <= tag_neighbour_2;
+      tag_seed_4         <= tag_seed_3;
+      tag_neighbour_4    <= tag_neighbour_3;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_distance <= 8'd0;
       seed_index    <= 4'd4;
-    end else if (tag_valid_2 && tag_engine_2) begin
-      if (tag_neighbour_2 == 4'd4) begin
+    end else if (tag_seed_4) begin
+      if (tag_neighbour_4 == 4'd4) begin
         seed_distance <= 8'd0;
         seed_index    <= 4'd4;
       end else if (arrival_distance > seed_distance) begin
         seed_distance <= arrival_distance;
-        seed_index    <= tag_neighbour_2;
+        seed_index    <= tag_neighbour_4;
       end
     end
   end
 
-  // membership, ties to the centre's cluster; the neighbour and the seed are
-  // registered first to keep the distances and the sums in one cycle
+  // membership, ties to the centre's cluster
   always_comb begin
     member = neighbour[0];
     for (int k = 1; k < 9; k++) begin
@@ -511,10 +560,6 @@ module clusterer (
     end
   end
 
-  assign member_to_centre = distance(member_held, centre);
-  assign member_to_seed   = distance(member_held, seed_held);
-  assign member_in_seed   = member_to_seed < member_to_centre;
-
   always_comb begin
     case (member_held_index)
       4'd0, 4'd3, 4'd6: member_col_offset = -2'sd1;
@@ -530,6 +575,31 @@ module clusterer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      class_vector     <= 13'd0;
+      class_valid      <= 1'b0;
+      class_centre_x   <= 8'd0;
+      class_centre_y   <= 5'd0;
+      class_seed_x     <= 8'd0;
+      class_seed_y     <= 5'd0;
+      class_col_offset <= 2'sd0;
+      class_row_offset <= 2'sd0;
+    end else begin
+      class_vector     <= member_held;
+      class_valid      <= member_held_valid;
+      class_centre_x   <= horizontal_distance(member_held[7:0], centre[7:0]);
+      class_centre_y   <= vertical_distance(member_held[12:8], centre[12:8]);
+      class_seed_x     <= horizontal_distance(member_held[7:0], seed_held[7:0]);
+      class_seed_y     <= vertical_distance(member_held[12:8], seed_held[12:8]);
+      class_col_offset <= member_col_offset;
+      class_row_offset <= member_row_offset;
+    end
+  end
+
+  // cluster sums
+  assign class_in_seed = (class_seed_x + {3'd0, class_seed_y}) < (class_centre_x + {3'd0, class_centre_y});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       seed_count     <= 4'd0;
       seed_sum_x     <= 10'sd0;
       seed_sum_y     <= 8'sd0;
@@ -537,8 +607,6 @@ module clusterer (
       centre_sum_y   <= 8'sd0;
       seed_col_sum   <= 4'sd0;
       seed_row_sum   <= 4'sd0;
-      centre_col_sum <= 4'sd0;
-      centre_row_sum <= 4'sd0;
     end else if (engine_state == ENGINE_SEED) begin
       seed_count     <= 4'd0;
       seed_sum_x     <= 10'sd0;
@@ -547,20 +615,16 @@ module clusterer (
       centre_sum_y   <= 8'sd0;
       seed_col_sum   <= 4'sd0;
       seed_row_sum   <= 4'sd0;
-      centre_col_sum <= 4'sd0;
-      centre_row_sum <= 4'sd0;
-    end else if (member_held_valid) begin
-      if (member_in_seed) begin
+    end else if (class_valid) begin
+      if (class_in_seed) begin
         seed_count   <= seed_count + 4'd1;
-        seed_sum_x   <= seed_sum_x + 10'(signed'(member_held[7:0]));
-        seed_sum_y   <= seed_sum_y + 8'(signed'(member_held[12:8]));
-        seed_col_sum <= seed_col_sum + 4'(member_col_offset);
-        seed_row_sum <= seed_row_sum + 4'(member_row_offset);
+        seed_sum_x   <= seed_sum_x + 10'(signed'(class_vector[7:0]));
+        seed_sum_y   <= seed_sum_y + 8'(signed'(class_vector[12:8]));
+        seed_col_sum <= seed_col_sum + 4'(class_col_offset);
+        seed_row_sum <= seed_row_sum + 4'(class_row_offset);
       end else begin
-        centre_sum_x   <= centre_sum_x + 10'(signed'(member_held[7:0]));
-        centre_sum_y   <= centre_sum_y + 8'(signed'(member_held[12:8]));
-        centre_col_sum <= centre_col_sum + 4'(member_col_offset);
-        centre_row_sum <= centre_row_sum + 4'(member_row_offset);
+        centre_sum_x   <= centre_sum_x + 10'(signed'(class_vector[7:0]));
+        centre_sum_y   <= centre_sum_y + 8'(signed'(class_vector[12:8]));
       end
     end
   end
@@ -613,19 +677,14 @@ module clusterer (
     .quotient  (seed_mean_y)
   );
 
-  // centroid offset scaled by nS * nC, then its dot product with the mean difference
-  assign centre_weight = signed'({4'd0, centre_count});
-  assign seed_weight   = signed'({4'd0, seed_count});
-
+  // The column offsets of all nine neighbours add up to zero, so the centre's
+  // sum is minus the seed's and Px = 9 * (seed column sum), Py alike. The dot
+  // product is therefore formed from the seed's sums alone, which keeps its sign.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_x          <= 8'sd0;
-      offset_y          <= 8'sd0;
       mean_difference_x <= 9'sd0;
       mean_difference_y <= 6'sd0;
-    end else if (engine_state == ENGINE_OFFSET) begin
-      offset_x          <= centre_weight * 8'(seed_col_sum) - seed_weight * 8'(centre_col_sum);
-      offset_y          <= centre_weight * 8'(seed_row_sum) - seed_weight * 8'(centre_row_sum);
+    end else if (engine_state == ENGINE_DIFFERENCE) begin
       mean_difference_x <= 9'(centre_mean_x) - 9'(seed_mean_x);
       mean_difference_y <= 6'(centre_mean_y) - 6'(seed_mean_y);
     end
@@ -633,15 +692,19 @@ module clusterer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_x <= 18'sd0;
-      product_y <= 18'sd0;
-    end else if (engine_state == ENGINE_PRODUCT) begin
-      product_x <= 18'(offset_x) * 18'(mean_difference_x);
-      product_y <= 18'(offset_y) * 18'(mean_difference_y);
+      product_x <= 12'sd0;
+      product_y <= 8'sd0;
+      dot       <= 13'sd0;
+    end else begin
+      if (engine_state == ENGINE_PRODUCT) begin
+        product_x <= 12'(seed_col_sum) * 12'(mean_difference_x);
+        product_y <= 8'(seed_row_sum) * 8'(mean_difference_y);
+      end
+      if (engine_state == ENGINE_DOT) begin
+        dot <= 13'(product_x) + 13'(product_y);
+      end
     end
   end
-
-  assign dot = product_x + product_y;
 
   // a layer that moves toward the other covers it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -653,15 +716,15 @@ module clusterer (
       foreground <= centre;
       background <= centre;
       decided    <= 1'b0;
-    end else if (engine_state == ENGINE_DOT) begin
-      if (dot < 18'sd0) begin
+    end else if (engine_state == ENGINE_DECIDE) begin
+      if (dot < 13'sd0) begin
         foreground <= {seed_mean_y[4:0], seed_mean_x};
         background <= {centre_mean_y[4:0], centre_mean_x};
       end else begin
         foreground <= {centre_mean_y[4:0], centre_mean_x};
         background <= {seed_mean_y[4:0], seed_mean_x};
       end
-      decided <= dot != 18'sd0;
+      decided <= dot != 13'sd0;
     end
   end
 
@@ -673,7 +736,13 @@ module clusterer (
   logic [4:0]  emit_col;
   logic        emit_index;
   logic [7:0]  emit_rows;
+  logic [7:0]  emit_last_index;
   logic [2:0]  emit_slot;
+  logic        emit_step;
+  logic        emit_edge;
+  logic        edge_here;
+  logic        edge_right;
+  logic        edge_below;
   logic [2:0]  above_slot;
   logic        emit_last_row;
   logic        emit_row_ready;
@@ -693,18 +762,68 @@ module clusterer (
   logic        desc_transfer;
 
   assign emit_rows      = entry_block_rows[emit_index];
-  assign emit_slot      = emit_row[2:0];
+  assign emit_last_index = entry_last_row[emit_index];
+  assign emit_slot      = emit_run[2:0];
   assign above_slot     = emit_slot - 3'd1;
-  assign emit_last_row  = emit_row == emit_rows - 8'd1;
+  assign emit_last_row  = emit_row == emit_last_index;
   assign rows_clustered = engine_run - emit_run;
   assign emit_row_ready = rows_clustered != 4'd0;
-  assign emit_request   = (emit_state == EMIT_SCAN) && emit_block_ready && edge_map[emit_slot][emit_col] && !desc_held;
+  assign emit_request   = (emit_state == EMIT_SCAN) && emit_block_ready && emit_edge && !desc_held;
   assign emit_arrival   = tag_valid_2 && !tag_engine_2;
   assign emit_row_end   = (emit_state == EMIT_ROW_END) && emit_row_ready && !desc_held;
-  assign emit_next_col  = ((emit_state == EMIT_SCAN) && emit_block_ready && !edge_map[emit_slot][emit_col]) || emit_arrival;
+  assign emit_next_col  = ((emit_state == EMIT_SCAN) && emit_block_ready && !emit_edge) || emit_arrival;
 
   // a block is emitted once the engine has written it, without waiting for the rest of its row
   assign emit_block_ready = emit_row_ready || (engine_col > emit_col);
+
+  // The edge flag of the emitter's block is looked up a cycle ahead, because
+  // the map read and the port arbitration behind it do not fit in one cycle.
+  // The three blocks the emitter can be at next are read in parallel and the
+  // step picks one at the end. A block is only used once the engine has passed
+  // it, at least two cycles after the writer set its flag.
+  assign emit_step = (((emit_state == EMIT_SCAN) && !emit_grant && emit_next_col) || ((emit_state == EMIT_WAIT) && emit_arrival)) && (emit_col != LastActive);
+  assign edge_here  = edge_map[emit_slot][emit_col];
+  assign edge_right = edge_map[emit_slot][emit_col + 5'd1];
+  assign edge_below = edge_map[emit_slot + 3'd1][FirstActive];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_edge <= 1'b0;
+    end else if (emit_row_end) begin
+      emit_edge <= edge_below;
+    end else if (emit_step) begin
+      emit_edge <= edge_right;
+    end else begin
+      emit_edge <= edge_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((emit_state == EMIT_SCAN) && emit_block_ready) begin
+      assert (emit_edge == edge_map[emit_slot][emit_col])
+        else $error("edge flag of the emitter differs from the edge map");
+    end
+  end
+
+  // registered last rows at each use
+  always_ff @(posedge clk) begin
+    if (input_accept) begin
+      assert (intake_last == entry_block_rows[intake_index] - 8'd1)
+        else $error("last row of the intake strip is not up to date");
+    end
+    if (writer_grant) begin
+      assert (writer_last == entry_block_rows[writer_index] - 8'd1)
+        else $error("last row of the writer strip is not up to date");
+    end
+    if (engine_next_col) begin
+      assert (engine_last == entry_block_rows[engine_index] - 8'd1)
+        else $error("last row of the engine strip is not up to date");
+    end
+    if (emit_row_end) begin
+      assert (emit_last_index == entry_block_rows[emit_index] - 8'd1)
+        else $error("last row of the emitter strip is not up to date");
+    end
+  end
 
   // The seam state of the previous strip may be read only where its block 27 of
   // the same row was edge-band and the strip continues the same frame.
@@ -776,7 +895,7 @@ module clusterer (
     slot_claim   = '0;
     slot_release = '0;
     if (writer_grant && (writer_col == 5'd0)) begin
-      slot_claim[writer_row[2:0]] = 1'b1;
+      slot_claim[writer_slot] = 1'b1;
     end
     if (emit_row_end && (emit_row != 8'd0)) begin
       slot_release[above_slot] = 1'b1;
@@ -866,7 +985,7 @@ module clusterer (
       port_address = {emit_slot, emit_col};
     end else if (writer_request) begin
       port_write      = 1'b1;
-      port_address    = {writer_row[2:0], writer_col};
+      port_address    = {writer_slot, writer_col};
       port_write_data[OwnLsb +: 13] = {clamped_mvy, clamped_mvx};
       port_write_data[EdgeBit]      = writer_head[13];
     end else begin

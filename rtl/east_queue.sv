@@ -17,18 +17,37 @@ module east_queue #(
   logic [2:0]            ring_clk;
   logic [1:0]            ring_read;
   logic [1:0]            ring_write;
+  logic                  read_lap;
+  logic                  write_lap;
   logic [1:0]            ring_count;
-  logic                  head_from_ring;
-  logic                  head_from_push;
-  logic                  ring_push;
+  logic                  ring_empty;
   logic [WIDTH-1:0]      ring_head;
+  logic [1:0]            read_next;
+  logic [1:0]            write_next;
+  logic                  take_ready;
+  logic                  take_hold;
+  logic                  head_load;
+  logic                  head_clk;
 
-  // the head register drives the port, the ring holds up to three more records
-  assign pop            = out_valid && out_ready;
-  assign head_from_ring = pop && (ring_count != 2'd0);
-  assign head_from_push = push && (!out_valid || pop) && (ring_count == 2'd0);
-  assign ring_push      = push && !head_from_push;
-  assign count          = {1'b0, ring_count} + {2'd0, out_valid};
+  // The head register drives the port, the ring holds up to three more
+  // records. The fill level follows from the two pointers, which change lap as
+  // they wrap, so that out_ready reaches no adder.
+  assign pop        = out_valid && out_ready;
+  assign ring_empty = (ring_read == ring_write) && (read_lap == write_lap);
+
+  always_comb begin
+    if (ring_read == ring_write) begin
+      ring_count = (read_lap == write_lap) ? 2'd0 : 2'd3;
+    end else if (ring_write == ((ring_read == 2'd2) ? 2'd0 : ring_read + 2'd1)) begin
+      ring_count = 2'd1;
+    end else begin
+      ring_count = 2'd2;
+    end
+  end
+
+  assign count      = {1'b0, ring_count} + {2'd0, out_valid};
+  assign read_next  = (ring_read == 2'd2) ? 2'd0 : ring_read + 2'd1;
+  assign write_next = (ring_write == 2'd2) ? 2'd0 : ring_write + 2'd1;
 
   always_comb begin
     case (ring_read)
@@ -38,8 +57,9 @@ module east_queue #(
     endcase
   end
 
-  // Every push writes the ring slot, so that out_ready reaches no clock gate. The
-  // slot is counted only when the record does not go straight to the head.
+  // Every push goes through the ring, and a record that goes straight to the
+  // head takes its slot back at once, so that out_ready reaches no ring clock
+  // gate and not the write pointer.
   for (genvar slot = 0; slot < 3; slot++) begin : g_ring
     clock_gate u_ring_gate (
       .clk         (clk),
@@ -63,26 +83,51 @@ module east_queue #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      out_data   <= '0;
-      ring_read  <= 2'd0;
       ring_write <= 2'd0;
-      ring_count <= 2'd0;
-    end else begin
-      if (head_from_ring) begin
-        out_data <= ring_head;
-      end else if (head_from_push) begin
-        out_data <= push_data;
+      write_lap  <= 1'b0;
+    end else if (push) begin
+      ring_write <= write_next;
+      if (ring_write == 2'd2) begin
+        write_lap <= !write_lap;
       end
-      out_valid <= (out_valid && !pop) || head_from_ring || head_from_push;
+    end
+  end
 
-      if (head_from_ring) begin
-        ring_read <= (ring_read == 2'd2) ? 2'd0 : ring_read + 2'd1;
+  // The head takes a record when it is empty or popped. Whether it does is
+  // formed for both values of out_ready, which arrives late and only selects.
+  // An empty head implies an empty ring.
+  assign take_ready = !ring_empty || push;
+  assign take_hold  = !out_valid && push;
+  assign head_load  = out_ready ? take_ready : take_hold;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .scan_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else begin
+      out_data <= ring_empty ? push_data : ring_head;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      ring_read <= 2'd0;
+      read_lap  <= 1'b0;
+    end else begin
+      out_valid <= out_ready ? take_ready : (out_valid || push);
+      if (head_load) begin
+        ring_read <= read_next;
+        if (ring_read == 2'd2) begin
+          read_lap <= !read_lap;
+        end
       end
-      if (ring_push) begin
-        ring_write <= (ring_write == 2'd2) ? 2'd0 : ring_write + 2'd1;
-      end
-      ring_count <= ring_count + {1'b0, ring_push} - {1'b0, head_from_ring};
     end
   end
 

@@ -5,12 +5,14 @@ module handshake_sender #(
   input  logic             reset_n,
   input  logic             scan_en,
   input  logic             request,
+  input  logic             enable,
   input  logic [WIDTH-1:0] data_in,
   output logic             acknowledge,
   output logic [WIDTH-1:0] held_data
 );
 
   logic request_synced;
+  logic request_seen;
   logic armed;
   logic hold_enable;
   logic hold_clk;
@@ -24,13 +26,16 @@ module handshake_sender #(
     .data_out (request_synced)
   );
 
-  // acknowledge two cycles after the request is seen
+  // A request is seen only while enable is high, and is acknowledged two cycles
+  // later. Until then the holding register keeps loading and the request waits.
+  assign request_seen = request_synced && enable;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       armed       <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      armed       <= request_synced;
+      armed       <= request_seen;
       acknowledge <= request_synced && armed;
     end
   end
@@ -38,7 +43,7 @@ module handshake_sender #(
   // The holding register stops loading as soon as a request is seen, two cycles
   // before the acknowledge rises. It has no reset, so that a reset of this domain
   // cannot change it while the other side may still see a high acknowledge.
-  assign hold_enable = reset_n && !request_synced && !acknowledge;
+  assign hold_enable = reset_n && !request_seen && !armed && !acknowledge;
 
   clock_gate u_hold_gate (
     .clk         (clk),

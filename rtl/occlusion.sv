@@ -77,6 +77,7 @@ module occlusion (
   logic [2:0] done_pointer;
   logic [2:0] fetch_pointer;
   logic [2:0] occupancy;
+  logic [2:0] occupancy_next;
   logic [1:0] fetch_entry;
   logic [1:0] done_entry;
 
@@ -89,7 +90,6 @@ module occlusion (
   // a copy of every block descriptor that the luma side takes
   assign desc_push   = desc_valid && desc_ready && !desc_row_end;
   assign occupancy   = write_pointer - done_pointer;
-  assign block_room  = occupancy != 3'(Entries);
   assign fetch_entry = fetch_pointer[1:0];
   assign done_entry  = done_pointer[1:0];
 
@@ -382,11 +382,17 @@ module occlusion (
     end
   end
 
+  assign occupancy_next = occupancy + {2'd0, desc_push} - {2'd0, block_done};
+
+  // Room for a block is registered from the next occupancy. It has the value of
+  // a test of the pointers but keeps them off the descriptor handshake.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       done_pointer  <= 3'd0;
+      block_room    <= 1'b1;
     end else begin
+      block_room <= occupancy_next != 3'(Entries);
       if (desc_push) begin
         write_pointer <= write_pointer + 3'd1;
       end

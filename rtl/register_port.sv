@@ -53,6 +53,7 @@ module register_port (
   logic       status_acknowledge;
   logic [8:0] status_held;
   logic       has_copy;
+  logic       status_live;
 
   // access protocol: acknowledge one cycle after the request, never twice in a row
   assign access_start = cfg_req && !cfg_ack;
@@ -121,6 +122,7 @@ module register_port (
     .reset_n     (cfg_reset_n),
     .scan_en     (scan_en),
     .request     (copy_request_line),
+    .enable      (1'b1),
     .data_in     ({hysteresis, penalty, strip_x, block_rows}),
     .acknowledge (copy_acknowledge),
     .held_data   (copy_held)
@@ -145,12 +147,18 @@ module register_port (
   assign copy_strip_x    = copy_data[18:8];
   assign copy_block_rows = copy_data[7:0];
 
-  // status back to the configuration side
+  // Status goes back to the configuration side only once the core has taken its
+  // first copy after a reset, so STATUS keeps its last value until then. The
+  // sender waits one more cycle so that it holds the updated bit 15.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      has_copy <= 1'b0;
-    end else if (copy_valid) begin
-      has_copy <= 1'b1;
+      has_copy    <= 1'b0;
+      status_live <= 1'b0;
+    end else begin
+      if (copy_valid) begin
+        has_copy <= 1'b1;
+      end
+      status_live <= has_copy;
     end
   end
 
@@ -161,6 +169,7 @@ module register_port (
     .reset_n     (rst_n),
     .scan_en     (scan_en),
     .request     (status_request),
+    .enable      (status_live),
     .data_in     ({has_copy, strips_completed}),
     .acknowledge (status_acknowledge),
     .held_data   (status_held)
