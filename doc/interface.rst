@@ -109,10 +109,12 @@ A strip is completed when its last record has been transferred at the east
 port, or, for a strip without records, when its last block row has passed the
 assigner. ``STATUS`` is copied from the core by a handshake and lags the core
 by a few cycles of each clock. During a core reset it holds its last value,
-both fields. After the reset the core sends a count of 0 with bit 15 set once
-it has taken its first register copy. A configuration reset sets ``STATUS``
-to 0x0000 until the core's next update, which follows within a few cycles of
-each clock.
+both fields. After the reset it keeps that value until the core has taken
+its first register copy, and then shows a count of 0 with bit 15 set. The
+core sends its status continuously once it has a copy. A configuration reset
+sets ``STATUS`` to 0x0000 until the core's next update, which follows about
+ten ``cfg_clk`` cycles after the reset ends, or, while the core is in reset
+or has not yet taken a copy, once it has.
 
 Where requests meet
 -------------------
