@@ -1,0 +1,63 @@
+# command lines of the simulator and the equivalence checker
+
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+VERIFY_DIR := build/verify
+SCAN_CHAINS := 8
+SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# kit models of the macros and cells, for RTL and netlists alike
+SIM_MODELS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	-v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v
+SIMULATE = $(POPPY) sim -nospecify --threads $(NUM_CORES) --seed 1
+
+.PHONY: equiv-place xcheck scan-shift
+
+# placed netlist against the RTL, in functional mode
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real path of the build folder with its inputs
+# copied one folder below.
+EQUIV_NETLIST ?= $(FLOW_DIR)/placed.v
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_DIR := $(VERIFY_DIR)/equiv-place
+
+equiv-place:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in/lib
+	cp $(STDCELL_LIB) $(SRAM_LIBS) $(EQUIV_DIR)/in/lib/
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	$(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(STDCELL_LIB) $(SRAM_LIBS)) --remove-port scan_out \
+		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/ref.log
+	python3 scripts/drop_output.py $(EQUIV_NETLIST) --top $(DESIGN_TOP) --port scan_out -o $(EQUIV_DIR)/in/net.v
+	cp tools/equiv_place.yaml $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep 'Verdict:' eqcheck.out || tail -n 5 eqcheck.out; \
+		echo "equiv-place: $(EQUIV_NETLIST) against the RTL, exit $$status"; exit $$status
+
+# no control output unknown after reset, four-state RTL
+XCHECK_DIR := $(VERIFY_DIR)/xcheck
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	$(SIMULATE) --top lva_xcheck_tb $(RTL_FILES) $(SIM_MODELS) tb/lva_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/sim.log
+	grep -qx 'BENCH PASS' $(XCHECK_DIR)/sim.log
+	! grep -q 'BENCH FAIL' $(XCHECK_DIR)/sim.log
+
+# scan shift through every chain of the newer of the final and placed netlists
+# Poppy loses no bit behind the clock tree with the zero-delay cell models, so
+# the flops' outputs are given no delay.
+SCAN_NETLIST ?= $(firstword $(shell ls -t $(FLOW_DIR)/final/$(DESIGN_TOP).v $(FLOW_DIR)/placed.v 2>/dev/null) $(FLOW_DIR)/placed.v)
+SCAN_DIR := $(VERIFY_DIR)/scan-shift
+
+scan-shift:
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --top $(DESIGN_TOP) --chains $(SCAN_CHAINS) \
+		--liberty $(STDCELL_LIB) --plusargs $(SCAN_DIR)/lengths.f 2>&1 | tee $(SCAN_DIR)/chains.txt
+	$(SIMULATE) --top scan_shift_tb -f $(SCAN_DIR)/lengths.f $(SCAN_NETLIST) $(SIM_MODELS) tb/scan_shift_tb.sv \
+		2>&1 | tee $(SCAN_DIR)/sim.log
+	grep -qx 'SHIFT PASS' $(SCAN_DIR)/sim.log
