@@ -135,3 +135,7 @@ signoff:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# checks of our own outside the sign-off command
+include tools/verify.mk
+include mk/verify.mk
