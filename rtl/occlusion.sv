@@ -195,10 +195,10 @@ module occlusion (
     end else if (loop_valid) begin
       front_history <= {front_history[6:0], loop_state[0]};
       if (loop_pixel[2:0] == 3'd7) begin
-        left_states[2 * loop_pixel[5:3] +: 2] <= loop_state;
+        left_states[{loop_pixel[5:3], 1'b0} +: 2] <= loop_state;
       end
       if (loop_pixel[5:3] == 3'd7) begin
-        bottom_states[2 * loop_pixel[2:0] +: 2] <= loop_state;
+        bottom_states[{loop_pixel[2:0], 1'b0} +: 2] <= loop_state;
       end
     end
   end
@@ -428,12 +428,12 @@ module occlusion (
       if (!context_seam[state_index]) begin
         state_left = 2'b00;
       end else if (context_seam_bypass[state_index]) begin
-        state_left = left_states[2 * state_row +: 2];
+        state_left = left_states[{state_row, 1'b0} +: 2];
       end else begin
-        state_left = context_seam_states[state_index][2 * state_row +: 2];
+        state_left = context_seam_states[state_index][{state_row, 1'b0} +: 2];
       end
     end else if (context_left[state_index]) begin
-      state_left = left_states[2 * state_row +: 2];
+      state_left = left_states[{state_row, 1'b0} +: 2];
     end else begin
       state_left = 2'b00;
     end

@@ -90,7 +90,7 @@ module window_array #(
   always_comb begin
     for (int row = 0; row < 4; row++) begin
       for (int tap = 0; tap <= W; tap++) begin
-        taps[8*(row*(W+1)+tap) +: 8] = band[row][8*({1'b0, column} + 4'(tap)) +: 8];
+        taps[8*(row*(W+1)+tap) +: 8] = band[row][{{1'b0, column} + 4'(tap), 3'b000} +: 8];
       end
     end
   end
