@@ -55,3 +55,8 @@ reason = "holding registers change only while the acknowledge is low and are sam
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the registers hold at most 12 bits, and write data above bit 11 is ignored as the interface specifies"

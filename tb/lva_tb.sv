@@ -440,7 +440,7 @@ module lva_tb;
     cycle++;
     record = {out_mvx, out_mvy, out_layer, out_x, out_y};
 
-    if (rst_n && checking) begin
+    if (rst_n && core_powered && checking) begin
       if (hold_pending && (out_valid !== 1'b1 || record !== held_record))
         fail($sformatf("east output changed while out_ready was low: held %s, now valid %b, %s",
                        describe(held_record), out_valid, describe(record)));
