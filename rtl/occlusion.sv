@@ -194,11 +194,15 @@ module occlusion (
       bottom_states <= 16'd0;
     end else if (loop_valid) begin
       front_history <= {front_history[6:0], loop_state[0]};
-      if (loop_pixel[2:0] == 3'd7) begin
-        left_states[{loop_pixel[5:3], 1'b0} +: 2] <= loop_state;
-      end
-      if (loop_pixel[5:3] == 3'd7) begin
-        bottom_states[{loop_pixel[2:0], 1'b0} +: 2] <= loop_state;
+      // one decoded write per pair, since a variable part-select write reads
+      // differently in the mutant flow's netlist
+      for (int pair = 0; pair < 8; pair++) begin
+        if ((loop_pixel[2:0] == 3'd7) && (loop_pixel[5:3] == 3'(pair))) begin
+          left_states[2 * pair +: 2] <= loop_state;
+        end
+        if ((loop_pixel[5:3] == 3'd7) && (loop_pixel[2:0] == 3'(pair))) begin
+          bottom_states[2 * pair +: 2] <= loop_state;
+        end
       end
     end
   end
