@@ -435,6 +435,39 @@ The macros take 6 x 416.64 x 191.34 + 596.48 x 118.78 + 236.8 x 118.78 =
 577,296 um2. W is chosen first, as the value whose synthesized cell count lies
 nearest 31,000, and the core is then sized from the scan netlist at that W.
 
+=== ============ ==========
+W   cells        registers
+=== ============ ==========
+3   37,586       7,600
+5   45,189       8,422
+7   52,806       9,270
+=== ============ ==========
+
+These are the counts of the first synthesis of the integrated design. W is
+therefore 3. The RTL was later pipelined for timing, and synthesis at W = 3
+now gives 40,588 cells with 8,351 registers. None of the widths reaches the
+planned 31,000: the window arrays select their taps with multiplexers rather
+than rotating their bands, and the clusterer keeps its rows in flip-flops.
+
+With every register counted as a scan flip-flop the standard cells take
+827,778 um2. Standard cells and macros together are 1,405,074 um2, so 53%
+starting utilization asks for a core of 2,651,083 um2. At 1.6 to 1 for the
+die and with the core 20 um inside it (rounded to whole rows of 3.78 um and
+sites of 0.48 um) this gives:
+
+================ ======================= =================
+item             size (um)               area (um2)
+================ ======================= =================
+die              2112.32 x 1320.32       2,788,978
+core             2072.16 x 1277.64       2,647,476
+================ ======================= =================
+
+The starting utilization measured on the floorplan is 53.07%. The logic band
+between the macro rows is 1277.64 - 191.34 - 191.34 = 895 um high where the
+512x32 macros stand. The north channel and the south pin gap are each
+405.6 um wide, since both rows hold 1,666.56 um of macros, and the gap's
+centre lies 180 um east of the core's centre.
+
 Internal interfaces
 -------------------
 
