@@ -72,7 +72,8 @@
       "+test=row_transition",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=regport"
+      "+test=regport",
+      "+test=depth_map"
     ]
   },
   "spec": "doc/specification.rst",

@@ -138,11 +138,13 @@ def seam_allowed(strip_index, strip_x, block_row, previous_rows):
     return strip_index > 0 and strip_x != 0 and block_row < previous_rows
 
 
-def run(width, strips, vectors, prev_words, next_words, trace=False, default_seam=False):
+def run(width, strips, vectors, prev_words, next_words, trace=False, default_seam=False, default_above=False):
     """strips holds each strip's register values as written (STRIP_X, BLOCK_ROWS, HYSTERESIS,
     PENALTY) and vectors the (mvx, mvy, edge) of the west port. Returns the east records and,
     with trace, every edge-band block's clustering and every pixel's SADs and states.
-    default_seam gives every block 4 the default left state, to show where a case needs the seam."""
+    default_seam gives every block 4 the default left state, to show where a case needs the seam,
+    and default_above the default front above at the top row of every block, to show where a case
+    needs the depth-order map."""
     assert width in (3, 5, 7)
     records = []
     clusters = {}
@@ -206,7 +208,7 @@ def run(width, strips, vectors, prev_words, next_words, trace=False, default_sea
 
                         if i > 0:
                             above = states[i - 1][j][1]
-                        elif r > 0 and edge[r - 1][b]:
+                        elif r > 0 and edge[r - 1][b] and not default_above:
                             above = produced[r - 1, b][7][j][1]
                         else:
                             above = 0

@@ -348,6 +348,22 @@ def row_transition():
     return case
 
 
+def depth_map():
+    rng = SplitMix(903)
+    case = Case()
+    # a checkerboard of two vectors leaves the middle block rows undecided, low-contrast
+    # noise keeps both layers' SADs close, so the front above from the depth-order map and
+    # the seam state both change the choice
+    plan = [(0, 4, rng.below(8), 40 + rng.below(40)), (192, 4, rng.below(8), 40 + rng.below(40))]
+    for registers in plan:
+        rows = registers[1]
+        previous = [[128 + rng.below(24) for _ in range(256)] for _ in range(8 * rows)]
+        following = [[128 + rng.below(24) for _ in range(256)] for _ in range(8 * rows)]
+        vectors = [((6, 0) if (r + b) % 2 == 0 else (-6, 2)) + (1,) for r in range(rows) for b in range(32)]
+        case.add_strip(registers, vectors, previous, following)
+    return case
+
+
 def seam_decided_rows(width, case):
     _, normal = model.run(width, case.strips, case.vectors, case.prev, case.next, trace=True)
     _, default = model.run(width, case.strips, case.vectors, case.prev, case.next, trace=True, default_seam=True)
@@ -362,7 +378,14 @@ def check_seam(width, case, records):
     assert seam_decided_rows(width, case) == {(1, 0), (1, 2), (2, 0), (2, 1), (3, 0), (3, 1)}
 
 
-CHECKS = {"workload": check_workload, "seam": check_seam}
+def check_depth_map(width, case, records):
+    above, _ = model.run(width, case.strips, case.vectors, case.prev, case.next, default_above=True)
+    seam, _ = model.run(width, case.strips, case.vectors, case.prev, case.next, default_seam=True)
+    assert sum(a != b for a, b in zip(records, above)) > 500
+    assert sum(a != b for a, b in zip(records, seam)) > 500
+
+
+CHECKS = {"workload": check_workload, "seam": check_seam, "depth_map": check_depth_map}
 
 CASES = {
     "workload": workload,
@@ -373,6 +396,7 @@ CASES = {
     "strip_registers": strip_registers,
     "diagonal": diagonal,
     "row_transition": row_transition,
+    "depth_map": depth_map,
 }
 
 

@@ -963,6 +963,7 @@ module lva_tb;
       "strip_registers": run_case(name, GapNone, GapNone, SinkAlways, 1'b0, 1'b1);
       "diagonal":        run_case(name, GapNone, GapNone, SinkRandom, 1'b0, 1'b0);
       "row_transition":  run_case(name, GapNone, GapTwoOfThree, SinkAlways, 1'b1, 1'b0);
+      "depth_map":       run_case(name, GapNone, GapNone, SinkRandom, 1'b0, 1'b0);
       "reset_core": begin
         if (name == test)
           name = "short_strips";
