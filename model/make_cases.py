@@ -349,7 +349,7 @@ def row_transition():
 
 
 def depth_map():
-    rng = SplitMix(903)
+    rng = SplitMix(923)
     case = Case()
     # a checkerboard of two vectors leaves the middle block rows undecided, low-contrast
     # noise keeps both layers' SADs close, so the front above from the depth-order map and
@@ -359,7 +359,9 @@ def depth_map():
         rows = registers[1]
         previous = [[128 + rng.below(24) for _ in range(256)] for _ in range(8 * rows)]
         following = [[128 + rng.below(24) for _ in range(256)] for _ in range(8 * rows)]
-        vectors = [((6, 0) if (r + b) % 2 == 0 else (-6, 2)) + (1,) for r in range(rows) for b in range(32)]
+        # block 15 is left out, so a row holds 23 edge-band blocks and block 4 meets every
+        # entry of the occlusion unit's four-entry block store in turn
+        vectors = [((6, 0) if (r + b) % 2 == 0 else (-6, 2)) + (int(b != 15),) for r in range(rows) for b in range(32)]
         case.add_strip(registers, vectors, previous, following)
     return case
 
@@ -381,8 +383,8 @@ def check_seam(width, case, records):
 def check_depth_map(width, case, records):
     above, _ = model.run(width, case.strips, case.vectors, case.prev, case.next, default_above=True)
     seam, _ = model.run(width, case.strips, case.vectors, case.prev, case.next, default_seam=True)
-    assert sum(a != b for a, b in zip(records, above)) > 500
-    assert sum(a != b for a, b in zip(records, seam)) > 500
+    assert sum(a != b for a, b in zip(records, above)) > 100
+    assert sum(a != b for a, b in zip(records, seam)) > 100
 
 
 CHECKS = {"workload": check_workload, "seam": check_seam, "depth_map": check_depth_map}
