@@ -42,7 +42,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: synth floorplan place check-floorplan cts grt route gds views image signoff clean-flow
+.PHONY: synth floorplan place check-floorplan cts grt route gds views image signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -129,9 +129,29 @@ views:
 	cp -p $(FLOW_DIR)/lva_func.sdc $(HANDOFF)/$(DESIGN_TOP).sdc
 	ls -l $(HANDOFF)
 
+# the whole block from a clean build folder, the sign-off command and our own checks
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+SIGNOFF_FLAGS ?=
+
 signoff:
-	@echo "make signoff: not written yet" >&2
-	@exit 1
+	$(MAKE) clean-flow
+	$(MAKE) synth place
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) gds
+	$(MAKE) views image
+	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
+	$(MAKE) check-floorplan equiv-place scan-shift xcheck model-check
+
+# every landing: the bench, the flow through placement and the early sign-off
+ci: model-check
+	signoff run signoff/lva.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) synth place
+	$(MAKE) check-floorplan
+	$(MAKE) equiv-place
+	$(MAKE) xcheck
+	signoff run signoff/lva.toml --early $(FLOW_DIR)/placed.def --out build/signoff-early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

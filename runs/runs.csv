@@ -2,3 +2,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 001,c5ac085,synthesis,-1.07,-52.44,,,,1227149,W=3 37586 cells; W=5 45189; W=7 52806; plain report with ideal clocks
 002,bc6d53e,placement,-0.188,-1.789,-0.467,,,1405074,clk group +0.606; loop +6.149; reset recovery not yet buffered
 002,bc6d53e,routed,0.841,0,0.033,0,0,,flow's own extraction; 3 antenna diodes; 0 router violations
+003,bc6d53e,signoff,0.829,0,0.010,0,0,908940,SIGNOFF FAIL: 26 passed; mutants gatesim structure record failed; DRC with extra rules and LVS clean; 57 min
