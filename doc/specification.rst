@@ -462,7 +462,11 @@ die              2112.32 x 1320.32       2,788,978
 core             2072.16 x 1277.64       2,647,476
 ================ ======================= =================
 
-The starting utilization measured on the floorplan is 53.07%. The logic band
+The starting utilization measured on the floorplan is 53.07%.
+
+The RTL was frozen at commit e71f42c, with W = 3, and the outline above is
+fixed with it. A later RTL change needs a reason from a report, a review or a
+failing test. The logic band
 between the macro rows is 1277.64 - 191.34 - 191.34 = 895 um high where the
 512x32 macros stand. The north channel and the south pin gap are each
 405.6 um wide, since both rows hold 1,666.56 um of macros, and the gap's
