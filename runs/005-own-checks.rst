@@ -2,8 +2,10 @@ Run 005: the project's own checks on bad inputs
 ===============================================
 
 Each check that the project writes was run once on an input made bad on
-purpose, in a scratch folder, and failed as it should. The good inputs were
-the placed and routed design of run 002 and the RTL of the same commit.
+purpose, in a scratch folder, and failed as it should. The bad inputs were
+copies of the placed integrated design and of its RTL, except for the
+floorplan check, whose bad DEFs were copies of the flow's development
+netlist placed with the same scripts.
 
 ========================== ============================================ ==========================================
 check                      bad input                                    result
