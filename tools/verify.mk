@@ -51,7 +51,7 @@ xcheck:
 # scan shift through every chain of the newer of the final and placed netlists
 # Poppy loses no bit behind the clock tree with the zero-delay cell models, so
 # the flops' outputs are given no delay.
-SCAN_NETLIST ?= $(firstword $(shell ls -t $(FLOW_DIR)/final/$(DESIGN_TOP).v $(FLOW_DIR)/placed.v 2>/dev/null) $(FLOW_DIR)/placed.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final/$(DESIGN_TOP).v) $(FLOW_DIR)/placed.v)
 SCAN_DIR := $(VERIFY_DIR)/scan-shift
 
 scan-shift:
