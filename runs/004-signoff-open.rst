@@ -35,8 +35,8 @@ lines / branches covered (%)             98.8 / 97.5     98.8 / 97.5
 
 The worst setup path is still an SRAM read into its capture register, and
 the worst hold path is still an SRAM input at the fast corner. The DRC ran
-without the extra rules, which run 003 had passed on the same layout but
-for the occlusion unit's write decoding. The own checks passed: chains 0 to
+without the extra rules. Run 003 had passed them on the layout from before
+the occlusion unit's write decoding changed. The own checks passed: chains 0 to
 6 of 1,175 or 1,176 flops and chain 7 of 125 shifted a pattern unchanged on
 the final netlist, the placed netlist was proved equal to the RTL, the
 four-state run showed no unknown control output, and the floorplan check
