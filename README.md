@@ -1,0 +1,91 @@
+# Sidneyia-LVA
+
+Sidneyia-LVA is the layered vector assigner of a 1080p, 120 Hz frame-rate
+converter. It splits the block vectors around every edge-band block into a
+foreground and a background layer, matches each layer bidirectionally on the
+previous and next frames, orders the layers by occlusion, and gives every
+pixel of the block the vector of its layer, one pixel per cycle at 120 MHz.
+It is one flat block, `lva`, in IHP SG13G2 with eight SRAM macros, delivered
+to the chip integrator as GDS, LEF, slow and fast Liberty, netlist, SPEF and
+SDC.
+
+![Routed layout](doc/layout.png)
+
+The function, arithmetic, memories, clocks and floorplan are specified in
+[doc/specification.rst](doc/specification.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst), and the review of the plan with the
+runs that cover it in [doc/design_review.rst](doc/design_review.rst).
+
+## Targets and results
+
+The RTL is frozen at commit e71f42c with W = 3. The figures come from run 004
+in [runs/](runs/runs.csv): `make signoff` from an empty build folder at
+commit 95388ff, whose report lines are in
+[runs/reports/004-signoff.txt](runs/reports/004-signoff.txt). Rows marked
+"flow" are the layout flow's own report of the same build, which extracts
+with one rule set for both corners.
+
+| target | specification | measured (run 004) | status |
+|---|---|---|---|
+| core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns setup uncertainty | 8.333 ns | worst setup slack +0.832 ns, in both modes at all three corners | met |
+| hold at the fast corner, 50 ps uncertainty | no negative slack | worst hold slack +0.020 ns | met |
+| configuration clock | 50 MHz, asynchronous | 20 ns, crossings by four-phase handshake, crossings check passed | met |
+| port budgets | luma in 45%, vectors 40%, east port 65%, register port 50% of `cfg_clk` | sdc, constrained and slack checks passed; register skew at the ports 0.082 ns | met |
+| depth-order loop | one cycle, positive slack, no exception | +5.52 ns at placement, +5.70 ns routed (flow) | met |
+| throughput | one edge-band pixel per cycle | 1000 pixels per 1000 cycles, 0 stall cycles (`+test=workload`); 0 stalls with gapped luma (`+test=row_transition`) | met |
+| modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast | met |
+| full scan and clock gating | every flop a scan flop | 8 chains of 1,175 to 1,176 flops on `clk` and 125 on `cfg_clk`, all shifting on the final netlist | met |
+| outline | 1.6 to 1, 53% starting utilization | die 2112.32 x 1320.32 um, 53.11% | met |
+| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, supply pins on TopMetal1, nothing on TopMetal2 | met |
+| static IR drop | 3% per rail | 0.035% (0.42 mV), fed over the TopMetal1 pins | met |
+| DRC, LVS, antennas | clean | 0 markers (without the kit's extra rules; run 003 passed them as well), LVS clean, no antenna violation | met |
+| size | about 31,000 cells, W nearest to it | 40,556 cells at W = 3 (37,586 to 52,806 over W = 3 to 7 at first synthesis) | missed |
+| macros | eight SRAMs, 577,296 um2 | eight placed, 577,296 um2 | met |
+| coverage | 90% of lines and branches | 98.8% and 97.5% | met |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 100% | open |
+| power on the workload | (reported) | 57.3 mW | -- |
+
+## Status
+
+The block is **not signed off**. The whole run gives SIGNOFF OPEN: every
+check passes except the general mutant draw, at 25 of 30 caught against 26
+needed. Each of the five survivors changes nothing that an input can show
+(they are listed in [signoff/pending](signoff/pending)), and the mutant
+tool's proof did not settle them in its time.
+
+The size target is missed: the smallest window, W = 3, gives 40,556 cells
+against about 31,000, because the window arrays select their taps with
+multiplexers instead of rotating their bands and the clusterer keeps its
+rows in flip-flops. The locked limits allow up to 93,000.
+
+Hold at the fast corner has 20 ps of margin, on the SRAM inputs.
+
+## Building and checking
+
+The synthesis, layout, simulation and equivalence tools are named in
+[tools/README.rst](tools/README.rst), with their versions and the step that
+each one runs. The sign-off command `signoff` is also needed. Everything is
+built into `build/`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model check; the sign-off command's bench, coverage and mutant checks; synthesis and placement with the placement gate; the floorplan and scan check; equivalence of the placed netlist; the four-state check; the early sign-off of the placed design |
+| `make synth place` | synthesis and placement, with the placed DEF, the timing report and the picture |
+| `make cts grt route gds views image` | clock tree, global and detailed routing, GDS, hand-off views in `build/flow/handoff/`, layout picture |
+| `make signoff` | the whole block from an empty build folder, the sign-off command and the project's own checks |
+| `make check-floorplan equiv-place xcheck scan-shift model-check` | the project's own checks, one by one |
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `lva.sv` is the top |
+| `tb/` | testbench, four-state check and scan shift testbench |
+| `model/` | reference model and the generator of `tests/cases/` |
+| `tests/cases/` | generated test cases, checked against their generator in CI |
+| `constraints/` | SDC by mode |
+| `flow/` | floorplan, power grid, pins, scan, clock tree, gates and reports |
+| `scripts/` | floorplan and scan chain checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | table of runs, a record of each run that decided something, report excerpts |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
