@@ -13,8 +13,9 @@ SDC.
 
 The function, arithmetic, memories, clocks and floorplan are specified in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst), and the review of the plan with the
-runs that cover it in [doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the review of the plan with the
+runs that cover it in [doc/design_review.rst](doc/design_review.rst), and
+what the chip integrator needs in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
