@@ -252,8 +252,11 @@ Units
 unit             instance        function
 ================ =============== ==========================================================
 line buffer      ``u_linebuf``   writes both luma streams into the reference SRAMs,
-                                 schedules window reads, frees line slots, owns the
-                                 register port and its crossing
+                                 schedules window reads, frees line slots, asks for
+                                 each strip's register copy
+register port    ``u_regport``   register file on ``cfg_clk``, the copy and status
+                                 handshakes
+strip queue      ``u_strips``    the two-entry queue of register copies
 clusterer        ``u_clusterer`` clamps and stores block vectors, splits the nine
                                  neighbours of each edge-band block into two layers
 matcher          ``u_matcher``   four window arrays and two SAD pipelines, one per layer
