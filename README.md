@@ -39,7 +39,7 @@ with one rule set for both corners.
 | outline | 1.6 to 1, 53% starting utilization | die 2112.32 x 1320.32 um, 53.11% | met |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, supply pins on TopMetal1, nothing on TopMetal2 | met |
 | static IR drop | 3% per rail | 0.035% (0.42 mV), fed over the TopMetal1 pins | met |
-| DRC, LVS, antennas | clean | 0 markers (without the kit's extra rules; run 003 passed them as well), LVS clean, no antenna violation | met |
+| DRC, LVS, antennas | clean | 0 markers (without the kit's extra rules, which run 003 passed on the layout before the last RTL change), LVS clean, no antenna violation | met |
 | size | about 31,000 cells, W nearest to it | 40,556 cells at W = 3 (37,586 to 52,806 over W = 3 to 7 at first synthesis) | missed |
 | macros | eight SRAMs, 577,296 um2 | eight placed, 577,296 um2 | met |
 | coverage | 90% of lines and branches | 98.8% and 97.5% | met |
