@@ -16,7 +16,7 @@ SIM_MODELS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
 	-v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v
 SIMULATE = $(POPPY) sim -nospecify --threads $(NUM_CORES) --seed 1
 
-.PHONY: equiv-place xcheck scan-shift
+.PHONY: equiv-place xcheck handshake-check scan-shift
 
 # placed netlist against the RTL, in functional mode
 # eqcheck refuses a path through a symbolic link and inputs in its working
@@ -47,6 +47,19 @@ xcheck:
 	$(SIMULATE) --top lva_xcheck_tb $(RTL_FILES) $(SIM_MODELS) tb/lva_xcheck_tb.sv 2>&1 | tee $(XCHECK_DIR)/sim.log
 	grep -qx 'BENCH PASS' $(XCHECK_DIR)/sim.log
 	! grep -q 'BENCH FAIL' $(XCHECK_DIR)/sim.log
+
+# register port handshakes under short resets of either domain, four-state RTL
+HANDSHAKE_DIR ?= $(VERIFY_DIR)/handshake
+HANDSHAKE_RTL ?= rtl/register_port.sv rtl/handshake_sender.sv rtl/handshake_receiver.sv \
+	rtl/synchronizer.sv rtl/reset_synchronizer.sv rtl/clock_gate.sv
+HANDSHAKE_ARGS ?=
+
+handshake-check:
+	mkdir -p $(HANDSHAKE_DIR)
+	$(SIMULATE) --top handshake_tb $(HANDSHAKE_ARGS) $(HANDSHAKE_RTL) \
+		-v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v tb/handshake_tb.sv 2>&1 | tee $(HANDSHAKE_DIR)/sim.log
+	grep -qx 'BENCH PASS' $(HANDSHAKE_DIR)/sim.log
+	! grep -q 'BENCH FAIL' $(HANDSHAKE_DIR)/sim.log
 
 # scan shift through every chain of the newer of the final and placed netlists
 # Poppy loses no bit behind the clock tree with the zero-delay cell models, so
