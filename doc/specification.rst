@@ -355,12 +355,31 @@ bottom pixel row, two bits for each of its eight columns. Entries 32 to 166
 hold, for block row ``r`` at entry ``32 + r``, the states of column 7 of
 block 27, two bits for each of its eight rows, for the next strip.
 
-Every edge-band active block writes its entries as it passes. A block reads
-the entry above only when the block above is edge-band, and block 4 reads its
-seam entry only when block 27 of the previous strip's row was edge-band and
-the seam rule above allows it. The first block row of a strip takes the
-default without reading. So no entry is read before it is written, and no
-unknown value from the macro's unwritten contents reaches the loop.
+Every edge-band active block writes its entries once its last pixel has left
+the loop. A block reads the entry above only when the block above is
+edge-band, and block 4 reads its seam entry only when block 27 of the
+previous strip's row was edge-band and the seam rule above allows it. The
+first block row of a strip takes the default without reading. The seam rule
+keeps block 4 away from entries that the previous strip did not write in this
+run: those of a strip that was cut by a core reset, rows below a shorter
+strip, and every entry after power-up.
+
+Where the east port has stalled, the line buffer and the vector pair memory
+fill up, and blocks that follow each other in processing order then run back
+to back, however far apart they lie. A block's map entries are therefore read
+only after every older block except the one right before it has written its
+entries. The block right before it is still in the loop when the reads start,
+and two cases take its results from registers instead of the map:
+
+* a block directly below it (the same block column, the next block row) takes
+  the front above of pixel row 0 from the loop's last eight results;
+* block 4 of block row ``r``, following block 27 of the previous strip's block
+  row ``r``, takes its seam state from the register of column-7 states.
+
+No entry is therefore read before the block that owns it has written it, and
+no unknown value from the macro's unwritten contents reaches the loop. Blocks
+that are not edge-band write nothing, so a default can never overwrite a
+block's entry.
 
 SRAM timing
 ~~~~~~~~~~~
