@@ -231,15 +231,34 @@ Clock-domain crossing
 The core copies the registers through a four-phase request and acknowledge
 handshake, in which both signals return to zero and each passes a two-stage
 synchronizer. The configuration side loads a holding register only while the
-acknowledge is low and its domain is out of reset, and the core samples it
-only while the synchronized acknowledge is high, so the copy is a qualified
-crossing with data stable for at least two ``cfg_clk`` cycles before it is
-sampled. A core leaving reset waits for a low acknowledge before its first
-request, and a configuration reset drops the acknowledge, so a reset of either
-side alone cannot put the two out of step.
+acknowledge is low, and the core samples it only while the synchronized
+acknowledge is high, so the copy is a qualified crossing with data stable for
+at least two ``cfg_clk`` cycles before it is sampled. A core leaving reset
+waits for a low acknowledge before its first request, and a configuration
+reset drops the acknowledge, so a reset of either side alone cannot put the
+two out of step.
 
 Status flows from the core to the configuration domain by a second handshake
 of the same kind.
+
+A reset of the sending side drops the acknowledge at once, but the receiver
+can still capture on an acknowledge that it synchronized before the reset, up
+to three cycles of its own clock later. The holding registers therefore have
+no reset, and after a reset a sender leaves its holding register unchanged for
+a quiet period longer than three cycles of the receiving clock. It answers no
+request before the register has loaded once after that period. The receiver
+thus takes either the values held before the reset or values loaded after it,
+never a mix of the two.
+
+============ =============== =================== ===================================
+handshake    sender's clock  quiet period        three receiving cycles
+============ =============== =================== ===================================
+copy         ``cfg_clk``     3 cycles, 60 ns     25 ns
+status       ``clk``         9 cycles, 75 ns     60 ns
+============ =============== =================== ===================================
+
+The quiet period counts from the release of the sender's reset synchronizer
+to the first load, so it holds for a reset pulse of any width.
 
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``. There is no false or multicycle path inside one

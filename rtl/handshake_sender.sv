@@ -1,5 +1,6 @@
 module handshake_sender #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int QUIET_CYCLES = 2
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -11,11 +12,16 @@ module handshake_sender #(
   output logic [WIDTH-1:0] held_data
 );
 
-  logic request_synced;
-  logic request_seen;
-  logic armed;
-  logic hold_enable;
-  logic hold_clk;
+  localparam int CountWidth = $clog2(QUIET_CYCLES + 1);
+
+  logic                  request_synced;
+  logic                  request_seen;
+  logic                  armed;
+  logic [CountWidth-1:0] quiet_count;
+  logic                  quiet;
+  logic                  loaded;
+  logic                  hold_enable;
+  logic                  hold_clk;
 
   synchronizer #(
     .WIDTH (1)
@@ -26,9 +32,31 @@ module handshake_sender #(
     .data_out (request_synced)
   );
 
+  // After a reset the receiver can still capture on an acknowledge that it
+  // synchronized before the reset, so the holding register keeps its contents
+  // for QUIET_CYCLES, which must span three cycles of the receiving clock. A
+  // request is answered only once the register has loaded since the reset.
+  assign quiet = quiet_count == CountWidth'(QUIET_CYCLES);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      quiet_count <= '0;
+    end else if (!quiet) begin
+      quiet_count <= quiet_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      loaded <= 1'b0;
+    end else if (hold_enable) begin
+      loaded <= 1'b1;
+    end
+  end
+
   // A request is seen only while enable is high, and is acknowledged two cycles
   // later. Until then the holding register keeps loading and the request waits.
-  assign request_seen = request_synced && enable;
+  assign request_seen = request_synced && enable && loaded;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -43,7 +71,7 @@ module handshake_sender #(
   // The holding register stops loading as soon as a request is seen, two cycles
   // before the acknowledge rises. It has no reset, so that a reset of this domain
   // cannot change it while the other side may still see a high acknowledge.
-  assign hold_enable = reset_n && !request_seen && !armed && !acknowledge;
+  assign hold_enable = quiet && !request_seen && !armed && !acknowledge;
 
   clock_gate u_hold_gate (
     .clk         (clk),

@@ -115,8 +115,11 @@ module register_port (
   end
 
   // register copy for the core
+  // quiet periods of the senders after a reset, over three periods of the
+  // receiving clock: 3 x 20 ns for status, 3 x 8.333 ns for the copy
   handshake_sender #(
-    .WIDTH (CopyWidth)
+    .WIDTH        (CopyWidth),
+    .QUIET_CYCLES (2)
   ) u_copy_sender (
     .clk         (cfg_clk),
     .reset_n     (cfg_reset_n),
@@ -163,7 +166,8 @@ module register_port (
   end
 
   handshake_sender #(
-    .WIDTH (9)
+    .WIDTH        (9),
+    .QUIET_CYCLES (8)
   ) u_status_sender (
     .clk         (clk),
     .reset_n     (rst_n),
