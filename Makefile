@@ -142,7 +142,7 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) views image
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan equiv-place scan-shift xcheck model-check
+	$(MAKE) check-floorplan equiv-place scan-shift xcheck handshake-check model-check
 
 # every landing: the bench, the flow through placement and the early sign-off
 ci: model-check
@@ -151,8 +151,9 @@ ci: model-check
 	$(MAKE) check-floorplan
 	$(MAKE) equiv-place
 	$(MAKE) xcheck
+	$(MAKE) handshake-check
 	signoff run signoff/lva.toml --early $(FLOW_DIR)/placed.def --out build/signoff-early
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
