@@ -138,13 +138,15 @@ def seam_allowed(strip_index, strip_x, block_row, previous_rows):
     return strip_index > 0 and strip_x != 0 and block_row < previous_rows
 
 
-def run(width, strips, vectors, prev_words, next_words, trace=False, default_seam=False, default_above=False):
+def run(width, strips, vectors, prev_words, next_words, trace=False, default_seam=False, default_above=False,
+        stale_seam=False):
     """strips holds each strip's register values as written (STRIP_X, BLOCK_ROWS, HYSTERESIS,
     PENALTY) and vectors the (mvx, mvy, edge) of the west port. Returns the east records and,
     with trace, every edge-band block's clustering and every pixel's SADs and states.
     default_seam gives every block 4 the default left state, to show where a case needs the seam,
     and default_above the default front above at the top row of every block, to show where a case
-    needs the depth-order map."""
+    needs the depth-order map. stale_seam reads the last seam states that any earlier strip wrote
+    for the block row, whatever the seam rule says, as a map that is never cleared would."""
     assert width in (3, 5, 7)
     records = []
     clusters = {}
@@ -152,6 +154,7 @@ def run(width, strips, vectors, prev_words, next_words, trace=False, default_sea
     vector_position = 0
     word_position = 0
     seam = None
+    seam_written = {}
 
     for strip_index, raw in enumerate(strips):
         registers = decode_registers(raw)
@@ -201,7 +204,9 @@ def run(width, strips, vectors, prev_words, next_words, trace=False, default_sea
                             left = states[i][j - 1]
                         elif b > FIRST_ACTIVE:
                             left = produced[r, b - 1][i][7] if edge[r][b - 1] else DEFAULT_STATE
-                        elif not default_seam and seam is not None and seam_allowed(strip_index, registers.strip_x, r, seam[0]) and seam[1][r] is not None:
+                        elif stale_seam and r in seam_written:
+                            left = seam_written[r][i]
+                        elif not default_seam and not stale_seam and seam is not None and seam_allowed(strip_index, registers.strip_x, r, seam[0]) and seam[1][r] is not None:
                             left = seam[1][r][i]
                         else:
                             left = DEFAULT_STATE
@@ -225,6 +230,7 @@ def run(width, strips, vectors, prev_words, next_words, trace=False, default_sea
             if edge[r][LAST_ACTIVE]:
                 seam_out[r] = [produced[r, LAST_ACTIVE][i][7] for i in range(8)]
         seam = (rows, seam_out)
+        seam_written.update((r, states) for r, states in enumerate(seam_out) if states is not None)
 
     assert vector_position == len(vectors), "vector stream longer than the strips"
     assert word_position == len(prev_words) == len(next_words), "luma stream longer than the strips"

@@ -116,7 +116,7 @@ SQUARE = 0x64640000
 SQUARE_LEFT = 0x00006464
 
 
-def seam_run(second_strip_x=192, seam_block=27):
+def seam_run(second_strip_x=192, seam_block=27, stale_seam=False):
     # strip one: block 27 sees motion (-2, 0) against layers (0, 0) and (-2, 0), so every pixel takes layer 1
     first = []
     for b in range(32):
@@ -125,7 +125,7 @@ def seam_run(second_strip_x=192, seam_block=27):
     vectors = first + [(0, 0, int(b == 4)) for _ in range(2) for b in range(32)]
     prev_words = [SQUARE] * 512 + [0] * 1024
     next_words = [SQUARE_LEFT] * 512 + [0] * 1024
-    records, _ = model.run(5, strips, vectors, prev_words, next_words)
+    records, _ = model.run(5, strips, vectors, prev_words, next_words, stale_seam=stale_seam)
     return records[:64], records[64:128], records[128:]
 
 
@@ -142,6 +142,14 @@ def test_seam_end_to_end():
     assert all(r.layer == 0 for r in row0)
     first, row0, _ = seam_run(seam_block=26)
     assert all(r.layer == 0 for r in row0)
+
+
+def test_stale_seam():
+    # a map that is never cleared hands the seam state over whatever STRIP_X says,
+    # and a row that no strip has written still starts from the default
+    _, row0, row1 = seam_run(second_strip_x=0, stale_seam=True)
+    assert all(r.layer == 1 for r in row0)
+    assert all(r.layer == 0 for r in row1)
 
 
 if __name__ == "__main__":
