@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import os
 import sys
 
@@ -233,9 +234,9 @@ def stripe_vectors(rows, first, second, edge_of):
     return vectors
 
 
-def seam():
+def seam_strips():
     rng = SplitMix(404)
-    case = Case()
+    strips = []
     # block 27 is not edge-band in one block row of the first two strips, and the last strip is
     # taller than the one before, so a stale depth-order map entry would show in strips 2 and 3
     plan = [
@@ -247,6 +248,31 @@ def seam():
     for registers, first, second, period, missing in plan:
         rows = registers[1]
         edge = (lambda r, b: b in (4, 5, 6, 7, 8, 23, 24, 25, 26) or (b == 27 and r != missing))
+        previous, following = two_region_frame(rng, rows, first, second, period)
+        strips.append((registers, stripe_vectors(rows, first, second, edge), previous, following))
+    return strips
+
+
+def seam():
+    case = Case()
+    for strip in seam_strips():
+        case.add_strip(*strip)
+    return case
+
+
+# strip 3 of the seam case as the first strip after a reset, then a four-row strip after a
+# two-row one, whose rows 2 and 3 lie below the shorter strip
+def seam_restart():
+    rng = SplitMix(414)
+    case = Case()
+    case.add_strip(*seam_strips()[3])
+    edge = (lambda r, b: b in (4, 5, 6, 7, 8, 23, 24, 25, 26, 27))
+    plan = [
+        ((768, 2, 24, 48), (8, 0), (-4, 0), 8),
+        ((960, 4, 40, 16), (-3, 0), (5, 0), 8),
+    ]
+    for registers, first, second, period in plan:
+        rows = registers[1]
         previous, following = two_region_frame(rng, rows, first, second, period)
         case.add_strip(registers, stripe_vectors(rows, first, second, edge), previous, following)
     return case
@@ -366,10 +392,76 @@ def depth_map():
     return case
 
 
-def seam_decided_rows(width, case):
+# Each block row holds one or two edge-band blocks, mostly in column 10, so that the block above
+# is the one right before it or the one before that. A one-row strip whose only edge-band block
+# is 27 hands its seam state to block 4 of the next strip's row 0 directly. A block is flat, or
+# strongly favours the background at its column 0 from pixel row 0, 1 or 2 on.
+SPARSE_PLAN = [
+    (0, [{10: 1}, {10: 0}, {10: 2}, {4: 1, 10: 1}, {4: 0, 10: 0}, {10: 2}, {10: 1}, {10: 0}]),
+    (192, [{27: 0}]),
+    (384, [{4: None, 10: 1}, {10: 0}, {10: 2}, {4: 0, 10: 0}, {10: 1}, {10: 0}]),
+    (576, [{27: 1}]),
+    (768, [{4: None}, {4: 1}, {4: 0, 10: 0}, {10: 0}]),
+    (960, [{4: None, 27: 0}]),
+    (1152, [{4: None, 27: 1}]),
+    (1344, [{4: None, 27: 0}]),
+    (1536, [{4: None}]),
+]
+FLAT_LUMA = 128
+EDGE_LUMA = 228
+
+
+def sparse_edge():
+    rng = SplitMix(1010)
+    case = Case()
+    for strip_x, edge_rows in SPARSE_PLAN:
+        rows = len(edge_rows)
+        lines = 8 * rows
+        registers = (strip_x, rows, rng.below(8), 24 + rng.below(40))
+
+        # vertical stripes of two vectors leave every block undecided, with its own vector in front
+        vectors = []
+        for r in range(rows):
+            for b in range(32):
+                vector = (6, 0) if b % 2 == 0 else (-6, 2)
+                vectors.append(vector + (int(b in edge_rows[r]),))
+
+        # Flat luma ties both SADs, so the front decides the layer. A bright column four pixels
+        # left of a block is seen only by that block's column 0, in the previous frame by layer
+        # (6, 0) and in the next frame by layer (-6, 2), and costs the foreground 100 a line.
+        previous = [[FLAT_LUMA] * 256 for _ in range(lines)]
+        following = [[FLAT_LUMA] * 256 for _ in range(lines)]
+        for r in range(rows):
+            for b, first_row in edge_rows[r].items():
+                if first_row is None:
+                    continue
+                neighbours = [model.clamp_vector(*vectors[32 * model.clamp(r + k // 3 - 1, 0, rows - 1) + b + k % 3 - 1][:2]) for k in range(9)]
+                result = model.cluster(neighbours)
+                assert not result.decided and result.foreground == ((6, 0) if b % 2 == 0 else (-6, 2))
+                if result.foreground == (6, 0):
+                    frame, first_line, last_line = previous, (first_row + 1 if first_row else 0), 6
+                else:
+                    frame, first_line, last_line = following, first_row + 2, 7
+                for line in range(8 * r + first_line, 8 * r + last_line + 1):
+                    frame[line][8 * b - 4] = EDGE_LUMA
+        case.add_strip(registers, vectors, previous, following)
+    return case
+
+
+# pixels whose state an option of the model changes, counted by strip and block row
+def changed_rows(width, case, **option):
     _, normal = model.run(width, case.strips, case.vectors, case.prev, case.next, trace=True)
-    _, default = model.run(width, case.strips, case.vectors, case.prev, case.next, trace=True, default_seam=True)
-    return {(a.strip, a.y // 8) for a, b in zip(normal["pixels"], default["pixels"]) if a.state != b.state}
+    _, changed = model.run(width, case.strips, case.vectors, case.prev, case.next, trace=True, **option)
+    return collections.Counter((a.strip, a.y // 8) for a, b in zip(normal["pixels"], changed["pixels"]) if a.state != b.state)
+
+
+def seam_decided_rows(width, case):
+    return set(changed_rows(width, case, default_seam=True))
+
+
+def records_differ(width, case, records, **option):
+    changed, _ = model.run(width, case.strips, case.vectors, case.prev, case.next, **option)
+    return sum(a != b for a, b in zip(records, changed))
 
 
 def check_workload(width, case, records):
@@ -378,16 +470,44 @@ def check_workload(width, case, records):
 
 def check_seam(width, case, records):
     assert seam_decided_rows(width, case) == {(1, 0), (1, 2), (2, 0), (2, 1), (3, 0), (3, 1)}
+    # row 2 of the three-row strip 3 lies below the two-row strip 2, and strip 0 wrote its seam entry
+    stale = changed_rows(width, case, stale_seam=True)
+    assert set(stale) == {(3, 2)} and stale[3, 2] > 100
 
 
 def check_depth_map(width, case, records):
-    above, _ = model.run(width, case.strips, case.vectors, case.prev, case.next, default_above=True)
-    seam, _ = model.run(width, case.strips, case.vectors, case.prev, case.next, default_seam=True)
-    assert sum(a != b for a, b in zip(records, above)) > 100
-    assert sum(a != b for a, b in zip(records, seam)) > 100
+    assert records_differ(width, case, records, default_above=True) > 100
+    assert records_differ(width, case, records, default_seam=True) > 100
 
 
-CHECKS = {"workload": check_workload, "seam": check_seam, "depth_map": check_depth_map}
+def check_sparse_edge(width, case, records):
+    assert records_differ(width, case, records, default_above=True) > 4 * 56
+    assert records_differ(width, case, records, default_seam=True) > 3 * 32
+
+
+def check_seam_restart(width, case, records):
+    # without the seam rule, row 2 of strip 2 would read what strip 0 left in the map
+    stale = changed_rows(width, case, stale_seam=True)
+    assert set(stale) == {(2, 2)} and stale[2, 2] > 100
+    assert {(1, 0), (1, 1), (2, 0), (2, 1)} <= seam_decided_rows(width, case)
+
+    # Strip 0 is strip 3 of the seam case. A design that kept the seam state across a core reset
+    # would run it on what strips 0 to 2 of that case left in the map, which changes every block row.
+    rows = model.decode_registers(case.strips[0]).block_rows
+    count = 64 * sum(edge for index, (_, _, edge) in enumerate(case.vectors[:32 * rows]) if 4 <= index % 32 <= 27)
+    earlier = seam()
+    stale_records, _ = model.run(width, earlier.strips, earlier.vectors, earlier.prev, earlier.next, stale_seam=True)
+    differ = collections.Counter(a.y // 8 for a, b in zip(records[:count], stale_records[-count:]) if a != b)
+    assert all(differ[r] > 50 for r in range(rows))
+
+
+CHECKS = {
+    "workload": check_workload,
+    "seam": check_seam,
+    "depth_map": check_depth_map,
+    "sparse_edge": check_sparse_edge,
+    "seam_restart": check_seam_restart,
+}
 
 CASES = {
     "workload": workload,
@@ -399,6 +519,8 @@ CASES = {
     "diagonal": diagonal,
     "row_transition": row_transition,
     "depth_map": depth_map,
+    "sparse_edge": sparse_edge,
+    "seam_restart": seam_restart,
 }
 
 
