@@ -64,16 +64,16 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=extremes",
+      "+test=extremes +then=short_strips,strip_registers,diagonal",
       "+test=seam",
-      "+test=short_strips",
-      "+test=strip_registers",
-      "+test=diagonal",
       "+test=row_transition",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=regport",
-      "+test=depth_map"
+      "+test=depth_map",
+      "+test=sparse_edge",
+      "+test=seam_restart",
+      "+test=reset_core +case=seam +reset_strip=3 +second_case=seam_restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,6 +10,8 @@ module lva_tb;
   localparam int WatchdogCycles = 20000;
   localparam longint RunLimitCycles = 2000000;
   localparam int DrainCycles = 300;
+  localparam int BurstQuietCycles = 48;
+  localparam int BurstOpenCycles = 640;
   localparam int ErrorLimit = 10;
 
   localparam logic [3:0] AddrId = 4'h0;
@@ -37,6 +39,7 @@ module lva_tb;
   localparam int GapTwoOfThree = 2;
   localparam int SinkAlways = 0;
   localparam int SinkRandom = 1;
+  localparam int SinkBurst = 2;
 
   // clocks
   real period_ns;
@@ -175,6 +178,11 @@ module lva_tb;
   longint first_record_cycle = -1;
   longint last_record_cycle = -1;
   longint block_stall_cycles = 0;
+  int input_quiet_cycles = 0;
+  bit burst_open = 1'b0;
+  int burst_cycles = 0;
+  int below_back_to_back = 0;
+  int seam_back_to_back = 0;
   int idle_cycles = 0;
   int core_reset_edges = 0;
   int cfg_reset_edges = 0;
@@ -245,6 +253,31 @@ module lva_tb;
         return strip;
     return strip_count;
   endfunction
+
+  function automatic int block_column(input int index);
+    int strip_x;
+    strip_x = int'(strip_value(strip_of_record(index), FieldStripX) & 16'h07FF);
+    return ((int'(expected[index][21:11]) - strip_x + 32 + 2048) % 2048) / 8;
+  endfunction
+
+  function automatic int block_row(input int index);
+    return int'(expected[index][10:0]) / 8;
+  endfunction
+
+  // blocks that start in the cycle after the block before them ended, where the
+  // depth-order map entry they need is still being written
+  task automatic count_back_to_back(input int index);
+    int strip;
+    int strip_before;
+    strip = strip_of_record(index);
+    strip_before = strip_of_record(index - 64);
+    if (strip == strip_before && block_column(index) == block_column(index - 64)
+        && block_row(index) == block_row(index - 64) + 1)
+      below_back_to_back++;
+    if (strip == strip_before + 1 && block_column(index) == 4 && block_column(index - 64) == 27
+        && block_row(index) == block_row(index - 64))
+      seam_back_to_back++;
+  endtask
 
   // case loading
   task automatic load_case(input string name);
@@ -334,6 +367,8 @@ module lva_tb;
     first_record_cycle = -1;
     last_record_cycle = -1;
     block_stall_cycles = 0;
+    below_back_to_back = 0;
+    seam_back_to_back = 0;
     idle_cycles = 0;
   endtask
 
@@ -457,6 +492,9 @@ module lva_tb;
         // a gap before a record that is not the first of its block is a stall inside a block
         if (records_seen % 64 != 0 && last_record_cycle >= 0)
           block_stall_cycles += cycle - last_record_cycle - 1;
+        if (records_seen % 64 == 0 && records_seen > 0 && records_seen < record_count
+            && cycle == last_record_cycle + 1)
+          count_back_to_back(records_seen);
         if (first_record_cycle < 0)
           first_record_cycle = cycle;
         last_record_cycle = cycle;
@@ -470,8 +508,28 @@ module lva_tb;
       hold_pending = 1'b0;
     end
 
+    // The burst sink stays closed until no input has moved for a while, so that
+    // the line buffer and the vector pair memory are full, and then takes records
+    // for a long stretch, in which the waiting blocks run back to back.
+    if ((vec_valid && vec_ready === 1'b1) || (ref_prev_valid && ref_prev_ready === 1'b1)
+        || (ref_next_valid && ref_next_ready === 1'b1))
+      input_quiet_cycles = 0;
+    else
+      input_quiet_cycles++;
+    if (burst_open) begin
+      burst_cycles++;
+      if (burst_cycles >= BurstOpenCycles) begin
+        burst_open = 1'b0;
+        burst_cycles = 0;
+      end
+    end else if (input_quiet_cycles >= BurstQuietCycles) begin
+      burst_open = 1'b1;
+    end
+
     if (sink_mode == SinkRandom)
       out_ready <= draw(3) % 100 < 60;
+    else if (sink_mode == SinkBurst)
+      out_ready <= burst_open;
     else
       out_ready <= 1'b1;
   end
@@ -617,8 +675,8 @@ module lva_tb;
   endtask
 
   // writes strip k's values once strip k - 1 has made its first transfer
-  task automatic strip_register_writer(input int first, input bit decoys);
-    for (int strip = first; strip < strip_count; strip++) begin
+  task automatic strip_register_writer(input int first, input int last, input bit decoys);
+    for (int strip = first; strip <= last; strip++) begin
       wait (strips_started >= strip);
       cfg_edges(1);
       if (decoys)
@@ -715,17 +773,87 @@ module lva_tb;
     streams_on = 1'b1;
   endtask
 
+  // sources, sink and rate checks of each plain case
+  function automatic bit case_modes(input string test, output int vectors_gaps, output int luma_gaps,
+                                    output int sink, output bit throughput, output bit full_rate);
+    vectors_gaps = GapNone;
+    luma_gaps = GapNone;
+    sink = SinkAlways;
+    throughput = 1'b0;
+    full_rate = 1'b1;
+    case (test)
+      "workload":
+        throughput = 1'b1;
+      "random": begin
+        vectors_gaps = GapRandom;
+        luma_gaps = GapRandom;
+        sink = SinkRandom;
+        full_rate = 1'b0;
+      end
+      "extremes", "seam", "short_strips", "strip_registers", "seam_restart": ;
+      "diagonal", "depth_map": begin
+        sink = SinkRandom;
+        full_rate = 1'b0;
+      end
+      "row_transition": begin
+        luma_gaps = GapTwoOfThree;
+        throughput = 1'b1;
+        full_rate = 1'b0;
+      end
+      "sparse_edge": begin
+        sink = SinkBurst;
+        full_rate = 1'b0;
+      end
+      default:
+        return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
   task automatic run_case(input string name, input int vectors_gaps, input int luma_gaps, input int sink,
                           input bit throughput, input bit full_rate);
-    longint window;
     start_case(name, vectors_gaps, luma_gaps, sink);
     power_up();
+    check_case(name, sink, throughput, full_rate, 1'b1);
+  endtask
+
+  // a further case after a core reset between two strips, on the registers and
+  // the depth-order map that the case before left
+  task automatic run_next_case(input string name);
+    int vectors_gaps;
+    int luma_gaps;
+    int sink;
+    bit throughput;
+    bit full_rate;
+
+    if (!case_modes(name, vectors_gaps, luma_gaps, sink, throughput, full_rate)) begin
+      fail($sformatf("unknown case %s", name));
+      finish_run();
+    end
+    @(posedge clk);
+    assert_core_reset();
+    start_case(name, vectors_gaps, luma_gaps, sink);
+    write_strip_registers(0);
+    repeat (4) @(posedge clk);
+    flush_sources = 1'b0;
+    release_core_reset();
+    streams_on = 1'b1;
+    check_case(name, sink, throughput, full_rate, 1'b0);
+  endtask
+
+  task automatic check_case(input string name, input int sink, input bit throughput, input bit full_rate,
+                            input bit figures);
+    longint window;
     fork
-      strip_register_writer(1, 1'b0);
+      strip_register_writer(1, strip_count - 1, 1'b0);
     join_none
     wait_case_done();
     expect_strips_completed(strip_count);
-    print_figures(throughput);
+    if (figures)
+      print_figures(throughput);
+    else
+      $display("case %s: %0d records in %0d cycles after the core reset", name, records_seen,
+               last_record_cycle - release_cycle);
     if (!full_rate && throughput && records_seen > 0)
       $display("stall cycles at the east port between its first and last record: %0d",
                last_record_cycle - first_record_cycle + 1 - longint'(records_seen));
@@ -747,21 +875,57 @@ module lva_tb;
     // records of one block follow each other while out_ready stays high
     if (sink == SinkAlways && block_stall_cycles != 0)
       fail($sformatf("%0d stall cycles inside blocks with out_ready high", block_stall_cycles));
+
+    if (sink == SinkBurst) begin
+      $display("FIGURE below_back_to_back %0d", below_back_to_back);
+      $display("FIGURE seam_back_to_back %0d", seam_back_to_back);
+      if (below_back_to_back == 0)
+        fail("no block ran right after the block above it, so the front above never came from the loop");
+      if (seam_back_to_back == 0)
+        fail("no block 4 ran right after block 27 of the previous strip's row");
+    end
   endtask
 
+  // record two blocks into the middle block row of a strip
+  function automatic int middle_row_record(input int strip);
+    int middle;
+    middle = clamp_rows(strip_value(strip, FieldBlockRows)) / 2;
+    for (int index = record_start[strip]; index < record_start[strip + 1]; index++)
+      if (block_row(index) >= middle)
+        return index + 128 < record_start[strip + 1] ? index + 128 : -1;
+    return -1;
+  endfunction
+
   // core reset alone in mid-strip, with a register write in flight
-  task automatic run_reset_core(input string first_case, input string second_case);
+  // With reset_strip the reset falls in the middle block row of that strip, once
+  // the rows above have written their seam entries, and the registers are given
+  // that strip's values again.
+  task automatic run_reset_core(input string first_case, input string second_case, input int reset_strip);
     int next_strip_values;
     int prefix;
+    int target;
     logic [15:0] written [0:3];
 
     start_case(first_case, GapNone, GapNone, SinkAlways);
     power_up();
-    wait (strips_started >= 1);
-    wait (records_seen >= 64 || records_seen * 2 >= record_count || (prev_at_gate && next_at_gate));
+    if (reset_strip > 0) begin
+      target = reset_strip < strip_count ? middle_row_record(reset_strip) : -1;
+      if (target < 0) begin
+        fail($sformatf("case %s has no middle block row with records in strip %0d", first_case, reset_strip));
+        finish_run();
+      end
+      fork
+        strip_register_writer(1, reset_strip, 1'b0);
+      join_none
+      wait (records_seen >= target);
+      next_strip_values = reset_strip;
+    end else begin
+      wait (strips_started >= 1);
+      wait (records_seen >= 64 || records_seen * 2 >= record_count || (prev_at_gate && next_at_gate));
+      next_strip_values = strip_count > 1 ? 1 : 0;
+    end
     cfg_edges(1);
 
-    next_strip_values = strip_count > 1 ? 1 : 0;
     for (int field = 0; field < 4; field++)
       written[field] = strip_value(next_strip_values, field);
     cfg_write_register(AddrStripX, written[FieldStripX]);
@@ -772,6 +936,9 @@ module lva_tb;
     prefix = records_seen;
     $display("core reset at cycle %0d: %0d of %0d records of %s taken, all matched",
              cycle, prefix, record_count, first_case);
+    if (prefix > 0)
+      $display("last record taken: strip %0d, block row %0d, block %0d", strip_of_record(prefix - 1),
+               block_row(prefix - 1), block_column(prefix - 1));
     if (prefix == 0)
       $display("note: no record was taken before the core reset");
 
@@ -793,7 +960,7 @@ module lva_tb;
     $display("core reset released at cycle %0d with all three streams offered", cycle);
 
     fork
-      strip_register_writer(1, 1'b0);
+      strip_register_writer(1, strip_count - 1, 1'b0);
     join_none
     wait_case_done();
     expect_strips_completed(strip_count);
@@ -838,7 +1005,7 @@ module lva_tb;
     cfg_idle(1);
 
     fork
-      strip_register_writer(2, 1'b0);
+      strip_register_writer(2, strip_count - 1, 1'b0);
     join_none
     wait_case_done();
     expect_strips_completed(strip_count);
@@ -902,7 +1069,7 @@ module lva_tb;
     release_core_reset();
     streams_on = 1'b1;
     fork
-      strip_register_writer(1, 1'b1);
+      strip_register_writer(1, strip_count - 1, 1'b1);
     join_none
     wait_case_done();
     expect_strips_completed(strip_count);
@@ -940,7 +1107,14 @@ module lva_tb;
     string test;
     string name;
     string second;
+    string chain;
     int seed;
+    int reset_strip;
+    int vectors_gaps;
+    int luma_gaps;
+    int sink;
+    bit throughput;
+    bit full_rate;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -955,25 +1129,37 @@ module lva_tb;
     $display("test %s, seed %0d, clk period %.3f ns", test, seed, period_ns);
 
     case (test)
-      "workload":        run_case(name, GapNone, GapNone, SinkAlways, 1'b1, 1'b1);
-      "random":          run_case(name, GapRandom, GapRandom, SinkRandom, 1'b0, 1'b0);
-      "extremes":        run_case(name, GapNone, GapNone, SinkAlways, 1'b0, 1'b1);
-      "seam":            run_case(name, GapNone, GapNone, SinkAlways, 1'b0, 1'b1);
-      "short_strips":    run_case(name, GapNone, GapNone, SinkAlways, 1'b0, 1'b1);
-      "strip_registers": run_case(name, GapNone, GapNone, SinkAlways, 1'b0, 1'b1);
-      "diagonal":        run_case(name, GapNone, GapNone, SinkRandom, 1'b0, 1'b0);
-      "row_transition":  run_case(name, GapNone, GapTwoOfThree, SinkAlways, 1'b1, 1'b0);
-      "depth_map":       run_case(name, GapNone, GapNone, SinkRandom, 1'b0, 1'b0);
       "reset_core": begin
         if (name == test)
           name = "short_strips";
         if (!$value$plusargs("second_case=%s", second))
           second = "seam";
-        run_reset_core(name, second);
+        if (!$value$plusargs("reset_strip=%d", reset_strip))
+          reset_strip = 0;
+        run_reset_core(name, second, reset_strip);
       end
       "reset_cfg":       run_reset_cfg(name == test ? "strip_registers" : name);
       "regport":         run_regport(name == test ? "short_strips" : name);
-      default:           fail($sformatf("unknown test %s", test));
+      default: begin
+        if (!case_modes(test, vectors_gaps, luma_gaps, sink, throughput, full_rate)) begin
+          fail($sformatf("unknown test %s", test));
+          finish_run();
+        end
+        run_case(name, vectors_gaps, luma_gaps, sink, throughput, full_rate);
+
+        // further cases in the same run, each after a core reset
+        if ($value$plusargs("then=%s", chain)) begin
+          name = "";
+          for (int position = 0; position <= chain.len(); position++) begin
+            if (position == chain.len() || chain[position] == ",") begin
+              run_next_case(name);
+              name = "";
+            end else begin
+              name = {name, chain[position]};
+            end
+          end
+        end
+      end
     endcase
     finish_run();
   end
