@@ -103,11 +103,12 @@ module lva_xcheck_tb;
   int records = 0;
   int unsigned random_state = 32'h2545_F491;
 
-  // two strips: two block rows from column 0, then one block row at 192,
-  // so the second strip reads the row above and the seam state
-  localparam int StripCount = 2;
-  int strip_rows [0:StripCount - 1] = '{2, 1};
-  logic [15:0] strip_x [0:StripCount - 1] = '{16'd0, 16'd192};
+  // The first strip after reset lies in mid-frame, so a seam read there, or in
+  // row 2 of the three-row strip after the one-row strip, would take unwritten
+  // map entries and show as an unknown out_layer.
+  localparam int StripCount = 3;
+  int strip_rows [0:StripCount - 1] = '{2, 1, 3};
+  logic [15:0] strip_x [0:StripCount - 1] = '{16'd1472, 16'd1664, 16'd1856};
   int vector_total = 0;
   int word_total = 0;
   int vec_index = 0;
@@ -115,6 +116,7 @@ module lva_xcheck_tb;
   int next_index = 0;
   int strip_vector_end [0:StripCount - 1];
   int strip_word_end [0:StripCount - 1];
+  int strip_word_start [0:StripCount - 1];
   bit streams_on = 1'b0;
   int regs_written = 0;
 
@@ -169,6 +171,14 @@ module lva_xcheck_tb;
       fail($sformatf("unknown cfg_rdata with cfg_ack high: %b", cfg_rdata));
   end
 
+  // the last word of a strip waits until the next strip has its registers
+  function automatic bit word_allowed(input int index);
+    for (int strip = 0; strip < StripCount - 1; strip++)
+      if (index == strip_word_end[strip] - 1 && regs_written <= strip + 1)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // sources at full rate and a sink that takes two records in three
   always @(posedge clk) begin
     if (vec_valid && vec_ready === 1'b1)
@@ -185,13 +195,11 @@ module lva_xcheck_tb;
       {vec_edge, vec_mvy, vec_mvx} <= vector_word(vec_index);
     end
     if (!(ref_prev_valid && ref_prev_ready !== 1'b1)) begin
-      ref_prev_valid <= streams_on && prev_index < word_total
-                        && (prev_index != strip_word_end[0] - 1 || regs_written > 1);
+      ref_prev_valid <= streams_on && prev_index < word_total && word_allowed(prev_index);
       ref_prev_data <= draw();
     end
     if (!(ref_next_valid && ref_next_ready !== 1'b1)) begin
-      ref_next_valid <= streams_on && next_index < word_total
-                        && (next_index != strip_word_end[0] - 1 || regs_written > 1);
+      ref_next_valid <= streams_on && next_index < word_total && word_allowed(next_index);
       ref_next_data <= draw();
     end
     out_ready <= cycle % 3 != 0;
@@ -225,6 +233,7 @@ module lva_xcheck_tb;
 
   initial begin
     for (int strip = 0; strip < StripCount; strip++) begin
+      strip_word_start[strip] = word_total;
       vector_total += 32 * strip_rows[strip];
       word_total += 512 * strip_rows[strip];
       strip_vector_end[strip] = vector_total;
@@ -245,9 +254,11 @@ module lva_xcheck_tb;
 
     #(period_ns * 0.4);
     streams_on = 1'b1;
-    wait (vec_index > 0 || prev_index > 0 || next_index > 0);
-    #1;
-    write_strip(1);
+    for (int strip = 1; strip < StripCount; strip++) begin
+      wait (prev_index > strip_word_start[strip - 1] || next_index > strip_word_start[strip - 1]);
+      #1;
+      write_strip(strip);
+    end
 
     fork
       begin
