@@ -51,7 +51,7 @@ reason = "four-phase request and acknowledge, each through a two-stage synchroni
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.u_copy_sender.held_data", "u_regport.u_status_sender.held_data"]
-reason = "holding registers change only while the acknowledge is low and are sampled only under the synchronized acknowledge"
+reason = "holding registers change only while the acknowledge is low, stay unchanged for a quiet period after a reset of their domain, and are sampled only under the synchronized acknowledge"
 
 [power]
 workload = "test=workload"
