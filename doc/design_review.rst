@@ -5,7 +5,9 @@ The plan was reviewed before design work by three independent reads that had
 only the requirements and the plan: one for ordinary operation, one for limits
 and mode changes, and one for budgets. Each finding below was shown with a
 failing case, and each is covered by a bench run or a flow run, whose result
-at the frozen RTL is given with it.
+at the frozen RTL is given with it. A second review of the plan, by reading
+alone, gave DR-9 to DR-11 after the RTL was frozen. Their runs are on the RTL
+of commit 43b071a, which carries the fix for DR-11.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +109,70 @@ at the frozen RTL is given with it.
        flip-flops and at the SRAMs' clock pins. At the slow corner the tree
        reaches the flip-flops at 1.315 to 1.626 ns and the SRAM clock pins at
        1.293 to 1.499 ns from a root buffer at the centre of the band.
+
+   * - DR-9
+     - Block rows r-1 and r each have only block 10 edge-band. After an east
+       stall the line buffer is full, so the two blocks run back to back, and
+       the second reads entry 10 of the depth-order map before the first has
+       written it. It takes row r-2's states, or unwritten contents, and picks
+       wrong layers. Dense workloads never show it.
+     - serious
+     - No change, since the RTL already does this. A block's entries are read
+       only after every older block but the one before it has written its own.
+       A block right below the one before it takes the front above from the
+       loop's last eight results, and block 4 right after the previous strip's
+       block 27 of the same row takes the seam state from the column-7
+       register. Blocks that are not edge-band write nothing.
+     - Bench run ``+test=sparse_edge`` with a sink that opens only once the
+       inputs have stopped: 9 blocks ran right after the block above and 3
+       block-4 blocks right after block 27, and the front above and the seam
+       state decide 392 and 160 of its records. Passes. With either register
+       path removed from a copy of the RTL the run fails (run 008).
+   * - DR-10
+     - A core reset cuts strip 3 in block row 60, and the strip is sent again
+       with the same origin. Its seam entries for rows 0 to 59 hold its own
+       block 27 states. A first strip with a non-zero origin after power-up,
+       and rows 2 and 3 of a four-row strip after a two-row strip, would read
+       unwritten entries.
+     - serious
+     - No change, since the RTL already does this. The seam state is the
+       default for the first strip since the core left reset, for ``STRIP_X``
+       = 0 and for block rows whose index is not below the previous strip's
+       row count. The
+       clusterer clears the previous strip's row count and block-27 flags with
+       the core reset.
+     - Bench runs ``+test=seam_restart`` (a first strip at origin 576 after
+       power-up, then a four-row strip after a two-row strip) and
+       ``+test=reset_core +case=seam +reset_strip=3
+       +second_case=seam_restart`` (reset in strip 3, block row 1), and the
+       four-state check with a first strip at origin 1472. All pass. Copies
+       of the RTL that keep the seam state across a core reset or drop the
+       row-count rule fail them (run 008).
+   * - DR-11
+     - A reset of the sending side drops the acknowledge, but the receiver
+       can still capture on an acknowledge it synchronized before the reset.
+       After a core reset the status holding register reloaded one ``clk``
+       edge after the reset's release, before the configuration side's
+       capture, so ``STATUS`` took the reloaded value or, in silicon, a mix
+       of bits. The copy held, since its sender runs on the slower clock.
+     - serious
+     - The holding registers have no reset, and after a reset a sender keeps
+       its register for longer than three cycles of the receiving clock and
+       answers no request before it has loaded once.
+     - Run 007, ``make handshake-check``: short resets of either domain
+       swept around each acknowledge. On the frozen RTL the status direction
+       failed in 41 of 1,751 captures and the copy passed. With the fix both
+       pass.
+
+Limits of these runs: the sign-off bench reads unwritten SRAM contents as 0,
+which is the default state, so only the four-state check can show a read of
+an unwritten entry. The back-to-back counts of ``sparse_edge`` depend on the
+line buffer's pacing, and the run fails rather than passes if a later change
+stops blocks from running back to back. The clusterer's ``strip_seen`` term
+of the seam rule is implied by its row-count term (the count is 0 until the
+first strip ends), so no run can fail when it is removed. The handshake
+testbench has zero delay, so the copy direction's margin of at least 15 ns is
+reasoned from the RTL rather than simulated.
 
 The review also corrected two figures of the plan: the SRAM read path keeps
 about 0.9 ns after the capture flip-flop's setup (the plan said 1.2), and an

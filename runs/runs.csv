@@ -6,3 +6,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 004,95388ff,signoff,0.832,0,0.020,0,0,915261,SIGNOFF OPEN: 28 passed; mutants 25 of 30 open; DRC without extra rules; IR 0.035%; 26 min from a clean build
 006,95388ff,mutants,,,,,,,25 of 30 caught in the general draw; 20 of 20 in control; patience 4 left the same 5 undecided
 007,1e883ea,handshake,,,,,,,status failed 41 of 1751 captures on the frozen RTL; 0 with the senders' quiet period (next commit)
+008,d2d2d6d,bench,,,,,,,sparse_edge 9 and 3 blocks back to back; seam_restart and reset in strip 3 pass; 7 RTL faults fail 6 of them
