@@ -486,13 +486,13 @@ W   cells        registers
 
 These are the counts of the first synthesis of the integrated design. W is
 therefore 3. The RTL was later pipelined for timing, and synthesis of the
-frozen RTL at W = 3 gives 40,556 cells with 8,351 registers. None of the widths reaches the
-planned 31,000: the window arrays select their taps with multiplexers rather
+RTL at W = 3 gives 40,603 cells with 8,359 registers. None of the widths
+reaches the planned 31,000: the window arrays select their taps with multiplexers rather
 than rotating their bands, and the clusterer keeps its rows in flip-flops.
 
 With every register counted as a scan flip-flop the standard cells take
-828,722 um2. Standard cells and macros together are 1,406,018 um2, so 53%
-starting utilization asks for a core of 2,652,864 um2. At 1.6 to 1 for the
+828,586 um2. Standard cells and macros together are 1,405,882 um2, so 53%
+starting utilization asks for a core of 2,652,608 um2. At 1.6 to 1 for the
 die and with the core 20 um inside it (rounded to whole rows of 3.78 um and
 sites of 0.48 um) this gives:
 
@@ -503,12 +503,15 @@ die              2112.32 x 1320.32       2,788,978
 core             2072.16 x 1277.64       2,647,476
 ================ ======================= =================
 
-The starting utilization measured on the floorplan is 53.11%.
+The starting utilization measured on the floorplan is 53.10%.
 
 The RTL was frozen at commit e71f42c, with W = 3, and the outline above is
 fixed with it. A later RTL change needs a reason from a report, a review or a
-failing test. The logic band
-between the macro rows is 1277.64 - 191.34 - 191.34 = 895 um high where the
+failing test. The only one so far is the senders' quiet period in the
+register port (commit 43b071a, DR-11 in :doc:`design_review`), which added
+eight flip-flops and left the outline unchanged.
+
+The logic band between the macro rows is 1277.64 - 191.34 - 191.34 = 895 um high where the
 512x32 macros stand. Both rows hold 1,666.56 um of macros, so the north
 channel and the south pin gap are each 385.4 um wide between the macros'
 edges once the 10 um halos between neighbours are taken off, and the gap's
