@@ -138,9 +138,18 @@ Register write during a configuration reset
   configuration synchronizer still holds the reset. A request held across the
   reset is acknowledged after it, and acts on the reset values.
 
+Configuration reset during a register copy
+  The strip takes either the values held when the copy started or the reset
+  values, never a mix. After the reset the first copy waits about three
+  ``cfg_clk`` cycles longer than usual.
+
 Register access during a core reset
   Reads and writes proceed. Writes are taken by the first strip after the core
   reset.
+
+Core reset during a status update
+  ``STATUS`` keeps the value that the core sent before the reset, or takes
+  the new one, never a mix.
 
 Core reset during traffic
   Every record not yet transferred at the east port is dropped, and all input
