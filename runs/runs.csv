@@ -7,3 +7,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 006,95388ff,mutants,,,,,,,25 of 30 caught in the general draw; 20 of 20 in control; patience 4 left the same 5 undecided
 007,1e883ea,handshake,,,,,,,status failed 41 of 1751 captures on the frozen RTL; 0 with the senders' quiet period (next commit)
 008,d2d2d6d,bench,,,,,,,sparse_edge 9 and 3 blocks back to back; seam_restart and reset in strip 3 pass; 7 RTL faults fail 6 of them
+009,4c058d1,signoff,0.861,0,0.015,0,0,907300,SIGNOFF FAIL only on the pending mutant row: 27 of 30 caught; 28 passed; 24 min from a clean build
