@@ -52,7 +52,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export PRE_CTS_TCL = $(LVA_ROOT)/flow/clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LVA_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
 
 # routing and finishing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
