@@ -26,9 +26,9 @@ Placement and power
 
 The block's supply pins, ``VDD`` and ``VSS``, are stripes on TopMetal1
 running north to south. The chip's grid joins them from TopMetal2, which the
-block leaves free. Static drop inside the block was 0.035% on each rail when
-fed over all of its TopMetal1 pins (sign-off run 004), so nearly all of the
-3% allowed for the rails is left to the chip's grid.
+block leaves free. Static drop inside the block was 0.025% on ``VDD`` and
+0.026% on ``VSS`` when fed over all of its TopMetal1 pins (sign-off run 010),
+so nearly all of the 3% allowed for the rails is left to the chip's grid.
 
 Signal pins sit on the die's edge on Metal2 to Metal4 (the LEF gives each
 pin's shapes), grouped by edge:
@@ -52,8 +52,8 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``cfg_clk`` each enter a clock tree of the block. At the slow
-corner the tree of ``clk`` reaches the flip-flops after 1.33 to 1.65 ns and
-the SRAM clock pins after 1.31 to 1.51 ns (flow report of run 004). The
+corner the tree of ``clk`` reaches the flip-flops after 1.33 to 1.66 ns and
+the SRAM clock pins after 1.32 to 1.52 ns (flow report of run 010). The
 Liberty files carry these latencies in their arcs, so the chip's tree must
 be balanced against them, not against zero.
 
@@ -86,7 +86,7 @@ Test
 
 For scan shift, ``test_mode`` and ``scan_en`` are held high and both clocks
 run at 40 ns. Chains 0 to 6 are clocked by ``clk`` and hold 1,175 or 1,176
-flip-flops each, and chain 7 is clocked by ``cfg_clk`` and holds 125. Each
+flip-flops each, and chain 7 is clocked by ``cfg_clk`` and holds 128. Each
 chain runs from ``scan_in[i]`` to ``scan_out[i]`` with no inversion. In the
 functional mode both test inputs must be held low.
 
