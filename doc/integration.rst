@@ -4,17 +4,17 @@ Integration notes
 The block is delivered as a hard macro, ``lva``, of 2112.32 x 1320.32 um.
 ``make views`` writes its views into ``build/flow/handoff/``:
 
-=============== =========================================================
-file            contents
-=============== =========================================================
-``lva.gds``     layout, Metal1 to TopMetal1
-``lva.lef``     abstract, class BLOCK, pins and obstructions
+================ =========================================================
+file             contents
+================ =========================================================
+``lva.gds``      layout, Metal1 to TopMetal1
+``lva.lef``      abstract, class BLOCK, pins and obstructions
 ``lva_slow.lib`` timing at slow 1.08 V 125 C
 ``lva_fast.lib`` timing at fast 1.32 V -40 C
-``lva.v``       final netlist, scan chains stitched
-``lva.spef``    parasitics of the final layout
-``lva.sdc``     the block's functional constraints as timed
-=============== =========================================================
+``lva.v``        final netlist, scan chains stitched
+``lva.spef``     parasitics of the final layout
+``lva.sdc``      the block's functional constraints as timed
+================ =========================================================
 
 The views are not kept in the repository. They are rebuilt from it, and
 each Liberty file is written in a session of its own, from constraints

@@ -29,7 +29,7 @@ power on the workload (mW)               57.27           57.32
 static IR drop (%)                       passed          0.035
 wire length (um)                         2,531,913       2,594,293
 router violations, DRC markers           0, 0            0, 0
-mutants caught, general / control       could not run   25 of 30 / 100%
+mutants caught, general / control        could not run   25 of 30 / 100%
 lines / branches covered (%)             98.8 / 97.5     98.8 / 97.5
 ======================================== =============== ===============
 
