@@ -9,3 +9,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,d2d2d6d,bench,,,,,,,sparse_edge 9 and 3 blocks back to back; seam_restart and reset in strip 3 pass; 7 RTL faults fail 6 of them
 009,4c058d1,signoff,0.861,0,0.015,0,0,907300,SIGNOFF FAIL only on the pending mutant row: 27 of 30 caught; 28 passed; 24 min from a clean build
 010,dddca43,signoff,0.852,0,0.029,0,0,919230,SIGNOFF PASS: 29 passed; mutants 27 of 30 and 20 of 20; IR 0.025%; 57.1 mW; 25 min from a clean build; own checks pass
+011,203e639,drc,,,,,0,,DRC with the kit's extra rules on the layout of run 010 (configuration of the next commit): 0 markers; 57 min

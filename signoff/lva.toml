@@ -60,8 +60,3 @@ workload = "test=workload"
 what = "unread_input"
 names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
 reason = "the registers hold at most 12 bits, and write data above bit 11 is ignored as the interface specifies"
-
-# the extra rules run on one core and take most of an hour on this die; a
-# release leaves them out above 10,000 cells as well
-[decks]
-extra_rules = false
