@@ -10,3 +10,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009,4c058d1,signoff,0.861,0,0.015,0,0,907300,SIGNOFF FAIL only on the pending mutant row: 27 of 30 caught; 28 passed; 24 min from a clean build
 010,dddca43,signoff,0.852,0,0.029,0,0,919230,SIGNOFF PASS: 29 passed; mutants 27 of 30 and 20 of 20; IR 0.025%; 57.1 mW; 25 min from a clean build; own checks pass
 011,203e639,drc,,,,,0,,DRC with the kit's extra rules on the layout of run 010 (configuration of the next commit): 0 markers; 57 min
+012,6524e59,signoff,0.852,0,0.029,0,0,919230,SIGNOFF PASS: 29 passed with the kit's extra DRC rules; figures as run 010; 72 min from a clean build; own checks pass

@@ -21,13 +21,13 @@ what the chip integrator needs in [doc/integration.rst](doc/integration.rst).
 
 The RTL was frozen at commit e71f42c with W = 3 and changed once since, in
 the register port (commit 43b071a, for a reset hazard of the status
-handshake). The figures come from run 010 in [runs/](runs/runs.csv):
-`make signoff` from an empty build folder at commit dddca43, whose report
-lines are in [runs/reports/010-signoff.txt](runs/reports/010-signoff.txt).
+handshake). The figures come from run 012 in [runs/](runs/runs.csv):
+`make signoff` from an empty build folder at commit 6524e59, whose report
+lines are in [runs/reports/012-signoff.txt](runs/reports/012-signoff.txt).
 Rows marked "flow" are the layout flow's own report of the same build, which
 extracts with one rule set for both corners.
 
-| target | specification | measured (run 010) | status |
+| target | specification | measured (run 012) | status |
 |---|---|---|---|
 | core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns setup uncertainty | 8.333 ns | worst setup slack +0.852 ns, in both modes at all three corners | met |
 | hold at the fast corner, 50 ps uncertainty | no negative slack | worst hold slack +0.029 ns | met |
@@ -40,7 +40,7 @@ extracts with one rule set for both corners.
 | outline | 1.6 to 1, 53% starting utilization | die 2112.32 x 1320.32 um, 53.10% | met |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, supply pins on TopMetal1, nothing on TopMetal2 | met |
 | static IR drop | 3% per rail | 0.025% on `VDD` and 0.026% on `VSS` (0.31 mV), fed over the TopMetal1 pins | met |
-| DRC, LVS, antennas | clean | 0 markers (the kit's extra rules left out, as at a release above 10,000 cells), LVS clean, no antenna violation | met |
+| DRC, LVS, antennas | clean | 0 markers with the kit's main and extra rules (density rules not run), LVS clean, no antenna violation | met |
 | size | about 31,000 cells, W nearest to it | 40,595 cells at W = 3 (37,586 to 52,806 over W = 3 to 7 at first synthesis) | missed |
 | macros | eight SRAMs, 577,296 um2 | eight placed, 577,296 um2 | met |
 | coverage | 90% of lines and branches | 98.8% and 97.5% | met |
@@ -49,7 +49,7 @@ extracts with one rule set for both corners.
 
 ## Status
 
-The block is **signed off**: the whole run 010 gives SIGNOFF PASS, with all
+The block is **signed off**: the whole run 012 gives SIGNOFF PASS, with all
 29 checks passed and 5 not applicable (no frozen layers, rebuilt views,
 hardened blocks, listed faults or reference figures). The project's own
 checks that follow it in `make signoff` pass as well.
@@ -64,8 +64,7 @@ Open against the requirements:
   check passes although the requirement is missed. This is listed in
   [signoff/pending](signoff/pending).
 - Hold at the fast corner has 29 ps of margin, on the SRAM inputs.
-- DRC ran without the kit's extra rules and density rules. Run 003 passed the
-  extra rules on an earlier layout.
+- The kit's density rules were not run.
 
 The cases of the second review of the plan (DR-9 to DR-11 in
 [doc/design_review.rst](doc/design_review.rst)) each have a run. The RTL
