@@ -11,3 +11,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 010,dddca43,signoff,0.852,0,0.029,0,0,919230,SIGNOFF PASS: 29 passed; mutants 27 of 30 and 20 of 20; IR 0.025%; 57.1 mW; 25 min from a clean build; own checks pass
 011,203e639,drc,,,,,0,,DRC with the kit's extra rules on the layout of run 010 (configuration of the next commit): 0 markers; 57 min
 012,6524e59,signoff,0.852,0,0.029,0,0,919230,SIGNOFF PASS: 29 passed with the kit's extra DRC rules; figures as run 010; 72 min from a clean build; own checks pass
+013,43b071a,grt,0.81,0,0.1,1,,,global route after the register port fix: one Metal2 edge over its reserved capacity by one track; stopped before detailed routing (made between runs 007 and 008)
+014,c2dd5d5,routed,0.867,0,0.046,0,0,,Metal2 reserve 0.6: no overflow; flow's own extraction; made between runs 007 and 008
+015,dddca43,routed,0.855,0,0.072,0,0,,hold repair margin 0.15 ns; flow's own extraction; made between runs 009 and 010
+016,e2ed39c,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: ci 8 passed in 5.2 min
+017,e6c2377,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: ci 8 passed in 4.9 min
