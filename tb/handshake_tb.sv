@@ -48,6 +48,22 @@ module handshake_tb;
       $error("%s: %s (at %.3f ns)", check_name[check], message, $realtime);
   endtask
 
+  // a reset falls inside the window when the receiver may still capture on
+  // an acknowledge that rose before it
+  function automatic bit in_window(input realtime ack_rise, input realtime capture, input real receiving_period);
+    return ack_rise >= 0.0 && capture < ack_rise && $realtime - ack_rise <= 3.0 * receiving_period;
+  endfunction
+
+  task automatic check_hold(input check_t check, input realtime ack_rise, input realtime held_change,
+                            input realtime capture);
+    evaluations[check]++;
+    if (ack_rise < 0.0)
+      fail(check, "capture with no acknowledge rise before it");
+    else if (held_change >= ack_rise)
+      fail(check, $sformatf("capture at %.3f ns, holding register changed at %.3f ns, after the acknowledge rise at %.3f ns",
+                            capture, held_change, ack_rise));
+  endtask
+
   // clocks
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -224,7 +240,7 @@ module handshake_tb;
 
   always @(negedge cfg_rst_n) begin
     cfg_resets++;
-    if (copy_ack_rise >= 0.0 && copy_capture < copy_ack_rise && $realtime - copy_ack_rise <= 3.0 * ClkPeriod) begin
+    if (in_window(copy_ack_rise, copy_capture, ClkPeriod)) begin
       copy_window_resets++;
       copy_window_reset = $realtime;
     end
@@ -235,16 +251,11 @@ module handshake_tb;
   always @(posedge dut.u_copy_receiver.data_clk) begin
     copy_capture = $realtime;
     #0.001;
-    evaluations[CopyHold]++;
     if (copy_window_reset >= 0.0) begin
       copy_window_captures++;
       copy_window_reset = -1.0;
     end
-    if (copy_ack_rise < 0.0)
-      fail(CopyHold, "capture with no acknowledge rise before it");
-    else if (copy_held_change >= copy_ack_rise)
-      fail(CopyHold, $sformatf("capture at %.3f ns, holding register changed at %.3f ns, after the acknowledge rise at %.3f ns",
-                               copy_capture, copy_held_change, copy_ack_rise));
+    check_hold(CopyHold, copy_ack_rise, copy_held_change, copy_capture);
   end
 
   always @(posedge clk) begin
@@ -317,7 +328,7 @@ module handshake_tb;
   always @(negedge rst_n) begin
     core_reset_time = $realtime;
     first_copy_after_reset = -1.0;
-    if (status_ack_rise >= 0.0 && status_capture < status_ack_rise && $realtime - status_ack_rise <= 3.0 * CfgPeriod) begin
+    if (in_window(status_ack_rise, status_capture, CfgPeriod)) begin
       status_window_resets++;
       status_window_reset = $realtime;
     end
@@ -336,17 +347,12 @@ module handshake_tb;
     status_captures++;
     evaluations[StatusValue]++;
     evaluations[StatusMix]++;
-    evaluations[StatusHold]++;
     if (status_window_reset >= 0.0) begin
       status_window_captures++;
       status_window_reset = -1.0;
     end
 
-    if (status_ack_rise < 0.0)
-      fail(StatusHold, "capture with no acknowledge rise before it");
-    else if (status_held_change >= status_ack_rise)
-      fail(StatusHold, $sformatf("capture at %.3f ns, holding register changed at %.3f ns, after the acknowledge rise at %.3f ns",
-                                 status_capture, status_held_change, status_ack_rise));
+    check_hold(StatusHold, status_ack_rise, status_held_change, status_capture);
 
     if (value !== status_presented)
       fail(StatusValue, $sformatf("STATUS took %h, the acknowledge at %.3f ns presented %h", value, status_ack_rise, status_presented));
