@@ -16,3 +16,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,dddca43,routed,0.855,0,0.072,0,0,,hold repair margin 0.15 ns; flow's own extraction; made between runs 009 and 010
 016,e2ed39c,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: ci 8 passed in 5.2 min
 017,e6c2377,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: ci 8 passed in 4.9 min
+018,670bb38,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the handshake testbench refactor: ci 8 passed in 5.4 min
