@@ -2,7 +2,7 @@
 # corners are the kit's defaults: slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                         # ceiling: twice the planned 31,000
+cells = 40600                         # planned size at W = 3, from its synthesis; 1.5 times it is allowed
 
 [limits]
 ir_drop_pct = 3.0                     # static drop per rail
@@ -89,3 +89,9 @@ min = 1000
 [[goal]]
 figure = "bench_stall_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 2112.32 x 1320.32 um, 1.6 to 1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2788930
+max = 2788940
