@@ -15,7 +15,6 @@ FLOW_SDC := constraints/flow.sdc
 FLOW_DIR ?= build/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
-FLOORPLAN_MK := $(FLOW_DIR)/floorplan.mk
 RESULTS := $(ROOT)/$(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_TOP)/base
 
 # register of the depth-order loop, for the report at placement
@@ -29,7 +28,6 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) \
 	LVA_ROOT=$(ROOT) \
 	LVA_NETLIST=$(ROOT)/$(SYNTH_NETLIST) \
-	LVA_FLOORPLAN=$(ROOT)/$(FLOORPLAN_MK) \
 	NUM_CORES=$(NUM_CORES) \
 	PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -51,14 +49,13 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/lva.sdc $(FLOW_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
-# outline from the netlist, then the flow's floorplan stages
-$(FLOORPLAN_MK): $(SYNTH_NETLIST) flow/size_floorplan.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-	DESIGN_TOP=$(DESIGN_TOP) FLOORPLAN_MK=$(FLOORPLAN_MK) \
-	$(PNR_SCRIPT) flow/size_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/size_floorplan.log
+# the frozen outline, and the starting utilization of this netlist in it
+include flow/outline.mk
 
-floorplan: $(FLOORPLAN_MK)
+floorplan: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) DESIGN_TOP=$(DESIGN_TOP) \
+	$(PNR_SCRIPT) flow/start_utilization.tcl 2>&1 | tee $(FLOW_DIR)/start_utilization.log
 	rm -f $(RESULTS)/1_*
 	cp -p $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp -p $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -79,7 +76,7 @@ place: floorplan
 # floorplan and scan targets on the placed design
 check-floorplan:
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/placed.def \
-		--settings flow/config.mk
+		--start-log $(FLOW_DIR)/start_utilization.log --settings flow/config.mk flow/outline.mk
 
 # Each stage below starts from the database of the one before it and first
 # removes its own results, so a changed setting reruns from that stage on.

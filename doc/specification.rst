@@ -487,8 +487,13 @@ W   cells        registers
 These are the counts of the first synthesis of the integrated design. W is
 therefore 3. The RTL was later pipelined for timing, and synthesis of the
 RTL at W = 3 gives 40,603 cells with 8,359 registers. None of the widths
-reaches the planned 31,000: the window arrays select their taps with multiplexers rather
-than rotating their bands, and the clusterer keeps its rows in flip-flops.
+reaches the first estimate of about 31,000 cells, because the window arrays
+select their taps with multiplexers rather than rotating their bands, and the
+clusterer keeps its rows in flip-flops.
+
+The planned size is therefore corrected to 40,600 cells, the synthesized
+count at W = 3. The sign-off limits take this figure and allow 1.5 times it
+(60,900 cells), and the die area is held to the frozen outline below.
 
 With every register counted as a scan flip-flop the standard cells take
 828,586 um2. Standard cells and macros together are 1,405,882 um2, so 53%
@@ -499,11 +504,17 @@ sites of 0.48 um) this gives:
 ================ ======================= =================
 item             size (um)               area (um2)
 ================ ======================= =================
-die              2112.32 x 1320.32       2,788,978
-core             2072.16 x 1277.64       2,647,476
+die              2112.32 x 1320.32       2,788,938
+core             2072.16 x 1277.64       2,647,475
 ================ ======================= =================
 
-The starting utilization measured on the floorplan is 53.10%.
+The floorplan takes these die and core figures as fixed numbers
+(``flow/outline.mk``), so a change of the netlist or of synthesis cannot move
+the outline. Each build measures the starting utilization of its synthesized
+netlist in that core, counted as above, and the floorplan check holds it to
+53% within 0.5 percentage points, about 13,000 um2 of standard cells. The
+RTL at freeze measures 53.10%. The floorplan stage then removes the
+synthesis buffers, so its own DEF reads about 0.45 points less.
 
 The RTL was frozen at commit e71f42c, with W = 3, and the outline above is
 fixed with it. A later RTL change needs a reason from a report, a review or a

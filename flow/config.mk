@@ -20,7 +20,7 @@ export CORNERS = slow fast
 export NUM_CORES = 8
 
 # floorplan
-include $(LVA_FLOORPLAN)
+include $(LVA_ROOT)/flow/outline.mk
 export MAKE_TRACKS = $(LVA_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(LVA_ROOT)/flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

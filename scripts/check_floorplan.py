@@ -128,7 +128,9 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan after the scan swap")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--settings", nargs="+", default=[os.path.join(HOME, "flow", "config.mk")])
+    parser.add_argument("--start-log", required=True, help="log of the starting utilization of the synthesized netlist")
     parser.add_argument("--utilization", type=float, default=53.0)
+    parser.add_argument("--tolerance", type=float, default=0.5, help="allowed distance in percentage points")
     args = parser.parse_args()
 
     lefs = [os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")]
@@ -138,7 +140,9 @@ def main():
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
 
-    # outline
+    # outline, against the frozen figures of the settings
+    for key in ("DIE_AREA", "CORE_AREA"):
+        check(key in settings, "%s is set in the flow settings" % key)
     die_left, die_bottom, die_right, die_top = placed["die"]
     rows = placed["rows"]
     core_left = min(row[0] for row in rows)
@@ -148,11 +152,27 @@ def main():
     aspect = (die_right - die_left) / (die_top - die_bottom)
     check(abs(aspect - 1.6) <= 0.01, "outline %.2f x %.2f um, aspect %.3f (1.6:1, wide side horizontal)"
           % (die_right - die_left, die_top - die_bottom, aspect))
+    for key, found in (("DIE_AREA", (die_left, die_bottom, die_right, die_top)),
+                       ("CORE_AREA", (core_left, core_bottom, core_right, core_top))):
+        frozen = tuple(float(value) for value in settings.get(key, "0 0 0 0").split())
+        check(all(abs(a - b) < 0.005 for a, b in zip(found, frozen)),
+              "%s of the placed design %s um equals the frozen %s um" % (
+                  key.split("_")[0].lower(), " ".join("%.2f" % value for value in found),
+                  " ".join("%.2f" % value for value in frozen)))
     margins = (core_left - die_left, core_bottom - die_bottom, die_right - core_right, die_top - core_top)
     check(all(17.0 <= margin <= 24.0 for margin in margins),
           "core margins %.2f %.2f %.2f %.2f um (20 um, to the placement grid)" % margins)
 
-    # starting utilization, from the floorplan after the scan swap
+    # starting utilization of the synthesized netlist, as the flow measured it
+    with open(args.start_log) as handle:
+        found = re.findall(r"^starting utilization ([0-9.]+)%", handle.read(), re.M)
+    check(len(found) == 1, "one starting utilization in %s" % args.start_log)
+    if len(found) == 1:
+        utilization = float(found[0])
+        check(abs(utilization - args.utilization) <= args.tolerance,
+              "starting utilization %.2f%% (%.1f%% +-%.1f points)" % (utilization, args.utilization, args.tolerance))
+
+    # the same after the floorplan's buffer removal and scan swap, for the record
     core_area = (core_right - core_left) * (core_top - core_bottom)
     cell_area = 0.0
     for name, (master, location) in floorplan["components"].items():
@@ -161,9 +181,7 @@ def main():
             continue
         width, height = masters[master]["size"]
         cell_area += width * height
-    utilization = 100.0 * cell_area / core_area
-    check(abs(utilization - args.utilization) <= 1.0,
-          "starting utilization %.2f%% (%.1f%% +-1 point)" % (utilization, args.utilization))
+    print("INFO utilization of the floorplan DEF %.2f%%" % (100.0 * cell_area / core_area))
 
     # macros
     halo_x, halo_y = (float(value) for value in settings.get("MACRO_PLACE_HALO", "").split()) \
