@@ -100,7 +100,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 # asynchronous resets
 # The resets are asserted asynchronously and released through a two-stage
 # synchronizer in their own domain, so only the arrival within one period of
-# that domain is bounded and hold is not checked.
+# that domain is bounded and hold is not checked. In shift the bypass takes
+# them to every flop, and the test protocol (doc/interface.rst, Ports)
+# holds them inactive while clocks run, so removal does not arise there either.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 # hold on an asynchronous assertion is meaningless
 set_false_path -hold -from [get_ports rst_n]

@@ -90,6 +90,14 @@ flip-flops each, and chain 7 is clocked by ``cfg_clk`` and holds 128. Each
 chain runs from ``scan_in[i]`` to ``scan_out[i]`` with no inversion. In the
 functional mode both test inputs must be held low.
 
+With ``test_mode`` high the reset pins bypass their synchronizers and reach
+every flip-flop of their domain directly. The test program must hold
+``rst_n`` and ``cfg_rst_n`` high while the chains shift and capture, and
+assert or release them only with both clocks stopped. The constraints rely
+on this: in ``shift`` the paths from the reset pins keep only a bound of one
+period, without a removal check, so a reset released near a clock edge in
+test mode is not covered by timing.
+
 The SRAMs' BIST ports are parked inside the block and are not brought out.
 
 Software

@@ -48,6 +48,13 @@ port                dir   width clock     meaning
 
 In the functional mode ``scan_en`` and ``test_mode`` are held low.
 
+While ``test_mode`` is high, ``rst_n`` and ``cfg_rst_n`` reach the reset pin
+of every flip-flop of their domain directly, without the synchronizers. The
+tester must therefore hold both resets high (inactive) while the chains
+shift and capture, and may assert or release a reset only while both clocks
+are stopped. No reset edge then lies near a clock edge, so recovery and
+removal at the flip-flops do not arise in test mode and are not timed there.
+
 Valid/ready transfers
 ---------------------
 
