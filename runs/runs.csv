@@ -17,3 +17,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016,e2ed39c,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: ci 8 passed in 5.2 min
 017,e6c2377,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: ci 8 passed in 4.9 min
 018,670bb38,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the handshake testbench refactor: ci 8 passed in 5.4 min
+019,100e0ee,bench,,,,,,,workload on the RTL (sign-off bench and simulator): 9216 records bit-exact; 1000 pixels per 1000 cycles; 0 stall cycles; layer differs from the pixel above at 84.1% of pixels
+019,100e0ee,gatesim,,,,,,,workload on the routed netlist (simulator) and every bench run on the synthesized and final netlists from 4 starts (sign-off gatesim): pass; 1000 pixels per 1000 cycles; 0 stall cycles
