@@ -456,12 +456,40 @@ east of the core's centre, and the clock runs from its pin to a root buffer at
 the centre of the logic band. Vector pins are on the west edge between the
 rows, and output pins on the east edge.
 
-The logic fills the band between the rows. The clusterer sits in the west,
-next to the vector pins and the vector pair memory. The previous-frame window
-arrays lie west of the centre and the next-frame arrays east of it, each
-facing its layer's SAD pipeline in the centre. The occlusion unit and the
-assigner lie east of the centre, next to the depth-order map and the east
-queue.
+The logic fills the band between the rows. No region or bound is set: the
+placer places the units from the netlist, and ``doc/units.png`` shows where
+it put them, with the standard cells coloured by unit (``make unit-image`` on
+the placed DEF). Cells that lost their unit's name in synthesis are counted
+with the unit whose registers they feed.
+
+.. image:: units.png
+
+The clusterer lies in the west, next to the vector pins and the vector pair
+memory. The matcher takes the northern half of the band under the
+reference-window row, with its previous-frame window arrays west of the
+centre and its next-frame arrays east of it. The two SAD pipelines lie about
+200 um east of the centre, the foreground pipeline north of the arrays and
+the background pipeline south of them. The line buffer keeps the read and
+write registers of each reference SRAM beside its pins, and places each luma
+writer between the SRAMs of its frame, because a writer drives three SRAMs
+over about 130 nets and receives only 34 from the pins. The luma pins
+therefore reach the writers over about 0.9 mm.
+
+The occlusion unit and the assigner share the south edge of the band. The
+depth-order loop and the map side of the occlusion unit lie in the east,
+next to the depth-order map. The context registers that hold each block's
+two vectors lie beside prev 2, close to the clusterer that fills them, and
+the east queue follows its data: its position and layer bits are registered
+within 0.3 mm of the east pins, and its 13 vector bits about 1.4 mm from
+them. The vector must cross the block wherever the queue stands, so a
+region at the east edge would move that wire into the queue's input path
+rather than remove it. The register port and the reset synchronizers sit in
+the south gap beside their pins.
+
+The two long connections cost no timing. After routing, the luma inputs keep
+1.5 ns and the vector outputs 1.4 ns of setup slack at the slow corner, in
+a report whose worst path, an SRAM read, has 0.86 ns. Together they hold
+about 74 mm of the 2,580 mm of signal wire (run 021).
 
 The power grid uses Metal1 rails, Metal5 stripes running east to west (also
 across the SRAMs, whose supply pins are upright on Metal4) and TopMetal1
