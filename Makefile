@@ -40,7 +40,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: synth floorplan place check-floorplan cts grt route gds views image signoff ci clean-flow
+.PHONY: synth floorplan place check-floorplan cts grt route eco gds loop-report views views-check image unit-image power-sources signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -100,14 +100,57 @@ route:
 	$(FLOW) route
 	python3 flow/route_summary.py --stage route --logs $(LOGS) --reports $(REPORTS) | tee $(FLOW_DIR)/route_summary.txt
 
-# extraction, final DEF, netlist and the merged GDS
+# Extraction as sign-off does it: OpenROAD from a DEF, with slow and fast
+# copies at 1.12 and 0.88 of the nominal capacitance.
+SRAM_LEFS = $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+	RM_IHPSG13_1P_256x16_c2_bm_bist,$(SRAM_DIR)/lef/$(macro).lef)
+EXTRACT = PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$(SRAM_LEFS)' openroad -exit -no_splash -threads $(NUM_CORES) flow/extract.tcl
+
+# timing of a routed database, one corner a session
+REPORT_ROUTED = for corner in slow fast; do \
+	CORNERS=$$corner REPORT=$(FLOW_DIR)/$(1)_timing_$$corner.rpt $(LAYOUT_ENV) ODB=$(2) SPEF_DIR=$(3) \
+	$(PNR_SCRIPT) flow/report_route.tcl > $(FLOW_DIR)/$(1)_timing_$$corner.log 2>&1 || exit 1; \
+	grep -h 'worst slack' $(FLOW_DIR)/$(1)_timing_$$corner.rpt; done
+
+# hold repair on the routed database, timed with sign-off's parasitics
+ECO_HOLD_MARGIN ?= 0.08
+
+eco:
+	test -f $(RESULTS)/5_3_fillcell.odb
+	rm -f $(RESULTS)/5_4_eco.odb
+	mkdir -p $(FLOW_DIR)/parasitics/route $(FLOW_DIR)/parasitics/eco
+	ODB=$(RESULTS)/5_3_fillcell.odb DEF=$(FLOW_DIR)/route.def $(PNR_SCRIPT) flow/write_def.tcl > $(FLOW_DIR)/route_def.log 2>&1
+	DEF=$(FLOW_DIR)/route.def SPEF_DIR=$(FLOW_DIR)/parasitics/route $(EXTRACT) > $(FLOW_DIR)/route_extract.log 2>&1
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SPEF_DIR=$(ROOT)/$(FLOW_DIR)/parasitics/route FLOW_DIR=$(FLOW_DIR) SRAM_DIR=$(SRAM_DIR) \
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	DEF=$(FLOW_DIR)/eco.def SPEF_DIR=$(FLOW_DIR)/parasitics/eco $(EXTRACT) > $(FLOW_DIR)/eco_extract.log 2>&1
+	$(call REPORT_ROUTED,eco,$(RESULTS)/5_4_eco.odb,$(FLOW_DIR)/parasitics/eco) | tee -a $(FLOW_DIR)/eco.rpt
+	cp -p $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+# final DEF, netlist and the merged GDS, extraction and the routed timing report
 gds:
 	$(FLOW) clean_finish finish
-	mkdir -p $(FINAL)
+	mkdir -p $(FINAL) $(FLOW_DIR)/parasitics/final
 	cp -p $(RESULTS)/6_final.def $(FINAL)/$(DESIGN_TOP).def
 	cp -p $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN_TOP).gds
 	cp -p $(RESULTS)/6_final.v $(FINAL)/$(DESIGN_TOP).v
-	CORNERS='slow fast' $(LAYOUT_ENV) $(PNR_SCRIPT) flow/report_route.tcl 2>&1 | tee $(FLOW_DIR)/report_route.log
+	DEF=$(FINAL)/$(DESIGN_TOP).def SPEF_DIR=$(FLOW_DIR)/parasitics/final $(EXTRACT) > $(FLOW_DIR)/final_extract.log 2>&1
+	$(call REPORT_ROUTED,route,$(RESULTS)/6_final.odb,$(FLOW_DIR)/parasitics/final) | tee $(FLOW_DIR)/report_route.log
+
+# the depth-order loop as a single-cycle path, one session a mode
+loop-report:
+	rm -f $(FLOW_DIR)/loop_timing.rpt
+	for mode in func shift; do \
+		LOOP_MODE=$$mode CORNERS=slow SPEF_DIR=$(FLOW_DIR)/parasitics/final $(LAYOUT_ENV) $(PNR_SCRIPT) flow/report_loop.tcl \
+			> $(FLOW_DIR)/report_loop_$$mode.log 2>&1 || { tail -n 3 $(FLOW_DIR)/report_loop_$$mode.log; exit 1; }; \
+	done
+	cat $(FLOW_DIR)/loop_timing_func.rpt $(FLOW_DIR)/loop_timing_shift.rpt > $(FLOW_DIR)/loop_timing.rpt
+
+# picture of the placed design coloured by unit, for the specification
+unit-image:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	DEF=$(FLOW_DIR)/placed.def UNIT_IMAGE=doc/units.png \
+	openroad -exit -no_splash flow/unit_image.tcl > $(FLOW_DIR)/unit_image.log 2>&1
 
 # picture of the routed design
 image:
@@ -118,13 +161,30 @@ image:
 views:
 	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
-		CORNERS=$$corner HANDOFF=$(HANDOFF) $(LAYOUT_ENV) $(PNR_SCRIPT) flow/write_views.tcl \
+		CORNERS=$$corner HANDOFF=$(HANDOFF) SPEF_DIR=$(FLOW_DIR)/parasitics/final $(LAYOUT_ENV) $(PNR_SCRIPT) flow/write_views.tcl \
 			> $(FLOW_DIR)/write_views_$$corner.log 2>&1 || exit 1; \
 	done
 	cp -p $(FINAL)/$(DESIGN_TOP).gds $(FINAL)/$(DESIGN_TOP).v $(HANDOFF)/
-	cp -p $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN_TOP).spef
+	cp -p $(FLOW_DIR)/parasitics/final/nominal.spef $(HANDOFF)/$(DESIGN_TOP).spef
 	cp -p $(FLOW_DIR)/lva_func.sdc $(HANDOFF)/$(DESIGN_TOP).sdc
 	ls -l $(HANDOFF)
+
+# read-back of the hand-off views against the final layout and the block's own
+# timing, on the parasitics that the slow view is written from
+VIEWS_CHECK := build/views-check
+VIEWS_SPEF ?= $(FLOW_DIR)/parasitics/final/slow.spef
+
+views-check:
+	mkdir -p $(VIEWS_CHECK)
+	CORNERS=slow NETLIST=$(HANDOFF)/$(DESIGN_TOP).v SPEF=$(VIEWS_SPEF) $(LAYOUT_ENV) \
+		sta -no_splash -exit -threads $(NUM_CORES) flow/report_ports.tcl > $(VIEWS_CHECK)/ports.rpt 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_views.py --handoff $(HANDOFF) \
+		--def $(FINAL)/$(DESIGN_TOP).def --ports $(VIEWS_CHECK)/ports.rpt \
+		--pin-table $(VIEWS_CHECK)/pins.txt | tee $(VIEWS_CHECK)/check.log
+
+# feed points of the sign-off's static drop, from the routed DEF
+power-sources:
+	python3 scripts/power_sources.py $(FINAL)/$(DESIGN_TOP).def --pitch 200 -o signoff/lva.sources.toml
 
 # the whole block from a clean build folder, the sign-off command and our own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
@@ -136,6 +196,7 @@ signoff:
 	$(MAKE) cts
 	$(MAKE) grt
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) gds
 	$(MAKE) views image
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
