@@ -1,4 +1,4 @@
-include = "signoff/lva.limits.toml"
+include = ["signoff/lva.limits.toml", "signoff/lva.sources.toml"]
 design = "design.json"
 
 [files]
