@@ -74,3 +74,22 @@ scan-shift:
 	$(SIMULATE) --top scan_shift_tb -f $(SCAN_DIR)/lengths.f $(SCAN_NETLIST) $(SIM_MODELS) tb/scan_shift_tb.sv \
 		2>&1 | tee $(SCAN_DIR)/sim.log
 	grep -qx 'SHIFT PASS' $(SCAN_DIR)/sim.log
+
+# alternating-layer workload: layer changes of its records, then the bench on
+# the RTL and on the final netlist
+WORKLOAD_DIR := $(VERIFY_DIR)/workload
+WORKLOAD_CASE := tests/cases/workload
+WORKLOAD_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
+
+.PHONY: workload
+
+workload:
+	mkdir -p $(WORKLOAD_DIR)/rtl $(WORKLOAD_DIR)/final
+	python3 scripts/layer_changes.py $(WORKLOAD_CASE)/expect.hex --counts $(WORKLOAD_CASE)/counts.hex --min 70 \
+		| tee $(WORKLOAD_DIR)/layer_changes.txt
+	$(SIMULATE) --top lva_tb $(RTL_FILES) $(SIM_MODELS) tb/lva_tb.sv +test=workload 2>&1 | tee $(WORKLOAD_DIR)/rtl/sim.log
+	grep -qx 'BENCH PASS' $(WORKLOAD_DIR)/rtl/sim.log
+	! grep -q 'BENCH FAIL' $(WORKLOAD_DIR)/rtl/sim.log
+	$(SIMULATE) --top lva_tb $(WORKLOAD_NETLIST) $(SIM_MODELS) tb/lva_tb.sv +test=workload 2>&1 | tee $(WORKLOAD_DIR)/final/sim.log
+	grep -qx 'BENCH PASS' $(WORKLOAD_DIR)/final/sim.log
+	! grep -q 'BENCH FAIL' $(WORKLOAD_DIR)/final/sim.log
