@@ -308,7 +308,33 @@ each of the four states ``(L, F)``, the switch decision and ``F'`` from the
 two SADs, the penalty, the hysteresis, ``D`` and ``A``. The loop itself is a
 selection of one of the four precomputed results by the state register, with
 column 0 selecting the left or seam state instead. No timing exception touches
-this path. The assigner's record enters a four-entry queue at the east edge,
+this path.
+
+The biased compare and the hysteresis test lie in the cycle ahead of the
+loop. Because only the layer behind pays the penalty, step 2 reduces for
+each state to one signed compare of a SAD difference with a bound that
+depends on ``F`` alone:
+
+======== ==========================================
+state    the layer switches when
+======== ==========================================
+(0, 0)   ``SAD0 - SAD1 > PENALTY + HYSTERESIS``
+(0, 1)   ``SAD0 - SAD1 > HYSTERESIS - PENALTY``
+(1, 0)   ``SAD1 - SAD0 > HYSTERESIS - PENALTY``
+(1, 1)   ``SAD1 - SAD0 > PENALTY + HYSTERESIS``
+======== ==========================================
+
+Each strip entry computes its two bounds when its register copy arrives, and
+stage 2 registers the SAD differences, so the cycle into stage 3 holds only
+the four compares and the ``F'`` rule with ``D`` and ``A``. Stage 3
+registers the four results (``next_3``), the result that column 0 takes from
+its left or seam state (``column0_3``) and the column-0 flag. The loop cycle
+itself holds no arithmetic: the two state bits select one of the four
+results through a few gates, and one more gate takes ``column0_3`` in column
+0. At the slow corner in mode ``func`` the routed loop keeps 6.40 ns of setup
+slack and the compare stage 3.59 ns, and the east outputs, which leave from
+the queue head, keep 1.28 ns against their budget
+(``runs/reports/loop-timing.txt``, ``make loop-report``). The assigner's record enters a four-entry queue at the east edge,
 so ``out_valid`` and the output data leave the block from flip-flops and
 ``out_ready`` enters only that queue's control.
 

@@ -19,3 +19,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,670bb38,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the handshake testbench refactor: ci 8 passed in 5.4 min
 019,100e0ee,bench,,,,,,,workload on the RTL (sign-off bench and simulator): 9216 records bit-exact; 1000 pixels per 1000 cycles; 0 stall cycles; layer differs from the pixel above at 84.1% of pixels
 019,100e0ee,gatesim,,,,,,,workload on the routed netlist (simulator) and every bench run on the synthesized and final netlists from 4 starts (sign-off gatesim): pass; 1000 pixels per 1000 cycles; 0 stall cycles
+020,3f8e9ff,eco,0.841,0,0.125,0,0,,routed report with OpenROAD extraction x1.12/x0.88 now equals sign-off's hold (+0.029 before); ECO 199 hold buffers: sign-off hold +0.129 setup +0.852
+021,100e0ee,placement,,,,,,,units by connectivity on the placed DEF; vector outputs 1.4 mm and luma writers 0.9 mm from their pins with over 1.4 ns slack; no region set
+022,100e0ee,ir,,,,,,,static drop fed at TopMetal2 crossings: 200 um 0.0285%/0.028%; 800 um 0.065%/0.1095%; 1600 um 0.173%/0.287% (VDD/VSS)
