@@ -201,6 +201,7 @@ signoff:
 	$(MAKE) views image
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan equiv-place scan-shift xcheck handshake-check model-check
+	$(MAKE) loop-report views-check workload
 
 # every landing: the bench, the flow through placement and the early sign-off
 ci: model-check
