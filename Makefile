@@ -40,7 +40,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: synth floorplan place check-floorplan cts grt route eco gds loop-report views views-check image unit-image power-sources signoff ci clean-flow
+.PHONY: synth floorplan place check-floorplan cts grt route eco gds loop-report views views-check density image unit-image power-sources signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -182,6 +182,12 @@ views-check:
 		--def $(FINAL)/$(DESIGN_TOP).def --ports $(VIEWS_CHECK)/ports.rpt \
 		--pin-table $(VIEWS_CHECK)/pins.txt | tee $(VIEWS_CHECK)/check.log
 
+# layer densities of the merged GDS as drawn, against the kit's density rules
+PYTHON_EXE ?= python3
+
+density:
+	$(PYTHON_EXE) scripts/layer_density.py --windows $(FINAL)/$(DESIGN_TOP).gds | tee $(FLOW_DIR)/density.rpt
+
 # feed points of the sign-off's static drop, from the routed DEF
 power-sources:
 	python3 scripts/power_sources.py $(FINAL)/$(DESIGN_TOP).def --pitch 200 -o signoff/lva.sources.toml
@@ -201,7 +207,7 @@ signoff:
 	$(MAKE) views image
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan equiv-place scan-shift xcheck handshake-check model-check
-	$(MAKE) loop-report views-check workload
+	$(MAKE) loop-report views-check workload density
 
 # every landing: the bench, the flow through placement and the early sign-off
 ci: model-check
