@@ -1,34 +1,58 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro, ``lva``, of 2112.32 x 1320.32 um.
-``make views`` writes its views into ``build/flow/handoff/``:
+The block is delivered as a hard macro, ``lva``, of 2112.32 x 1320.32 um
+(2,788,938 um2), with eight SRAM macros inside it. ``make views`` writes its
+views into ``build/flow/handoff/``:
 
 ================ =========================================================
 file             contents
 ================ =========================================================
-``lva.gds``      layout, Metal1 to TopMetal1
-``lva.lef``      abstract, class BLOCK, pins and obstructions
+``lva.gds``      layout, Metal1 to TopMetal1, cells and SRAMs merged
+``lva.lef``      abstract, class BLOCK, pins with antenna areas, obstructions
 ``lva_slow.lib`` timing at slow 1.08 V 125 C
 ``lva_fast.lib`` timing at fast 1.32 V -40 C
 ``lva.v``        final netlist, scan chains stitched
-``lva.spef``     parasitics of the final layout
+``lva.spef``     parasitics of the final layout, nominal capacitance
 ``lva.sdc``      the block's functional constraints as timed
 ================ =========================================================
 
 The views are not kept in the repository. They are rebuilt from it, and
 each Liberty file is written in a session of its own, from constraints
 without the port driver, so that neither carries the other corner's delays
-or the driver's delay.
+or the driver's delay. ``make views-check`` reads them back: the LEF's size
+against the die, every pin's name, direction, edge and layer against the
+netlist, the final DEF and both Liberty files, the GDS's top cell and pin
+labels, and the slow view's setup and clock-to-output arcs against the
+block's own timing of the same ports, within 20 ps.
+
+The extraction is OpenROAD's, with the technology LEF's layer and via
+values. The slow and fast corners take 1.12 and 0.88 times the nominal
+capacitance of ``lva.spef``, as the Liberty files and sign-off do. For flat
+timing at those corners, set the file's ``*C_UNIT`` line to ``1.12 PF`` or
+``0.88 PF``. The SPEF also names 27 antenna diodes, which the netlist leaves
+out as physical-only cells.
+
+The clock-to-output arcs of the Liberty files carry no on-chip variation,
+while the setup and hold arcs do, so the chip's late and early derates must
+also be applied to the block instance. The arcs include the block's clock
+insertion delay, so the chip must time the block with propagated clocks.
 
 Placement and power
 -------------------
 
-The block's supply pins, ``VDD`` and ``VSS``, are stripes on TopMetal1
-running north to south. The chip's grid joins them from TopMetal2, which the
-block leaves free. Static drop inside the block was 0.025% on ``VDD`` and
-0.026% on ``VSS`` when fed over all of its TopMetal1 pins (sign-off run 010),
-so nearly all of the 3% allowed for the rails is left to the chip's grid.
+The block's supply pins, ``VDD`` and ``VSS``, are TopMetal1 stripes running
+north to south over the whole core height (22.46 to 1300.54 um), 2.2 um wide,
+82 for each net at a pitch of 25.2 um, the two nets alternating. The block
+leaves TopMetal2 free.
+
+The chip's grid must join the block with TopMetal2 straps running east to
+west, crossing every TopMetal1 stripe, with the straps of each net at most
+200 um apart. Fed only at those crossings, the block's static drop on the
+workload (57.1 mW) is 0.028% on ``VDD`` and on ``VSS`` (sign-off run 023),
+so 2.97% of the 3% allowed for each rail is left to the chip's grid and
+package. A sparser feed also passes in the block: with one strap for each
+net the drop was 0.17% and 0.29% (run 022).
 
 Signal pins sit on the die's edge on Metal2 to Metal4 (the LEF gives each
 pin's shapes), grouped by edge:
@@ -48,19 +72,50 @@ south   ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_*``,
 The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply
 stripes, so the chip can route over it on TopMetal2 only.
 
+Fill and density
+----------------
+
+The block carries no metal fill and no Activ or GatPoly fill. Fill and the
+density rules belong to the chip, which fills the whole die after the block
+is placed, over the block too, so the sign-off does not run the kit's
+density rules on the block. Its own densities as drawn (``make density`` on
+the GDS of run 023, ``runs/024-layer-density.rst``) are:
+
+========== ======= ===================== =================================
+layer      die %   800 um windows, %     the chip's fill must reach
+========== ======= ===================== =================================
+Activ      32.2    31.6 to 36.1          35% over the die (AFil.g)
+GatPoly    22.6    --                    met (GFil.g, 15%)
+Metal1     26.2    24.8 to 29.7          35% over the die (M1.j), 25% in
+                                         every window (M1Fil.h)
+Metal2     12.8    9.7 to 14.1           as Metal1
+Metal3     15.0    11.4 to 16.3          as Metal1
+Metal4     15.1    11.0 to 18.1          as Metal1
+Metal5     12.8    11.3 to 15.3          as Metal1
+TopMetal1  16.5    --                    25% over the die (TM1.c)
+TopMetal2  0       --                    the chip's own layer
+========== ======= ===================== =================================
+
+No layer exceeds a maximum density. The block marks no fill keep-out. Its
+timing views were extracted without fill, so fill between its Metal1 to
+Metal5 wires adds coupling that they do not include, and the chip should
+fill over the block with the kit's spacing to signal wires.
+
 Clocks and resets
 -----------------
 
 ``clk`` and ``cfg_clk`` each enter a clock tree of the block. At the slow
-corner the tree of ``clk`` reaches the flip-flops after 1.33 to 1.66 ns and
-the SRAM clock pins after 1.32 to 1.52 ns (flow report of run 010). The
+corner the tree of ``clk`` reaches the flip-flops after 1.41 to 1.75 ns and
+the SRAM clock pins after 1.40 to 1.62 ns, and the tree of ``cfg_clk``
+reaches its flip-flops after 0.50 to 0.57 ns (flow report of run 023). The
 Liberty files carry these latencies in their arcs, so the chip's tree must
 be balanced against them, not against zero.
 
 ``rst_n`` and ``cfg_rst_n`` may be asserted at any time, with no relation to
 their clocks. Each is released through a two-stage synchronizer in its own
 domain. The clocks must run while a reset is held for at least three cycles
-of its domain, so that the released state reaches every flip-flop.
+of its domain, so that the released state reaches every flip-flop. Either
+reset may be applied alone, with the behaviour given in :doc:`interface`.
 
 Port timing
 -----------
@@ -99,6 +154,46 @@ period, without a removal check, so a reset released near a clock edge in
 test mode is not covered by timing.
 
 The SRAMs' BIST ports are parked inside the block and are not brought out.
+
+Margins
+-------
+
+Sign-off run 023 gives, over both modes and all three corners:
+
+=================================== ========== ================================================
+check                               worst      where
+=================================== ========== ================================================
+setup, slow corner                  +0.852 ns  SRAM read, ``u_ref_prev_1`` ``A_DOUT[4]`` to its
+                                               capture register
+hold, fast corner                   +0.129 ns  ``u_ref_next_0`` ``A_REN``, after the hold ECO
+output hold, fast corner            +0.148 ns  ``cfg_rdata[9]``
+setup of the east outputs, slow     +1.386 ns  ``out_x[10]``, against the 65% budget
+static drop                         0.028%     at the 200 um TopMetal2 feed
+=================================== ========== ================================================
+
+The flow's own routed report reads 11 ps less setup and 4 ps less hold than
+sign-off on the same layout, because its timer is not the sign-off's
+(run 020).
+
+What was checked
+----------------
+
+The sign-off command judged the RTL and testbench (bench, coverage,
+mutants), the synthesized and final netlists (simulation from random
+starts, equivalence with each other and with the RTL, structure, crossings),
+the layout (placement, macros, grid, routing, antennas, power and static
+drop, the kit's DRC with its main and extra rules, LVS) and timing in both
+modes at the slow, typical and fast corners. The project's own checks add
+the floorplan and scan targets, equivalence of the placed netlist with the
+RTL, a four-state check of the RTL after reset, the register port's
+handshake under short resets, shift through every chain of the final
+netlist, the depth-order loop as a single-cycle path, the read-back of the
+views and the alternating-layer workload on the RTL and the final netlist.
+
+Not checked here: the density rules (no fill), crosstalk and signal
+integrity, current density and electromigration (the static drop run writes
+each segment's current, but nothing judges it), dynamic drop, and timing of
+the block flat inside the chip.
 
 Software
 --------

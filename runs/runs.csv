@@ -22,3 +22,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 020,3f8e9ff,eco,0.841,0,0.125,0,0,,routed report with OpenROAD extraction x1.12/x0.88 now equals sign-off's hold (+0.029 before); ECO 199 hold buffers: sign-off hold +0.129 setup +0.852
 021,100e0ee,placement,,,,,,,units by connectivity on the placed DEF; vector outputs 1.4 mm and luma writers 0.9 mm from their pins with over 1.4 ns slack; no region set
 022,100e0ee,ir,,,,,,,static drop fed at TopMetal2 crossings: 200 um 0.0285%/0.028%; 800 um 0.065%/0.1095%; 1600 um 0.173%/0.287% (VDD/VSS)
+023,42d1574,signoff,0.852,0,0.129,0,0,920699,make signoff from an empty build folder with the corrected limits: SIGNOFF PASS 29 checks; IR 0.0285%/0.028% fed at TopMetal2 crossings (200 um); own checks passed
+024,42d1574,density,,,,,,,layer densities of the GDS as drawn: Activ 32.2%; Metal1-5 12.8 to 26.2%; TopMetal1 16.5%; GatPoly 22.6% (meets); no fill
+025,42d1574,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: ci 8 passed in 6.2 min
