@@ -33,9 +33,10 @@ timing at those corners, set the file's ``*C_UNIT`` line to ``1.12 PF`` or
 ``0.88 PF``. The SPEF also names 27 antenna diodes, which the netlist leaves
 out as physical-only cells.
 
-The clock-to-output arcs of the Liberty files carry no on-chip variation,
-while the setup and hold arcs do, so the chip's late and early derates must
-also be applied to the block instance. The arcs include the block's clock
+The clock-to-output arcs of the Liberty files carry no on-chip variation
+derate, while the setup arcs include it (the views read-back compares both
+with the block's own timing), so the chip's derates must also be applied to
+the block instance. The arcs include the block's clock
 insertion delay, so the chip must time the block with propagated clocks.
 
 Placement and power

@@ -17,18 +17,41 @@ The function, arithmetic, memories, clocks and floorplan are specified in
 runs that cover it in [doc/design_review.rst](doc/design_review.rst), and
 what the chip integrator needs in [doc/integration.rst](doc/integration.rst).
 
+## Release 1.0
+
+Version 1.0 of the block is commit 4e16f81, tagged `v1.0`. From a clean
+checkout of it with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS under the sign-off command's
+release bars, with 30 checks passed and nothing open, and the project's own
+checks passed ([run 027](runs/027-release-1.0.rst), report lines in
+[runs/reports/027-release.txt](runs/reports/027-release.txt)). At a release
+the command leaves out the kit's extra DRC rules for a block of this size;
+they passed in run 023 on the same final DEF.
+
+Closed in this release: the corrected planned size, the outline as fixed
+figures, the flow's routed timing on sign-off's parasitics with a hold ECO
+on the routed database, the static drop fed at the chip's TopMetal2
+crossings, the units' places described from the placement, the scan-shift
+reset protocol, the block's layer densities, the depth-order loop report,
+the alternating-layer run, the hand-off views with their read-back, and the
+integration notes. Still open: density and fill, which are the chip's, and
+the first size estimate of about 31,000 cells, which no width reaches (see
+Status).
+
 ## Targets and results
 
 The RTL was frozen at commit e71f42c with W = 3 and changed once since, in
 the register port (commit 43b071a, for a reset hazard of the status
-handshake). The figures come from run 023 in [runs/](runs/runs.csv):
-`make signoff` from an empty build folder at commit 42d1574, whose report
-lines are in [runs/reports/023-signoff.txt](runs/reports/023-signoff.txt)
-and whose record, with a comparison against the previous whole run (012), is
+handshake). The figures come from the release run 027 at commit 4e16f81,
+and equal those of run 023 in [runs/](runs/runs.csv), the last whole run
+with the kit's extra DRC rules: `make signoff` from an empty build folder at
+commit 42d1574, whose report lines are in
+[runs/reports/023-signoff.txt](runs/reports/023-signoff.txt) and whose
+record, with a comparison against the previous whole run (012), is
 [runs/023-signoff-closure.rst](runs/023-signoff-closure.rst). Rows marked
 "flow" are the layout flow's own reports of the same build.
 
-| target | specification | measured (run 023) | status |
+| target | specification | measured (runs 027 and 023) | status |
 |---|---|---|---|
 | core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns setup uncertainty | 8.333 ns | worst setup slack +0.852 ns, in both modes at all three corners | met |
 | hold at the fast corner, 50 ps uncertainty | no negative slack | worst hold slack +0.129 ns, after the hold ECO on the routed database (+0.029 ns before it) | met |
@@ -52,11 +75,13 @@ and whose record, with a comparison against the previous whole run (012), is
 
 ## Status
 
-The block is **signed off**: the whole run 023 gives SIGNOFF PASS against
-the locked limits, with all 29 checks passed and 5 not applicable (no frozen
-layers, rebuilt views, hardened blocks, listed faults or reference
-figures). The project's own checks that follow it in `make signoff` pass as
-well. Nothing is listed in [signoff/pending](signoff/pending).
+The block is **signed off and released as 1.0**: the whole run 023 gives
+SIGNOFF PASS against the locked limits, with all 29 checks passed and 5 not
+applicable (no frozen layers, rebuilt views, hardened blocks, listed faults
+or reference figures), and the release run 027 gives SIGNOFF PASS under the
+release bars. The project's own checks that follow the sign-off command in
+`make signoff` pass in both. Nothing is listed in
+[signoff/pending](signoff/pending).
 
 Open against the requirements:
 
