@@ -27,3 +27,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 025,42d1574,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: ci 8 passed in 6.2 min
 026,8de49dc,checks,,,,,,,own checks on bad inputs: floorplan die and utilization; views direction, missing port, setup +30 ps, missing hold arc; loop multicycle and five more exceptions: each fails
 027,4e16f81,release,0.852,0,0.129,0,0,920699,make signoff with --release in a clean checkout and an empty build folder: SIGNOFF PASS 30 checks; own checks passed; tagged v1.0
+028,ad8d18e,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the release: ci 8 passed in 5.0 min
