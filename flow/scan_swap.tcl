@@ -3,12 +3,7 @@
 # global placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_twin {
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-}
+source [file join [file dirname [info script]] scan_twins.tcl]
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
     set scan_enable [odb::dbNet_create $block scan_en]

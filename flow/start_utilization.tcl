@@ -9,12 +9,7 @@ link_design $env(DESIGN_TOP)
 # Flops count at the area of the scan twin that the scan swap puts in, so
 # that the figure holds for the scan netlist.
 set db [ord::get_db]
-set scan_twin {
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-}
+source [file join [file dirname [info script]] scan_twins.tcl]
 
 proc master_area {master} {
     expr {[$master getWidth] * [$master getHeight] / 1.0e6}

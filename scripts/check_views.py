@@ -544,36 +544,44 @@ def untimed_note(untimed):
     return f"; untimed in both, not compared: {' '.join(untimed[:6])}" + (f" and {len(untimed) - 6} more" if len(untimed) > 6 else "")
 
 
+# each arc of the slow view against the block's own figure for the same port, edge and clock
+def compare_arcs(slow, ports, clock_kinds, arc_kinds, table, measured, point_of, delay, words):
+    rows = []
+    faults = []
+    untimed = []
+    for name in ports:
+        clocks = {timing["related"] for timing in view_pin(slow, name)["timings"] if timing["type"] in clock_kinds}
+        clocks |= {clock for port, _, clock in measured if port == name}
+        if not clocks:
+            untimed.append(name)
+        for clock in sorted(clocks):
+            found = arcs(slow, name, arc_kinds, clock) if name in slow["pins"] else []
+            for transition in ("rise", "fall"):
+                key = table.format(transition)
+                block = measured.get((name, transition, clock))
+                if len(found) != 1 or key not in found[0]["tables"] or block is None:
+                    faults.append(f"{name} {transition} {words[0]} {clock}: {len(found)} {words[1]} arcs in the view,"
+                                  f" {'no' if block is None else 'a'} path in the block")
+                    continue
+                view = found[0]["tables"][key].lookup(point_of(name))
+                rows.append((delay(block), view, name, transition, clock, block))
+    return rows, faults, untimed
+
+
 def check_setup(slow, setups, exceptions, signal):
     # The view's constraints give the ports no driver and no input transition,
     # so the block sees ideal edges there and the tables are read at zero slew.
     point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
     for group in INTERFACES:
-        rows = []
-        faults = []
-        untimed = []
         ports = [name for name in sorted(signal, key=bit_order) if interface(name) == group and signal[name] == "input"
                  and name not in exceptions and name not in clock_pins(slow)]
-        for name in ports:
-            clocks = {timing["related"] for timing in view_pin(slow, name)["timings"]
-                      if timing["type"] in ("setup_rising", "setup_falling")}
-            clocks |= {clock for port, _, clock in setups if port == name}
-            if not clocks:
-                untimed.append(name)
-            for clock in sorted(clocks):
-                found = arcs(slow, name, ("setup_rising",), clock) if name in slow["pins"] else []
-                for transition in ("rise", "fall"):
-                    block = setups.get((name, transition, clock))
-                    if len(found) != 1 or f"{transition}_constraint" not in found[0]["tables"] or block is None:
-                        faults.append(f"{name} {transition} to {clock}: {len(found)} setup arcs in the view,"
-                                      f" {'no' if block is None else 'a'} path in the block")
-                        continue
-                    view = found[0]["tables"][f"{transition}_constraint"].lookup(point)
-                    rows.append((block, view, name, transition, clock))
+        rows, faults, untimed = compare_arcs(slow, ports, ("setup_rising", "setup_falling"), ("setup_rising",),
+                                             "{}_constraint", setups, lambda name: point, lambda block: block,
+                                             ("to", "setup"))
         if not rows:
             check(False, f"setup {group}_*: nothing to compare; " + "; ".join(faults[:4]))
             continue
-        block, view, name, transition, clock = max(rows)
+        block, view, name, transition, clock, _ = max(rows)
         largest = max(rows, key=lambda row: abs(row[1] - row[0]))
         difference = abs(largest[1] - largest[0])
         check(not faults and difference <= TOLERANCE,
@@ -584,34 +592,20 @@ def check_setup(slow, setups, exceptions, signal):
 
 
 def check_clock_to_output(slow, outputs, signal, load):
+    # Output pins carry the capacitance of the block's own port wire, and the
+    # model's load axis starts there, so the outside load is added to it.
+    def point_of(name):
+        return {"input_net_transition": 0.0, "related_pin_transition": 0.0,
+                "total_output_net_capacitance": view_pin(slow, name)["capacitance"] + load}
+
     for group in INTERFACES:
-        rows = []
-        faults = []
-        untimed = []
         ports = [name for name in sorted(signal, key=bit_order) if interface(name) == group and signal[name] == "output"]
-        for name in ports:
-            clocks = {timing["related"] for timing in view_pin(slow, name)["timings"] if timing["type"] == "rising_edge"}
-            clocks |= {clock for port, _, clock in outputs if port == name}
-            if not clocks:
-                untimed.append(name)
-            # Output pins carry the capacitance of the block's own port wire, and the
-            # model's load axis starts there, so the outside load is added to it.
-            point = {"input_net_transition": 0.0, "related_pin_transition": 0.0,
-                     "total_output_net_capacitance": view_pin(slow, name)["capacitance"] + load}
-            for clock in sorted(clocks):
-                found = arcs(slow, name, ("rising_edge",), clock) if name in slow["pins"] else []
-                for transition in ("rise", "fall"):
-                    block = outputs.get((name, transition, clock))
-                    if len(found) != 1 or f"cell_{transition}" not in found[0]["tables"] or block is None:
-                        faults.append(f"{name} {transition} from {clock}: {len(found)} late arcs in the view,"
-                                      f" {'no' if block is None else 'a'} path in the block")
-                        continue
-                    view = found[0]["tables"][f"cell_{transition}"].lookup(point)
-                    rows.append((block[0], view, name, transition, clock, block[1]))
+        rows, faults, untimed = compare_arcs(slow, ports, ("rising_edge",), ("rising_edge",), "cell_{}", outputs,
+                                             point_of, lambda block: block[0], ("from", "late"))
         if not rows:
             check(False, f"clock-to-output {group}_*: nothing to compare; " + "; ".join(faults[:4]))
             continue
-        block, view, name, transition, clock, derated = max(rows)
+        block, view, name, transition, clock, (_, derated) = max(rows)
         largest = max(rows, key=lambda row: abs(row[1] - row[0]))
         difference = abs(largest[1] - largest[0])
         check(not faults and difference <= TOLERANCE,
