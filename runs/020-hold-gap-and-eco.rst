@@ -84,6 +84,12 @@ ECO took 84 s, most of it in the extractions. Its worst hold after repair is
 the output ``cfg_rdata[9]``, a port path that it cannot lengthen; the worst
 internal endpoint at sign-off is ``A_REN`` of ``u_linebuf.u_ref_next_0``.
 
+The first ``make eco`` on the layout of commit 100e0ee stopped before the
+repair, on a script error (a procedure read a variable of the script's own
+scope). It was mended before any result was taken, and the next run inserted
+198 buffers, one fewer than above, before the parasitics came to be read
+ahead of the constraints.
+
 Not checked
 -----------
 

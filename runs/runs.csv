@@ -28,3 +28,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026,8de49dc,checks,,,,,,,own checks on bad inputs: floorplan die and utilization; views direction, missing port, setup +30 ps, missing hold arc; loop multicycle and five more exceptions: each fails
 027,4e16f81,release,0.852,0,0.129,0,0,920699,make signoff with --release in a clean checkout and an empty build folder: SIGNOFF PASS 30 checks; own checks passed; tagged v1.0
 028,ad8d18e,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the release: ci 8 passed in 5.0 min
+020,100e0ee,eco,,,,,,,first make eco stopped on a script error before the repair (procedure reading a script variable); mended; no result taken
+019,100e0ee,goals,,,,,,,signoff --only bench,goals: workload goals pass; SIGNOFF FAIL because the macro and die area goals need the layout checks left out
+029,bb79184,placement,,,,,,,scan twin map in one file for the scan swap and the utilization measurement: placed DEF byte for byte as before; views read-back output unchanged after its arc comparison was shared
