@@ -7,6 +7,7 @@ NUM_CORES := 8
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
 RTL_FILES ?= $(wildcard rtl/*.sv)
 FLOW_SDC := constraints/flow.sdc
@@ -102,8 +103,7 @@ route:
 
 # Extraction as sign-off does it: OpenROAD from a DEF, with slow and fast
 # copies at 1.12 and 0.88 of the nominal capacitance.
-SRAM_LEFS = $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
-	RM_IHPSG13_1P_256x16_c2_bm_bist,$(SRAM_DIR)/lef/$(macro).lef)
+SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 EXTRACT = PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS='$(SRAM_LEFS)' openroad -exit -no_splash -threads $(NUM_CORES) flow/extract.tcl
 
 # timing of a routed database, one corner a session
