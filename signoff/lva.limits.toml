@@ -2,7 +2,7 @@
 # corners are the kit's defaults: slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 40600                         # planned size at W = 3, from its synthesis; 1.5 times it is allowed
+cells = 31000                         # planned size, about 31,000 cells; 1.5 times it is allowed
 
 [limits]
 ir_drop_pct = 3.0                     # static drop per rail
@@ -90,8 +90,13 @@ min = 1000
 figure = "bench_stall_cycles"
 max = 0
 
-# outline fixed at RTL freeze: 2112.32 x 1320.32 um, 1.6 to 1, 53% starting utilization
+# about 31,000 cells: the synthesized count within 10% of the planned size
+[[goal]]
+figure = "synth_cells"
+max = 34100
+
+# outline at 53% starting utilization, fixed when the RTL is frozen again; no larger than
+# the 2112.32 x 1320.32 um of release 1.0
 [[goal]]
 figure = "die_area_um2"
-min = 2788930
 max = 2788940

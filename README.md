@@ -75,13 +75,21 @@ record, with a comparison against the previous whole run (012), is
 
 ## Status
 
-The block is **signed off and released as 1.0**: the whole run 023 gives
+Release 1.0 (tag `v1.0`) is the signed-off release. The main branch holds
+the work toward 1.1, which recovers area in the RTL toward the planned size
+of about 31,000 cells, re-fixes the outline at 53% starting utilization and
+moves the east port's output registers to their pins. Until 1.1 passes,
+the figures above and the paragraphs below describe 1.0. The open items of
+main are listed in [tb/pending](tb/pending), which the sign-off command
+reads since the testbench is locked.
+
+Release 1.0 is **signed off**: the whole run 023 gives
 SIGNOFF PASS against the locked limits, with all 29 checks passed and 5 not
 applicable (no frozen layers, rebuilt views, hardened blocks, listed faults
 or reference figures), and the release run 027 gives SIGNOFF PASS under the
 release bars. The project's own checks that follow the sign-off command in
-`make signoff` pass in both. Nothing is listed in
-[signoff/pending](signoff/pending).
+`make signoff` pass in both. Nothing was listed as open at
+1.0.
 
 Open against the requirements:
 
@@ -125,12 +133,12 @@ Everything is built into `build/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lva.sv` is the top |
-| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench |
+| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked as released at 1.0), and the open items |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated test cases, checked against their generator in CI |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, power grid, pins, scan, clock tree, gates and reports |
 | `scripts/` | floorplan, scan chain, views, layer-change, density and feed-point scripts |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
