@@ -36,8 +36,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# design
-read_slang -top $env(DESIGN_TOP) {*}$env(RTL_FILES)
+# design; a count by unit keeps the units apart
+if {[info exists env(KEEP_UNITS)] && $env(KEEP_UNITS) ne ""} {
+    set_keep_hierarchy -in_place $env(KEEP_UNITS)
+}
+set width {}
+if {[info exists env(WIDTH)] && $env(WIDTH) ne ""} {
+    set width [list -G W=$env(WIDTH)]
+}
+read_slang -top $env(DESIGN_TOP) {*}$width {*}$env(RTL_FILES)
 link_design $env(DESIGN_TOP)
 read_sdc -read_dir /opt/signoff $env(SDC_FLOW)
 
@@ -45,6 +52,10 @@ synthesize -stages $env(SYNTH_STAGES)
 
 write_netlist $env(SYNTH_NETLIST)
 report_results
-report_cell_usage -flat
+if {[info exists env(KEEP_UNITS)] && $env(KEEP_UNITS) ne ""} {
+    report_cell_usage
+} else {
+    report_cell_usage -flat
+}
 report_design_area
 report_checks -path_count 5 -format end

@@ -16,3 +16,13 @@ SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(NUM_C
 	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" SDC_FLOW=$(FLOW_SDC) \
 	SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	$(GATESYN) tools/synth.tcl
+
+# the same synthesis at another width, or with the units kept apart for a count by unit
+SYNTHESIZE_AT = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(NUM_CORES) \
+	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" SDC_FLOW=$(FLOW_SDC) \
+	WIDTH=$(WIDTH) KEEP_UNITS="$(KEEP_UNITS)" \
+	SYNTH_STAGES=$(COUNT_DIR)/stages SYNTH_NETLIST=$(COUNT_DIR)/$(DESIGN_TOP).v \
+	$(GATESYN) tools/synth.tcl
+
+# cells, registers and area by unit from the synthesis report
+UNIT_TABLE = python3 tools/unit_counts.py
