@@ -41,7 +41,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: synth floorplan place check-floorplan cts grt route eco gds loop-report views views-check density image unit-image power-sources signoff ci clean-flow
+.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds loop-report views views-check density image unit-image power-sources signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -49,6 +49,26 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(RTL_FILES) constraints/lva.sdc $(FLOW_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# counts at another width (make width-count WIDTH=5), and by unit at W = 3
+WIDTH ?= 3
+PLANNED_CELLS := 31000
+UNIT_MODULES := register_port strip_queue clusterer line_buffer read_scheduler luma_writer matcher \
+	window_array window_loader interpolator sad_tree occlusion assigner east_queue
+
+width-count: COUNT_DIR = build/counts/w$(WIDTH)
+width-count: KEEP_UNITS =
+width-count:
+	mkdir -p $(COUNT_DIR)
+	$(SYNTHESIZE_AT) > $(COUNT_DIR)/synth.log 2>&1
+	grep -E '^(cells|registers|area) ' $(COUNT_DIR)/synth.log
+
+unit-counts: COUNT_DIR = build/counts/units
+unit-counts: KEEP_UNITS = $(UNIT_MODULES)
+unit-counts:
+	mkdir -p $(COUNT_DIR)
+	$(SYNTHESIZE_AT) > $(COUNT_DIR)/synth.log 2>&1
+	$(UNIT_TABLE) $(COUNT_DIR)/synth.log $(PLANNED_CELLS) | tee $(COUNT_DIR)/units.txt
 
 # the frozen outline, and the starting utilization of this netlist in it
 include flow/outline.mk
