@@ -290,11 +290,12 @@ flag, stay in the vector pair memory until the matcher reaches the block.
 
 The matcher's window array for one layer and one frame holds the reference
 pixels around the current pixel. Each array has an active band of four rows
-(three window rows and one for vertical half-pixel positions) and 16 columns,
-a preload band of the same size for the next block, and a staging row. A
-loader aligns two SRAM words to the vector's pixel offset before they enter
-the array. The band is reused for all eight pixels of a row, and each new
-pixel row needs one new line, so a block reads 11 lines for each array.
+(three window rows and one for vertical half-pixel positions) of ``8 + W``
+pixels, a preload band of the same size for the next block, and a staging
+row. A loader aligns the SRAM words of a line to the vector's pixel offset
+before they enter the array. The band is reused for all eight pixels of a row, and
+each new pixel row needs one new line, so a block reads 11 lines for each
+array.
 
 The matcher starts a block only once both luma streams have been written
 through the last line and word that the block reads, so a block, once
@@ -342,6 +343,103 @@ Back pressure is registered. The pixel pipeline advances while the queue has
 room for everything already in flight, and that enable drives the clock gates
 of the pipeline, so a stall costs no pixel and no path runs from
 ``out_ready`` into the pipeline.
+
+Window arrays
+~~~~~~~~~~~~~
+
+Each band row is a ring of ``8 + W`` pixels that turns as the block
+advances, so the ``W + 1`` taps of a row are the first ``W + 1`` positions of
+the ring and no tap is selected by the column. Position ``q`` of a row holds
+pixel ``(q + t) mod (8 + W)`` of its line, where ``t`` is the row's turn. The
+preload band and the staging row are written at turn 0.
+
+================================ =========================================
+event (cycle with ``advance``)   band rows 0 to 3
+================================ =========================================
+block start (``load_now``)       each row takes its preload row, turn 0
+pixel tapped in columns 0 to 6   each row turns by one position
+pixel tapped in column 7         no turn, the rows stay at turn 7
+band moves up (``shift_now``)    row ``r`` takes row ``r + 1`` turned by
+                                 ``W + 1`` positions, row 3 takes the
+                                 staging row; all at turn 0
+================================ =========================================
+
+A band move comes either with the tap of column 7 or, where the next line
+was late, in a later cycle in which no pixel is tapped. In both cases the
+rows stand at turn 7 and ``7 + W + 1 = 8 + W`` brings the moved rows back to
+turn 0. A block start in the cycle of the last tap of a block takes the
+preload and the turn does not matter. The taps of pixel column ``c`` are
+therefore pixels ``c`` to ``c + W`` of each line, as before, and each band
+bit chooses among three sources (its preload bit, the bit ``W + 1``
+positions on in the row below or the staging bit, and its right neighbour
+in the ring) behind one clock gate for the whole band.
+
+The interpolation of the taps is formed in the cycle in which they are
+tapped and registered in the sample stage. The pipeline from the tap to the
+SAD pair is four register stages (samples, absolute-difference pairs, groups
+of four pairs, SAD), one fewer than in release 1.0, and moves with
+``advance`` as before. The matcher's valid bits follow the same four
+stages.
+
+Window reads
+~~~~~~~~~~~~
+
+The read scheduler in the line buffer holds two block slots, one for the
+block in the band and one for the block that is preloaded next, and each
+slot holds four windows (two layers and two frames). A window keeps only
+what its reads need: its next line and line offset, the SRAM address and
+base of that line's first word, the word shift, whether the window reaches a
+fourth or fifth word, and the last line and word that it reads.
+
+A slot is filled only while the other slot holds the block in the band,
+whose preparation has ended, so at most one slot is in preparation at a
+time. One preparation datapath therefore serves both slots. In the two
+cycles after a fill it works out, for the four windows of the filled slot,
+the first word, the word shift, the SRAM address and base, and the last line
+and word, as in release 1.0.
+
+The scheduler issues at most one line a cycle, for both frames of one layer
+of one slot, in the order of release 1.0 (staging of the block in the band
+first, then the preload of the next block, the layer behind first). The
+line, offset, address and base that follow the issued line are computed
+once, from the issued window's fields that already drive the SRAM
+addresses, and written back to that window alone. The other windows hold.
+
+The release point for the writers is the lowest next line over the open
+windows of both slots, as before. For each slot it is found by comparing
+the two windows of each layer and then the two results, with ties to the
+lower index, so each slot needs three compares instead of twelve. Lines of
+one slot lie within 24 of each other, so the modular compares agree with an
+ordinary minimum.
+
+Edge flags in the clusterer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusterer keeps the edge-band flags of the eight block rows of the
+vector pair memory in a map of flip-flops, written by the vector writer and
+read by the engine's scan, the emitter and the descriptor flags. Release
+1.0 read it at five places. The left flag of a descriptor is now the flag of
+the emitter's previous block, which the emitter holds in a register as it
+moves along the row, and is cleared at block 4. The emitter's look-ahead of
+its next flag reads the map once, at an address chosen from its next
+position (the same block, the next block of the row, or block 4 of the next
+row), instead of reading all three and choosing the result. The map is then
+read at three places: the engine's scan, the emitter's look-ahead and the
+flag of the block above.
+
+Cycle budgets of the changed units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these changes moves a port, an SRAM access or a cycle of the
+processing order. The window arrays still take one pixel a cycle and move
+the band in the same cycles, the read scheduler issues the same reads in
+the same cycles, so each reference SRAM's budget (at most 46 busy cycles of
+64, see Reference windows) is unchanged, and the clusterer's port order and
+descriptors are unchanged. The depth-order loop, the seam and depth-map
+rules and the map's port schedule lie in the occlusion unit and the
+assigner, which do not change. The only visible timing change is one cycle
+less from a tap to its SAD pair, inside the pipeline that ``advance``
+holds, so the east port sees the same records in the same order.
 
 Memories
 --------
