@@ -391,55 +391,69 @@ what its reads need: its next line and line offset, the SRAM address and
 base of that line's first word, the word shift, whether the window reaches a
 fourth or fifth word, and the last line and word that it reads.
 
-A slot is filled only while the other slot holds the block in the band,
-whose preparation has ended, so at most one slot is in preparation at a
-time. One preparation datapath therefore serves both slots. In the two
-cycles after a fill it works out, for the four windows of the filled slot,
-the first word, the word shift, the SRAM address and base, and the last line
-and word, as in release 1.0.
+A slot is filled only when it is empty or is being cleared, as in release
+1.0. The other slot is then empty (after a reset) or holds the block in the
+band, whose preparation ended before that block could be loaded, so at most
+one slot is in preparation at a time. One preparation datapath therefore
+serves both slots. In the two cycles after a fill it works out, for the four
+windows of the filled slot, the first word, the word shift, the SRAM address
+and base, and the last line and word, as in release 1.0.
 
 The scheduler issues at most one line a cycle, for both frames of one layer
 of one slot, in the order of release 1.0 (staging of the block in the band
-first, then the preload of the next block, the layer behind first). The
-line, offset, address and base that follow the issued line are computed
-once, from the issued window's fields that already drive the SRAM
-addresses, and written back to that window alone. The other windows hold.
+first, then the preload of the next block, the layer behind first). For each
+frame, the line, offset, address and base that follow the issued line are
+computed once, from the fields of that frame's issued window that already
+drive the frame's SRAM addresses, and written back to that window. Both
+windows of the issue are therefore updated, each by its own frame's unit,
+and the other six windows hold. Two such units replace the eight of release
+1.0.
 
 The release point for the writers is the lowest next line over the open
-windows of both slots, as before. For each slot it is found by comparing
-the two windows of each layer and then the two results, with ties to the
-lower index, so each slot needs three compares instead of twelve. Lines of
-one slot lie within 24 of each other, so the modular compares agree with an
-ordinary minimum.
+windows of both slots, as before. For each slot it is found by comparing the
+two windows of each layer and then the two results, with ties to the lower
+index, so each slot needs three compares instead of twelve. Lines of one
+slot lie within 24 of each other, so the modular compares agree with an
+ordinary minimum. The compare of the two slots' results and the release
+values built from it are those of release 1.0. With no window open the
+release point is not valid (``hold_valid`` low), as before.
 
 Edge flags in the clusterer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clusterer keeps the edge-band flags of the eight block rows of the
 vector pair memory in a map of flip-flops, written by the vector writer and
-read by the engine's scan, the emitter and the descriptor flags. Release
-1.0 read it at five places. The left flag of a descriptor is now the flag of
-the emitter's previous block, which the emitter holds in a register as it
-moves along the row, and is cleared at block 4. The emitter's look-ahead of
-its next flag reads the map once, at an address chosen from its next
-position (the same block, the next block of the row, or block 4 of the next
-row), instead of reading all three and choosing the result. The map is then
-read at three places: the engine's scan, the emitter's look-ahead and the
-flag of the block above.
+read by the engine's scan, the emitter and the descriptor flags. Release 1.0
+read it with five selections over the whole map (the engine's scan, the
+emitter's present and next block, and the descriptor's left and above flags)
+and two over one column (block 4 of the next row for the emitter, block 27
+for the seam flag). The left flag of a descriptor is now the flag of the
+emitter's previous block, which the emitter holds in a register as it moves
+along the row, and is cleared at block 4. The emitter's look-ahead of its
+next flag reads the map once, at an address chosen from its next position
+(the same block, the next block of the row, or block 4 of the next row),
+instead of reading all three and choosing the result. The map is then read
+with three selections over the whole map (the engine's scan, the emitter's
+look-ahead and the flag of the block above) and one over a column (block 27
+for the seam flag).
 
 Cycle budgets of the changed units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 None of these changes moves a port, an SRAM access or a cycle of the
 processing order. The window arrays still take one pixel a cycle and move
-the band in the same cycles, the read scheduler issues the same reads in
-the same cycles, so each reference SRAM's budget (at most 46 busy cycles of
-64, see Reference windows) is unchanged, and the clusterer's port order and
+the band in the same cycles, the read scheduler issues the same reads in the
+same cycles, so each reference SRAM's budget (at most 46 busy cycles of 64,
+see Reference windows) is unchanged, and the clusterer's port order and
 descriptors are unchanged. The depth-order loop, the seam and depth-map
 rules and the map's port schedule lie in the occlusion unit and the
-assigner, which do not change. The only visible timing change is one cycle
-less from a tap to its SAD pair, inside the pipeline that ``advance``
-holds, so the east port sees the same records in the same order.
+assigner, which do not change. The only timing change is one cycle less from
+a tap to its SAD pair, inside the pipeline that ``advance`` holds. The
+assigner and the occlusion unit take each pair by its valid bit and carry
+the pixel's position, layer vectors and map accesses from that point on, so
+they follow the pair wherever it arrives, and the east port sees the same
+records in the same order. A block's records can leave one cycle earlier
+than in release 1.0.
 
 Memories
 --------
