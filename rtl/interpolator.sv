@@ -1,17 +1,13 @@
 module interpolator #(
   parameter int W = 5
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
   input  logic [4*(W+1)*8-1:0] taps,
   input  logic [3:0]           fraction_x,
   input  logic                 fraction_y,
   output logic [3*W*8-1:0]     samples
 );
 
-  logic [8:0] pair_next [4][W];
   logic [8:0] pair [4][W];
-  logic       fraction_y_stage [3];
 
   // horizontal pairs, each pixel doubled where the vector has no horizontal half
   always_comb begin
@@ -21,26 +17,7 @@ module interpolator #(
         logic [7:0] right;
         here  = taps[8*(row*(W+1)+column) +: 8];
         right = taps[8*(row*(W+1)+column+1) +: 8];
-        pair_next[row][column] = {1'b0, here} + {1'b0, fraction_x[row] ? right : here};
-      end
-    end
-  end
-
-  // pair stage; the vertical half travels with its pixel, in one copy for each sample row
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int row = 0; row < 4; row++) begin
-        for (int column = 0; column < W; column++) begin
-          pair[row][column] <= '0;
-        end
-      end
-      for (int row = 0; row < 3; row++) begin
-        fraction_y_stage[row] <= 1'b0;
-      end
-    end else begin
-      pair <= pair_next;
-      for (int row = 0; row < 3; row++) begin
-        fraction_y_stage[row] <= fraction_y;
+        pair[row][column] = {1'b0, here} + {1'b0, fraction_x[row] ? right : here};
       end
     end
   end
@@ -50,7 +27,7 @@ module interpolator #(
     for (int row = 0; row < 3; row++) begin
       for (int column = 0; column < W; column++) begin
         logic [9:0] sum;
-        sum = {1'b0, pair[row][column]} + {1'b0, fraction_y_stage[row] ? pair[row+1][column] : pair[row][column]} + 10'd2;
+        sum = {1'b0, pair[row][column]} + {1'b0, fraction_y ? pair[row+1][column] : pair[row][column]} + 10'd2;
         samples[8*(row*W+column) +: 8] = 8'(sum >> 2);
       end
     end

@@ -48,6 +48,7 @@ module matcher #(
   logic         pixel_ready;
   logic         end_of_block;
   logic         tap_now;
+  logic         turn_now;
   logic         load_now;
   logic         shift_now;
   logic         preload_landed;
@@ -57,7 +58,7 @@ module matcher #(
   logic [SAMPLE_BITS-1:0] samples [2][2];
   logic [SAMPLE_BITS-1:0] sample_stage [2][2];
   logic                   sample_clock [2];
-  logic [3:0]             valid_stage;
+  logic [2:0]             valid_stage;
 
   window_loader u_prev_loader (
     .clk          (clk),
@@ -90,6 +91,7 @@ module matcher #(
   assign pixel_ready    = block_active && (band_row == row_index);
   assign end_of_block   = pixel_ready && (row_index == 3'd7) && (column == 3'd7);
   assign tap_now        = advance && pixel_ready;
+  assign turn_now       = tap_now && (column != 3'd7);
   assign load_now       = advance && (preload_count == 4'd8) && (!block_active || end_of_block);
   assign shift_now      = advance && block_active && (band_row != 3'd7) && (staging_ready == 2'b11)
                           && ((pixel_ready && (column == 3'd7)) || (band_row != row_index));
@@ -179,15 +181,13 @@ module matcher #(
         .staging_write (line_write[frame] && load_staging && (load_layer == layer)),
         .band_load     (load_now),
         .band_shift    (shift_now),
-        .column        (column),
+        .band_turn     (turn_now),
         .taps          (taps[layer][frame])
       );
 
       interpolator #(
         .W (W)
       ) u_interpolator (
-        .clk        (sample_clock[layer]),
-        .rst_n      (rst_n),
         .taps       (taps[layer][frame]),
         .fraction_x (fraction_x[layer][frame]),
         .fraction_y (fraction_y[layer][frame]),
@@ -195,7 +195,7 @@ module matcher #(
       );
     end
 
-    // pair and sample stages
+    // sample stage
     clock_gate u_sample_gate (
       .clk         (clk),
       .enable      (advance),
@@ -244,14 +244,14 @@ module matcher #(
     .sad          (sad1)
   );
 
-  // valid bits of the five pipeline stages
+  // valid bits of the four pipeline stages
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage <= '0;
       sad_valid   <= 1'b0;
     end else if (advance) begin
-      valid_stage <= {valid_stage[2:0], pixel_ready};
-      sad_valid   <= valid_stage[3];
+      valid_stage <= {valid_stage[1:0], pixel_ready};
+      sad_valid   <= valid_stage[2];
     end
   end
 
