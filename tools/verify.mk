@@ -15,7 +15,7 @@ SIM_MODELS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
 	-v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v
 SIMULATE = $(POPPY) sim -nospecify --threads $(NUM_CORES) --seed 1
 
-.PHONY: equiv-place xcheck handshake-check scan-shift
+.PHONY: equiv-place xcheck handshake-check matcher-check scan-shift
 
 # placed netlist against the RTL, in functional mode
 # eqcheck refuses a path through a symbolic link and inputs in its working
@@ -59,6 +59,20 @@ handshake-check:
 		-v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v tb/handshake_tb.sv 2>&1 | tee $(HANDSHAKE_DIR)/sim.log
 	grep -qx 'BENCH PASS' $(HANDSHAKE_DIR)/sim.log
 	! grep -q 'BENCH FAIL' $(HANDSHAKE_DIR)/sim.log
+
+# matcher alone at width MATCHER_WIDTH, with late band moves, four-state RTL
+MATCHER_WIDTH ?= 3
+MATCHER_DIR = $(VERIFY_DIR)/matcher/w$(MATCHER_WIDTH)
+MATCHER_RTL ?= rtl/matcher.sv rtl/window_loader.sv rtl/window_array.sv rtl/interpolator.sv rtl/sad_tree.sv \
+	rtl/clock_gate.sv
+MATCHER_ARGS ?=
+
+matcher-check:
+	mkdir -p $(MATCHER_DIR)
+	$(SIMULATE) --top matcher_tb -G W=$(MATCHER_WIDTH) $(MATCHER_ARGS) $(MATCHER_RTL) \
+		-v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v tb/matcher_tb.sv 2>&1 | tee $(MATCHER_DIR)/sim.log
+	grep -qx 'BENCH PASS' $(MATCHER_DIR)/sim.log
+	! grep -q 'BENCH FAIL' $(MATCHER_DIR)/sim.log
 
 # scan shift through every chain of the newer of the final and placed netlists
 # Poppy loses no bit behind the clock tree with the zero-delay cell models, so
