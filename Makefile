@@ -226,7 +226,7 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) views image
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan equiv-place scan-shift xcheck handshake-check model-check
+	$(MAKE) check-floorplan equiv-place scan-shift xcheck handshake-check matcher-check model-check
 	$(MAKE) loop-report views-check workload density
 
 # every landing: the bench, the flow through placement and the early sign-off
@@ -237,8 +237,9 @@ ci: model-check
 	$(MAKE) equiv-place
 	$(MAKE) xcheck
 	$(MAKE) handshake-check
+	$(MAKE) matcher-check
 	signoff run signoff/lva.toml --early $(FLOW_DIR)/placed.def --out build/signoff-early
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
