@@ -41,7 +41,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds loop-report views views-check density image unit-image power-sources signoff ci clean-flow
+.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds loop-report port-report views views-check density image unit-image power-sources signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -165,6 +165,15 @@ loop-report:
 			> $(FLOW_DIR)/report_loop_$$mode.log 2>&1 || { tail -n 3 $(FLOW_DIR)/report_loop_$$mode.log; exit 1; }; \
 	done
 	cat $(FLOW_DIR)/loop_timing_func.rpt $(FLOW_DIR)/loop_timing_shift.rpt > $(FLOW_DIR)/loop_timing.rpt
+
+# east outputs and ready outputs on the routed database, slow corner
+PORT_ODB ?= $(RESULTS)/6_final.odb
+PORT_SPEF_DIR ?= $(FLOW_DIR)/parasitics/final
+
+port-report:
+	CORNERS=slow ODB=$(PORT_ODB) SPEF_DIR=$(PORT_SPEF_DIR) REPORT=$(FLOW_DIR)/port_timing.rpt $(LAYOUT_ENV) \
+		$(PNR_SCRIPT) flow/report_port_paths.tcl > $(FLOW_DIR)/report_port_paths.log 2>&1 || { tail -n 3 $(FLOW_DIR)/report_port_paths.log; exit 1; }
+	cat $(FLOW_DIR)/port_timing.rpt
 
 # picture of the placed design coloured by unit, for the specification
 unit-image:
