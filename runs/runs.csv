@@ -33,3 +33,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 029,bb79184,placement,,,,,,,scan twin map in one file for the scan swap and the utilization measurement: placed DEF byte for byte as before; views read-back output unchanged after its arc comparison was shared
 030,7838ad6,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the duplicate clean-up: ci 8 passed in 5.6 min
 031,2387321,synthesis,,,,,,717329,units kept apart: 41991 cells 8359 registers (flat 40595); window arrays 10505 read scheduler 7757 clusterer 6611 interpolators 4824
+032,9a78dd3,route,0.723,,0.127,0,0,,RTL of 1.0 with the east port hooks (4 threads): east transition worst 0.959 -> 0.084 ns, east slack worst 1.276 -> 1.818 ns; before 0.841/0.125 at 5ef5ec3
