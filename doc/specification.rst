@@ -422,20 +422,37 @@ Edge flags in the clusterer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clusterer keeps the edge-band flags of the eight block rows of the
-vector pair memory in a map of flip-flops, written by the vector writer and
-read by the engine's scan, the emitter and the descriptor flags. Release 1.0
-read it with five selections over the whole map (the engine's scan, the
+vector pair memory in flip-flops, for the engine's scan, the emitter and the
+descriptor flags. Release 1.0 held them as a map written one flag at a time
+and read it with five selections over the whole map (the engine's scan, the
 emitter's present and next block, and the descriptor's left and above flags)
 and two over one column (block 4 of the next row for the emitter, block 27
-for the seam flag). The left flag of a descriptor is now the flag of the
-emitter's previous block, which the emitter holds in a register as it moves
-along the row, and is cleared at block 4. The emitter's look-ahead of its
-next flag reads the map once, at an address chosen from its next position
-(the same block, the next block of the row, or block 4 of the next row),
-instead of reading all three and choosing the result. The map is then read
-with three selections over the whole map (the engine's scan, the emitter's
-look-ahead and the flag of the block above) and one over a column (block 27
 for the seam flag).
+
+Each block row's flags are now a 32-bit shift register behind a clock gate
+of its own. The vector writer shifts each vector's flag into the row it is
+writing, so the row holds its flags at their block positions only once all
+32 have arrived. Every read waits for a complete row, because the engine
+scans a row only when the writer is at least one row ahead, and the emitter
+and the flags follow the engine.
+
+The emitter reads the flags at one address, chosen from its next position
+(the same block, the next block of the row, or block 4 of the next row),
+instead of reading all three and choosing the result. The flag of the block
+above is read one row up at that same column and held while the descriptor's
+read of the vector pair memory is in flight. The left flag of a descriptor
+is the flag of the emitter's previous block, which the emitter keeps in a
+register as it moves along the row and clears at each row end. At the row
+end that register holds block 27's flag, which goes to the seam table.
+
+The seam table is a 135-bit shift register behind one clock gate, into which
+each row end shifts block 27's flag. By the time the next strip reaches
+block row ``r``, its own ``r`` row ends have been shifted in behind that
+row's flag of the previous strip, so the flag lies ``n - 1`` places from the
+input for every row, where ``n`` is the previous strip's number of block
+rows, and one fixed selection by ``n`` reads it. The flags are read with two
+selections over the whole map (the engine's scan and the emitter's
+look-ahead, whose column also serves the flag above) and one over the seam table.
 
 Cycle budgets of the changed units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
