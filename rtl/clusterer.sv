@@ -174,6 +174,7 @@ module clusterer (
   // row bookkeeping
 
   logic [7:0][31:0] edge_map;
+  logic [7:0]       edge_clk;
   logic [7:0]       slot_busy;
   logic [7:0]       slot_claim;
   logic [7:0]       slot_release;
@@ -254,12 +255,28 @@ module clusterer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      edge_map <= '0;
-    end else if (writer_grant) begin
-      edge_map[writer_slot][writer_col] <= writer_head[13];
+  // Each row of the map is a shift register that the writer fills from block 0
+  // to block 31. Its flags stand at their blocks only once all 32 are in, and
+  // every read waits for a complete row.
+  for (genvar slot = 0; slot < 8; slot++) begin : g_edge_row
+    clock_gate u_edge_gate (
+      .clk         (clk),
+      .enable      (writer_grant && (writer_slot == 3'(slot))),
+      .scan_enable (scan_en),
+      .gated_clk   (edge_clk[slot])
+    );
+
+    logic [31:0] flags;
+
+    always_ff @(posedge edge_clk[slot] or negedge rst_n) begin
+      if (!rst_n) begin
+        flags <= '0;
+      end else begin
+        flags <= {writer_head[13], flags[31:1]};
+      end
     end
+
+    assign edge_map[slot] = flags;
   end
 
   // engine
@@ -738,11 +755,11 @@ module clusterer (
   logic [7:0]  emit_rows;
   logic [7:0]  emit_last_index;
   logic [2:0]  emit_slot;
-  logic        emit_step;
   logic        emit_edge;
-  logic        edge_here;
-  logic        edge_right;
-  logic        edge_below;
+  logic [2:0]  look_slot;
+  logic [4:0]  look_col;
+  logic        left_edge;
+  logic        above_edge;
   logic [2:0]  above_slot;
   logic        emit_last_row;
   logic        emit_row_ready;
@@ -758,6 +775,7 @@ module clusterer (
   logic        strip_seen;
   logic        seam_allowed;
   logic        seam_edge_of_row;
+  logic        seam_clk;
   logic        desc_held;
   logic        desc_transfer;
 
@@ -778,23 +796,47 @@ module clusterer (
 
   // The edge flag of the emitter's block is looked up a cycle ahead, because
   // the map read and the port arbitration behind it do not fit in one cycle.
-  // The three blocks the emitter can be at next are read in parallel and the
-  // step picks one at the end. A block is only used once the engine has passed
-  // it, at least two cycles after the writer set its flag.
-  assign emit_step = (((emit_state == EMIT_SCAN) && !emit_grant && emit_next_col) || ((emit_state == EMIT_WAIT) && emit_arrival)) && (emit_col != LastActive);
-  assign edge_here  = edge_map[emit_slot][emit_col];
-  assign edge_right = edge_map[emit_slot][emit_col + 5'd1];
-  assign edge_below = edge_map[emit_slot + 3'd1][FirstActive];
+  // The map is read once, at the block that the emitter moves to. The flag is
+  // not used while a descriptor read is in flight or at a row end, so those
+  // states read the next block of the row and block 4 of the next row, which
+  // keeps the port grant off the address. A block is only used once the engine
+  // has passed it, at least two cycles after the writer completed its row.
+  always_comb begin
+    look_slot = emit_slot;
+    look_col  = emit_col + 5'd1;
+    if (emit_state == EMIT_ROW_END) begin
+      look_slot = emit_slot + 3'd1;
+      look_col  = FirstActive;
+    end else if ((emit_state == EMIT_SCAN) && !emit_next_col) begin
+      look_col = emit_col;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       emit_edge <= 1'b0;
-    end else if (emit_row_end) begin
-      emit_edge <= edge_below;
-    end else if (emit_step) begin
-      emit_edge <= edge_right;
     end else begin
-      emit_edge <= edge_here;
+      emit_edge <= edge_map[look_slot][look_col];
+    end
+  end
+
+  // above flag, read beside the look-ahead and held while the descriptor is read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_edge <= 1'b0;
+    end else if (emit_state != EMIT_WAIT) begin
+      above_edge <= edge_map[look_slot - 3'd1][look_col];
+    end
+  end
+
+  // flag of the block left behind, for the left flag and the seam
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_edge <= 1'b0;
+    end else if (emit_row_end) begin
+      left_edge <= 1'b0;
+    end else if (emit_next_col) begin
+      left_edge <= emit_arrival;
     end
   end
 
@@ -802,6 +844,16 @@ module clusterer (
     if ((emit_state == EMIT_SCAN) && emit_block_ready) begin
       assert (emit_edge == edge_map[emit_slot][emit_col])
         else $error("edge flag of the emitter differs from the edge map");
+    end
+    if (emit_arrival) begin
+      assert (left_edge == ((emit_col != FirstActive) && edge_map[emit_slot][emit_col - 5'd1]))
+        else $error("left flag of the emitter differs from the edge map");
+    end
+    if (emit_row_end) begin
+      assert (left_edge == edge_map[emit_slot][LastActive])
+        else $error("block 27 flag of the emitter differs from the edge map");
+      assert ((emit_rows != 8'd0) && (emit_rows <= 8'd135))
+        else $error("strip has more block rows than the seam flags hold");
     end
   end
 
@@ -827,12 +879,29 @@ module clusterer (
 
   // The seam state of the previous strip may be read only where its block 27 of
   // the same row was edge-band and the strip continues the same frame.
+  // A block 27 flag shifts in at every row end. The flag of a row of the
+  // previous strip is therefore at the entry one below that strip's row count.
   always_comb begin
     seam_edge_of_row = 1'b0;
     for (int row = 0; row < 135; row++) begin
-      if (emit_row == 8'(row)) begin
+      if (previous_rows == 8'(row + 1)) begin
         seam_edge_of_row = seam_edge[row];
       end
+    end
+  end
+
+  clock_gate u_seam_gate (
+    .clk         (clk),
+    .enable      (emit_row_end),
+    .scan_enable (scan_en),
+    .gated_clk   (seam_clk)
+  );
+
+  always_ff @(posedge seam_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seam_edge <= '0;
+    end else begin
+      seam_edge <= {seam_edge[133:0], left_edge};
     end
   end
 
@@ -845,7 +914,6 @@ module clusterer (
       emit_row      <= 8'd0;
       emit_col      <= FirstActive;
       emit_index    <= 1'b0;
-      seam_edge     <= '0;
       previous_rows <= 8'd0;
       strip_seen    <= 1'b0;
     end else begin
@@ -872,7 +940,6 @@ module clusterer (
             emit_state          <= EMIT_SCAN;
             emit_col            <= FirstActive;
             emit_run            <= emit_run + 4'd1;
-            seam_edge[emit_row] <= edge_map[emit_slot][LastActive];
             if (emit_last_row) begin
               emit_row      <= 8'd0;
               emit_index    <= !emit_index;
@@ -946,8 +1013,8 @@ module clusterer (
       desc_strip_end   <= 1'b0;
       desc_strip_index <= emit_index;
       desc_decided     <= read_data[DecidedBit];
-      desc_left_edge   <= (emit_col != FirstActive) && edge_map[emit_slot][emit_col - 5'd1];
-      desc_above_edge  <= (emit_row != 8'd0) && edge_map[above_slot][emit_col];
+      desc_left_edge   <= left_edge;
+      desc_above_edge  <= (emit_row != 8'd0) && above_edge;
       desc_seam        <= (emit_col == FirstActive) && seam_allowed;
     end else if (emit_row_end) begin
       desc_held        <= 1'b1;
