@@ -392,31 +392,37 @@ base of that line's first word, the word shift, whether the window reaches a
 fourth or fifth word, and the last line and word that it reads.
 
 A slot is filled only when it is empty or is being cleared, as in release
-1.0. The other slot is then empty (after a reset) or holds the block in the
-band, whose preparation ended before that block could be loaded, so at most
-one slot is in preparation at a time. One preparation datapath therefore
-serves both slots. In the two cycles after a fill it works out, for the four
+1.0. A fill takes the held descriptor, and the next descriptor can be held
+at the earliest in the cycle after, so fills are at least two cycles apart.
+Preparation takes exactly the two cycles after a fill, so at most one slot
+is in preparation at a time, whatever the band does, also after a reset and
+in the cycle in which the band changes blocks. One preparation datapath
+therefore serves both slots, with a register that names the slot in
+preparation. In the two cycles after a fill it works out, for the four
 windows of the filled slot, the first word, the word shift, the SRAM address
-and base, and the last line and word, as in release 1.0.
+and base, and the last line and word, each in the same cycle as in release
+1.0.
 
 The scheduler issues at most one line a cycle, for both frames of one layer
 of one slot, in the order of release 1.0 (staging of the block in the band
 first, then the preload of the next block, the layer behind first). For each
-frame, the line, offset, address and base that follow the issued line are
-computed once, from the fields of that frame's issued window that already
-drive the frame's SRAM addresses, and written back to that window. Both
-windows of the issue are therefore updated, each by its own frame's unit,
-and the other six windows hold. Two such units replace the eight of release
-1.0.
+frame, the values that follow the issued line are computed once and written
+back to that frame's issued window, so both windows of the issue are updated
+and the other six hold. The next line and offset are computed in the issue
+cycle. The next address and base are computed in the tail cycle from the
+tail's own address and base, which drive the frame's SRAM addresses then,
+because no window can issue in the tail cycle and the later write-back is
+never seen. Two such units replace the eight of release 1.0.
 
 The release point for the writers is the lowest next line over the open
 windows of both slots, as before. For each slot it is found by comparing the
 two windows of each layer and then the two results, with ties to the lower
-index, so each slot needs three compares instead of twelve. Lines of one
-slot lie within 24 of each other, so the modular compares agree with an
-ordinary minimum. The compare of the two slots' results and the release
-values built from it are those of release 1.0. With no window open the
-release point is not valid (``hold_valid`` low), as before.
+index, so each slot needs three compares instead of twelve. The compares
+take the low six bits of the lines, which is exact for lines up to 31 apart.
+With vectors clamped to 8 lines the lines of one slot lie at most 18 apart.
+The compare of the two slots' results and the release values built from it
+are those of release 1.0. With no window open the release point is not valid
+(``hold_valid`` low), as before.
 
 Edge flags in the clusterer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
