@@ -78,7 +78,7 @@ module read_scheduler #(
   logic [4:0]  stream_col;
   logic [4:0]  stream_line_slot_next;
 
-  // block slots: index [slot], [slot][layer] or [slot][layer][frame] (frame 0 previous, 1 next)
+  // block slots: index [slot] or [slot][layer]
   logic        filled      [2];
   logic [1:0]  preparation [2];
   logic        first_row   [2];
@@ -88,23 +88,36 @@ module read_scheduler #(
   logic        fraction_x  [2][2];
   logic        fraction_y  [2][2];
   logic [3:0]  line_index  [2][2];
-  logic signed [4:0] offset [2][2][2];
-  logic [11:0] line        [2][2][2];
-  logic [4:0]  line_slot   [2][2][2];
-  logic [8:0]  address     [2][2][2];
-  logic [8:0]  address_next [2][2][2];
-  logic [1:0]  base        [2][2][2];
-  logic [7:0]  start_column [2][2][2];
-  logic [1:0]  shift       [2][2][2];
-  logic [5:0]  last_word   [2][2][2];
-  logic        four_words  [2][2][2];
-  logic        five_words  [2][2][2];
-  logic [4:0]  word_third  [2][2][2];
-  logic [1:0]  word_rest   [2][2][2];
-  logic [11:0] last_line   [2][2][2];
   logic        complete    [2];
   logic        started;
   logic [11:0] row_reach   [2];
+
+  // windows: index [slot][layer][frame] (frame 0 previous, 1 next)
+  logic signed [4:0] offset [2][2][2];
+  logic [11:0] line        [2][2][2];
+  logic [8:0]  address     [2][2][2];
+  logic [1:0]  base        [2][2][2];
+  logic [1:0]  shift       [2][2][2];
+  logic        four_words  [2][2][2];
+  logic        five_words  [2][2][2];
+  logic [5:0]  last_word   [2][2][2];
+  logic [11:0] last_line   [2][2][2];
+
+  // preparation of the slot filled last: index [layer][frame]
+  logic        preparing_slot;
+  logic [7:0]  start_column [2][2];
+  logic [4:0]  start_slot   [2][2];
+  logic [1:0]  prepared_shift [2][2];
+  logic        prepared_four [2][2];
+  logic        prepared_five [2][2];
+  logic [5:0]  prepared_last_word [2][2];
+  logic [11:0] prepared_last_line [2][2];
+  logic [4:0]  prepared_third [2][2];
+  logic [1:0]  prepared_rest [2][2];
+  logic [4:0]  word_third [2][2];
+  logic [1:0]  word_rest [2][2];
+  logic [8:0]  prepared_address [2][2];
+  logic [1:0]  prepared_base [2][2];
 
   // fill values from the held descriptor
   logic        fill;
@@ -126,9 +139,9 @@ module read_scheduler #(
   logic        eligible [2][2];
   logic        granted [2][2];
   logic        issue;
-  logic        issue_slot;
   logic        issue_layer;
   logic        pending_tail;
+  logic        pending_slot;
   logic        pending_layer;
   logic        pending_staging;
   logic [1:0]  pending_row;
@@ -137,6 +150,7 @@ module read_scheduler #(
   logic [1:0]  pending_shift [2];
   logic        pending_four [2];
   logic        pending_five [2];
+  logic        pending_step [2];
   logic [8:0]  issue_address [2];
   logic [8:0]  issue_address_next [2];
   logic [1:0]  issue_base [2];
@@ -144,6 +158,21 @@ module read_scheduler #(
   logic        issue_four [2];
   logic        issue_five [2];
   logic [3:0]  issue_index;
+  logic        picked_slot;
+  logic        picked_layer [2];
+  logic [11:0] picked_line [2];
+  logic signed [4:0] picked_offset [2];
+  logic [3:0]  picked_index;
+  logic        picked_first;
+  logic        picked_last;
+  logic        picked_fraction_y;
+
+  // the issued window after its line
+  logic signed [4:0] following_offset [2];
+  logic        following_step [2];
+  logic [11:0] following_line [2];
+  logic [8:0]  following_address [2];
+  logic [1:0]  following_base [2];
 
   // progress
   logic        slot_open [2];
@@ -277,6 +306,83 @@ module read_scheduler #(
     end
   end
 
+  // preparation datapath, shared by both slots
+  always_comb begin
+    for (int layer = 0; layer < 2; layer++) begin
+      for (int frame = 0; frame < 2; frame++) begin
+        logic [5:0]        word;
+        logic [3:0]        reach_words;
+        logic signed [5:0] reach;
+        logic [4:0]        slot_third;
+        logic [1:0]        slot_rest;
+        logic [2:0]        rest_sum;
+
+        // first cycle: shift, words reached, last word and line
+        word        = start_column[layer][frame][7:2];
+        reach_words = {2'b00, start_column[layer][frame][1:0]} + 4'(W) + {3'b000, fraction_x[preparing_slot][layer]};
+        prepared_shift[layer][frame] = start_column[layer][frame][1:0];
+        prepared_four[layer][frame]  = reach_words > 4'd5;
+        prepared_five[layer][frame]  = reach_words > 4'd9;
+        if (prepared_five[layer][frame]) begin
+          prepared_last_word[layer][frame] = (word >= 6'd60) ? 6'd63 : word + 6'd4;
+        end else begin
+          prepared_last_word[layer][frame] = (word >= 6'd61) ? 6'd63 : word + 6'd3;
+        end
+
+        // last line read: index 10 with a vertical half, else index 9
+        reach = $signed({offset[preparing_slot][layer][frame][4], offset[preparing_slot][layer][frame]}) + 6'sd9
+                + $signed({5'd0, fraction_y[preparing_slot][layer]});
+        if (last_row[preparing_slot] && (reach > 6'sd7)) begin
+          reach = 6'sd7;
+        end
+        prepared_last_line[layer][frame] = row_line[preparing_slot] + {6'd0, reach};
+
+        // first cycle: the first word split by three
+        prepared_third[layer][frame] = third_of(word);
+        prepared_rest[layer][frame]  = 2'(word - 6'd3 * {1'b0, prepared_third[layer][frame]});
+
+        // second cycle: the first word's index 64 * slot + word, from the two parts split by three
+        slot_third = third_of({1'b0, start_slot[layer][frame]});
+        slot_rest  = 2'(start_slot[layer][frame] - 5'd3 * slot_third);
+        rest_sum   = {1'b0, slot_rest} + {1'b0, word_rest[layer][frame]};
+        prepared_address[layer][frame] = 9'd21 * {4'd0, start_slot[layer][frame]} + {4'd0, slot_third}
+                                         + {4'd0, word_third[layer][frame]} + {8'd0, rest_sum >= 3'd3};
+        prepared_base[layer][frame]    = (rest_sum >= 3'd3) ? 2'(rest_sum - 3'd3) : rest_sum[1:0];
+      end
+    end
+  end
+
+  // A fill empties the held descriptor, which loads again a cycle later at the earliest, so fills are
+  // at least two cycles apart. Preparation takes the two cycles after a fill, so only the slot filled
+  // last can be in preparation.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preparing_slot <= 1'b0;
+      for (int layer = 0; layer < 2; layer++) begin
+        for (int frame = 0; frame < 2; frame++) begin
+          start_column[layer][frame] <= '0;
+          start_slot[layer][frame]   <= '0;
+          word_third[layer][frame]   <= '0;
+          word_rest[layer][frame]    <= '0;
+        end
+      end
+    end else begin
+      if (fill) begin
+        preparing_slot <= fill_slot;
+      end
+      for (int layer = 0; layer < 2; layer++) begin
+        for (int frame = 0; frame < 2; frame++) begin
+          if (fill) begin
+            start_column[layer][frame] <= fill_column[layer][frame];
+            start_slot[layer][frame]   <= fill_line_slot[layer][frame];
+          end
+          word_third[layer][frame] <= prepared_third[layer][frame];
+          word_rest[layer][frame]  <= prepared_rest[layer][frame];
+        end
+      end
+    end
+  end
+
   // block slots
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,23 +399,22 @@ module read_scheduler #(
           fraction_y[s][layer] <= 1'b0;
           line_index[s][layer] <= '0;
           for (int frame = 0; frame < 2; frame++) begin
-            offset[s][layer][frame]       <= '0;
-            line[s][layer][frame]         <= '0;
-            line_slot[s][layer][frame]    <= '0;
-            last_line[s][layer][frame]    <= '0;
-            address[s][layer][frame]      <= '0;
-            base[s][layer][frame]         <= '0;
-            shift[s][layer][frame]        <= '0;
-            last_word[s][layer][frame]    <= '0;
-            four_words[s][layer][frame]   <= 1'b0;
-            five_words[s][layer][frame]   <= 1'b0;
-            word_third[s][layer][frame]   <= '0;
-            word_rest[s][layer][frame]    <= '0;
-            start_column[s][layer][frame] <= '0;
+            offset[s][layer][frame]     <= '0;
+            line[s][layer][frame]       <= '0;
+            address[s][layer][frame]    <= '0;
+            base[s][layer][frame]       <= '0;
+            shift[s][layer][frame]      <= '0;
+            four_words[s][layer][frame] <= 1'b0;
+            five_words[s][layer][frame] <= 1'b0;
+            last_word[s][layer][frame]  <= '0;
+            last_line[s][layer][frame]  <= '0;
           end
         end
       end
     end else begin
+      if (filled[0] && (preparation[0] != 2'd2)) begin
+        single_preparation : assert (!filled[1] || (preparation[1] == 2'd2));
+      end
       band_block_seen <= band_block;
       if (clearing) begin
         filled[band_block_seen] <= 1'b0;
@@ -327,86 +432,45 @@ module read_scheduler #(
             fraction_y[s][layer] <= held_mvy[layer][0];
             line_index[s][layer] <= '0;
             for (int frame = 0; frame < 2; frame++) begin
-              offset[s][layer][frame]       <= fill_offset[layer][frame];
-              line[s][layer][frame]         <= fill_line[layer][frame];
-              line_slot[s][layer][frame]    <= fill_line_slot[layer][frame];
-              start_column[s][layer][frame] <= fill_column[layer][frame];
+              offset[s][layer][frame] <= fill_offset[layer][frame];
+              line[s][layer][frame]   <= fill_line[layer][frame];
             end
           end
         end else if (filled[s] && (preparation[s] == 2'd0)) begin
-          // the first line's word index is 64 * slot + word; both parts are split by three
           preparation[s] <= 2'd1;
           for (int layer = 0; layer < 2; layer++) begin
             for (int frame = 0; frame < 2; frame++) begin
-              logic [5:0] word;
-              logic [4:0] slot_third;
-              logic       fourth;
-              logic       fifth;
-              logic signed [5:0] reach;
-              word         = start_column[s][layer][frame][7:2];
-              slot_third   = third_of({1'b0, line_slot[s][layer][frame]});
-              fourth       = {2'b00, start_column[s][layer][frame][1:0]} + 4'(W) + {3'b000, fraction_x[s][layer]} > 4'd5;
-              fifth        = {2'b00, start_column[s][layer][frame][1:0]} + 4'(W) + {3'b000, fraction_x[s][layer]} > 4'd9;
-              shift[s][layer][frame]      <= start_column[s][layer][frame][1:0];
-              four_words[s][layer][frame] <= fourth;
-              five_words[s][layer][frame] <= fifth;
-              if (fifth) begin
-                last_word[s][layer][frame] <= (word >= 6'd60) ? 6'd63 : word + 6'd4;
-              end else begin
-                last_word[s][layer][frame] <= (word >= 6'd61) ? 6'd63 : word + 6'd3;
-              end
-              word_third[s][layer][frame] <= third_of(word);
-
-              // last line read: index 10 with a vertical half, else index 9
-              reach = $signed({offset[s][layer][frame][4], offset[s][layer][frame]}) + 6'sd9
-                      + $signed({5'd0, fraction_y[s][layer]});
-              if (last_row[s] && (reach > 6'sd7)) begin
-                reach = 6'sd7;
-              end
-              last_line[s][layer][frame] <= row_line[s] + {6'd0, reach};
-              word_rest[s][layer][frame]  <= 2'(word - 6'd3 * {1'b0, third_of(word)});
-              address[s][layer][frame]    <= 9'd21 * {4'd0, line_slot[s][layer][frame]} + {4'd0, slot_third};
-              base[s][layer][frame]       <= 2'(line_slot[s][layer][frame] - 5'd3 * slot_third);
+              shift[s][layer][frame]      <= prepared_shift[layer][frame];
+              four_words[s][layer][frame] <= prepared_four[layer][frame];
+              five_words[s][layer][frame] <= prepared_five[layer][frame];
+              last_word[s][layer][frame]  <= prepared_last_word[layer][frame];
+              last_line[s][layer][frame]  <= prepared_last_line[layer][frame];
             end
           end
         end else if (filled[s] && (preparation[s] == 2'd1)) begin
           preparation[s] <= 2'd2;
           for (int layer = 0; layer < 2; layer++) begin
             for (int frame = 0; frame < 2; frame++) begin
-              logic [2:0] rest_sum;
-              rest_sum = {1'b0, base[s][layer][frame]} + {1'b0, word_rest[s][layer][frame]};
-              if (rest_sum >= 3'd3) begin
-                address[s][layer][frame] <= address[s][layer][frame] + {4'd0, word_third[s][layer][frame]} + 9'd1;
-                base[s][layer][frame]    <= 2'(rest_sum - 3'd3);
-              end else begin
-                address[s][layer][frame] <= address[s][layer][frame] + {4'd0, word_third[s][layer][frame]};
-                base[s][layer][frame]    <= rest_sum[1:0];
-              end
+              address[s][layer][frame] <= prepared_address[layer][frame];
+              base[s][layer][frame]    <= prepared_base[layer][frame];
             end
           end
-        end else if (issue && (issue_slot == s[0])) begin
+        end else begin
           for (int layer = 0; layer < 2; layer++) begin
-            if (issue_layer == layer[0]) begin
-              line_index[s][layer] <= line_index[s][layer] + 4'd1;
+            if (granted[s][layer]) begin
+              line_index[s][layer] <= issue_index + 4'd1;
               for (int frame = 0; frame < 2; frame++) begin
-                logic signed [4:0] next_offset;
-                logic              step;
-                // line 10 only serves vertical half pixels, so a whole-pixel vector loads line 9
-                // again rather than wait for a line that it never reads
-                next_offset = offset[s][layer][frame] + 5'sd1;
-                step = !(first_row[s] && next_offset <= 0)
-                       && !(last_row[s] && next_offset > 5'sd7)
-                       && !((line_index[s][layer] == 4'd9) && !fraction_y[s][layer]);
-                offset[s][layer][frame] <= next_offset;
-                if (step) begin
-                  line[s][layer][frame] <= line[s][layer][frame] + 12'd1;
-                  if (base[s][layer][frame] == 2'd2) begin
-                    base[s][layer][frame]    <= 2'd0;
-                    address[s][layer][frame] <= address[s][layer][frame] + 9'd22;
-                  end else begin
-                    base[s][layer][frame]    <= base[s][layer][frame] + 2'd1;
-                    address[s][layer][frame] <= address[s][layer][frame] + 9'd21;
-                  end
+                offset[s][layer][frame] <= following_offset[frame];
+                if (following_step[frame]) begin
+                  line[s][layer][frame] <= following_line[frame];
+                end
+              end
+            end
+            if (pending_tail && (pending_slot == s[0]) && (pending_layer == layer[0])) begin
+              for (int frame = 0; frame < 2; frame++) begin
+                if (pending_step[frame]) begin
+                  address[s][layer][frame] <= following_address[frame];
+                  base[s][layer][frame]    <= following_base[frame];
                 end
               end
             end
@@ -456,17 +520,6 @@ module read_scheduler #(
     end
   end
 
-  // the following address of every window, formed ahead of the choice
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int layer = 0; layer < 2; layer++) begin
-        for (int frame = 0; frame < 2; frame++) begin
-          address_next[s][layer][frame] = address[s][layer][frame] + 9'd1;
-        end
-      end
-    end
-  end
-
   // job choice: staging of the current block first, then preload of the next
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -484,19 +537,14 @@ module read_scheduler #(
     end
 
     issue       = 1'b1;
-    issue_slot  = current;
     issue_layer = 1'b0;
     if (eligible[current][0]) begin
-      issue_slot  = current;
       issue_layer = 1'b0;
     end else if (eligible[current][1]) begin
-      issue_slot  = current;
       issue_layer = 1'b1;
     end else if (eligible[upcoming][layer_behind[upcoming]]) begin
-      issue_slot  = upcoming;
       issue_layer = layer_behind[upcoming];
     end else if (eligible[upcoming][!layer_behind[upcoming]]) begin
-      issue_slot  = upcoming;
       issue_layer = !layer_behind[upcoming];
     end else begin
       issue = 1'b0;
@@ -520,25 +568,71 @@ module read_scheduler #(
 
     issue_index = '0;
     for (int frame = 0; frame < 2; frame++) begin
-      issue_address[frame]      = '0;
-      issue_address_next[frame] = '0;
-      issue_base[frame]         = '0;
-      issue_shift[frame]        = '0;
-      issue_four[frame]         = 1'b0;
-      issue_five[frame]         = 1'b0;
+      issue_address[frame] = '0;
+      issue_base[frame]    = '0;
+      issue_shift[frame]   = '0;
+      issue_four[frame]    = 1'b0;
+      issue_five[frame]    = 1'b0;
     end
     for (int s = 0; s < 2; s++) begin
       for (int layer = 0; layer < 2; layer++) begin
         issue_index = issue_index | ({4{granted[s][layer]}} & line_index[s][layer]);
         for (int frame = 0; frame < 2; frame++) begin
-          issue_address[frame]      = issue_address[frame] | ({9{granted[s][layer]}} & address[s][layer][frame]);
-          issue_address_next[frame] = issue_address_next[frame]
-                                      | ({9{granted[s][layer]}} & address_next[s][layer][frame]);
-          issue_base[frame]         = issue_base[frame] | ({2{granted[s][layer]}} & base[s][layer][frame]);
-          issue_shift[frame]        = issue_shift[frame] | ({2{granted[s][layer]}} & shift[s][layer][frame]);
-          issue_four[frame]         = issue_four[frame] | (granted[s][layer] & four_words[s][layer][frame]);
-          issue_five[frame]         = issue_five[frame] | (granted[s][layer] & five_words[s][layer][frame]);
+          issue_address[frame] = issue_address[frame] | ({9{granted[s][layer]}} & address[s][layer][frame]);
+          issue_base[frame]    = issue_base[frame] | ({2{granted[s][layer]}} & base[s][layer][frame]);
+          issue_shift[frame]   = issue_shift[frame] | ({2{granted[s][layer]}} & shift[s][layer][frame]);
+          issue_four[frame]    = issue_four[frame] | (granted[s][layer] & four_words[s][layer][frame]);
+          issue_five[frame]    = issue_five[frame] | (granted[s][layer] & five_words[s][layer][frame]);
         end
+      end
+    end
+    for (int frame = 0; frame < 2; frame++) begin
+      issue_address_next[frame] = issue_address[frame] + 9'd1;
+    end
+
+    // The fields that only the next line needs take the window by a layer and then a slot select,
+    // which carry far less load than the grants and so keep the grants' buffering off the adders.
+    for (int s = 0; s < 2; s++) begin
+      if (s[0] == current) begin
+        picked_layer[s] = !eligible[s][0];
+      end else begin
+        picked_layer[s] = eligible[s][layer_behind[s]] ? layer_behind[s] : !layer_behind[s];
+      end
+    end
+    picked_slot       = (eligible[current][0] || eligible[current][1]) ? current : upcoming;
+    picked_first      = first_row[picked_slot];
+    picked_last       = last_row[picked_slot];
+    picked_fraction_y = picked_slot ? fraction_y[1][picked_layer[1]] : fraction_y[0][picked_layer[0]];
+    picked_index      = picked_slot ? line_index[1][picked_layer[1]] : line_index[0][picked_layer[0]];
+    for (int frame = 0; frame < 2; frame++) begin
+      picked_line[frame]   = picked_slot ? line[1][picked_layer[1]][frame] : line[0][picked_layer[0]][frame];
+      picked_offset[frame] = picked_slot ? offset[1][picked_layer[1]][frame] : offset[0][picked_layer[0]][frame];
+    end
+  end
+
+  // the issued window's next line and offset
+  always_comb begin
+    for (int frame = 0; frame < 2; frame++) begin
+      // line 10 only serves vertical half pixels, so a whole-pixel vector loads line 9
+      // again rather than wait for a line that it never reads
+      following_offset[frame] = picked_offset[frame] + 5'sd1;
+      following_step[frame]   = !(picked_first && (following_offset[frame] <= 0))
+                                && !(picked_last && (following_offset[frame] > 5'sd7))
+                                && !((picked_index == 4'd9) && !picked_fraction_y);
+      following_line[frame]   = picked_line[frame] + 12'd1;
+    end
+  end
+
+  // The next address and base are formed in the tail cycle from the registers that drive the
+  // SRAM addresses then. No window issues in the tail cycle, so the late write-back is never seen.
+  always_comb begin
+    for (int frame = 0; frame < 2; frame++) begin
+      if (pending_base[frame] == 2'd2) begin
+        following_address[frame] = pending_address[frame] + 9'd22;
+        following_base[frame]    = 2'd0;
+      end else begin
+        following_address[frame] = pending_address[frame] + 9'd21;
+        following_base[frame]    = pending_base[frame] + 2'd1;
       end
     end
   end
@@ -561,6 +655,7 @@ module read_scheduler #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_tail    <= 1'b0;
+      pending_slot    <= 1'b0;
       pending_layer   <= 1'b0;
       pending_staging <= 1'b0;
       pending_row     <= '0;
@@ -570,10 +665,12 @@ module read_scheduler #(
         pending_shift[frame]   <= '0;
         pending_four[frame]    <= 1'b0;
         pending_five[frame]    <= 1'b0;
+        pending_step[frame]    <= 1'b0;
       end
     end else begin
       pending_tail <= issue;
       if (issue) begin
+        pending_slot    <= picked_slot;
         pending_layer   <= issue_layer;
         pending_staging <= issue_index >= 4'd4;
         pending_row     <= issue_index[1:0];
@@ -583,6 +680,7 @@ module read_scheduler #(
           pending_shift[frame]   <= issue_shift[frame];
           pending_four[frame]    <= issue_four[frame];
           pending_five[frame]    <= issue_five[frame];
+          pending_step[frame]    <= following_step[frame];
         end
       end
     end
@@ -639,31 +737,28 @@ module read_scheduler #(
       end
     end else begin
       for (int s = 0; s < 2; s++) begin
-        logic        open [4];
-        logic [11:0] candidate [4];
-        logic        lowest [4];
-        for (int index = 0; index < 4; index++) begin
-          open[index]      = filled[s] && (line_index[s][index / 2] <= 4'd10);
-          candidate[index] = line[s][index / 2][index % 2];
-        end
+        logic              layer_open [2];
+        logic [11:0]       layer_lowest [2];
+        logic signed [5:0] frame_difference [2];
+        logic signed [5:0] layer_difference;
 
-        // every pair compared at once; ties go to the lower index
-        for (int index = 0; index < 4; index++) begin
-          lowest[index] = open[index];
-          for (int other = 0; other < 4; other++) begin
-            logic signed [11:0] difference;
-            difference = candidate[other] - candidate[index];
-            if (other < index) begin
-              lowest[index] = lowest[index] && !(open[other] && (difference <= 0));
-            end else if (other > index) begin
-              lowest[index] = lowest[index] && !(open[other] && (difference < 0));
-            end
-          end
+        // Frames of each layer, then the two layers, with ties to the lower index. The lines of one
+        // slot lie within 24 of each other, so the difference of their low six bits orders them.
+        for (int layer = 0; layer < 2; layer++) begin
+          layer_open[layer]       = filled[s] && (line_index[s][layer] <= 4'd10);
+          frame_difference[layer] = line[s][layer][1][5:0] - line[s][layer][0][5:0];
+          layer_lowest[layer]     = (frame_difference[layer] < 0) ? line[s][layer][1] : line[s][layer][0];
         end
+        layer_difference = layer_lowest[1][5:0] - layer_lowest[0][5:0];
 
-        slot_open[s]   <= open[0] || open[2];
-        slot_lowest[s] <= ({12{lowest[0]}} & candidate[0]) | ({12{lowest[1]}} & candidate[1])
-                          | ({12{lowest[2]}} & candidate[2]) | ({12{lowest[3]}} & candidate[3]);
+        slot_open[s] <= layer_open[0] || layer_open[1];
+        if (layer_open[0] && (!layer_open[1] || (layer_difference >= 0))) begin
+          slot_lowest[s] <= layer_lowest[0];
+        end else if (layer_open[1]) begin
+          slot_lowest[s] <= layer_lowest[1];
+        end else begin
+          slot_lowest[s] <= '0;
+        end
       end
     end
   end
