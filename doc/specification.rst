@@ -325,8 +325,13 @@ state    the layer switches when
 (1, 1)   ``SAD1 - SAD0 > PENALTY + HYSTERESIS``
 ======== ==========================================
 
-Each strip entry computes its two bounds when its register copy arrives, and
-stage 2 registers the SAD differences, so the cycle into stage 3 holds only
+The assigner keeps one copy of the penalty, the hysteresis and the strip's
+horizontal origin, loaded every cycle from the strip entry that stage 1 will
+hold next, and stage 2 forms the two bounds and the frame position from that
+copy. The copy is taken in the cycle before stage 2 loads, so stage 2 sees
+the values of the strip that its pixel belongs to, and the strip select and
+the adders lie in different cycles. Stage 2 also registers the SAD
+differences, so the cycle into stage 3 holds only
 the four compares and the ``F'`` rule with ``D`` and ``A``. Stage 3
 registers the four results (``next_3``), the result that column 0 takes from
 its left or seam state (``column0_3``) and the column-0 flag. The loop cycle
@@ -460,6 +465,17 @@ rows, and one fixed selection by ``n`` reads it. The flags are read with two
 selections over the whole map (the engine's scan and the emitter's
 look-ahead, whose column also serves the flag above) and one over the seam table.
 
+Depth-order fetches
+~~~~~~~~~~~~~~~~~~~
+
+Each of the occlusion unit's four block contexts keeps the front above of
+pixel row 0 and the seam states that it fetched from the depth-order map in
+registers behind clock gates of their own, one for each context and kind,
+enabled in the cycle in which the map's read data for that entry arrives,
+two cycles after the read. In release 1.0 a multiplexer in front of each
+flip-flop held the value instead. The contents and every output of the unit
+are unchanged.
+
 Cycle budgets of the changed units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -470,8 +486,9 @@ same cycles, so each reference SRAM's budget (at most 46 busy cycles of 64,
 see Reference windows) is unchanged, and the clusterer's port order and
 descriptors are unchanged. The depth-order loop, the seam and depth-map
 rules and the map's port schedule lie in the occlusion unit and the
-assigner, which do not change. The only timing change is one cycle less from
-a tap to its SAD pair, inside the pipeline that ``advance`` holds. The
+assigner, whose changes keep every output in every cycle as in release 1.0
+and add nothing to the loop's path. The only timing change is one cycle less
+from a tap to its SAD pair, inside the pipeline that ``advance`` holds. The
 assigner and the occlusion unit take each pair by its valid bit and carry
 the pixel's position, layer vectors and map accesses from that point on, so
 they follow the pair wherever it arrives, and the east port sees the same
