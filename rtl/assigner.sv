@@ -133,24 +133,26 @@ module assigner #(
   logic [10:0]                 y_2;
   logic [1:0]                  entry_2;
   logic [5:0]                  pixel_2;
-  logic [1:0][CostWidth-1:0]   entry_both;
-  logic [1:0][CostWidth-1:0]   entry_gap;
-  logic [1:0][10:0]            entry_origin;
+  logic                        strip_next;
+  logic [11:0]                 strip_penalty;
+  logic [11:0]                 strip_hysteresis;
+  logic [10:0]                 strip_x;
 
-  // The sums that depend on the strip alone are registered for each strip
-  // entry, because the entry select and an adder do not fit in one cycle. A
-  // strip's copy is taken long before its first pixel gets here.
+  // The settings of the strip that stage 1 holds in the next cycle are
+  // selected a cycle ahead, because the strip select and an adder do not fit
+  // in one cycle. A strip's copy is taken long before its first pixel gets
+  // here.
+  assign strip_next = advance ? address_strip : strip_1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_both   <= '0;
-      entry_gap    <= '0;
-      entry_origin <= '0;
+      strip_penalty    <= 12'd0;
+      strip_hysteresis <= 12'd0;
+      strip_x          <= 11'd0;
     end else begin
-      for (int entry = 0; entry < 2; entry++) begin
-        entry_both[entry]   <= CostWidth'(entry_penalty[entry]) + CostWidth'(entry_hysteresis[entry]);
-        entry_gap[entry]    <= CostWidth'(entry_hysteresis[entry]) - CostWidth'(entry_penalty[entry]);
-        entry_origin[entry] <= entry_strip_x[entry] - 11'd32;
-      end
+      strip_penalty    <= entry_penalty[strip_next];
+      strip_hysteresis <= entry_hysteresis[strip_next];
+      strip_x          <= entry_strip_x[strip_next];
     end
   end
 
@@ -169,9 +171,9 @@ module assigner #(
       valid_2      <= valid_1;
       difference_2 <= CostWidth'(sad0_1) - CostWidth'(sad1_1);
       reverse_2    <= CostWidth'(sad1_1) - CostWidth'(sad0_1);
-      both_2       <= entry_both[strip_1];
-      gap_2        <= entry_gap[strip_1];
-      x_2          <= entry_origin[strip_1] + {3'd0, col_1, pixel_1[2:0]};
+      both_2       <= CostWidth'(strip_penalty) + CostWidth'(strip_hysteresis);
+      gap_2        <= CostWidth'(strip_hysteresis) - CostWidth'(strip_penalty);
+      x_2          <= strip_x - 11'd32 + {3'd0, col_1, pixel_1[2:0]};
       y_2          <= {row_1, pixel_1[5:3]};
       entry_2      <= entry_1;
       pixel_2      <= pixel_1;

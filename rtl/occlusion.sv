@@ -363,25 +363,53 @@ module occlusion (
   end
 
   for (genvar entry = 0; entry < Entries; entry++) begin : g_fetched
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic above_load;
+    logic seam_load;
+    logic above_clk;
+    logic seam_clk;
+
+    assign above_load = tag_valid_2 && !tag_seam_2 && (tag_entry_2 == 2'(entry));
+    assign seam_load  = tag_valid_2 && tag_seam_2 && (tag_entry_2 == 2'(entry));
+
+    clock_gate u_above_gate (
+      .clk         (clk),
+      .enable      (above_load),
+      .scan_enable (scan_en),
+      .gated_clk   (above_clk)
+    );
+
+    clock_gate u_seam_gate (
+      .clk         (clk),
+      .enable      (seam_load),
+      .scan_enable (scan_en),
+      .gated_clk   (seam_clk)
+    );
+
+    always_ff @(posedge above_clk or negedge rst_n) begin
       if (!rst_n) begin
         context_above_front[entry] <= 8'd0;
-        context_seam_states[entry] <= 16'd0;
-        context_ready[entry]       <= 1'b0;
       end else begin
-        if (tag_valid_2 && !tag_seam_2 && (tag_entry_2 == 2'(entry))) begin
-          for (int column = 0; column < 8; column++) begin
-            context_above_front[entry][column] <= read_data[2 * column];
-          end
+        for (int column = 0; column < 8; column++) begin
+          context_above_front[entry][column] <= read_data[2 * column];
         end
-        if (tag_valid_2 && tag_seam_2 && (tag_entry_2 == 2'(entry))) begin
-          context_seam_states[entry] <= read_data;
-        end
-        if (desc_push && (write_pointer[1:0] == 2'(entry))) begin
-          context_ready[entry] <= 1'b0;
-        end else if ((fetch_state == FETCH_DONE) && (fetch_entry == 2'(entry))) begin
-          context_ready[entry] <= 1'b1;
-        end
+      end
+    end
+
+    always_ff @(posedge seam_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        context_seam_states[entry] <= 16'd0;
+      end else begin
+        context_seam_states[entry] <= read_data;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        context_ready[entry] <= 1'b0;
+      end else if (desc_push && (write_pointer[1:0] == 2'(entry))) begin
+        context_ready[entry] <= 1'b0;
+      end else if ((fetch_state == FETCH_DONE) && (fetch_entry == 2'(entry))) begin
+        context_ready[entry] <= 1'b1;
       end
     end
   end
