@@ -325,18 +325,19 @@ state    the layer switches when
 (1, 1)   ``SAD1 - SAD0 > PENALTY + HYSTERESIS``
 ======== ==========================================
 
-The assigner keeps one copy of the penalty, the hysteresis and the strip's
-horizontal origin, loaded every cycle from the strip entry that stage 1 will
-hold next, and stage 2 forms the two bounds and the frame position from that
-copy. The copy is taken in the cycle before stage 2 loads, so stage 2 sees
-the values of the strip that its pixel belongs to, and the strip select and
-the adders lie in different cycles. Stage 2 also registers the SAD
-differences, so the cycle into stage 3 holds only
-the four compares and the ``F'`` rule with ``D`` and ``A``. Stage 3
-registers the four results (``next_3``), the result that column 0 takes from
-its left or seam state (``column0_3``) and the column-0 flag. The loop cycle
-itself holds no arithmetic: the two state bits select one of the four
-results through a few gates, and one more gate takes ``column0_3`` in column
+Stage 1 registers the difference ``SAD0 - SAD1``. The assigner keeps one
+copy of the penalty, the hysteresis and the strip's horizontal origin,
+loaded every cycle from the strip entry that stage 1 will hold next, and the
+two bounds are summed from that copy a cycle ahead of their use, so the
+strip select and the adders lie in different cycles and each stage sees the
+values of the strip that its pixel belongs to. Stage 2 registers the four
+switch decisions, comparing the difference, and its ones' complement for the
+two reverse tests, with the bounds. The cycle into stage 3 holds only the
+``F'`` rule with ``D`` and ``A``. Stage 3 registers the four results
+(``next_3``), the result that column 0 takes from its left or seam state
+(``column0_3``) and the column-0 flag. The loop cycle itself holds no
+arithmetic: the two state bits select one of the four results through a few
+gates, and one more gate takes ``column0_3`` in column
 0. At the slow corner in mode ``func`` the routed loop keeps 6.40 ns of setup
 slack and the compare stage 3.59 ns, and the east outputs, which leave from
 the queue head, keep 1.28 ns against their budget
@@ -475,6 +476,24 @@ enabled in the cycle in which the map's read data for that entry arrives,
 two cycles after the read. In release 1.0 a multiplexer in front of each
 flip-flop held the value instead. The contents and every output of the unit
 are unchanged.
+
+Shared arithmetic
+~~~~~~~~~~~~~~~~~
+
+Several datapaths that release 1.0 built twice are built once, because their
+uses never meet in one cycle. The clusterer selects the seed vector in its
+seed state and the member vectors in its member state through one nine-way
+selection, and one distance-to-centre unit serves the arriving neighbours
+and then the held members, since the last arrival has left it before the
+first member is held. The four rounded-mean divisions start together and
+share one step counter and busy flag, the two centre quotients one held
+divisor and the two seed quotients another. In the occlusion unit the front
+history is clocked only while the loop delivers a result, and each of the
+eight left and eight bottom state pairs has a clock gate of its own, opened
+only by the pixel that ends its column or row. In the SAD trees each
+absolute difference of a negative difference is formed as its ones'
+complement, and the missing one enters the next adder of the tree as a
+carry, so no tap needs a negation adder of its own.
 
 Cycle budgets of the changed units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
