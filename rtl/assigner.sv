@@ -49,7 +49,7 @@ module assigner #(
   output logic [10:0]           out_y
 );
 
-  localparam int CostWidth = 15;
+  localparam int CostWidth = 14;
 
   logic pipeline_clk;
   logic loop_clk;
@@ -90,8 +90,7 @@ module assigner #(
 
   // stage 1: the SAD pair
   logic                valid_1;
-  logic [SadWidth-1:0] sad0_1;
-  logic [SadWidth-1:0] sad1_1;
+  logic signed [SadWidth:0] difference_1;
   logic [1:0]          entry_1;
   logic [5:0]          pixel_1;
   logic [7:0]          row_1;
@@ -103,80 +102,81 @@ module assigner #(
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_1 <= 1'b0;
-      sad0_1  <= '0;
-      sad1_1  <= '0;
-      entry_1 <= 2'd0;
-      pixel_1 <= 6'd0;
-      row_1   <= 8'd0;
-      col_1   <= 5'd0;
-      strip_1 <= 1'b0;
+      valid_1      <= 1'b0;
+      difference_1 <= '0;
+      entry_1      <= 2'd0;
+      pixel_1      <= 6'd0;
+      row_1        <= 8'd0;
+      col_1        <= 5'd0;
+      strip_1      <= 1'b0;
     end else begin
-      valid_1 <= sad_valid;
-      sad0_1  <= sad0;
-      sad1_1  <= sad1;
-      entry_1 <= take_entry;
-      pixel_1 <= take_pixel;
-      row_1   <= address_row;
-      col_1   <= address_col;
-      strip_1 <= address_strip;
+      valid_1      <= sad_valid;
+      difference_1 <= (SadWidth + 1)'(sad0) - (SadWidth + 1)'(sad1);
+      entry_1      <= take_entry;
+      pixel_1      <= take_pixel;
+      row_1        <= address_row;
+      col_1        <= address_col;
+      strip_1      <= address_strip;
     end
   end
 
-  // stage 2: SAD differences, strip bounds and the frame position
+  // stage 2: switch tests, strip bounds and the frame position
   logic                        valid_2;
-  logic signed [CostWidth-1:0] difference_2;
-  logic signed [CostWidth-1:0] reverse_2;
-  logic signed [CostWidth-1:0] both_2;
-  logic signed [CostWidth-1:0] gap_2;
+  logic [3:0]                  switch_2;
   logic [10:0]                 x_2;
   logic [10:0]                 y_2;
   logic [1:0]                  entry_2;
   logic [5:0]                  pixel_2;
   logic                        strip_next;
-  logic [11:0]                 strip_penalty;
-  logic [11:0]                 strip_hysteresis;
-  logic [10:0]                 strip_x;
+  logic signed [CostWidth-1:0] strip_both;
+  logic signed [CostWidth-1:0] strip_gap;
+  logic [10:0]                 strip_origin;
+  logic signed [CostWidth-1:0] difference;
+  logic signed [CostWidth-1:0] reverse;
 
-  // The settings of the strip that stage 1 holds in the next cycle are
-  // selected a cycle ahead, because the strip select and an adder do not fit
-  // in one cycle. A strip's copy is taken long before its first pixel gets
-  // here.
+  // The sums that depend on the strip alone are registered for the strip that
+  // stage 1 holds in the next cycle, because the strip select and an adder do
+  // not fit in front of the stage 2 compare. A strip's copy is taken long
+  // before its first pixel gets here.
   assign strip_next = advance ? address_strip : strip_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      strip_penalty    <= 12'd0;
-      strip_hysteresis <= 12'd0;
-      strip_x          <= 11'd0;
+      strip_both   <= '0;
+      strip_gap    <= '0;
+      strip_origin <= 11'd0;
     end else begin
-      strip_penalty    <= entry_penalty[strip_next];
-      strip_hysteresis <= entry_hysteresis[strip_next];
-      strip_x          <= entry_strip_x[strip_next];
+      strip_both   <= CostWidth'(entry_penalty[strip_next]) + CostWidth'(entry_hysteresis[strip_next]);
+      strip_gap    <= CostWidth'(entry_hysteresis[strip_next]) - CostWidth'(entry_penalty[strip_next]);
+      strip_origin <= entry_strip_x[strip_next] - 11'd32;
     end
   end
 
+  // Each cost carries the penalty when its layer is behind, so the switch test
+  // reduces to comparing SAD0 - SAD1 with a bound that depends on F alone.
+  // The reverse difference is the complement, one less than SAD1 - SAD0, so
+  // its tests take the bound itself.
+  assign difference = CostWidth'(difference_1);
+  assign reverse    = ~difference;
+
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_2      <= 1'b0;
-      difference_2 <= '0;
-      reverse_2    <= '0;
-      both_2       <= '0;
-      gap_2        <= '0;
-      x_2          <= 11'd0;
-      y_2          <= 11'd0;
-      entry_2      <= 2'd0;
-      pixel_2      <= 6'd0;
+      valid_2  <= 1'b0;
+      switch_2 <= 4'd0;
+      x_2      <= 11'd0;
+      y_2      <= 11'd0;
+      entry_2  <= 2'd0;
+      pixel_2  <= 6'd0;
     end else begin
-      valid_2      <= valid_1;
-      difference_2 <= CostWidth'(sad0_1) - CostWidth'(sad1_1);
-      reverse_2    <= CostWidth'(sad1_1) - CostWidth'(sad0_1);
-      both_2       <= CostWidth'(strip_penalty) + CostWidth'(strip_hysteresis);
-      gap_2        <= CostWidth'(strip_hysteresis) - CostWidth'(strip_penalty);
-      x_2          <= strip_x - 11'd32 + {3'd0, col_1, pixel_1[2:0]};
-      y_2          <= {row_1, pixel_1[5:3]};
-      entry_2      <= entry_1;
-      pixel_2      <= pixel_1;
+      valid_2     <= valid_1;
+      switch_2[0] <= difference > strip_both;
+      switch_2[1] <= difference > strip_gap;
+      switch_2[2] <= reverse >= strip_gap;
+      switch_2[3] <= reverse >= strip_both;
+      x_2         <= strip_origin + {3'd0, col_1, pixel_1[2:0]};
+      y_2         <= {row_1, pixel_1[5:3]};
+      entry_2     <= entry_1;
+      pixel_2     <= pixel_1;
     end
   end
 
@@ -189,19 +189,11 @@ module assigner #(
   logic [10:0] y_3;
   logic [1:0] entry_3;
   logic [5:0] pixel_3;
-  logic [3:0] switch_2;
   logic [3:0][1:0] next_2;
 
   assign state_index     = entry_2;
   assign state_pixel     = pixel_2;
   assign state_loop_busy = valid_3;
-
-  // Each cost carries the penalty when its layer is behind, so the switch test
-  // reduces to comparing SAD0 - SAD1 with a bound that depends on F alone.
-  assign switch_2[0] = difference_2 > both_2;
-  assign switch_2[1] = difference_2 > gap_2;
-  assign switch_2[2] = reverse_2 > gap_2;
-  assign switch_2[3] = reverse_2 > both_2;
 
   always_comb begin
     for (int state = 0; state < 4; state++) begin
