@@ -187,24 +187,62 @@ module occlusion (
 
   assign block_done = loop_valid && (loop_pixel == 6'd63);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic loop_clk;
+
+  clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (loop_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       front_history <= 8'd0;
-      left_states   <= 16'd0;
-      bottom_states <= 16'd0;
-    end else if (loop_valid) begin
+    end else begin
       front_history <= {front_history[6:0], loop_state[0]};
-      // one decoded write per pair, since a variable part-select write reads
-      // differently in the mutant flow's netlist
-      for (int pair = 0; pair < 8; pair++) begin
-        if ((loop_pixel[2:0] == 3'd7) && (loop_pixel[5:3] == 3'(pair))) begin
-          left_states[2 * pair +: 2] <= loop_state;
-        end
-        if ((loop_pixel[5:3] == 3'd7) && (loop_pixel[2:0] == 3'(pair))) begin
-          bottom_states[2 * pair +: 2] <= loop_state;
-        end
+    end
+  end
+
+  // each edge pair has its own gate, opened by the pixel that ends it
+  for (genvar pair = 0; pair < 8; pair++) begin : g_edge_states
+    logic       left_clk;
+    logic       bottom_clk;
+    logic [1:0] left_pair;
+    logic [1:0] bottom_pair;
+
+    clock_gate u_left_gate (
+      .clk         (clk),
+      .enable      (loop_valid && (loop_pixel[2:0] == 3'd7) && (loop_pixel[5:3] == 3'(pair))),
+      .scan_enable (scan_en),
+      .gated_clk   (left_clk)
+    );
+
+    clock_gate u_bottom_gate (
+      .clk         (clk),
+      .enable      (loop_valid && (loop_pixel[5:3] == 3'd7) && (loop_pixel[2:0] == 3'(pair))),
+      .scan_enable (scan_en),
+      .gated_clk   (bottom_clk)
+    );
+
+    always_ff @(posedge left_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        left_pair <= 2'd0;
+      end else begin
+        left_pair <= loop_state;
       end
     end
+
+    always_ff @(posedge bottom_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bottom_pair <= 2'd0;
+      end else begin
+        bottom_pair <= loop_state;
+      end
+    end
+
+    assign left_states[2 * pair +: 2]   = left_pair;
+    assign bottom_states[2 * pair +: 2] = bottom_pair;
   end
 
   // depth-order map port: writes of a finished block first, then prefetch reads
