@@ -301,14 +301,16 @@ module clusterer (
   logic [8:0][12:0]  neighbour;
   logic [8:0]        neighbour_clk;
   logic [12:0]       arrival;
-  logic [7:0]        arrival_horizontal;
-  logic [4:0]        arrival_vertical;
+  logic [12:0]       centre_operand;
+  logic [7:0]        centre_horizontal;
+  logic [4:0]        centre_vertical;
+  logic [7:0]        centre_distance;
   logic [7:0]        arrival_distance;
   logic [7:0]        seed_distance;
   logic [3:0]        seed_index;
-  logic [12:0]       seed;
   logic [12:0]       centre;
 
+  logic [3:0]        pick_index;
   logic [12:0]       member;
   logic [12:0]       member_held;
   logic [3:0]        member_held_index;
@@ -318,8 +320,6 @@ module clusterer (
   logic signed [1:0] member_row_offset;
   logic [12:0]       class_vector;
   logic              class_valid;
-  logic [7:0]        class_centre_x;
-  logic [4:0]        class_centre_y;
   logic [7:0]        class_seed_x;
   logic [4:0]        class_seed_y;
   logic              class_in_seed;
@@ -336,7 +336,7 @@ module clusterer (
   logic signed [3:0] seed_row_sum;
 
   logic              divide_start;
-  logic [3:0]        divide_busy;
+  logic              divide_busy;
   logic signed [7:0] centre_mean_x;
   logic signed [7:0] centre_mean_y;
   logic signed [7:0] seed_mean_x;
@@ -364,15 +364,6 @@ module clusterer (
   assign rows_ahead      = writer_run - engine_run;
   assign engine_row_ready = engine_last_row ? (rows_ahead >= 4'd1) : (rows_ahead >= 4'd2);
   assign centre          = neighbour[4];
-  always_comb begin
-    seed = neighbour[0];
-    for (int k = 1; k < 9; k++) begin
-      if (seed_index == 4'(k)) begin
-        seed = neighbour[k];
-      end
-    end
-  end
-
   assign arrival         = read_data[OwnLsb +: 13];
 
   // the centre is read first, then the others in index order
@@ -466,7 +457,7 @@ module clusterer (
           engine_state <= ENGINE_DIVIDE;
         end
         ENGINE_DIVIDE: begin
-          if (divide_busy == 4'd0) begin
+          if (!divide_busy) begin
             engine_state <= ENGINE_DIFFERENCE;
           end
         end
@@ -514,21 +505,33 @@ module clusterer (
     assign neighbour[k] = vector;
   end
 
+  // One distance to the centre serves the arrivals and later the members,
+  // because the last arrival has left it before the first member is held.
+  assign centre_operand  = member_held_valid ? member_held : arrival;
+  assign centre_distance = centre_horizontal + {3'd0, centre_vertical};
+
+  always_ff @(posedge clk) begin
+    if (member_held_valid) begin
+      assert (!(tag_valid_2 && tag_engine_2))
+        else $error("neighbour arrival while a member holds the centre distance");
+    end
+  end
+
   // seed: the lowest index with the largest distance to the centre, over two
   // stages of the distance
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arrival_horizontal <= 8'd0;
-      arrival_vertical   <= 5'd0;
+      centre_horizontal  <= 8'd0;
+      centre_vertical    <= 5'd0;
       arrival_distance   <= 8'd0;
       tag_seed_3         <= 1'b0;
       tag_neighbour_3    <= 4'd0;
       tag_seed_4         <= 1'b0;
       tag_neighbour_4    <= 4'd0;
     end else begin
-      arrival_horizontal <= horizontal_distance(arrival[7:0], centre[7:0]);
-      arrival_vertical   <= vertical_distance(arrival[12:8], centre[12:8]);
-      arrival_distance   <= arrival_horizontal + {3'd0, arrival_vertical};
+      centre_horizontal  <= horizontal_distance(centre_operand[7:0], centre[7:0]);
+      centre_vertical    <= vertical_distance(centre_operand[12:8], centre[12:8]);
+      arrival_distance   <= centre_distance;
       tag_seed_3         <= tag_valid_2 && tag_engine_2;
       tag_neighbour_3    <= tag_neighbour_2;
       tag_seed_4         <= tag_seed_3;
@@ -551,11 +554,15 @@ module clusterer (
     end
   end
 
+  // The seed is taken through the member select in its own state, when no
+  // member is read.
+  assign pick_index = (engine_state == ENGINE_SEED) ? seed_index : member_neighbour;
+
   // membership, ties to the centre's cluster
   always_comb begin
     member = neighbour[0];
     for (int k = 1; k < 9; k++) begin
-      if (member_neighbour == 4'(k)) begin
+      if (pick_index == 4'(k)) begin
         member = neighbour[k];
       end
     end
@@ -572,7 +579,7 @@ module clusterer (
       member_held_index <= member_neighbour;
       member_held_valid <= engine_state == ENGINE_MEMBER;
       if (engine_state == ENGINE_SEED) begin
-        seed_held <= seed;
+        seed_held <= member;
       end
     end
   end
@@ -594,8 +601,6 @@ module clusterer (
     if (!rst_n) begin
       class_vector     <= 13'd0;
       class_valid      <= 1'b0;
-      class_centre_x   <= 8'd0;
-      class_centre_y   <= 5'd0;
       class_seed_x     <= 8'd0;
       class_seed_y     <= 5'd0;
       class_col_offset <= 2'sd0;
@@ -603,8 +608,6 @@ module clusterer (
     end else begin
       class_vector     <= member_held;
       class_valid      <= member_held_valid;
-      class_centre_x   <= horizontal_distance(member_held[7:0], centre[7:0]);
-      class_centre_y   <= vertical_distance(member_held[12:8], centre[12:8]);
       class_seed_x     <= horizontal_distance(member_held[7:0], seed_held[7:0]);
       class_seed_y     <= vertical_distance(member_held[12:8], seed_held[12:8]);
       class_col_offset <= member_col_offset;
@@ -613,7 +616,7 @@ module clusterer (
   end
 
   // cluster sums
-  assign class_in_seed = (class_seed_x + {3'd0, class_seed_y}) < (class_centre_x + {3'd0, class_centre_y});
+  assign class_in_seed = (class_seed_x + {3'd0, class_seed_y}) < centre_distance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -654,44 +657,17 @@ module clusterer (
   assign seed_numerator_y   = (11'(seed_sum_y) <<< 1) + 11'(seed_count);
 
   // rounded means, floor((2 * sum + n) / (2 * n))
-  cluster_divider u_divide_centre_x (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (divide_start),
-    .numerator (centre_numerator_x),
-    .divisor   ({centre_count, 1'b0}),
-    .busy      (divide_busy[0]),
-    .quotient  (centre_mean_x)
-  );
-
-  cluster_divider u_divide_centre_y (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (divide_start),
-    .numerator (centre_numerator_y),
-    .divisor   ({centre_count, 1'b0}),
-    .busy      (divide_busy[1]),
-    .quotient  (centre_mean_y)
-  );
-
-  cluster_divider u_divide_seed_x (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (divide_start),
-    .numerator (seed_numerator_x),
-    .divisor   ({seed_count, 1'b0}),
-    .busy      (divide_busy[2]),
-    .quotient  (seed_mean_x)
-  );
-
-  cluster_divider u_divide_seed_y (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (divide_start),
-    .numerator (seed_numerator_y),
-    .divisor   ({seed_count, 1'b0}),
-    .busy      (divide_busy[3]),
-    .quotient  (seed_mean_y)
+  cluster_divider u_divide (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start            (divide_start),
+    .numerator_centre ({centre_numerator_y, centre_numerator_x}),
+    .numerator_seed   ({seed_numerator_y, seed_numerator_x}),
+    .divisor_centre   ({centre_count, 1'b0}),
+    .divisor_seed     ({seed_count, 1'b0}),
+    .busy             (divide_busy),
+    .quotient_centre  ({centre_mean_y, centre_mean_x}),
+    .quotient_seed    ({seed_mean_y, seed_mean_x})
   );
 
   // The column offsets of all nine neighbours add up to zero, so the centre's
