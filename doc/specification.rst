@@ -495,6 +495,17 @@ absolute difference of a negative difference is formed as its ones'
 complement, and the missing one enters the next adder of the tree as a
 carry, so no tap needs a negation adder of its own.
 
+Luma write buffers
+~~~~~~~~~~~~~~~~~~
+
+Each luma writer's four-word buffer keeps its words in age order, so the two
+oldest words, the only ones that a write can take, always stand in entries
+0 and 1 and need no read selection. Written words leave from the front, the
+others move down, and a new word lands behind the last one kept. The
+capture register at the input loads in every cycle, and its word is used
+only in the cycle after an accept, as before. The words written, their
+order and the cycles of the writes are those of release 1.0.
+
 Cycle budgets of the changed units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
