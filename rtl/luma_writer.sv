@@ -34,11 +34,10 @@ module luma_writer (
   logic        last_word;
 
   logic [31:0] buffer [4];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
   logic [2:0]  count;
   logic        push;
   logic [1:0]  pop;
+  logic [1:0]  free_entry;
 
   logic [11:0] line;
   logic [5:0]  word;
@@ -57,12 +56,9 @@ module luma_writer (
       capture_valid <= 1'b0;
       capture_data  <= '0;
     end else begin
-      // data is taken whenever ready, which keeps the valid input off the 32 enables; it is used
-      // only in the cycle after an accept
+      // data is taken in every cycle, without an enable, and used only in the cycle after an accept
       capture_valid <= accept;
-      if (in_ready) begin
-        capture_data <= in_data;
-      end
+      capture_data  <= in_data;
     end
   end
 
@@ -103,28 +99,36 @@ module luma_writer (
   // second only with the first, so that words are committed in order
   assign push = capture_valid;
   assign pop  = {1'b0, write_grant[0]} + {1'b0, write_grant[1]};
+  assign free_entry = 2'(count - {1'b0, pop});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
+      count <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      read_pointer <= read_pointer + pop;
-      count        <= count + {2'b00, push} - {1'b0, pop};
+      count <= count + {2'b00, push} - {1'b0, pop};
     end
   end
 
+  // Entries are kept in age order, so the two oldest words stand in entries 0 and 1 and need no
+  // read selection. Written words leave from the front, the rest move down, and a new word lands
+  // behind the last one kept. Entries from count on hold stale words that no request reads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 4; index++) begin
         buffer[index] <= '0;
       end
-    end else if (push) begin
-      buffer[write_pointer] <= capture_data;
+    end else begin
+      if (pop == 2'd2) begin
+        buffer[0] <= buffer[2];
+        buffer[1] <= buffer[3];
+      end else if (pop == 2'd1) begin
+        buffer[0] <= buffer[1];
+        buffer[1] <= buffer[2];
+        buffer[2] <= buffer[3];
+      end
+      if (push) begin
+        buffer[free_entry] <= capture_data;
+      end
     end
   end
 
@@ -199,7 +203,7 @@ module luma_writer (
   assign write_sram[3:2]  = (head_sram == 2'd2) ? 2'd0 : head_sram + 2'd1;
   assign write_address[8:0]  = head_address;
   assign write_address[17:9] = (head_sram == 2'd2) ? head_address + 9'd1 : head_address;
-  assign write_data[31:0]  = buffer[read_pointer];
-  assign write_data[63:32] = buffer[read_pointer + 2'd1];
+  assign write_data[31:0]  = buffer[0];
+  assign write_data[63:32] = buffer[1];
 
 endmodule
