@@ -721,48 +721,67 @@ W   cells        registers
 === ============ ==========
 
 These are the counts of the first synthesis of the integrated design. W is
-therefore 3. The RTL was later pipelined for timing, and synthesis of the
-RTL at W = 3 gives 40,603 cells with 8,359 registers. None of the widths
-reaches the first estimate of about 31,000 cells, because the window arrays
-select their taps with multiplexers rather than rotating their bands, and the
-clusterer keeps its rows in flip-flops.
+therefore 3. The RTL was later pipelined for timing, and release 1.0
+synthesized to 40,603 cells with 8,359 registers, 31% over the planned size
+of about 31,000, because the window arrays selected their taps with
+multiplexers and several units built their arithmetic once for each use.
 
-The planned size is therefore corrected to 40,600 cells, the synthesized
-count at W = 3. The sign-off limits take this figure and allow 1.5 times it
-(60,900 cells), and the die area is held to the frozen outline below.
+Release 1.1 recovers that area without changing the function (run 033): the
+band rows turn as the block advances, the matcher has one stage less, and
+the read scheduler, the clusterer, the occlusion unit, the assigner, the SAD
+trees and the luma writers share or drop what they built twice (sections
+Window arrays to Luma write buffers above). The same RTL gives:
+
+=== ============ ========== =============
+W   cells        registers  release 1.0
+=== ============ ========== =============
+3   33,395       7,694      40,603
+5   39,515       8,522      48,290
+7   44,622       9,375      55,234
+=== ============ ========== =============
+
+W = 3 still lies nearest 31,000 and stays, since the test cases are at
+W = 3. Its 33,387 standard cells are within 10% of the planned size, which
+the sign-off limits take as 31,000 cells.
 
 With every register counted as a scan flip-flop the standard cells take
-828,586 um2. Standard cells and macros together are 1,405,882 um2, so 53%
-starting utilization asks for a core of 2,652,608 um2. At 1.6 to 1 for the
-die and with the core 20 um inside it (rounded to whole rows of 3.78 um and
-sites of 0.48 um) this gives:
+729,926 um2. Standard cells and macros together are 1,307,222 um2, so 53%
+starting utilization asks for a core of 2,466,457 um2. At 1.6 to 1 for the
+die and with the core about 20 um inside it (rounded down to whole rows of
+3.78 um and sites of 0.48 um, ``scripts/outline.py``) this gives:
 
 ================ ======================= =================
 item             size (um)               area (um2)
 ================ ======================= =================
-die              2112.32 x 1320.32       2,788,938
-core             2072.16 x 1277.64       2,647,475
+die              2038.40 x 1274.96       2,598,878
+core             1998.24 x 1232.28       2,462,391
 ================ ======================= =================
 
-The floorplan takes these die and core figures as fixed numbers
+The die is 7% smaller than that of release 1.0 (2112.32 x 1320.32 um). The
+floorplan takes these die and core figures as fixed numbers
 (``flow/outline.mk``), so a change of the netlist or of synthesis cannot move
 the outline. Each build measures the starting utilization of its synthesized
 netlist in that core, counted as above, and the floorplan check holds it to
-53% within 0.5 percentage points, about 13,000 um2 of standard cells. The
-RTL at freeze measures 53.10%. The floorplan stage then removes the
-synthesis buffers, so its own DEF reads about 0.45 points less.
+53% within 0.5 percentage points, about 12,000 um2 of standard cells. The
+RTL at freeze measures 53.09%. The floorplan stage then removes the
+synthesis buffers, so its own DEF reads a little less.
 
-The RTL was frozen at commit e71f42c, with W = 3, and the outline above is
+The RTL is frozen at commit 86c08a8, with W = 3, and the outline above is
 fixed with it. A later RTL change needs a reason from a report, a review or a
-failing test. The only one so far is the senders' quiet period in the
-register port (commit 43b071a, DR-11 in :doc:`design_review`), which added
-eight flip-flops and left the outline unchanged.
+failing test.
 
-The logic band between the macro rows is 1277.64 - 191.34 - 191.34 = 895 um high where the
-512x32 macros stand. Both rows hold 1,666.56 um of macros, so the north
-channel and the south pin gap are each 385.4 um wide between the macros'
-edges once the 10 um halos between neighbours are taken off, and the gap's
-centre lies about 180 um east of the core's centre.
+The logic band between the macro rows is 1232.28 - 191.34 - 191.34 = 849.6
+um high where the 512x32 macros stand, 45 um less than in release 1.0. Both
+rows hold 1,666.56 um of macros, so the north channel and the south pin gap
+are each 311.5 um wide between the macros' edges once the 10 um gaps between
+neighbours are taken off, and the gap's centre lies about 180 um east of the
+core's centre. The channel carries the 68 luma pins and the gap the 61
+clock, reset, register and scan pins, each group on its edge's vertical
+tracks, so both keep several times the width their pins need. The macros'
+keep-outs stay at 10 um to the side and 20 um toward the band: the macros,
+their pins and the nets that reach them are those of release 1.0, and the
+band lost only 5% of its height. Global routing of the frozen netlist in
+this outline has no overflow (run 034).
 
 Internal interfaces
 -------------------
