@@ -7,7 +7,17 @@ and mode changes, and one for budgets. Each finding below was shown with a
 failing case, and each is covered by a bench run or a flow run, whose result
 at the frozen RTL is given with it. A second review of the plan, by reading
 alone, gave DR-9 to DR-11 after the RTL was frozen. Their runs are on the RTL
-of commit 43b071a, which carries the fix for DR-11.
+of commit 43b071a, which carries the fix for DR-11. The area recovery of
+release 1.1 changed the structure of the matcher, the read scheduler and the
+clusterer. One reader who had only the requirements and the changed sections
+of the specification worked cases through them before their RTL was written
+and gave DR-12 to DR-15. DR-16 was found while the new matcher was checked.
+Further sharing in the clusterer, the occlusion unit, the assigner, the SAD
+trees and the luma writers followed, and a second reader with the same
+brief, given the sections as they then stood, gave DR-17 to DR-24. That
+review came after the RTL of those changes had been written and checked
+against release 1.0, and each of its findings was a fault of the text, not
+of the RTL. Their runs are on the RTL of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -163,6 +173,146 @@ of commit 43b071a, which carries the fix for DR-11.
        swept around each acknowledge. On the frozen RTL the status direction
        failed in 41 of 1,751 captures and the copy passed. With the fix both
        pass.
+   * - DR-12
+     - Release 1.1 text, Window reads: the values after an issued line were
+       computed from the issued window and written back to that window
+       alone, but one issue serves both frames of a layer. With a layer-0
+       vector of (+2, +4) at W = 5 the next-frame window would read line
+       f + 8 again, row 3 of its array would hold f + 8 for f + 9, every SAD
+       from pixel row 2 on would be wrong, and its stale line would hold the
+       writers' release point, so the next preload would never complete.
+     - serious
+     - The text was corrected before the RTL: one unit for each frame, and
+       both windows of the issue are written back.
+     - All bench runs pass with figures equal to release 1.0's, and a proof
+       of the new read scheduler against the 1.0 module at W = 3 (every
+       output equal in every cycle, from any input) holds (run 033).
+   * - DR-13
+     - Release 1.1 text, Window reads: a slot was to be filled only while the
+       other held the block in the band. After a core reset both slots are
+       empty, so no block would ever be filled and the west port would stay
+       stalled.
+     - serious
+     - The fill rule of release 1.0 is kept (a slot is filled when it is
+       empty or being cleared). That preparations never overlap follows
+       from the fill spacing, and an immediate assertion checks it.
+     - Bench runs ``+test=reset_core`` (two runs) and the first block of every
+       run pass, and the proof of run 033 covers resets at any cycle.
+   * - DR-14
+     - Release 1.1 text, Edge flags: the reads of the 1.0 map were counted as
+       five, where the text named six places and the seam flag was a seventh.
+     - minor
+     - The text counts the reads by kind, and the new structure (row shift
+       registers, one look-ahead read that also serves the flag above, the
+       seam flags in a shift register) is described.
+     - ``make unit-counts``: clusterer 6,611 to 5,120 cells (run 033). Bench
+       runs pass with the figures of release 1.0.
+   * - DR-15
+     - Release 1.1 text, Cycle budgets: with one matcher stage less, the
+       pixel position and the layer vectors that go with each SAD pair
+       would have to be shortened too, and the depth-order map's schedule
+       would have to be timed from the unit's own input.
+     - minor (not shown to fail)
+     - The text states that the assigner and the occlusion unit take each
+       pair by its valid bit and carry position, vectors and map accesses
+       from there, so neither needed a change for the shorter pipeline.
+     - Every bench run, the four-state check and the alternating-layer run
+       are bit-exact against the model (run 033).
+   * - DR-16
+     - Found in the new matcher: none of the locked bench runs makes a late
+       band move (one in a cycle after the column-7 tap, when a staging line
+       was late), since the read scheduler issues staging reads first. The
+       rule that rows then stand at turn 7 was therefore untested.
+     - moderate
+     - A unit testbench of the matcher, written from the specification, holds
+       back one staging line in three and checks every SAD pair against its
+       own model of the arithmetic.
+     - ``make matcher-check``: 716 late moves in 300 blocks at W = 3, and
+       about as many at W = 5 and 7, all pairs equal. It fails on copies of
+       the RTL that turn a moved row by W, drop the late move, or turn while
+       waiting (run 033).
+   * - DR-17
+     - Release 1.1 text, Shared arithmetic: "the missing one enters the next
+       adder as a carry" gives a tree of N taps only N - 1 carries. With
+       next = prev + 1 on all 15 taps at W = 5 the SAD would read 14 for 15,
+       and with SAD1 = 14 the reference switches layer and the design would
+       not.
+     - serious (text)
+     - The RTL already counts every tap's one: the first tap's of a pair is
+       the pair adder's carry, the second's is registered with the pair and
+       added in its group. The text now says so.
+     - Random side-by-side runs of the SAD tree against release 1.0's at
+       W = 3 and 5 (5 million cycles each, 0 mismatches; a copy that drops
+       one borrow fails), and every bench run bit-exact (run 033).
+   * - DR-18
+     - Release 1.1 text, assigner: comparing the ones' complement of the
+       difference with the bound by ">" is off by one (state (1, 1), penalty
+       and hysteresis 0, SAD0 = 0, SAD1 = 1 must switch).
+     - moderate (text)
+     - The RTL compares the complement with ">=". The text now gives all four
+       tests.
+     - Random side-by-side run of the assigner against release 1.0's (5
+       million cycles, 0 mismatches; a copy with one ">=" made ">" fails),
+       and every bench run (run 033).
+   * - DR-19
+     - Release 1.1 text, Edge flags: at block 27 of row r the look-ahead reads
+       block 4 of row r + 1 while that row may still be filling, so a shifted
+       flag would be read, and the emitter could wait for a block that is
+       never clustered.
+     - moderate (text)
+     - The look-ahead is read again in every cycle and a flag is used only
+       once the engine has passed its block, when its row is complete, as
+       the text now states. An assertion compares the flag used with the
+       flag's true value.
+     - Every bench run and the four-state check with that assertion, and
+       100 million cycles of the clusterer against release 1.0's with
+       resets in mid-traffic, 0 mismatches (run 033).
+   * - DR-20
+     - Release 1.1 text, Edge flags: the register of the previous block's flag
+       would hold block 26's flag at the row end, so the seam table would
+       take it for block 27's.
+     - moderate (text)
+     - The register is loaded as the emitter leaves each block, block 27
+       included, before the row end. An assertion checks it against block
+       27's flag at every row end. The text now says so.
+     - As DR-19.
+   * - DR-21
+     - Release 1.1 text: the left flag of block 4 is always 0 after the
+       register is cleared at the row end, which would differ from a read of
+       block 3.
+     - minor (text)
+     - Release 1.0 also gives 0 at block 4, whose left neighbour lies in the
+       previous strip and is served by the seam state. The text now says so.
+     - As DR-19.
+   * - DR-22
+     - Release 1.1 text, Window reads: the text let a descriptor be held in the
+       cycle after a fill, so two fills one cycle apart would need the one
+       preparation datapath together.
+     - moderate (text)
+     - The holding register is empty in the cycle after a fill and reloads at
+       its end, so fills are two cycles apart at the earliest. An immediate
+       assertion checks that one slot at most is in preparation.
+     - Bench runs and the unbounded proof of run 033; a copy that reloads in
+       the fill cycle fires the assertion.
+   * - DR-23
+     - Release 1.1 text, Cycle budgets: it said both that every output is
+       unchanged and that records leave a cycle earlier, and it did not
+       re-derive the depth-order map's time from fetch to use.
+     - minor
+     - The text now states the units' behaviour relative to their inputs, and
+       that map reads are started by the descriptor, one cycle closer to
+       the first pair, with at least 54 cycles left and an assertion on it.
+     - Every bench run, ``+test=depth_map`` among them, with the assertion
+       (run 033).
+   * - DR-24
+     - Release 1.1 text: the reset values of the new registers were not
+       stated.
+     - minor
+     - The text now states that a core reset clears them and a configuration
+       reset does not reach them, and what the first strip after a reset
+       reads.
+     - Bench runs ``+test=reset_core`` (two) and ``+test=reset_cfg``, and the
+       four-state check (run 033).
 
 Limits of these runs: the sign-off bench reads unwritten SRAM contents as 0,
 which is the default state, so only the four-state check can show a read of

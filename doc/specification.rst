@@ -325,25 +325,22 @@ state    the layer switches when
 (1, 1)   ``SAD1 - SAD0 > PENALTY + HYSTERESIS``
 ======== ==========================================
 
-Stage 1 registers the difference ``SAD0 - SAD1``. The assigner keeps one
+Stage 1 registers the difference ``d = SAD0 - SAD1``. The assigner keeps one
 copy of the penalty, the hysteresis and the strip's horizontal origin,
 loaded every cycle from the strip entry that stage 1 will hold next, and the
 two bounds are summed from that copy a cycle ahead of their use, so the
 strip select and the adders lie in different cycles and each stage sees the
 values of the strip that its pixel belongs to. Stage 2 registers the four
-switch decisions, comparing the difference, and its ones' complement for the
-two reverse tests, with the bounds. The cycle into stage 3 holds only the
-``F'`` rule with ``D`` and ``A``. Stage 3 registers the four results
-(``next_3``), the result that column 0 takes from its left or seam state
-(``column0_3``) and the column-0 flag. The loop cycle itself holds no
-arithmetic: the two state bits select one of the four results through a few
-gates, and one more gate takes ``column0_3`` in column
-0. At the slow corner in mode ``func`` the routed loop keeps 6.40 ns of setup
-slack and the compare stage 3.59 ns, and the east outputs, which leave from
-the queue head, keep 1.28 ns against their budget
-(``runs/reports/loop-timing.txt``, ``make loop-report``). The assigner's record enters a four-entry queue at the east edge,
-so ``out_valid`` and the output data leave the block from flip-flops and
-``out_ready`` enters only that queue's control.
+switch decisions: ``d > PENALTY + HYSTERESIS`` and ``d > HYSTERESIS -
+PENALTY`` for the states with ``F = 0``, and, since the ones' complement
+``~d`` equals ``SAD1 - SAD0 - 1``, ``~d >= HYSTERESIS - PENALTY`` and ``~d
+>= PENALTY + HYSTERESIS`` for the states with ``F = 1``, which are the
+table's tests exactly. The cycle into stage 3 holds only the ``F'`` rule
+with ``D`` and ``A``. Stage 3 registers the four results (``next_3``), the
+result that column 0 takes from its left or seam state (``column0_3``) and
+the column-0 flag. The loop cycle itself holds no arithmetic: the two state
+bits select one of the four results through a few gates, and one more gate
+takes ``column0_3`` in column
 
 Back pressure is registered. The pixel pipeline advances while the queue has
 room for everything already in flight, and that enable drives the clock gates
@@ -398,16 +395,16 @@ base of that line's first word, the word shift, whether the window reaches a
 fourth or fifth word, and the last line and word that it reads.
 
 A slot is filled only when it is empty or is being cleared, as in release
-1.0. A fill takes the held descriptor, and the next descriptor can be held
-at the earliest in the cycle after, so fills are at least two cycles apart.
-Preparation takes exactly the two cycles after a fill, so at most one slot
-is in preparation at a time, whatever the band does, also after a reset and
-in the cycle in which the band changes blocks. One preparation datapath
-therefore serves both slots, with a register that names the slot in
-preparation. In the two cycles after a fill it works out, for the four
-windows of the filled slot, the first word, the word shift, the SRAM address
-and base, and the last line and word, each in the same cycle as in release
-1.0.
+1.0. A fill takes the held descriptor, the holding register is empty in the
+cycle after and takes the next descriptor at the end of that cycle, so the
+next fill comes two cycles after the first at the earliest. Preparation
+takes exactly the two cycles after a fill, so at most one slot is in
+preparation at a time, whatever the band does, also after a reset and in the
+cycle in which the band changes blocks. One preparation datapath therefore
+serves both slots, with a register that names the slot in preparation. In
+the two cycles after a fill it works out, for the four windows of the filled
+slot, the first word, the word shift, the SRAM address and base, and the
+last line and word, each in the same cycle as in release 1.0.
 
 The scheduler issues at most one line a cycle, for both frames of one layer
 of one slot, in the order of release 1.0 (staging of the block in the band
@@ -448,23 +445,32 @@ writing, so the row holds its flags at their block positions only once all
 scans a row only when the writer is at least one row ahead, and the emitter
 and the flags follow the engine.
 
-The emitter reads the flags at one address, chosen from its next position
-(the same block, the next block of the row, or block 4 of the next row),
-instead of reading all three and choosing the result. The flag of the block
-above is read one row up at that same column and held while the descriptor's
-read of the vector pair memory is in flight. The left flag of a descriptor
-is the flag of the emitter's previous block, which the emitter keeps in a
-register as it moves along the row and clears at each row end. At the row
-end that register holds block 27's flag, which goes to the seam table.
+The emitter reads the flags at one address in every cycle, chosen from its
+next position (the same block, the next block of the row, or block 4 of the
+next row), instead of reading all three and choosing the result. It uses a
+flag only once the engine has passed that block, when the block's row and
+the row below it are complete, and a flag read earlier from a row still
+being filled is read again in the following cycles before that. The flag of
+the block above is read one row up at the same column and held while the
+descriptor's read of the vector pair memory is in flight. The left flag of a
+descriptor is the flag of the emitter's previous block, which the emitter
+keeps in a register, loading it as it leaves each block, and clears at each
+row end, so the left flag of block 4 is 0 as in release 1.0 (its left
+neighbour lies in the previous strip, whose seam state serves it). When the
+emitter leaves block 27 the register holds block 27's flag, which goes to
+the seam table at the row end.
 
 The seam table is a 135-bit shift register behind one clock gate, into which
 each row end shifts block 27's flag. By the time the next strip reaches
 block row ``r``, its own ``r`` row ends have been shifted in behind that
 row's flag of the previous strip, so the flag lies ``n - 1`` places from the
 input for every row, where ``n`` is the previous strip's number of block
-rows, and one fixed selection by ``n`` reads it. The flags are read with two
-selections over the whole map (the engine's scan and the emitter's
-look-ahead, whose column also serves the flag above) and one over the seam table.
+rows, and one fixed selection by ``n`` reads it. The seam rule reads it only
+for rows below ``n``. The flags are read with two selections over the whole
+map (the engine's scan and the emitter's look-ahead, whose column also
+serves the flag above) and one over the seam table. A core reset clears the
+flag rows, the seam table and ``n``, so the first strip after it takes the
+default seam state, and a configuration reset leaves them as they are.
 
 Depth-order fetches
 ~~~~~~~~~~~~~~~~~~~
@@ -491,9 +497,16 @@ divisor and the two seed quotients another. In the occlusion unit the front
 history is clocked only while the loop delivers a result, and each of the
 eight left and eight bottom state pairs has a clock gate of its own, opened
 only by the pixel that ends its column or row. In the SAD trees each
-absolute difference of a negative difference is formed as its ones'
-complement, and the missing one enters the next adder of the tree as a
-carry, so no tap needs a negation adder of its own.
+In the SAD trees a negative difference is taken as its ones' complement,
+one less than its magnitude. Of the two taps of a pair, the first tap's
+missing one enters the pair's adder as its carry, and the second tap's is
+registered with the pair and added in the sum of its group of four pairs, so
+every tap's one is counted and no tap needs a negation adder of its own.
+
+The new registers of these sections (flag rows, seam table, the slot in
+preparation, the assigner's strip copy and bounds, the write buffers) are in
+the core domain and are cleared by a core reset. A configuration reset does
+not reach them.
 
 Luma write buffers
 ~~~~~~~~~~~~~~~~~~
@@ -514,16 +527,20 @@ processing order. The window arrays still take one pixel a cycle and move
 the band in the same cycles, the read scheduler issues the same reads in the
 same cycles, so each reference SRAM's budget (at most 46 busy cycles of 64,
 see Reference windows) is unchanged, and the clusterer's port order and
-descriptors are unchanged. The depth-order loop, the seam and depth-map
-rules and the map's port schedule lie in the occlusion unit and the
-assigner, whose changes keep every output in every cycle as in release 1.0
-and add nothing to the loop's path. The only timing change is one cycle less
-from a tap to its SAD pair, inside the pipeline that ``advance`` holds. The
-assigner and the occlusion unit take each pair by its valid bit and carry
-the pixel's position, layer vectors and map accesses from that point on, so
-they follow the pair wherever it arrives, and the east port sees the same
-records in the same order. A block's records can leave one cycle earlier
-than in release 1.0.
+descriptors are unchanged. The only timing change is one cycle less from a
+tap to its SAD pair, inside the pipeline that ``advance`` holds. From the
+pair on, the assigner and the occlusion unit work as in release 1.0: they
+take each pair by its valid bit, carry the pixel's position, layer vectors
+and map accesses from that point, and, for the same pairs and descriptors in
+the same cycles, give the same outputs in the same cycles, since their own
+changes only share or move logic between their stages. The depth-order map's
+reads for a block are started by its descriptor, not by its pairs, so the
+matcher's shorter pipeline shortens the time from a fetch to the block's
+first pair by one cycle. That time was at least 54 cycles in the bench runs
+(run 033), and an assertion in the assigner stops any pair that would be taken before
+its block's entries have arrived. The one-cycle loop gains no logic. The
+east port sees the same records in the same order, and a block's records can
+leave one cycle earlier than in release 1.0.
 
 Memories
 --------
