@@ -184,8 +184,8 @@ foreach name [concat $units shared unassigned] {
 set register_groups {
     "prev window arrays" {^u_matcher\.g_layer\\?\[\d\\?\]\.g_frame\\?\[0\\?\]\.u_window\.}
     "next window arrays" {^u_matcher\.g_layer\\?\[\d\\?\]\.g_frame\\?\[1\\?\]\.u_window\.}
-    "prev interpolators" {^u_matcher\.g_layer\\?\[\d\\?\]\.g_frame\\?\[0\\?\]\.u_interpolator\.}
-    "next interpolators" {^u_matcher\.g_layer\\?\[\d\\?\]\.g_frame\\?\[1\\?\]\.u_interpolator\.}
+    "prev samples" {^u_matcher\.g_layer\\?\[\d\\?\]\.prev_stage}
+    "next samples" {^u_matcher\.g_layer\\?\[\d\\?\]\.next_stage}
     "foreground SAD" {^u_matcher\.u_foreground_sum\.}
     "background SAD" {^u_matcher\.u_background_sum\.}
     "prev luma writer" {^u_linebuf\.u_prev_writer\.}
