@@ -83,7 +83,11 @@ before it, outside the repository:
   and the matcher: random side-by-side simulation only (5 million cycles a
   module, the matcher 200,000 cycles at W = 3, 5 and 7 in nine mixes), each
   failing on a deliberately broken copy;
-* the luma writer: the locked bench and the four-state check only.
+* the luma writer: a proof by k-induction that every output is equal in
+  every cycle (the write data where a write is requested), under the line
+  buffer's grant rule; a broken copy fails at step 8. The line buffer's
+  gated SRAM pin registers, not taken, had 23 million random cycles inside
+  the whole block with every SRAM pin compared.
 
 After every change all 16 items of the sign-off command's bench passed with
 the figures of release 1.0 but one: ``bench_cycles`` is 10,097 for 10,098,
@@ -102,6 +106,11 @@ Tried and not taken: removing the matcher's sample stage as well saved 568
 cells, but synthesis put its latest path from ``fraction_x`` through the
 interpolation and the absolute differences at -1.21 ns; a smaller variant
 of the read scheduler (down to 5,759 cells) was not proved in time.
+
+The count also depends on synthesis's own draw: on RTL close to the frozen
+one, nine seeds of synthesis gave counts spread over about 1,000 cells in
+two groups. The flow uses the default draw, which gives 33,395; the margin of
+713 cells to the limit is smaller than that spread.
 
 Weaknesses: the locked bench never makes a late band move (DR-16, covered
 by the matcher's unit testbench only); a mutant on the reach of a
