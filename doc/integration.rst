@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro, ``lva``, of 2112.32 x 1320.32 um
-(2,788,938 um2), with eight SRAM macros inside it. ``make views`` writes its
+The block is delivered as a hard macro, ``lva``, of 2038.40 x 1274.96 um
+(2,598,878 um2), with eight SRAM macros inside it. ``make views`` writes its
 views into ``build/flow/handoff/``:
 
 ================ =========================================================
@@ -30,7 +30,7 @@ The extraction is OpenROAD's, with the technology LEF's layer and via
 values. The slow and fast corners take 1.12 and 0.88 times the nominal
 capacitance of ``lva.spef``, as the Liberty files and sign-off do. For flat
 timing at those corners, set the file's ``*C_UNIT`` line to ``1.12 PF`` or
-``0.88 PF``. The SPEF also names 27 antenna diodes, which the netlist leaves
+``0.88 PF``. The SPEF also names 12 antenna diodes, which the netlist leaves
 out as physical-only cells.
 
 The clock-to-output arcs of the Liberty files carry no on-chip variation
@@ -43,17 +43,18 @@ Placement and power
 -------------------
 
 The block's supply pins, ``VDD`` and ``VSS``, are TopMetal1 stripes running
-north to south over the whole core height (22.46 to 1300.54 um), 2.2 um wide,
-82 for each net at a pitch of 25.2 um, the two nets alternating. The block
+north to south over the whole core height (22.46 to 1255.18 um), 2.2 um wide,
+79 for ``VDD`` and 80 for ``VSS`` at a pitch of 25.2 um, the two nets
+alternating. The block
 leaves TopMetal2 free.
 
 The chip's grid must join the block with TopMetal2 straps running east to
 west, crossing every TopMetal1 stripe, with the straps of each net at most
 200 um apart. Fed only at those crossings, the block's static drop on the
-workload (57.1 mW) is 0.028% on ``VDD`` and on ``VSS`` (sign-off run 023),
+workload (59.1 mW) is 0.026% on ``VDD`` and on ``VSS`` (sign-off run 035),
 so 2.97% of the 3% allowed for each rail is left to the chip's grid and
-package. A sparser feed also passes in the block: with one strap for each
-net the drop was 0.17% and 0.29% (run 022).
+package. A sparser feed also passed in the block of release 1.0: with one
+strap for each net the drop was 0.17% and 0.29% (run 022).
 
 Signal pins sit on the die's edge on Metal2 to Metal4 (the LEF gives each
 pin's shapes), grouped by edge:
@@ -80,20 +81,20 @@ The block carries no metal fill and no Activ or GatPoly fill. Fill and the
 density rules belong to the chip, which fills the whole die after the block
 is placed, over the block too, so the sign-off does not run the kit's
 density rules on the block. Its own densities as drawn (``make density`` on
-the GDS of run 023, ``runs/024-layer-density.rst``) are:
+the GDS of run 035; the method is that of ``runs/024-layer-density.rst``) are:
 
 ========== ======= ===================== =================================
 layer      die %   800 um windows, %     the chip's fill must reach
 ========== ======= ===================== =================================
-Activ      32.2    31.6 to 36.1          35% over the die (AFil.g)
+Activ      32.0    31.4 to 35.4          35% over the die (AFil.g)
 GatPoly    22.6    --                    met (GFil.g, 15%)
-Metal1     26.2    24.8 to 29.7          35% over the die (M1.j), 25% in
+Metal1     26.1    24.5 to 28.9          35% over the die (M1.j), 25% in
                                          every window (M1Fil.h)
-Metal2     12.8    9.7 to 14.1           as Metal1
-Metal3     15.0    11.4 to 16.3          as Metal1
-Metal4     15.1    11.0 to 18.1          as Metal1
-Metal5     12.8    11.3 to 15.3          as Metal1
-TopMetal1  16.5    --                    25% over the die (TM1.c)
+Metal2     13.2    11.2 to 14.1          as Metal1
+Metal3     15.2    12.7 to 16.9          as Metal1
+Metal4     15.3    12.4 to 17.0          as Metal1
+Metal5     12.5    10.7 to 14.3          as Metal1
+TopMetal1  16.6    --                    25% over the die (TM1.c)
 TopMetal2  0       --                    the chip's own layer
 ========== ======= ===================== =================================
 
@@ -106,9 +107,9 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``cfg_clk`` each enter a clock tree of the block. At the slow
-corner the tree of ``clk`` reaches the flip-flops after 1.41 to 1.75 ns and
-the SRAM clock pins after 1.40 to 1.62 ns, and the tree of ``cfg_clk``
-reaches its flip-flops after 0.50 to 0.57 ns (flow report of run 023). The
+corner the tree of ``clk`` reaches the flip-flops after 1.36 to 1.67 ns and
+the SRAM clock pins after 1.28 to 1.47 ns, and the tree of ``cfg_clk``
+reaches its flip-flops after 0.49 to 0.60 ns (flow report of run 035). The
 Liberty files carry these latencies in their arcs, so the chip's tree must
 be balanced against them, not against zero.
 
@@ -135,13 +136,19 @@ interface                       budget outside the block
 =============================== ===========================================
 
 Every input is captured in a flip-flop at the block's edge and every output
-leaves from one, so the block adds one cycle of latency at each port.
+leaves from one, so the block adds one cycle of latency at each port. The
+east outputs' flip-flops stand within 91 um of their pins and drive them
+through ``sg13g2_buf_2`` cells, which give at most 0.084 ns of transition
+into the 10 fF of the constraints, and 2.38 ns from the clock pin to the
+port at the slow corner (``make port-report``, run 035). The ready outputs
+of the north and west ports leave from flip-flops or a gate up to 0.8 mm
+from their pins, with at most 0.28 ns of transition.
 
 Test
 ----
 
 For scan shift, ``test_mode`` and ``scan_en`` are held high and both clocks
-run at 40 ns. Chains 0 to 6 are clocked by ``clk`` and hold 1,175 or 1,176
+run at 40 ns. Chains 0 to 6 are clocked by ``clk`` and hold 1,080 or 1,081
 flip-flops each, and chain 7 is clocked by ``cfg_clk`` and holds 128. Each
 chain runs from ``scan_in[i]`` to ``scan_out[i]`` with no inversion. In the
 functional mode both test inputs must be held low.
@@ -159,22 +166,23 @@ The SRAMs' BIST ports are parked inside the block and are not brought out.
 Margins
 -------
 
-Sign-off run 023 gives, over both modes and all three corners:
+Sign-off run 035 gives, over both modes and all three corners:
 
 =================================== ========== ================================================
 check                               worst      where
 =================================== ========== ================================================
-setup, slow corner                  +0.852 ns  SRAM read, ``u_ref_prev_1`` ``A_DOUT[4]`` to its
+setup, slow corner                  +0.834 ns  SRAM read, ``u_ref_next_2`` ``A_DOUT[12]`` to its
                                                capture register
-hold, fast corner                   +0.129 ns  ``u_ref_next_0`` ``A_REN``, after the hold ECO
-output hold, fast corner            +0.148 ns  ``cfg_rdata[9]``
-setup of the east outputs, slow     +1.386 ns  ``out_x[10]``, against the 65% budget
-static drop                         0.028%     at the 200 um TopMetal2 feed
+hold, fast corner                   +0.132 ns  a preload register into a band register's
+                                               scan input, after the hold ECO
+output hold, fast corner            +0.154 ns  ``cfg_rdata[3]``
+setup of the east outputs, slow     +1.888 ns  ``out_mvx[6]``, against the 65% budget
+static drop                         0.026%     at the 200 um TopMetal2 feed
 =================================== ========== ================================================
 
-The flow's own routed report reads 11 ps less setup and 4 ps less hold than
-sign-off on the same layout, because its timer is not the sign-off's
-(run 020).
+The flow's own routed report reads 15 ps less setup and 46 ps less hold
+than sign-off on the same layout, because its timer is not the sign-off's
+(runs 020 and 035).
 
 What was checked
 ----------------
@@ -187,9 +195,11 @@ drop, the kit's DRC with its main and extra rules, LVS) and timing in both
 modes at the slow, typical and fast corners. The project's own checks add
 the floorplan and scan targets, equivalence of the placed netlist with the
 RTL, a four-state check of the RTL after reset, the register port's
-handshake under short resets, shift through every chain of the final
-netlist, the depth-order loop as a single-cycle path, the read-back of the
-views and the alternating-layer workload on the RTL and the final netlist.
+handshake under short resets, the matcher alone with late band moves,
+shift through every chain of the final netlist, the depth-order loop as a
+single-cycle path, the timing of the east and ready outputs, the read-back
+of the views and the alternating-layer workload on the RTL and the final
+netlist.
 
 Not checked here: the density rules (no fill), crosstalk and signal
 integrity, current density and electromigration (the static drop run writes

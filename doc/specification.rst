@@ -340,7 +340,13 @@ with ``D`` and ``A``. Stage 3 registers the four results (``next_3``), the
 result that column 0 takes from its left or seam state (``column0_3``) and
 the column-0 flag. The loop cycle itself holds no arithmetic: the two state
 bits select one of the four results through a few gates, and one more gate
-takes ``column0_3`` in column
+takes ``column0_3`` in column 0. At the slow corner in mode ``func`` the
+routed loop keeps 5.23 ns of setup slack and the compare stage 3.26 ns, and
+the east outputs, which leave from the queue head, keep 1.77 ns against
+their budget (``runs/reports/loop-timing.txt``, ``make loop-report``, run
+035). The assigner's record enters a four-entry queue at the east edge, so
+``out_valid`` and the output data leave the block from flip-flops and
+``out_ready`` enters only that queue's control.
 
 Back pressure is registered. The pixel pipeline advances while the queue has
 room for everything already in flight, and that enable drives the clock gates
@@ -690,31 +696,35 @@ with the unit whose registers they feed.
 .. image:: units.png
 
 The clusterer lies in the west, next to the vector pins and the vector pair
-memory. The matcher takes the northern half of the band under the
-reference-window row, with its previous-frame window arrays west of the
-centre and its next-frame arrays east of it. The two SAD pipelines lie about
-200 um east of the centre, the foreground pipeline north of the arrays and
-the background pipeline south of them. The line buffer keeps the read and
-write registers of each reference SRAM beside its pins, and places each luma
-writer between the SRAMs of its frame, because a writer drives three SRAMs
-over about 130 nets and receives only 34 from the pins. The luma pins
-therefore reach the writers over about 0.9 mm.
+memory. The matcher takes the middle of the band under the reference-window
+row, with its previous-frame window arrays west of the centre and its
+next-frame arrays east of it. The sample registers and the two SAD pipelines
+lie between the two groups of arrays and south of them, about 250 um east of
+the core's centre. The line buffer keeps the read and write registers of
+each reference SRAM beside its pins, its read scheduler in the west of the
+band, and each luma writer under the north row beside the SRAMs of its
+frame, because a writer drives three SRAMs over about 130 nets and receives
+only 34 from the pins. The luma pins therefore reach the writers over about
+0.8 mm (run 035).
 
 The occlusion unit and the assigner share the south edge of the band. The
 depth-order loop and the map side of the occlusion unit lie in the east,
 next to the depth-order map. The context registers that hold each block's
-two vectors lie beside prev 2, close to the clusterer that fills them, and
-the east queue follows its data: its position and layer bits are registered
-within 0.3 mm of the east pins, and its 13 vector bits about 1.4 mm from
-them. The vector must cross the block wherever the queue stands, so a
-region at the east edge would move that wire into the queue's input path
-rather than remove it. The register port and the reset synchronizers sit in
-the south gap beside their pins.
+two vectors lie beside prev 2, close to the clusterer that fills them. The
+east queue's head registers, which drive the east outputs, are placed by
+``flow/port_registers.tcl`` at the ends of the rows next to their pins,
+before global placement, and each drives its pin through a driver beside it,
+chosen by ``flow/port_drivers.tcl`` for the earliest arrival under the
+port's 10 fF load. The vector therefore crosses the block inside the queue's
+input path, which keeps about 1.9 ns of slack, and the outputs leave with
+transitions under 0.1 ns (run 032). The register port and the reset
+synchronizers sit in the south gap beside their pins.
 
-The two long connections cost no timing. After routing, the luma inputs keep
-1.5 ns and the vector outputs 1.4 ns of setup slack at the slow corner, in
-a report whose worst path, an SRAM read, has 0.86 ns. Together they hold
-about 74 mm of the 2,580 mm of signal wire (run 021).
+The long connections cost no timing. After routing, the east outputs keep
+1.77 ns of setup slack at the slow corner, the path from the loop register
+across the block to the east queue's head registers 2.28 ns, and the ready
+outputs at least 2.87 ns, in a layout whose worst path, an SRAM read, has
+about 0.8 ns (run 035).
 
 The power grid uses Metal1 rails, Metal5 stripes running east to west (also
 across the SRAMs, whose supply pins are upright on Metal4) and TopMetal1

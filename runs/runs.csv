@@ -36,3 +36,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 032,9a78dd3,route,0.723,,0.127,0,0,,RTL of 1.0 with the east port hooks (4 threads): east transition worst 0.959 -> 0.084 ns, east slack worst 1.276 -> 1.818 ns; before 0.841/0.125 at 5ef5ec3
 033,86c08a8,synthesis,,,,,,,W=3 33395 cells 7694 registers (1.0: 40603/8359); W=5 39515; W=7 44622; bench figures as 1.0 but bench_cycles 10097
 034,6bc344d,route,0.819,0,0.086,0,,,frozen RTL in the new outline 2038.40 x 1274.96 um: start utilization 53.09%; grt overflow 0 setup +0.83; flow's routed timing
+035,df84134,signoff,0.834,0,0.132,0,0,818050,make signoff --record from an empty build folder: SIGNOFF PASS 29 checks, own checks pass; 33387 cells; die 2038.40 x 1274.96; power 59.09 mW; 98 ECO buffers
