@@ -79,3 +79,9 @@ move, so the moved registers' chain neighbours stay far away (shift mode
 keeps 16.46 ns). The hooks and the report each stop with an error on an
 ``out_*`` port driven through logic, a database without port buffers,
 registers that were never fixed, and a database without pins.
+
+On the frozen RTL of release 1.1 in its new outline (run 035) the same
+hooks give the 37 east outputs at most 0.084 ns of transition, at most
+2.376 ns from the clock source to the port and at least 1.774 ns of slack,
+with every register within 91 um of its pin; the ready outputs keep at least
+2.870 ns (``runs/reports/035-ports.txt``).
