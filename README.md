@@ -36,9 +36,14 @@ matcher covers the band moves that the locked bench never makes.
 
 Run 035 (`make signoff SIGNOFF_FLAGS=--record` from an empty build folder)
 gave SIGNOFF PASS with 29 checks passed, and the project's own checks
-passed. Release 1.1 is the commit tagged `v1.1`, on which `make signoff
-SIGNOFF_FLAGS=--release` is run from a clean checkout; its result is
-recorded in [runs/](runs/runs.csv) after the tag.
+passed. Release 1.1 is commit ff1eeb1, tagged `v1.1`: from a clean
+checkout of it with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS under the release bars, with 30
+checks passed and nothing open, and the project's own checks passed
+([run 036](runs/036-release-1.1.rst), report lines in
+[runs/reports/036-release.txt](runs/reports/036-release.txt)). At a release
+the command leaves out the kit's extra DRC rules for a block of this size;
+they passed in run 035 on the same final layout.
 
 Release 1.0 is commit 4e16f81, tagged `v1.0` (run 027).
 
@@ -87,12 +92,14 @@ the same build.
 
 ## Status
 
-Main holds release 1.1 as signed off by run 035: SIGNOFF PASS against the
-locked limits, with all 29 checks passed and 5 not applicable (no frozen
-layers, rebuilt views, hardened blocks, listed faults or earlier recorded
-figures), and the project's own checks in `make signoff` passed. Nothing is
-listed in [tb/pending](tb/pending). Release 1.0 (tag `v1.0`) stays the
-previous signed-off release.
+The block is **signed off and released as 1.1** (tag `v1.1`). The whole run
+035 gives SIGNOFF PASS against the locked limits, with all 29 checks passed
+and 5 not applicable (no frozen layers, rebuilt views, hardened blocks,
+listed faults or earlier recorded figures), and the release run 036 gives
+SIGNOFF PASS under the release bars with 30 checks passed. The project's own
+checks in `make signoff` passed in both. Nothing is listed in
+[tb/pending](tb/pending). Release 1.0 (tag `v1.0`) is the previous
+signed-off release.
 
 Open against the requirements:
 
@@ -137,7 +144,7 @@ Everything is built into `build/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lva.sv` is the top |
-| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked as released at 1.0), and the open items |
+| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked as released at 1.0), the matcher's unit testbench, and the open items |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated test cases, checked against their generator in CI |
 | `constraints/` | SDC by mode |
