@@ -38,3 +38,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 034,6bc344d,route,0.819,0,0.086,0,,,frozen RTL in the new outline 2038.40 x 1274.96 um: start utilization 53.09%; grt overflow 0 setup +0.83; flow's routed timing
 035,df84134,signoff,0.834,0,0.132,0,0,818050,make signoff --record from an empty build folder: SIGNOFF PASS 29 checks, own checks pass; 33387 cells; die 2038.40 x 1274.96; power 59.09 mW; 98 ECO buffers
 036,ff1eeb1,release,0.834,0,0.132,0,0,818050,make signoff --release in a clean checkout: SIGNOFF PASS 30 checks, nothing open, record equal to run 035; tagged v1.1
+037,cf8d0f5,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after release 1.1: ci 9 passed in 5.7 min (matcher unit testbench included)
