@@ -190,7 +190,7 @@ image:
 views:
 	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
-		CORNERS=$$corner HANDOFF=$(HANDOFF) SPEF_DIR=$(FLOW_DIR)/parasitics/final $(LAYOUT_ENV) $(PNR_SCRIPT) flow/write_views.tcl \
+		CORNERS=$$corner HANDOFF=$(HANDOFF) ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(FLOW_DIR)/parasitics/final $(LAYOUT_ENV) $(PNR_SCRIPT) flow/write_views.tcl \
 			> $(FLOW_DIR)/write_views_$$corner.log 2>&1 || exit 1; \
 	done
 	cp -p $(FINAL)/$(DESIGN_TOP).gds $(FINAL)/$(DESIGN_TOP).v $(HANDOFF)/

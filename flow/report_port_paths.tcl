@@ -1,8 +1,4 @@
-source $env(LVA_ROOT)/flow/corners.tcl
-set corner $env(CORNERS)
-read_db $env(ODB)
-read_spef $env(SPEF_DIR)/$corner.spef
-set ::clock_tree_built 1
+source $env(LVA_ROOT)/flow/routed_session.tcl
 source constraints/func.sdc
 
 source $env(LVA_ROOT)/flow/port_trace.tcl

@@ -1,9 +1,5 @@
 # One corner a session, each with its own parasitics, as sign-off times them.
-source $env(LVA_ROOT)/flow/corners.tcl
-set corner $env(CORNERS)
-read_db $env(ODB)
-read_spef $env(SPEF_DIR)/$corner.spef
-set ::clock_tree_built 1
+source $env(LVA_ROOT)/flow/routed_session.tcl
 source constraints/func.sdc
 if {$corner eq "slow"} { write_sdc $env(FLOW_DIR)/lva_func.sdc }
 

@@ -1,8 +1,4 @@
-source $env(LVA_ROOT)/flow/corners.tcl
-set corner $env(CORNERS)
-read_db $env(RESULTS)/6_final.odb
-read_spef $env(SPEF_DIR)/$corner.spef
-set ::clock_tree_built 1
+source $env(LVA_ROOT)/flow/routed_session.tcl
 source constraints/views.sdc
 
 write_timing_model -scene $corner -library_name lva_$corner $env(HANDOFF)/lva_$corner.lib
