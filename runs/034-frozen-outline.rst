@@ -28,3 +28,11 @@ clocks, the east port registers' reset pins read -2.5 ns behind the reset
 buffer chain (run 032); the tree's repair clears it. The layout was then
 discarded, and the sign-off run 035 rebuilt everything from an empty build
 folder. Only the flow's own reports were read here.
+
+Before the freeze, a layout of the RTL of that hour (33,856 cells, with an
+earlier and smaller read scheduler that was later replaced) was taken
+through every stage in a scratch copy, in an outline derived the same way
+(53.10%): global route without overflow, routed setup +0.648 ns and hold
++0.123 ns in the flow's reports (row 038 of ``runs/runs.csv``). It showed
+that the hooks and the port placement work in a smaller outline before the
+RTL was frozen.
