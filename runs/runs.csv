@@ -39,7 +39,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 035,df84134,signoff,0.834,0,0.132,0,0,818050,make signoff --record from an empty build folder: SIGNOFF PASS 29 checks, own checks pass; 33387 cells; die 2038.40 x 1274.96; power 59.09 mW; 98 ECO buffers
 036,ff1eeb1,release,0.834,0,0.132,0,0,818050,make signoff --release in a clean checkout: SIGNOFF PASS 30 checks, nothing open, record equal to run 035; tagged v1.1
 037,cf8d0f5,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after release 1.1: ci 9 passed in 5.7 min (matcher unit testbench included)
-038,5ef5ec3,route,0.648,0,0.123,0,,,made before run 034 in a scratch copy with the RTL of that hour (earlier read scheduler variant, 33856 cells): outline derived at 53.10%; grt overflow 0 setup +0.62; routed flow timing; showed the flow closes in a smaller outline before the freeze
+038,d7edd3f,route,0.648,0,0.123,0,,,made before run 034 in a scratch copy of d7edd3f with the changed RTL files of that hour (earlier read scheduler variant, 33856 cells): outline derived at 53.10%; grt overflow 0 setup +0.62; routed flow timing; showed the flow closes in a smaller outline before the freeze
 039,e000bdc,synthesis,-1.21,,,,,,made during run 033: matcher sample stage also removed in a scratch copy: 37500 cells (-568) but latest path fraction_x to SAD pair at -1.21 ns; bench passed; not taken
 040,162e235,synthesis,,,,,,,made during run 033: line buffer's gated SRAM pin registers with and without the writers' buffer change: 34092 both, 33777 line buffer alone, 33395 writers alone; writers alone taken
 041,272a2d4,route,0.819,0,0.086,,,,shared routed-session script: route timing reports, port report and both Liberty views and the LEF rewritten from run 035's database, byte for byte as before
