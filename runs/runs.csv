@@ -43,3 +43,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 039,e000bdc,synthesis,-1.21,,,,,,made during run 033: matcher sample stage also removed in a scratch copy: 37500 cells (-568) but latest path fraction_x to SAD pair at -1.21 ns; bench passed; not taken
 040,162e235,synthesis,,,,,,,made during run 033: line buffer's gated SRAM pin registers with and without the writers' buffer change: 34092 both, 33777 line buffer alone, 33395 writers alone; writers alone taken
 041,272a2d4,route,0.819,0,0.086,,,,shared routed-session script: route timing reports, port report and both Liberty views and the LEF rewritten from run 035's database, byte for byte as before
+042,3cb80cd,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the shared routed-session script: ci 9 passed in 5.4 min
