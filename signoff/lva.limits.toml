@@ -95,8 +95,14 @@ max = 0
 figure = "synth_cells"
 max = 34100
 
-# outline at 53% starting utilization, fixed when the RTL is frozen again; no larger than
-# the 2112.32 x 1320.32 um of release 1.0
+# the outline of release 1.1, 2038.40 x 1274.96 um (53% starting utilization of the RTL frozen
+# for 1.1), fixed in the chip's floorplan
 [[goal]]
 figure = "die_area_um2"
-max = 2788940
+min = 2598800
+max = 2598960
+
+# power on the alternating-layer workload, with its parasitics: release 1.1 drew 59.09 mW
+[[goal]]
+figure = "power_mw"
+max = 50.0

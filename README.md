@@ -92,7 +92,13 @@ the same build.
 
 ## Status
 
-The block is **signed off and released as 1.1** (tag `v1.1`). The whole run
+The signed-off release is **1.1** (tag `v1.1`, commit ff1eeb1). Main holds
+the RTL of 1.1 and a new lock of the limits for release 1.2: the die goal
+now holds 1.1's outline, and a new goal asks for at most 50.0 mW on the
+workload, 15% below 1.1's 59.09 mW. Until 1.2 passes, the figures below are
+those of 1.1, and main is not signed off against the new goal.
+
+The text that follows describes release 1.1 (tag `v1.1`). The whole run
 035 gives SIGNOFF PASS against the locked limits, with all 29 checks passed
 and 5 not applicable (no frozen layers, rebuilt views, hardened blocks,
 listed faults or earlier recorded figures), and the release run 036 gives
