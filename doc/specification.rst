@@ -548,6 +548,206 @@ its block's entries have arrived. The one-cycle loop gains no logic. The
 east port sees the same records in the same order, and a block's records can
 leave one cycle earlier than in release 1.0.
 
+Power
+-----
+
+Release 1.1 drew 59.09 mW on the alternating-layer workload (sign-off run
+035, typical corner, with parasitics): 29.73 mW in flip-flops, 10.99 mW in
+the clock tree, 12.21 mW in the SRAMs and 6.16 mW in logic. About 2,150 of
+its 7,694 flip-flops were clocked in every cycle although their outputs
+changed in under 6% of cycles, and the pipeline stages were clocked with
+``advance`` also in cycles without a pixel and at idle. Release 1.2 keeps
+the function, the ports, the SRAM accesses and every cycle of the
+processing order of release 1.1, and clocks each register group only in
+the cycles in which it loads a value that is used. The subsections below
+give, unit by unit, which registers hold and when, the cycle timing, the
+depth-order loop, scan and test mode, resets and the idle stream.
+
+Every new gate is a ``clock_gate`` (``sg13g2_slgcp_1``) with its test
+enable on ``scan_en``, as the existing ones, so every gate is open in scan
+shift. ``test_mode`` reaches no gate.
+
+Clock gating in the clusterer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register group of the clusterer and its divider is clocked through a
+``clock_gate``. Release 1.1 had 516 of the unit's 1,052 flip-flops on the
+free-running clock. Of these, 484 are now behind 23 new gates and 13 behind
+the seam table's gate, 16 are removed and 3 stay on the free-running clock.
+The neighbour registers, the edge-flag rows, the seam table and the input
+capture registers keep the gates that they had.
+
+A group is gated in one of two ways, according to how release 1.1 loaded it.
+
+* A group that release 1.1 held through a multiplexer is clocked exactly when
+  that multiplexer selected the new value, so the enable is the old select.
+  The multiplexer stays in front of groups whose next value keeps changing
+  while they hold, which keeps their D pins quiet and the starting
+  utilization of the fixed outline near 53%. It is removed where the next
+  value is formed from the group's own state and is quiet while it holds.
+* A group that release 1.1 loaded in every cycle is clocked in every cycle
+  after which its value is read, and in each clocked cycle it loads what
+  release 1.1 loaded. Its value is read only under a valid bit of the
+  following stage, and that valid bit is set only in the cycle after one in
+  which the gate was open, so every value read equals that of release 1.1.
+  Where such a group is also clocked in other cycles, the value loaded there
+  is never read.
+
+============================ =================================== ===== ============================== ================================== ====== =======
+group                        registers                           flops release 1.1 loads on           enable                             select clocked
+============================ =================================== ===== ============================== ================================== ====== =======
+intake                       ``input_write``, ``input_read``,    19    accept, pop or strip take;     ``strip_take``, ``input_accept``   kept   4%
+                             ``input_count``, ``intake_*``             ``input_count`` every cycle    or ``input_pop``
+vector writer                ``writer_col``, ``writer_run``      9     ``writer_grant``               ``writer_grant``                   no     2%
+row slots                    ``slot_busy``                       8     every cycle                    ``writer_grant`` or                -      2%
+                                                                                                      ``emit_row_end``
+engine control               ``engine_state``, ``issue_count``,  12    every cycle                    not ``ENGINE_SCAN``, or            kept   60%
+                             ``member_neighbour``                                                     ``engine_row_ready``
+engine position              ``engine_col``, ``engine_row``,     18    ``engine_next_col``            ``engine_next_col``                no     1.4%
+                             ``engine_run``, ``engine_index``
+read pipeline                ``read_data``, ``tag_*_1``,         52    every cycle                    a read issued, ``tag_valid_1`` or  -      19%
+                             ``tag_*_2``                                                              ``tag_valid_2``
+arrival distance             ``centre_horizontal``,              31    every cycle                    a neighbour arrival,               -      28%
+                             ``centre_vertical``,                                                     ``tag_seed_3``, ``tag_seed_4`` or
+                             ``arrival_distance``,                                                    ``member_held_valid``
+                             ``tag_*_3``, ``tag_*_4``
+seed                         ``seed_distance``, ``seed_index``   12    ``tag_seed_4``, then the       ``tag_seed_4`` with the centre     kept   4%
+                                                                       centre or a larger distance    or a larger distance
+member                       ``member_held``,                    18    every cycle                    ``ENGINE_MEMBER`` or               -      14%
+                             ``member_held_index``,                                                   ``member_held_valid``
+                             ``member_held_valid``
+seed vector                  ``seed_held``                       13    ``ENGINE_SEED``                ``ENGINE_SEED``                    kept   1.4%
+class                        ``class_*``                         31    every cycle                    ``member_held_valid`` or           -      14%
+                                                                                                      ``class_valid``
+seed sums                    ``seed_count``, ``seed_sum_*``,     30    ``ENGINE_SEED``, or            the same                           kept   8%
+                             ``seed_col_sum``, ``seed_row_sum``        ``class_valid`` with
+                                                                       ``class_in_seed``
+centre sums                  ``centre_sum_x``, ``centre_sum_y``  18    ``ENGINE_SEED``, or            the same                           kept   8%
+                                                                       ``class_valid`` without
+                                                                       ``class_in_seed``
+mean difference              ``mean_difference_*``               15    ``ENGINE_DIFFERENCE``          the same                           kept   1.4%
+product                      ``product_x``, ``product_y``        20    ``ENGINE_PRODUCT``             the same                           kept   1.4%
+dot                          ``dot``                             13    ``ENGINE_DOT``                 the same                           kept   1.4%
+layers                       ``foreground``, ``background``,     27    ``ENGINE_SEED`` with a seed    the same                           kept   1.4%
+                             ``decided``                               distance of 0, or
+                                                                       ``ENGINE_DECIDE``
+divider steps                ``steps_left``, ``busy``, and       65    ``start`` or ``busy``          the same                           no     15%
+                             ``negative``, ``shift``,
+                             ``remainder`` of each quotient
+divisors                     ``divisor_held`` (both)             10    ``start``                      the same                           kept   1.4%
+emitter position             ``emit_run``, ``emit_row``,         13    ``emit_row_end``               the seam table's gate              no     0.1%
+                             ``emit_index``                                                           (``emit_row_end``)
+strip history                ``previous_rows``, ``strip_seen``   9     ``emit_row_end`` at the        the same                           no     0%
+                                                                       strip's last row
+emitter scan                 ``emit_state``, ``emit_col``,       8     grant, next column or row end  ``emit_grant``, ``emit_next_col``  kept   3%
+                             ``left_edge``                             by state                       or ``emit_row_end``
+block descriptor             ``desc_col``, ``desc_fg_*``,        35    ``emit_arrival``               the same                           kept   1.4%
+                             ``desc_bg_*``, ``desc_decided``,
+                             ``desc_left_edge``,
+                             ``desc_above_edge``, ``desc_seam``
+descriptor row               ``desc_row``, ``desc_row_end``,     11    ``emit_arrival`` or            the same                           no     1.4%
+                             ``desc_strip_end``,                       ``emit_row_end``
+                             ``desc_strip_index``
+============================ =================================== ===== ============================== ================================== ====== =======
+
+"Clocked" is the share of cycles in which the group is clocked on the
+alternating-layer workload, estimated from the activity of sign-off run 035
+(1.65 million edge-band blocks a second, each taking 42 engine cycles out of
+about 73). "Select" tells whether the hold multiplexer of release 1.1 is kept
+(a dash where release 1.1 had none).
+
+Three groups have an enable that is not a single select of release 1.1, and
+in each of them the difference changes no value:
+
+* Intake. Its registers keep the selects of release 1.1 inside the gate, and
+  ``input_count`` adds and subtracts nothing without an accept or a pop.
+* Row slots. Without a claim or a release the next value of ``slot_busy`` is
+  its present value.
+* Engine control. The gate is shut only in a scan cycle without a complete
+  row. The scan state then stays, ``member_neighbour`` changes only in
+  ``ENGINE_SEED`` and ``ENGINE_MEMBER``, and ``issue_count`` now returns to 0
+  with the ninth read instead of being cleared in the scan state, so it
+  already stands at 0 there.
+
+In the groups that release 1.1 loaded in every cycle, each value is read as
+follows. ``read_data`` and the second tag stage are read only with
+``tag_valid_2`` (a neighbour arrival or ``emit_arrival``), the first tag stage
+only as it moves into the second with ``tag_valid_1``. ``centre_horizontal``
+and ``centre_vertical`` are read through ``arrival_distance`` with
+``tag_seed_3`` and by ``class_in_seed`` with ``class_valid``, and
+``arrival_distance`` and the fourth tag stage with ``tag_seed_4``. The member
+registers are read with ``member_held_valid`` and the class registers with
+``class_valid``. Each of these valid bits is set only in the cycle after one
+in which its group's gate was open. The distance operand is the held member
+whenever ``member_held_valid`` is high (and no neighbour arrives then, which
+an assertion checks), so the distance loaded in a member cycle is the
+member's, as in release 1.1.
+
+The strip's last block row is no longer registered. The strip queue keeps
+each entry's block-row count between 1 and 135 (0 only after a core reset,
+before a strip is taken). Each row counter forms its increment in 8 bits and
+compares it with the count, ``row_next == rows``. An 8-bit increment wraps at
+256, so the test equals release 1.1's ``row == rows - 1`` for every count, 0
+included. The incremented row is also the one that the counter loads, and it
+lies beside the entry select, so no subtractor follows the select. A row test
+is used only while the counter's own strip is in its entry: the intake and
+the writer after the strip is taken, the engine once the writer is at least a
+row ahead, the emitter at a row end. The 16 flip-flops of ``entry_last_row``
+are removed. The writer's row counter and strip index fed only themselves and
+are removed as well (synthesis had already left them out).
+
+Selections of the vector pair memory
+++++++++++++++++++++++++++++++++++++
+
+The memory is selected only for an access whose result is used: the vector
+writer's write of each incoming vector, the engine's nine neighbour reads
+and one write for each edge-band block, and the emitter's one read for each
+edge-band block, whose data form the block descriptor. On the workload that
+is 17.0% of cycles (13.8% reads, 3.2% writes) and 0.80 mW, all of it in
+accesses that are used. The neighbours above the first block row and below
+the last are read from the block's own row and so read twice. Taking them
+from the first read would change the engine's cycles, and is not done. The
+selection is unchanged.
+
+Timing
+++++++
+
+In every cycle in which a register is read it holds the value of release
+1.1, and the memory's selections, the unit's ports and its descriptors keep
+their cycles. Every enable is formed from registers and inputs of the cycle
+in which the group loads. The clusterer runs at least one block row ahead of
+the matcher and needs 42 cycles for a split block against the matcher's 64,
+so the east port keeps one pixel a cycle with no stall. The read data of the
+vector pair memory is still captured beside the macro with no logic in
+front, since the gate acts on the clock.
+
+The depth-order loop lies in the assigner. The clusterer reaches it only
+through the block descriptor, which the occlusion unit and the assigner copy
+into their block contexts ahead of the block's first pair, so the loop keeps
+one cycle and gains no gate or logic.
+
+Test and reset
+++++++++++++++
+
+Each new gate has its test enable on ``scan_en``, so in scan shift every
+group of the unit is clocked in every cycle and every chain shifts as before.
+``test_mode`` does not reach the gates. In a capture cycle the gates follow
+their functional enables. Every gated register keeps its asynchronous reset.
+
+The unit is in the core domain. A core reset clears every group to its reset
+value, with ``engine_state`` at ``ENGINE_SCAN``, ``issue_count`` at 0 and
+every valid bit low, so after it every enable is low until a strip is taken.
+Because the scan state no longer clears ``issue_count``, its 0 in that state
+rests on the core reset, which functional operation needs after scan in any
+case. A configuration reset does not reach the unit. With an idle stream (no
+vectors, no luma, ``out_ready`` high) the intake waits for a vector or a
+strip, the engine waits in its scan state for a complete row and the emitter
+for a block, so every enable above is low. The clock then reaches only the
+unit's 43 clock gates and three flip-flops: ``desc_held``, which answers
+``desc_ready`` in the same cycle, and the look-ahead flags ``emit_edge`` and
+``above_edge``, which the emitter reloads in every cycle while a row may
+still be filling.
+
 Memories
 --------
 

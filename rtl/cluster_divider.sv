@@ -1,6 +1,7 @@
 module cluster_divider (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   start,
   input  logic [1:0][10:0]       numerator_centre,
   input  logic [1:0][10:0]       numerator_seed,
@@ -15,6 +16,8 @@ module cluster_divider (
   logic [3:0][10:0] numerator;
   logic [3:0][7:0]  quotient;
   logic [1:0][4:0]  divisor;
+  logic             step_clk;
+  logic             divisor_clk;
 
   assign numerator = {numerator_seed, numerator_centre};
   assign divisor   = {divisor_seed, divisor_centre};
@@ -22,15 +25,29 @@ module cluster_divider (
   assign quotient_centre = quotient[1:0];
   assign quotient_seed   = quotient[3:2];
 
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start || busy),
+    .scan_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (start),
+    .scan_enable (scan_en),
+    .gated_clk   (divisor_clk)
+  );
+
   // one step count for all four quotients, since they start together
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       steps_left <= 4'd0;
       busy       <= 1'b0;
     end else if (start) begin
       steps_left <= 4'd10;
       busy       <= 1'b1;
-    end else if (busy) begin
+    end else begin
       steps_left <= steps_left - 4'd1;
       busy       <= steps_left != 4'd1;
     end
@@ -39,7 +56,7 @@ module cluster_divider (
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     logic [4:0] divisor_held;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge divisor_clk or negedge rst_n) begin
       if (!rst_n) begin
         divisor_held <= 5'd1;
       end else if (start) begin
@@ -64,7 +81,7 @@ module cluster_divider (
       assign trial = {remainder, shift[9]};
       assign fits  = trial >= divisor_held;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
           negative  <= 1'b0;
           shift     <= 10'd0;
@@ -73,7 +90,7 @@ module cluster_divider (
           negative  <= value[10];
           shift     <= magnitude;
           remainder <= 4'd0;
-        end else if (busy) begin
+        end else begin
           if (fits) begin
             remainder <= 4'(trial - divisor_held);
           end else begin

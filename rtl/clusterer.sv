@@ -91,28 +91,20 @@ module clusterer (
   logic             intake_active;
   logic             intake_index;
   logic [7:0]       intake_row;
+  logic [7:0]       intake_row_next;
   logic [4:0]       intake_col;
-  logic [7:0]       intake_last;
+  logic             intake_last_row;
+  logic             intake_clk;
 
-  // Each strip entry's last row is registered, so that no row test has a
-  // subtractor behind the entry select. A strip's copy is loaded several cycles
-  // before its first vector is accepted.
-  logic [1:0][7:0] entry_last_row;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_last_row <= '0;
-    end else begin
-      for (int entry = 0; entry < 2; entry++) begin
-        entry_last_row[entry] <= entry_block_rows[entry] - 8'd1;
-      end
-    end
-  end
+  // A row is a strip's last when the incremented row equals the entry's row
+  // count, so the 8-bit increment lies beside the entry select and no
+  // subtractor follows it.
+  assign intake_row_next = intake_row + 8'd1;
+  assign intake_last_row = intake_row_next == entry_block_rows[intake_index];
 
   assign vec_ready    = intake_active && (input_count != 2'd2);
   assign input_accept = vec_valid && vec_ready;
   assign strip_take   = !intake_active && strip_valid;
-  assign intake_last  = entry_last_row[intake_index];
 
   // vector capture at the edge
   for (genvar slot = 0; slot < 2; slot++) begin : g_input
@@ -136,7 +128,14 @@ module clusterer (
     assign input_entry[slot] = captured;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_intake_gate (
+    .clk         (clk),
+    .enable      (strip_take || input_accept || input_pop),
+    .scan_enable (scan_en),
+    .gated_clk   (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_write   <= 1'b0;
       input_read    <= 1'b0;
@@ -160,11 +159,11 @@ module clusterer (
       end else if (input_accept) begin
         intake_col <= intake_col + 5'd1;
         if (intake_col == 5'd31) begin
-          if (intake_row == intake_last) begin
+          if (intake_last_row) begin
             intake_row    <= 8'd0;
             intake_active <= 1'b0;
           end else begin
-            intake_row <= intake_row + 8'd1;
+            intake_row <= intake_row_next;
           end
         end
       end
@@ -178,6 +177,7 @@ module clusterer (
   logic [7:0]       slot_busy;
   logic [7:0]       slot_claim;
   logic [7:0]       slot_release;
+  logic             slot_clk;
 
   logic             port_enable;
   logic             port_write;
@@ -185,6 +185,8 @@ module clusterer (
   logic [47:0]      port_write_data;
   logic [47:0]      port_read_data;
   logic [47:0]      read_data;
+  logic             read_issue;
+  logic             read_clk;
 
   logic             tag_valid_1;
   logic             tag_engine_1;
@@ -199,19 +201,16 @@ module clusterer (
 
   // writer
 
-  logic [7:0]  writer_row;
   logic [2:0]  writer_slot;
   logic [4:0]  writer_col;
-  logic        writer_index;
   logic [3:0]  writer_run;
-  logic [7:0]  writer_last;
   logic [13:0] writer_head;
   logic [7:0]  clamped_mvx;
   logic [4:0]  clamped_mvy;
   logic        writer_request;
   logic        writer_grant;
+  logic        writer_clk;
 
-  assign writer_last    = entry_last_row[writer_index];
   assign writer_slot    = writer_run[2:0];
   assign writer_head    = input_entry[input_read];
   assign writer_request = (input_count != 2'd0) && ((writer_col != 5'd0) || !slot_busy[writer_slot]);
@@ -235,22 +234,21 @@ module clusterer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_writer_gate (
+    .clk         (clk),
+    .enable      (writer_grant),
+    .scan_enable (scan_en),
+    .gated_clk   (writer_clk)
+  );
+
+  always_ff @(posedge writer_clk or negedge rst_n) begin
     if (!rst_n) begin
-      writer_row   <= 8'd0;
-      writer_col   <= 5'd0;
-      writer_index <= 1'b0;
-      writer_run   <= 4'd0;
-    end else if (writer_grant) begin
+      writer_col <= 5'd0;
+      writer_run <= 4'd0;
+    end else begin
       writer_col <= writer_col + 5'd1;
       if (writer_col == 5'd31) begin
         writer_run <= writer_run + 4'd1;
-        if (writer_row == writer_last) begin
-          writer_row   <= 8'd0;
-          writer_index <= !writer_index;
-        end else begin
-          writer_row <= writer_row + 8'd1;
-        end
       end
     end
   end
@@ -286,7 +284,7 @@ module clusterer (
   logic [7:0]        engine_row;
   logic [4:0]        engine_col;
   logic              engine_index;
-  logic [7:0]        engine_last;
+  logic [7:0]        engine_row_next;
   logic [2:0]        engine_slot;
   logic              engine_row_ready;
   logic [3:0]        rows_ahead;
@@ -297,10 +295,15 @@ module clusterer (
   logic [2:0]        issue_slot;
   logic [4:0]        issue_col;
   logic [3:0]        member_neighbour;
+  logic              engine_clk;
+  logic              position_clk;
 
   logic [8:0][12:0]  neighbour;
   logic [8:0]        neighbour_clk;
   logic [12:0]       arrival;
+  logic              arrival_valid;
+  logic              distance_clk;
+  logic              seed_clk;
   logic [12:0]       centre_operand;
   logic [7:0]        centre_horizontal;
   logic [4:0]        centre_vertical;
@@ -312,6 +315,8 @@ module clusterer (
 
   logic [3:0]        pick_index;
   logic [12:0]       member;
+  logic              member_clk;
+  logic              seed_vector_clk;
   logic [12:0]       member_held;
   logic [3:0]        member_held_index;
   logic              member_held_valid;
@@ -325,7 +330,11 @@ module clusterer (
   logic              class_in_seed;
   logic signed [1:0] class_col_offset;
   logic signed [1:0] class_row_offset;
+  logic              class_clk;
 
+  logic              seed_state;
+  logic              seed_sum_clk;
+  logic              centre_sum_clk;
   logic [3:0]        seed_count;
   logic [3:0]        centre_count;
   logic signed [9:0] seed_sum_x;
@@ -351,16 +360,21 @@ module clusterer (
   logic signed [11:0] product_x;
   logic signed [7:0]  product_y;
   logic signed [12:0] dot;
+  logic               difference_clk;
+  logic               product_clk;
+  logic               dot_clk;
 
   logic [12:0]       foreground;
   logic [12:0]       background;
   logic              decided;
+  logic              uniform;
+  logic              layer_clk;
   logic              engine_port;
   logic              engine_write;
 
-  assign engine_last     = entry_last_row[engine_index];
+  assign engine_row_next = engine_row + 8'd1;
   assign engine_slot     = engine_run[2:0];
-  assign engine_last_row = engine_row == engine_last;
+  assign engine_last_row = engine_row_next == entry_block_rows[engine_index];
   assign rows_ahead      = writer_run - engine_run;
   assign engine_row_ready = engine_last_row ? (rows_ahead >= 4'd1) : (rows_ahead >= 4'd2);
   assign centre          = neighbour[4];
@@ -390,42 +404,60 @@ module clusterer (
   assign engine_port     = (engine_state == ENGINE_READ) || engine_write;
   assign divide_start    = engine_state == ENGINE_START;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (engine_next_col),
+    .scan_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_run   <= 4'd0;
+      engine_row   <= 8'd0;
+      engine_col   <= FirstActive;
+      engine_index <= 1'b0;
+    end else if (engine_col == LastActive) begin
+      engine_col <= FirstActive;
+      engine_run <= engine_run + 4'd1;
+      if (engine_last_row) begin
+        engine_row   <= 8'd0;
+        engine_index <= !engine_index;
+      end else begin
+        engine_row <= engine_row_next;
+      end
+    end else begin
+      engine_col <= engine_col + 5'd1;
+    end
+  end
+
+  // The issue count returns to 0 with the last read, so a scan cycle leaves
+  // all three registers as they are and the gate may stay shut in it.
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      ((engine_state != ENGINE_SCAN) || engine_row_ready),
+    .scan_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_state     <= ENGINE_SCAN;
-      engine_run       <= 4'd0;
-      engine_row       <= 8'd0;
-      engine_col       <= FirstActive;
-      engine_index     <= 1'b0;
       issue_count      <= 4'd0;
       member_neighbour <= 4'd0;
     end else begin
-      if (engine_next_col) begin
-        if (engine_col == LastActive) begin
-          engine_col <= FirstActive;
-          engine_run <= engine_run + 4'd1;
-          if (engine_last_row) begin
-            engine_row   <= 8'd0;
-            engine_index <= !engine_index;
-          end else begin
-            engine_row <= engine_row + 8'd1;
-          end
-        end else begin
-          engine_col <= engine_col + 5'd1;
-        end
-      end
-
       case (engine_state)
         ENGINE_SCAN: begin
-          issue_count <= 4'd0;
           if (engine_row_ready && edge_map[engine_slot][engine_col]) begin
             engine_state <= ENGINE_READ;
           end
         end
         ENGINE_READ: begin
-          issue_count <= issue_count + 4'd1;
           if (issue_count == 4'd8) begin
+            issue_count  <= 4'd0;
             engine_state <= ENGINE_COLLECT;
+          end else begin
+            issue_count <= issue_count + 4'd1;
           end
         end
         ENGINE_COLLECT: begin
@@ -435,7 +467,7 @@ module clusterer (
         end
         ENGINE_SEED: begin
           member_neighbour <= 4'd0;
-          if (seed_distance == 8'd0) begin
+          if (uniform) begin
             engine_state <= ENGINE_WRITE;
           end else begin
             engine_state <= ENGINE_MEMBER;
@@ -487,7 +519,7 @@ module clusterer (
   for (genvar k = 0; k < 9; k++) begin : g_neighbour
     clock_gate u_neighbour_gate (
       .clk         (clk),
-      .enable      (tag_valid_2 && tag_engine_2 && (tag_neighbour_2 == 4'(k))),
+      .enable      (arrival_valid && (tag_neighbour_2 == 4'(k))),
       .scan_enable (scan_en),
       .gated_clk   (neighbour_clk[k])
     );
@@ -512,14 +544,21 @@ module clusterer (
 
   always_ff @(posedge clk) begin
     if (member_held_valid) begin
-      assert (!(tag_valid_2 && tag_engine_2))
+      assert (!arrival_valid)
         else $error("neighbour arrival while a member holds the centre distance");
     end
   end
 
   // seed: the lowest index with the largest distance to the centre, over two
   // stages of the distance
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_distance_gate (
+    .clk         (clk),
+    .enable      (arrival_valid || tag_seed_3 || tag_seed_4 || member_held_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (distance_clk)
+  );
+
+  always_ff @(posedge distance_clk or negedge rst_n) begin
     if (!rst_n) begin
       centre_horizontal  <= 8'd0;
       centre_vertical    <= 5'd0;
@@ -532,14 +571,21 @@ module clusterer (
       centre_horizontal  <= horizontal_distance(centre_operand[7:0], centre[7:0]);
       centre_vertical    <= vertical_distance(centre_operand[12:8], centre[12:8]);
       arrival_distance   <= centre_distance;
-      tag_seed_3         <= tag_valid_2 && tag_engine_2;
+      tag_seed_3         <= arrival_valid;
       tag_neighbour_3    <= tag_neighbour_2;
       tag_seed_4         <= tag_seed_3;
       tag_neighbour_4    <= tag_neighbour_3;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (tag_seed_4 && ((tag_neighbour_4 == 4'd4) || (arrival_distance > seed_distance))),
+    .scan_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_distance <= 8'd0;
       seed_index    <= 4'd4;
@@ -553,6 +599,8 @@ module clusterer (
       end
     end
   end
+
+  assign uniform = seed_distance == 8'd0;
 
   // The seed is taken through the member select in its own state, when no
   // member is read.
@@ -568,19 +616,37 @@ module clusterer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_member_gate (
+    .clk         (clk),
+    .enable      ((engine_state == ENGINE_MEMBER) || member_held_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (member_clk)
+  );
+
+  always_ff @(posedge member_clk or negedge rst_n) begin
     if (!rst_n) begin
       member_held       <= 13'd0;
       member_held_index <= 4'd0;
       member_held_valid <= 1'b0;
-      seed_held         <= 13'd0;
     end else begin
       member_held       <= member;
       member_held_index <= member_neighbour;
       member_held_valid <= engine_state == ENGINE_MEMBER;
-      if (engine_state == ENGINE_SEED) begin
-        seed_held <= member;
-      end
+    end
+  end
+
+  clock_gate u_seed_vector_gate (
+    .clk         (clk),
+    .enable      (seed_state),
+    .scan_enable (scan_en),
+    .gated_clk   (seed_vector_clk)
+  );
+
+  always_ff @(posedge seed_vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_held <= 13'd0;
+    end else if (seed_state) begin
+      seed_held <= member;
     end
   end
 
@@ -597,7 +663,14 @@ module clusterer (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_class_gate (
+    .clk         (clk),
+    .enable      (member_held_valid || class_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (class_clk)
+  );
+
+  always_ff @(posedge class_clk or negedge rst_n) begin
     if (!rst_n) begin
       class_vector     <= 13'd0;
       class_valid      <= 1'b0;
@@ -615,37 +688,56 @@ module clusterer (
     end
   end
 
-  // cluster sums
+  // cluster sums, cleared in the seed state
   assign class_in_seed = (class_seed_x + {3'd0, class_seed_y}) < centre_distance;
+  assign seed_state = engine_state == ENGINE_SEED;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_seed_sum_gate (
+    .clk         (clk),
+    .enable      (seed_state || (class_valid && class_in_seed)),
+    .scan_enable (scan_en),
+    .gated_clk   (seed_sum_clk)
+  );
+
+  always_ff @(posedge seed_sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      seed_count     <= 4'd0;
-      seed_sum_x     <= 10'sd0;
-      seed_sum_y     <= 8'sd0;
-      centre_sum_x   <= 10'sd0;
-      centre_sum_y   <= 8'sd0;
-      seed_col_sum   <= 4'sd0;
-      seed_row_sum   <= 4'sd0;
-    end else if (engine_state == ENGINE_SEED) begin
-      seed_count     <= 4'd0;
-      seed_sum_x     <= 10'sd0;
-      seed_sum_y     <= 8'sd0;
-      centre_sum_x   <= 10'sd0;
-      centre_sum_y   <= 8'sd0;
-      seed_col_sum   <= 4'sd0;
-      seed_row_sum   <= 4'sd0;
-    end else if (class_valid) begin
-      if (class_in_seed) begin
-        seed_count   <= seed_count + 4'd1;
-        seed_sum_x   <= seed_sum_x + 10'(signed'(class_vector[7:0]));
-        seed_sum_y   <= seed_sum_y + 8'(signed'(class_vector[12:8]));
-        seed_col_sum <= seed_col_sum + 4'(class_col_offset);
-        seed_row_sum <= seed_row_sum + 4'(class_row_offset);
-      end else begin
-        centre_sum_x   <= centre_sum_x + 10'(signed'(class_vector[7:0]));
-        centre_sum_y   <= centre_sum_y + 8'(signed'(class_vector[12:8]));
-      end
+      seed_count   <= 4'd0;
+      seed_sum_x   <= 10'sd0;
+      seed_sum_y   <= 8'sd0;
+      seed_col_sum <= 4'sd0;
+      seed_row_sum <= 4'sd0;
+    end else if (seed_state) begin
+      seed_count   <= 4'd0;
+      seed_sum_x   <= 10'sd0;
+      seed_sum_y   <= 8'sd0;
+      seed_col_sum <= 4'sd0;
+      seed_row_sum <= 4'sd0;
+    end else if (class_valid && class_in_seed) begin
+      seed_count   <= seed_count + 4'd1;
+      seed_sum_x   <= seed_sum_x + 10'(signed'(class_vector[7:0]));
+      seed_sum_y   <= seed_sum_y + 8'(signed'(class_vector[12:8]));
+      seed_col_sum <= seed_col_sum + 4'(class_col_offset);
+      seed_row_sum <= seed_row_sum + 4'(class_row_offset);
+    end
+  end
+
+  clock_gate u_centre_sum_gate (
+    .clk         (clk),
+    .enable      (seed_state || (class_valid && !class_in_seed)),
+    .scan_enable (scan_en),
+    .gated_clk   (centre_sum_clk)
+  );
+
+  always_ff @(posedge centre_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centre_sum_x <= 10'sd0;
+      centre_sum_y <= 8'sd0;
+    end else if (seed_state) begin
+      centre_sum_x <= 10'sd0;
+      centre_sum_y <= 8'sd0;
+    end else if (class_valid && !class_in_seed) begin
+      centre_sum_x <= centre_sum_x + 10'(signed'(class_vector[7:0]));
+      centre_sum_y <= centre_sum_y + 8'(signed'(class_vector[12:8]));
     end
   end
 
@@ -660,6 +752,7 @@ module clusterer (
   cluster_divider u_divide (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .start            (divide_start),
     .numerator_centre ({centre_numerator_y, centre_numerator_x}),
     .numerator_seed   ({seed_numerator_y, seed_numerator_x}),
@@ -673,7 +766,14 @@ module clusterer (
   // The column offsets of all nine neighbours add up to zero, so the centre's
   // sum is minus the seed's and Px = 9 * (seed column sum), Py alike. The dot
   // product is therefore formed from the seed's sums alone, which keeps its sign.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (engine_state == ENGINE_DIFFERENCE),
+    .scan_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk or negedge rst_n) begin
     if (!rst_n) begin
       mean_difference_x <= 9'sd0;
       mean_difference_y <= 6'sd0;
@@ -683,29 +783,52 @@ module clusterer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (engine_state == ENGINE_PRODUCT),
+    .scan_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_x <= 12'sd0;
       product_y <= 8'sd0;
-      dot       <= 13'sd0;
-    end else begin
-      if (engine_state == ENGINE_PRODUCT) begin
-        product_x <= 12'(seed_col_sum) * 12'(mean_difference_x);
-        product_y <= 8'(seed_row_sum) * 8'(mean_difference_y);
-      end
-      if (engine_state == ENGINE_DOT) begin
-        dot <= 13'(product_x) + 13'(product_y);
-      end
+    end else if (engine_state == ENGINE_PRODUCT) begin
+      product_x <= 12'(seed_col_sum) * 12'(mean_difference_x);
+      product_y <= 8'(seed_row_sum) * 8'(mean_difference_y);
+    end
+  end
+
+  clock_gate u_dot_gate (
+    .clk         (clk),
+    .enable      (engine_state == ENGINE_DOT),
+    .scan_enable (scan_en),
+    .gated_clk   (dot_clk)
+  );
+
+  always_ff @(posedge dot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dot <= 13'sd0;
+    end else if (engine_state == ENGINE_DOT) begin
+      dot <= 13'(product_x) + 13'(product_y);
     end
   end
 
   // a layer that moves toward the other covers it
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_layer_gate (
+    .clk         (clk),
+    .enable      ((seed_state && uniform) || (engine_state == ENGINE_DECIDE)),
+    .scan_enable (scan_en),
+    .gated_clk   (layer_clk)
+  );
+
+  always_ff @(posedge layer_clk or negedge rst_n) begin
     if (!rst_n) begin
       foreground <= 13'd0;
       background <= 13'd0;
       decided    <= 1'b0;
-    end else if ((engine_state == ENGINE_SEED) && (seed_distance == 8'd0)) begin
+    end else if (seed_state && uniform) begin
       foreground <= centre;
       background <= centre;
       decided    <= 1'b0;
@@ -726,11 +849,12 @@ module clusterer (
   emit_state_t emit_state;
   logic [3:0]  emit_run;
   logic [7:0]  emit_row;
+  logic [7:0]  emit_row_next;
   logic [4:0]  emit_col;
   logic        emit_index;
   logic [7:0]  emit_rows;
-  logic [7:0]  emit_last_index;
   logic [2:0]  emit_slot;
+  logic        emit_scan_clk;
   logic        emit_edge;
   logic [2:0]  look_slot;
   logic [4:0]  look_col;
@@ -752,14 +876,17 @@ module clusterer (
   logic        seam_allowed;
   logic        seam_edge_of_row;
   logic        seam_clk;
+  logic        strip_end_clk;
   logic        desc_held;
   logic        desc_transfer;
+  logic        block_desc_clk;
+  logic        row_desc_clk;
 
   assign emit_rows      = entry_block_rows[emit_index];
-  assign emit_last_index = entry_last_row[emit_index];
+  assign emit_row_next  = emit_row + 8'd1;
   assign emit_slot      = emit_run[2:0];
   assign above_slot     = emit_slot - 3'd1;
-  assign emit_last_row  = emit_row == emit_last_index;
+  assign emit_last_row  = emit_row_next == emit_rows;
   assign rows_clustered = engine_run - emit_run;
   assign emit_row_ready = rows_clustered != 4'd0;
   assign emit_request   = (emit_state == EMIT_SCAN) && emit_block_ready && emit_edge && !desc_held;
@@ -805,17 +932,6 @@ module clusterer (
     end
   end
 
-  // flag of the block left behind, for the left flag and the seam
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      left_edge <= 1'b0;
-    end else if (emit_row_end) begin
-      left_edge <= 1'b0;
-    end else if (emit_next_col) begin
-      left_edge <= emit_arrival;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if ((emit_state == EMIT_SCAN) && emit_block_ready) begin
       assert (emit_edge == edge_map[emit_slot][emit_col])
@@ -830,26 +946,6 @@ module clusterer (
         else $error("block 27 flag of the emitter differs from the edge map");
       assert ((emit_rows != 8'd0) && (emit_rows <= 8'd135))
         else $error("strip has more block rows than the seam flags hold");
-    end
-  end
-
-  // registered last rows at each use
-  always_ff @(posedge clk) begin
-    if (input_accept) begin
-      assert (intake_last == entry_block_rows[intake_index] - 8'd1)
-        else $error("last row of the intake strip is not up to date");
-    end
-    if (writer_grant) begin
-      assert (writer_last == entry_block_rows[writer_index] - 8'd1)
-        else $error("last row of the writer strip is not up to date");
-    end
-    if (engine_next_col) begin
-      assert (engine_last == entry_block_rows[engine_index] - 8'd1)
-        else $error("last row of the engine strip is not up to date");
-    end
-    if (emit_row_end) begin
-      assert (emit_last_index == entry_block_rows[emit_index] - 8'd1)
-        else $error("last row of the emitter strip is not up to date");
     end
   end
 
@@ -881,17 +977,53 @@ module clusterer (
     end
   end
 
-  assign seam_allowed = strip_seen && (entry_strip_x[emit_index] != 11'd0) && (emit_row < previous_rows) && seam_edge_of_row;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  // emitter row, moved by the row end like the seam flags
+  always_ff @(posedge seam_clk or negedge rst_n) begin
     if (!rst_n) begin
-      emit_state    <= EMIT_SCAN;
-      emit_run      <= 4'd0;
-      emit_row      <= 8'd0;
-      emit_col      <= FirstActive;
-      emit_index    <= 1'b0;
+      emit_run   <= 4'd0;
+      emit_row   <= 8'd0;
+      emit_index <= 1'b0;
+    end else begin
+      emit_run <= emit_run + 4'd1;
+      if (emit_last_row) begin
+        emit_row   <= 8'd0;
+        emit_index <= !emit_index;
+      end else begin
+        emit_row <= emit_row_next;
+      end
+    end
+  end
+
+  clock_gate u_strip_end_gate (
+    .clk         (clk),
+    .enable      (emit_row_end && emit_last_row),
+    .scan_enable (scan_en),
+    .gated_clk   (strip_end_clk)
+  );
+
+  always_ff @(posedge strip_end_clk or negedge rst_n) begin
+    if (!rst_n) begin
       previous_rows <= 8'd0;
       strip_seen    <= 1'b0;
+    end else begin
+      previous_rows <= emit_rows;
+      strip_seen    <= 1'b1;
+    end
+  end
+
+  assign seam_allowed = strip_seen && (entry_strip_x[emit_index] != 11'd0) && (emit_row < previous_rows) && seam_edge_of_row;
+
+  clock_gate u_emit_scan_gate (
+    .clk         (clk),
+    .enable      (emit_grant || emit_next_col || emit_row_end),
+    .scan_enable (scan_en),
+    .gated_clk   (emit_scan_clk)
+  );
+
+  always_ff @(posedge emit_scan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_state <= EMIT_SCAN;
+      emit_col   <= FirstActive;
     end else begin
       case (emit_state)
         EMIT_SCAN: begin
@@ -913,23 +1045,25 @@ module clusterer (
         end
         EMIT_ROW_END: begin
           if (emit_row_end) begin
-            emit_state          <= EMIT_SCAN;
-            emit_col            <= FirstActive;
-            emit_run            <= emit_run + 4'd1;
-            if (emit_last_row) begin
-              emit_row      <= 8'd0;
-              emit_index    <= !emit_index;
-              previous_rows <= emit_rows;
-              strip_seen    <= 1'b1;
-            end else begin
-              emit_row <= emit_row + 8'd1;
-            end
+            emit_state <= EMIT_SCAN;
+            emit_col   <= FirstActive;
           end
         end
         default: begin
           emit_state <= EMIT_SCAN;
         end
       endcase
+    end
+  end
+
+  // flag of the block left behind, for the left flag and the seam
+  always_ff @(posedge emit_scan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_edge <= 1'b0;
+    end else if (emit_row_end) begin
+      left_edge <= 1'b0;
+    end else if (emit_next_col) begin
+      left_edge <= emit_arrival;
     end
   end
 
@@ -948,7 +1082,14 @@ module clusterer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (writer_grant || emit_row_end),
+    .scan_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_busy <= '0;
     end else begin
@@ -963,43 +1104,63 @@ module clusterer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_held        <= 1'b0;
-      desc_row_end     <= 1'b0;
-      desc_row         <= 8'd0;
-      desc_col         <= 5'd0;
-      desc_fg_mvx      <= 8'd0;
-      desc_fg_mvy      <= 5'd0;
-      desc_bg_mvx      <= 8'd0;
-      desc_bg_mvy      <= 5'd0;
-      desc_strip_end   <= 1'b0;
-      desc_strip_index <= 1'b0;
-      desc_decided     <= 1'b0;
-      desc_left_edge   <= 1'b0;
-      desc_above_edge  <= 1'b0;
-      desc_seam        <= 1'b0;
-    end else if (emit_arrival) begin
-      desc_held        <= 1'b1;
-      desc_row_end     <= 1'b0;
-      desc_row         <= emit_row;
-      desc_col         <= emit_col;
-      desc_fg_mvx      <= read_data[FgLsb +: 8];
-      desc_fg_mvy      <= read_data[FgLsb + 8 +: 5];
-      desc_bg_mvx      <= read_data[BgLsb +: 8];
-      desc_bg_mvy      <= read_data[BgLsb + 8 +: 5];
-      desc_strip_end   <= 1'b0;
-      desc_strip_index <= emit_index;
-      desc_decided     <= read_data[DecidedBit];
-      desc_left_edge   <= left_edge;
-      desc_above_edge  <= (emit_row != 8'd0) && above_edge;
-      desc_seam        <= (emit_col == FirstActive) && seam_allowed;
-    end else if (emit_row_end) begin
-      desc_held        <= 1'b1;
-      desc_row_end     <= 1'b1;
-      desc_row         <= emit_row;
-      desc_strip_end   <= emit_last_row;
-      desc_strip_index <= emit_index;
+      desc_held <= 1'b0;
+    end else if (emit_arrival || emit_row_end) begin
+      desc_held <= 1'b1;
     end else if (desc_transfer) begin
       desc_held <= 1'b0;
+    end
+  end
+
+  clock_gate u_block_desc_gate (
+    .clk         (clk),
+    .enable      (emit_arrival),
+    .scan_enable (scan_en),
+    .gated_clk   (block_desc_clk)
+  );
+
+  always_ff @(posedge block_desc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_col        <= 5'd0;
+      desc_fg_mvx     <= 8'd0;
+      desc_fg_mvy     <= 5'd0;
+      desc_bg_mvx     <= 8'd0;
+      desc_bg_mvy     <= 5'd0;
+      desc_decided    <= 1'b0;
+      desc_left_edge  <= 1'b0;
+      desc_above_edge <= 1'b0;
+      desc_seam       <= 1'b0;
+    end else if (emit_arrival) begin
+      desc_col        <= emit_col;
+      desc_fg_mvx     <= read_data[FgLsb +: 8];
+      desc_fg_mvy     <= read_data[FgLsb + 8 +: 5];
+      desc_bg_mvx     <= read_data[BgLsb +: 8];
+      desc_bg_mvy     <= read_data[BgLsb + 8 +: 5];
+      desc_decided    <= read_data[DecidedBit];
+      desc_left_edge  <= left_edge;
+      desc_above_edge <= (emit_row != 8'd0) && above_edge;
+      desc_seam       <= (emit_col == FirstActive) && seam_allowed;
+    end
+  end
+
+  clock_gate u_row_desc_gate (
+    .clk         (clk),
+    .enable      (emit_arrival || emit_row_end),
+    .scan_enable (scan_en),
+    .gated_clk   (row_desc_clk)
+  );
+
+  always_ff @(posedge row_desc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_row_end     <= 1'b0;
+      desc_row         <= 8'd0;
+      desc_strip_end   <= 1'b0;
+      desc_strip_index <= 1'b0;
+    end else begin
+      desc_row_end     <= !emit_arrival;
+      desc_row         <= emit_row;
+      desc_strip_end   <= !emit_arrival && emit_last_row;
+      desc_strip_index <= emit_index;
     end
   end
 
@@ -1045,8 +1206,19 @@ module clusterer (
     .read_data  (port_read_data)
   );
 
+  // read pipeline, clocked from a read's issue until its tags have drained
+  assign read_issue    = (engine_state == ENGINE_READ) || emit_grant;
+  assign arrival_valid = tag_valid_2 && tag_engine_2;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issue || tag_valid_1 || tag_valid_2),
+    .scan_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // read data is captured beside the macro with no logic in front
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 48'd0;
     end else begin
@@ -1054,7 +1226,7 @@ module clusterer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid_1     <= 1'b0;
       tag_engine_1    <= 1'b0;
@@ -1063,7 +1235,7 @@ module clusterer (
       tag_engine_2    <= 1'b0;
       tag_neighbour_2 <= 4'd0;
     end else begin
-      tag_valid_1     <= (engine_state == ENGINE_READ) || emit_grant;
+      tag_valid_1     <= read_issue;
       tag_engine_1    <= engine_state == ENGINE_READ;
       tag_neighbour_1 <= issue_neighbour;
       tag_valid_2     <= tag_valid_1;
