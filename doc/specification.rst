@@ -327,9 +327,10 @@ state    the layer switches when
 
 Stage 1 registers the difference ``d = SAD0 - SAD1``. The assigner keeps one
 copy of the penalty, the hysteresis and the strip's horizontal origin,
-loaded every cycle from the strip entry that stage 1 will hold next, and the
-two bounds are summed from that copy a cycle ahead of their use, so the
-strip select and the adders lie in different cycles and each stage sees the
+loaded with each block's first pair from the strip entry of that block
+(see Clock gating in the assigner, the occlusion unit and the register
+port), and the two bounds are summed from that copy a cycle ahead of their
+use, so the strip select and the adders lie in different cycles and each stage sees the
 values of the strip that its pixel belongs to. Stage 2 registers the four
 switch decisions: ``d > PENALTY + HYSTERESIS`` and ``d > HYSTERESIS -
 PENALTY`` for the states with ``F = 0``, and, since the ones' complement
@@ -747,6 +748,266 @@ unit's 43 clock gates and three flip-flops: ``desc_held``, which answers
 ``desc_ready`` in the same cycle, and the look-ahead flags ``emit_edge`` and
 ``above_edge``, which the emitter reloads in every cycle while a row may
 still be filling.
+
+Clock gating in the assigner, the occlusion unit and the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the assigner's three pipeline stages were clocked in every
+cycle with ``advance`` high, also when they held no pixel, and the strip
+copy, the strip completion markers, most of the occlusion unit's control,
+the register port's read data and the holding register of the register copy
+were clocked in every cycle of their clock, holding through a multiplexer
+where they held at all. Each of these groups now sits behind a clock gate
+(``clock_gate``) that opens only in the cycles in which the group loads. A
+register that held through a multiplexer now holds by its gate, and the
+multiplexer is removed. Every output, every depth-order map access and every
+cycle of the processing order are those of release 1.1.
+
+The assigner takes a SAD pair (``take``) in a cycle in which ``sad_valid``
+and ``advance`` are high. Stage 1 holds the pair's difference and its block
+and pixel, stage 2 the four switch decisions and the frame position, stage 3
+the four next states, and ``loop_register`` the state of the last pixel. A
+stage's data are read only in a cycle in which its valid bit is high:
+stage 1 and 2 data by the load of the next stage, which happens only with
+``advance`` and that valid bit, and stage 3 data by the loop and the east
+queue, which take them only with ``loop_valid`` (``advance`` and
+``valid_3``). A stage therefore loads its data only with ``advance`` and the
+valid bit of the stage before it.
+
+================================== ===============================================
+assigner registers                 gate opens (the group loads) when
+================================== ===============================================
+``take_entry``, ``take_pixel``,    a pair is taken (``take``)
+``difference_1``, ``entry_1``,
+``pixel_1``
+``row_1``, ``col_1``,              the first pair of a block is taken (``take``
+``strip_both``, ``strip_gap``,     with ``take_pixel`` 0)
+``strip_origin``
+``switch_2``, ``x_2``,             ``advance`` and ``valid_1``
+``entry_2``, ``pixel_2``
+``y_2``                            ``advance`` and ``valid_1``, with ``pixel_1``
+                                   in pixel column 0
+``next_3``, ``column0_3``,         ``advance`` and ``valid_2``
+``first_column_3``, ``x_3``,
+``entry_3``, ``pixel_3``
+``y_3``                            ``advance`` and ``valid_2``, with ``pixel_2``
+                                   in pixel column 0
+``valid_1``, ``valid_2``,          ``advance``, and ``sad_valid`` or one of the
+``valid_3``                        three valid bits is high
+``loop_register``                  ``loop_valid``, as in release 1.1
+``marker`` entry 0 and entry 1     a strip end is pushed into that entry
+``blocks_pushed``                  a block descriptor is taken
+``records_sent``                   ``record_sent`` (a record left one cycle
+                                   before)
+================================== ===============================================
+
+The strip copy (``strip_both``, ``strip_gap``, ``strip_origin``) was loaded
+in every cycle from the strip entry of the pixel that stage 1 would hold
+next. It is now loaded, together with ``row_1`` and ``col_1``, only when the
+first pair of a block enters stage 1, from that block's strip entry. Every
+pair of a block belongs to one strip, one block row and one block column,
+and the matcher returns exactly 64 pairs for each block in pixel order, so
+the pair with ``take_pixel`` 0 is always a block's first. Stage 2 reads these
+registers at the edge at which it takes a pixel from stage 1. The next
+block's first pair enters stage 1 at that same edge or later, so stage 2
+always reads the values of its own pixel's block. The values of a strip
+entry cannot change while a pixel of that strip is in the assigner, because
+the strip queue frees an entry only after the strip's last record has been
+transferred at the east port, and a register written in mid-strip enters
+only the next strip's copy. ``strip_1`` and the strip selection in front of
+the copy are no longer needed and are removed.
+
+The frame line of a pixel changes only from one pixel row of a block to the
+next, so ``y_2`` and ``y_3`` load only with a pixel in column 0 and keep the
+line for columns 1 to 7 of that row.
+
+Each marker entry keeps the block count at a strip end (4 bits). The six low
+bits of the record count that it stands for are always zero, so they are
+appended in the compare with ``records_sent`` instead of being stored.
+
+East queue
+^^^^^^^^^^
+
+In release 1.1 every record went through the ring. A record that went
+straight into an empty head was also written into the ring, and its slot was
+taken back in the same edge. Such a record is no longer written into the
+ring, and neither ring pointer moves for it. The ring's fill level, and with
+it ``count``, ``out_valid`` and the head, are the same in every cycle as in
+release 1.1. A slot's gate opens when a record is pushed while the ring is
+not empty, or while the head is full and is not being taken (``out_ready``
+low), and the write pointer is at that slot. The read pointer moves when the
+head takes a record from the ring. With ``out_ready`` high and the ring
+empty, which is the state of a stream without stalls, the ring is not
+clocked.
+
+Whether a push is written into the ring now depends on ``out_ready``. As for
+the head's gate, the enable is formed for both values of ``out_ready``, which
+only selects between them, so ``out_ready`` reaches the three slot gates and
+the write pointer through one selection. The routed slack of ``out_ready``
+into the head's gate was 0.904 ns at the slow corner (run 035). The paths
+from ``out_ready`` into the slot gates' enables and the write pointer must
+keep at least 0.3 ns of setup slack at the slow corner after routing.
+Otherwise the ring returns to the structure of release 1.1, in which every
+push is written and ``out_ready`` reaches only the head, ``out_valid`` and
+the read pointer. In the trial layout of this change the worst of these
+paths, into the gate of slot 2, keeps 0.79 ns, the write pointer 0.90 ns and
+the head's gate 1.04 ns.
+
+Occlusion unit
+^^^^^^^^^^^^^^
+
+======================================== =======================================
+occlusion unit registers                 gate opens when
+======================================== =======================================
+``last_valid``, ``last_row``,            a block descriptor is taken
+``last_col``, ``write_pointer``          (``desc_push``)
+``bottom_address``, ``seam_address``,    a block leaves the loop
+``done_pointer``                         (``block_done``)
+``fetch_state``, ``fetch_pointer``,      ``fetch_state`` is not ``FETCH_IDLE``,
+``wait_count``                           or a fetch starts
+``context_ready``                        ``desc_push``, or ``fetch_state`` is
+                                         ``FETCH_DONE``
+``tag_valid_1``, ``tag_seam_1``,         a map read is issued (``fetch_read``),
+``tag_entry_1``, ``tag_valid_2``,        or ``tag_valid_1`` or ``tag_valid_2``
+``tag_seam_2``, ``tag_entry_2``          is high
+``read_data``                            ``tag_valid_1``
+======================================== =======================================
+
+``read_data`` loads only in the cycle after a map read, in which the macro
+drives the read data, and is read only in the next cycle, when
+``tag_valid_2`` loads a context's fetched states. It stays a capture
+register beside the macro with no logic in front of its data input.
+
+A context's ``context_ready`` flag is set when the fetch state machine is in
+``FETCH_DONE`` for that context and is cleared only when a new block
+descriptor is written into the context (``desc_push`` with ``write_pointer``
+at it). A context is consumed by ``block_done``, which moves ``done_pointer``
+and changes no flag, so the two events of the gate are the flag's only
+events.
+
+The fetch state machine runs ``FETCH_IDLE`` to ``FETCH_ABOVE``,
+``FETCH_SEAM`` or ``FETCH_DONE`` when a fetch starts, ``FETCH_ABOVE`` to
+``FETCH_SEAM`` or ``FETCH_WAIT``, ``FETCH_SEAM`` to ``FETCH_WAIT``,
+``FETCH_WAIT`` to ``FETCH_DONE`` after two cycles, and ``FETCH_DONE`` to
+``FETCH_IDLE``. ``FETCH_IDLE`` is entered only from ``FETCH_DONE``, from
+reset, and from the three unused state codes, which can be reached only by
+scan. ``wait_count`` is cleared on each of these entries instead of in every
+cycle of ``FETCH_IDLE``, so it is zero whenever ``FETCH_WAIT`` is entered and
+the machine changes nothing while its gate is shut. ``block_room``,
+``bottom_pending`` and ``seam_pending`` stay on the free clock.
+
+The depth-order map is enabled only for the writes of a finished block and
+for the reads of the entry above and of the seam entry that a block uses, as
+in release 1.1 (see Depth-order map), so its chip select is unchanged.
+
+Register port and strip queue
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+======================================== =======================================
+registers                                gate opens when
+======================================== =======================================
+``cfg_rdata``                            an access starts (``access_start``)
+copy holding register                    the holding register may load, and the
+(``u_copy_sender.held_data``)            register file was written or reset
+                                         since its last load
+``quiet_count`` of each sender           the quiet period is not over
+``settle_count`` of each receiver        the synchronizer has not yet settled
+``write_pointer`` of the strip queue     a copy arrives (``copy_valid``)
+``linebuf_pointer``                      the line buffer takes a strip
+``cluster_pointer``                      the clusterer takes a strip
+``free_pointer``                         an entry is freed
+``strips_completed``                     ``strip_done``
+======================================== =======================================
+
+The copy's holding register loaded in every ``cfg_clk`` cycle between
+handshakes. It now loads only while a flag (``held_current``) is low. The
+flag is cleared by a configuration reset and at the end of every cycle in
+which the register file is written (``write_enable``), and it is set by each
+load of the holding register that does not coincide with a write. The register file changes only
+at those two events, so at the cycle in which a request is seen the holding
+register holds the same values as in release 1.1. A write that coincides
+with a load leaves the flag low, and the next permitted cycle loads the new
+values. The quiet period after a configuration reset and the rule that no
+request is answered before the first load are unchanged. The status
+sender's holding register (``has_copy`` and ``strips_completed``, read as
+``STATUS``) loads as before. Its count changes with ``strip_done`` in the
+core, which the register port does not receive, so it has no event to
+reload on.
+
+Cycle timing
+^^^^^^^^^^^^
+
+No gate adds a cycle. A gated register loads at the same edge as in release
+1.1 whenever its value is used, and every enable is formed in the cycle
+before that edge from registers (``advance``, the valid bits,
+``take_pixel``, ``pixel_1``, ``pixel_2``, the fetch state, the tags) or from
+the handshakes that already drove the registers' multiplexers. With
+``advance`` high the assigner takes one pair and emits one record in every
+cycle, and a stall still holds every stage, because every stage gate
+includes ``advance``.
+
+The depth-order loop is ``loop_register``, the selection of one of the four
+``next_3`` results by it, and the selection of ``column0_3`` in pixel column
+0. ``loop_register`` keeps its own gate, opened by ``loop_valid`` as in
+release 1.1. ``next_3``, ``column0_3`` and ``first_column_3`` move to the
+stage 3 gate, which shapes only their clock. No gate enable, selection or
+other logic is added between the output of ``loop_register`` and its input,
+so the loop keeps one cycle and needs no timing exception. The occlusion
+unit's loop results (front history, left and bottom states) keep their gates
+as in release 1.1.
+
+Scan and test mode
+^^^^^^^^^^^^^^^^^^
+
+Every new gate is a ``clock_gate`` with its test enable on ``scan_en``, so
+during scan shift every register of this section is clocked in every cycle
+and its chain shifts through it, whatever the functional enable. In capture,
+with ``scan_en`` low, each gate follows its enable, and a register whose
+gate is shut keeps its shifted value. ``test_mode`` reaches none of the gates
+and bypasses only the reset synchronizers. After scan the registers hold
+shifted values, including ``held_current``, so a core and a configuration
+reset must be applied before functional operation, as for every other
+register.
+
+Resets and idle
+^^^^^^^^^^^^^^^
+
+Every gated register keeps its asynchronous reset. A core reset clears the
+valid bits, ``advance``, ``take_pixel``, the pointers and the tags, so every
+gate of the assigner and the occlusion unit is shut until the first pair or
+descriptor arrives. The first pair after a reset has ``take_pixel`` 0 and
+loads the strip copy of its block. A configuration reset clears
+``held_current`` with the register file, so the first load after the quiet
+period takes the reset values. The holding register itself has no reset, as
+before.
+
+With an idle stream (clock running, no vectors, no luma, ``out_ready``
+high) no pair, descriptor, map access, strip event or register access
+occurs, and every gate of this section is shut. The registers still clocked
+in these units are ``advance``, ``record_sent``, ``strip_done``, the marker
+count and pointers, the east queue's ``out_valid`` and ring pointers,
+``block_room``, the two pending flags, the strip queue's ``request_pending``
+and ``done_count``, ``has_copy``, ``status_live``, and the handshake
+controllers and synchronizers of the register port, whose status handshake
+runs continuously by design.
+
+Power
+^^^^^
+
+On the alternating-layer workload of the sign-off, the trial layout of this
+change draws 57.41 mW against 59.09 mW for release 1.1 (run 035). The
+flip-flops and clock gates of these units draw the power below, and the
+clock buffers draw 0.51 mW less, since fewer clock sinks toggle.
+
+================== ============ ============
+unit               release 1.1  this change
+================== ============ ============
+assigner           1.071 mW     0.606 mW
+east queue         0.420 mW     0.242 mW
+occlusion unit     0.448 mW     0.155 mW
+register port      0.291 mW     0.133 mW
+strip queue        0.090 mW     0.029 mW
+================== ============ ============
 
 Memories
 --------

@@ -52,19 +52,31 @@ module assigner #(
   localparam int CostWidth = 14;
 
   logic pipeline_clk;
+  logic take_clk;
+  logic block_clk;
   logic loop_clk;
   logic take;
+  logic block_start;
+  logic pipeline_busy;
   logic [1:0] take_entry;
   logic [5:0] take_pixel;
   logic [1:0] take_entry_next;
 
-  assign take = sad_valid && advance;
+  assign take        = sad_valid && advance;
+  assign block_start = take && (take_pixel == 6'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .scan_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       take_entry <= 2'd0;
       take_pixel <= 6'd0;
-    end else if (take) begin
+    end else begin
       take_pixel <= take_pixel + 6'd1;
       if (take_pixel == 6'd63) begin
         take_entry <= take_entry + 2'd1;
@@ -80,75 +92,91 @@ module assigner #(
     end
   end
 
-  // every stage moves with advance, so a stall holds the whole pipeline
+  // The valid bits move with advance, so a stall holds the whole pipeline.
+  // Each stage's data load only with a valid pixel from the stage before.
+  logic valid_1;
+  logic valid_2;
+  logic valid_3;
+
+  assign pipeline_busy = advance && (sad_valid || valid_1 || valid_2 || valid_3);
+
   clock_gate u_pipeline_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (pipeline_busy),
     .scan_enable (scan_en),
     .gated_clk   (pipeline_clk)
   );
 
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+    end else begin
+      valid_1 <= sad_valid;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+    end
+  end
+
   // stage 1: the SAD pair
-  logic                valid_1;
   logic signed [SadWidth:0] difference_1;
   logic [1:0]          entry_1;
   logic [5:0]          pixel_1;
   logic [7:0]          row_1;
   logic [4:0]          col_1;
-  logic                strip_1;
 
   // the block's position is looked up as its pair is taken
   assign address_index = take_entry;
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_1      <= 1'b0;
       difference_1 <= '0;
       entry_1      <= 2'd0;
       pixel_1      <= 6'd0;
-      row_1        <= 8'd0;
-      col_1        <= 5'd0;
-      strip_1      <= 1'b0;
     end else begin
-      valid_1      <= sad_valid;
       difference_1 <= (SadWidth + 1)'(sad0) - (SadWidth + 1)'(sad1);
       entry_1      <= take_entry;
       pixel_1      <= take_pixel;
-      row_1        <= address_row;
-      col_1        <= address_col;
-      strip_1      <= address_strip;
     end
   end
 
   // stage 2: switch tests, strip bounds and the frame position
-  logic                        valid_2;
   logic [3:0]                  switch_2;
   logic [10:0]                 x_2;
   logic [10:0]                 y_2;
   logic [1:0]                  entry_2;
   logic [5:0]                  pixel_2;
-  logic                        strip_next;
   logic signed [CostWidth-1:0] strip_both;
   logic signed [CostWidth-1:0] strip_gap;
   logic [10:0]                 strip_origin;
   logic signed [CostWidth-1:0] difference;
   logic signed [CostWidth-1:0] reverse;
 
-  // The sums that depend on the strip alone are registered for the strip that
-  // stage 1 holds in the next cycle, because the strip select and an adder do
-  // not fit in front of the stage 2 compare. A strip's copy is taken long
-  // before its first pixel gets here.
-  assign strip_next = advance ? address_strip : strip_1;
+  // The sums that depend on the strip alone are registered with the block's
+  // first pair, because the strip select and an adder do not fit in front of
+  // the stage 2 compare. They and the block's position hold for the rest of
+  // the block, whose strip entry cannot change before its last record leaves.
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_start),
+    .scan_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
+      row_1        <= 8'd0;
+      col_1        <= 5'd0;
       strip_both   <= '0;
       strip_gap    <= '0;
       strip_origin <= 11'd0;
     end else begin
-      strip_both   <= CostWidth'(entry_penalty[strip_next]) + CostWidth'(entry_hysteresis[strip_next]);
-      strip_gap    <= CostWidth'(entry_hysteresis[strip_next]) - CostWidth'(entry_penalty[strip_next]);
-      strip_origin <= entry_strip_x[strip_next] - 11'd32;
+      row_1        <= address_row;
+      col_1        <= address_col;
+      strip_both   <= CostWidth'(entry_penalty[address_strip]) + CostWidth'(entry_hysteresis[address_strip]);
+      strip_gap    <= CostWidth'(entry_hysteresis[address_strip]) - CostWidth'(entry_penalty[address_strip]);
+      strip_origin <= entry_strip_x[address_strip] - 11'd32;
     end
   end
 
@@ -159,29 +187,50 @@ module assigner #(
   assign difference = CostWidth'(difference_1);
   assign reverse    = ~difference;
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  logic stage_2_clk;
+  logic line_2_clk;
+
+  clock_gate u_stage_2_gate (
+    .clk         (clk),
+    .enable      (advance && valid_1),
+    .scan_enable (scan_en),
+    .gated_clk   (stage_2_clk)
+  );
+
+  // the frame line changes only at pixel column 0
+  clock_gate u_line_2_gate (
+    .clk         (clk),
+    .enable      (advance && valid_1 && (pixel_1[2:0] == 3'd0)),
+    .scan_enable (scan_en),
+    .gated_clk   (line_2_clk)
+  );
+
+  always_ff @(posedge stage_2_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_2  <= 1'b0;
       switch_2 <= 4'd0;
       x_2      <= 11'd0;
-      y_2      <= 11'd0;
       entry_2  <= 2'd0;
       pixel_2  <= 6'd0;
     end else begin
-      valid_2     <= valid_1;
       switch_2[0] <= difference > strip_both;
       switch_2[1] <= difference > strip_gap;
       switch_2[2] <= reverse >= strip_gap;
       switch_2[3] <= reverse >= strip_both;
       x_2         <= strip_origin + {3'd0, col_1, pixel_1[2:0]};
-      y_2         <= {row_1, pixel_1[5:3]};
       entry_2     <= entry_1;
       pixel_2     <= pixel_1;
     end
   end
 
+  always_ff @(posedge line_2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_2 <= 11'd0;
+    end else begin
+      y_2 <= {row_1, pixel_1[5:3]};
+    end
+  end
+
   // stage 3: the next state for each of the four states (L, F)
-  logic       valid_3;
   logic [3:0][1:0] next_3;
   logic [1:0] column0_3;
   logic       first_column_3;
@@ -214,25 +263,49 @@ module assigner #(
     end
   end
 
-  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+  logic stage_3_clk;
+  logic line_3_clk;
+  logic first_column_2;
+
+  assign first_column_2 = pixel_2[2:0] == 3'd0;
+
+  clock_gate u_stage_3_gate (
+    .clk         (clk),
+    .enable      (advance && valid_2),
+    .scan_enable (scan_en),
+    .gated_clk   (stage_3_clk)
+  );
+
+  clock_gate u_line_3_gate (
+    .clk         (clk),
+    .enable      (advance && valid_2 && first_column_2),
+    .scan_enable (scan_en),
+    .gated_clk   (line_3_clk)
+  );
+
+  always_ff @(posedge stage_3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_3        <= 1'b0;
       next_3         <= '0;
       column0_3      <= 2'd0;
       first_column_3 <= 1'b0;
       x_3            <= 11'd0;
-      y_3            <= 11'd0;
       entry_3        <= 2'd0;
       pixel_3        <= 6'd0;
     end else begin
-      valid_3        <= valid_2;
       next_3         <= next_2;
       column0_3      <= next_2[state_left];
-      first_column_3 <= pixel_2[2:0] == 3'd0;
+      first_column_3 <= first_column_2;
       x_3            <= x_2;
-      y_3            <= y_2;
       entry_3        <= entry_2;
       pixel_3        <= pixel_2;
+    end
+  end
+
+  always_ff @(posedge line_3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_3 <= 11'd0;
+    end else begin
+      y_3 <= y_2;
     end
   end
 
@@ -312,6 +385,8 @@ module assigner #(
   logic            marker_match;
   logic            block_push;
   logic            strip_end_push;
+  logic            pushed_clk;
+  logic            sent_clk;
 
   assign block_push     = desc_valid && desc_ready && !desc_row_end;
   assign strip_end_push = desc_valid && desc_ready && desc_row_end && desc_strip_end;
@@ -319,27 +394,70 @@ module assigner #(
   assign marker_room  = marker_count != 2'd2;
   assign marker_match = (marker_count != 2'd0) && (marker[marker_read] == records_sent);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_pushed_gate (
+    .clk         (clk),
+    .enable      (block_push),
+    .scan_enable (scan_en),
+    .gated_clk   (pushed_clk)
+  );
+
+  always_ff @(posedge pushed_clk or negedge rst_n) begin
     if (!rst_n) begin
       blocks_pushed <= 4'd0;
-      records_sent  <= 10'd0;
-      record_sent   <= 1'b0;
-      marker        <= '0;
-      marker_count  <= 2'd0;
-      marker_write  <= 1'b0;
-      marker_read   <= 1'b0;
-      strip_done    <= 1'b0;
     end else begin
-      if (block_push) begin
-        blocks_pushed <= blocks_pushed + 4'd1;
+      blocks_pushed <= blocks_pushed + 4'd1;
+    end
+  end
+
+  clock_gate u_sent_gate (
+    .clk         (clk),
+    .enable      (record_sent),
+    .scan_enable (scan_en),
+    .gated_clk   (sent_clk)
+  );
+
+  always_ff @(posedge sent_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      records_sent <= 10'd0;
+    end else begin
+      records_sent <= records_sent + 10'd1;
+    end
+  end
+
+  // a marker keeps the block count, whose six low record bits are zero
+  for (genvar entry = 0; entry < 2; entry++) begin : g_marker
+    logic       marker_clk;
+    logic [3:0] blocks;
+
+    clock_gate u_marker_gate (
+      .clk         (clk),
+      .enable      (strip_end_push && (marker_write == 1'(entry))),
+      .scan_enable (scan_en),
+      .gated_clk   (marker_clk)
+    );
+
+    always_ff @(posedge marker_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        blocks <= 4'd0;
+      end else begin
+        blocks <= blocks_pushed;
       end
+    end
+
+    assign marker[entry] = {blocks, 6'd0};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_sent  <= 1'b0;
+      marker_count <= 2'd0;
+      marker_write <= 1'b0;
+      marker_read  <= 1'b0;
+      strip_done   <= 1'b0;
+    end else begin
       record_sent <= queue_pop;
-      if (record_sent) begin
-        records_sent <= records_sent + 10'd1;
-      end
       if (strip_end_push) begin
-        marker[marker_write] <= {blocks_pushed, 6'd0};
-        marker_write         <= !marker_write;
+        marker_write <= !marker_write;
       end
       if (marker_match) begin
         marker_read <= !marker_read;

@@ -28,6 +28,10 @@ module east_queue #(
   logic                  take_hold;
   logic                  head_load;
   logic                  head_clk;
+  logic                  store_ready;
+  logic                  store_hold;
+  logic                  ring_store;
+  logic                  ring_take;
 
   // The head register drives the port, the ring holds up to three more
   // records. The fill level follows from the two pointers, which change lap as
@@ -57,13 +61,17 @@ module east_queue #(
     endcase
   end
 
-  // Every push goes through the ring, and a record that goes straight to the
-  // head takes its slot back at once, so that out_ready reaches no ring clock
-  // gate and not the write pointer.
+  // A push goes into the ring only when it cannot go straight to the head,
+  // that is when the ring holds records or the head is full and not taken.
+  // Both cases are formed ahead and out_ready only selects, as for the head.
+  assign store_ready = push && !ring_empty;
+  assign store_hold  = push && (!ring_empty || out_valid);
+  assign ring_store  = out_ready ? store_ready : store_hold;
+
   for (genvar slot = 0; slot < 3; slot++) begin : g_ring
     clock_gate u_ring_gate (
       .clk         (clk),
-      .enable      (push && (ring_write == 2'(slot))),
+      .enable      (ring_store && (ring_write == 2'(slot))),
       .scan_enable (scan_en),
       .gated_clk   (ring_clk[slot])
     );
@@ -85,7 +93,7 @@ module east_queue #(
     if (!rst_n) begin
       ring_write <= 2'd0;
       write_lap  <= 1'b0;
-    end else if (push) begin
+    end else if (ring_store) begin
       ring_write <= write_next;
       if (ring_write == 2'd2) begin
         write_lap <= !write_lap;
@@ -95,10 +103,11 @@ module east_queue #(
 
   // The head takes a record when it is empty or popped. Whether it does is
   // formed for both values of out_ready, which arrives late and only selects.
-  // An empty head implies an empty ring.
+  // An empty head implies an empty ring, so only a pop takes from the ring.
   assign take_ready = !ring_empty || push;
   assign take_hold  = !out_valid && push;
   assign head_load  = out_ready ? take_ready : take_hold;
+  assign ring_take  = out_ready && !ring_empty;
 
   clock_gate u_head_gate (
     .clk         (clk),
@@ -122,7 +131,7 @@ module east_queue #(
       read_lap  <= 1'b0;
     end else begin
       out_valid <= out_ready ? take_ready : (out_valid || push);
-      if (head_load) begin
+      if (ring_take) begin
         ring_read <= read_next;
         if (ring_read == 2'd2) begin
           read_lap <= !read_lap;

@@ -39,10 +39,19 @@ module handshake_receiver #(
   // must then be seen low before the first request.
   assign settled = settle_count == 2'd2;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic settle_clk;
+
+  clock_gate u_settle_gate (
+    .clk         (clk),
+    .enable      (!settled),
+    .scan_enable (scan_en),
+    .gated_clk   (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk or negedge reset_n) begin
     if (!reset_n) begin
       settle_count <= 2'd0;
-    end else if (!settled) begin
+    end else begin
       settle_count <= settle_count + 2'd1;
     end
   end

@@ -1,12 +1,14 @@
 module handshake_sender #(
   parameter int WIDTH = 8,
-  parameter int QUIET_CYCLES = 2
+  parameter int QUIET_CYCLES = 2,
+  parameter bit ON_CHANGE = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset_n,
   input  logic             scan_en,
   input  logic             request,
   input  logic             enable,
+  input  logic             changed,
   input  logic [WIDTH-1:0] data_in,
   output logic             acknowledge,
   output logic [WIDTH-1:0] held_data
@@ -21,7 +23,10 @@ module handshake_sender #(
   logic                  quiet;
   logic                  loaded;
   logic                  hold_enable;
+  logic                  hold_load;
   logic                  hold_clk;
+  logic                  quiet_clk;
+  logic                  held_current;
 
   synchronizer #(
     .WIDTH (1)
@@ -38,10 +43,17 @@ module handshake_sender #(
   // request is answered only once the register has loaded since the reset.
   assign quiet = quiet_count == CountWidth'(QUIET_CYCLES);
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  clock_gate u_quiet_gate (
+    .clk         (clk),
+    .enable      (!quiet),
+    .scan_enable (scan_en),
+    .gated_clk   (quiet_clk)
+  );
+
+  always_ff @(posedge quiet_clk or negedge reset_n) begin
     if (!reset_n) begin
       quiet_count <= '0;
-    end else if (!quiet) begin
+    end else begin
       quiet_count <= quiet_count + 1'b1;
     end
   end
@@ -49,7 +61,7 @@ module handshake_sender #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       loaded <= 1'b0;
-    end else if (hold_enable) begin
+    end else if (hold_load) begin
       loaded <= 1'b1;
     end
   end
@@ -72,10 +84,27 @@ module handshake_sender #(
   // before the acknowledge rises. It has no reset, so that a reset of this domain
   // cannot change it while the other side may still see a high acknowledge.
   assign hold_enable = quiet && !request_seen && !armed && !acknowledge;
+  assign hold_load   = hold_enable && !held_current;
+
+  // With ON_CHANGE the register loads only while data_in may differ from it,
+  // after a reset or after a cycle with changed high, whose edge changes data_in.
+  if (ON_CHANGE) begin : g_on_change
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        held_current <= 1'b0;
+      end else if (changed) begin
+        held_current <= 1'b0;
+      end else if (hold_load) begin
+        held_current <= 1'b1;
+      end
+    end
+  end else begin : g_every_cycle
+    assign held_current = 1'b0;
+  end
 
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (hold_enable),
+    .enable      (hold_load),
     .scan_enable (scan_en),
     .gated_clk   (hold_clk)
   );

@@ -167,15 +167,26 @@ module occlusion (
     assign entry_waiting[entry]   = context_present[entry] && !context_ready[entry];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic desc_clk;
+
+  clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (desc_push),
+    .scan_enable (scan_en),
+    .gated_clk   (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_valid <= 1'b0;
-      last_row   <= 8'd0;
-      last_col   <= 5'd0;
-    end else if (desc_push) begin
-      last_valid <= 1'b1;
-      last_row   <= desc_row;
-      last_col   <= desc_col;
+      last_valid    <= 1'b0;
+      last_row      <= 8'd0;
+      last_col      <= 5'd0;
+      write_pointer <= 3'd0;
+    end else begin
+      last_valid    <= 1'b1;
+      last_row      <= desc_row;
+      last_col      <= desc_col;
+      write_pointer <= write_pointer + 3'd1;
     end
   end
 
@@ -270,17 +281,34 @@ module occlusion (
   logic [1:0]   tag_entry_2;
   logic [1:0]   wait_count;
 
+  logic done_clk;
+
+  clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (block_done),
+    .scan_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bottom_address <= 5'd0;
+      seam_address   <= 8'd0;
+      done_pointer   <= 3'd0;
+    end else begin
+      bottom_address <= context_col[done_entry];
+      seam_address   <= SeamBase + context_row[done_entry];
+      done_pointer   <= done_pointer + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bottom_pending <= 1'b0;
       seam_pending   <= 1'b0;
-      bottom_address <= 5'd0;
-      seam_address   <= 8'd0;
     end else if (block_done) begin
       bottom_pending <= 1'b1;
       seam_pending   <= context_col[done_entry] == LastActive;
-      bottom_address <= context_col[done_entry];
-      seam_address   <= SeamBase + context_row[done_entry];
     end else if (bottom_pending) begin
       bottom_pending <= 1'b0;
     end else if (seam_pending) begin
@@ -295,7 +323,20 @@ module occlusion (
   assign fetch_start = (fetch_state == FETCH_IDLE) && (fetch_pointer != write_pointer) && ((fetch_pointer - done_pointer) <= 3'd1) && port_free && !block_done;
   assign fetch_read  = port_free && (((fetch_state == FETCH_ABOVE) && need_above) || ((fetch_state == FETCH_SEAM) && need_seam));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the machine changes only while a fetch runs or starts
+  logic fetch_busy;
+  logic fetch_clk;
+
+  assign fetch_busy = (fetch_state != FETCH_IDLE) || fetch_start;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_busy),
+    .scan_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_state   <= FETCH_IDLE;
       fetch_pointer <= 3'd0;
@@ -303,7 +344,6 @@ module occlusion (
     end else begin
       case (fetch_state)
         FETCH_IDLE: begin
-          wait_count <= 2'd0;
           if (fetch_start && need_above) begin
             fetch_state <= FETCH_ABOVE;
           end else if (fetch_start && need_seam) begin
@@ -333,9 +373,11 @@ module occlusion (
         FETCH_DONE: begin
           fetch_state   <= FETCH_IDLE;
           fetch_pointer <= fetch_pointer + 3'd1;
+          wait_count    <= 2'd0;
         end
         default: begin
           fetch_state <= FETCH_IDLE;
+          wait_count  <= 2'd0;
         end
       endcase
     end
@@ -374,7 +416,17 @@ module occlusion (
   );
 
   // read data is captured beside the macro with no logic in front
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+  logic tag_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (tag_valid_1),
+    .scan_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 16'd0;
     end else begin
@@ -382,7 +434,14 @@ module occlusion (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (fetch_read || tag_valid_1 || tag_valid_2),
+    .scan_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid_1 <= 1'b0;
       tag_seam_1  <= 1'b0;
@@ -399,6 +458,16 @@ module occlusion (
       tag_entry_2 <= tag_entry_1;
     end
   end
+
+  // a context is marked ready by its fetch and unmarked only by a new descriptor
+  logic ready_clk;
+
+  clock_gate u_ready_gate (
+    .clk         (clk),
+    .enable      (desc_push || (fetch_state == FETCH_DONE)),
+    .scan_enable (scan_en),
+    .gated_clk   (ready_clk)
+  );
 
   for (genvar entry = 0; entry < Entries; entry++) begin : g_fetched
     logic above_load;
@@ -441,7 +510,7 @@ module occlusion (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge ready_clk or negedge rst_n) begin
       if (!rst_n) begin
         context_ready[entry] <= 1'b0;
       end else if (desc_push && (write_pointer[1:0] == 2'(entry))) begin
@@ -458,17 +527,9 @@ module occlusion (
   // a test of the pointers but keeps them off the descriptor handshake.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      done_pointer  <= 3'd0;
-      block_room    <= 1'b1;
+      block_room <= 1'b1;
     end else begin
       block_room <= occupancy_next != 3'(Entries);
-      if (desc_push) begin
-        write_pointer <= write_pointer + 3'd1;
-      end
-      if (block_done) begin
-        done_pointer <= done_pointer + 3'd1;
-      end
     end
   end
 

@@ -72,13 +72,26 @@ module register_port (
 
   always_ff @(posedge cfg_clk or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin
-      cfg_ack   <= 1'b0;
-      cfg_rdata <= 16'd0;
+      cfg_ack <= 1'b0;
     end else begin
       cfg_ack <= access_start;
-      if (access_start) begin
-        cfg_rdata <= read_value;
-      end
+    end
+  end
+
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (cfg_clk),
+    .enable      (access_start),
+    .scan_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge cfg_reset_n) begin
+    if (!cfg_reset_n) begin
+      cfg_rdata <= 16'd0;
+    end else begin
+      cfg_rdata <= read_value;
     end
   end
 
@@ -119,13 +132,15 @@ module register_port (
   // receiving clock: 3 x 20 ns for status, 3 x 8.333 ns for the copy
   handshake_sender #(
     .WIDTH        (CopyWidth),
-    .QUIET_CYCLES (2)
+    .QUIET_CYCLES (2),
+    .ON_CHANGE    (1'b1)
   ) u_copy_sender (
     .clk         (cfg_clk),
     .reset_n     (cfg_reset_n),
     .scan_en     (scan_en),
     .request     (copy_request_line),
     .enable      (1'b1),
+    .changed     (write_enable),
     .data_in     ({hysteresis, penalty, strip_x, block_rows}),
     .acknowledge (copy_acknowledge),
     .held_data   (copy_held)
@@ -174,6 +189,7 @@ module register_port (
     .scan_en     (scan_en),
     .request     (status_request),
     .enable      (status_live),
+    .changed     (1'b1),
     .data_in     ({has_copy, strips_completed}),
     .acknowledge (status_acknowledge),
     .held_data   (status_held)

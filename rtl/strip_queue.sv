@@ -98,37 +98,99 @@ module strip_queue (
   // without records cannot release a copy that the line buffer has not taken.
   assign free = (done_count != 2'd0) && (free_pointer != linebuf_pointer) && (free_pointer != cluster_pointer);
 
+  // pointers and the strip count, each behind the gate of its own event
+  logic write_clk;
+  logic linebuf_clk;
+  logic cluster_clk;
+  logic free_clk;
+  logic done_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (copy_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  clock_gate u_linebuf_gate (
+    .clk         (clk),
+    .enable      (strip_take && strip_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (linebuf_clk)
+  );
+
+  clock_gate u_cluster_gate (
+    .clk         (clk),
+    .enable      (cluster_strip_take && cluster_strip_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (cluster_clk)
+  );
+
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (free),
+    .scan_enable (scan_en),
+    .gated_clk   (free_clk)
+  );
+
+  clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (strip_done),
+    .scan_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 2'd0;
+    end else begin
+      write_pointer <= write_pointer + 2'd1;
+    end
+  end
+
+  always_ff @(posedge linebuf_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      linebuf_pointer <= 2'd0;
+    end else begin
+      linebuf_pointer <= linebuf_pointer + 2'd1;
+    end
+  end
+
+  always_ff @(posedge cluster_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cluster_pointer <= 2'd0;
+    end else begin
+      cluster_pointer <= cluster_pointer + 2'd1;
+    end
+  end
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_pointer <= 2'd0;
+    end else begin
+      free_pointer <= free_pointer + 2'd1;
+    end
+  end
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strips_completed <= 8'd0;
+    end else begin
+      strips_completed <= strips_completed + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer    <= 2'd0;
-      linebuf_pointer  <= 2'd0;
-      cluster_pointer  <= 2'd0;
-      free_pointer     <= 2'd0;
-      done_count       <= 2'd0;
-      request_pending  <= 1'b0;
-      strips_completed <= 8'd0;
+      done_count      <= 2'd0;
+      request_pending <= 1'b0;
     end else begin
       if (strip_request) begin
         request_pending <= 1'b1;
       end else if (copy_valid) begin
         request_pending <= 1'b0;
       end
-      if (copy_valid) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (strip_take && strip_valid) begin
-        linebuf_pointer <= linebuf_pointer + 2'd1;
-      end
-      if (cluster_strip_take && cluster_strip_valid) begin
-        cluster_pointer <= cluster_pointer + 2'd1;
-      end
-      if (free) begin
-        free_pointer <= free_pointer + 2'd1;
-      end
       done_count <= done_count + {1'b0, strip_done} - {1'b0, free};
-      if (strip_done) begin
-        strips_completed <= strips_completed + 8'd1;
-      end
     end
   end
 
