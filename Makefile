@@ -41,7 +41,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds loop-report port-report views views-check density image unit-image power-sources signoff ci clean-flow
+.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -220,6 +220,19 @@ density:
 # feed points of the sign-off's static drop, from the routed DEF
 power-sources:
 	python3 scripts/power_sources.py $(FINAL)/$(DESIGN_TOP).def --pitch 200 -o signoff/lva.sources.toml
+
+# power by class and unit, clock gating and ungated registers, from a sign-off
+# power run and the final netlist
+POWER_SIGNOFF ?= build/signoff/$(DESIGN_TOP)
+POWER_NETLIST ?= $(FINAL)/$(DESIGN_TOP).v
+POWER_REPORT ?= build/power/power_report.txt
+TYPICAL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+power-report:
+	mkdir -p $(dir $(POWER_REPORT))
+	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
+		--liberty $(TYPICAL_LIBS) -o $(POWER_REPORT)
 
 # the whole block from a clean build folder, the sign-off command and our own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
