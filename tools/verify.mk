@@ -106,3 +106,39 @@ workload:
 	$(SIMULATE) --top lva_tb $(WORKLOAD_NETLIST) $(SIM_MODELS) tb/lva_tb.sv +test=workload 2>&1 | tee $(WORKLOAD_DIR)/final/sim.log
 	grep -qx 'BENCH PASS' $(WORKLOAD_DIR)/final/sim.log
 	! grep -q 'BENCH FAIL' $(WORKLOAD_DIR)/final/sim.log
+
+# power of the final netlist at the typical corner, idle and on the workload,
+# whose figure calibrates the script against the sign-off
+POWER_DEF ?= $(FINAL)/$(DESIGN_TOP).def
+POWER_SPEF ?= $(FLOW_DIR)/parasitics/final/nominal.spef
+IDLE_DIR ?= $(VERIFY_DIR)/idle-power
+IDLE_ARGS ?=
+WORKLOAD_POWER_DIR ?= $(VERIFY_DIR)/workload-power
+
+# On the same workload dump laypnr 0.25.0 gave the flip-flops 9.5 mW less internal
+# power than OpenROAD, which agrees with the sign-off, so the power runs in
+# OpenROAD. The dump is about a gigabyte and is removed once it has been read.
+REPORT_POWER = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$(POWER_DEF) SPEF=$(POWER_SPEF) \
+	VCD=$(1)/activity.vcd VCD_SCOPE=$(2) REPORT=$(1)/power.rpt INSTANCES=$(1)/instances.tsv \
+	FIGURES=$(1)/power.json PINS=$(1)/pins.tsv \
+	openroad -exit -no_splash -threads $(NUM_CORES) flow/report_power.tcl > $(1)/power.log 2>&1 || { tail -n 5 $(1)/power.log; exit 1; }; \
+	rm -f $(1)/activity.vcd; \
+	sed -n '/^Group/,/^Total/p' $(1)/power.rpt; \
+	python3 scripts/power_report.py --figures $(1)/power.json --instances $(1)/instances.tsv --activity $(1)/pins.tsv \
+		--netlist $(WORKLOAD_NETLIST) --liberty $(TYPICAL_LIBS) -o $(1)/units.txt
+
+.PHONY: idle-power workload-power
+
+idle-power:
+	mkdir -p $(IDLE_DIR)
+	$(SIMULATE) --top idle_tb $(WORKLOAD_NETLIST) $(SIM_MODELS) tb/idle_tb.sv +vcd=$(IDLE_DIR)/activity.vcd $(IDLE_ARGS) \
+		2>&1 | tee $(IDLE_DIR)/sim.log
+	grep -qx 'BENCH PASS' $(IDLE_DIR)/sim.log
+	$(call REPORT_POWER,$(IDLE_DIR),idle_tb/dut)
+
+workload-power:
+	mkdir -p $(WORKLOAD_POWER_DIR)
+	$(SIMULATE) --top lva_tb $(WORKLOAD_NETLIST) $(SIM_MODELS) tb/lva_tb.sv +test=workload \
+		-vcd $(WORKLOAD_POWER_DIR)/activity.vcd 2>&1 | tee $(WORKLOAD_POWER_DIR)/sim.log
+	grep -qx 'BENCH PASS' $(WORKLOAD_POWER_DIR)/sim.log
+	$(call REPORT_POWER,$(WORKLOAD_POWER_DIR),lva_tb/dut)
