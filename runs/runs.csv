@@ -44,3 +44,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 040,162e235,synthesis,,,,,,,made during run 033: line buffer's gated SRAM pin registers with and without the writers' buffer change: 34092 both, 33777 line buffer alone, 33395 writers alone; writers alone taken
 041,272a2d4,route,0.819,0,0.086,,,,shared routed-session script: route timing reports, port report and both Liberty views and the LEF rewritten from run 035's database, byte for byte as before
 042,3cb80cd,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the shared routed-session script: ci 9 passed in 5.4 min
+043,9bacd9e,power,,,,,,,power by class and unit of 1.1 (run 035's sign-off power output; power group rerun at 9bacd9e gave 59.09 mW in 163 s) and of 1.0 rebuilt at 4e16f81 (57.077 mW): rise +2.01 mW all in the window arrays' band rows (+12.55) against -10.54 elsewhere; gates stop 42.7% of register clock cycles; 2305 ungated flops; idle 23.20 mW (1.0: 30.98); own power script reads 0.2 mW low
+044,94b8294,power,0.815,0,0.100,,,,scratch copy of 2ea8f95 with the clusterer's gating alone: 33304 cells; start utilization 53.05%; routed; power group 56.26 mW (59.09); clusterer flops 0.41 mW (2.50); mutants 26/30 and 18/20 (new survivors class_valid reset and intake_row bit 5)
+045,12753f3,power,0.569,0,0.121,,,,scratch copy of 2ea8f95 with the assigner/occlusion/register port/strip queue gating alone: 33359 cells; start utilization 53.06%; routed; power group 57.41 mW (59.09); loop +5.61 ns; out_ready into ring gates +0.793 ns; worst setup an SRAM read; mutants 26/30 and 20/20
