@@ -411,7 +411,9 @@ cycle in which the band changes blocks. One preparation datapath therefore
 serves both slots, with a register that names the slot in preparation. In
 the two cycles after a fill it works out, for the four windows of the filled
 slot, the first word, the word shift, the SRAM address and base, and the
-last line and word, each in the same cycle as in release 1.0.
+last line and word, each in the same cycle as in release 1.0. The first
+word's split by three is formed in the fill cycle itself and loaded with the
+start column (see Clock gating in the read scheduler).
 
 The scheduler issues at most one line a cycle, for both frames of one layer
 of one slot, in the order of release 1.0 (staging of the block in the band
@@ -568,6 +570,185 @@ Every new gate is a ``clock_gate`` (``sg13g2_slgcp_1``) with its test
 enable on ``scan_en``, as the existing ones, so every gate is open in scan
 shift. ``test_mode`` reaches no gate.
 
+Clock gating in the read scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read scheduler's registers change in few cycles: a descriptor arrives
+about once a block, a slot is filled and prepared once a block, and each
+window moves once for each of its 11 lines. In release 1.1 all 798 of them
+were clocked in every cycle and held their value through a multiplexer. They
+are now grouped by the event that loads them, and each group sits behind a
+``clock_gate`` whose enable is that event. Where every register of a group
+loads on that event, the gate replaces the group's hold multiplexer.
+
+Each gate's enable is the union of the conditions under which the registers
+behind it take a new value in the release 1.1 code. A cycle with the enable
+low is therefore one in which every register of the group would have kept
+its value, and the registers hold the same values at the same edges as
+before. The slot and release groups (marked *change*) recompute their value
+from other registers in every cycle. Their gates open when the next value
+differs from the present one, compared over the whole group.
+
+=========== ================================= ========== ======== ======= ===========================================
+group       registers                         gates      flops a  flops   gate open in a cycle with
+                                                         gate     in all
+=========== ================================= ========== ======== ======= ===========================================
+strip queue ``strip_queue[i]``                4          8        32      ``strip_push`` and ``queue_tail = i``
+descriptor  ``held_row_end``, ``held_row``,   1          40       40      a descriptor accepted
+            ``held_col``, ``held_mvx``,
+            ``held_mvy``
+control     ``held_valid``, ``filled``,       1          16       16      a descriptor accepted, ``held_take``,
+            ``preparation``,                                              ``clearing``, ``strip_push``, or either
+            ``band_block_seen``, ``started``,                             slot filled and in preparation 0 or 1
+            ``queue_head``, ``queue_tail``,
+            ``queue_count``
+row end     ``stream_line``,                  1          25       25      a row end taken
+            ``stream_line_slot``,
+            ``stream_row``
+column      ``stream_col``                    1          5        5       ``held_take``
+start       ``preparing_slot``,               1          81       81      ``fill``
+            ``start_column``, ``start_slot``,
+            ``word_third``, ``word_rest``
+block       ``first_row``, ``last_row``,      one a slot 35       70      ``fill`` of the slot
+            ``row_line``, ``block_col``,
+            ``fraction_x``, ``fraction_y``,
+            ``row_reach``
+reach       ``shift``, ``four_words``,        one a slot 88       176     the slot filled and in preparation 0
+            ``five_words``, ``last_word``,
+            ``last_line``
+address     ``address``, ``base``             one a      11       88      the slot filled and in preparation 1, or
+                                              window                      a tail of the window's layer and slot
+                                                                          with ``pending_step`` of its frame
+line        ``line_index``, ``offset``,       one a slot 38       152     ``fill`` of the slot, or the layer granted
+            ``line``                          and layer
+tail        every ``pending_*`` but           1          37       37      ``issue``
+            ``pending_tail``
+slot        ``slot_open``, ``slot_lowest``,   one a slot 15       30      *change*
+            ``layer_behind``, ``complete``
+release     ``free_line``, ``partial_line``,  1          45       45      *change*
+            ``free_word``, ``hold_valid``,
+            ``hold_line``, ``stream_last``
+ungated     ``pending_tail``                  none       1        1       every cycle
+=========== ================================= ========== ======== ======= ===========================================
+
+The gates are 29 ``clock_gate`` instances in all, over 797 of the 798
+registers. The scheduler takes ``scan_en`` from the line buffer for their
+test enables.
+
+The events are these. A descriptor is accepted when ``desc_valid`` and
+``desc_ready`` are both high. ``fill`` loads the held block descriptor into
+the upcoming slot, which must be empty or being cleared. A row end is taken
+when the held descriptor is a row end (``held_valid`` and
+``held_row_end``), and ``held_take``, which empties the holding register, is
+a fill or a row end taken. The strip queue pops on the row end of the
+strip's last block row, so every pop is a ``held_take``. ``clearing`` is the
+cycle in which ``band_block`` differs from ``band_block_seen``, the first
+cycle of the band's next block. ``issue`` and the grants are the line choice
+of `Window reads`_, and the tail is the cycle after an issue
+(``pending_tail``).
+
+The control, line and address groups hold registers that load on different
+events, so their registers keep a select of their own within the group.
+
+============================ ============================================ ======================
+register                     loads with                                   otherwise
+============================ ============================================ ======================
+``held_valid``               high on an accepted descriptor, low on       holds
+                             ``held_take``
+``queue_head``               ``+1`` on a pop                              holds
+``queue_tail``               ``+1`` on ``strip_push``                     holds
+``queue_count``              ``+1`` on a push, ``-1`` on a pop            holds
+``band_block_seen``          ``band_block``                               equal to ``band_block``
+                                                                          outside ``clearing``
+``started``                  high on ``clearing``                         holds
+``filled``                   low on ``clearing`` of the slot, high on     holds
+                             its fill (the fill wins)
+``preparation``              0 on the fill, then 1 and 2                  holds
+``line_index``               0 on the fill, the issued index + 1 on a     not clocked
+                             grant
+``offset``                   the fill's offset, the next offset on a      not clocked
+                             grant
+``line``                     the fill's line, the next line on a grant    holds on a grant
+                             whose window steps                           that does not step
+``address``, ``base``        the prepared values in preparation 1, the    not clocked
+                             following ones on a tail that steps
+============================ ============================================ ======================
+
+Two values move to the fill cycle so that their registers become loaded
+registers rather than recomputed ones. ``row_reach`` takes ``stream_line +
+8`` in the last block row of the strip and ``stream_line + 13`` elsewhere.
+The same fill loads ``row_line`` with ``stream_line`` and ``last_row`` with
+the last-row test, so this is the value that release 1.1 recomputed from
+them from the cycle after the fill on, and it is read only from preparation
+1 on. The first word's split by three (``word_third``, ``word_rest``) is
+formed from ``fill_column`` and loaded with ``start_column``, instead of
+being recomputed from ``start_column`` in every cycle. Preparation still
+takes the two cycles after a fill, and every window field is valid in the
+same cycle as before.
+
+One load is added where release 1.1 held. A tail write-back into a slot that
+is filled in the same cycle (a staging read issued in the last cycle of the
+band's block, whose slot is cleared and filled in the next) now writes the
+address and base, which release 1.1 dropped because the fill took priority.
+``address`` and ``base`` are read only by the issue selection, through the
+grant of their slot and layer, and a grant needs the slot in preparation 2.
+The release and slot groups read ``line``, ``line_index`` and ``filled``, not
+the address. The slot is in preparation for the two cycles after the fill,
+and preparation 1 writes the address and base again before its first issue,
+so no read and no release value sees the difference.
+
+Timing
+^^^^^^
+
+Every enable is formed in the cycle in which release 1.1 selected the new
+value, and the register takes it at the same edge. No register moves by a
+cycle, no new register stands in a path, and the scheduler issues the same
+reads in the same cycles: one line for both frames of one layer in the issue
+cycle and its tail in the next, at most one line every two cycles, against
+the matcher's one pixel a cycle. The enables of the line and address gates
+come from the grant and the tail, which are earlier than the data that the
+registers take (the next line passes an adder after the grant). The change
+gates compare the next value with the present one within the same cycle.
+In the routed trial of this change alone (run 046) the paths that end at
+the 29 gate enables keep at least 1.26 ns of setup slack at the slow corner
+(the slot and release change gates, the longest) and 0.27 ns of hold slack
+at the fast corner.
+
+The depth-order loop lies in the assigner. No path of it passes through the
+read scheduler, whose outputs go to the window loaders, the SRAM ports and
+the luma writers, so the loop keeps its one cycle and gains no logic.
+
+Scan and test mode
+^^^^^^^^^^^^^^^^^^
+
+Every gate takes ``scan_en`` on its test enable, so while ``scan_en`` is high
+every gate is open and every register of the scheduler shifts in every shift
+cycle, on its chain as before. The registers stay scan flip-flops with their
+asynchronous reset. ``test_mode`` does not reach the gates. It only bypasses
+the reset synchronizers, so in capture the gates follow their functional
+enables.
+
+Resets and idle stream
+^^^^^^^^^^^^^^^^^^^^^^
+
+A core reset clears every register of the scheduler, gated or not, through
+its asynchronous reset, and the gates hold no state that outlives the reset.
+After it no descriptor is held, no strip is queued and no slot is filled, so
+every event enable is low until the first strip is pushed. The release
+outputs differ from their next value in the first cycle after the reset and
+load it then, as release 1.1 did. ``row_reach`` keeps its reset value until
+the first fill, where release 1.1 recomputed it, and is not read before then.
+A configuration reset does not reach the scheduler.
+
+On the alternating-layer workload the scheduler's flip-flops and gates draw
+0.48 mW in that trial, against 3.61 mW in release 1.1 (sign-off run 035).
+
+With an idle stream (no descriptors, no luma, ``band_block`` and both
+commit pointers steady) no descriptor is accepted, no slot fills or
+prepares, nothing issues, and the next values of the change groups equal
+their present ones, so every gate stays shut. Only ``pending_tail`` and the
+gates themselves are clocked.
+
 Clock gating in the clusterer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -698,7 +879,7 @@ are removed. The writer's row counter and strip index fed only themselves and
 are removed as well (synthesis had already left them out).
 
 Selections of the vector pair memory
-++++++++++++++++++++++++++++++++++++
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The memory is selected only for an access whose result is used: the vector
 writer's write of each incoming vector, the engine's nine neighbour reads
@@ -711,7 +892,7 @@ from the first read would change the engine's cycles, and is not done. The
 selection is unchanged.
 
 Timing
-++++++
+^^^^^^
 
 In every cycle in which a register is read it holds the value of release
 1.1, and the memory's selections, the unit's ports and its descriptors keep
@@ -728,7 +909,7 @@ into their block contexts ahead of the block's first pair, so the loop keeps
 one cycle and gains no gate or logic.
 
 Test and reset
-++++++++++++++
+^^^^^^^^^^^^^^
 
 Each new gate has its test enable on ``scan_en``, so in scan shift every
 group of the unit is clocked in every cycle and every chain shifts as before.
@@ -849,9 +1030,9 @@ from ``out_ready`` into the slot gates' enables and the write pointer must
 keep at least 0.3 ns of setup slack at the slow corner after routing.
 Otherwise the ring returns to the structure of release 1.1, in which every
 push is written and ``out_ready`` reaches only the head, ``out_valid`` and
-the read pointer. In the trial layout of this change the worst of these
-paths, into the gate of slot 2, keeps 0.79 ns, the write pointer 0.90 ns and
-the head's gate 1.04 ns.
+the read pointer. In the trial layout of this change alone (run 045) the
+worst of these paths, into the gate of slot 2, keeps 0.79 ns, the write
+pointer 0.90 ns and the head's gate 1.04 ns.
 
 Occlusion unit
 ^^^^^^^^^^^^^^
@@ -995,7 +1176,7 @@ Power
 ^^^^^
 
 On the alternating-layer workload of the sign-off, the trial layout of this
-change draws 57.41 mW against 59.09 mW for release 1.1 (run 035). The
+change alone (run 045) draws 57.41 mW against 59.09 mW for release 1.1 (run 035). The
 flip-flops and clock gates of these units draw the power below, and the
 clock buffers draw 0.51 mW less, since fewer clock sinks toggle.
 

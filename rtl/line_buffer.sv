@@ -161,6 +161,7 @@ module line_buffer #(
   ) u_scheduler (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .desc_row_end      (desc_row_end),

@@ -3,6 +3,7 @@ module read_scheduler #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        desc_valid,
   output logic        desc_ready,
@@ -61,6 +62,7 @@ module read_scheduler #(
   logic [4:0]  held_col;
   logic [7:0]  held_mvx [2];
   logic [4:0]  held_mvy [2];
+  logic        held_accept;
   logic        held_take;
 
   // strip rows queue
@@ -81,6 +83,7 @@ module read_scheduler #(
   // block slots: index [slot] or [slot][layer]
   logic        filled      [2];
   logic [1:0]  preparation [2];
+  logic        preparing   [2];
   logic        first_row   [2];
   logic        last_row    [2];
   logic [11:0] row_line    [2];
@@ -112,8 +115,6 @@ module read_scheduler #(
   logic        prepared_five [2][2];
   logic [5:0]  prepared_last_word [2][2];
   logic [11:0] prepared_last_line [2][2];
-  logic [4:0]  prepared_third [2][2];
-  logic [1:0]  prepared_rest [2][2];
   logic [4:0]  word_third [2][2];
   logic [1:0]  word_rest [2][2];
   logic [8:0]  prepared_address [2][2];
@@ -128,6 +129,9 @@ module read_scheduler #(
   logic [11:0] fill_line   [2][2];
   logic [4:0]  fill_line_slot [2][2];
   logic [7:0]  fill_column [2][2];
+  logic [4:0]  fill_third [2][2];
+  logic [1:0]  fill_rest [2][2];
+  logic [11:0] fill_reach;
 
   logic        band_block_seen;
   logic        clearing;
@@ -177,11 +181,32 @@ module read_scheduler #(
   // progress
   logic        slot_open [2];
   logic [11:0] slot_lowest [2];
+  logic        slot_open_next [2];
+  logic [11:0] slot_lowest_next [2];
+  logic        layer_behind_next [2];
+  logic        complete_next [2];
   logic [11:0] progress_line;
   logic        progress_first;
   logic        progress_last;
   logic [4:0]  progress_col;
   logic        stream_last;
+  logic        stream_last_next;
+  logic [11:0] free_line_next;
+  logic [11:0] partial_line_next;
+  logic [6:0]  free_word_next;
+  logic        hold_valid_next;
+  logic [11:0] hold_line_next;
+
+  // gated clocks
+  logic        control_clock;
+  logic        held_clock;
+  logic        row_end_clock;
+  logic        column_clock;
+  logic        start_clock;
+  logic        tail_clock;
+  logic        release_clock;
+  logic        control_load;
+  logic        release_change;
 
   assign current  = band_block;
   assign upcoming = ~band_block;
@@ -191,36 +216,45 @@ module read_scheduler #(
   assign head_rows   = strip_queue[queue_head];
   assign strip_space = queue_count != 3'd4;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 4; index++) begin
-        strip_queue[index] <= '0;
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic       entry_clock;
+    logic [7:0] rows;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (strip_push && (queue_tail == 2'(entry))),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        rows <= '0;
+      end else begin
+        rows <= strip_rows;
       end
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      queue_count <= '0;
-    end else begin
-      if (strip_push) begin
-        strip_queue[queue_tail] <= strip_rows;
-        queue_tail <= queue_tail + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_head <= queue_head + 2'd1;
-      end
-      queue_count <= queue_count + {2'b00, strip_push} - {2'b00, queue_pop};
     end
+
+    assign strip_queue[entry] = rows;
   end
 
   // descriptor intake
-  assign desc_ready = !held_valid && (queue_count != 3'd0);
-  assign fill       = held_valid && !held_row_end && (!filled[upcoming] || clearing);
-  assign fill_slot  = upcoming;
-  assign queue_pop  = held_valid && held_row_end && (held_row == head_rows - 8'd1);
-  assign held_take  = fill || (held_valid && held_row_end);
+  assign desc_ready  = !held_valid && (queue_count != 3'd0);
+  assign held_accept = desc_valid && desc_ready;
+  assign fill        = held_valid && !held_row_end && (!filled[upcoming] || clearing);
+  assign fill_slot   = upcoming;
+  assign queue_pop   = held_valid && held_row_end && (held_row == head_rows - 8'd1);
+  assign held_take   = fill || (held_valid && held_row_end);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_accept),
+    .scan_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid   <= 1'b0;
       held_row_end <= 1'b0;
       held_row     <= '0;
       held_col     <= '0;
@@ -228,8 +262,7 @@ module read_scheduler #(
       held_mvx[1]  <= '0;
       held_mvy[0]  <= '0;
       held_mvy[1]  <= '0;
-    end else if (desc_valid && desc_ready) begin
-      held_valid   <= 1'b1;
+    end else begin
       held_row_end <= desc_row_end;
       held_row     <= desc_row;
       held_col     <= desc_col;
@@ -237,8 +270,65 @@ module read_scheduler #(
       held_mvx[1]  <= desc_bg_mvx;
       held_mvy[0]  <= desc_fg_mvy;
       held_mvy[1]  <= desc_bg_mvy;
-    end else if (held_take) begin
-      held_valid <= 1'b0;
+    end
+  end
+
+  // control state, clocked on any event that moves it
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      preparing[s] = filled[s] && (preparation[s] != 2'd2);
+    end
+  end
+
+  assign control_load = held_accept || held_take || clearing || strip_push || preparing[0] || preparing[1];
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_load),
+    .scan_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid      <= 1'b0;
+      queue_head      <= '0;
+      queue_tail      <= '0;
+      queue_count     <= '0;
+      band_block_seen <= 1'b0;
+      started         <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        filled[s]      <= 1'b0;
+        preparation[s] <= '0;
+      end
+    end else begin
+      if (held_accept) begin
+        held_valid <= 1'b1;
+      end else if (held_take) begin
+        held_valid <= 1'b0;
+      end
+
+      if (strip_push) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_count <= queue_count + {2'b00, strip_push} - {2'b00, queue_pop};
+
+      band_block_seen <= band_block;
+      if (clearing) begin
+        started <= 1'b1;
+        filled[band_block_seen] <= 1'b0;
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (fill && (fill_slot == s[0])) begin
+          filled[s]      <= 1'b1;
+          preparation[s] <= '0;
+        end else if (preparing[s]) begin
+          preparation[s] <= preparation[s] + 2'd1;
+        end
+      end
     end
   end
 
@@ -250,20 +340,38 @@ module read_scheduler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_row_end_gate (
+    .clk         (clk),
+    .enable      (held_valid && held_row_end),
+    .scan_enable (scan_en),
+    .gated_clk   (row_end_clock)
+  );
+
+  always_ff @(posedge row_end_clock or negedge rst_n) begin
     if (!rst_n) begin
       stream_line      <= '0;
       stream_line_slot <= '0;
       stream_row       <= '0;
-      stream_col       <= '0;
-    end else if (held_valid && held_row_end) begin
-      held_in_order : assert (held_row == stream_row);
+    end else begin
       stream_line      <= stream_line + 12'd8;
       stream_line_slot <= stream_line_slot_next;
       stream_row       <= queue_pop ? 8'd0 : held_row + 8'd1;
-      stream_col       <= '0;
-    end else if (fill) begin
-      block_in_order : assert (held_row == stream_row);
+    end
+  end
+
+  clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (held_take),
+    .scan_enable (scan_en),
+    .gated_clk   (column_clock)
+  );
+
+  always_ff @(posedge column_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_col <= '0;
+    end else if (held_row_end) begin
+      stream_col <= '0;
+    end else begin
       stream_col <= held_col + 5'd1;
     end
   end
@@ -271,6 +379,7 @@ module read_scheduler #(
   // first line of each window, clamped to the strip
   assign fill_first = held_row == 8'd0;
   assign fill_last  = held_row == head_rows - 8'd1;
+  assign fill_reach = fill_last ? stream_line + 12'd8 : stream_line + 12'd13;
 
   always_comb begin
     for (int layer = 0; layer < 2; layer++) begin
@@ -302,6 +411,10 @@ module read_scheduler #(
           slot_sum = slot_sum - 8'sd24;
         end
         fill_line_slot[layer][frame] = slot_sum[4:0];
+
+        // the first word split by three
+        fill_third[layer][frame] = third_of(column[7:2]);
+        fill_rest[layer][frame]  = 2'(column[7:2] - 6'd3 * {1'b0, fill_third[layer][frame]});
       end
     end
   end
@@ -337,10 +450,6 @@ module read_scheduler #(
         end
         prepared_last_line[layer][frame] = row_line[preparing_slot] + {6'd0, reach};
 
-        // first cycle: the first word split by three
-        prepared_third[layer][frame] = third_of(word);
-        prepared_rest[layer][frame]  = 2'(word - 6'd3 * {1'b0, prepared_third[layer][frame]});
-
         // second cycle: the first word's index 64 * slot + word, from the two parts split by three
         slot_third = third_of({1'b0, start_slot[layer][frame]});
         slot_rest  = 2'(start_slot[layer][frame] - 5'd3 * slot_third);
@@ -355,7 +464,14 @@ module read_scheduler #(
   // A fill empties the held descriptor, which loads again a cycle later at the earliest, so fills are
   // at least two cycles apart. Preparation takes the two cycles after a fill, so only the slot filled
   // last can be in preparation.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (fill),
+    .scan_enable (scan_en),
+    .gated_clk   (start_clock)
+  );
+
+  always_ff @(posedge start_clock or negedge rst_n) begin
     if (!rst_n) begin
       preparing_slot <= 1'b0;
       for (int layer = 0; layer < 2; layer++) begin
@@ -367,155 +483,249 @@ module read_scheduler #(
         end
       end
     end else begin
-      if (fill) begin
-        preparing_slot <= fill_slot;
-      end
+      preparing_slot <= fill_slot;
       for (int layer = 0; layer < 2; layer++) begin
         for (int frame = 0; frame < 2; frame++) begin
-          if (fill) begin
-            start_column[layer][frame] <= fill_column[layer][frame];
-            start_slot[layer][frame]   <= fill_line_slot[layer][frame];
-          end
-          word_third[layer][frame] <= prepared_third[layer][frame];
-          word_rest[layer][frame]  <= prepared_rest[layer][frame];
+          start_column[layer][frame] <= fill_column[layer][frame];
+          start_slot[layer][frame]   <= fill_line_slot[layer][frame];
+          word_third[layer][frame]   <= fill_third[layer][frame];
+          word_rest[layer][frame]    <= fill_rest[layer][frame];
         end
       end
     end
   end
 
   // block slots
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      band_block_seen <= 1'b0;
-      for (int s = 0; s < 2; s++) begin
-        filled[s]      <= 1'b0;
-        preparation[s] <= '0;
-        first_row[s]   <= 1'b0;
-        last_row[s]    <= 1'b0;
-        row_line[s]    <= '0;
-        block_col[s]   <= '0;
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic        block_clock;
+    logic        reach_clock;
+    logic        slot_clock;
+
+    logic        block_first;
+    logic        block_last;
+    logic [11:0] block_line;
+    logic [11:0] block_reach;
+    logic [4:0]  block_column;
+    logic        block_fraction_x [2];
+    logic        block_fraction_y [2];
+
+    logic [1:0]  window_shift     [2][2];
+    logic        window_four      [2][2];
+    logic        window_five      [2][2];
+    logic [5:0]  window_last_word [2][2];
+    logic [11:0] window_last_line [2][2];
+
+    logic        open;
+    logic [11:0] lowest;
+    logic        behind;
+    logic        done;
+
+    // block fields, taken at the fill
+    clock_gate u_block_gate (
+      .clk         (clk),
+      .enable      (fill && (fill_slot == 1'(s))),
+      .scan_enable (scan_en),
+      .gated_clk   (block_clock)
+    );
+
+    always_ff @(posedge block_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        block_first  <= 1'b0;
+        block_last   <= 1'b0;
+        block_line   <= '0;
+        block_reach  <= '0;
+        block_column <= '0;
         for (int layer = 0; layer < 2; layer++) begin
-          fraction_x[s][layer] <= 1'b0;
-          fraction_y[s][layer] <= 1'b0;
-          line_index[s][layer] <= '0;
-          for (int frame = 0; frame < 2; frame++) begin
-            offset[s][layer][frame]     <= '0;
-            line[s][layer][frame]       <= '0;
-            address[s][layer][frame]    <= '0;
-            base[s][layer][frame]       <= '0;
-            shift[s][layer][frame]      <= '0;
-            four_words[s][layer][frame] <= 1'b0;
-            five_words[s][layer][frame] <= 1'b0;
-            last_word[s][layer][frame]  <= '0;
-            last_line[s][layer][frame]  <= '0;
-          end
+          block_fraction_x[layer] <= 1'b0;
+          block_fraction_y[layer] <= 1'b0;
+        end
+      end else begin
+        block_first  <= fill_first;
+        block_last   <= fill_last;
+        block_line   <= stream_line;
+        block_reach  <= fill_reach;
+        block_column <= held_col;
+        for (int layer = 0; layer < 2; layer++) begin
+          block_fraction_x[layer] <= held_mvx[layer][0];
+          block_fraction_y[layer] <= held_mvy[layer][0];
         end
       end
-    end else begin
-      if (filled[0] && (preparation[0] != 2'd2)) begin
-        single_preparation : assert (!filled[1] || (preparation[1] == 2'd2));
-      end
-      band_block_seen <= band_block;
-      if (clearing) begin
-        filled[band_block_seen] <= 1'b0;
-      end
-      for (int s = 0; s < 2; s++) begin
-        if (fill && (fill_slot == s[0])) begin
-          filled[s]      <= 1'b1;
-          preparation[s] <= '0;
-          first_row[s]   <= fill_first;
-          last_row[s]    <= fill_last;
-          row_line[s]    <= stream_line;
-          block_col[s]   <= held_col;
-          for (int layer = 0; layer < 2; layer++) begin
-            fraction_x[s][layer] <= held_mvx[layer][0];
-            fraction_y[s][layer] <= held_mvy[layer][0];
-            line_index[s][layer] <= '0;
-            for (int frame = 0; frame < 2; frame++) begin
-              offset[s][layer][frame] <= fill_offset[layer][frame];
-              line[s][layer][frame]   <= fill_line[layer][frame];
-            end
+    end
+
+    assign first_row[s] = block_first;
+    assign last_row[s]  = block_last;
+    assign row_line[s]  = block_line;
+    assign row_reach[s] = block_reach;
+    assign block_col[s] = block_column;
+
+    // reach of each window, in preparation 0
+    clock_gate u_reach_gate (
+      .clk         (clk),
+      .enable      (filled[s] && (preparation[s] == 2'd0)),
+      .scan_enable (scan_en),
+      .gated_clk   (reach_clock)
+    );
+
+    always_ff @(posedge reach_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int layer = 0; layer < 2; layer++) begin
+          for (int frame = 0; frame < 2; frame++) begin
+            window_shift[layer][frame]     <= '0;
+            window_four[layer][frame]      <= 1'b0;
+            window_five[layer][frame]      <= 1'b0;
+            window_last_word[layer][frame] <= '0;
+            window_last_line[layer][frame] <= '0;
           end
-        end else if (filled[s] && (preparation[s] == 2'd0)) begin
-          preparation[s] <= 2'd1;
-          for (int layer = 0; layer < 2; layer++) begin
-            for (int frame = 0; frame < 2; frame++) begin
-              shift[s][layer][frame]      <= prepared_shift[layer][frame];
-              four_words[s][layer][frame] <= prepared_four[layer][frame];
-              five_words[s][layer][frame] <= prepared_five[layer][frame];
-              last_word[s][layer][frame]  <= prepared_last_word[layer][frame];
-              last_line[s][layer][frame]  <= prepared_last_line[layer][frame];
-            end
-          end
-        end else if (filled[s] && (preparation[s] == 2'd1)) begin
-          preparation[s] <= 2'd2;
-          for (int layer = 0; layer < 2; layer++) begin
-            for (int frame = 0; frame < 2; frame++) begin
-              address[s][layer][frame] <= prepared_address[layer][frame];
-              base[s][layer][frame]    <= prepared_base[layer][frame];
-            end
-          end
-        end else begin
-          for (int layer = 0; layer < 2; layer++) begin
-            if (granted[s][layer]) begin
-              line_index[s][layer] <= issue_index + 4'd1;
-              for (int frame = 0; frame < 2; frame++) begin
-                offset[s][layer][frame] <= following_offset[frame];
-                if (following_step[frame]) begin
-                  line[s][layer][frame] <= following_line[frame];
-                end
-              end
-            end
-            if (pending_tail && (pending_slot == s[0]) && (pending_layer == layer[0])) begin
-              for (int frame = 0; frame < 2; frame++) begin
-                if (pending_step[frame]) begin
-                  address[s][layer][frame] <= following_address[frame];
-                  base[s][layer][frame]    <= following_base[frame];
-                end
-              end
-            end
+        end
+      end else begin
+        for (int layer = 0; layer < 2; layer++) begin
+          for (int frame = 0; frame < 2; frame++) begin
+            window_shift[layer][frame]     <= prepared_shift[layer][frame];
+            window_four[layer][frame]      <= prepared_four[layer][frame];
+            window_five[layer][frame]      <= prepared_five[layer][frame];
+            window_last_word[layer][frame] <= prepared_last_word[layer][frame];
+            window_last_line[layer][frame] <= prepared_last_line[layer][frame];
           end
         end
       end
     end
+
+    for (genvar layer = 0; layer < 2; layer++) begin : g_layer
+      logic              line_clock;
+      logic [3:0]        next_index;
+      logic signed [4:0] next_offset [2];
+      logic [11:0]       next_line [2];
+
+      assign fraction_x[s][layer] = block_fraction_x[layer];
+      assign fraction_y[s][layer] = block_fraction_y[layer];
+
+      // next line of both windows, at the fill and at each grant
+      clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      ((fill && (fill_slot == 1'(s))) || granted[s][layer]),
+        .scan_enable (scan_en),
+        .gated_clk   (line_clock)
+      );
+
+      always_ff @(posedge line_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          next_index <= '0;
+          for (int frame = 0; frame < 2; frame++) begin
+            next_offset[frame] <= '0;
+            next_line[frame]   <= '0;
+          end
+        end else if (granted[s][layer]) begin
+          next_index <= issue_index + 4'd1;
+          for (int frame = 0; frame < 2; frame++) begin
+            next_offset[frame] <= following_offset[frame];
+            if (following_step[frame]) begin
+              next_line[frame] <= following_line[frame];
+            end
+          end
+        end else begin
+          next_index <= '0;
+          for (int frame = 0; frame < 2; frame++) begin
+            next_offset[frame] <= fill_offset[layer][frame];
+            next_line[frame]   <= fill_line[layer][frame];
+          end
+        end
+      end
+
+      assign line_index[s][layer] = next_index;
+
+      for (genvar frame = 0; frame < 2; frame++) begin : g_frame
+        logic       address_clock;
+        logic [8:0] first_address;
+        logic [1:0] first_base;
+
+        assign offset[s][layer][frame]     = next_offset[frame];
+        assign line[s][layer][frame]       = next_line[frame];
+        assign shift[s][layer][frame]      = window_shift[layer][frame];
+        assign four_words[s][layer][frame] = window_four[layer][frame];
+        assign five_words[s][layer][frame] = window_five[layer][frame];
+        assign last_word[s][layer][frame]  = window_last_word[layer][frame];
+        assign last_line[s][layer][frame]  = window_last_line[layer][frame];
+
+        // first word of the next line, in preparation 1 and at each tail that steps
+        clock_gate u_address_gate (
+          .clk         (clk),
+          .enable      ((filled[s] && (preparation[s] == 2'd1))
+                        || (pending_tail && (pending_slot == 1'(s)) && (pending_layer == 1'(layer)) && pending_step[frame])),
+          .scan_enable (scan_en),
+          .gated_clk   (address_clock)
+        );
+
+        always_ff @(posedge address_clock or negedge rst_n) begin
+          if (!rst_n) begin
+            first_address <= '0;
+            first_base    <= '0;
+          end else if (preparation[s] == 2'd1) begin
+            first_address <= prepared_address[layer][frame];
+            first_base    <= prepared_base[layer][frame];
+          end else begin
+            first_address <= following_address[frame];
+            first_base    <= following_base[frame];
+          end
+        end
+
+        assign address[s][layer][frame] = first_address;
+        assign base[s][layer][frame]    = first_base;
+      end
+    end
+
+    // slot state recomputed from the windows, clocked only when it changes
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      ({slot_open_next[s], slot_lowest_next[s], layer_behind_next[s], complete_next[s]}
+                    != {open, lowest, behind, done}),
+      .scan_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        open   <= 1'b0;
+        lowest <= '0;
+        behind <= 1'b0;
+        done   <= 1'b0;
+      end else begin
+        open   <= slot_open_next[s];
+        lowest <= slot_lowest_next[s];
+        behind <= layer_behind_next[s];
+        done   <= complete_next[s];
+      end
+    end
+
+    assign slot_open[s]    = open;
+    assign slot_lowest[s]  = lowest;
+    assign layer_behind[s] = behind;
+    assign complete[s]     = done;
   end
 
   // A block is complete once both writers have committed the last word of its last line in every
   // window, so that no read of the block waits for luma; last_word is valid from preparation 1 on.
   // The first block after a reset waits for every line that its block row can read, because at
   // full input rate the writers could not otherwise get far enough ahead of the blocks after it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      started <= 1'b0;
-      for (int s = 0; s < 2; s++) begin
-        complete[s]  <= 1'b0;
-        row_reach[s] <= '0;
-      end
-    end else begin
-      if (clearing) begin
-        started <= 1'b1;
-      end
-      for (int s = 0; s < 2; s++) begin
-        logic committed;
-        row_reach[s] <= last_row[s] ? row_line[s] + 12'd8 : row_line[s] + 12'd13;
-        committed = 1'b1;
-        for (int layer = 0; layer < 2; layer++) begin
-          logic signed [17:0] prev_margin;
-          logic signed [17:0] next_margin;
-          if (started) begin
-            prev_margin = prev_commit - {last_line[s][layer][0], last_word[s][layer][0]} - 18'd1;
-            next_margin = next_commit - {last_line[s][layer][1], last_word[s][layer][1]} - 18'd1;
-          end else begin
-            prev_margin = prev_commit - {row_reach[s], 6'd0};
-            next_margin = next_commit - {row_reach[s], 6'd0};
-          end
-          committed   = committed && (prev_margin >= 0) && (next_margin >= 0);
-        end
-        if (fill && (fill_slot == s[0])) begin
-          complete[s] <= 1'b0;
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic committed;
+      committed = 1'b1;
+      for (int layer = 0; layer < 2; layer++) begin
+        logic signed [17:0] prev_margin;
+        logic signed [17:0] next_margin;
+        if (started) begin
+          prev_margin = prev_commit - {last_line[s][layer][0], last_word[s][layer][0]} - 18'd1;
+          next_margin = next_commit - {last_line[s][layer][1], last_word[s][layer][1]} - 18'd1;
         end else begin
-          complete[s] <= (preparation[s] != 2'd0) && committed;
+          prev_margin = prev_commit - {row_reach[s], 6'd0};
+          next_margin = next_commit - {row_reach[s], 6'd0};
         end
+        committed   = committed && (prev_margin >= 0) && (next_margin >= 0);
+      end
+      if (fill && (fill_slot == s[0])) begin
+        complete_next[s] = 1'b0;
+      end else begin
+        complete_next[s] = (preparation[s] != 2'd0) && committed;
       end
     end
   end
@@ -639,22 +849,39 @@ module read_scheduler #(
 
   // preloads alternate between the layers, so that the lowest line of the block, which the writers
   // wait for, is passed early
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 2; s++) begin
-        layer_behind[s] <= 1'b0;
-      end
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        layer_behind[s] <= line_index[s][1] < line_index[s][0];
-      end
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      layer_behind_next[s] = line_index[s][1] < line_index[s][0];
     end
   end
 
   // second cycle of a line: words 3 and 4
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_tail    <= 1'b0;
+      pending_tail <= 1'b0;
+    end else begin
+      if (held_valid && held_row_end) begin
+        held_in_order : assert (held_row == stream_row);
+      end
+      if (fill) begin
+        block_in_order : assert (held_row == stream_row);
+      end
+      if (filled[0] && (preparation[0] != 2'd2)) begin
+        single_preparation : assert (!filled[1] || (preparation[1] == 2'd2));
+      end
+      pending_tail <= issue;
+    end
+  end
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .scan_enable (scan_en),
+    .gated_clk   (tail_clock)
+  );
+
+  always_ff @(posedge tail_clock or negedge rst_n) begin
+    if (!rst_n) begin
       pending_slot    <= 1'b0;
       pending_layer   <= 1'b0;
       pending_staging <= 1'b0;
@@ -668,20 +895,17 @@ module read_scheduler #(
         pending_step[frame]    <= 1'b0;
       end
     end else begin
-      pending_tail <= issue;
-      if (issue) begin
-        pending_slot    <= picked_slot;
-        pending_layer   <= issue_layer;
-        pending_staging <= issue_index >= 4'd4;
-        pending_row     <= issue_index[1:0];
-        for (int frame = 0; frame < 2; frame++) begin
-          pending_address[frame] <= issue_address[frame];
-          pending_base[frame]    <= issue_base[frame];
-          pending_shift[frame]   <= issue_shift[frame];
-          pending_four[frame]    <= issue_four[frame];
-          pending_five[frame]    <= issue_five[frame];
-          pending_step[frame]    <= following_step[frame];
-        end
+      pending_slot    <= picked_slot;
+      pending_layer   <= issue_layer;
+      pending_staging <= issue_index >= 4'd4;
+      pending_row     <= issue_index[1:0];
+      for (int frame = 0; frame < 2; frame++) begin
+        pending_address[frame] <= issue_address[frame];
+        pending_base[frame]    <= issue_base[frame];
+        pending_shift[frame]   <= issue_shift[frame];
+        pending_four[frame]    <= issue_four[frame];
+        pending_five[frame]    <= issue_five[frame];
+        pending_step[frame]    <= following_step[frame];
       end
     end
   end
@@ -729,36 +953,29 @@ module read_scheduler #(
   // and the position of the next block to be filled. The upcoming block stands in for that position
   // until its own lines are in the hold, two cycles after the fill, so that no word that it needs is
   // released in between.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 2; s++) begin
-        slot_open[s]   <= 1'b0;
-        slot_lowest[s] <= '0;
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic              layer_open [2];
+      logic [11:0]       layer_lowest [2];
+      logic signed [5:0] frame_difference [2];
+      logic signed [5:0] layer_difference;
+
+      // Frames of each layer, then the two layers, with ties to the lower index. The lines of one
+      // slot lie within 24 of each other, so the difference of their low six bits orders them.
+      for (int layer = 0; layer < 2; layer++) begin
+        layer_open[layer]       = filled[s] && (line_index[s][layer] <= 4'd10);
+        frame_difference[layer] = line[s][layer][1][5:0] - line[s][layer][0][5:0];
+        layer_lowest[layer]     = (frame_difference[layer] < 0) ? line[s][layer][1] : line[s][layer][0];
       end
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        logic              layer_open [2];
-        logic [11:0]       layer_lowest [2];
-        logic signed [5:0] frame_difference [2];
-        logic signed [5:0] layer_difference;
+      layer_difference = layer_lowest[1][5:0] - layer_lowest[0][5:0];
 
-        // Frames of each layer, then the two layers, with ties to the lower index. The lines of one
-        // slot lie within 24 of each other, so the difference of their low six bits orders them.
-        for (int layer = 0; layer < 2; layer++) begin
-          layer_open[layer]       = filled[s] && (line_index[s][layer] <= 4'd10);
-          frame_difference[layer] = line[s][layer][1][5:0] - line[s][layer][0][5:0];
-          layer_lowest[layer]     = (frame_difference[layer] < 0) ? line[s][layer][1] : line[s][layer][0];
-        end
-        layer_difference = layer_lowest[1][5:0] - layer_lowest[0][5:0];
-
-        slot_open[s] <= layer_open[0] || layer_open[1];
-        if (layer_open[0] && (!layer_open[1] || (layer_difference >= 0))) begin
-          slot_lowest[s] <= layer_lowest[0];
-        end else if (layer_open[1]) begin
-          slot_lowest[s] <= layer_lowest[1];
-        end else begin
-          slot_lowest[s] <= '0;
-        end
+      slot_open_next[s] = layer_open[0] || layer_open[1];
+      if (layer_open[0] && (!layer_open[1] || (layer_difference >= 0))) begin
+        slot_lowest_next[s] = layer_lowest[0];
+      end else if (layer_open[1]) begin
+        slot_lowest_next[s] = layer_lowest[1];
+      end else begin
+        slot_lowest_next[s] = '0;
       end
     end
   end
@@ -784,40 +1001,54 @@ module read_scheduler #(
   // The stream's last-row flag is registered, which holds back the last row's release by a cycle.
   // It is early only after the last row end, at column 0 of the next strip, where the row rule
   // releases no word.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stream_last <= 1'b0;
+  always_comb begin
+    logic signed [11:0] difference;
+    stream_last_next  = (queue_count != 3'd0) && (stream_row == head_rows - 8'd1);
+    partial_line_next = progress_last ? progress_line + 12'd8 : progress_line + 12'd3;
+    if (progress_col >= 5'd28) begin
+      // past block 27 the row is done, so its lines go as far as the next row allows
+      free_line_next = progress_last ? progress_line + 12'd8 : progress_line + 12'd3;
+    end else if (progress_first) begin
+      free_line_next = progress_line;
     end else begin
-      stream_last <= (queue_count != 3'd0) && (stream_row == head_rows - 8'd1);
+      free_line_next = progress_line - 12'd5;
+    end
+    free_word_next  = (progress_col >= 5'd4) ? {1'b0, progress_col, 1'b0} - 7'd8 : 7'd0;
+    hold_valid_next = slot_open[0] || slot_open[1];
+    difference      = slot_lowest[1] - slot_lowest[0];
+    if (slot_open[0] && (!slot_open[1] || (difference >= 0))) begin
+      hold_line_next = slot_lowest[0];
+    end else begin
+      hold_line_next = slot_lowest[1];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // release registers, clocked only when they change
+  assign release_change = {stream_last_next, free_line_next, partial_line_next, free_word_next, hold_valid_next, hold_line_next}
+                          != {stream_last, free_line, partial_line, free_word, hold_valid, hold_line};
+
+  clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (release_change),
+    .scan_enable (scan_en),
+    .gated_clk   (release_clock)
+  );
+
+  always_ff @(posedge release_clock or negedge rst_n) begin
     if (!rst_n) begin
+      stream_last  <= 1'b0;
       free_line    <= '0;
       partial_line <= '0;
       free_word    <= '0;
       hold_valid   <= 1'b0;
       hold_line    <= '0;
     end else begin
-      logic signed [11:0] difference;
-      difference   = slot_lowest[1] - slot_lowest[0];
-      partial_line <= progress_last ? progress_line + 12'd8 : progress_line + 12'd3;
-      if (progress_col >= 5'd28) begin
-        // past block 27 the row is done, so its lines go as far as the next row allows
-        free_line <= progress_last ? progress_line + 12'd8 : progress_line + 12'd3;
-      end else if (progress_first) begin
-        free_line <= progress_line;
-      end else begin
-        free_line <= progress_line - 12'd5;
-      end
-      free_word    <= (progress_col >= 5'd4) ? {1'b0, progress_col, 1'b0} - 7'd8 : 7'd0;
-      hold_valid   <= slot_open[0] || slot_open[1];
-      if (slot_open[0] && (!slot_open[1] || (difference >= 0))) begin
-        hold_line <= slot_lowest[0];
-      end else begin
-        hold_line <= slot_lowest[1];
-      end
+      stream_last  <= stream_last_next;
+      free_line    <= free_line_next;
+      partial_line <= partial_line_next;
+      free_word    <= free_word_next;
+      hold_valid   <= hold_valid_next;
+      hold_line    <= hold_line_next;
     end
   end
 
