@@ -930,6 +930,126 @@ unit's 43 clock gates and three flip-flops: ``desc_held``, which answers
 ``above_edge``, which the emitter reloads in every cycle while a row may
 still be filling.
 
+Clock gating in the matcher
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of the matcher is clocked only in the cycles in which it
+can take a value that is used. The pixel pipeline still moves with
+``advance``, but the sample stage loads only when a pixel is tapped, and the
+pair, group and SAD stages only while a pixel is in flight. At idle every
+stage holds. The control registers are split by the event that changes
+them. In release 1.1 the sample, pair, group and SAD stages were clocked in
+every cycle with ``advance`` high, 99.6% of the cycles of the workload
+against 88.2% with a pixel tapped, and the control registers in every cycle
+(run 035).
+
+==================== ======================================= ===========================================
+gate                 enable                                  registers
+==================== ======================================= ===========================================
+``u_sample_gate``,   ``tap_now`` (``advance`` with           the layer's ``prev_stage`` and
+one per layer        ``pixel_ready``)                        ``next_stage``, and in layer 0 also
+                                                             ``column``, ``row_index`` and
+                                                             ``last_column``
+``u_pipeline_gate``  ``advance`` while a bit of              ``pair_sum``, ``pair_borrow``,
+                     ``valid_stage`` is set                  ``group_sum`` and ``sad`` of both SAD
+                                                             trees
+``u_valid_gate``     ``advance`` while ``pixel_ready``, a    ``valid_stage`` and ``sad_valid``
+                     bit of ``valid_stage`` or ``sad_valid``
+                     is high
+``u_block_gate``     ``load_now``                            ``fraction_x``, ``fraction_y`` and
+                                                             ``band_block``
+``u_control_gate``   ``load_now``, ``shift_now``, a line     ``block_active``, ``band_row``,
+                     write (``line_write[0]``), or the tap   ``preload_count`` and ``staging_ready``
+                     of the last pixel of a block
+==================== ======================================= ===========================================
+
+``tap_now`` is one signal for both layers. ``pixel_ready`` compares the one
+``band_row`` with the one ``row_index``, all four window arrays take the same
+block start, band move and turn, and the band moves only when the staging
+rows of both layers are written (``staging_ready`` is ``11``). Both layers
+therefore always tap in the same cycle, and both sample gates and the
+shared pipeline gate see the same pixel.
+
+The registers behind ``u_sample_gate``, ``u_block_gate``, ``u_pipeline_gate``
+and ``u_valid_gate`` take a new value in every gated cycle and need no hold
+selection. The registers behind ``u_control_gate`` keep their own
+conditions, because each of them changes with only some of the gate's
+events:
+
+================== =================================== ==================================
+register           loads                               value
+================== =================================== ==================================
+``block_active``   ``load_now``                        1
+\                  tap of the last pixel of a block    0
+``band_row``       ``load_now``                        0
+\                  ``shift_now`` (a band move)         ``band_row + 1``
+``preload_count``  ``load_now``                        0
+\                  preload line written, either layer  ``preload_count + 1``
+``staging_ready``  staging line of the layer written   bit of the layer set
+\                  ``shift_now``                       0
+================== =================================== ==================================
+
+One loader serves each frame for both layers, and ``load_layer`` names the
+window that takes the line. Both loaders write in the same cycle, since
+they share ``load_valid`` and ``load_tail``, so ``line_write[0]`` marks every
+line write. A block's eight preload lines (four rows of two layers) bring
+``preload_count`` to 8. A turn is the tap of columns 0 to 6 and changes
+none of these registers.
+
+``last_column`` is loaded at each tap with ``column == 6``. Its value
+changes only with a tap: it rises with the tap of column 6 and falls with
+the tap of column 7, and a block start always finds it low, since every
+block ends with the tap of its column 7. It therefore keeps the values of
+release 1.1 in every cycle.
+
+The window arrays and the loaders keep their gates. A band row is clocked
+only with a block start, a band move or a turn, a preload row and the
+staging row only with a write of their line, and a loader's held words only
+in the first cycle of a line.
+
+While a pixel is in flight the pair, group and SAD stages load in every
+cycle with ``advance``, as in release 1.1. Once the pipeline is empty they
+hold, and ``sad0`` and ``sad1`` then keep the last valid pair while
+``sad_valid`` is low. The assigner takes a pair only in a cycle with
+``sad_valid`` and ``advance`` high, and the values of other cycles reach no
+output of the block.
+
+Timing
+^^^^^^
+
+Each stage loads in the same cycle as before whenever it takes a pixel, and
+with the same value, so the pipeline stays four register stages from the
+tap to the SAD pair and still takes one pixel in every cycle with
+``advance`` high. The enables are formed from ``advance`` and registers of
+the matcher through a few gates, and no path gains a register, a cycle or
+a stall.
+
+The depth-order loop lies in the assigner, from its state register through
+the selection of the four results of stage 3. The matcher's outputs enter
+the assigner's stage 1, three register stages ahead of the loop, so the
+loop keeps its single cycle and gains no logic.
+
+Test and reset
+^^^^^^^^^^^^^^
+
+Every new gate is a ``clock_gate`` with its test enable on ``scan_en``. In
+mode ``shift`` every register of the matcher is therefore clocked in every
+cycle, and the scan chains shift as before. ``test_mode`` does not reach the
+gates, since it only bypasses the reset synchronizers.
+
+A core reset clears every register of the matcher, the valid bits,
+``block_active`` and ``preload_count`` among them. ``advance`` and the
+loaders' ``load_valid`` are low in reset, so every gate stays closed until
+the first line of the first block is written, and ``sad0`` and ``sad1`` read
+zero until the first valid pair. A configuration reset does not reach the
+matcher.
+
+With an idle stream (no vectors, no luma, ``out_ready`` high) no block is
+preloaded or started and no line is written. Three cycles of ``advance``
+after the last tap the pipeline gate closes, one cycle later the valid gate,
+and every gate of the matcher, its window arrays and its loaders then stays
+closed, so only the 32 gates see the clock.
+
 Clock gating in the assigner, the occlusion unit and the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -52,6 +52,9 @@ module matcher #(
   logic         load_now;
   logic         shift_now;
   logic         preload_landed;
+  logic         control_load;
+  logic         block_clock;
+  logic         control_clock;
 
   // pipeline, index [layer][frame]
   logic [TAP_BITS-1:0]    taps [2][2];
@@ -59,6 +62,8 @@ module matcher #(
   logic [SAMPLE_BITS-1:0] sample_stage [2][2];
   logic                   sample_clock [2];
   logic [2:0]             valid_stage;
+  logic                   pipeline_clock;
+  logic                   valid_clock;
 
   window_loader u_prev_loader (
     .clk          (clk),
@@ -97,25 +102,36 @@ module matcher #(
                           && ((pixel_ready && (column == 3'd7)) || (band_row != row_index));
   assign preload_landed = line_write[0] && !load_staging;
 
-  // the last column flag leaves from a register, as it reaches the read scheduler's choice
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The counters share layer 0's sample clock. The last column flag leaves from a register, as it
+  // reaches the read scheduler's choice, and changes only with a tap, because every block ends with
+  // the tap of its column 7.
+  always_ff @(posedge sample_clock[0] or negedge rst_n) begin
     if (!rst_n) begin
+      column      <= '0;
+      row_index   <= '0;
       last_column <= 1'b0;
     end else begin
-      last_column <= (load_now || (block_active && !(tap_now && end_of_block)))
-                     && ((tap_now ? column + 3'd1 : column) == 3'd7);
+      column      <= column + 3'd1;
+      last_column <= column == 3'd6;
+      if (column == 3'd7) begin
+        row_index <= row_index + 3'd1;
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // block start
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (load_now),
+    .scan_enable (scan_en),
+    .gated_clk   (block_clock)
+  );
+
+  // copies of the halves for each window, and of the horizontal one for each window row, as they
+  // select every tap
+  always_ff @(posedge block_clock or negedge rst_n) begin
     if (!rst_n) begin
-      block_active  <= 1'b0;
-      row_index     <= '0;
-      column        <= '0;
-      band_row      <= '0;
-      band_block    <= 1'b0;
-      preload_count <= '0;
-      staging_ready <= '0;
+      band_block <= 1'b0;
       for (int layer = 0; layer < 2; layer++) begin
         for (int frame = 0; frame < 2; frame++) begin
           fraction_x[layer][frame] <= '0;
@@ -123,27 +139,39 @@ module matcher #(
         end
       end
     end else begin
-      if (tap_now) begin
-        column <= column + 3'd1;
-        if (column == 3'd7) begin
-          row_index <= row_index + 3'd1;
+      band_block <= ~band_block;
+      for (int layer = 0; layer < 2; layer++) begin
+        for (int frame = 0; frame < 2; frame++) begin
+          fraction_x[layer][frame] <= {4{next_fx[layer]}};
+          fraction_y[layer][frame] <= next_fy[layer];
         end
       end
+    end
+  end
 
+  // band and preload state
+  // Both loaders write a line in the same cycle, so line_write[0] stands for either.
+  assign control_load = load_now || shift_now || line_write[0] || (tap_now && end_of_block);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_load),
+    .scan_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      block_active  <= 1'b0;
+      band_row      <= '0;
+      preload_count <= '0;
+      staging_ready <= '0;
+    end else begin
       if (load_now) begin
         load_or_shift : assert (!shift_now);
         block_active  <= 1'b1;
         band_row      <= '0;
-        band_block    <= ~band_block;
         preload_count <= '0;
-        // copies of the halves for each window, and of the horizontal one for each window row, as
-        // they select every tap
-        for (int layer = 0; layer < 2; layer++) begin
-          for (int frame = 0; frame < 2; frame++) begin
-            fraction_x[layer][frame] <= {4{next_fx[layer]}};
-            fraction_y[layer][frame] <= next_fy[layer];
-          end
-        end
       end else begin
         if (tap_now && end_of_block) begin
           block_active <= 1'b0;
@@ -195,10 +223,10 @@ module matcher #(
       );
     end
 
-    // sample stage
+    // sample stage, both layers tap together
     clock_gate u_sample_gate (
       .clk         (clk),
-      .enable      (advance),
+      .enable      (tap_now),
       .scan_enable (scan_en),
       .gated_clk   (sample_clock[layer])
     );
@@ -220,13 +248,19 @@ module matcher #(
     assign sample_stage[layer][1] = next_stage;
   end
 
+  // pair, group and sum stages of both trees, clocked while a pixel is in flight
+  clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (advance && (valid_stage != 3'd0)),
+    .scan_enable (scan_en),
+    .gated_clk   (pipeline_clock)
+  );
+
   sad_tree #(
     .W (W)
   ) u_foreground_sum (
-    .clk          (clk),
+    .stage_clock  (pipeline_clock),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .advance      (advance),
     .prev_samples (sample_stage[0][0]),
     .next_samples (sample_stage[0][1]),
     .sad          (sad0)
@@ -235,21 +269,26 @@ module matcher #(
   sad_tree #(
     .W (W)
   ) u_background_sum (
-    .clk          (clk),
+    .stage_clock  (pipeline_clock),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .advance      (advance),
     .prev_samples (sample_stage[1][0]),
     .next_samples (sample_stage[1][1]),
     .sad          (sad1)
   );
 
-  // valid bits of the four pipeline stages
-  always_ff @(posedge clk or negedge rst_n) begin
+  // valid bits of the four pipeline stages, clocked while a pixel is ready or in flight
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (advance && (pixel_ready || (valid_stage != 3'd0) || sad_valid)),
+    .scan_enable (scan_en),
+    .gated_clk   (valid_clock)
+  );
+
+  always_ff @(posedge valid_clock or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage <= '0;
       sad_valid   <= 1'b0;
-    end else if (advance) begin
+    end else begin
       valid_stage <= {valid_stage[1:0], pixel_ready};
       sad_valid   <= valid_stage[2];
     end

@@ -2,10 +2,8 @@ module sad_tree #(
   parameter int W = 5,
   localparam int SAD_WIDTH = (W <= 5) ? 12 : 13
 ) (
-  input  logic                 clk,
+  input  logic                 stage_clock,
   input  logic                 rst_n,
-  input  logic                 scan_en,
-  input  logic                 advance,
   input  logic [3*W*8-1:0]     prev_samples,
   input  logic [3*W*8-1:0]     next_samples,
   output logic [SAD_WIDTH-1:0] sad
@@ -22,7 +20,6 @@ module sad_tree #(
   logic [10:0]          group_sum [GROUPS];
   logic [10:0]          group_next [GROUPS];
   logic [SAD_WIDTH-1:0] sad_next;
-  logic                 stage_clock;
 
   // A negative difference is complemented, and the one that completes its
   // magnitude enters the next adder as a carry, so no tap needs an adder of
@@ -65,13 +62,6 @@ module sad_tree #(
       sad_next = sad_next + SAD_WIDTH'(group_sum[group]);
     end
   end
-
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (advance),
-    .scan_enable (scan_en),
-    .gated_clk   (stage_clock)
-  );
 
   always_ff @(posedge stage_clock or negedge rst_n) begin
     if (!rst_n) begin
