@@ -142,3 +142,45 @@ workload-power:
 		-vcd $(WORKLOAD_POWER_DIR)/activity.vcd 2>&1 | tee $(WORKLOAD_POWER_DIR)/sim.log
 	grep -qx 'BENCH PASS' $(WORKLOAD_POWER_DIR)/sim.log
 	$(call REPORT_POWER,$(WORKLOAD_POWER_DIR),lva_tb/dut)
+
+# the survivor bench on the RTL, and on copies of the RTL with the changes that
+# it must catch, where every one must fail; then the proofs of the changes that
+# no output shows
+SURVIVOR_DIR := $(VERIFY_DIR)/survivor
+SURVIVOR_TESTS := last_line
+SURVIVOR_MUTANTS := reach_odd_foreground_previous reach_odd_foreground_next reach_odd_background_previous \
+	reach_odd_background_next previous_reach_half previous_reach_short
+
+.PHONY: survivor-bench survivor-check
+
+survivor-bench:
+	mkdir -p $(SURVIVOR_DIR)/rtl
+	for test in $(SURVIVOR_TESTS); do \
+		$(SIMULATE) --top survivor_tb $(RTL_FILES) $(SIM_MODELS) tb/survivor_tb.sv +test=$$test \
+			> $(SURVIVOR_DIR)/rtl/$$test.log 2>&1; \
+		if grep -qx 'BENCH PASS' $(SURVIVOR_DIR)/rtl/$$test.log && ! grep -q 'BENCH FAIL' $(SURVIVOR_DIR)/rtl/$$test.log; then \
+			echo "survivor-bench: +test=$$test passed on the RTL"; \
+		else \
+			echo "survivor-bench: +test=$$test FAILED on the RTL, see $(SURVIVOR_DIR)/rtl/$$test.log"; exit 1; \
+		fi; \
+	done
+
+survivor-check: survivor-bench
+	status=0; \
+	for mutant in $(SURVIVOR_MUTANTS); do \
+		rm -rf $(SURVIVOR_DIR)/$$mutant; \
+		python3 scripts/mutate_rtl.py $$mutant --out $(SURVIVOR_DIR)/$$mutant/rtl || { status=1; continue; }; \
+		caught=""; \
+		for test in $(SURVIVOR_TESTS); do \
+			log=$(SURVIVOR_DIR)/$$mutant/$$test.log; \
+			$(SIMULATE) --top survivor_tb $(SURVIVOR_DIR)/$$mutant/rtl/*.sv $(SIM_MODELS) tb/survivor_tb.sv +test=$$test > $$log 2>&1; \
+			if ! grep -q "^test $$test," $$log; then \
+				echo "$$mutant: +test=$$test did not start, see $$log"; status=1; \
+			elif ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+				caught="$$caught +test=$$test: $$(grep -m1 -i -o 'error: .*' $$log | cut -c8-150)"; \
+			fi; \
+		done; \
+		if [ -n "$$caught" ]; then echo "$$mutant: caught by$$caught"; else echo "$$mutant: NOT caught"; status=1; fi; \
+	done; \
+	$(MAKE) --no-print-directory survivor-proof || status=1; \
+	exit $$status

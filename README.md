@@ -116,8 +116,7 @@ Open against the requirements:
 
 Weaknesses that remain are listed with the runs that found them: the locked
 bench never makes a late band move, which only the matcher's unit testbench
-covers (DR-16), and a mutant on a previous-frame window's last line survives
-it ([run 033](runs/033-area-recovery.rst)); the synthesized count's margin of
+covers (DR-16); the synthesized count's margin of
 713 cells is smaller than its spread over synthesis draws (run 033); the
 clusterer's `strip_seen` term cannot be shown by any test, the sign-off
 bench reads unwritten SRAM as 0, the RTL's immediate assertions are not
@@ -141,6 +140,7 @@ Everything is built into `build/`.
 | `make cts grt route eco gds views image` | clock tree, global and detailed routing, the hold ECO on the routed database, GDS with extraction and the routed timing report, hand-off views in `build/flow/handoff/`, layout picture |
 | `make signoff` | the whole block from an empty build folder, the sign-off command and the project's own checks |
 | `make check-floorplan equiv-place xcheck handshake-check matcher-check scan-shift model-check` | the project's own checks, one by one |
+| `make survivor-bench survivor-check survivor-proof` | the testbench for the mutants that survived the locked bench, on the RTL and on a copy with each change; the proofs that three of them change no output of their unit |
 | `make loop-report port-report views-check workload density` | the depth-order loop report, the timing of the east and ready outputs, the read-back of the views, the alternating-layer workload on the RTL and the final netlist, the layer densities of the GDS |
 | `make width-count WIDTH=5`, `make unit-counts` | synthesis counts at another width, and by unit |
 | `make unit-image power-sources` | the picture of the placed design by unit, and the feed points of the static drop (both committed) |
@@ -150,12 +150,13 @@ Everything is built into `build/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lva.sv` is the top |
-| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked as released at 1.0), the matcher's unit testbench, and the open items |
+| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked as released at 1.0), the matcher's unit testbench, the testbench of the window's last line, and the open items |
+| `formal/` | harness of the occlusion unit and the assigner, and the models of the depth-order map and the clock gate cell, for the proofs of unobservable mutants |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated test cases, checked against their generator in CI |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, power grid, pins, scan, clock tree, gates and reports |
-| `scripts/` | floorplan, scan chain, views, layer-change, density and feed-point scripts |
+| `scripts/` | floorplan, scan chain, views, layer-change, density and feed-point scripts, the mutant copies of the RTL and their proofs |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
