@@ -248,7 +248,7 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) views image
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan equiv-place scan-shift xcheck handshake-check matcher-check model-check
+	$(MAKE) check-floorplan equiv-place scan-shift xcheck handshake-check matcher-check survivor-check model-check
 	$(MAKE) loop-report views-check workload density
 
 # every landing: the bench, the flow through placement and the early sign-off
@@ -260,8 +260,9 @@ ci: model-check
 	$(MAKE) xcheck
 	$(MAKE) handshake-check
 	$(MAKE) matcher-check
+	$(MAKE) survivor-bench
 	signoff run signoff/lva.toml --early $(FLOW_DIR)/placed.def --out build/signoff-early
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

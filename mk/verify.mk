@@ -6,3 +6,21 @@ MODEL_CASES ?= tests/cases
 model-check:
 	python3 model/make_cases.py --check --out $(MODEL_CASES)
 	python3 model/test_model.py
+
+# Mutants that no output shows are proved so on their units, from the RTL of
+# the checkout, and observable changes of the same units must be refuted by the
+# same proofs.
+SURVIVOR_PROOFS := held_row_reset background_reset depth_map_read
+SURVIVOR_CONTROLS := held_valid_reset background_reset_first depth_map_no_read
+SURVIVOR_PROOF_DIR := build/verify/survivor/proof
+
+.PHONY: survivor-proof
+
+survivor-proof:
+	mkdir -p $(SURVIVOR_PROOF_DIR)
+	status=0; \
+	for name in $(SURVIVOR_PROOFS) $(SURVIVOR_CONTROLS); do \
+		rm -rf $(SURVIVOR_PROOF_DIR)/$$name; \
+		python3 scripts/survivor_proof.py $$name --work $(SURVIVOR_PROOF_DIR)/$$name || status=1; \
+	done; \
+	exit $$status

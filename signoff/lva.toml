@@ -56,6 +56,12 @@ reason = "holding registers change only while the acknowledge is low, stay uncha
 [power]
 workload = "test=workload"
 
+# block starts against the last line of each window, one block row at a time
+[[extra_bench]]
+top = "survivor_tb"
+files = ["tb/survivor_tb.sv"]
+plusargs = ["+test=last_line"]
+
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]

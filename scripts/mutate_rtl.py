@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import shutil
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+
+@dataclass
+class Change:
+    file: str
+    pattern: str
+    replacement: str
+    description: str
+
+
+LAST_LINE = (r"^([ \t]*)(prepared_last_line\[layer\]\[frame\][ \t]*=[ \t]*"
+             r"row_line\[preparing_slot\][ \t]*\+[ \t]*\{6'd0,[ \t]*reach\};)")
+LAYERS = {"foreground": 0, "background": 1}
+FRAMES = {"previous": 0, "next": 1}
+
+MUTANTS = {
+    "held_row_reset": Change(
+        "read_scheduler.sv", r"^[ \t]*held_row[ \t]*<=[ \t]*'0;[ \t]*\n", "",
+        "the read scheduler's held_row is never reset"),
+    "background_reset": Change(
+        "occlusion.sv", r"^([ \t]*)(background[ \t]*<=[ \t]*13'd0;)",
+        r"\1if (entry != 3) \2",
+        "the background vector of block context 3 is never reset"),
+    "depth_map_read": Change(
+        "sram_256x16.sv", r"\.A_REN(\s*)\(~write\)", r".A_REN\1(~1'b0)",
+        "the depth-order map's read enable stays high during writes"),
+    "previous_reach_half": Change(
+        "read_scheduler.sv", r"\+(\s*)\$signed\(\{5'd0,\s*fraction_y\[preparing_slot\]\[layer\]\}\)",
+        r"+\1$signed({5'd0, fraction_y[preparing_slot][layer] && (frame != 0)})",
+        "the vertical half is left out of the previous frame's last line"),
+    "previous_reach_short": Change(
+        "read_scheduler.sv", r"\+(\s*)6'sd9\b", r"+\1((frame == 0) ? 6'sd8 : 6'sd9)",
+        "the previous frame's last line is one line short"),
+}
+
+# observable changes beside the proved ones, which their proofs must refute
+CONTROLS = {
+    "held_valid_reset": Change(
+        "read_scheduler.sv", r"(if \(!rst_n\) begin[ \t]*\n[ \t]*)held_valid[ \t]*<=[ \t]*1'b0;[ \t]*\n[ \t]*", r"\1",
+        "the read scheduler's held_valid is never reset"),
+    "background_reset_first": Change(
+        "occlusion.sv", r"^([ \t]*)(background[ \t]*<=[ \t]*13'd0;)", r"\1if (entry != 0) \2",
+        "the background vector of block context 0 is never reset"),
+    "depth_map_no_read": Change(
+        "sram_256x16.sv", r"\.A_REN(\s*)\(~write\)", r".A_REN\1(1'b0)",
+        "the depth-order map's read enable stays low"),
+}
+
+# bit 0 of the clamped reach held at 1, in one window of the preparation
+for layer_name, layer in LAYERS.items():
+    for frame_name, frame in FRAMES.items():
+        MUTANTS[f"reach_odd_{layer_name}_{frame_name}"] = Change(
+            "read_scheduler.sv", LAST_LINE,
+            rf"\1if ((layer == {layer}) && (frame == {frame})) reach[0] = 1'b1;\n\1\2",
+            f"bit 0 of the {frame_name} frame's reach held at 1 in the {layer_name} window")
+
+
+def make_copy(name, rtl, out):
+    change = MUTANTS[name] if name in MUTANTS else CONTROLS[name]
+    out.mkdir(parents=True, exist_ok=True)
+    for source in sorted(rtl.glob("*.sv")):
+        shutil.copyfile(source, out / source.name)
+    target = out / change.file
+    text = target.read_text()
+    changed, count = re.subn(change.pattern, change.replacement, text, flags=re.MULTILINE)
+    if count != 1:
+        raise SystemExit(f"{name}: the pattern matches {count} times in {rtl / change.file}, expected once")
+    target.write_text(changed)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy the RTL with one named change.")
+    parser.add_argument("name", nargs="?", choices=sorted(MUTANTS) + sorted(CONTROLS))
+    parser.add_argument("--rtl", type=Path, default=Path("rtl"))
+    parser.add_argument("--out", type=Path)
+    parser.add_argument("--list", action="store_true", help="print the names and changes")
+    arguments = parser.parse_args()
+
+    if arguments.list:
+        for name, change in {**MUTANTS, **CONTROLS}.items():
+            print(f"{name}: {change.description} ({change.file})")
+        return
+    if arguments.name is None or arguments.out is None:
+        parser.error("a name and --out are needed")
+    make_copy(arguments.name, arguments.rtl, arguments.out)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
