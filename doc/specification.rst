@@ -524,9 +524,10 @@ Each luma writer's four-word buffer keeps its words in age order, so the two
 oldest words, the only ones that a write can take, always stand in entries
 0 and 1 and need no read selection. Written words leave from the front, the
 others move down, and a new word lands behind the last one kept. The
-capture register at the input loads in every cycle, and its word is used
-only in the cycle after an accept, as before. The words written, their
-order and the cycles of the writes are those of release 1.0.
+capture register at the input loads only with an accept, and its word is
+used in the cycle after it, as before (see Clock gating in the line buffer
+and the luma writers). The words written, their order and the cycles of the
+writes are those of release 1.0.
 
 Cycle budgets of the changed units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -929,6 +930,137 @@ unit's 43 clock gates and three flip-flops: ``desc_held``, which answers
 ``desc_ready`` in the same cycle, and the look-ahead flags ``emit_edge`` and
 ``above_edge``, which the emitter reloads in every cycle while a row may
 still be filling.
+
+Clock gating in the line buffer and the luma writers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM pin registers, the load tags and the luma writers load in fewer
+than half of the cycles of a workload, and not at all while the block
+idles. Each of their register groups is therefore clocked through a
+``clock_gate`` of its own, enabled exactly in the cycles in which the group
+loads. Only the registers that change in most cycles, or that hold a single
+control bit, stay on ``clk``.
+
+==================================== ===== ======= ============== ==================================================
+registers                            flops copies  clock          loaded in a cycle with
+==================================== ===== ======= ============== ==================================================
+``sram_address``                     9     6       gate each      a read of its SRAM, or a buffered write granted
+                                                                  to it
+``sram_data``                        32    6       gate each      a buffered write granted to its SRAM, as the
+                                                                  first or the second word
+``tag_pipe``, three stages           42    1       one gate       a valid tag from the read scheduler or in any
+                                                                  stage
+``captured`` (read data)             32    6       gate each,     ``capture_enable``
+                                                   as before
+``sram_enable``, ``sram_write``,     4     6       ``clk``        every cycle
+``sram_reading``, ``capture_enable``
+``request_sent``, ``strip_request``  2     1       ``clk``        every cycle
+writer ``capture_data``              32    2       gate each      an accept (``in_valid`` and ``in_ready``)
+writer ``accept_word``,              18    2       gate each      an accept or a strip start
+``lines_left``, ``strip_open``
+writer ``buffer`` entry 0            32    2       gate each      a write, or a captured word that lands in entry 0
+writer ``buffer`` entry 1            32    2       gate each      a write, or a captured word that lands in entry 1
+writer ``buffer`` entry 2            32    2       gate each      a write of one word, or a captured word that
+                                                                  lands in entry 2
+writer ``buffer`` entry 3            32    2       gate each      a captured word that lands in entry 3
+writer ``line``, ``word``,           29    2       gate each      a write of one or two words
+``head_sram``, ``head_address``
+writer ``capture_valid``,            7     2       ``clk``        every cycle
+``in_ready``, ``count``,
+``permitted``
+==================================== ===== ======= ============== ==================================================
+
+The flop count is that of one copy. There are six copies for the six
+reference SRAMs and two for the two writers. A captured word lands in entry
+``count - pop`` of the buffer, where ``pop`` is the number of words written
+in the cycle, and a write moves entries 1 to 3 down by ``pop`` places. Entry
+2 therefore does not load when two words are written, unless the captured
+word lands there, and entry 3 loads only when a captured word lands there.
+Release 1.1 held these two entries in the same cycles.
+
+A gated register takes its new value without the hold multiplexer that
+release 1.1 placed in front of it, with two exceptions. The SRAM addresses
+keep their hold paths, because the scheduler's read address changes in most
+cycles in which their gates are shut, and buffer entry 3 keeps its hold
+path, because the capture register follows the luma stream while the entry
+is shut. The hold keeps those changes off the D pins. The other gated
+groups see few changes on their D pins while they hold, and their
+multiplexers are removed.
+
+With these enables every register in the table holds the same value as in
+release 1.1 in every cycle, with two exceptions, which no output can see.
+The writer's capture register keeps its last accepted word where release
+1.1 loaded the input bus in every cycle, and its word is read only in the
+cycle after an accept. The load tags hold their last payload while no stage
+and no input is valid, and the matcher reads a tag's payload only together
+with its valid bit. The SRAM pins therefore see the same accesses, addresses
+and write data, and the matcher the same loads. The writer's write position
+(``line``, ``word``, ``head_sram`` and ``head_address``) moves only with a
+write and is not loaded at a strip start, as in release 1.1, because lines
+are numbered by a counter that runs on across strips.
+
+The read data of an SRAM is still captured two cycles after the read,
+under ``capture_enable``, which follows the register of read enables
+(``sram_reading``) by one cycle. That register stays separate from
+``sram_enable``, so that a capture follows a read alone and never a write.
+
+The reads themselves are unchanged. The read scheduler enables all three
+SRAMs of a frame in the first cycle of a line, whose three words every line
+of the window uses, and in the second cycle only the SRAMs that hold words
+3 and 4 where the window reaches them. Every read therefore delivers data
+that a window uses, and the chip selects stay as they are. No datapath of
+the unit computes a result that is discarded, so no operand isolation is
+added.
+
+Timing
+^^^^^^
+
+Each gate's enable is the condition that selected the register's new value
+in release 1.1, formed in the same cycle. The gate's latch holds it while
+``clk`` is high, so the register loads at the same edge as before. The SRAM
+addresses and write data still reach the macros one cycle after the
+scheduler's request and the writer's grant, read data is still captured two
+cycles after the read, the load tags still take three cycles, and each
+writer still accepts one word per cycle. The unit adds no cycle of latency
+and no stall, and one pixel per cycle is sustained as before.
+
+The write grant, which arrives late in its cycle, now ends at the enable
+pins of the SRAM pin gates and of the writers' buffer and position gates
+instead of at the select of a hold multiplexer, and the capture gate's
+enable starts at ``ref_prev_valid`` or ``ref_next_valid``. These paths are
+held by the clock-gating setup check at each gate's clock pin, which sees
+the edge ahead of the registers behind the gate. No exception applies to
+them.
+
+The depth-order loop lies in the assigner. No signal of the line buffer
+reaches it within one cycle, because the line buffer feeds only the
+matcher's loaders and window arrays, which are registered and several
+stages ahead of the loop. The loop therefore keeps its one cycle and gains
+no logic.
+
+Test and resets
+^^^^^^^^^^^^^^^
+
+The gates take ``scan_en`` on their test enable, so scan shift opens every
+one of them and each gated register shifts on ``clk`` as before, in the
+same chains. ``test_mode`` does not reach the gates. In a capture cycle of
+a scan test the gates follow their functional enables.
+
+Every register of the unit, gated or not, keeps its asynchronous reset on
+``rst_n`` and takes its reset value as in release 1.1, whatever its gate
+does. After a core reset the read scheduler requests nothing, the writers'
+``in_ready`` and ``count`` are zero and the tags are invalid, so every gate
+of the unit stays shut until the first strip starts, and the first accept,
+write or read opens its gate in its own cycle. A configuration reset does
+not reach the unit.
+
+While the block idles (no vectors, no luma, ``out_ready`` high), every gate
+of the unit is shut once the last read has been captured, the load tags are
+invalid and each writer's buffer has been written or waits for the
+scheduler's release point. Only the 40 control registers on ``clk`` in the
+table (24 at the SRAM ports, 2 for the strip request and 7 in each writer)
+and the clock pins of the 27 gates are clocked then. A writer whose buffer
+waits for the release point keeps its words, as in release 1.1.
 
 Clock gating in the matcher
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

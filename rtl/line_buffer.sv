@@ -81,8 +81,14 @@ module line_buffer #(
   logic [1:0]  tag_next_base;
   logic [1:0]  tag_next_shift;
   logic [TAG_WIDTH-1:0] tag_pipe [3];
+  logic        tag_active;
+  logic        tag_clock;
 
   // SRAM pins, index [frame][sram]
+  logic        first_word   [2][3];
+  logic        second_word  [2][3];
+  logic        port_access  [2][3];
+  logic        port_write   [2][3];
   logic        sram_enable  [2][3];
   logic        sram_write   [2][3];
   logic [8:0]  sram_address [2][3];
@@ -115,6 +121,7 @@ module line_buffer #(
   luma_writer u_prev_writer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .in_valid       (ref_prev_valid),
     .in_ready       (ref_prev_ready),
     .in_data        (ref_prev_data),
@@ -137,6 +144,7 @@ module line_buffer #(
   luma_writer u_next_writer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .in_valid       (ref_next_valid),
     .in_ready       (ref_next_ready),
     .in_data        (ref_next_data),
@@ -208,6 +216,12 @@ module line_buffer #(
       busy = {1'b1, read_enable[frame]};
       write_grant[frame][0] = write_request[frame][0] && !busy[write_sram[frame][1:0]];
       write_grant[frame][1] = write_grant[frame][0] && write_request[frame][1] && !busy[write_sram[frame][3:2]];
+      for (int x = 0; x < 3; x++) begin
+        first_word[frame][x]  = write_grant[frame][0] && (write_sram[frame][1:0] == 2'(x));
+        second_word[frame][x] = write_grant[frame][1] && (write_sram[frame][3:2] == 2'(x));
+        port_write[frame][x]  = first_word[frame][x] || second_word[frame][x];
+        port_access[frame][x] = read_enable[frame][x] || port_write[frame][x];
+      end
     end
   end
 
@@ -217,35 +231,68 @@ module line_buffer #(
         for (int x = 0; x < 3; x++) begin
           sram_enable[frame][x]  <= 1'b0;
           sram_write[frame][x]   <= 1'b0;
-          sram_address[frame][x] <= '0;
-          sram_data[frame][x]    <= '0;
           sram_reading[frame][x] <= 1'b0;
         end
       end
     end else begin
       for (int frame = 0; frame < 2; frame++) begin
         for (int x = 0; x < 3; x++) begin
-          logic first;
-          logic second;
-          first  = write_grant[frame][0] && (write_sram[frame][1:0] == 2'(x));
-          second = write_grant[frame][1] && (write_sram[frame][3:2] == 2'(x));
-          sram_enable[frame][x] <= read_enable[frame][x] || first || second;
-          sram_write[frame][x]  <= first || second;
-          if (read_enable[frame][x]) begin
-            sram_address[frame][x] <= read_address[frame][9*x +: 9];
-          end else if (first) begin
-            sram_address[frame][x] <= write_address[frame][8:0];
-          end else if (second) begin
-            sram_address[frame][x] <= write_address[frame][17:9];
-          end
-          if (first) begin
-            sram_data[frame][x] <= write_data[frame][31:0];
-          end else if (second) begin
-            sram_data[frame][x] <= write_data[frame][63:32];
-          end
+          sram_enable[frame][x]  <= port_access[frame][x];
+          sram_write[frame][x]   <= port_write[frame][x];
           sram_reading[frame][x] <= read_enable[frame][x];
         end
       end
+    end
+  end
+
+  // Address and write data are clocked only with an access of their SRAM. The address keeps its
+  // hold path, because the scheduler's read address changes in most cycles in which the gate is
+  // shut, and the hold keeps those changes off the D pins.
+  for (genvar frame = 0; frame < 2; frame++) begin : g_pins
+    for (genvar x = 0; x < 3; x++) begin : g_sram
+      logic        address_clock;
+      logic        data_clock;
+      logic [8:0]  address;
+      logic [31:0] data;
+
+      clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (port_access[frame][x]),
+        .scan_enable (scan_en),
+        .gated_clk   (address_clock)
+      );
+
+      always_ff @(posedge address_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          address <= '0;
+        end else if (read_enable[frame][x]) begin
+          address <= read_address[frame][9*x +: 9];
+        end else if (first_word[frame][x]) begin
+          address <= write_address[frame][8:0];
+        end else if (second_word[frame][x]) begin
+          address <= write_address[frame][17:9];
+        end
+      end
+
+      clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (port_write[frame][x]),
+        .scan_enable (scan_en),
+        .gated_clk   (data_clock)
+      );
+
+      always_ff @(posedge data_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          data <= '0;
+        end else if (first_word[frame][x]) begin
+          data <= write_data[frame][31:0];
+        end else begin
+          data <= write_data[frame][63:32];
+        end
+      end
+
+      assign sram_address[frame][x] = address;
+      assign sram_data[frame][x]    = data;
     end
   end
 
@@ -343,8 +390,18 @@ module line_buffer #(
     end
   end
 
-  // load tags follow the reads through address, macro and capture registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // load tags follow the reads through address, macro and capture registers; the payload is
+  // held while no stage is valid
+  assign tag_active = tag_valid || tag_pipe[0][TAG_WIDTH-1] || tag_pipe[1][TAG_WIDTH-1] || tag_pipe[2][TAG_WIDTH-1];
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_active),
+    .scan_enable (scan_en),
+    .gated_clk   (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < 3; stage++) begin
         tag_pipe[stage] <= '0;

@@ -1,6 +1,7 @@
 module luma_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -28,16 +29,21 @@ module luma_writer (
   logic        capture_valid;
   logic [31:0] capture_data;
   logic        accept;
+  logic        capture_clock;
 
   logic [5:0]  accept_word;
   logic [10:0] lines_left;
   logic        last_word;
+  logic        stream_clock;
 
   logic [31:0] buffer [4];
   logic [2:0]  count;
   logic        push;
   logic [1:0]  pop;
   logic [1:0]  free_entry;
+  logic [3:0]  landing;
+  logic [3:0]  entry_load;
+  logic [31:0] entry_next [4];
 
   logic [11:0] line;
   logic [5:0]  word;
@@ -47,6 +53,7 @@ module luma_writer (
   logic [8:0]  head_address;
   logic [3:0]  released;
   logic [1:0]  permitted;
+  logic        position_clock;
 
   // input capture at the edge
   assign accept = in_valid && in_ready;
@@ -54,18 +61,37 @@ module luma_writer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
-      capture_data  <= '0;
     end else begin
-      // data is taken in every cycle, without an enable, and used only in the cycle after an accept
       capture_valid <= accept;
-      capture_data  <= in_data;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .scan_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_data <= '0;
+    end else begin
+      capture_data <= in_data;
     end
   end
 
   // strip word count
   assign last_word = (accept_word == 6'd63) && (lines_left == 11'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (strip_start || accept),
+    .scan_enable (scan_en),
+    .gated_clk   (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock or negedge rst_n) begin
     if (!rst_n) begin
       strip_open  <= 1'b0;
       accept_word <= '0;
@@ -74,7 +100,7 @@ module luma_writer (
       strip_open  <= 1'b1;
       accept_word <= '0;
       lines_left  <= {strip_rows, 3'b000};
-    end else if (accept) begin
+    end else begin
       accept_word <= accept_word + 6'd1;
       if (accept_word == 6'd63) begin
         lines_left <= lines_left - 11'd1;
@@ -111,25 +137,50 @@ module luma_writer (
 
   // Entries are kept in age order, so the two oldest words stand in entries 0 and 1 and need no
   // read selection. Written words leave from the front, the rest move down, and a new word lands
-  // behind the last one kept. Entries from count on hold stale words that no request reads.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 4; index++) begin
-        buffer[index] <= '0;
-      end
-    end else begin
-      if (pop == 2'd2) begin
-        buffer[0] <= buffer[2];
-        buffer[1] <= buffer[3];
-      end else if (pop == 2'd1) begin
-        buffer[0] <= buffer[1];
-        buffer[1] <= buffer[2];
-        buffer[2] <= buffer[3];
-      end
-      if (push) begin
-        buffer[free_entry] <= capture_data;
+  // behind the last one kept. Entries from count on hold stale words that no request reads. Each
+  // entry is clocked only when a word moves into it or lands in it.
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      landing[index] = push && (free_entry == 2'(index));
+    end
+    entry_load[0] = (pop != 2'd0) || landing[0];
+    entry_load[1] = (pop != 2'd0) || landing[1];
+    entry_load[2] = (pop == 2'd1) || landing[2];
+    entry_load[3] = landing[3];
+
+    // entry 3 defaults to its own word, which keeps its D pins quiet while the capture register
+    // takes the stream
+    entry_next[0] = (pop == 2'd2) ? buffer[2] : buffer[1];
+    entry_next[1] = (pop == 2'd2) ? buffer[3] : buffer[2];
+    entry_next[2] = buffer[3];
+    entry_next[3] = buffer[3];
+    for (int index = 0; index < 4; index++) begin
+      if (landing[index]) begin
+        entry_next[index] = capture_data;
       end
     end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_entry
+    logic        entry_clock;
+    logic [31:0] stored;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load[index]),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= entry_next[index];
+      end
+    end
+
+    assign buffer[index] = stored;
   end
 
   // commit pointer and SRAM position of the oldest buffered word; both steps are formed ahead of
@@ -139,7 +190,14 @@ module luma_writer (
     two_ahead = {line, word} + 18'd2;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (write_grant[0]),
+    .scan_enable (scan_en),
+    .gated_clk   (position_clock)
+  );
+
+  always_ff @(posedge position_clock or negedge rst_n) begin
     if (!rst_n) begin
       line         <= '0;
       word         <= '0;
@@ -149,7 +207,7 @@ module luma_writer (
       {line, word} <= two_ahead;
       head_sram    <= (head_sram == 2'd0) ? 2'd2 : head_sram - 2'd1;
       head_address <= (head_sram == 2'd0) ? head_address : head_address + 9'd1;
-    end else if (write_grant[0]) begin
+    end else begin
       {line, word} <= one_ahead;
       head_sram    <= (head_sram == 2'd2) ? 2'd0 : head_sram + 2'd1;
       head_address <= (head_sram == 2'd2) ? head_address + 9'd1 : head_address;
