@@ -47,3 +47,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 043,9bacd9e,power,,,,,,,power by class and unit of 1.1 (run 035's sign-off power output; power group rerun at 9bacd9e gave 59.09 mW in 163 s) and of 1.0 rebuilt at 4e16f81 (57.077 mW): rise +2.01 mW all in the window arrays' band rows (+12.55) against -10.54 elsewhere; gates stop 42.7% of register clock cycles; 2305 ungated flops; idle 23.20 mW (1.0: 30.98); own power script reads 0.2 mW low
 044,94b8294,power,0.815,0,0.100,,,,scratch copy of 2ea8f95 with the clusterer's gating alone: 33304 cells; start utilization 53.05%; routed; power group 56.26 mW (59.09); clusterer flops 0.41 mW (2.50); mutants 26/30 and 18/20 (new survivors class_valid reset and intake_row bit 5)
 045,12753f3,power,0.569,0,0.121,,,,scratch copy of 2ea8f95 with the assigner/occlusion/register port/strip queue gating alone: 33359 cells; start utilization 53.06%; routed; power group 57.41 mW (59.09); loop +5.61 ns; out_ready into ring gates +0.793 ns; worst setup an SRAM read; mutants 26/30 and 20/20
+046,69b3b0a,power,0.680,0,0.116,,,,scratch copy of 9bacd9e with the read scheduler's gating alone: 33352 cells; start utilization 53.05%; routed; power group 54.45 mW (59.09); scheduler flops and gates 0.48 mW (3.61); mutants 26/30 and 19/20 (new survivors g_entry[1].rows reset and held_valid reset)
+047,86aae7f,power,0.755,0,0.131,,,,scratch copy of 2ea8f95 with the matcher's gating alone: 33477 cells; start utilization 53.10%; routed; power group 58.98 mW (59.09); matcher flops -0.33 mW, clock tree +0.07 and logic +0.15 elsewhere; mutants 26/30 and 20/20
+048,69b3b0a,power,0.793,0,0.066,,,,main with the clusterer's, the assigner side's and the read scheduler's gating together (8 threads): 32202 cells; start utilization 52.70%; routed; power group 50.22 mW (clock 8.57, sequential 23.22, combinational 6.21, macro 12.22)
+049,7faeeee,power,0.736,0,0.115,,,,scratch copy of 9bacd9e with the line buffer's and luma writers' gating alone: 33146 cells; start utilization 52.99%; routed; power group 56.17 mW (59.09); trials of nearly the same RTL 55.74 to 56.49 mW; an earlier variant stopped at global route on a one-track overflow in the clusterer's area; removing sram_reading was undone after it left a survivor (a stuck chip select that repeats the same write); mutants 26/30 and 20/20
