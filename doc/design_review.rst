@@ -19,6 +19,21 @@ review came after the RTL of those changes had been written and checked
 against release 1.0, and each of its findings was a fault of the text, not
 of the RTL. Their runs are on the RTL of release 1.1.
 
+Release 1.2 gates the clocks of most register groups (specification,
+section Power). One reader who had only the requirements and the five new
+subsections, and no RTL, worked six cases through each of them before any
+of their RTL was written: east ready low in mid-block, a gap in the vector
+stream with a luma stream that runs ahead, a seam between strips, the first
+block after a reset of either domain, a register write in mid-strip, and
+scan shift through a stopped gate, with the depth-order loop, the cycle
+timing and an idle stream. That review gave DR-25 to DR-40: five faults of
+the text, eleven questions that the text left open, and no proven fault of
+the function. Each question was answered from the RTL as it was then
+written, and the text now states the answer. The routed trials of runs 044
+to 049 each carry one unit's change on the RTL of release 1.1, and the
+bench, the four-state check and the workload on the RTL and the final
+netlist passed in each.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -313,6 +328,162 @@ of the RTL. Their runs are on the RTL of release 1.1.
        reads.
      - Bench runs ``+test=reset_core`` (two) and ``+test=reset_cfg``, and the
        four-state check (run 033).
+
+   * - DR-25
+     - Read scheduler. The table's flip-flop column mixed totals with counts
+       per slot and per window, and added up to 469 against the 798 registers
+       of the unit.
+     - text
+     - Separate columns for the flip-flops behind one gate and in all, which
+       add up to 798.
+     - Text only.
+   * - DR-26
+     - Read scheduler. The enables of the control, line and address groups
+       did not name the strip queue's pop, ``started`` or
+       ``band_block_seen``, nor which registers keep a hold select. At a
+       seam, block 4 of strip k+1 could have taken the geometry of strip k if
+       the control gate stayed shut in the pop cycle.
+     - question
+     - No fault. A row end taken is a ``held_take`` and every pop is a row
+       end taken, so the control gate is open in the pop cycle, and
+       ``offset`` loaded on every grant in release 1.1 already. A table now
+       gives each register's load condition and what it does otherwise.
+     - Bench runs ``+test=seam``, ``+test=seam_restart`` and the chained
+       short strips, and the workload, bit-exact on the RTL and the final
+       netlist (run 046).
+   * - DR-27
+     - Read scheduler and line buffer. The tail write of a window's address
+       and base may land in a slot that is filled in the same cycle. If the
+       release logic read them, the release point would move early and a
+       writer could overwrite a line still in use.
+     - question
+     - No fault. Address and base are read only through a grant, which needs
+       the slot's second preparation cycle, and the first preparation cycle
+       rewrites both before it. The release and slot logic never reads them.
+       The text names their readers.
+     - All twelve bench runs and the workload, bit-exact (run 046);
+       ``+test=last_line`` of the survivor testbench, which requires each
+       block to wait for its last line.
+   * - DR-28
+     - Read scheduler. No slack was given for the 45-bit compares of the
+       change gates or for the grant into the gates' enables.
+     - question
+     - The routed trial measured the paths into all 29 gate enables.
+     - Run 046: at least +1.258 ns of setup at the slow corner (the slot
+       change gate) and +0.268 ns of hold at the fast corner.
+   * - DR-29
+     - Clusterer. Several enables include the cycles in which a value is used
+       next, while the hold selects are removed, so the arrival distance,
+       member, class, emitter scan and descriptor row groups load in cycles
+       in which release 1.1 held. This was argued only for the issue counter.
+     - question
+     - No fault. A group that release 1.1 held through a select is clocked
+       exactly with that select. A group that release 1.1 loaded in every
+       cycle is read only under a valid bit set in the cycle after its gate
+       was open, and an assertion checks that no neighbour arrives while a
+       member is held. The text gives release 1.1's load condition beside
+       each enable.
+     - Bench, four-state check and workload, bit-exact with 10,097 cycles
+       (run 044).
+   * - DR-30
+     - Clusterer. The flip-flop counts did not add up: 506 gated, 3 free and
+       16 removed make 525 against 516.
+     - text
+     - Counted again: 484 behind new gates, 13 behind the seam table's gate,
+       3 free and 16 removed.
+     - Text only.
+   * - DR-31
+     - Clusterer. The last-row test ``row + 1 == rows`` equals ``row == rows
+       - 1`` only in 8-bit arithmetic, and differs for ``rows`` = 0, whose
+       range was not stated.
+     - question
+     - The increment is formed in 8 bits, so the test equals release 1.1's
+       for every count, 0 included, and the strip queue keeps the count
+       between 1 and 135 (0 only after a core reset, before a strip is
+       taken). Both facts are now stated.
+     - Bench runs with strips of 3 to 12 block rows, the chained short strips
+       and ``+test=seam_restart`` (run 044).
+   * - DR-32
+     - Line buffer. The table gave counts per SRAM, but one row was the total
+       over the six SRAMs.
+     - text
+     - Columns for the flip-flops of one copy and the number of copies.
+     - Text only.
+   * - DR-33
+     - Line buffer. The late write grant now ends at gate enables, with no
+       slack figure and no fallback.
+     - question
+     - The routed trial measured all 27 gates at both corners, and the
+       structure of release 1.1 stays the fallback.
+     - Run 049: at least +1.771 ns of setup (a buffer entry's gate through
+       the write grant) and +0.349 ns of hold (a capture gate from
+       ``ref_next_valid``).
+   * - DR-34
+     - Line buffer. The claim that each buffer entry holds the same value in
+       every cycle as in release 1.1 left out entries 2 and 3 beyond the
+       count of words held.
+     - text
+     - Release 1.1 held both entries in the same cycles, and the text now
+       says so.
+     - Text only.
+   * - DR-35
+     - Matcher. Each layer has its own sample gate, but the pair, group and
+       SAD stages are shared. If the layers could tap in different cycles,
+       the second layer's SAD would be formed from a stale sample.
+     - question
+     - No fault. Both layers tap with the same ``tap_now``, take the same
+       load, move and turn, and move their bands only when both staging rows
+       are written. The text states it.
+     - ``make matcher-check`` (716 late band moves a run) and the bench (run
+       047).
+   * - DR-36
+     - Matcher. The events of the control gate were not defined (which
+       loader, whether a turn counts), so the union could not be checked, and
+       a seam could hang the block start or tap the wrong band row.
+     - question
+     - A table gives each control register's loads. One loader per frame
+       serves both layers and both loaders share their valid and tail, so one
+       frame's line write marks every line write, and a turn changes none of
+       these registers.
+     - Bench runs ``+test=seam`` and ``+test=seam_restart``, ``make matcher-
+       check`` and the workload (run 047).
+   * - DR-37
+     - Assigner. ``out_ready`` now also reaches three ring slot gates and the
+       write pointer of the east queue, against 0.904 ns of slack into the
+       head's gate in run 035, with no estimate and no fallback.
+     - question
+     - A bar of 0.3 ns of setup slack after routing, with release 1.1's ring
+       write as the fallback, is now stated.
+     - Run 045: 0.793 ns into the gate of slot 2, 0.90 ns into the write
+       pointer, 1.045 ns into the head's gate.
+   * - DR-38
+     - Occlusion unit. The gate of ``context_ready`` opens only with a
+       descriptor push or the fetch's last state, and the flag's clear was
+       not stated. If it cleared on another event, it would stay high into
+       the next block.
+     - question
+     - No fault. The flag is set in the fetch's last state and cleared only
+       when a new descriptor is written into its context, which is a push.
+       The text says so.
+     - Bench runs ``+test=depth_map`` and ``+test=sparse_edge`` (run 045).
+   * - DR-39
+     - Occlusion unit. The clear of ``wait_count`` moved to leaving the
+       fetch's last state, which equals release 1.1 only if the idle state is
+       entered from there or from reset.
+     - question
+     - The counter is cleared on every way into the idle state (from the last
+       state, from reset and from the unused state codes), and the text gives
+       the fetch's transitions.
+     - Bench runs ``+test=depth_map``, ``+test=reset_core`` and the workload
+       (run 045).
+   * - DR-40
+     - Register port. The reason given for leaving the status sender's
+       holding register ungated contradicted the design.
+     - text
+     - The strip count changes with each strip's end in the core, which the
+       register port does not see, so the register keeps loading. The text
+       says so.
+     - Text only.
 
 Limits of these runs: the sign-off bench reads unwritten SRAM contents as 0,
 which is the default state, so only the four-state check can show a read of
