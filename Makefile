@@ -249,7 +249,7 @@ signoff:
 	$(MAKE) views image
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan equiv-place scan-shift xcheck handshake-check matcher-check survivor-check model-check
-	$(MAKE) loop-report views-check workload density
+	$(MAKE) loop-report views-check workload density idle-power power-report
 
 # every landing: the bench, the flow through placement and the early sign-off
 ci: model-check

@@ -51,3 +51,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 047,86aae7f,power,0.755,0,0.131,,,,scratch copy of 2ea8f95 with the matcher's gating alone: 33477 cells; start utilization 53.10%; routed; power group 58.98 mW (59.09); matcher flops -0.33 mW, clock tree +0.07 and logic +0.15 elsewhere; mutants 26/30 and 20/20
 048,69b3b0a,power,0.793,0,0.066,,,,main with the clusterer's, the assigner side's and the read scheduler's gating together (8 threads): 32202 cells; start utilization 52.70%; routed; power group 50.22 mW (clock 8.57, sequential 23.22, combinational 6.21, macro 12.22)
 049,7faeeee,power,0.736,0,0.115,,,,scratch copy of 9bacd9e with the line buffer's and luma writers' gating alone: 33146 cells; start utilization 52.99%; routed; power group 56.17 mW (59.09); trials of nearly the same RTL 55.74 to 56.49 mW; an earlier variant stopped at global route on a one-track overflow in the clusterer's area; removing sram_reading was undone after it left a survivor (a stuck chip select that repeats the same write); mutants 26/30 and 20/20
+050,7faeeee,grt,0.17,0,,1,,,all five gating changes on main (8 threads): 31821 cells; start utilization 52.60%; global route left one Metal2 edge one track over capacity at (403 425) um among the clusterer's edge-flag row nets (tightest area 98% of what detailed routing can fill); stopped before detailed routing
+051,7faeeee,grt,0.14,0,,3,,,as 050 with the Metal2 reserve of the global route at 0.55 (0.6) from the floorplan on: three edges over capacity at the same place (99%); stopped
+052,7faeeee,route,0.689,0,0.130,0,0,,as 051 with a site of placement padding on each side of the clusterer's 264 edge-flag row registers: no overflow (tightest 92%), setup +0.49 at global route; routed with 0 violations; power group 46.62 mW (clock 7.28, sequential 20.88, combinational 6.26, macro 12.21); idle 3.67 mW (own script); wire 2341 mm
