@@ -147,9 +147,9 @@ workload-power:
 # it must catch, where every one must fail; then the proofs of the changes that
 # no output shows
 SURVIVOR_DIR := $(VERIFY_DIR)/survivor
-SURVIVOR_TESTS := last_line
+SURVIVOR_TESTS := last_line long_strip held_reset
 SURVIVOR_MUTANTS := reach_odd_foreground_previous reach_odd_foreground_next reach_odd_background_previous \
-	reach_odd_background_next previous_reach_half previous_reach_short
+	reach_odd_background_next previous_reach_half previous_reach_short intake_row_bit5 held_valid_kept
 
 .PHONY: survivor-bench survivor-check
 
