@@ -10,8 +10,10 @@ model-check:
 # Mutants that no output shows are proved so on their units, from the RTL of
 # the checkout, and observable changes of the same units must be refuted by the
 # same proofs.
-SURVIVOR_PROOFS := held_row_reset background_reset depth_map_read
-SURVIVOR_CONTROLS := held_valid_reset background_reset_first depth_map_no_read
+SURVIVOR_PROOFS := held_row_reset background_reset depth_map_read held_row_without_reset background_without_reset \
+	held_valid_without_reset entry_rows_without_reset class_valid_without_reset intake_col_take
+SURVIVOR_CONTROLS := held_valid_reset background_reset_first depth_map_no_read held_valid_kept queue_tail_reset \
+	input_count_reset intake_active_reset
 SURVIVOR_PROOF_DIR := build/verify/survivor/proof
 
 .PHONY: survivor-proof

@@ -13,6 +13,7 @@ class Change:
     pattern: str
     replacement: str
     description: str
+    also: tuple = ()
 
 
 LAST_LINE = (r"^([ \t]*)(prepared_last_line\[layer\]\[frame\][ \t]*=[ \t]*"
@@ -38,6 +39,14 @@ MUTANTS = {
     "previous_reach_short": Change(
         "read_scheduler.sv", r"\+(\s*)6'sd9\b", r"+\1((frame == 0) ? 6'sd8 : 6'sd9)",
         "the previous frame's last line is one line short"),
+    "intake_row_bit5": Change(
+        "clusterer.sv", r"^([ \t]*)intake_row[ \t]*<=[ \t]*intake_row_next;",
+        r"\1intake_row <= {intake_row_next[7:6], 1'b0, intake_row_next[4:0]};",
+        "bit 5 of the intake's next block row held at 0"),
+    "intake_col_take": Change(
+        "clusterer.sv", r"^([ \t]*)(intake_index[ \t]*<=[ \t]*strip_index;)",
+        r"\1\2\n\1intake_col[1] <= 1'b0;",
+        "bit 1 of the intake's block column cleared when a strip is taken"),
 }
 
 # observable changes beside the proved ones, which their proofs must refute
@@ -51,6 +60,19 @@ CONTROLS = {
     "depth_map_no_read": Change(
         "sram_256x16.sv", r"\.A_REN(\s*)\(~write\)", r".A_REN\1(1'b0)",
         "the depth-order map's read enable stays low"),
+    "held_valid_kept": Change(
+        "read_scheduler.sv", r"(if \(!rst_n\) begin[ \t]*\n[ \t]*)held_valid[ \t]*<=[ \t]*1'b0;[ \t]*\n[ \t]*", r"\1",
+        "the read scheduler's held_valid keeps its value through a core reset, from 0 at the start",
+        also=((r"^([ \t]*logic[ \t]+held_valid)[ \t]*;", r"\1 = 1'b0;"),)),
+    "queue_tail_reset": Change(
+        "read_scheduler.sv", r"^[ \t]*queue_tail[ \t]*<=[ \t]*'0;[ \t]*\n", "",
+        "the tail of the read scheduler's strip queue is never reset"),
+    "intake_active_reset": Change(
+        "clusterer.sv", r"(input_count[ \t]*<=[ \t]*2'd0;[ \t]*\n)[ \t]*intake_active[ \t]*<=[ \t]*1'b0;[ \t]*\n", r"\1",
+        "the clusterer's intake_active is never reset"),
+    "input_count_reset": Change(
+        "clusterer.sv", r"^[ \t]*input_count[ \t]*<=[ \t]*2'd0;[ \t]*\n", "",
+        "the count of the clusterer's input buffer is never reset"),
 }
 
 # bit 0 of the clamped reach held at 1, in one window of the preparation
@@ -69,10 +91,11 @@ def make_copy(name, rtl, out):
         shutil.copyfile(source, out / source.name)
     target = out / change.file
     text = target.read_text()
-    changed, count = re.subn(change.pattern, change.replacement, text, flags=re.MULTILINE)
-    if count != 1:
-        raise SystemExit(f"{name}: the pattern matches {count} times in {rtl / change.file}, expected once")
-    target.write_text(changed)
+    for pattern, replacement in ((change.pattern, change.replacement),) + change.also:
+        text, count = re.subn(pattern, replacement, text, flags=re.MULTILINE)
+        if count != 1:
+            raise SystemExit(f"{name}: the pattern matches {count} times in {rtl / change.file}, expected once")
+    target.write_text(text)
 
 
 def main():

@@ -26,11 +26,22 @@ class Proof:
     guards: dict = field(default_factory=dict)
     observe: list = field(default_factory=list)
     free: list = field(default_factory=list)
+    lemmas: dict = field(default_factory=dict)
+    engine: str = "abc pdr"
 
+
+# The clusterer's miter holds about 2,200 flip-flops, on which PDR had not
+# finished after 600 s even for the unit against itself. Its proofs therefore
+# run as k-induction, with lemmas that make them inductive.
+CLUSTERER_RTL = ["clusterer.sv", "cluster_divider.sv", "sram_256x48.sv", "clock_gate.sv"]
+CLUSTERER_FORMAL = ["vector_pairs_macro.sv", "clock_gate_cell.sv"]
+INDUCTION = "smtbmc yices"
 
 # differ: registers that may hold other values in the two designs, left out of the
 # compared state; guards: for such a register, the net and bit while which it must
-# agree; observe: nets compared as outputs; free: nets left as inputs
+# agree; observe: nets compared as outputs; free: nets left as inputs; lemmas: for
+# a register, the net and bit while which it must be 0, asserted in both designs
+# and proved with the rest
 PROOFS = {
     "held_row_reset": Proof(
         top="read_scheduler", rtl=["read_scheduler.sv", "clock_gate.sv"], formal=["clock_gate_cell.sv"], parameters={"W": 3},
@@ -48,7 +59,26 @@ PROOFS = {
         differ=["state.read_data", "state.u_depth_map.u_macro.data_out"],
         guards={"state.read_data": ("tag_valid_2", 0), "state.u_depth_map.u_macro.data_out": ("tag_valid_1", 0)},
         observe=["u_depth_map.u_macro.access"], free=["u_depth_map.u_macro.stored"]),
+    "held_valid_without_reset": Proof(
+        top="read_scheduler", rtl=["read_scheduler.sv", "clock_gate.sv"], formal=["clock_gate_cell.sv"], parameters={"W": 3},
+        differ=["state.held_valid"], guards={"state.held_valid": ("rst_n", 0)}),
+    "entry_rows_without_reset": Proof(
+        top="read_scheduler", rtl=["read_scheduler.sv", "clock_gate.sv"], formal=["clock_gate_cell.sv"], parameters={"W": 3},
+        differ=["state.g_entry[[]1].rows"]),
+    "class_valid_without_reset": Proof(
+        top="clusterer", rtl=CLUSTERER_RTL, formal=CLUSTERER_FORMAL,
+        differ=["state.class_valid"], guards={"state.class_valid": ("rst_n", 0)},
+        observe=["u_vector_pairs.u_macro.access"], free=["u_vector_pairs.u_macro.stored"], engine=INDUCTION),
+    "intake_col_take": Proof(
+        top="clusterer", rtl=CLUSTERER_RTL, formal=CLUSTERER_FORMAL,
+        observe=["u_vector_pairs.u_macro.access"], free=["u_vector_pairs.u_macro.stored"],
+        lemmas={"state.intake_col": ("intake_active", 0)}, engine=INDUCTION),
 }
+
+# the same changes as the sign-off's mutant check makes them, with the reset
+# dropped rather than the register held in reset
+PROOFS["held_row_without_reset"] = PROOFS["held_row_reset"]
+PROOFS["background_without_reset"] = PROOFS["background_reset"]
 
 # observable changes of the same units, which the same proofs must refute; the
 # one in the block contexts goes without the matcher's order of pairs
@@ -58,7 +88,43 @@ CONTROLS = {
         PROOFS["background_reset"], parameters={"PairsAfterDescriptors": 0},
         differ=["state.u_occlusion.g_context[[]0].background"], guards={}),
     "depth_map_no_read": PROOFS["depth_map_read"],
+    "held_valid_kept": PROOFS["held_valid_without_reset"],
+    "queue_tail_reset": PROOFS["entry_rows_without_reset"],
+    "input_count_reset": PROOFS["class_valid_without_reset"],
+    "intake_active_reset": PROOFS["intake_col_take"],
 }
+
+
+# Registers that lose their asynchronous reset as the sign-off's mutants do: the
+# flip-flop keeps its clock and data input, so it also loads in reset.
+WITHOUT_RESET = {
+    "held_row_without_reset": ("held_row", "the read scheduler's held_row has no reset"),
+    "background_without_reset": ("u_occlusion.g_context[3].background",
+                                 "the background vector of block context 3 has no reset"),
+    "held_valid_without_reset": ("held_valid", "the read scheduler's held_valid has no reset"),
+    "entry_rows_without_reset": ("g_entry[1].rows", "the block-row count of the read scheduler's strip entry 1 has no reset"),
+    "class_valid_without_reset": ("class_valid", "the clusterer's class_valid has no reset"),
+}
+
+
+def describe(name):
+    if name in WITHOUT_RESET:
+        return WITHOUT_RESET[name][1]
+    return (mutate_rtl.CONTROLS[name] if name in mutate_rtl.CONTROLS else mutate_rtl.MUTANTS[name]).description
+
+
+def drop_reset(design, top, register):
+    cells = [cell for name, cell in design["modules"][top]["cells"].items()
+             if name.replace("$driver$", "") == register and cell["type"] in ("$aldff", "$adff")]
+    if len(cells) != 1:
+        raise SystemExit(f"{len(cells)} flip-flops with a reset drive {register} in {top}, expected one")
+    cell = cells[0]
+    for pin in ("AD", "ALOAD", "ARST"):
+        cell["connections"].pop(pin, None)
+        cell["port_directions"].pop(pin, None)
+    for parameter in ("ALOAD_POLARITY", "ARST_POLARITY", "ARST_VALUE"):
+        cell["parameters"].pop(parameter, None)
+    cell["type"] = "$dff"
 
 
 def run(command, log, cwd=None):
@@ -194,6 +260,18 @@ def prepare(proof, designs):
                              {"A": ["0"] * len(value), "B": value, "S": [net(module, guard)[bit]], "Y": guarded},
                              {"A": "input", "B": "input", "S": "input", "Y": "output"}, {"WIDTH": len(value)})
                     module["ports"]["guarded." + name[len("state."):]] = {"direction": "output", "bits": guarded}
+        for name, (guard, bit) in proof.lemmas.items():
+            if name not in state:
+                raise SystemExit(f"no register {name} for a lemma")
+            zero = new_bit(module)
+            add_cell(module, f"$lemma_zero${name}", "$logic_not", {"A": state[name], "Y": [zero]},
+                     {"A": "input", "Y": "output"}, {"A_SIGNED": 0, "A_WIDTH": len(state[name]), "Y_WIDTH": 1})
+            holds = new_bit(module)
+            add_cell(module, f"$lemma_holds${name}", "$or", {"A": [net(module, guard)[bit]], "B": [zero], "Y": [holds]},
+                     {"A": "input", "B": "input", "Y": "output"},
+                     {"A_SIGNED": 0, "B_SIGNED": 0, "A_WIDTH": 1, "B_WIDTH": 1, "Y_WIDTH": 1})
+            add_cell(module, f"$lemma${name}", "$assert", {"A": [holds], "EN": ["1"]},
+                     {"A": "input", "EN": "input"}, {})
         for name in proof.observe:
             module["ports"]["observe." + name] = {"direction": "output", "bits": net(module, name)}
         for name in proof.free:
@@ -205,9 +283,9 @@ def prepare(proof, designs):
 
 SBY = """[options]
 mode prove
-
+{options}
 [engines]
-abc pdr
+{engine}
 
 [script]
 read_json gold.json
@@ -238,16 +316,21 @@ def main():
     proof = CONTROLS[arguments.name] if control else PROOFS[arguments.name]
     work = arguments.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
-    mutant_rtl = work / "mutant_rtl"
-    mutate_rtl.make_copy(arguments.name, arguments.rtl, mutant_rtl)
+    mutant_rtl = arguments.rtl.resolve()
+    if arguments.name not in WITHOUT_RESET:
+        mutant_rtl = work / "mutant_rtl"
+        mutate_rtl.make_copy(arguments.name, arguments.rtl, mutant_rtl)
 
     designs = [elaborate(proof, arguments.rtl.resolve(), arguments.formal.resolve(), work / "gold"),
                elaborate(proof, mutant_rtl, arguments.formal.resolve(), work / "mutant")]
+    if arguments.name in WITHOUT_RESET:
+        drop_reset(designs[1], proof.top, WITHOUT_RESET[arguments.name][0])
     compared, left_out = prepare(proof, designs)
     for design, name in zip(designs, ("gold", "mutant")):
         (work / "proof").mkdir(exist_ok=True)
         (work / "proof" / f"{name}.json").write_text(json.dumps(design))
-    (work / "proof" / "miter.sby").write_text(SBY.format(top=proof.top))
+    options = "depth 3\n" if proof.engine == INDUCTION else ""
+    (work / "proof" / "miter.sby").write_text(SBY.format(top=proof.top, engine=proof.engine, options=options))
 
     start = time.monotonic()
     status = run(["timeout", str(arguments.timeout), "sby", "-f", "miter.sby"],
@@ -256,18 +339,18 @@ def main():
     log = (work / "proof" / "sby.log").read_text()
     verdict = re.search(r"DONE \((\w+), rc=", log)
     verdict = verdict.group(1) if verdict else ("TIMEOUT" if status == 124 else "ERROR")
-    change = mutate_rtl.CONTROLS[arguments.name] if control else mutate_rtl.MUTANTS[arguments.name]
+    description = describe(arguments.name)
     trace = re.search(r"failed assertion .* step (\d+)", log)
     if control and verdict == "FAIL":
         print(f"{arguments.name}: refuted as it must be, counterexample of {trace.group(1) if trace else '?'} "
-              f"steps ({change.description}); {seconds:.0f} s")
+              f"steps ({description}); {seconds:.0f} s")
         return 0
     if not control and verdict == "PASS":
-        print(f"{arguments.name}: proved, no output of {proof.top} changes ({change.description}); "
+        print(f"{arguments.name}: proved, no output of {proof.top} changes ({description}); "
               f"{compared} registers compared, {left_out} free to differ, {seconds:.0f} s")
         return 0
     print(f"{arguments.name}: {'NOT refuted' if control else 'NOT proved'}, {verdict} after {seconds:.0f} s "
-          f"({change.description}); see {work / 'proof' / 'sby.log'}")
+          f"({description}); see {work / 'proof' / 'sby.log'}")
     return 1
 
 

@@ -56,11 +56,12 @@ reason = "holding registers change only while the acknowledge is low, stay uncha
 [power]
 workload = "test=workload"
 
-# block starts against the last line of each window, one block row at a time
+# block starts against the last line of each window, a strip of more than 32
+# block rows, and a core reset while the read scheduler holds a descriptor
 [[extra_bench]]
 top = "survivor_tb"
 files = ["tb/survivor_tb.sv"]
-plusargs = ["+test=last_line"]
+plusargs = ["+test=last_line", "+test=long_strip", "+test=held_reset"]
 
 [[allow]]
 what = "unread_input"

@@ -5,6 +5,10 @@ module survivor_tb;
 
   localparam int Strips = 3;
   localparam int Rows = 6;
+  localparam int MaxStrips = 4;
+  localparam int LongRows = 33;
+  localparam int ShortRows = 2;
+  localparam int HeldRows = 3;
   localparam int LineWords = 64;
   localparam int Boundary = 12;
   localparam logic [15:0] StripX = 16'd400;
@@ -29,6 +33,12 @@ module survivor_tb;
   localparam int LeftY [Strips] = '{0, -5, 3};
   localparam int RightX [Strips] = '{-6, -6, -6};
   localparam int RightY [Strips] = '{0, 4, -8};
+
+  // Strips in the order of the vector stream, from the last core reset on. A
+  // strip of pattern -1 has no edge-band block and costs no pixel cycles.
+  int plan_count = Strips;
+  int plan_rows [MaxStrips] = '{Rows, Rows, Rows, Rows};
+  int plan_pattern [MaxStrips] = '{0, 1, 2, -1};
 
   // clocks
   real period_ns;
@@ -162,18 +172,34 @@ module survivor_tb;
     return row % 2;
   endfunction
 
+  function automatic int vector_count();
+    int count;
+    count = 0;
+    for (int strip = 0; strip < plan_count; strip++)
+      count += 32 * plan_rows[strip];
+    return count;
+  endfunction
+
   function automatic logic [13:0] input_vector(input int index);
     int strip;
+    int pattern;
     int block;
     int row;
     bit left;
-    strip = index / (32 * Rows);
-    row = (index / 32) % Rows;
+    strip = 0;
+    while (strip < plan_count - 1 && index >= 32 * plan_rows[strip]) begin
+      index -= 32 * plan_rows[strip];
+      strip++;
+    end
+    row = index / 32;
     block = index % 32;
+    pattern = plan_pattern[strip];
+    if (pattern < 0)
+      return '0;
     left = block <= Boundary;
     return {block == column_of(row),
-            5'(left ? LeftY[strip] : RightY[strip]),
-            8'(left ? LeftX[strip] : RightX[strip])};
+            5'(left ? LeftY[pattern] : RightY[pattern]),
+            8'(left ? LeftX[pattern] : RightX[pattern])};
   endfunction
 
   // last line of a window, counted from the block row's first line
@@ -185,25 +211,29 @@ module survivor_tb;
 
   // last line that a block of the row reads in one frame, over both layers, clamped to the strip
   function automatic int last_line(input int strip, input int row, input int frame);
+    int pattern;
     int farthest;
-    if (reach(frame, LeftY[strip]) > reach(frame, RightY[strip]))
-      farthest = reach(frame, LeftY[strip]);
+    pattern = plan_pattern[strip];
+    if (reach(frame, LeftY[pattern]) > reach(frame, RightY[pattern]))
+      farthest = reach(frame, LeftY[pattern]);
     else
-      farthest = reach(frame, RightY[strip]);
-    if (8 * row + farthest > 8 * Rows - 1)
-      return 8 * Rows - 1;
+      farthest = reach(frame, RightY[pattern]);
+    if (8 * row + farthest > 8 * plan_rows[strip] - 1)
+      return 8 * plan_rows[strip] - 1;
     return 8 * row + farthest;
   endfunction
 
   // With equal luma in both frames both SADs are 0, so every pixel keeps layer 0 and
   // carries the foreground vector, the left region's at Boundary and the right's after it.
   task automatic expect_block(input int strip, input int row);
+    int pattern;
     int column;
     int x;
     int y;
+    pattern = plan_pattern[strip];
     column = column_of(row);
-    x = column == Boundary ? LeftX[strip] : RightX[strip];
-    y = column == Boundary ? LeftY[strip] : RightY[strip];
+    x = column == Boundary ? LeftX[pattern] : RightX[pattern];
+    y = column == Boundary ? LeftY[pattern] : RightY[pattern];
     for (int pixel = 0; pixel < 64; pixel++)
       expected[pixel] = {8'(x), 5'(y), 1'b0,
                          11'((int'(StripX) + 8 * column + pixel % 8 - 32) % 2048),
@@ -225,8 +255,10 @@ module survivor_tb;
       vec_index++;
       idle_cycles = 0;
     end
-    if (!(vec_valid && vec_ready !== 1'b1)) begin
-      if (streams_on && vec_index < 32 * Rows * Strips) begin
+    if (!rst_n) begin
+      vec_valid <= 1'b0;
+    end else if (!(vec_valid && vec_ready !== 1'b1)) begin
+      if (streams_on && vec_index < vector_count()) begin
         vec_valid <= 1'b1;
         {vec_edge, vec_mvy, vec_mvx} <= input_vector(vec_index);
       end else begin
@@ -241,7 +273,9 @@ module survivor_tb;
       luma_index[0]++;
       idle_cycles = 0;
     end
-    if (!(ref_prev_valid && ref_prev_ready !== 1'b1)) begin
+    if (!rst_n) begin
+      ref_prev_valid <= 1'b0;
+    end else if (!(ref_prev_valid && ref_prev_ready !== 1'b1)) begin
       ref_prev_valid <= streams_on && luma_index[0] < luma_target[0];
       ref_prev_data <= LumaWord;
     end
@@ -252,7 +286,9 @@ module survivor_tb;
       luma_index[1]++;
       idle_cycles = 0;
     end
-    if (!(ref_next_valid && ref_next_ready !== 1'b1)) begin
+    if (!rst_n) begin
+      ref_next_valid <= 1'b0;
+    end else if (!(ref_next_valid && ref_next_ready !== 1'b1)) begin
       ref_next_valid <= streams_on && luma_index[1] < luma_target[1];
       ref_next_data <= LumaWord;
     end
@@ -327,7 +363,7 @@ module survivor_tb;
     if (data !== IdValue)
       fail($sformatf("ID reads %h", data));
     cfg_access(1'b1, AddrStripX, StripX, data);
-    cfg_access(1'b1, AddrBlockRows, 16'(Rows), data);
+    cfg_access(1'b1, AddrBlockRows, 16'(plan_rows[0]), data);
     @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 1'b1;
@@ -378,12 +414,12 @@ module survivor_tb;
 
   // One block row: every line the block reads is given but the last of one
   // frame, and no record may leave; then that line follows and the block must
-  // start. The first block after the core reset only starts the run, with the
+  // start. The first block after a core reset only starts the run, with the
   // 12 lines below its row's first line that a block row can read.
-  task automatic run_row(input int strip, input int row);
+  task automatic run_row(input int strip, input int row, input bit first);
     int held;
     int other;
-    if (strip == 0 && row == 0) begin
+    if (first) begin
       expect_block(strip, row);
       give_lines(strip, 0, 13);
       give_lines(strip, 1, 13);
@@ -408,21 +444,77 @@ module survivor_tb;
     expect_start(strip, row);
   endtask
 
-  task automatic run_strips();
-    for (int strip = 0; strip < Strips; strip++) begin
-      strip_lines_sent = '{0, 0};
-      for (int row = 0; row < Rows; row++)
-        run_row(strip, row);
-      records_expected = 0;
-      records_seen = 0;
-      give_lines(strip, 0, 8 * Rows);
-      give_lines(strip, 1, 8 * Rows);
-      wait_given();
-      strip_lines_sent = '{0, 0};
+  // A strip without edge-band blocks takes all its lines and gives no record.
+  task automatic run_strip(input int strip, input bit first);
+    if (plan_pattern[strip] >= 0) begin
+      for (int row = 0; row < plan_rows[strip]; row++)
+        run_row(strip, row, first && row == 0);
     end
+    records_expected = 0;
+    records_seen = 0;
+    give_lines(strip, 0, 8 * plan_rows[strip]);
+    give_lines(strip, 1, 8 * plan_rows[strip]);
+    wait_given();
+    strip_lines_sent = '{0, 0};
+  endtask
+
+  task automatic run_strips();
+    for (int strip = 0; strip < Strips; strip++)
+      run_strip(strip, strip == 0);
     repeat (QuietCycles) @(posedge clk);
     $display("%0d strips of %0d block rows, longest start after the last line %0d cycles",
              Strips, Rows, longest_start);
+  endtask
+
+  // The intake's row counter must reach past 31: a strip of LongRows block rows
+  // without edge-band blocks, then three short strips with records. Each copy
+  // is taken once the strip before has all its luma in, so the short strips'
+  // count is written after the long strip's first line.
+  task automatic run_long_strip();
+    logic [15:0] data;
+    give_lines(0, 0, 1);
+    give_lines(0, 1, 1);
+    wait_given();
+    cfg_access(1'b1, AddrBlockRows, 16'(ShortRows), data);
+    run_strip(0, 1'b0);
+    for (int strip = 1; strip < plan_count; strip++)
+      run_strip(strip, strip == 1);
+    repeat (QuietCycles) @(posedge clk);
+    $display("one strip of %0d block rows without edge-band blocks, then %0d strips of %0d block rows",
+             LongRows, plan_count - 1, ShortRows);
+  endtask
+
+  // A core reset while the scheduler holds a descriptor: with no luma given
+  // the strip's first block cannot start, so its slot stays filled and the
+  // next block's descriptor is held. After the reset the streams start the
+  // strip again, and its records must come exactly as without the reset.
+  task automatic run_held_reset();
+    int vectors;
+    vectors = vector_count();
+    wait (vec_index == vectors);
+    repeat (QuietCycles) @(posedge clk);
+    if (records_seen != 0)
+      fail($sformatf("%0d records before any luma was given", records_seen));
+
+    #(period_ns * 0.29);
+    rst_n = 1'b0;
+    streams_on = 1'b0;
+    repeat (4) @(posedge clk);
+    vec_index = 0;
+    luma_index = '{0, 0};
+    luma_target = '{0, 0};
+    strip_lines_sent = '{0, 0};
+    records_expected = 0;
+    records_seen = 0;
+    idle_cycles = 0;
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+    streams_on = 1'b1;
+
+    run_strip(0, 1'b1);
+    repeat (QuietCycles) @(posedge clk);
+    $display("core reset with a descriptor held, then one strip of %0d block rows, longest start %0d cycles",
+             HeldRows, longest_start);
   endtask
 
   initial begin
@@ -430,10 +522,24 @@ module survivor_tb;
     if (!$value$plusargs("test=%s", test))
       test = "last_line";
     $display("test %s, clk period %.3f ns", test, period_ns);
+    case (test)
+      "long_strip": begin
+        plan_count = 4;
+        plan_rows = '{LongRows, ShortRows, ShortRows, ShortRows};
+        plan_pattern = '{-1, 0, 1, 2};
+      end
+      "held_reset": begin
+        plan_count = 1;
+        plan_rows = '{HeldRows, HeldRows, HeldRows, HeldRows};
+      end
+      default: ;
+    endcase
     power_up();
     case (test)
-      "last_line": run_strips();
-      default:     fail($sformatf("unknown test %s", test));
+      "last_line":  run_strips();
+      "long_strip": run_long_strip();
+      "held_reset": run_held_reset();
+      default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end

@@ -140,7 +140,7 @@ Everything is built into `build/`.
 | `make cts grt route eco gds views image` | clock tree, global and detailed routing, the hold ECO on the routed database, GDS with extraction and the routed timing report, hand-off views in `build/flow/handoff/`, layout picture |
 | `make signoff` | the whole block from an empty build folder, the sign-off command and the project's own checks |
 | `make check-floorplan equiv-place xcheck handshake-check matcher-check scan-shift model-check` | the project's own checks, one by one |
-| `make survivor-bench survivor-check survivor-proof` | the testbench for the mutants that survived the locked bench, on the RTL and on a copy with each change; the proofs that three of them change no output of their unit |
+| `make survivor-bench survivor-check survivor-proof` | the testbench for the mutants that survived the locked bench, on the RTL and on a copy with each change; the proofs that the others change no output of their unit |
 | `make loop-report port-report views-check workload density` | the depth-order loop report, the timing of the east and ready outputs, the read-back of the views, the alternating-layer workload on the RTL and the final netlist, the layer densities of the GDS |
 | `make width-count WIDTH=5`, `make unit-counts` | synthesis counts at another width, and by unit |
 | `make unit-image power-sources` | the picture of the placed design by unit, and the feed points of the static drop (both committed) |
@@ -150,8 +150,8 @@ Everything is built into `build/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lva.sv` is the top |
-| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked as released at 1.0), the matcher's unit testbench, the testbench of the window's last line, and the open items |
-| `formal/` | harness of the occlusion unit and the assigner, and the models of the depth-order map and the clock gate cell, for the proofs of unobservable mutants |
+| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked as released at 1.0), the matcher's unit testbench, the survivor testbench (window last lines, a strip past 32 block rows, a core reset with a descriptor held), and the open items |
+| `formal/` | harness of the occlusion unit and the assigner, and the models of the depth-order map, the vector pair memory and the clock gate cell, for the proofs of unobservable mutants |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated test cases, checked against their generator in CI |
 | `constraints/` | SDC by mode |
