@@ -571,6 +571,14 @@ Every new gate is a ``clock_gate`` (``sg13g2_slgcp_1``) with its test
 enable on ``scan_en``, as the existing ones, so every gate is open in scan
 shift. ``test_mode`` reaches no gate.
 
+With all five changes the block has 205 clock gates, 7,573 of its 7,666
+flip-flops sit behind one, and the gates stop 69.8% of the register clock
+cycles on the workload. It draws 46.62 mW there (clock tree 7.28 mW,
+flip-flops 20.88 mW, logic 6.26 mW, SRAMs 12.21 mW) and 3.67 mW with the
+clock running and no vectors or luma (sign-off run 053 and ``make
+idle-power``). No change relies on glitches, which the zero-delay activity
+of these figures leaves out.
+
 Clock gating in the read scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1690,6 +1698,14 @@ synthesis buffers, so its own DEF reads a little less.
 The RTL is frozen at commit 86c08a8, with W = 3, and the outline above is
 fixed with it. A later RTL change needs a reason from a report, a review or a
 failing test.
+
+Release 1.2 keeps this outline, which the chip's floorplan holds. Its clock
+gating (section Power) removed hold selects that the gates made redundant,
+so the units kept the selects in front of registers whose next value keeps
+changing while they hold, as far as the utilization window asked. The RTL
+of release 1.2, frozen at commit 7faeeee, synthesizes to 31,813 standard
+cells with 7,666 registers at W = 3 and measures 52.60% in the fixed core,
+inside the window.
 
 The logic band between the macro rows is 1232.28 - 191.34 - 191.34 = 849.6
 um high where the 512x32 macros stand, 45 um less than in release 1.0. Both

@@ -54,3 +54,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 050,7faeeee,grt,0.17,0,,1,,,all five gating changes on main (8 threads): 31821 cells; start utilization 52.60%; global route left one Metal2 edge one track over capacity at (403 425) um among the clusterer's edge-flag row nets (tightest area 98% of what detailed routing can fill); stopped before detailed routing
 051,7faeeee,grt,0.14,0,,3,,,as 050 with the Metal2 reserve of the global route at 0.55 (0.6) from the floorplan on: three edges over capacity at the same place (99%); stopped
 052,7faeeee,route,0.689,0,0.130,0,0,,as 051 with a site of placement padding on each side of the clusterer's 264 edge-flag row registers: no overflow (tightest 92%), setup +0.49 at global route; routed with 0 violations; power group 46.62 mW (clock 7.28, sequential 20.88, combinational 6.26, macro 12.21); idle 3.67 mW (own script); wire 2341 mm
+053,3dd41ba,signoff,0.689,0,0.130,0,0,811293,make signoff --record from an empty build folder: SIGNOFF PASS 29 checks, own checks pass; 31813 cells; start utilization 52.60%; power 46.62 mW (clock 7.28 sequential 20.88 combinational 6.26 macro 12.21); idle 3.67 mW (own script); 171 ECO buffers; loop +6.20 ns; mutants 28/30 and 17/20; 73.6 min

@@ -9,13 +9,42 @@ It is one flat block, `lva`, in IHP SG13G2 with eight SRAM macros, delivered
 to the chip integrator as GDS, LEF, slow and fast Liberty, netlist, SPEF and
 SDC.
 
-![Routed layout of run 035](doc/layout.png)
+![Routed layout of run 053](doc/layout.png)
 
 The function, arithmetic, memories, clocks and floorplan are specified in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review of the plan with the
 runs that cover it in [doc/design_review.rst](doc/design_review.rst), and
 what the chip integrator needs in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.2
+
+Version 1.2 cuts the block's power on the alternating-layer workload from
+59.09 to 46.62 mW, under the goal of 50.0 mW, and its idle power from 23.20
+to 3.67 mW, in the same die and without changing the function. Release 1.1
+clocked about 2,300 flip-flops in every cycle although they held, and its
+pipeline stages moved with the pipeline's enable also without a pixel
+([run 043](runs/043-power-by-unit.rst) gives the power by class, unit and
+register group, the rise from 1.0 by cause and the estimate of each
+change). In 1.2 every register group of the read scheduler, the line buffer
+and its luma writers, the clusterer, the matcher's pipeline, the assigner,
+the east queue, the occlusion unit, the register port and the strip queue
+is clocked through a gate that opens only when the group loads a value that
+is used: 205 gates, 7,573 of 7,666 flip-flops behind one, 69.8% of the
+register clock cycles stopped. Ports, SRAM accesses and every cycle of the
+processing order are those of 1.1. The changes were specified first
+(specification, section Power), reviewed before their RTL (DR-25 to DR-40
+in [doc/design_review.rst](doc/design_review.rst)), and each was built and
+measured alone in a routed trial ([runs 044 to
+049](runs/044-clock-gating-trials.rst)). The flow pads the clusterer's
+edge-flag rows, whose wires crowded Metal2 once all the gates were in (runs
+050 to 052). Tests in a survivor testbench and proofs on their units
+answer the mutants that survived the locked bench (runs 053, 056).
+
+Run 053 (`make signoff SIGNOFF_FLAGS=--record` from an empty build folder
+at commit 3dd41ba) gave SIGNOFF PASS with 29 checks passed, and the
+project's own checks passed ([record](runs/053-signoff-1.2.rst), report
+lines in [runs/reports/053-signoff.txt](runs/reports/053-signoff.txt)).
 
 ## Release 1.1
 
@@ -49,63 +78,65 @@ Release 1.0 is commit 4e16f81, tagged `v1.0` (run 027).
 
 ## Targets and results
 
-The figures of 1.1 come from run 035, `make signoff SIGNOFF_FLAGS=--record`
-from an empty build folder at commit df84134 (report lines in
-[runs/reports/035-signoff.txt](runs/reports/035-signoff.txt), record
-[runs/035-signoff-1.1.rst](runs/035-signoff-1.1.rst)); those of 1.0 from
-runs 023 and 027. Rows marked "flow" are the layout flow's own reports of
-the same build.
+The figures of 1.2 come from run 053, `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder at commit 3dd41ba (record
+[runs/053-signoff-1.2.rst](runs/053-signoff-1.2.rst)); those of 1.1 from
+run 035 at commit df84134 ([runs/035-signoff-1.1.rst](runs/035-signoff-1.1.rst))
+and run 043 (idle and by class); those of 1.0 from runs 023, 027 and 043.
+Idle power comes from the project's own script (`make idle-power`), the
+other power figures from the sign-off. Rows marked "flow" are the layout
+flow's own reports of the same build.
 
-| figure | release 1.0 (runs 023, 027) | release 1.1 (run 035) |
-|---|---|---|
-| synthesized cells at W = 3 (limit 34,100) | 40,595 | 33,387 |
-| registers | 8,359 | 7,694 |
-| standard cell area, routed | 920,700 um2 | 818,050 um2 |
-| die | 2112.32 x 1320.32 um, 2,788,938 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 |
-| core | 2072.16 x 1277.64 um, 2,647,475 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 |
-| starting utilization | 53.10% | 53.09% |
-| worst setup slack, slow corner, both modes | +0.852 ns | +0.834 ns |
-| worst hold slack, fast corner | +0.129 ns | +0.132 ns |
-| power on the workload | 57.1 mW | 59.1 mW |
-| signal wire length | 2,581.8 mm | 2,202.0 mm |
-| hold buffers of the ECO on the routed database | 199 | 98 |
-
-| target | specification | measured, release 1.1 (run 035) | status |
+| figure | release 1.0 (runs 023, 027, 043) | release 1.1 (runs 035, 043) | release 1.2 (run 053) |
 |---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns setup uncertainty | 8.333 ns | worst setup slack +0.834 ns, in both modes at all three corners | met |
-| hold at the fast corner, 50 ps uncertainty | no negative slack | worst hold slack +0.132 ns, after the hold ECO on the routed database | met |
+| synthesized cells at W = 3 (limit 34,100) | 40,595 | 33,387 | 31,813 |
+| registers | 8,359 | 7,694 | 7,666 |
+| standard cell area, routed | 920,700 um2 | 818,050 um2 | 811,293 um2 |
+| die | 2112.32 x 1320.32 um, 2,788,938 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 |
+| core | 2072.16 x 1277.64 um, 2,647,475 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 |
+| starting utilization | 53.10% | 53.09% | 52.60% |
+| worst setup slack, slow corner, both modes | +0.852 ns | +0.834 ns | +0.689 ns |
+| worst hold slack, fast corner | +0.129 ns | +0.132 ns | +0.130 ns |
+| power on the workload (limit 50.0 mW) | 57.08 mW | 59.09 mW | 46.62 mW |
+| of it clock tree, flip-flops, logic, SRAMs | 10.14, 27.76, 6.98, 12.20 mW | 10.99, 29.73, 6.16, 12.21 mW | 7.28, 20.88, 6.26, 12.21 mW |
+| of it internal, switching, leakage | 45.47, 11.59, 0.013 mW | 47.43, 11.64, 0.012 mW | 36.67, 9.93, 0.012 mW |
+| idle power, clock running (own script) | 30.98 mW | 23.20 mW | 3.67 mW |
+| register clock cycles stopped by gates | | 42.7% | 69.8% |
+| signal wire length | 2,581.8 mm | 2,202.0 mm | 2,342.7 mm |
+| hold buffers of the ECO on the routed database | 199 | 98 | 171 |
+
+| target | specification | measured, release 1.2 (run 053) | status |
+|---|---|---|---|
+| core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns setup uncertainty | 8.333 ns | worst setup slack +0.689 ns, in both modes at all three corners | met |
+| hold at the fast corner, 50 ps uncertainty | no negative slack | worst hold slack +0.130 ns, after the hold ECO on the routed database | met |
 | configuration clock | 50 MHz, asynchronous | 20 ns, crossings by four-phase handshake, crossings check passed | met |
-| port budgets | luma in 45%, vectors 40%, east port 65%, register port 50% of `cfg_clk` | sdc, constrained and slack checks passed; east outputs leave with at most 0.084 ns transition and keep 1.774 ns (flow, `make port-report`) | met |
-| depth-order loop | one cycle, positive slack, no exception | +5.23 ns routed at the slow corner, no exception in either mode (flow, `make loop-report`, [excerpt](runs/reports/loop-timing.txt)) | met |
+| port budgets | luma in 45%, vectors 40%, east port 65%, register port 50% of `cfg_clk` | sdc, constrained and slack checks passed; east outputs leave with at most 0.092 ns transition and keep 1.912 ns (flow, `make port-report`) | met |
+| depth-order loop | one cycle, positive slack, no exception | +6.20 ns routed at the slow corner, no exception in either mode (flow, `make loop-report`, [excerpt](runs/reports/loop-timing.txt)) | met |
 | throughput on alternating layers | one edge-band pixel per cycle | 1000 pixels per 1000 cycles, 0 stall cycles, bit-exact on the RTL and the final netlist; 84.1% of pixels change layer from the one above | met |
+| power on the workload | at most 50.0 mW (goal of release 1.2) | 46.62 mW at the typical corner with parasitics; idle 3.67 mW (own script) | met |
 | modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast | met |
-| full scan and clock gating | every flop a scan flop | 8 chains of 1,080 to 1,081 flops on `clk` and 128 on `cfg_clk` flops, all shifting on the final netlist | met |
-| outline | 1.6 to 1, 53% starting utilization, no larger than 1.0's | die fixed at 2038.40 x 1274.96 um (goal met); 53.09% measured, held to 53% +-0.5 points | met |
+| full scan and clock gating | every flop a scan flop | 8 chains, seven of 1,076 to 1,077 flops on `clk` and one of 129 on `cfg_clk`, all shifting on the final netlist; 205 clock gates, open in scan shift | met |
+| outline | 1.6 to 1, 53% starting utilization, 1.1's die | die fixed at 2038.40 x 1274.96 um (goal met); 52.60% measured, held to 53% +-0.5 points | met |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, supply pins on TopMetal1, nothing on TopMetal2 | met |
-| static IR drop | 3% per rail | 0.0258% on `VDD` and 0.0259% on `VSS`, fed only where TopMetal2 straps at 200 um cross the TopMetal1 stripes | met |
-| DRC, LVS, antennas | clean | 0 markers with the kit's main and extra rules, LVS clean, no antenna violation; density rules not run (no fill, see below) | met |
-| size | about 31,000 cells, synthesized count within 10% (34,100) | 33,387 cells at W = 3 (39,515 at W = 5, 44,622 at W = 7) | met |
+| static IR drop | 3% per rail | 0.0317% on `VDD` and 0.0323% on `VSS`, fed only where TopMetal2 straps at 200 um cross the TopMetal1 stripes | met |
+| DRC, LVS, antennas | clean | 0 markers with the kit's rules (862 rules, main and extra), LVS clean, no antenna violation; density rules not run (no fill, see below) | met |
+| size | about 31,000 cells, synthesized count within 10% (34,100) | 31,813 cells at W = 3 | met |
 | macros | eight SRAMs, 577,296 um2 | eight placed, 577,296 um2 | met |
-| coverage | 90% of lines and branches | 98.9% and 97.7% | met |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% (20 of 20) | met |
+| coverage | 90% of lines and branches | 98.9% and 95.4% | met |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20); 27 of 30 by the locked bench alone | met |
 | hand-off views | GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC | all seven built by `make views`, read back without a mismatch (`make views-check`) | met |
 
 ## Status
 
-The signed-off release is **1.1** (tag `v1.1`, commit ff1eeb1). Main holds
-the RTL of 1.1 and a new lock of the limits for release 1.2: the die goal
-now holds 1.1's outline, and a new goal asks for at most 50.0 mW on the
-workload, 15% below 1.1's 59.09 mW. Until 1.2 passes, the figures below are
-those of 1.1, and main is not signed off against the new goal.
-
-The text that follows describes release 1.1 (tag `v1.1`). The whole run
-035 gives SIGNOFF PASS against the locked limits, with all 29 checks passed
-and 5 not applicable (no frozen layers, rebuilt views, hardened blocks,
-listed faults or earlier recorded figures), and the release run 036 gives
-SIGNOFF PASS under the release bars with 30 checks passed. The project's own
-checks in `make signoff` passed in both. Nothing is listed in
-[tb/pending](tb/pending). Release 1.0 (tag `v1.0`) is the previous
-signed-off release.
+Release 1.2 is **signed off** at run 053: SIGNOFF PASS against the locked
+limits, including the new power goal, with all 29 checks passed and 5 not
+applicable (no frozen layers, rebuilt views, hardened blocks, listed faults
+or earlier recorded figures), and the project's own checks in `make
+signoff` passed. Nothing is listed in [tb/pending](tb/pending). Release 1.2
+is cut by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout and
+tagged `v1.2` when that passes; until then release 1.1 (tag `v1.1`, commit
+ff1eeb1) is the signed-off release, and release 1.0 (tag `v1.0`) the one
+before it.
 
 Open against the requirements:
 
@@ -114,10 +145,18 @@ Open against the requirements:
   densities as drawn, and what the chip's fill must make up over it, are in
   [doc/integration.rst](doc/integration.rst).
 
-Weaknesses that remain are listed with the runs that found them: the locked
+Weaknesses that remain are listed with the runs that found them: glitch
+power is left out of every figure (zero-delay activity), and no run shows
+how the removed hold selects change the glitches of the logic in front of
+the gated registers (run 053); the window arrays' band rows, 15.1 mW on the
+workload, are the largest consumer after the SRAMs and were not changed
+(run 043); a single routed trial is good to about 0.4 mW (runs 044 to
+049); the starting utilization of 52.60% lies 0.1 points above the floor of
+its window (run 053); four lost-reset mutants survive the sign-off's own
+proof, and are shown to change no output only by the project's proofs on
+their units, which start from zeros (run 056); the locked
 bench never makes a late band move, which only the matcher's unit testbench
-covers (DR-16); the synthesized count's margin of
-713 cells is smaller than its spread over synthesis draws (run 033); the
+covers (DR-16); the
 clusterer's `strip_seen` term cannot be shown by any test, the sign-off
 bench reads unwritten SRAM as 0, the RTL's immediate assertions are not
 held off by reset, and the handshake testbench has zero delay
@@ -135,13 +174,14 @@ Everything is built into `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check; the sign-off command's bench, coverage and mutant checks; synthesis and placement with the placement gate; the floorplan and scan check; equivalence of the placed netlist; the four-state check; the register port's handshake testbench; the matcher's unit testbench; the early sign-off of the placed design |
+| `make ci` | the test command: model check; the sign-off command's bench, coverage and mutant checks; synthesis and placement with the placement gate; the floorplan and scan check; equivalence of the placed netlist; the four-state check; the register port's handshake testbench; the matcher's unit testbench; the survivor testbench; the early sign-off of the placed design |
 | `make synth place` | synthesis, starting utilization in the fixed outline, and placement, with the placed DEF, the timing report and the picture |
 | `make cts grt route eco gds views image` | clock tree, global and detailed routing, the hold ECO on the routed database, GDS with extraction and the routed timing report, hand-off views in `build/flow/handoff/`, layout picture |
 | `make signoff` | the whole block from an empty build folder, the sign-off command and the project's own checks |
 | `make check-floorplan equiv-place xcheck handshake-check matcher-check scan-shift model-check` | the project's own checks, one by one |
 | `make survivor-bench survivor-check survivor-proof` | the testbench for the mutants that survived the locked bench, on the RTL and on a copy with each change; the proofs that the others change no output of their unit |
 | `make loop-report port-report views-check workload density` | the depth-order loop report, the timing of the east and ready outputs, the read-back of the views, the alternating-layer workload on the RTL and the final netlist, the layer densities of the GDS |
+| `make power-report idle-power workload-power` | the power by class, unit and register group from the sign-off's power run, with the gating share and the registers with no gate; the idle power and the workload's power of the final netlist by the project's own script |
 | `make width-count WIDTH=5`, `make unit-counts` | synthesis counts at another width, and by unit |
 | `make unit-image power-sources` | the picture of the placed design by unit, and the feed points of the static drop (both committed) |
 
