@@ -19,7 +19,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,670bb38,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the handshake testbench refactor: ci 8 passed in 5.4 min
 019,100e0ee,bench,,,,,,,workload on the RTL (sign-off bench and simulator): 9216 records bit-exact; 1000 pixels per 1000 cycles; 0 stall cycles; layer differs from the pixel above at 84.1% of pixels
 019,100e0ee,gatesim,,,,,,,workload on the routed netlist (simulator) and every bench run on the synthesized and final netlists from 4 starts (sign-off gatesim): pass; 1000 pixels per 1000 cycles; 0 stall cycles
+019,100e0ee,goals,,,,,,,signoff --only bench,goals: workload goals pass; SIGNOFF FAIL because the macro and die area goals need the layout checks left out
 020,3f8e9ff,eco,0.841,0,0.125,0,0,,routed report with OpenROAD extraction x1.12/x0.88 now equals sign-off's hold (+0.029 before); ECO 199 hold buffers: sign-off hold +0.129 setup +0.852
+020,100e0ee,eco,,,,,,,first make eco stopped on a script error before the repair (procedure reading a script variable); mended; no result taken
 021,100e0ee,placement,,,,,,,units by connectivity on the placed DEF; vector outputs 1.4 mm and luma writers 0.9 mm from their pins with over 1.4 ns slack; no region set
 022,100e0ee,ir,,,,,,,static drop fed at TopMetal2 crossings: 200 um 0.0285%/0.028%; 800 um 0.065%/0.1095%; 1600 um 0.173%/0.287% (VDD/VSS)
 023,42d1574,signoff,0.852,0,0.129,0,0,920699,make signoff from an empty build folder with the corrected limits: SIGNOFF PASS 29 checks; IR 0.0285%/0.028% fed at TopMetal2 crossings (200 um); own checks passed
@@ -28,8 +30,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026,8de49dc,checks,,,,,,,own checks on bad inputs: floorplan die and utilization; views direction, missing port, setup +30 ps, missing hold arc; loop multicycle and five more exceptions: each fails
 027,4e16f81,release,0.852,0,0.129,0,0,920699,make signoff with --release in a clean checkout and an empty build folder: SIGNOFF PASS 30 checks; own checks passed; tagged v1.0
 028,ad8d18e,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the release: ci 8 passed in 5.0 min
-020,100e0ee,eco,,,,,,,first make eco stopped on a script error before the repair (procedure reading a script variable); mended; no result taken
-019,100e0ee,goals,,,,,,,signoff --only bench,goals: workload goals pass; SIGNOFF FAIL because the macro and die area goals need the layout checks left out
 029,bb79184,placement,,,,,,,scan twin map in one file for the scan swap and the utilization measurement: placed DEF byte for byte as before; views read-back output unchanged after its arc comparison was shared
 030,7838ad6,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the duplicate clean-up: ci 8 passed in 5.6 min
 031,2387321,synthesis,,,,,,717329,units kept apart: 41991 cells 8359 registers (flat 40595); window arrays 10505 read scheduler 7757 clusterer 6611 interpolators 4824
@@ -55,3 +55,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 051,7faeeee,grt,0.14,0,,3,,,as 050 with the Metal2 reserve of the global route at 0.55 (0.6) from the floorplan on: three edges over capacity at the same place (99%); stopped
 052,7faeeee,route,0.689,0,0.130,0,0,,as 051 with a site of placement padding on each side of the clusterer's 264 edge-flag row registers: no overflow (tightest 92%), setup +0.49 at global route; routed with 0 violations; power group 46.62 mW (clock 7.28, sequential 20.88, combinational 6.26, macro 12.21); idle 3.67 mW (own script); wire 2341 mm
 053,3dd41ba,signoff,0.689,0,0.130,0,0,811293,make signoff --record from an empty build folder: SIGNOFF PASS 29 checks, own checks pass; 31813 cells; start utilization 52.60%; power 46.62 mW (clock 7.28 sequential 20.88 combinational 6.26 macro 12.21); idle 3.67 mW (own script); 171 ECO buffers; loop +6.20 ns; mutants 28/30 and 17/20; 73.6 min
+054,0f6330d,release,0.689,0,0.130,0,0,811293,make signoff --release in a clean checkout: SIGNOFF PASS 30 checks, nothing open, record equal to run 053; own checks pass; idle 3.666 mW; mutants 27/30 and 17/20 by the locked bench; 46 min; tagged v1.2
+055,41b5e62,mutants,,,,,,,scratch copy of 2ea8f95 (RTL of 1.1) with the survivor testbench's +test=last_line as extra bench: signoff --only design bench coverage mutants PASS; 27/30 and 20/20; reach mutant 28 caught; 7 min 19 s
+056,db0196e,mutants,,,,,,,make survivor-check: three survivor tests pass on the RTL; 8 mutant copies caught; 9 proofs of unobservable mutants proved and 7 control changes refuted; exit 0
+057,db0196e,mutants,,,,,,,scratch copy of 6ef5748 (RTL of 1.2) with the survivor testbench's three tests: signoff --only design bench coverage mutants PASS; 28/30 and 18/20 (17/20 before long_strip); 27/30 by the locked bench alone; 7 min 15 s

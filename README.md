@@ -45,6 +45,12 @@ Run 053 (`make signoff SIGNOFF_FLAGS=--record` from an empty build folder
 at commit 3dd41ba) gave SIGNOFF PASS with 29 checks passed, and the
 project's own checks passed ([record](runs/053-signoff-1.2.rst), report
 lines in [runs/reports/053-signoff.txt](runs/reports/053-signoff.txt)).
+Release 1.2 is commit 0f6330d, tagged `v1.2`: from a clean checkout of it
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS under the release bars, with 30 checks passed and nothing
+open, the recorded figures of run 053 found again, and the project's own
+checks passed ([run 054](runs/054-release-1.2.rst), report lines in
+[runs/reports/054-release.txt](runs/reports/054-release.txt)).
 
 ## Release 1.1
 
@@ -128,15 +134,15 @@ flow's own reports of the same build.
 
 ## Status
 
-Release 1.2 is **signed off** at run 053: SIGNOFF PASS against the locked
-limits, including the new power goal, with all 29 checks passed and 5 not
-applicable (no frozen layers, rebuilt views, hardened blocks, listed faults
-or earlier recorded figures), and the project's own checks in `make
-signoff` passed. Nothing is listed in [tb/pending](tb/pending). Release 1.2
-is cut by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout and
-tagged `v1.2` when that passes; until then release 1.1 (tag `v1.1`, commit
-ff1eeb1) is the signed-off release, and release 1.0 (tag `v1.0`) the one
-before it.
+The block is **signed off and released as 1.2** (tag `v1.2`, commit
+0f6330d). The whole run 053 gives SIGNOFF PASS against the locked limits,
+including the goal of at most 50.0 mW on the workload, with all 29 checks
+passed and 5 not applicable (no frozen layers, rebuilt views, hardened
+blocks, listed faults or earlier recorded figures), and the release run 054
+gives SIGNOFF PASS under the release bars with 30 checks passed. The
+project's own checks in `make signoff` passed in both. Nothing is listed in
+[tb/pending](tb/pending). Releases 1.1 (tag `v1.1`) and 1.0 (tag `v1.0`)
+are the earlier signed-off releases.
 
 Open against the requirements:
 
