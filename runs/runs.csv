@@ -59,3 +59,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 055,41b5e62,mutants,,,,,,,scratch copy of 2ea8f95 (RTL of 1.1) with the survivor testbench's +test=last_line as extra bench: signoff --only design bench coverage mutants PASS; 27/30 and 20/20; reach mutant 28 caught; 7 min 19 s
 056,db0196e,mutants,,,,,,,make survivor-check: three survivor tests pass on the RTL; 8 mutant copies caught; 9 proofs of unobservable mutants proved and 7 control changes refuted; exit 0
 057,db0196e,mutants,,,,,,,scratch copy of 6ef5748 (RTL of 1.2) with the survivor testbench's three tests: signoff --only design bench coverage mutants PASS; 28/30 and 18/20 (17/20 before long_strip); 27/30 by the locked bench alone; 7 min 15 s
+058,3a82d95,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after release 1.2: ci 10 passed in 5.9 min (survivor testbench included)
