@@ -19,23 +19,21 @@ module RM_IHPSG13_1P_256x16_c2_bm_bist (
   input  logic [15:0] stored
 );
 
-  // The array is left out. The addressed word (stored) is a free value in every
-  // cycle, so the proof holds for any contents, and both designs must make the
-  // same accesses, which the proof compares as an output.
-  logic [15:0] data_out;
   logic [25:0] access;
 
-  // a read with a write passes the written bits through
-  always_ff @(posedge A_CLK) begin
-    if (A_MEN && A_WEN) begin
-      if (A_REN)
-        data_out <= (stored & ~A_BM) | (A_DIN & A_BM);
-    end else if (A_MEN && A_REN) begin
-      data_out <= stored;
-    end
-  end
-
-  assign A_DOUT = data_out;
-  assign access = {A_MEN, A_MEN && A_WEN, A_MEN ? A_ADDR : 8'd0, (A_MEN && A_WEN) ? A_DIN : 16'd0};
+  free_word_sram #(
+    .WIDTH (16)
+  ) u_word (
+    .clk        (A_CLK),
+    .enable     (A_MEN),
+    .write      (A_WEN),
+    .read       (A_REN),
+    .address    (A_ADDR),
+    .write_data (A_DIN),
+    .bit_mask   (A_BM),
+    .stored     (stored),
+    .read_data  (A_DOUT),
+    .access     (access)
+  );
 
 endmodule

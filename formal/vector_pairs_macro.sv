@@ -19,21 +19,21 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   input  logic [47:0] stored
 );
 
-  // The array is left out as in the depth-order map's model. The addressed
-  // word is a free value, and the accesses are compared as an output.
-  logic [47:0] data_out;
   logic [57:0] access;
 
-  always_ff @(posedge A_CLK) begin
-    if (A_MEN && A_WEN) begin
-      if (A_REN)
-        data_out <= (stored & ~A_BM) | (A_DIN & A_BM);
-    end else if (A_MEN && A_REN) begin
-      data_out <= stored;
-    end
-  end
-
-  assign A_DOUT = data_out;
-  assign access = {A_MEN, A_MEN && A_WEN, A_MEN ? A_ADDR : 8'd0, (A_MEN && A_WEN) ? A_DIN : 48'd0};
+  free_word_sram #(
+    .WIDTH (48)
+  ) u_word (
+    .clk        (A_CLK),
+    .enable     (A_MEN),
+    .write      (A_WEN),
+    .read       (A_REN),
+    .address    (A_ADDR),
+    .write_data (A_DIN),
+    .bit_mask   (A_BM),
+    .stored     (stored),
+    .read_data  (A_DOUT),
+    .access     (access)
+  );
 
 endmodule

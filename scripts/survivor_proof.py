@@ -34,7 +34,7 @@ class Proof:
 # finished after 600 s even for the unit against itself. Its proofs therefore
 # run as k-induction, with lemmas that make them inductive.
 CLUSTERER_RTL = ["clusterer.sv", "cluster_divider.sv", "sram_256x48.sv", "clock_gate.sv"]
-CLUSTERER_FORMAL = ["vector_pairs_macro.sv", "clock_gate_cell.sv"]
+CLUSTERER_FORMAL = ["vector_pairs_macro.sv", "free_word_sram.sv", "clock_gate_cell.sv"]
 INDUCTION = "smtbmc yices"
 
 # differ: registers that may hold other values in the two designs, left out of the
@@ -49,15 +49,15 @@ PROOFS = {
     "background_reset": Proof(
         top="occlusion_assigner",
         rtl=["occlusion.sv", "sram_256x16.sv", "assigner.sv", "east_queue.sv", "clock_gate.sv"],
-        formal=["occlusion_assigner.sv", "depth_map_macro.sv", "clock_gate_cell.sv"],
+        formal=["occlusion_assigner.sv", "depth_map_macro.sv", "free_word_sram.sv", "clock_gate_cell.sv"],
         differ=["state.u_occlusion.g_context[[]3].background"],
         guards={"state.u_occlusion.g_context[[]3].background": ("written", 3)},
         observe=["u_occlusion.u_depth_map.u_macro.access"], free=["u_occlusion.u_depth_map.u_macro.stored"]),
     "depth_map_read": Proof(
         top="occlusion", rtl=["occlusion.sv", "sram_256x16.sv", "clock_gate.sv"],
-        formal=["depth_map_macro.sv", "clock_gate_cell.sv"],
-        differ=["state.read_data", "state.u_depth_map.u_macro.data_out"],
-        guards={"state.read_data": ("tag_valid_2", 0), "state.u_depth_map.u_macro.data_out": ("tag_valid_1", 0)},
+        formal=["depth_map_macro.sv", "free_word_sram.sv", "clock_gate_cell.sv"],
+        differ=["state.read_data", "state.u_depth_map.u_macro.u_word.data_out"],
+        guards={"state.read_data": ("tag_valid_2", 0), "state.u_depth_map.u_macro.u_word.data_out": ("tag_valid_1", 0)},
         observe=["u_depth_map.u_macro.access"], free=["u_depth_map.u_macro.stored"]),
     "held_valid_without_reset": Proof(
         top="read_scheduler", rtl=["read_scheduler.sv", "clock_gate.sv"], formal=["clock_gate_cell.sv"], parameters={"W": 3},

@@ -197,7 +197,7 @@ Everything is built into `build/`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lva.sv` is the top |
 | `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked as released at 1.0), the matcher's unit testbench, the survivor testbench (window last lines, a strip past 32 block rows, a core reset with a descriptor held), and the open items |
-| `formal/` | harness of the occlusion unit and the assigner, and the models of the depth-order map, the vector pair memory and the clock gate cell, for the proofs of unobservable mutants |
+| `formal/` | harness of the occlusion unit and the assigner, the models of the depth-order map and the vector pair memory over one shared SRAM model, and the clock gate cell, for the proofs of unobservable mutants |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated test cases, checked against their generator in CI |
 | `constraints/` | SDC by mode |
