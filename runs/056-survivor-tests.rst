@@ -6,7 +6,12 @@ Run 056: tests and proofs for the mutants that survived the locked bench
 copy of the RTL with each change made by ``scripts/mutate_rtl.py``, then the
 proofs of ``make survivor-proof``. It passed (exit 0) in about 20 minutes.
 The testbench's three runs are an extra bench of the sign-off, so its
-mutant check uses them, and CI runs them (``make survivor-bench``).
+mutant check uses them, and CI runs them (``make survivor-bench``). An
+earlier run of the check on main (run 059) failed before any verdict on the
+read scheduler's two proofs, whose harness did not yet read the clock gates
+that the gated scheduler instantiates. After the two macro models were
+merged into one shared model, the nine proofs and controls that use them
+gave the same verdicts again (run 060).
 
 Survivors and their answers
 ---------------------------
