@@ -63,3 +63,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 059,41b5e62,mutants,,,,,,,make survivor-check on main with the first survivor tests as they were made on the RTL of 1.1 (made before 056): six mutant copies caught; the read scheduler's two proofs failed to elaborate because the gated scheduler needs its clock gates; the harness now reads clock_gate.sv and the cell model, and both then gave their verdicts (proved 122 s, refuted 29 s); the other four passed
 060,1d8d48d,mutants,,,,,,,the nine proofs and controls that use the SRAM models after they were merged into one shared model: same verdicts and register counts as run 056
 061,0f6330d,route,0.689,,0.130,,,,make port-report on the layout of run 053: east outputs at most 0.092 ns transition, slack at least 1.912 ns (out_layer); ready outputs at most 0.307 ns (ref_next_ready)
+062,da9925d,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the shared SRAM model of the proofs: ci 10 passed in 5.8 min
