@@ -1720,6 +1720,249 @@ their pins and the nets that reach them are those of release 1.0, and the
 band lost only 5% of its height. Global routing of the frozen netlist in
 this outline has no overflow (run 034).
 
+Spare cells and metal-only changes
+----------------------------------
+
+The layout carries unused cells so that a late logic fix can be made in the
+metal layers alone. They stand in 50 clusters on a regular grid over the
+logic band, each cluster holding 15 spare cells and the 7 tie cells that
+hold their inputs. Every input of a spare cell is tied to a supply through a
+tie cell of its own cluster and every output is left open, so the spares
+take no part in the function until a change connects them. The plan is
+written in ``flow/spares.cfg``, and ``flow/spares.tcl`` places it after
+global placement as the first step of the resize stage, which saves the
+result as ``3_3_spares.odb``. ``make spare-check`` holds a placed or routed
+DEF to the plan and to the rules of this section.
+
+Mix
+~~~
+
+A fix found late is most likely in control logic, so the mix follows the
+synthesized control units of release 1.2: the assigner with its east queue,
+the occlusion unit, the read scheduler, the clusterer and the register
+port. The clusterer is counted whole, because its control is not a module
+of its own. At the RTL of release 1.2 these modules hold 12,261 cells
+(``make unit-counts``), in these families:
+
+=================================== ======= ======
+family                              cells   share
+=================================== ======= ======
+dfrbpq (registers)                  2,765   22.6%
+a22oi                               1,967   16.0%
+inv                                 1,254   10.2%
+o21ai                               1,012   8.3%
+nand2                               958     7.8%
+nor2                                711     5.8%
+xnor2                               560     4.6%
+a21oi                               536     4.4%
+buf                                 428     3.5%
+xor2                                388     3.2%
+a221oi                              228     1.9%
+nor2b                               215     1.8%
+nand2b                              201     1.6%
+nand4                               170     1.4%
+a21o                                156     1.3%
+and2                                141     1.2%
+slgcp (clock gates)                 133     1.1%
+or2                                 118     1.0%
+others, each below 1%               320     2.6%
+=================================== ======= ======
+
+The registers become ``sg13g2_sdfrbpq_1`` at the scan swap. One cluster
+contains:
+
+==================== ===== ===================================================
+cell                 count use
+==================== ===== ===================================================
+``sg13g2_sdfrbpq_1`` 3     registers, about a fifth of the cells
+``sg13g2_a22oi_1``   2     the most common gate after the registers
+``sg13g2_inv_1``     2     inversions, and an xnor together with the xor2
+``sg13g2_o21ai_1``   1     the common AOI and OAI gates
+``sg13g2_a21oi_1``   1
+``sg13g2_nand2_1``   1     the common two-input gates
+``sg13g2_nor2_1``    1
+``sg13g2_xor2_1``    1     compares
+``sg13g2_buf_1``     1     a long new wire
+``sg13g2_slgcp_1``   1     a clock gate for a new register group
+``sg13g2_mux2_1``    1     a select in one cell
+``sg13g2_tiehi``     1     drives the three ``RESET_B`` pins
+``sg13g2_tielo``     6     drive every other input, at most 8 pins each
+==================== ===== ===================================================
+
+Synthesis builds its selects from a22oi and o21ai gates and maps no mux2 in
+these units, but a metal change needs a select that fits in one cell. Eight
+pins is the kit's fanout limit for a tie cell, and the cluster's other 41
+inputs need six tie-low cells.
+
+The cells of a cluster are abutted in three core rows, 11.34 um high and
+36.96 um wide (the third row), and the cluster is centred on its grid point
+within one site:
+
+======= =====================================================================
+row     cells, west to east
+======= =====================================================================
+first   sdfrbpq, slgcp, tiehi, 2 tielo
+second  sdfrbpq, mux2, xor2, a22oi, 2 tielo
+third   sdfrbpq, a22oi, o21ai, a21oi, nand2, nor2, buf, 2 inv, 2 tielo
+======= =====================================================================
+
+The instances are named ``spare_c<column>_r<row>_<n>``, where ``n`` counts
+1 to 22 through the cluster in the order of this table, and each tie net is
+named after its tie cell, ``<tie cell>_tie``. The cells are placed firm,
+which the DEF writes as ``FIXED``, so that no later stage moves them. Every
+spare except the flip-flops and the clock gate is dont-touch, and so are the
+tie nets. The flip-flops are left free because a dont-touch flip-flop stops
+the clock tree builder. They start and end no clocked path, so no repair
+touches them.
+
+Amount
+~~~~~~
+
+The 50 clusters hold 1,100 cells, 750 spare cells and 350 tie cells, with
+18,870 um2 of cell area. That is 2.3% of the 811,293 um2 of standard cells
+of release 1.2 (run 053, fill cells left out). The spare and tie cells must
+take at least 1% of the area of the other standard cells, counted without
+fill cells. In run 063 the placed DEF holds the 1,100 cells with 18,870
+um2, 2.50% of its other 754,418 um2 of standard cells.
+
+The spares are added after global placement, so the starting utilization,
+which is measured on the synthesized netlist (section Size), does not count
+them. They take 0.77% of the core area.
+
+Places
+~~~~~~
+
+The grid has 10 columns and 5 rows. Column ``k`` is centred 100 + 200k um
+from the core's left edge, that is at x = 120.16 to 1920.16 um. Grid row
+``j`` starts at core row 56 + 52j:
+
+========= ========== ============ ============
+grid row  core rows  bottom (um)  centre (um)
+========= ========== ============ ============
+0         56 to 58   234.36       240.03
+1         108 to 110 430.92       436.59
+2         160 to 162 627.48       633.15
+3         212 to 214 824.04       829.71
+4         264 to 266 1020.60      1026.27
+========= ========== ============ ============
+
+The first grid row starts just above the keep-outs of the south macros,
+which end at 234.02 um, and the last ends at 1031.94 um, below the north
+keep-outs, which start at 1042.18 um. No cluster may stand in a macro's
+keep-out (10 um to the sides, 20 um toward the band), in the north channel
+between prev 1 and next 0 or in the south pin gap between prev 2 and
+next 2.
+
+Every register of the control units must lie within 150 um of a cluster
+centre, measured from the register's centre to the grid point at the middle
+of the cluster's three rows. The units are those of the mix, listed in
+``flow/spares.cfg``. Inside the grid no point is farther than half a pitch
+each way from a centre, sqrt(100^2 + 98.28^2) = 140.2 um. In run 063 the
+placed DEF gives:
+
+========================= ========== =====================
+unit                      registers  farthest from a
+                                     cluster centre (um)
+========================= ========== =====================
+``u_assigner``            341        126.0
+``u_occlusion``           392        136.5
+``u_regport``             198        120.3
+``u_clusterer``           1,036      140.2
+``u_linebuf.u_scheduler`` 798        138.6
+========================= ========== =====================
+
+The control units also fill the south pin gap, which lies below the first
+grid row. In the placed design of release 1.2 (run 053), 699 cells stood in
+the gap below the band's edge, with registers down to y = 79.38 um, and
+the register port's ``cfg_ack`` register was 167.8 um from the nearest grid
+point. ``flow/macros.tcl`` therefore blocks placement in the lower 90.72 um
+(24 rows) of the gap between the keep-outs of prev 2 and next 2, from x =
+1053.04 to 1344.56 um and y = 22.68 to 113.40 um, and leaves that part to
+the wires of the pins. In run 063, 310 cells stand in the gap above the
+blockage, 83 of them registers of the control units, and the farthest of
+these is 120.3 um from the cluster at x = 1120.16 um in the first grid row.
+
+The grid follows the placement of the units (section Floorplan and
+``doc/units.png``). The control units lie in the south half of the band
+around the pin gap (register port, strip queue, read scheduler, occlusion
+unit), toward the east (assigner, east queue, occlusion unit) and in the
+west half (clusterer). In run 063, 2,614 of their 2,765 registers are
+nearest to a cluster of the first two grid rows and 151 to one of the
+third. The upper rows serve the matcher and the line buffer, and keep the
+grid regular so that a fix can be made anywhere in the band.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+The spare flip-flops are never clocked:
+
+=========== =============== ==================================================
+pin         connection      effect
+=========== =============== ==================================================
+``CLK``     tie low         no clock edge, and no sink of the clock tree
+``D``       tie low
+``SCD``     tie low         in no scan chain
+``SCE``     tie low
+``RESET_B`` tie high        not held in reset
+``Q``       open
+=========== =============== ==================================================
+
+The clock tree builder finds no clock on their clock pins and adds no sink
+for them. The scan chains are stitched after the first global placement,
+before the spares exist, so no chain contains a spare flip-flop, and the
+scan shift simulation through every chain is unchanged. The floorplan and
+scan check counts the spare flip-flops apart: it requires every other scan
+flip-flop to be in a chain and every spare flip-flop to have ``SCD`` and
+``SCE`` on a tie net, and it prints their number. To the equivalence check
+they are registers with constant inputs and no loads, which drive no output
+of the block, so no compare point depends on them.
+
+A metal change that uses a spare flip-flop connects ``CLK`` to a nearby leaf
+net of the clock tree of its domain, or to ``GCLK`` of the cluster's clock
+gate, whose ``CLK`` then goes to such a leaf. ``RESET_B`` goes to the reset
+net of its unit. ``SCD`` and ``SCE`` stay tied, so the flip-flop stays
+outside the chains and the chains keep their lengths and order. The scan
+test can then neither load nor observe the new register, and the faults of
+the register, of the logic that feeds only it and of the logic that only it
+controls are left out of the scan test's coverage.
+
+Changes the mix supports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cluster can make these changes near its place:
+
+* a new register bit with its next-state logic, up to three bits in one
+  cluster, with a new clock gate where the bits load together
+* a changed compare of one or two bits (xor2, with the inverter for an
+  xnor and nand2 or nor2 to join the bits)
+* a changed select (mux2, or a22oi for a select with an inverted output)
+* an inverted condition, or a term added to or removed from an enable or a
+  condition (inv, nand2, nor2, a21oi, o21ai)
+* a buffer on a long new wire
+
+A metal change cannot make:
+
+* wide arithmetic, such as an adder or a compare of more than a few bits
+* more register bits in one place than a cluster holds, because the next
+  cluster is at least 200 um away
+* new ports, since the pins are held
+* a change of an SRAM, its size or its organization
+* changes that need a stronger drive or a faster cell on a critical path,
+  because every spare has drive strength 1 and no placed cell can be
+  resized
+* a change of the scan chains' order or membership
+* a change of the clock tree beyond connecting a register to one of its
+  leaves
+
+Layers
+~~~~~~
+
+A metal-only change may change wires and vias on Metal1 to Metal5 and Via1
+to Via4. It keeps every base layer (Activ, GatPoly, the implants, the wells
+and Cont), every cell with its own layout and place, the power grid (the
+Metal1 rails, the Metal5 and TopMetal1 stripes, TopVia1 and TopVia2) and the
+pins.
+
 Internal interfaces
 -------------------
 
