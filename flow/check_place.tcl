@@ -41,10 +41,27 @@ foreach mode {func shift} {
     set unmatched {}
 
     # every endpoint constrained, every register clocked
-    if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops]} {
-        puts "FAIL $mode: check_setup found unconstrained or unclocked points"
+    if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -generated_clocks -loops]} {
+        puts "FAIL $mode: check_setup found unconstrained points"
         incr faults
     }
+
+    # The spare flip-flops' clock pins are tied low until a metal change uses them.
+    set spares 0
+    set unclocked {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[llength [get_property $pin clocks]]} continue
+        if {[string match spare_* [get_full_name $pin]]} {
+            incr spares
+        } else {
+            lappend unclocked [get_full_name $pin]
+        }
+    }
+    if {[llength $unclocked]} {
+        puts "FAIL $mode: [llength $unclocked] register clock pins without a clock: [lrange $unclocked 0 4]"
+        incr faults
+    }
+    puts "$mode: $spares spare register clock pins tied, every other register clocked"
 }
 
 # macros legal and every cell placed

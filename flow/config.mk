@@ -41,6 +41,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LVA_ROOT)/flow/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(LVA_ROOT)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LVA_ROOT)/flow/port_drivers.tcl
 export PRE_IO_PLACEMENT_TCL = $(LVA_ROOT)/flow/pins.tcl
+export PRE_RESIZE_TCL = $(LVA_ROOT)/flow/spares.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks

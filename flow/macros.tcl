@@ -88,3 +88,14 @@ dict for {key inst} $memories {
     puts [format "macro %-12s %-3s at (%.2f, %.2f) %s" $key [$inst getOrient] \
         [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] [$inst getName]]
 }
+
+# The lower part of the south pin gap keeps to the pins' wires. Registers
+# placed there would lie out of reach of the spare clusters, which stand in
+# the band above the gap.
+set pin_gap_depth 90.72
+set prev_2 [[dict get $memories prev_2] getBBox]
+set gap_left [expr {[$prev_2 xMax] / double($units) + $halo_x}]
+set gap_right [expr {[[$next_2 getBBox] xMin] / double($units) - $halo_x}]
+odb::dbBlockage_create $block [expr {round($gap_left * $units)}] [expr {round($core_bottom * $units)}] \
+    [expr {round($gap_right * $units)}] [expr {round(($core_bottom + $pin_gap_depth) * $units)}]
+puts [format "pin gap kept free from %.2f to %.2f um, %.2f um deep" $gap_left $gap_right $pin_gap_depth]
