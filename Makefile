@@ -248,7 +248,7 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) views image
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan equiv-place scan-shift xcheck handshake-check matcher-check survivor-check model-check
+	$(MAKE) check-floorplan spare-check equiv-place scan-shift xcheck handshake-check matcher-check survivor-check model-check
 	$(MAKE) loop-report views-check workload density idle-power power-report
 
 # every landing: the bench, the flow through placement and the early sign-off
@@ -256,13 +256,14 @@ ci: model-check
 	signoff run signoff/lva.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) synth place
 	$(MAKE) check-floorplan
+	$(MAKE) spare-check SPARE_DEF=$(FLOW_DIR)/placed.def
 	$(MAKE) equiv-place
 	$(MAKE) xcheck
 	$(MAKE) handshake-check
 	$(MAKE) matcher-check
 	$(MAKE) survivor-bench
 	signoff run signoff/lva.toml --early $(FLOW_DIR)/placed.def --out build/signoff-early
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -26,3 +26,11 @@ survivor-proof:
 		python3 scripts/survivor_proof.py $$name --work $(SURVIVOR_PROOF_DIR)/$$name || status=1; \
 	done; \
 	exit $$status
+
+# spare cell clusters against their plan, on the final DEF unless told
+SPARE_DEF ?= $(FLOW_DIR)/final/$(DESIGN_TOP).def
+
+.PHONY: spare-check
+
+spare-check:
+	python3 scripts/check_spares.py --def $(SPARE_DEF) --plan flow/spares.cfg --settings flow/config.mk

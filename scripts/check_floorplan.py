@@ -63,9 +63,9 @@ def read_def(path):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) / units for value in die.groups())
-    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
-        design["rows"].append((x / units, y / units, count_x, step_x / units))
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, orient, count_x, count_y, step_x, step_y = row.groups()
+        design["rows"].append((int(x) / units, int(y) / units, int(count_x), int(step_x) / units, orient))
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     for entry in section.split(";"):
         found = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
@@ -75,7 +75,7 @@ def read_def(path):
         placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
         location = None
         if placed:
-            location = (int(placed.group(2)) / units, int(placed.group(3)) / units, placed.group(4))
+            location = (int(placed.group(2)) / units, int(placed.group(3)) / units, placed.group(4), placed.group(1))
         design["components"][unescape(name)] = (master, location)
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
     for entry in re.split(r"\n\s*- ", "\n" + section):
@@ -97,6 +97,8 @@ def read_def(path):
         if not found:
             continue
         name, rest = found.groups()
+        # connections come first, routing and properties after the first "+"
+        rest = re.split(r"\s\+\s", rest, maxsplit=1)[0]
         connections = [(unescape(inst), unescape(pin)) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)]
         design["nets"][unescape(name)] = connections
     return design

@@ -1,0 +1,301 @@
+#!/usr/bin/env python3
+"""Holds the spare cell clusters of a placed or routed DEF to the plan in flow/spares.cfg."""
+import argparse
+import math
+import os
+import sys
+from collections import Counter
+
+from check_floorplan import PDK_ROOT, PLATFORM, SRAMS, memory_key, read_def, read_lef, read_settings
+
+HOME = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TIE_HIGH_PINS = ("RESET_B",)
+TIE_FANOUT = 8
+MINIMUM_SHARE = 0.01
+
+failures = []
+
+
+def check(condition, message):
+    print(("PASS " if condition else "FAIL ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def read_plan(path):
+    plan = {"cluster": {}}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            key, values = words[0], words[1:]
+            try:
+                if key == "prefix" and len(values) == 1:
+                    plan["prefix"] = values[0]
+                elif key == "columns" and len(values) == 3:
+                    plan["columns"] = (float(values[0]), float(values[1]), int(values[2]))
+                elif key == "rows" and len(values) == 3:
+                    plan["rows"] = tuple(int(value) for value in values)
+                elif key == "row" and len(values) >= 2:
+                    plan["cluster"][int(values[0])] = values[1:]
+                elif key == "reach" and len(values) == 1:
+                    plan["reach"] = float(values[0])
+                elif key == "units" and values:
+                    plan["units"] = values
+                else:
+                    raise ValueError
+            except ValueError:
+                raise ValueError("%s line %d is not understood: %s" % (path, number, line.strip()))
+    missing = [key for key in ("prefix", "columns", "rows", "reach", "units") if key not in plan]
+    if missing:
+        raise ValueError("%s sets no %s" % (path, ", ".join(missing)))
+    if sorted(plan["cluster"]) != list(range(len(plan["cluster"]))) or not plan["cluster"]:
+        raise ValueError("%s: the cluster rows are not numbered 0 up" % path)
+    plan["cluster"] = [plan["cluster"][index] for index in range(len(plan["cluster"]))]
+    return plan
+
+
+def is_tie(master):
+    return master.startswith("sg13g2_tie")
+
+
+def planned_clusters(plan):
+    """Name, grid point, first core row and cells (name, master, row offset) of every cluster."""
+    column_first, column_pitch, column_count = plan["columns"]
+    row_first, row_pitch, row_count = plan["rows"]
+    clusters = []
+    for column in range(column_count):
+        for row in range(row_count):
+            name = "%sc%d_r%d" % (plan["prefix"], column, row)
+            cells = []
+            for offset, masters in enumerate(plan["cluster"]):
+                for master in masters:
+                    cells.append(("%s_%d" % (name, len(cells) + 1), master, offset))
+            clusters.append({"name": name, "x": column_first + column * column_pitch,
+                             "row": row_first + row * row_pitch, "cells": cells})
+    return clusters
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
+    parser.add_argument("--plan", default=os.path.join(HOME, "flow", "spares.cfg"))
+    parser.add_argument("--settings", nargs="+", default=[os.path.join(HOME, "flow", "config.mk")])
+    args = parser.parse_args()
+
+    # inputs
+    lefs = [os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")]
+    lefs += [os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", name + ".lef") for name in SRAMS]
+    try:
+        source = args.plan
+        plan = read_plan(args.plan)
+        source = " ".join(lefs)
+        masters = read_lef(lefs)
+        source = " ".join(args.settings)
+        settings = read_settings(args.settings)
+        source = args.def_file
+        design = read_def(args.def_file)
+    except Exception as error:
+        check(False, "%s read: %s %s" % (source, type(error).__name__, error))
+        print("check_spares: 1 failed")
+        return 1
+    print("INFO %s against %s" % (args.def_file, args.plan))
+    unknown = sorted({master for cells in plan["cluster"] for master in cells} - set(masters))
+    check(not unknown, "every planned master is in the cell library%s" % ((": " + ", ".join(unknown)) if unknown else ""))
+    if unknown:
+        print("check_spares: %d failed" % len(failures))
+        return 1
+
+    components = design["components"]
+    rows = design["rows"]
+    check(bool(rows) and bool(components), "the DEF has rows and components (%d rows, %d components)" % (len(rows), len(components)))
+    if not rows:
+        print("check_spares: %d failed" % len(failures))
+        return 1
+    site = rows[0][3]
+    row_height = masters["sg13g2_inv_1"]["size"][1]
+    core_left = min(row[0] for row in rows)
+    core_bottom = min(row[1] for row in rows)
+    core_top = max(row[1] for row in rows) + row_height
+    row_orient = {round(row[1], 3): row[4] for row in rows}
+
+    def size(master):
+        return masters[master]["size"]
+
+    # presence, masters and stray names
+    clusters = planned_clusters(plan)
+    planned = {cell: (master, cluster["name"], offset) for cluster in clusters for cell, master, offset in cluster["cells"]}
+    missing = sorted(cell for cell in planned if cell not in components)
+    wrong = sorted("%s is %s" % (cell, components[cell][0]) for cell, (master, _, _) in planned.items()
+                   if cell in components and components[cell][0] != master)
+    check(not missing and not wrong, "%d planned cells in %d clusters present with their planned masters%s" % (
+        len(planned), len(clusters), (": " + ", ".join((["missing " + cell for cell in missing] + wrong)[:6])) if missing or wrong else ""))
+    strays = sorted(name for name in components if name.startswith(plan["prefix"]) and name not in planned)
+    check(not strays, "no other cell named %s*%s" % (plan["prefix"], (": " + ", ".join(strays[:6])) if strays else ""))
+
+    # count by master
+    planned_count = Counter(master for master, _, _ in planned.values())
+    found_count = Counter(components[cell][0] for cell in planned if cell in components)
+    per_cluster = Counter(master for cells in plan["cluster"] for master in cells)
+    print("INFO %-20s %8s %8s %8s" % ("master", "cluster", "planned", "found"))
+    for master in sorted(planned_count, key=lambda name: (is_tie(name), name)):
+        print("INFO %-20s %8d %8d %8d" % (master, per_cluster[master], planned_count[master], found_count[master]))
+    spares = sum(count for master, count in planned_count.items() if not is_tie(master))
+    ties = sum(planned_count.values()) - spares
+    print("INFO %-20s %8d %8d %8d" % ("total", sum(per_cluster.values()), sum(planned_count.values()), sum(found_count.values())))
+    check(found_count == planned_count, "count by master as planned: %d spare cells and %d tie cells" % (spares, ties))
+
+    # places: each row abutted from the cluster's left edge, the cluster centred on its grid point
+    misplaced = []
+    widest = max(sum(size(master)[0] for master in row_masters) for row_masters in plan["cluster"])
+    for cluster in clusters:
+        centre = core_left + cluster["x"]
+        left = core_left + math.floor((centre - widest / 2 - core_left) / site + 1e-6) * site
+        offset_x = {}
+        for cell, master, offset in cluster["cells"]:
+            x = offset_x.get(offset, left)
+            offset_x[offset] = x + size(master)[0]
+            y = core_bottom + (cluster["row"] + offset) * row_height
+            if cell not in components or components[cell][1] is None:
+                misplaced.append("%s unplaced" % cell)
+                continue
+            cell_x, cell_y, orient, status = components[cell][1]
+            if abs(cell_x - x) > 0.0005 or abs(cell_y - y) > 0.0005:
+                misplaced.append("%s at (%.2f, %.2f), planned (%.2f, %.2f)" % (cell, cell_x, cell_y, x, y))
+            if orient != row_orient.get(round(cell_y, 3)):
+                misplaced.append("%s is %s in a row of %s" % (cell, orient, row_orient.get(round(cell_y, 3))))
+            if status != "FIXED":
+                misplaced.append("%s is %s" % (cell, status))
+    check(not misplaced, "every cluster centred on its grid point within a site, in its %d rows, abutted in the planned order, FIXED%s"
+          % (len(plan["cluster"]), (": " + "; ".join(misplaced[:5]) + (" and %d more" % (len(misplaced) - 5) if len(misplaced) > 5 else ""))
+             if misplaced else ""))
+
+    # keep-outs and pin channels
+    halo = settings.get("MACRO_PLACE_HALO", "").split()
+    check(len(halo) == 2, "MACRO_PLACE_HALO is set in the flow settings (%s)" % " ".join(halo))
+    memories = {}
+    for name, (master, location) in components.items():
+        key = memory_key(name)
+        if key and location:
+            width, height = size(master)
+            memories[key] = (location[0], location[1], location[0] + width, location[1] + height)
+    check(len(memories) == 8, "eight memories found for the keep-outs and channels (%d)" % len(memories))
+    if len(halo) == 2 and len(memories) == 8:
+        halo_x, halo_y = (float(value) for value in halo)
+        areas = {key: (left - halo_x, bottom - halo_y, right + halo_x, top + halo_y)
+                 for key, (left, bottom, right, top) in memories.items()}
+        north_edge = min(memories["prev_1"][1], memories["next_0"][1]) - halo_y
+        south_edge = max(memories["prev_2"][3], memories["next_2"][3]) + halo_y
+        areas["north channel"] = (memories["prev_1"][2], north_edge, memories["next_0"][0], core_top)
+        areas["south pin gap"] = (memories["prev_2"][2], core_bottom, memories["next_2"][0], south_edge)
+        intruders = []
+        for cell in planned:
+            if cell not in components or components[cell][1] is None:
+                continue
+            master, (x, y, _, _) = components[cell]
+            width, height = size(master)
+            for key, (left, bottom, right, top) in areas.items():
+                if x < right and x + width > left and y < top and y + height > bottom:
+                    intruders.append("%s in %s" % (cell, key))
+        check(not intruders, "no spare or tie cell in a keep-out of %.0f x %.0f um, the north channel or the south pin gap%s"
+              % (halo_x, halo_y, (": " + ", ".join(intruders[:6])) if intruders else ""))
+
+    # connections: inputs on the cluster's tie nets, outputs open
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            net_of[connection] = net
+    wiring = []
+    for cell, (master, cluster, _) in planned.items():
+        if cell not in components or components[cell][0] != master or is_tie(master):
+            continue
+        for pin, direction in masters[master]["pins"].items():
+            net = net_of.get((cell, pin))
+            if direction == "OUTPUT" and net is not None:
+                wiring.append("%s/%s drives %s" % (cell, pin, net))
+            if direction != "INPUT":
+                continue
+            if net is None:
+                wiring.append("%s/%s is open" % (cell, pin))
+                continue
+            want = "sg13g2_tiehi" if pin in TIE_HIGH_PINS else "sg13g2_tielo"
+            drivers = [inst for inst, _ in design["nets"][net]
+                       if inst in planned and planned[inst][0] == want and planned[inst][1] == cluster]
+            if len(drivers) != 1 or net != drivers[0] + "_tie":
+                wiring.append("%s/%s on %s, not on a %s net of %s" % (cell, pin, net, want, cluster))
+    fanouts = []
+    for cell, (master, cluster, _) in planned.items():
+        if not is_tie(master) or cell not in components:
+            continue
+        output = [pin for pin, direction in masters[master]["pins"].items() if direction == "OUTPUT"]
+        net = net_of.get((cell, output[0])) if output else None
+        if net != cell + "_tie":
+            wiring.append("%s drives %s, not %s_tie" % (cell, net, cell))
+            continue
+        loads = [(inst, pin) for inst, pin in design["nets"][net] if inst != cell]
+        strangers = [inst for inst, _ in loads if inst not in planned or planned[inst][1] != cluster]
+        if strangers:
+            wiring.append("%s reaches %s outside %s" % (net, ", ".join(strangers[:3]), cluster))
+        fanouts.append((len(loads), net))
+    check(not wiring, "every input of a spare on a tie net of its cluster (RESET_B high, the rest low), every output open%s"
+          % ((": " + "; ".join(wiring[:5]) + (" and %d more" % (len(wiring) - 5) if len(wiring) > 5 else "")) if wiring else ""))
+    if fanouts:
+        lowest, highest = min(fanouts), max(fanouts)
+        check(lowest[0] >= 1 and highest[0] <= TIE_FANOUT,
+              "%d tie nets drive 1 to %d pins each (%d to %d, the largest %s)" % (len(fanouts), TIE_FANOUT, lowest[0], highest[0], highest[1]))
+    else:
+        check(False, "tie nets found")
+
+    # reach from every register of the control units
+    centres = [(cluster["name"], core_left + cluster["x"],
+                core_bottom + (cluster["row"] + len(plan["cluster"]) / 2.0) * row_height) for cluster in clusters]
+    worst = None
+    for unit in plan["units"]:
+        registers = []
+        for name, (master, location) in components.items():
+            pins = masters.get(master, {}).get("pins", {})
+            if not name.startswith(unit + ".") or "CLK" not in pins or "Q" not in pins or location is None:
+                continue
+            width, height = size(master)
+            registers.append((name, location[0] + width / 2, location[1] + height / 2))
+        unit_worst = None
+        for name, x, y in registers:
+            distance, cluster = min((math.hypot(x - cx, y - cy), cluster) for cluster, cx, cy in centres)
+            if unit_worst is None or distance > unit_worst[0]:
+                unit_worst = (distance, name, x, y, cluster)
+        check(bool(registers), "%s: %d registers found%s" % (unit, len(registers),
+              ", the farthest %.1f um from a cluster centre" % unit_worst[0] if unit_worst else ""))
+        if unit_worst and (worst is None or unit_worst[0] > worst[0]):
+            worst = unit_worst
+    if worst:
+        distance, name, x, y, cluster = worst
+        check(distance <= plan["reach"], "every register of the listed units within %.0f um of a cluster centre, worst %.1f um: %s at (%.1f, %.1f) from %s"
+              % (plan["reach"], distance, name, x, y, cluster))
+
+    # area against the standard cells, fill cells left out
+    fill = set(settings.get("FILL_CELLS", "").split())
+    check(bool(fill), "FILL_CELLS is set in the flow settings")
+    spare_area = cell_area = 0.0
+    for name, (master, location) in components.items():
+        if master not in masters or masters[master]["class"] == "BLOCK" or master in fill:
+            continue
+        width, height = size(master)
+        if name.startswith(plan["prefix"]):
+            spare_area += width * height
+        else:
+            cell_area += width * height
+    share = spare_area / cell_area if cell_area else 0.0
+    check(share >= MINIMUM_SHARE, "spare and tie cells %.0f um2, %.2f%% of the other %.0f um2 of standard cells "
+          "(fill cells left out, antenna and tie cells counted), at least %.0f%%"
+          % (spare_area, 100 * share, cell_area, 100 * MINIMUM_SHARE))
+
+    if failures:
+        print("check_spares: %d failed" % len(failures))
+        return 1
+    print("check_spares: all passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -180,11 +180,11 @@ Everything is built into `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check; the sign-off command's bench, coverage and mutant checks; synthesis and placement with the placement gate; the floorplan and scan check; equivalence of the placed netlist; the four-state check; the register port's handshake testbench; the matcher's unit testbench; the survivor testbench; the early sign-off of the placed design |
+| `make ci` | the test command: model check; the sign-off command's bench, coverage and mutant checks; synthesis and placement with the placement gate; the floorplan and scan check; the spare cell check of the placed design; equivalence of the placed netlist; the four-state check; the register port's handshake testbench; the matcher's unit testbench; the survivor testbench; the early sign-off of the placed design |
 | `make synth place` | synthesis, starting utilization in the fixed outline, and placement, with the placed DEF, the timing report and the picture |
 | `make cts grt route eco gds views image` | clock tree, global and detailed routing, the hold ECO on the routed database, GDS with extraction and the routed timing report, hand-off views in `build/flow/handoff/`, layout picture |
 | `make signoff` | the whole block from an empty build folder, the sign-off command and the project's own checks |
-| `make check-floorplan equiv-place xcheck handshake-check matcher-check scan-shift model-check` | the project's own checks, one by one |
+| `make check-floorplan spare-check equiv-place xcheck handshake-check matcher-check scan-shift model-check` | the project's own checks, one by one (`spare-check` takes `SPARE_DEF`, the final DEF unless given) |
 | `make survivor-bench survivor-check survivor-proof` | the testbench for the mutants that survived the locked bench, on the RTL and on a copy with each change; the proofs that the others change no output of their unit |
 | `make loop-report port-report views-check workload density` | the depth-order loop report, the timing of the east and ready outputs, the read-back of the views, the alternating-layer workload on the RTL and the final netlist, the layer densities of the GDS |
 | `make power-report idle-power workload-power` | the power by class, unit and register group from the sign-off's power run, with the gating share and the registers with no gate; the idle power and the workload's power of the final netlist by the project's own script |
