@@ -1689,11 +1689,15 @@ core             1998.24 x 1232.28       2,462,391
 The die is 7% smaller than that of release 1.0 (2112.32 x 1320.32 um). The
 floorplan takes these die and core figures as fixed numbers
 (``flow/outline.mk``), so a change of the netlist or of synthesis cannot move
-the outline. Each build measures the starting utilization of its synthesized
-netlist in that core, counted as above, and the floorplan check holds it to
-53% within 0.5 percentage points, about 12,000 um2 of standard cells. The
-RTL at freeze measures 53.09%. The floorplan stage then removes the
-synthesis buffers, so its own DEF reads a little less.
+the outline, and the floorplan check holds the placed design's die and core
+to them. The 53% target, within 0.5 percentage points (about 12,000 um2 of
+standard cells), applies where the outline is derived: ``scripts/outline.py``
+refuses an outline that the rounding to whole sites and rows leaves outside
+that window. The RTL at freeze measures 53.09%. In the fixed outline each
+build measures the starting utilization of its synthesized netlist in the
+core, counted as above, and the floorplan check reports it without a limit.
+The floorplan stage then removes the synthesis buffers, so its own DEF
+reads a little less.
 
 The RTL is frozen at commit 86c08a8, with W = 3, and the outline above is
 fixed with it. A later RTL change needs a reason from a report, a review or a

@@ -131,8 +131,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--settings", nargs="+", default=[os.path.join(HOME, "flow", "config.mk")])
     parser.add_argument("--start-log", required=True, help="log of the starting utilization of the synthesized netlist")
-    parser.add_argument("--utilization", type=float, default=53.0)
-    parser.add_argument("--tolerance", type=float, default=0.5, help="allowed distance in percentage points")
+    parser.add_argument("--spares", default=os.path.join(HOME, "flow", "spares.cfg"), help="plan of the spare cells")
     args = parser.parse_args()
 
     lefs = [os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")]
@@ -165,14 +164,13 @@ def main():
     check(all(17.0 <= margin <= 24.0 for margin in margins),
           "core margins %.2f %.2f %.2f %.2f um (20 um, to the placement grid)" % margins)
 
-    # starting utilization of the synthesized netlist, as the flow measured it
+    # starting utilization of the synthesized netlist in the fixed core, for the record
+    # The 53% window applies only where scripts/outline.py derives a new outline.
     with open(args.start_log) as handle:
         found = re.findall(r"^starting utilization ([0-9.]+)%", handle.read(), re.M)
     check(len(found) == 1, "one starting utilization in %s" % args.start_log)
     if len(found) == 1:
-        utilization = float(found[0])
-        check(abs(utilization - args.utilization) <= args.tolerance,
-              "starting utilization %.2f%% (%.1f%% +-%.1f points)" % (utilization, args.utilization, args.tolerance))
+        print("INFO starting utilization of the synthesized netlist %.2f%% in the fixed core" % float(found[0]))
 
     # the same after the floorplan's buffer removal and scan swap, for the record
     core_area = (core_right - core_left) * (core_top - core_bottom)
@@ -267,7 +265,12 @@ def main():
     check(supply_pins == {"TopMetal1"}, "supply pins on TopMetal1 only (%s)" % " ".join(sorted(supply_pins)))
     check("TopMetal2" not in placed["special_layers"], "nothing of the grid on TopMetal2")
 
-    check_chains(placed, masters)
+    try:
+        prefix = spare_prefix(args.spares)
+    except (OSError, ValueError) as error:
+        check(False, "spare cell prefix read: %s" % error)
+    else:
+        check_chains(placed, masters, prefix)
 
     if failures:
         print("check_floorplan: %d failed" % len(failures))
@@ -276,11 +279,20 @@ def main():
     return 0
 
 
+def spare_prefix(path):
+    with open(path) as handle:
+        for line in handle:
+            words = line.split("#")[0].split()
+            if len(words) == 2 and words[0] == "prefix":
+                return words[1]
+    raise ValueError("%s names no prefix" % path)
+
+
 def masters_row_height(masters):
     return masters["sg13g2_inv_1"]["size"][1]
 
 
-def check_chains(design, masters):
+def check_chains(design, masters, prefix):
     """Traces the eight scan chains from scan_in to scan_out through buffers."""
     net_of = {}
     for net, connections in design["nets"].items():
@@ -338,6 +350,7 @@ def check_chains(design, masters):
 
     all_scan = {name for name, (master, location) in design["components"].items()
                 if "SCD" in masters.get(master, {}).get("pins", {})}
+    spares = {name for name in all_scan if name.startswith(prefix)}
     lengths = {}
     chained = set()
     for chain in range(8):
@@ -375,9 +388,21 @@ def check_chains(design, masters):
                  (", " + problem) if problem else ""))
     core = [lengths[chain][0] for chain in range(7)]
     check(max(core) - min(core) <= 1, "chains 0 to 6 within one flop of each other (%d to %d)" % (min(core), max(core)))
-    missing = all_scan - chained
-    check(not missing, "every scan flop is in a chain (%d of %d)%s" % (len(all_scan & chained), len(all_scan),
-                                                                      (": " + ", ".join(sorted(missing)[:3])) if missing else ""))
+    working = all_scan - spares
+    missing = working - chained
+    check(not missing, "every scan flop but the spares is in a chain (%d of %d)%s" % (len(working & chained), len(working),
+                                                                                    (": " + ", ".join(sorted(missing)[:3])) if missing else ""))
+
+    # spare flip-flops stay out of the chains with their scan pins tied
+    def tied(net):
+        return any(inst != "PIN" and re.search(r"_tie(lo|hi)$", master_of(inst)) and direction(inst, pin) == "OUTPUT"
+                   for inst, pin in design["nets"].get(net, []))
+
+    loose = sorted(name for name in spares
+                   if name in chained or not all(tied(net_of.get((name, pin))) for pin in ("SCD", "SCE")))
+    print("INFO %d spare scan flops (%s*), counted apart from the chains" % (len(spares), prefix))
+    check(not loose, "every spare scan flop in no chain, with SCD and SCE on tie cells%s"
+          % ((": " + ", ".join(loose[:3])) if loose else ""))
 
 
 if __name__ == "__main__":

@@ -2,8 +2,9 @@
 """Derive the fixed outline from the areas that flow/start_utilization.tcl measures.
 
 The die is a 1.6 to 1 rectangle whose core lies about 20 um inside it and holds the
-standard cells (every register counted as its scan flop) and the macros at the
-target starting utilization. The core's origin and size are whole sites and rows.
+standard cells (every register counted as its scan flop) and the macros at 53%
+starting utilization. The core's origin and size are whole sites and rows, and an
+outline whose rounding leaves it more than 0.5 percentage points from 53% is refused.
 """
 import argparse
 import math
@@ -14,6 +15,8 @@ SITE = 0.48
 ROW = 3.78
 ASPECT = 1.6
 MARGIN = 20.0
+UTILIZATION = 0.53
+WINDOW = 0.005
 
 
 def measured_areas(path):
@@ -52,10 +55,9 @@ def outline(cell_area, macro_area, utilization):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log", help="output of flow/start_utilization.tcl")
-    parser.add_argument("--utilization", type=float, default=0.53)
     args = parser.parse_args()
     cell_area, macro_area = measured_areas(args.log)
-    result = outline(cell_area, macro_area, args.utilization)
+    result = outline(cell_area, macro_area, UTILIZATION)
     die = result["die"]
     core = result["core"]
     print(f"# standard cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
@@ -63,6 +65,9 @@ def main():
     print(f"# die {die[2]:.2f} x {die[3]:.2f} um ({die[2] * die[3]:.0f} um2, {die[2] / die[3]:.4f} to 1), "
           f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um ({result['core_area']:.0f} um2), "
           f"starting utilization {100 * result['utilization']:.2f}%")
+    if abs(result["utilization"] - UTILIZATION) > WINDOW:
+        sys.exit(f"outline.py: starting utilization {100 * result['utilization']:.2f}% is outside "
+                 f"{100 * UTILIZATION:.0f}% +-{100 * WINDOW:.1f} points, no outline written")
     print("export DIE_AREA = " + " ".join(f"{value:g}" for value in die))
     print("export CORE_AREA = " + " ".join(f"{value:.2f}" for value in core))
 
