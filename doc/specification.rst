@@ -1826,8 +1826,8 @@ The 50 clusters hold 1,100 cells, 750 spare cells and 350 tie cells, with
 18,870 um2 of cell area. That is 2.3% of the 811,293 um2 of standard cells
 of release 1.2 (run 053, fill cells left out). The spare and tie cells must
 take at least 1% of the area of the other standard cells, counted without
-fill cells. In run 063 the placed DEF holds the 1,100 cells with 18,870
-um2, 2.50% of its other 754,418 um2 of standard cells.
+fill cells. In the routed trial of run 064 the 1,100 cells with 18,870
+um2 are 2.34% of the other 806,633 um2 of standard cells.
 
 The spares are added after global placement, so the starting utilization,
 which is measured on the synthesized netlist (section Size), does not count
@@ -1838,21 +1838,25 @@ Places
 
 The grid has 10 columns and 5 rows. Column ``k`` is centred 100 + 200k um
 from the core's left edge, that is at x = 120.16 to 1920.16 um. Grid row
-``j`` starts at core row 56 + 52j:
+``j`` starts at core row 56 + 48j:
 
 ========= ========== ============ ============
 grid row  core rows  bottom (um)  centre (um)
 ========= ========== ============ ============
 0         56 to 58   234.36       240.03
-1         108 to 110 430.92       436.59
-2         160 to 162 627.48       633.15
-3         212 to 214 824.04       829.71
-4         264 to 266 1020.60      1026.27
+1         104 to 106 415.80       421.47
+2         152 to 154 597.24       602.91
+3         200 to 202 778.68       784.35
+4         248 to 250 960.12       965.79
 ========= ========== ============ ============
 
 The first grid row starts just above the keep-outs of the south macros,
-which end at 234.02 um, and the last ends at 1031.94 um, below the north
-keep-outs, which start at 1042.18 um. No cluster may stand in a macro's
+which end at 234.02 um, and the last ends at 971.46 um, 70.72 um below the
+north keep-outs, which start at 1042.18 um. The band's top rows hold the
+buffers of the luma inputs with their hold buffers and antenna diodes, and
+with the last grid row at the band's top edge (core rows 264 to 266, run
+063) one luma input net kept an antenna violation after global routing. No
+cluster may stand in a macro's
 keep-out (10 um to the sides, 20 um toward the band), in the north channel
 between prev 1 and next 0 or in the south pin gap between prev 2 and
 next 2.
@@ -1861,18 +1865,19 @@ Every register of the control units must lie within 150 um of a cluster
 centre, measured from the register's centre to the grid point at the middle
 of the cluster's three rows. The units are those of the mix, listed in
 ``flow/spares.cfg``. Inside the grid no point is farther than half a pitch
-each way from a centre, sqrt(100^2 + 98.28^2) = 140.2 um. In run 063 the
-placed DEF gives:
+each way from a centre, sqrt(100^2 + 90.72^2) = 135.0 um, and the band's
+top edge is 76.39 um above the last row's centres. In the routed trial of
+run 064:
 
 ========================= ========== =====================
 unit                      registers  farthest from a
                                      cluster centre (um)
 ========================= ========== =====================
-``u_assigner``            341        126.0
-``u_occlusion``           392        136.5
-``u_regport``             198        120.3
-``u_clusterer``           1,036      140.2
-``u_linebuf.u_scheduler`` 798        138.6
+``u_assigner``            341        118.6
+``u_occlusion``           392        131.2
+``u_regport``             198        119.9
+``u_clusterer``           1,036      131.6
+``u_linebuf.u_scheduler`` 798        131.1
 ========================= ========== =====================
 
 The control units also fill the south pin gap, which lies below the first
@@ -1882,16 +1887,16 @@ the register port's ``cfg_ack`` register was 167.8 um from the nearest grid
 point. ``flow/macros.tcl`` therefore blocks placement in the lower 90.72 um
 (24 rows) of the gap between the keep-outs of prev 2 and next 2, from x =
 1053.04 to 1344.56 um and y = 22.68 to 113.40 um, and leaves that part to
-the wires of the pins. In run 063, 310 cells stand in the gap above the
-blockage, 83 of them registers of the control units, and the farthest of
-these is 120.3 um from the cluster at x = 1120.16 um in the first grid row.
+the wires of the pins. In run 064, 341 cells stand in the gap above the
+blockage, 85 of them registers of the control units, and the farthest of
+these is 119.9 um from the cluster at x = 1120.16 um in the first grid row.
 
 The grid follows the placement of the units (section Floorplan and
 ``doc/units.png``). The control units lie in the south half of the band
 around the pin gap (register port, strip queue, read scheduler, occlusion
 unit), toward the east (assigner, east queue, occlusion unit) and in the
-west half (clusterer). In run 063, 2,614 of their 2,765 registers are
-nearest to a cluster of the first two grid rows and 151 to one of the
+west half (clusterer). In run 064, 2,539 of their 2,765 registers are
+nearest to a cluster of the first two grid rows and 226 to one of the
 third. The upper rows serve the matcher and the line buffer, and keep the
 grid regular so that a fix can be made anywhere in the band.
 
@@ -1964,8 +1969,7 @@ Layers
 A metal-only change may change wires and vias on Metal1 to Metal5 and Via1
 to Via4. It keeps every base layer (Activ, GatPoly, the implants, the wells
 and Cont), every cell with its own layout and place, the power grid (the
-Metal1 rails, the Metal5 and TopMetal1 stripes, TopVia1 and TopVia2) and the
-pins.
+Metal1 rails, the Metal5 and TopMetal1 stripes and TopVia1) and the pins.
 
 Internal interfaces
 -------------------
