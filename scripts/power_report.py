@@ -56,6 +56,7 @@ NAMED_UNITS = [
     ("u_strips.", "strip queue"),
     ("u_core_reset.", "reset synchronizers"),
     ("u_cfg_reset.", "reset synchronizers"),
+    ("spare_", "spare cells"),
 ]
 CLOCK_PREFIXES = ("clkbuf", "clk_root", "clkload")
 
@@ -680,6 +681,14 @@ def main():
     write("  sum of the instance table %.3f mW, total of the class figures %.3f mW, rows minus table %.6f mW" % (
         table_total, figures["power_mw"], rows_total - table_total))
     write("")
+    spares = [name for name in table if name.startswith("spare_")]
+    if spares:
+        parts = [sum(table[name][1][index] for name in spares) * 1e3 for index in range(4)]
+        on_clock = [name for name in spares if name in domain]
+        write("Spare cells: %d cells, internal %.4f, switching %.4f, leakage %.4f, total %.4f mW" % (len(spares), *parts))
+        write("  %.1f%% of the leakage and %.2f%% of the total; %d spare flip-flops or gates on a clock" % (
+            100.0 * parts[2] / figures["leakage_power_mw"], 100.0 * parts[3] / table_total, len(on_clock)))
+        write("")
     how_counts = Counter(how.values())
     lost_power = sum(table[name][1][3] for name in how if how[name] in ("forward", "backward")) * 1e3
     write("Cells without a unit's name: %d cells, %.3f mW" % (
