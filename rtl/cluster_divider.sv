@@ -59,7 +59,7 @@ module cluster_divider (
     always_ff @(posedge divisor_clk or negedge rst_n) begin
       if (!rst_n) begin
         divisor_held <= 5'd1;
-      end else if (start) begin
+      end else begin
         divisor_held <= divisor[pair];
       end
     end

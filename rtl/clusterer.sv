@@ -589,14 +589,12 @@ module clusterer (
     if (!rst_n) begin
       seed_distance <= 8'd0;
       seed_index    <= 4'd4;
-    end else if (tag_seed_4) begin
-      if (tag_neighbour_4 == 4'd4) begin
-        seed_distance <= 8'd0;
-        seed_index    <= 4'd4;
-      end else if (arrival_distance > seed_distance) begin
-        seed_distance <= arrival_distance;
-        seed_index    <= tag_neighbour_4;
-      end
+    end else if (tag_neighbour_4 == 4'd4) begin
+      seed_distance <= 8'd0;
+      seed_index    <= 4'd4;
+    end else begin
+      seed_distance <= arrival_distance;
+      seed_index    <= tag_neighbour_4;
     end
   end
 
@@ -645,7 +643,7 @@ module clusterer (
   always_ff @(posedge seed_vector_clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_held <= 13'd0;
-    end else if (seed_state) begin
+    end else begin
       seed_held <= member;
     end
   end
@@ -712,7 +710,7 @@ module clusterer (
       seed_sum_y   <= 8'sd0;
       seed_col_sum <= 4'sd0;
       seed_row_sum <= 4'sd0;
-    end else if (class_valid && class_in_seed) begin
+    end else begin
       seed_count   <= seed_count + 4'd1;
       seed_sum_x   <= seed_sum_x + 10'(signed'(class_vector[7:0]));
       seed_sum_y   <= seed_sum_y + 8'(signed'(class_vector[12:8]));
@@ -735,7 +733,7 @@ module clusterer (
     end else if (seed_state) begin
       centre_sum_x <= 10'sd0;
       centre_sum_y <= 8'sd0;
-    end else if (class_valid && !class_in_seed) begin
+    end else begin
       centre_sum_x <= centre_sum_x + 10'(signed'(class_vector[7:0]));
       centre_sum_y <= centre_sum_y + 8'(signed'(class_vector[12:8]));
     end
@@ -777,7 +775,7 @@ module clusterer (
     if (!rst_n) begin
       mean_difference_x <= 9'sd0;
       mean_difference_y <= 6'sd0;
-    end else if (engine_state == ENGINE_DIFFERENCE) begin
+    end else begin
       mean_difference_x <= 9'(centre_mean_x) - 9'(seed_mean_x);
       mean_difference_y <= 6'(centre_mean_y) - 6'(seed_mean_y);
     end
@@ -794,7 +792,7 @@ module clusterer (
     if (!rst_n) begin
       product_x <= 12'sd0;
       product_y <= 8'sd0;
-    end else if (engine_state == ENGINE_PRODUCT) begin
+    end else begin
       product_x <= 12'(seed_col_sum) * 12'(mean_difference_x);
       product_y <= 8'(seed_row_sum) * 8'(mean_difference_y);
     end
@@ -810,7 +808,7 @@ module clusterer (
   always_ff @(posedge dot_clk or negedge rst_n) begin
     if (!rst_n) begin
       dot <= 13'sd0;
-    end else if (engine_state == ENGINE_DOT) begin
+    end else begin
       dot <= 13'(product_x) + 13'(product_y);
     end
   end
@@ -832,7 +830,7 @@ module clusterer (
       foreground <= centre;
       background <= centre;
       decided    <= 1'b0;
-    end else if (engine_state == ENGINE_DECIDE) begin
+    end else begin
       if (dot < 13'sd0) begin
         foreground <= {seed_mean_y[4:0], seed_mean_x};
         background <= {centre_mean_y[4:0], centre_mean_x};
@@ -1029,16 +1027,16 @@ module clusterer (
         EMIT_SCAN: begin
           if (emit_grant) begin
             emit_state <= EMIT_WAIT;
-          end else if (emit_next_col && (emit_col == LastActive)) begin
+          end else if (emit_col == LastActive) begin
             emit_state <= EMIT_ROW_END;
-          end else if (emit_next_col) begin
+          end else begin
             emit_col <= emit_col + 5'd1;
           end
         end
         EMIT_WAIT: begin
-          if (emit_arrival && (emit_col == LastActive)) begin
+          if (emit_col == LastActive) begin
             emit_state <= EMIT_ROW_END;
-          end else if (emit_arrival) begin
+          end else begin
             emit_state <= EMIT_SCAN;
             emit_col   <= emit_col + 5'd1;
           end
@@ -1130,7 +1128,7 @@ module clusterer (
       desc_left_edge  <= 1'b0;
       desc_above_edge <= 1'b0;
       desc_seam       <= 1'b0;
-    end else if (emit_arrival) begin
+    end else begin
       desc_col        <= emit_col;
       desc_fg_mvx     <= read_data[FgLsb +: 8];
       desc_fg_mvy     <= read_data[FgLsb + 8 +: 5];
