@@ -245,9 +245,7 @@ module line_buffer #(
     end
   end
 
-  // Address and write data are clocked only with an access of their SRAM. The address keeps its
-  // hold path, because the scheduler's read address changes in most cycles in which the gate is
-  // shut, and the hold keeps those changes off the D pins.
+  // address and write data, clocked only with an access of their SRAM
   for (genvar frame = 0; frame < 2; frame++) begin : g_pins
     for (genvar x = 0; x < 3; x++) begin : g_sram
       logic        address_clock;
@@ -269,7 +267,7 @@ module line_buffer #(
           address <= read_address[frame][9*x +: 9];
         end else if (first_word[frame][x]) begin
           address <= write_address[frame][8:0];
-        end else if (second_word[frame][x]) begin
+        end else begin
           address <= write_address[frame][17:9];
         end
       end

@@ -148,13 +148,11 @@ module luma_writer (
     entry_load[2] = (pop == 2'd1) || landing[2];
     entry_load[3] = landing[3];
 
-    // entry 3 defaults to its own word, which keeps its D pins quiet while the capture register
-    // takes the stream
     entry_next[0] = (pop == 2'd2) ? buffer[2] : buffer[1];
     entry_next[1] = (pop == 2'd2) ? buffer[3] : buffer[2];
     entry_next[2] = buffer[3];
-    entry_next[3] = buffer[3];
-    for (int index = 0; index < 4; index++) begin
+    entry_next[3] = capture_data;
+    for (int index = 0; index < 3; index++) begin
       if (landing[index]) begin
         entry_next[index] = capture_data;
       end
