@@ -344,11 +344,11 @@ module occlusion (
     end else begin
       case (fetch_state)
         FETCH_IDLE: begin
-          if (fetch_start && need_above) begin
+          if (need_above) begin
             fetch_state <= FETCH_ABOVE;
-          end else if (fetch_start && need_seam) begin
+          end else if (need_seam) begin
             fetch_state <= FETCH_SEAM;
-          end else if (fetch_start) begin
+          end else begin
             fetch_state <= FETCH_DONE;
           end
         end
