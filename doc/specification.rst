@@ -579,6 +579,14 @@ clock running and no vectors or luma (sign-off run 053 and ``make
 idle-power``). No change relies on glitches, which the zero-delay activity
 of these figures leaves out.
 
+A register whose gate opens exactly when it loads has no hold select, so
+branch coverage has no hold arm that only a cycle with the gate shut could
+reach. The hold arms that stay belong to registers that load on fewer events
+than their gate opens for, such as the read scheduler's control, line and
+address groups, the clusterer's intake, engine control and emitter row end,
+the matcher's control registers and the occlusion unit's fetch states and
+ready flags.
+
 Clock gating in the read scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -772,10 +780,9 @@ A group is gated in one of two ways, according to how release 1.1 loaded it.
 
 * A group that release 1.1 held through a multiplexer is clocked exactly when
   that multiplexer selected the new value, so the enable is the old select.
-  The multiplexer stays in front of groups whose next value keeps changing
-  while they hold, which keeps their D pins quiet and the starting
-  utilization of the fixed outline near 53%. It is removed where the next
-  value is formed from the group's own state and is quiet while it holds.
+  The multiplexer is removed, and the group loads its next value at every
+  edge of its gated clock. A register keeps a select of its own only where
+  it loads on fewer events than its gate opens for.
 * A group that release 1.1 loaded in every cycle is clocked in every cycle
   after which its value is read, and in each clocked cycle it loads what
   release 1.1 loaded. Its value is read only under a valid bit of the
@@ -802,37 +809,37 @@ arrival distance             ``centre_horizontal``,              31    every cyc
                              ``centre_vertical``,                                                     ``tag_seed_3``, ``tag_seed_4`` or
                              ``arrival_distance``,                                                    ``member_held_valid``
                              ``tag_*_3``, ``tag_*_4``
-seed                         ``seed_distance``, ``seed_index``   12    ``tag_seed_4``, then the       ``tag_seed_4`` with the centre     kept   4%
+seed                         ``seed_distance``, ``seed_index``   12    ``tag_seed_4``, then the       ``tag_seed_4`` with the centre     no     4%
                                                                        centre or a larger distance    or a larger distance
 member                       ``member_held``,                    18    every cycle                    ``ENGINE_MEMBER`` or               -      14%
                              ``member_held_index``,                                                   ``member_held_valid``
                              ``member_held_valid``
-seed vector                  ``seed_held``                       13    ``ENGINE_SEED``                ``ENGINE_SEED``                    kept   1.4%
+seed vector                  ``seed_held``                       13    ``ENGINE_SEED``                ``ENGINE_SEED``                    no     1.4%
 class                        ``class_*``                         31    every cycle                    ``member_held_valid`` or           -      14%
                                                                                                       ``class_valid``
-seed sums                    ``seed_count``, ``seed_sum_*``,     30    ``ENGINE_SEED``, or            the same                           kept   8%
+seed sums                    ``seed_count``, ``seed_sum_*``,     30    ``ENGINE_SEED``, or            the same                           no     8%
                              ``seed_col_sum``, ``seed_row_sum``        ``class_valid`` with
                                                                        ``class_in_seed``
-centre sums                  ``centre_sum_x``, ``centre_sum_y``  18    ``ENGINE_SEED``, or            the same                           kept   8%
+centre sums                  ``centre_sum_x``, ``centre_sum_y``  18    ``ENGINE_SEED``, or            the same                           no     8%
                                                                        ``class_valid`` without
                                                                        ``class_in_seed``
-mean difference              ``mean_difference_*``               15    ``ENGINE_DIFFERENCE``          the same                           kept   1.4%
-product                      ``product_x``, ``product_y``        20    ``ENGINE_PRODUCT``             the same                           kept   1.4%
-dot                          ``dot``                             13    ``ENGINE_DOT``                 the same                           kept   1.4%
-layers                       ``foreground``, ``background``,     27    ``ENGINE_SEED`` with a seed    the same                           kept   1.4%
+mean difference              ``mean_difference_*``               15    ``ENGINE_DIFFERENCE``          the same                           no     1.4%
+product                      ``product_x``, ``product_y``        20    ``ENGINE_PRODUCT``             the same                           no     1.4%
+dot                          ``dot``                             13    ``ENGINE_DOT``                 the same                           no     1.4%
+layers                       ``foreground``, ``background``,     27    ``ENGINE_SEED`` with a seed    the same                           no     1.4%
                              ``decided``                               distance of 0, or
                                                                        ``ENGINE_DECIDE``
 divider steps                ``steps_left``, ``busy``, and       65    ``start`` or ``busy``          the same                           no     15%
                              ``negative``, ``shift``,
                              ``remainder`` of each quotient
-divisors                     ``divisor_held`` (both)             10    ``start``                      the same                           kept   1.4%
+divisors                     ``divisor_held`` (both)             10    ``start``                      the same                           no     1.4%
 emitter position             ``emit_run``, ``emit_row``,         13    ``emit_row_end``               the seam table's gate              no     0.1%
                              ``emit_index``                                                           (``emit_row_end``)
 strip history                ``previous_rows``, ``strip_seen``   9     ``emit_row_end`` at the        the same                           no     0%
                                                                        strip's last row
-emitter scan                 ``emit_state``, ``emit_col``,       8     grant, next column or row end  ``emit_grant``, ``emit_next_col``  kept   3%
+emitter scan                 ``emit_state``, ``emit_col``,       8     grant, next column or row end  ``emit_grant``, ``emit_next_col``  part   3%
                              ``left_edge``                             by state                       or ``emit_row_end``
-block descriptor             ``desc_col``, ``desc_fg_*``,        35    ``emit_arrival``               the same                           kept   1.4%
+block descriptor             ``desc_col``, ``desc_fg_*``,        35    ``emit_arrival``               the same                           no     1.4%
                              ``desc_bg_*``, ``desc_decided``,
                              ``desc_left_edge``,
                              ``desc_above_edge``, ``desc_seam``
@@ -845,7 +852,13 @@ descriptor row               ``desc_row``, ``desc_row_end``,     11    ``emit_ar
 alternating-layer workload, estimated from the activity of sign-off run 035
 (1.65 million edge-band blocks a second, each taking 42 engine cycles out of
 about 73). "Select" tells whether the hold multiplexer of release 1.1 is kept
-(a dash where release 1.1 had none).
+(a dash where release 1.1 had none). In the emitter scan group (*part*),
+``emit_state`` and ``emit_col`` load without a hold in ``EMIT_SCAN`` and
+``EMIT_WAIT``, where the gate opens exactly with a grant, the next column or
+an arrival. ``left_edge`` keeps its select, because the gate also opens
+with a grant, on which it holds. ``EMIT_ROW_END`` keeps its select as well,
+since the enable in that state also includes an arrival, although no arrival
+occurs there.
 
 Three groups have an enable that is not a single select of release 1.1, and
 in each of them the difference changes no value:
@@ -987,13 +1000,12 @@ word lands there, and entry 3 loads only when a captured word lands there.
 Release 1.1 held these two entries in the same cycles.
 
 A gated register takes its new value without the hold multiplexer that
-release 1.1 placed in front of it, with two exceptions. The SRAM addresses
-keep their hold paths, because the scheduler's read address changes in most
-cycles in which their gates are shut, and buffer entry 3 keeps its hold
-path, because the capture register follows the luma stream while the entry
-is shut. The hold keeps those changes off the D pins. The other gated
-groups see few changes on their D pins while they hold, and their
-multiplexers are removed.
+release 1.1 placed in front of it. An SRAM address takes the read address,
+the first write word or, in the last arm, the second write word, since its
+gate opens only with one of these accesses. Buffer entry 3 takes the
+captured word whenever its gate opens. While these gates are shut, the
+scheduler's read address and the capture register still change at the D
+pins, but no edge reaches the registers.
 
 With these enables every register in the table holds the same value as in
 release 1.1 in every cycle, with two exceptions, which no output can see.
@@ -1334,7 +1346,9 @@ The fetch state machine runs ``FETCH_IDLE`` to ``FETCH_ABOVE``,
 reset, and from the three unused state codes, which can be reached only by
 scan. ``wait_count`` is cleared on each of these entries instead of in every
 cycle of ``FETCH_IDLE``, so it is zero whenever ``FETCH_WAIT`` is entered and
-the machine changes nothing while its gate is shut. ``block_room``,
+the machine changes nothing while its gate is shut. In ``FETCH_IDLE`` the
+gate opens only when a fetch starts, so the state there takes its next value
+without testing the start again. ``block_room``,
 ``bottom_pending`` and ``seam_pending`` stay on the free clock.
 
 The depth-order map is enabled only for the writes of a finished block and
