@@ -34,6 +34,9 @@ to 049 each carry one unit's change on the RTL of release 1.1, and the
 bench, the four-state check and the workload on the RTL and the final
 netlist passed in each.
 
+A review of release 1.2 gave DR-41, which release 1.3 fixes before it adds
+the spare cells.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -101,8 +104,10 @@ netlist passed in each.
      - serious
      - W is chosen first, and the core is sized from the scan netlist at that
        W.
-     - The CI floorplan check, which reports starting utilization of the
-       placed design against 53%. It measures 53.07% and passes.
+     - The outline's derivation, which holds 53% +-0.5 points at a re-fix
+       (``scripts/outline.py``; 53.09% at the freeze of release 1.1). Since
+       DR-41 the CI floorplan check only reports the starting utilization in
+       the fixed outline.
    * - DR-6
      - The line-buffer controller starts strip k+1 while the assigner still
        emits rows of strip k, so one register copy gives some unit the wrong
@@ -484,6 +489,25 @@ netlist passed in each.
        register port does not see, so the register keeps loading. The text
        says so.
      - Text only.
+   * - DR-41
+     - Floorplan. The floorplan check held every build's starting
+       utilization to 53% +-0.5 points although the outline is fixed, and
+       release 1.2 kept hold selects that its clock gates had made
+       redundant partly to stay inside that window. Logic kept for a
+       utilization figure is padding.
+     - moderate
+     - The window applies only where ``scripts/outline.py`` derives an
+       outline at a re-fix. In the fixed outline the check holds the die and
+       core to ``flow/outline.mk`` and reports the starting utilization. The
+       hold selects were judged on power alone: without them a routed trial
+       draws 0.17 mW more on the workload and 0.16 mW more idle, under the
+       0.4 mW that a trial resolves, so the smaller netlist (585 cells less)
+       is kept.
+     - The check fails on a die one site wider in a copy of
+       ``flow/outline.mk``, and ``scripts/outline.py`` fails on a
+       measurement that gives 55.45%. Run 065: 46.79 mW on the workload and
+       3.83 mW idle against 46.62 and 3.67 mW (run 053), 31,228 cells,
+       52.38%.
 
 Limits of these runs: the sign-off bench reads unwritten SRAM contents as 0,
 which is the default state, so only the four-state check can show a read of

@@ -1717,13 +1717,19 @@ The RTL is frozen at commit 86c08a8, with W = 3, and the outline above is
 fixed with it. A later RTL change needs a reason from a report, a review or a
 failing test.
 
-Release 1.2 keeps this outline, which the chip's floorplan holds. Its clock
-gating (section Power) removed hold selects that the gates made redundant,
-so the units kept the selects in front of registers whose next value keeps
-changing while they hold, as far as the utilization window asked. The RTL
-of release 1.2, frozen at commit 7faeeee, synthesizes to 31,813 standard
-cells with 7,666 registers at W = 3 and measures 52.60% in the fixed core,
-inside the window.
+Release 1.2 keeps this outline, which the chip's floorplan holds. Its RTL,
+frozen at commit 7faeeee, synthesizes to 31,813 standard cells with 7,666
+registers at W = 3 and measures 52.60% in the fixed core. Its clock gating
+(section Power) kept some hold selects that the gates had made redundant,
+partly to hold the starting utilization near 53%, which the floorplan check
+then also applied in the fixed outline. Release 1.3 removes those selects,
+because a routed trial without them (run 065) draws 46.79 mW on the
+workload and 3.83 mW idle, against 46.62 and 3.67 mW for release 1.2 (run
+053), which is within the 0.4 mW that a single routed trial resolves, and
+the netlist is then the smaller one. Its RTL synthesizes to 31,228 standard
+cells with 7,666 registers and measures 52.38% in the same core. The spare
+cells of section Spare cells and metal-only changes are placed after that
+measurement and add 0.77% of the core area.
 
 The logic band between the macro rows is 1232.28 - 191.34 - 191.34 = 849.6
 um high where the 512x32 macros stand, 45 um less than in release 1.0. Both

@@ -64,3 +64,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 060,1d8d48d,mutants,,,,,,,the nine proofs and controls that use the SRAM models after they were merged into one shared model: same verdicts and register counts as run 056
 061,0f6330d,route,0.689,,0.130,,,,make port-report on the layout of run 053: east outputs at most 0.092 ns transition, slack at least 1.912 ns (out_layer); ready outputs at most 0.307 ns (ref_next_ready)
 062,da9925d,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the shared SRAM model of the proofs: ci 10 passed in 5.8 min
+063,fb9d856,grt,0.44,,,0,,,spare clusters on the 1.2 RTL with grid rows at a pitch of 52 core rows: placement gate first failed on the spares' tied clock pins (gate changed); global route then kept one antenna violation on ref_prev_data[3] among the top cluster row
+064,fb9d856,route,0.768,,0.105,0,0,,spare clusters on the 1.2 RTL with rows at a pitch of 48: no overflow or antenna violation; 122 hold ECO buffers; spare-check and floorplan check pass; idle 3.488 mW with 0.2 uW in the spares; flow timing
+065,88be0f2,power,0.349,,0.079,0,,,1.2 RTL without the redundant hold selects: 31228 cells; 52.38%; workload 46.79 mW; idle 3.83 mW (1.2: 46.62 and 3.67); within trial resolution so the smaller netlist is kept; flow timing
