@@ -61,7 +61,7 @@ foreach mode {func shift} {
         puts "FAIL $mode: [llength $unclocked] register clock pins without a clock: [lrange $unclocked 0 4]"
         incr faults
     }
-    puts "$mode: $spares spare register clock pins tied, every other register clocked"
+    puts "$mode: $spares spare register clock pins tied low"
 }
 
 # macros legal and every cell placed

@@ -20,7 +20,11 @@ The stage placed 1,100 cells (750 spares and 350 tie cells, 18,870 um2) in
 The spare flip-flops' clock pins are tied low by design. The gate now
 counts them apart and still fails on any other register without a clock
 (``flow/check_place.tcl``); run again, it passed with 150 tied clock pins in
-each mode.
+each mode. On a copy of the placed database in which the clock pin of
+``u_regport.cfg_ack`` was moved onto a tie net, it fails as it should::
+
+    FAIL func: 1 register clock pins without a clock: {u_regport.cfg_ack$_DFF_PP0_/CLK}
+    FAIL shift: 1 register clock pins without a clock: {u_regport.cfg_ack$_DFF_PP0_/CLK}
 
 Global routing then had no overflow and +0.44 ns of setup, but one antenna
 violation survived its repair (17 diodes inserted), on the luma input net
