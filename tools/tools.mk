@@ -11,6 +11,10 @@ PNR_SCRIPT = $(LAYPNR) -exit -no_splash -threads $(NUM_CORES)
 # and the bound is an option of its own.
 PNR_CTS_OPTIONS := -max_skew 0.15
 
+# laypnr's detailed route cures antennas with cells unless told to use metal
+# bridges alone, which a metal-only ECO must do.
+PNR_ECO_ROUTE_OPTIONS := -bridge_antennas
+
 # synthesis at the slow corner, with its stages kept for the equivalence check
 SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(NUM_CORES) \
 	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" SDC_FLOW=$(FLOW_SDC) \
