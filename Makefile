@@ -16,7 +16,8 @@ FLOW_SDC := constraints/flow.sdc
 FLOW_DIR ?= build/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
-RESULTS := $(ROOT)/$(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_TOP)/base
+FLOW_VARIANT ?= base
+RESULTS := $(ROOT)/$(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 
 # register of the depth-order loop, for the report at placement
 LOOP_REGISTERS ?= u_assigner.loop_register*
@@ -26,6 +27,7 @@ include tools/tools.mk
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	WORK_HOME=$(ROOT)/$(FLOW_DIR) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	LVA_ROOT=$(ROOT) \
 	LVA_NETLIST=$(ROOT)/$(SYNTH_NETLIST) \
@@ -36,12 +38,12 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # settings of the report and view scripts
 LAYOUT_ENV = LVA_ROOT=$(ROOT) RESULTS=$(RESULTS) FLOW_DIR=$(FLOW_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) LOOP_REGISTERS='$(LOOP_REGISTERS)'
-LOGS := $(ROOT)/$(FLOW_DIR)/logs/ihp-sg13g2/$(DESIGN_TOP)/base
-REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
+LOGS := $(ROOT)/$(FLOW_DIR)/logs/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
+REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
+.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds final-reports metal-eco metal-eco-steps loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -150,12 +152,49 @@ eco:
 # final DEF, netlist and the merged GDS, extraction and the routed timing report
 gds:
 	$(FLOW) clean_finish finish
+	$(MAKE) --no-print-directory final-reports
+
+final-reports:
 	mkdir -p $(FINAL) $(FLOW_DIR)/parasitics/final
 	cp -p $(RESULTS)/6_final.def $(FINAL)/$(DESIGN_TOP).def
 	cp -p $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN_TOP).gds
 	cp -p $(RESULTS)/6_final.v $(FINAL)/$(DESIGN_TOP).v
 	DEF=$(FINAL)/$(DESIGN_TOP).def SPEF_DIR=$(FLOW_DIR)/parasitics/final $(EXTRACT) > $(FLOW_DIR)/final_extract.log 2>&1
 	$(call REPORT_ROUTED,route,$(RESULTS)/6_final.odb,$(FLOW_DIR)/parasitics/final) | tee $(FLOW_DIR)/report_route.log
+
+# Metal-only ECO on the released base (make metal-eco ECO_PATCH=flow/eco/NAME.eco),
+# in a build folder of its own. The patch connects spare cells by name, and
+# the stage reroutes only the nets whose pins it changes.
+ECO_DIR ?= build/eco
+ECO_PATCH ?=
+
+metal-eco:
+	test -n "$(ECO_PATCH)" -a -f "$(ECO_PATCH)" || { echo "make metal-eco: ECO_PATCH must name a patch file, e.g. ECO_PATCH=flow/eco/rehearsal.eco" >&2; exit 1; }
+	test "$(abspath $(ECO_DIR))" != "$(abspath $(FLOW_DIR))" || { echo "make metal-eco: ECO_DIR must not be the base's build folder" >&2; exit 1; }
+	for file in $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(FINAL)/$(DESIGN_TOP).def $(FLOW_DIR)/parasitics/final/slow.spef; do \
+		test -f $$file || { echo "make metal-eco: the base has no $$file; build the released base first (make synth place cts grt route eco gds)" >&2; exit 1; }; \
+	done
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) FLOW_VARIANT=eco BASE_DIR=$(FLOW_DIR) BASE_RESULTS=$(RESULTS) \
+		ECO_PATCH=$(ECO_PATCH) metal-eco-steps
+
+# wall time of one ECO step, kept in the ECO's folder
+ECO_STEP = start=$$(date +%s) && { $(2); } && echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/eco_times.txt
+
+metal-eco-steps:
+	$(call ECO_STEP,stage,BASE_ODB=$(BASE_RESULTS)/6_final.odb BASE_SDC=$(BASE_RESULTS)/6_final.sdc \
+		ECO_PATCH=$(ROOT)/$(ECO_PATCH) ECO_REPORT=$(ROOT)/$(FLOW_DIR)/eco_stage.rpt SRAM_DIR=$(SRAM_DIR) \
+		ECO_ROUTE_OPTIONS='$(PNR_ECO_ROUTE_OPTIONS)' $(FLOW) run RUN_SCRIPT=$(ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=5_eco)
+	cp -p $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	$(call ECO_STEP,finish,$(FLOW) do-6_report do-gds)
+	$(call ECO_STEP,extraction and timing,$(MAKE) --no-print-directory final-reports)
+	$(call ECO_STEP,base timing,$(call REPORT_ROUTED,base,$(BASE_RESULTS)/6_final.odb,$(BASE_DIR)/parasitics/final) > $(FLOW_DIR)/report_base.log)
+	$(call ECO_STEP,views,$(MAKE) --no-print-directory views > $(FLOW_DIR)/views.log)
+	python3 scripts/eco_summary.py --base-def $(BASE_DIR)/final/$(DESIGN_TOP).def --eco-def $(FINAL)/$(DESIGN_TOP).def \
+		--base-timing $(FLOW_DIR)/base_timing_slow.rpt $(FLOW_DIR)/base_timing_fast.rpt \
+		--eco-timing $(FLOW_DIR)/route_timing_slow.rpt $(FLOW_DIR)/route_timing_fast.rpt \
+		--stage $(FLOW_DIR)/eco_stage.rpt --times $(FLOW_DIR)/eco_times.txt | tee $(FLOW_DIR)/eco_summary.txt
 
 # the depth-order loop as a single-cycle path, one session a mode
 loop-report:
