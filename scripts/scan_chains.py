@@ -275,7 +275,12 @@ def trace(args):
             errors.append(f"chain {chain}: flops on several clocks ({', '.join(sorted(clocks))})")
         chains.append((chain, order, clocks))
 
-    off_chain = sorted(set(flops) - on_chain)
+    spares = {name for name in flops if args.spare_prefix and name.startswith(args.spare_prefix)}
+    if spares & on_chain:
+        errors.append(f"{len(spares & on_chain)} spare flops on a chain, such as {sorted(spares & on_chain)[0]}")
+    if args.spare_prefix:
+        print(f"{len(spares)} spare scan flops ({args.spare_prefix}*) on no chain, as planned")
+    off_chain = sorted(set(flops) - on_chain - spares)
     if off_chain:
         errors.append(f"{len(off_chain)} scan flops on no chain, such as {off_chain[0]}")
     if plain_flops:
@@ -292,6 +297,7 @@ def main():
     parser.add_argument("--scan-in-port", default="scan_in")
     parser.add_argument("--scan-out-port", default="scan_out")
     parser.add_argument("--plusargs", help="file for the lengths as plusargs of the shift testbench")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare flops, which stay out of the chains")
     args = parser.parse_args()
     chains, errors = trace(args)
 
