@@ -80,10 +80,12 @@ matcher-check:
 SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final/$(DESIGN_TOP).v) $(FLOW_DIR)/placed.v)
 SCAN_DIR := $(VERIFY_DIR)/scan-shift
 
+SPARE_PREFIX := $(word 2,$(shell grep '^prefix ' flow/spares.cfg))
+
 scan-shift:
 	mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --top $(DESIGN_TOP) --chains $(SCAN_CHAINS) \
-		--liberty $(STDCELL_LIB) --plusargs $(SCAN_DIR)/lengths.f 2>&1 | tee $(SCAN_DIR)/chains.txt
+		--liberty $(STDCELL_LIB) --plusargs $(SCAN_DIR)/lengths.f --spare-prefix $(SPARE_PREFIX) 2>&1 | tee $(SCAN_DIR)/chains.txt
 	$(SIMULATE) --top scan_shift_tb -f $(SCAN_DIR)/lengths.f $(SCAN_NETLIST) $(SIM_MODELS) tb/scan_shift_tb.sv \
 		2>&1 | tee $(SCAN_DIR)/sim.log
 	grep -qx 'SHIFT PASS' $(SCAN_DIR)/sim.log
