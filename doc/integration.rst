@@ -186,6 +186,44 @@ test mode is not covered by timing.
 
 The SRAMs' BIST ports are parked inside the block and are not brought out.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 50 clusters of spare cells for fixes that change only
+the metal layers (specification, section Spare cells and metal-only
+changes). The clusters stand on a grid of 10 columns and 5 rows in the band
+between the macro rows, centred at x = 120.16 + 200k um and y = 240.03 +
+181.44j um in the block's coordinates, each three rows high and about 37 um
+wide. None stands in a macro's keep-out, in the north channel or in the
+south pin gap. Each cluster holds three scan flip-flops with asynchronous
+reset (``sg13g2_sdfrbpq_1``), a clock gate (``sg13g2_slgcp_1``), two
+``sg13g2_a22oi_1``, two ``sg13g2_inv_1`` and one each of
+``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_1`` and
+``sg13g2_mux2_1``, with one tie-high and six tie-low cells that hold every
+input. The 1,100 instances are named ``spare_c<column>_r<row>_<n>`` in the
+final netlist, the DEF and the hand-off netlist and SPEF. Their outputs are open
+and their flip-flops are clocked by nothing, so they draw only leakage.
+
+A metal-only change is written as a patch that names which spare pins
+connect to which nets (``flow/eco/README.rst``). ``make metal-eco
+ECO_PATCH=...`` applies it to the routed database of the release, rebuilt
+by ``make`` from the release's commit, in a build folder of its own
+(``build/eco``): it moves the named pins, removes the wires of the touched
+nets only, routes them again, repairs antennas with metal alone, and writes
+the GDS, the extraction, the routed timing at both corners and the views.
+It fails if a cell is added, removed or resized. The change may alter the
+wires and vias of Metal1 to Metal5. The cells and their places, every base
+layer, the power grid on Metal5 and TopMetal1 and the pins stay as
+released, so the chip can take the new GDS without new base masks and
+without a change to its floorplan or grid. A change is signed off by a
+whole run of ``signoff run signoff/lva-eco.toml``, which holds the result
+to the released layout for ports, pins, outline, placement, base layers,
+logic and the layers above Metal5. The configuration as committed serves a
+function-neutral change. A functional change takes ``logic`` out of the
+kept items and names the resynthesized netlist of the new RTL as the
+reference of the equivalence check.
+
 Margins
 -------
 
