@@ -721,12 +721,15 @@ def main():
             continue
         ratio = sum(clock_ratio[name] for name in members) / len(members)
         plain = sum(1 for name in members if name in ungated["clk"])
+        write("  %-38s %6d %7.1f%% %7.1f%% %9d" % (row, len(members), 100 * ratio, 100 * (1 - ratio), plain))
+        # spare flip-flops are never clocked, so they stay out of the block's share
+        if row == "spare cells":
+            continue
         all_ratios.extend(clock_ratio[name] for name in members)
         all_ungated += plain
-        write("  %-38s %6d %7.1f%% %7.1f%% %9d" % (row, len(members), 100 * ratio, 100 * (1 - ratio), plain))
     mean = sum(all_ratios) / len(all_ratios)
-    write("  %-38s %6d %7.1f%% %7.1f%% %9d" % ("all flip-flops", len(all_ratios), 100 * mean, 100 * (1 - mean),
-                                               all_ungated))
+    write("  %-38s %6d %7.1f%% %7.1f%% %9d" % ("all flip-flops but the spares", len(all_ratios), 100 * mean,
+                                               100 * (1 - mean), all_ungated))
     cfg_members = [name for name in flops if domain.get(name) == "cfg_clk"]
     if cfg_members and rates.get("cfg_clk", 0) > 0:
         own = sum(clock_ratio[name] for name in cfg_members) / len(cfg_members) * clk_rate / rates["cfg_clk"]
