@@ -67,3 +67,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 063,fb9d856,grt,0.44,,,0,,,spare clusters on the 1.2 RTL with grid rows at a pitch of 52 core rows: placement gate first failed on the spares' tied clock pins (gate changed); global route then kept one antenna violation on ref_prev_data[3] among the top cluster row
 064,fb9d856,route,0.768,,0.105,0,0,,spare clusters on the 1.2 RTL with rows at a pitch of 48: no overflow or antenna violation; 122 hold ECO buffers; spare-check and floorplan check pass; idle 3.488 mW with 0.2 uW in the spares; flow timing
 065,88be0f2,power,0.349,,0.079,0,,,1.2 RTL without the redundant hold selects: 31228 cells; 52.38%; workload 46.79 mW; idle 3.83 mW (1.2: 46.62 and 3.67); within trial resolution so the smaller netlist is kept; flow timing
+066,8352e31,signoff,0.632,,0.132,0,0,830897,make signoff SIGNOFF_FLAGS=--record from an empty build folder: SIGNOFF PASS 29 checks; own checks pass; 47.21 mW; idle 3.91 mW; 31220 cells; 1100 spare and tie cells; 85.2 min

@@ -6,16 +6,16 @@ lva,bench_pixels_per_kcycle,1000
 lva,bench_seam_back_to_back,3
 lva,bench_stall_cycles,0
 lva,bench_window_cycles,9216
-lva,cell_area_um2,811293
+lva,cell_area_um2,830897
 lva,core_area_um2,2.46239e+06
 lva,die_area_um2,2.59888e+06
 lva,excepted_endpoints,15464
 lva,exceptions,12
-lva,hold_slack_ns,0.129827
+lva,hold_slack_ns,0.13179
 lva,max_delays_ns,68.333
 lva,period_ns,8.333
-lva,power_mw,46.6181
-lva,setup_slack_ns,0.689492
-lva,synth_cells,31813
-lva,timed_endpoints,47078
-lva,wire_length_um,2.34271e+06
+lva,power_mw,47.2106
+lva,setup_slack_ns,0.631506
+lva,synth_cells,31220
+lva,timed_endpoints,47074
+lva,wire_length_um,2.18685e+06
