@@ -51,29 +51,30 @@ leaves TopMetal2 free.
 The chip's grid must join the block with TopMetal2 straps running east to
 west, crossing every TopMetal1 stripe, with the straps of each net at most
 200 um apart. Fed only at those crossings, the block's static drop on the
-workload (46.6 mW) is 0.032% on ``VDD`` and on ``VSS`` (sign-off run 053),
+workload (47.2 mW) is 0.024% on ``VDD`` and 0.027% on ``VSS`` (sign-off run 066),
 so 2.97% of the 3% allowed for each rail is left to the chip's grid and
 package. A sparser feed also passed in the block of release 1.0: with one
 strap for each net the drop was 0.17% and 0.29% (run 022).
 
 The block has one supply, ``VDD`` at 1.2 V nominal, returned on ``VSS``,
 which also feeds the SRAMs' array and periphery pins. At the typical
-corner (1.20 V, 25 C) with the parasitics of the final layout (run 053) it
+corner (1.20 V, 25 C) with the parasitics of the final layout (run 066) it
 draws:
 
 =============================================== ========== ===========
 state                                           power      ``VDD``
                                                            current
 =============================================== ========== ===========
-active, alternating-layer workload, 120 MHz     46.62 mW   38.9 mA
-idle, clocks running, no vectors, no luma       3.67 mW    3.1 mA
+active, alternating-layer workload, 120 MHz     47.21 mW   39.3 mA
+idle, clocks running, no vectors, no luma       3.91 mW    3.3 mA
 leakage alone                                   0.012 mW   0.01 mA
 =============================================== ========== ===========
 
 The idle figure comes from the project's own script (``make
 idle-power``), which simulates the final netlist for as long as the
 workload and reads 0.2 mW below the sign-off on the workload itself. Of the
-idle power the clock network takes 2.45 mW, since every clock gate is shut.
+idle power the clock network takes 2.71 mW, since every clock gate is shut.
+The spare cells draw 0.2 uW, all of it leakage.
 Neither figure holds glitch power, and the slow and fast corners were not
 measured.
 
@@ -102,19 +103,19 @@ The block carries no metal fill and no Activ or GatPoly fill. Fill and the
 density rules belong to the chip, which fills the whole die after the block
 is placed, over the block too, so the sign-off does not run the kit's
 density rules on the block. Its own densities as drawn (``make density`` on
-the GDS of run 053; the method is that of ``runs/024-layer-density.rst``) are:
+the GDS of run 066; the method is that of ``runs/024-layer-density.rst``) are:
 
 ========== ======= ===================== =================================
 layer      die %   800 um windows, %     the chip's fill must reach
 ========== ======= ===================== =================================
-Activ      31.9    31.3 to 35.3          35% over the die (AFil.g)
-GatPoly    22.6    --                    met (GFil.g, 15%)
-Metal1     26.0    24.5 to 28.7          35% over the die (M1.j), 25% in
+Activ      31.7    31.4 to 35.5          35% over the die (AFil.g)
+GatPoly    22.1    --                    met (GFil.g, 15%)
+Metal1     26.3    24.7 to 29.1          35% over the die (M1.j), 25% in
                                          every window (M1Fil.h)
-Metal2     13.1    10.8 to 13.9          as Metal1
-Metal3     15.4    12.8 to 16.9          as Metal1
-Metal4     15.6    12.0 to 17.1          as Metal1
-Metal5     13.1    12.0 to 16.0          as Metal1
+Metal2     13.1    10.9 to 14.0          as Metal1
+Metal3     15.2    12.7 to 16.4          as Metal1
+Metal4     15.0    11.6 to 16.9          as Metal1
+Metal5     12.8    11.5 to 14.9          as Metal1
 TopMetal1  16.6    --                    25% over the die (TM1.c)
 TopMetal2  0       --                    the chip's own layer
 ========== ======= ===================== =================================
@@ -129,8 +130,8 @@ Clocks and resets
 
 ``clk`` and ``cfg_clk`` each enter a clock tree of the block. At the slow
 corner the tree of ``clk`` reaches its flip-flops and SRAM clock pins after
-1.43 to 1.79 ns, and the tree of ``cfg_clk`` its flip-flops after 0.60 to
-0.79 ns (the flow's report after the clock tree, run 053). Most leaves of
+1.46 to 1.79 ns, and the tree of ``cfg_clk`` its flip-flops after 0.69 to
+0.79 ns (the flow's report after the clock tree, run 066). Most leaves of
 ``clk`` sit behind one of the block's 205 clock gates. The
 Liberty files carry these latencies in their arcs, so the chip's tree must
 be balanced against them, not against zero.
@@ -160,11 +161,12 @@ interface                       budget outside the block
 Every input is captured in a flip-flop at the block's edge and every output
 leaves from one, so the block adds one cycle of latency at each port. The
 east outputs' flip-flops stand within 95 um of their pins and drive them
-through ``sg13g2_buf_2`` cells, which give at most 0.092 ns of transition
-into the 10 fF of the constraints, and 2.38 ns from the clock pin to the
-port at the slow corner (``make port-report``, run 053). The ready outputs
-of the north and west ports leave from flip-flops up to 1.4 mm from their
-pins, with at most 0.31 ns of transition.
+through ``sg13g2_buf_2`` cells, which give at most 0.085 ns of transition
+into the 10 fF of the constraints, and at most 2.49 ns from the clock pin
+to the port at the slow corner (``make port-report`` on the layout of run
+066). The ready outputs of the north and west ports leave from flip-flops
+up to 1.4 mm from their pins, ``ref_prev_ready`` with 0.73 ns of
+transition and the others with at most 0.28 ns.
 
 Test
 ----
@@ -173,7 +175,8 @@ For scan shift, ``test_mode`` and ``scan_en`` are held high and both clocks
 run at 40 ns. Chains 0 to 6 are clocked by ``clk`` and hold 1,076 or 1,077
 flip-flops each, and chain 7 is clocked by ``cfg_clk`` and holds 129. Every
 clock gate is open while ``scan_en`` is high. Each
-chain runs from ``scan_in[i]`` to ``scan_out[i]`` with no inversion. In the
+chain runs from ``scan_in[i]`` to ``scan_out[i]`` with no inversion. The
+150 spare flip-flops are in no chain. In the
 functional mode both test inputs must be held low.
 
 With ``test_mode`` high the reset pins bypass their synchronizers and reach
@@ -227,23 +230,24 @@ reference of the equivalence check.
 Margins
 -------
 
-Sign-off run 053 gives, over both modes and all three corners:
+Sign-off run 066 gives, over both modes and all three corners:
 
 =================================== ========== ================================================
 check                               worst      where
 =================================== ========== ================================================
-setup, slow corner                  +0.689 ns  SRAM read, ``u_ref_next_0`` ``A_DOUT[5]`` to its
-                                               capture register
-hold, fast corner                   +0.130 ns  ``scan_in[3]`` into an east queue register's
-                                               scan input, after the hold ECO
-output hold, fast corner            +0.169 ns  ``cfg_rdata[1]``
-setup of the east outputs, slow     +1.912 ns  ``out_layer``, against the 65% budget (flow)
-static drop                         0.032%     at the 200 um TopMetal2 feed
+setup, slow corner                  +0.632 ns  ``out_ready`` into the gate of the east queue's
+                                               ring slot 2
+hold, fast corner                   +0.132 ns  a window array's preload register into a band
+                                               register's scan input, after the hold ECO
+output hold, fast corner            +0.157 ns  ``cfg_rdata[8]``
+setup of the east outputs, slow     +1.788 ns  ``out_mvx[1]``, against the 65% budget (flow)
+static drop                         0.027%     ``VSS``, at the 200 um TopMetal2 feed
 =================================== ========== ================================================
 
 The flow's own routed report reads 15 ps less setup and 46 ps less hold
-than sign-off on the same layout in release 1.1, because its timer is not
-the sign-off's (runs 020 and 035); in run 053 both read +0.689 and +0.130 ns.
+than sign-off on the same layout in release 1.1, because its timing is not
+the sign-off's (runs 020 and 035); in run 066 the flow reads +0.632 ns of
+setup and +0.128 ns of hold, against +0.632 and +0.132 ns at sign-off.
 
 What was checked
 ----------------
@@ -254,7 +258,8 @@ starts, equivalence with each other and with the RTL, structure, crossings),
 the layout (placement, macros, grid, routing, antennas, power and static
 drop, the kit's DRC with its main and extra rules, LVS) and timing in both
 modes at the slow, typical and fast corners. The project's own checks add
-the floorplan and scan targets, equivalence of the placed netlist with the
+the floorplan and scan targets, the spare cells against their plan,
+equivalence of the placed netlist with the
 RTL, a four-state check of the RTL after reset, the register port's
 handshake under short resets, the matcher alone with late band moves,
 shift through every chain of the final netlist, the depth-order loop as a
