@@ -17,6 +17,43 @@ The function, arithmetic, memories, clocks and floorplan are specified in
 runs that cover it in [doc/design_review.rst](doc/design_review.rst), and
 what the chip integrator needs in [doc/integration.rst](doc/integration.rst).
 
+## Release 1.3
+
+Version 1.3 carries spare cells in its base layers and a metal-only ECO
+path that has been tried on them, so that a fault found after the base
+layers are made can be fixed in the metal layers alone. The function, the
+die and the power goal of 1.2 stay. The layout holds 50 clusters of spare
+cells on a grid over the logic band, 750 spare cells and 350 tie cells
+with 18,870 um2 of area, and every register of the control units lies
+within 150 um of a cluster (specification, section Spare cells and
+metal-only changes). A stage after global placement places them and holds
+them through every later stage, and `make spare-check` holds the layout to
+the plan. `make metal-eco` applies a patch file of spare connections to
+the released routed database in a build folder of its own, and
+`signoff/lva-eco.toml` signs such a change off against the release with a
+frozen table (ports, pins, pin order, outline, placement, base layers and
+logic). A function-neutral rehearsal, a spare buffer put between two
+registers of the clusterer, passed its whole sign-off run with that
+configuration (run 067).
+
+A review of 1.2 found that the floorplan check held the starting
+utilization to 53% within the fixed outline, and that 1.2 had kept hold
+selects made redundant by its clock gates partly to stay inside that
+window (DR-41). The window now applies only where `scripts/outline.py`
+derives an outline, and the check reports the utilization. Without those
+selects a routed trial drew 0.17 mW more on the workload and 0.16 mW more
+idle, within the 0.4 mW that a trial resolves, so 1.3 keeps the smaller
+netlist, 585 cells less ([run 065](runs/065-hold-select-trial.rst)).
+
+Run 066 (`make signoff SIGNOFF_FLAGS=--record` from an empty build folder
+at commit 8352e31) gave SIGNOFF PASS with 29 checks passed, and the
+project's own checks passed ([record](runs/066-signoff-1.3.rst), report
+lines in [runs/reports/066-signoff.txt](runs/reports/066-signoff.txt)). It
+draws 47.21 mW on the workload and 3.91 mW idle; the clock tree has 122
+buffers and 0.84 mW more than in 1.2, which the record discusses. The
+rehearsal of the metal-only ECO on that base is run 067
+([record](runs/067-eco-rehearsal.rst)).
+
 ## Release 1.2
 
 Version 1.2 cuts the block's power on the alternating-layer workload from
@@ -84,65 +121,74 @@ Release 1.0 is commit 4e16f81, tagged `v1.0` (run 027).
 
 ## Targets and results
 
-The figures of 1.2 come from run 053, `make signoff SIGNOFF_FLAGS=--record`
-from an empty build folder at commit 3dd41ba (record
-[runs/053-signoff-1.2.rst](runs/053-signoff-1.2.rst)); those of 1.1 from
+The figures of 1.3 come from run 066, `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder at commit 8352e31 (record
+[runs/066-signoff-1.3.rst](runs/066-signoff-1.3.rst)); those of 1.2 from
+run 053 at commit 3dd41ba ([runs/053-signoff-1.2.rst](runs/053-signoff-1.2.rst)); those of 1.1 from
 run 035 at commit df84134 ([runs/035-signoff-1.1.rst](runs/035-signoff-1.1.rst))
 and run 043 (idle and by class); those of 1.0 from runs 023, 027 and 043.
 Idle power comes from the project's own script (`make idle-power`), the
 other power figures from the sign-off. Rows marked "flow" are the layout
 flow's own reports of the same build.
 
-| figure | release 1.0 (runs 023, 027, 043) | release 1.1 (runs 035, 043) | release 1.2 (run 053) |
-|---|---|---|---|
-| synthesized cells at W = 3 (limit 34,100) | 40,595 | 33,387 | 31,813 |
-| registers | 8,359 | 7,694 | 7,666 |
-| standard cell area, routed | 920,700 um2 | 818,050 um2 | 811,293 um2 |
-| die | 2112.32 x 1320.32 um, 2,788,938 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 |
-| core | 2072.16 x 1277.64 um, 2,647,475 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 |
-| starting utilization | 53.10% | 53.09% | 52.60% |
-| worst setup slack, slow corner, both modes | +0.852 ns | +0.834 ns | +0.689 ns |
-| worst hold slack, fast corner | +0.129 ns | +0.132 ns | +0.130 ns |
-| power on the workload (limit 50.0 mW) | 57.08 mW | 59.09 mW | 46.62 mW |
-| of it clock tree, flip-flops, logic, SRAMs | 10.14, 27.76, 6.98, 12.20 mW | 10.99, 29.73, 6.16, 12.21 mW | 7.28, 20.88, 6.26, 12.21 mW |
-| of it internal, switching, leakage | 45.47, 11.59, 0.013 mW | 47.43, 11.64, 0.012 mW | 36.67, 9.93, 0.012 mW |
-| idle power, clock running (own script) | 30.98 mW | 23.20 mW | 3.67 mW |
-| register clock cycles stopped by gates | | 42.7% | 69.8% |
-| signal wire length | 2,581.8 mm | 2,202.0 mm | 2,342.7 mm |
-| hold buffers of the ECO on the routed database | 199 | 98 | 171 |
+| figure | release 1.0 (runs 023, 027, 043) | release 1.1 (runs 035, 043) | release 1.2 (run 053) | release 1.3 (run 066) |
+|---|---|---|---|---|
+| synthesized cells at W = 3 (limit 34,100) | 40,595 | 33,387 | 31,813 | 31,220 |
+| registers | 8,359 | 7,694 | 7,666 | 7,666 |
+| standard cell area, routed | 920,700 um2 | 818,050 um2 | 811,293 um2 | 830,897 um2, of it 18,870 um2 of spare and tie cells |
+| die | 2112.32 x 1320.32 um, 2,788,938 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 |
+| core | 2072.16 x 1277.64 um, 2,647,475 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 |
+| starting utilization | 53.10% | 53.09% | 52.60% | 52.38% |
+| worst setup slack, slow corner, both modes | +0.852 ns | +0.834 ns | +0.689 ns | +0.632 ns |
+| worst hold slack, fast corner | +0.129 ns | +0.132 ns | +0.130 ns | +0.132 ns |
+| power on the workload (limit 50.0 mW) | 57.08 mW | 59.09 mW | 46.62 mW | 47.21 mW |
+| of it clock tree, flip-flops, logic, SRAMs | 10.14, 27.76, 6.98, 12.20 mW | 10.99, 29.73, 6.16, 12.21 mW | 7.28, 20.88, 6.26, 12.21 mW | 8.12, 20.75, 6.11, 12.22 mW |
+| of it internal, switching, leakage | 45.47, 11.59, 0.013 mW | 47.43, 11.64, 0.012 mW | 36.67, 9.93, 0.012 mW | 37.56, 9.64, 0.012 mW |
+| idle power, clock running (own script) | 30.98 mW | 23.20 mW | 3.67 mW | 3.91 mW, of it 0.2 uW in the spare cells |
+| register clock cycles stopped by gates | | 42.7% | 69.8% | 69.8% |
+| signal wire length | 2,581.8 mm | 2,202.0 mm | 2,342.7 mm | 2,186.8 mm |
+| hold buffers of the ECO on the routed database | 199 | 98 | 171 | 113 |
+| placed utilization, spare cells included | | | | 54.74% (0.77 points of spares) |
+| spare clusters | none | none | none | 50, on a 10 x 5 grid, 3 rows by about 37 um each |
+| spare cells by type | | | | 150 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 100 `inv_1`, 50 each of `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `buf_1`, `mux2_1`; ties: 50 `tiehi`, 300 `tielo` |
+| spare and tie cell area | | | | 18,870 um2, 2.32% of the other standard cells |
+| farthest control-unit register from a cluster | | | | 137.0 um (limit 150) |
 
-| target | specification | measured, release 1.2 (run 053) | status |
+| target | specification | measured, release 1.3 (run 066) | status |
 |---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns setup uncertainty | 8.333 ns | worst setup slack +0.689 ns, in both modes at all three corners | met |
-| hold at the fast corner, 50 ps uncertainty | no negative slack | worst hold slack +0.130 ns, after the hold ECO on the routed database | met |
+| core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns setup uncertainty | 8.333 ns | worst setup slack +0.632 ns, in both modes at all three corners | met |
+| hold at the fast corner, 50 ps uncertainty | no negative slack | worst hold slack +0.132 ns, after the hold ECO on the routed database | met |
 | configuration clock | 50 MHz, asynchronous | 20 ns, crossings by four-phase handshake, crossings check passed | met |
-| port budgets | luma in 45%, vectors 40%, east port 65%, register port 50% of `cfg_clk` | sdc, constrained and slack checks passed; east outputs leave with at most 0.092 ns transition and keep 1.912 ns (flow, `make port-report` on the layout of run 053, run 061) | met |
-| depth-order loop | one cycle, positive slack, no exception | +6.20 ns routed at the slow corner, no exception in either mode (flow, `make loop-report`, [excerpt](runs/reports/loop-timing.txt)) | met |
+| port budgets | luma in 45%, vectors 40%, east port 65%, register port 50% of `cfg_clk` | sdc, constrained and slack checks passed; east outputs leave with at most 0.085 ns transition and keep 1.788 ns (flow, `make port-report` on the layout of run 066); `ref_prev_ready` leaves with 0.726 ns transition, within the limits, and keeps 2.622 ns | met |
+| depth-order loop | one cycle, positive slack, no exception | +5.71 ns routed at the slow corner, no exception in either mode (flow, `make loop-report`, [excerpt](runs/reports/loop-timing.txt)) | met |
 | throughput on alternating layers | one edge-band pixel per cycle | 1000 pixels per 1000 cycles, 0 stall cycles, bit-exact on the RTL and the final netlist; 84.1% of pixels change layer from the one above | met |
-| power on the workload | at most 50.0 mW (goal of release 1.2) | 46.62 mW at the typical corner with parasitics; idle 3.67 mW (own script) | met |
+| power on the workload | at most 50.0 mW (goal of release 1.2) | 47.21 mW at the typical corner with parasitics; idle 3.91 mW (own script), of it 0.2 uW in the spare cells, all leakage | met |
 | modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast | met |
-| full scan and clock gating | every flop a scan flop | 8 chains, seven of 1,076 to 1,077 flops on `clk` and one of 129 on `cfg_clk`, all shifting on the final netlist; 205 clock gates, open in scan shift | met |
-| outline | 1.6 to 1, 53% starting utilization, 1.1's die | die fixed at 2038.40 x 1274.96 um (goal met); 52.60% measured, held to 53% +-0.5 points | met |
+| full scan and clock gating | every flop a scan flop | 8 chains, seven of 1,076 to 1,077 flops on `clk` and one of 129 on `cfg_clk`, all shifting on the final netlist; 205 clock gates, open in scan shift; the 150 spare flip-flops stay out of the chains | met |
+| outline | 1.6 to 1, 53% starting utilization where the outline is derived, 1.1's die | die and core fixed at 2038.40 x 1274.96 um and 1998.24 x 1232.28 um (goal met); 52.38% measured in the fixed core and reported | met |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, supply pins on TopMetal1, nothing on TopMetal2 | met |
-| static IR drop | 3% per rail | 0.0317% on `VDD` and 0.0323% on `VSS`, fed only where TopMetal2 straps at 200 um cross the TopMetal1 stripes | met |
+| static IR drop | 3% per rail | 0.0242% on `VDD` and 0.0272% on `VSS`, fed only where TopMetal2 straps at 200 um cross the TopMetal1 stripes | met |
 | DRC, LVS, antennas | clean | 0 markers with the kit's rules (862 rules, main and extra), LVS clean, no antenna violation; density rules not run (no fill, see below) | met |
-| size | about 31,000 cells, synthesized count within 10% (34,100) | 31,813 cells at W = 3 | met |
+| size | about 31,000 cells, synthesized count within 10% (34,100) | 31,220 cells at W = 3 | met |
 | macros | eight SRAMs, 577,296 um2 | eight placed, 577,296 um2 | met |
-| coverage | 90% of lines and branches | 98.9% and 95.4% | met |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20); 27 of 30 by the locked bench alone | met |
+| coverage | 90% of lines and branches | 98.9% and 97.5% | met |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20); 90.0% and 85.0% (27 of 30, 17 of 20) by the locked bench alone | met |
 | hand-off views | GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC | all seven built by `make views`, read back without a mismatch (`make views-check`) | met |
+| spare cells | at least 1% of the standard-cell area, a cluster within 150 um of every control-unit register, the listed kinds | 2.32%, farthest register 137.0 um, 13 kinds in 50 clusters (`make spare-check`) | met |
+| metal-only ECO | a scripted stage, signed off against the release | rehearsal with one spare buffer: SIGNOFF PASS with `signoff/lva-eco.toml`, frozen items unchanged, 3 nets rerouted (run 067) | met |
 
 ## Status
 
-The block is **signed off and released as 1.2** (tag `v1.2`, commit
-0f6330d). The whole run 053 gives SIGNOFF PASS against the locked limits,
-including the goal of at most 50.0 mW on the workload, with all 29 checks
-passed and 5 not applicable (no frozen layers, rebuilt views, hardened
-blocks, listed faults or earlier recorded figures), and the release run 054
-gives SIGNOFF PASS under the release bars with 30 checks passed. The
-project's own checks in `make signoff` passed in both. Nothing is listed in
-[tb/pending](tb/pending). Releases 1.1 (tag `v1.1`) and 1.0 (tag `v1.0`)
-are the earlier signed-off releases.
+The 1.3 base is **signed off** at run 066: SIGNOFF PASS against the locked
+limits, with all 29 checks passed and 5 not applicable (no frozen layers,
+rebuilt views, hardened blocks, listed faults or earlier recorded figures),
+and the project's own checks in `make signoff` passed. The metal-only ECO
+rehearsal on that base gave SIGNOFF PASS with the ECO configuration (run
+067); it is not released. Nothing is listed in [tb/pending](tb/pending).
+Release 1.3 is cut by `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout and tagged `v1.3` when that passes; until then release 1.2 (tag
+`v1.2`, commit 0f6330d) is the signed-off release, with 1.1 (tag `v1.1`)
+and 1.0 (tag `v1.0`) before it.
 
 Open against the requirements:
 
@@ -151,24 +197,32 @@ Open against the requirements:
   densities as drawn, and what the chip's fill must make up over it, are in
   [doc/integration.rst](doc/integration.rst).
 
-Weaknesses that remain are listed with the runs that found them: glitch
-power is left out of every figure (zero-delay activity), and no run shows
-how the removed hold selects change the glitches of the logic in front of
-the gated registers (run 053); the window arrays' band rows, 15.1 mW on the
-workload, are the largest consumer after the SRAMs and were not changed
-(run 043); a single routed trial is good to about 0.4 mW (runs 044 to
-049); the starting utilization of 52.60% lies 0.1 points above the floor of
-its window (run 053); four lost-reset mutants survive the sign-off's own
-proof, and are shown to change no output only by the project's proofs on
-their units, which start from zeros (run 056); the locked
-bench never makes a late band move, which only the matcher's unit testbench
-covers (DR-16); the
-clusterer's `strip_seen` term cannot be shown by any test, the sign-off
-bench reads unwritten SRAM as 0, the RTL's immediate assertions are not
-held off by reset, and the handshake testbench has zero delay
-([doc/design_review.rst](doc/design_review.rst), [runs/008](runs/008-depth-map-runs.rst));
-the static drop is fed from ideal supplies and current density is not
-judged ([run 022](runs/022-ir-drop-feed.rst)).
+Weaknesses that remain are listed with the runs that found them: the
+clock tree of 1.3 has 122 buffers more than that of 1.2 and draws 0.84 mW
+more on the workload, and what the spare clusters, the blockage of the pin
+gap and the placer's spread each add is not separated (run 066); the ready
+output `ref_prev_ready` leaves with 0.726 ns of transition, within the
+limits, because only the east outputs' drivers are sized by arrival (run
+066); the rehearsal patch names registers of the 1.3 RTL, so a change of
+the RTL may need its net picked again; the frozen check of the ECO
+configuration takes the base as DEF, since the sign-off command cannot read
+the layout tool's database; glitch power is left out of every figure
+(zero-delay activity), and no run shows how the removed hold selects change
+the glitches of the logic in front of the gated registers (runs 053, 065);
+the window arrays' band rows, about 15 mW on the workload, are the largest
+consumer after the SRAMs and were not changed (run 043); a single routed
+trial is good to about 0.4 mW (runs 044 to 049); two lost-reset mutants
+survive the sign-off's own proof in run 066 (four of that kind over the
+draws seen), and are shown to change no output only by the project's
+proofs on their units, which start from zeros (run 056); the locked bench
+never makes a late band move, which only the matcher's unit testbench
+covers (DR-16); the clusterer's `strip_seen` term cannot be shown by any
+test, the sign-off bench reads unwritten SRAM as 0, the RTL's immediate
+assertions are not held off by reset, and the handshake testbench has zero
+delay ([doc/design_review.rst](doc/design_review.rst),
+[runs/008](runs/008-depth-map-runs.rst)); the static drop is fed from ideal
+supplies and current density is not judged ([run
+022](runs/022-ir-drop-feed.rst)).
 
 ## Building and checking
 
@@ -188,6 +242,7 @@ Everything is built into `build/`.
 | `make survivor-bench survivor-check survivor-proof` | the testbench for the mutants that survived the locked bench, on the RTL and on a copy with each change; the proofs that the others change no output of their unit |
 | `make loop-report port-report views-check workload density` | the depth-order loop report, the timing of the east and ready outputs, the read-back of the views, the alternating-layer workload on the RTL and the final netlist, the layer densities of the GDS |
 | `make power-report idle-power workload-power` | the power by class, unit and register group from the sign-off's power run, with the gating share and the registers with no gate; the idle power and the workload's power of the final netlist by the project's own script |
+| `make metal-eco ECO_PATCH=flow/eco/rehearsal.eco` | a metal-only change from spare cells on the routed base of `build/flow`, in `build/eco`, with GDS, extraction, timing against the base and views; `signoff run signoff/lva-eco.toml` signs it off against the base |
 | `make width-count WIDTH=5`, `make unit-counts` | synthesis counts at another width, and by unit |
 | `make unit-image power-sources` | the picture of the placed design by unit, and the feed points of the static drop (both committed) |
 
@@ -201,8 +256,8 @@ Everything is built into `build/`.
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated test cases, checked against their generator in CI |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, power grid, pins, scan, clock tree, gates and reports |
-| `scripts/` | floorplan, scan chain, views, layer-change, density and feed-point scripts, the mutant copies of the RTL and their proofs |
-| `signoff/` | sign-off configuration and locked limits |
+| `flow/` | floorplan, power grid, pins, scan, spare cells, clock tree, gates, the metal-only ECO stage and its patches (`flow/eco/`), and reports |
+| `scripts/` | floorplan, spare cell, scan chain, views, layer-change, density and feed-point scripts, the ECO summary, the mutant copies of the RTL and their proofs |
+| `signoff/` | sign-off configurations of the block and of its metal-only changes, the part they share, and the locked limits |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
