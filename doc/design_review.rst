@@ -501,12 +501,12 @@ the spare cells.
        core to ``flow/outline.mk`` and reports the starting utilization. The
        hold selects were judged on power alone: without them a routed trial
        draws 0.17 mW more on the workload and 0.16 mW more idle, under the
-       0.4 mW that a trial resolves, so the smaller netlist (585 cells less)
+       0.4 mW that a trial resolves, so the smaller netlist (593 cells less)
        is kept.
      - The check fails on a die one site wider in a copy of
        ``flow/outline.mk``, and ``scripts/outline.py`` fails on a
        measurement that gives 55.45%. Run 065: 46.79 mW on the workload and
-       3.83 mW idle against 46.62 and 3.67 mW (run 053), 31,228 cells,
+       3.83 mW idle against 46.62 and 3.67 mW (run 053), 31,220 cells,
        52.38%.
 
 Limits of these runs: the sign-off bench reads unwritten SRAM contents as 0,

@@ -1726,7 +1726,7 @@ then also applied in the fixed outline. Release 1.3 removes those selects,
 because a routed trial without them (run 065) draws 46.79 mW on the
 workload and 3.83 mW idle, against 46.62 and 3.67 mW for release 1.2 (run
 053), which is within the 0.4 mW that a single routed trial resolves, and
-the netlist is then the smaller one. Its RTL synthesizes to 31,228 standard
+the netlist is then the smaller one. Its RTL synthesizes to 31,220 standard
 cells with 7,666 registers and measures 52.38% in the same core. The spare
 cells of section Spare cells and metal-only changes are placed after that
 measurement and add 0.77% of the core area.

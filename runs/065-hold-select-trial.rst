@@ -23,7 +23,7 @@ own) and ``make idle-power``.
 figure                              run 053      run 065
                                     (1.2)        (no selects)
 =================================== ============ ============
-synthesized cells at W = 3          31,813       31,228
+synthesized cells at W = 3          31,813       31,220
 registers, clock gates              7,666, 205   7,666, 205
 starting utilization                52.60%       52.38%
 power on the workload, mW           46.62        46.79

@@ -66,7 +66,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 062,da9925d,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the shared SRAM model of the proofs: ci 10 passed in 5.8 min
 063,fb9d856,grt,0.44,,,0,,,spare clusters on the 1.2 RTL with grid rows at a pitch of 52 core rows: placement gate first failed on the spares' tied clock pins (gate changed); global route then kept one antenna violation on ref_prev_data[3] among the top cluster row
 064,fb9d856,route,0.768,,0.105,0,0,,spare clusters on the 1.2 RTL with rows at a pitch of 48: no overflow or antenna violation; 122 hold ECO buffers; spare-check and floorplan check pass; idle 3.488 mW with 0.2 uW in the spares; flow timing
-065,88be0f2,power,0.349,,0.079,0,,,1.2 RTL without the redundant hold selects: 31228 cells; 52.38%; workload 46.79 mW; idle 3.83 mW (1.2: 46.62 and 3.67); within trial resolution so the smaller netlist is kept; flow timing
+065,88be0f2,power,0.349,,0.079,0,,,1.2 RTL without the redundant hold selects: 31220 standard cells; 52.38%; workload 46.79 mW; idle 3.83 mW (1.2: 46.62 and 3.67); within trial resolution so the smaller netlist is kept; flow timing
 066,8352e31,signoff,0.632,,0.132,0,0,830897,make signoff SIGNOFF_FLAGS=--record from an empty build folder: SIGNOFF PASS 29 checks; own checks pass; 47.21 mW; idle 3.91 mW; 31220 cells; 1100 spare and tie cells; 85.2 min
 067,8352e31,eco,0.632,,0.132,,0,830897,make metal-eco with the rehearsal patch (one spare buffer between two seam edge registers) on the base of run 066 and signoff run signoff/lva-eco.toml --record: SIGNOFF PASS 30 checks; frozen 0 cells added removed resized moved; 3 nets rerouted on Metal1 to Metal3; stage 7 s; make metal-eco 1 min 41 s; sign-off 59 min
 068,0f6330d,place,,,,,,,make synth place in a clean clone checked out at the tag v1.2: synthesis; placement and the placement gate pass; 52.60% as recorded in run 053

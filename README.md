@@ -43,7 +43,7 @@ window (DR-41). The window now applies only where `scripts/outline.py`
 derives an outline, and the check reports the utilization. Without those
 selects a routed trial drew 0.17 mW more on the workload and 0.16 mW more
 idle, within the 0.4 mW that a trial resolves, so 1.3 keeps the smaller
-netlist, 585 cells less ([run 065](runs/065-hold-select-trial.rst)).
+netlist, 593 cells less ([run 065](runs/065-hold-select-trial.rst)).
 
 Run 066 (`make signoff SIGNOFF_FLAGS=--record` from an empty build folder
 at commit 8352e31) gave SIGNOFF PASS with 29 checks passed, and the
