@@ -52,7 +52,13 @@ lines in [runs/reports/066-signoff.txt](runs/reports/066-signoff.txt)). It
 draws 47.21 mW on the workload and 3.91 mW idle; the clock tree has 122
 buffers and 0.84 mW more than in 1.2, which the record discusses. The
 rehearsal of the metal-only ECO on that base is run 067
-([record](runs/067-eco-rehearsal.rst)).
+([record](runs/067-eco-rehearsal.rst)). Release 1.3 is commit ba811b6,
+tagged `v1.3`: from a clean checkout of it with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS under the release
+bars, with 30 checks passed and nothing open, the recorded figures of run
+066 found again, and the project's own checks passed ([run
+070](runs/070-release-1.3.rst), report lines in
+[runs/reports/070-release.txt](runs/reports/070-release.txt)).
 
 ## Release 1.2
 
@@ -179,16 +185,17 @@ flow's own reports of the same build.
 
 ## Status
 
-The 1.3 base is **signed off** at run 066: SIGNOFF PASS against the locked
-limits, with all 29 checks passed and 5 not applicable (no frozen layers,
-rebuilt views, hardened blocks, listed faults or earlier recorded figures),
-and the project's own checks in `make signoff` passed. The metal-only ECO
-rehearsal on that base gave SIGNOFF PASS with the ECO configuration (run
-067); it is not released. Nothing is listed in [tb/pending](tb/pending).
-Release 1.3 is cut by `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout and tagged `v1.3` when that passes; until then release 1.2 (tag
-`v1.2`, commit 0f6330d) is the signed-off release, with 1.1 (tag `v1.1`)
-and 1.0 (tag `v1.0`) before it.
+The block is **signed off and released as 1.3** (tag `v1.3`, commit
+ba811b6). The whole run 066 gives SIGNOFF PASS against the locked limits
+with all 29 checks passed and 5 not applicable (no frozen layers, rebuilt
+views, hardened blocks, listed faults or earlier recorded figures), and the
+release run 070 gives SIGNOFF PASS under the release bars with 30 checks
+passed and nothing open. The project's own checks in `make signoff` passed
+in both. The metal-only ECO rehearsal on that base gave SIGNOFF PASS with
+the ECO configuration (run 067); it is not released. Nothing is listed in
+[tb/pending](tb/pending). Releases 1.2 (tag `v1.2`), 1.1 (tag `v1.1`) and
+1.0 (tag `v1.0`) are the earlier signed-off releases, and 1.2 still builds
+from its tag (run 068).
 
 Open against the requirements:
 
