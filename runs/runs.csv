@@ -72,3 +72,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 068,0f6330d,place,,,,,,,make synth place in a clean clone checked out at the tag v1.2: synthesis; placement and the placement gate pass; 52.60% as recorded in run 053
 069,1211fd3,ci,,,,,,,.ci/run in a fresh clone with an empty HOME at the 1.3 base: ci 11 passed in 7.6 min
 070,ba811b6,release,0.632,,0.132,0,0,830897,make signoff SIGNOFF_FLAGS=--release in a clean checkout with an empty build folder: SIGNOFF PASS 30 checks; record 22 of 22 equal to run 066; own checks pass; tagged v1.3; 44 min
+071,19a524b,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after release 1.3: ci 11 passed in 7.8 min
