@@ -73,3 +73,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 069,1211fd3,ci,,,,,,,.ci/run in a fresh clone with an empty HOME at the 1.3 base: ci 11 passed in 7.6 min
 070,ba811b6,release,0.632,,0.132,0,0,830897,make signoff SIGNOFF_FLAGS=--release in a clean checkout with an empty build folder: SIGNOFF PASS 30 checks; record 22 of 22 equal to run 066; own checks pass; tagged v1.3; 44 min
 071,19a524b,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after release 1.3: ci 11 passed in 7.8 min
+072,88be0f2,signoff,0.632,,0.132,0,0,,1.3 base built before run 066 and judged by 17 sign-off checks (partial: all passed); own scan shift first failed on the 150 spare flops on no chain (trace changed in a88a50f); then shift; spare and floorplan checks and the ECO stage passed
+073,96e151e,synthesis,,,,,,,make unit-counts at the 1.2 RTL: 12261 cells in the control units by cell family; the spare mix of the specification is derived from it
+074,8352e31,route,,,,,,,make port-report on the layout of run 066: east outputs at most 0.085 ns transition, slack at least 1.788 ns (out_mvx[1]); ref_prev_ready 0.726 ns transition, 2.622 ns slack
+075,68fd5a4,release,,,,,,,release run started in a clean checkout of 68fd5a4 and stopped after about a minute, before any check: two figures of the documents (31228 cells, 585 fewer) counted the macros; mended in ba811b6, which run 070 released
