@@ -6,54 +6,13 @@ import os
 import sys
 from collections import Counter
 
-from check_floorplan import PDK_ROOT, PLATFORM, SRAMS, memory_key, read_def, read_lef, read_settings
+from check_floorplan import (PDK_ROOT, PLATFORM, SRAMS, check, failures, memory_key, read_def, read_lef, read_plan,
+                             read_settings)
 
 HOME = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TIE_HIGH_PINS = ("RESET_B",)
 TIE_FANOUT = 8
 MINIMUM_SHARE = 0.01
-
-failures = []
-
-
-def check(condition, message):
-    print(("PASS " if condition else "FAIL ") + message)
-    if not condition:
-        failures.append(message)
-
-
-def read_plan(path):
-    plan = {"cluster": {}}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split("#")[0].split()
-            if not words:
-                continue
-            key, values = words[0], words[1:]
-            try:
-                if key == "prefix" and len(values) == 1:
-                    plan["prefix"] = values[0]
-                elif key == "columns" and len(values) == 3:
-                    plan["columns"] = (float(values[0]), float(values[1]), int(values[2]))
-                elif key == "rows" and len(values) == 3:
-                    plan["rows"] = tuple(int(value) for value in values)
-                elif key == "row" and len(values) >= 2:
-                    plan["cluster"][int(values[0])] = values[1:]
-                elif key == "reach" and len(values) == 1:
-                    plan["reach"] = float(values[0])
-                elif key == "units" and values:
-                    plan["units"] = values
-                else:
-                    raise ValueError
-            except ValueError:
-                raise ValueError("%s line %d is not understood: %s" % (path, number, line.strip()))
-    missing = [key for key in ("prefix", "columns", "rows", "reach", "units") if key not in plan]
-    if missing:
-        raise ValueError("%s sets no %s" % (path, ", ".join(missing)))
-    if sorted(plan["cluster"]) != list(range(len(plan["cluster"]))) or not plan["cluster"]:
-        raise ValueError("%s: the cluster rows are not numbered 0 up" % path)
-    plan["cluster"] = [plan["cluster"][index] for index in range(len(plan["cluster"]))]
-    return plan
 
 
 def is_tie(master):
