@@ -165,7 +165,7 @@ flow's own reports of the same build.
 | core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns setup uncertainty | 8.333 ns | worst setup slack +0.632 ns, in both modes at all three corners | met |
 | hold at the fast corner, 50 ps uncertainty | no negative slack | worst hold slack +0.132 ns, after the hold ECO on the routed database | met |
 | configuration clock | 50 MHz, asynchronous | 20 ns, crossings by four-phase handshake, crossings check passed | met |
-| port budgets | luma in 45%, vectors 40%, east port 65%, register port 50% of `cfg_clk` | sdc, constrained and slack checks passed; east outputs leave with at most 0.085 ns transition and keep 1.788 ns (flow, `make port-report` on the layout of run 066); `ref_prev_ready` leaves with 0.726 ns transition, within the limits, and keeps 2.622 ns | met |
+| port budgets | luma in 45%, vectors 40%, east port 65%, register port 50% of `cfg_clk` | sdc, constrained and slack checks passed; east outputs leave with at most 0.085 ns transition and keep 1.788 ns (flow, `make port-report` on the layout of run 066, run 074); `ref_prev_ready` leaves with 0.726 ns transition, within the limits, and keeps 2.622 ns | met |
 | depth-order loop | one cycle, positive slack, no exception | +5.71 ns routed at the slow corner, no exception in either mode (flow, `make loop-report`, [excerpt](runs/reports/loop-timing.txt)) | met |
 | throughput on alternating layers | one edge-band pixel per cycle | 1000 pixels per 1000 cycles, 0 stall cycles, bit-exact on the RTL and the final netlist; 84.1% of pixels change layer from the one above | met |
 | power on the workload | at most 50.0 mW (goal of release 1.2) | 47.21 mW at the typical corner with parasitics; idle 3.91 mW (own script), of it 0.2 uW in the spare cells, all leakage | met |
