@@ -77,3 +77,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 073,96e151e,synthesis,,,,,,,make unit-counts at the 1.2 RTL: 12261 cells in the control units by cell family; the spare mix of the specification is derived from it
 074,8352e31,route,,,,,,,make port-report on the layout of run 066: east outputs at most 0.085 ns transition, slack at least 1.788 ns (out_mvx[1]); ref_prev_ready 0.726 ns transition, 2.622 ns slack
 075,68fd5a4,release,,,,,,,release run started in a clean checkout of 68fd5a4 and stopped after about a minute, before any check: two figures of the documents (31228 cells, 585 fewer) counted the macros; mended in ba811b6, which run 070 released
+076,89fa6fd,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the spare plan reader was shared by the two checks: ci 11 passed in 7.4 min
