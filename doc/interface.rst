@@ -94,8 +94,9 @@ a new access.
 register         addr  access   reset     meaning
 ================ ===== ======== ========= ===============================================
 ``ID``           0x0   read     0x4C56    identifies the block
-``HYSTERESIS``   0x1   read and 0x0010    bits 11:0, the hysteresis of the layer switch
-                       write
+``HYSTERESIS``   0x1   read and 0x0010    bits 11:0, the hysteresis of the layer switch;
+                       write              bits 13:12, ``LAYER_MODE``, the layer that
+                                          the east records carry (release 1.3.1)
 ``PENALTY``      0x2   read and 0x0040    bits 11:0, the occlusion penalty
                        write
 ``STRIP_X``      0x3   read and 0x0000    bits 10:0, the frame column of the strip's
@@ -108,7 +109,21 @@ register         addr  access   reset     meaning
                                           out of reset and has taken a register copy
 ================ ===== ======== ========= ===============================================
 
-Unused bits read as 0, and writes to them are ignored. Addresses 0x6 to 0xF
+Unused bits read as 0, and writes to them are ignored. Bits 15:14 of
+``HYSTERESIS`` are unused.
+
+``LAYER_MODE`` selects, for every pixel of a strip, the layer whose vector
+the east record carries and which ``out_layer`` gives: 0 the assigned layer
+(release 1.3's output), 1 the layer in front, 2 the foreground and 3 the
+background. It changes only the records: the assignment, the depth-order
+state carried to later pixels, rows and strips, and the timing of the
+records are those of mode 0, so a strip in mode 0 gives the records of
+release 1.3 whatever modes came before it. The mode is taken with the
+strip's register copy, like ``HYSTERESIS`` itself, and holds for the whole
+strip. Software that writes ``HYSTERESIS`` as in release 1.3, with bits
+13:12 zero, keeps release 1.3's output; to show one layer or the occlusion
+order for a strip, it writes the mode with the hysteresis before the strip's
+copy is taken (section Where requests meet). Addresses 0x6 to 0xF
 read as 0, and writes to them or to ``ID`` and ``STATUS`` are acknowledged and
 ignored.
 

@@ -188,16 +188,80 @@ block's ``D`` and the strip's ``HYSTERESIS`` and ``PENALTY``:
    front. Elsewhere the chosen layer comes to the front where the left and the
    pixel above agree on the front, and the left's front carries on along the
    row where they differ.
-4. The pixel's state becomes ``(L', F')``. The pixel is emitted with
-   ``out_layer = L'`` and the vector of layer ``L'``.
+4. The pixel's state becomes ``(L', F')``. The pixel is emitted with the
+   layer ``E`` that the strip's ``LAYER_MODE`` selects, ``out_layer = E``, and
+   the vector of layer ``E`` (the foreground's for 0, the background's for
+   1):
+
+   ============== ================= =========================================
+   ``LAYER_MODE`` ``E``             use
+   ============== ================= =========================================
+   0              ``L'``            the assignment, as in release 1.3
+   1              ``F'``            the layer in front
+   2              0                 the foreground layer everywhere
+   3              1                 the background layer everywhere
+   ============== ================= =========================================
 
 All sums are exact (no saturation): ``cost`` is at most 13 + 1 bits wide.
+
+The mode changes only what the east record carries. The pixel's state
+``(L', F')``, the depth-order map, the propagation along the row and down
+from the block row above, the SRAM accesses, and the order, number and cycle
+timing of the records are those of mode 0 in every mode. A strip in mode 0
+therefore gives the records of release 1.3, also after strips in other
+modes, and the state that a strip in another mode leaves for the next strip
+(seam states, the depth-order map) is the state that mode 0 would have left.
+
+Layer mode in metal
+~~~~~~~~~~~~~~~~~~~
+
+``LAYER_MODE`` is release 1.3.1. It must be built from the spare cells of release
+1.3 by a change of Metal1 to Metal5 and Via1 to Via4 alone, on the base
+layers of release 1.3 (section Spare cells and metal-only changes), and the
+RTL is written so that each of its parts maps onto spare cells near the
+logic that it joins:
+
+* Register file: two register bits ``layer_mode`` beside ``hysteresis``,
+  written with it at address 0x1 from ``cfg_wdata[13:12]`` behind the same
+  write gate, reset to 0 by the configuration reset, and read back in bits
+  13:12 of ``HYSTERESIS``.
+* Copy: the register copy grows from 43 to 45 bits, ``layer_mode`` in bits
+  44:43 of the holding register (``u_copy_sender.held_data``) and of the
+  received register (``u_copy_receiver.data_out``), each behind the gate of
+  its register. The holding register keeps no reset, as before.
+* Strip queue: each of the two entries holds the copy's two mode bits beside
+  ``hysteresis``, behind the entry's gate, reset to 0 by the core reset.
+* Assigner: a two-bit register ``layer_mode_3`` loads with ``y_3`` (stage 3,
+  a pixel in column 0) from the strip entry that the block of the pair being
+  taken names (``address_strip``), and a selection after the loop picks
+  ``E`` from the loop's result: ``E = LAYER_MODE[1] ? LAYER_MODE[0] :
+  (LAYER_MODE[0] ? F' : L')``. ``E`` selects the record's vector and is the
+  record's layer bit.
+
+``layer_mode_3`` holds the mode of the block whose pixel stage 3 holds. A
+pixel in column 0 of block B enters stage 3 at the earliest two edges after
+B's first pair was taken, and at the latest with the pair of pixel 58 of B,
+so at each such edge the pairs being taken belong to B, ``address_strip``
+names B's strip entry, and that entry cannot change while a pixel of the
+strip is in the assigner (section Clock gating in the assigner, the
+occlusion unit and the register port). Pixels 1 to 7 of a row keep the mode
+of their row's pixel 0, as they keep its ``y_3``.
+
+The selection reads ``L'`` and ``F'`` where the occlusion unit and the east
+queue already read them, after the selection by ``loop_register``. No logic
+is added between the output of ``loop_register`` and its input, so the
+depth-order loop keeps one cycle, needs no timing exception, and is the loop
+of release 1.3.
 
 Registers
 ---------
 
 The register file lives on ``cfg_clk``. The map and the port protocol are in
 :doc:`interface`.
+
+``HYSTERESIS`` carries the strip's layer mode in bits 13:12
+(``LAYER_MODE``, section Assigner and the depth-order loop), which is copied
+and held like the other fields.
 
 A strip uses one copy of the registers for its whole length. The copy is taken
 when the strip enters the line-buffer controller, that is ahead of its first
@@ -1243,7 +1307,7 @@ assigner registers                 gate opens (the group loads) when
 ``next_3``, ``column0_3``,         ``advance`` and ``valid_2``
 ``first_column_3``, ``x_3``,
 ``entry_3``, ``pixel_3``
-``y_3``                            ``advance`` and ``valid_2``, with ``pixel_2``
+``y_3``, ``layer_mode_3``          ``advance`` and ``valid_2``, with ``pixel_2``
                                    in pixel column 0
 ``valid_1``, ``valid_2``,          ``advance``, and ``sad_valid`` or one of the
 ``valid_3``                        three valid bits is high
@@ -1946,14 +2010,21 @@ flip-flop to be in a chain and every spare flip-flop to have ``SCD`` and
 they are registers with constant inputs and no loads, which drive no output
 of the block, so no compare point depends on them.
 
-A metal change that uses a spare flip-flop connects ``CLK`` to a nearby leaf
-net of the clock tree of its domain, or to ``GCLK`` of the cluster's clock
-gate, whose ``CLK`` then goes to such a leaf. ``RESET_B`` goes to the reset
-net of its unit. ``SCD`` and ``SCE`` stay tied, so the flip-flop stays
-outside the chains and the chains keep their lengths and order. The scan
-test can then neither load nor observe the new register, and the faults of
-the register, of the logic that feeds only it and of the logic that only it
-controls are left out of the scan test's coverage.
+A metal change that uses a spare flip-flop connects ``CLK`` to the gated
+clock of the register group that the new bit joins, a leaf net of the clock
+tree behind that group's gate, or to ``GCLK`` of the cluster's clock gate,
+whose ``CLK`` then goes to such a leaf. ``RESET_B`` goes to a net of the
+reset of its domain where the register has a reset, and stays on the tie
+high net where it has none. The flip-flop is stitched into a scan chain of
+its clock domain by metal: ``SCD`` takes the output of a chain flip-flop
+near it, the scan input of that flip-flop's successor moves onto the new
+flip-flop's ``Q``, and ``SCE`` joins that chain's scan enable net. The chain
+grows by one and keeps its order otherwise, and the scan check and the scan
+shift simulation then hold the chain to its new length. A new flip-flop
+that cannot be stitched so is listed with the scan coverage that it loses:
+the scan test can neither load nor observe it, and the faults of the
+register, of the logic that feeds only it and of the logic that only it
+controls are left out.
 
 Changes the mix supports
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1979,7 +2050,8 @@ A metal change cannot make:
 * changes that need a stronger drive or a faster cell on a critical path,
   because every spare has drive strength 1 and no placed cell can be
   resized
-* a change of the scan chains' order or membership
+* a change of the scan chains' order, other than a new flip-flop put into
+  a chain next to one of its flip-flops
 * a change of the clock tree beyond connecting a register to one of its
   leaves
 
