@@ -43,7 +43,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds final-reports metal-eco metal-eco-steps loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
+.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds final-reports base-check metal-eco metal-eco-steps loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -161,6 +161,21 @@ final-reports:
 	cp -p $(RESULTS)/6_final.v $(FINAL)/$(DESIGN_TOP).v
 	DEF=$(FINAL)/$(DESIGN_TOP).def SPEF_DIR=$(FLOW_DIR)/parasitics/final $(EXTRACT) > $(FLOW_DIR)/final_extract.log 2>&1
 	$(call REPORT_ROUTED,route,$(RESULTS)/6_final.odb,$(FLOW_DIR)/parasitics/final) | tee $(FLOW_DIR)/report_route.log
+
+# Release 1.3 base, rebuilt by make base from the sources of its commit, and
+# the digest of its DEF and GDS with the dates left out
+BASE_ROOT := build/base
+BASE_TREE := $(BASE_ROOT)/src
+BASE_FLOW_DIR := $(BASE_TREE)/build/flow
+BASE_FINAL := $(BASE_FLOW_DIR)/final
+BASE_DIGEST := flow/eco/base-1.3.digest
+BASE_DEF ?= $(BASE_FINAL)/$(DESIGN_TOP).def
+BASE_GDS ?= $(BASE_FINAL)/$(DESIGN_TOP).gds
+
+BASE_CHECK = python3 scripts/base_digest.py check $(BASE_DIGEST) --def $(1) --gds $(2)
+
+base-check:
+	$(call BASE_CHECK,$(BASE_DEF),$(BASE_GDS))
 
 # Metal-only ECO on the released base (make metal-eco ECO_PATCH=flow/eco/NAME.eco),
 # in a build folder of its own. The patch connects spare cells by name, and
