@@ -43,7 +43,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds final-reports base-check metal-eco metal-eco-steps loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
+.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds final-reports base base-check metal-eco metal-eco-steps loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -162,12 +162,21 @@ final-reports:
 	DEF=$(FINAL)/$(DESIGN_TOP).def SPEF_DIR=$(FLOW_DIR)/parasitics/final $(EXTRACT) > $(FLOW_DIR)/final_extract.log 2>&1
 	$(call REPORT_ROUTED,route,$(RESULTS)/6_final.odb,$(FLOW_DIR)/parasitics/final) | tee $(FLOW_DIR)/report_route.log
 
-# Release 1.3 base, rebuilt by make base from the sources of its commit, and
-# the digest of its DEF and GDS with the dates left out
+# Release 1.3 base, rebuilt from the sources of its commit in a tree of its own,
+# since the working tree's RTL moves on to the next release. The base's own
+# Makefile pins 8 threads, the count at which two release builds gave the same
+# DEF, so no variable of this make call is passed down to it.
+BASE_COMMIT := ba811b663b162b199f4bd523855e5762e826de51
 BASE_ROOT := build/base
 BASE_TREE := $(BASE_ROOT)/src
 BASE_FLOW_DIR := $(BASE_TREE)/build/flow
+BASE_RESULTS := $(ROOT)/$(BASE_FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_TOP)/base
 BASE_FINAL := $(BASE_FLOW_DIR)/final
+BASE_TARGETS := synth place cts grt route eco gds
+BASE_OUTPUTS := $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(BASE_FINAL)/$(DESIGN_TOP).def \
+	$(BASE_FINAL)/$(DESIGN_TOP).gds $(BASE_FINAL)/$(DESIGN_TOP).v $(BASE_FLOW_DIR)/parasitics/final/slow.spef
+
+# digest of the released base's DEF and GDS, dates left out
 BASE_DIGEST := flow/eco/base-1.3.digest
 BASE_DEF ?= $(BASE_FINAL)/$(DESIGN_TOP).def
 BASE_GDS ?= $(BASE_FINAL)/$(DESIGN_TOP).gds
@@ -177,21 +186,41 @@ BASE_CHECK = python3 scripts/base_digest.py check $(BASE_DIGEST) --def $(1) --gd
 base-check:
 	$(call BASE_CHECK,$(BASE_DEF),$(BASE_GDS))
 
-# Metal-only ECO on the released base (make metal-eco ECO_PATCH=flow/eco/NAME.eco),
-# in a build folder of its own. The patch connects spare cells by name, and
-# the stage reroutes only the nets whose pins it changes.
+# An existing base is kept when it was extracted from BASE_COMMIT, has every
+# output that metal-eco reads, and its DEF and GDS match the digest. The
+# base's make is called by name, not as a sub-make, so that its command line
+# and flags stay its own and make -n runs nothing.
+base:
+	git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "make base: this clone lacks commit $(BASE_COMMIT) of release 1.3; fetch it from the main repository first" >&2; exit 1; }
+	if [ "$$(cat $(BASE_ROOT)/commit 2>/dev/null)" = "$(BASE_COMMIT)" ] && ls $(BASE_OUTPUTS) > /dev/null 2>&1 \
+		&& $(call BASE_CHECK,$(BASE_FINAL)/$(DESIGN_TOP).def,$(BASE_FINAL)/$(DESIGN_TOP).gds) > $(BASE_ROOT)/check.log 2>&1; then \
+		cat $(BASE_ROOT)/check.log; echo "make base: the base of $(BASE_COMMIT) in $(BASE_FLOW_DIR) matches its digest, kept"; \
+	else \
+		rm -rf $(BASE_ROOT) && mkdir -p $(BASE_TREE) \
+		&& git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) \
+		&& env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL make -C $(BASE_TREE) $(BASE_TARGETS) 2>&1 | tee $(BASE_ROOT)/make.log \
+		&& ls $(BASE_OUTPUTS) > /dev/null \
+		&& echo $(BASE_COMMIT) > $(BASE_ROOT)/commit \
+		&& $(call BASE_CHECK,$(BASE_FINAL)/$(DESIGN_TOP).def,$(BASE_FINAL)/$(DESIGN_TOP).gds); \
+	fi
+
+# Metal-only ECO on the rebuilt release base (make base, then make metal-eco
+# ECO_PATCH=flow/eco/NAME.eco), in a build folder of its own. The patch
+# connects spare cells by name, and the stage reroutes only the nets whose
+# pins it changes.
 ECO_DIR ?= build/eco
 ECO_PATCH ?=
 
 metal-eco:
 	test -n "$(ECO_PATCH)" -a -f "$(ECO_PATCH)" || { echo "make metal-eco: ECO_PATCH must name a patch file, e.g. ECO_PATCH=flow/eco/rehearsal.eco" >&2; exit 1; }
-	test "$(abspath $(ECO_DIR))" != "$(abspath $(FLOW_DIR))" || { echo "make metal-eco: ECO_DIR must not be the base's build folder" >&2; exit 1; }
-	for file in $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(FINAL)/$(DESIGN_TOP).def $(FLOW_DIR)/parasitics/final/slow.spef; do \
-		test -f $$file || { echo "make metal-eco: the base has no $$file; build the released base first (make synth place cts grt route eco gds)" >&2; exit 1; }; \
+	test "$(abspath $(ECO_DIR))" != "$(abspath $(BASE_FLOW_DIR))" || { echo "make metal-eco: ECO_DIR must not be the base's build folder" >&2; exit 1; }
+	for file in $(BASE_OUTPUTS); do \
+		test -f $$file || { echo "make metal-eco: the base has no $$file; rebuild it with make base" >&2; exit 1; }; \
 	done
+	$(call BASE_CHECK,$(BASE_FINAL)/$(DESIGN_TOP).def,$(BASE_FINAL)/$(DESIGN_TOP).gds)
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) FLOW_VARIANT=eco BASE_DIR=$(FLOW_DIR) BASE_RESULTS=$(RESULTS) \
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) FLOW_VARIANT=eco BASE_DIR=$(BASE_FLOW_DIR) BASE_RESULTS=$(BASE_RESULTS) \
 		ECO_PATCH=$(ECO_PATCH) metal-eco-steps
 
 # wall time of one ECO step, kept in the ECO's folder

@@ -211,7 +211,7 @@ and their flip-flops are clocked by nothing, so they draw only leakage.
 A metal-only change is written as a patch that names which spare pins
 connect to which nets (``flow/eco/README.rst``). ``make metal-eco
 ECO_PATCH=...`` applies it to the routed database of the release, rebuilt
-by ``make`` from the release's commit, in a build folder of its own
+by ``make base`` from the release's commit, in a build folder of its own
 (``build/eco``): it moves the named pins, removes the wires of the touched
 nets only, routes them again, repairs antennas with metal alone, and writes
 the GDS, the extraction, the routed timing at both corners and the views.

@@ -3,10 +3,13 @@ Metal-only ECO patches
 
 A patch names the spare cell pins and the nets that a metal-only change
 connects. ``make metal-eco ECO_PATCH=flow/eco/NAME.eco`` applies it with
-``flow/metal_eco.tcl`` to the routed database of the released base
-(``build/flow``) and writes the changed layout, its extraction, timing reports
-and hand-off views to ``build/eco``. The base must have been built by ``make``
-from the committed files.
+``flow/metal_eco.tcl`` to the routed database of the release 1.3 base and
+writes the changed layout, its extraction, timing reports and hand-off views
+to ``build/eco``. The base is rebuilt first by ``make base`` from the sources
+of the release commit, in ``build/base/src`` with its flow folder
+``build/base/src/build/flow``, because the working tree's RTL is that of the
+next release. ``make metal-eco`` stops when a file of the base is missing or
+its DEF and GDS do not match the committed digest.
 
 A patch is plain text with one change a line, applied in order. Words are
 separated by blanks, and ``#`` starts a comment.
