@@ -43,7 +43,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds final-reports base base-check metal-eco metal-eco-steps loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
+.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds final-reports base base-check metal-eco metal-eco-steps eco-extent loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -239,6 +239,18 @@ metal-eco-steps:
 		--base-timing $(FLOW_DIR)/base_timing_slow.rpt $(FLOW_DIR)/base_timing_fast.rpt \
 		--eco-timing $(FLOW_DIR)/route_timing_slow.rpt $(FLOW_DIR)/route_timing_fast.rpt \
 		--stage $(FLOW_DIR)/eco_stage.rpt --times $(FLOW_DIR)/eco_times.txt | tee $(FLOW_DIR)/eco_summary.txt
+	python3 scripts/eco_extent.py --base-def $(BASE_DIR)/final/$(DESIGN_TOP).def --eco-def $(FINAL)/$(DESIGN_TOP).def \
+		--patch $(ECO_PATCH) --tech-lef $(TECH_LEF) | tee $(FLOW_DIR)/eco_extent.txt
+
+# extent of a metal-only ECO against its base and patch
+EXTENT_BASE_DEF ?= $(BASE_FINAL)/$(DESIGN_TOP).def
+EXTENT_ECO_DEF ?= $(ECO_DIR)/final/$(DESIGN_TOP).def
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+eco-extent:
+	test -n "$(ECO_PATCH)" || { echo "make eco-extent: ECO_PATCH must name the patch of the ECO, e.g. ECO_PATCH=flow/eco/rehearsal.eco" >&2; exit 1; }
+	python3 scripts/eco_extent.py --base-def $(EXTENT_BASE_DEF) --eco-def $(EXTENT_ECO_DEF) \
+		--patch $(ECO_PATCH) --tech-lef $(TECH_LEF)
 
 # the depth-order loop as a single-cycle path, one session a mode
 loop-report:
