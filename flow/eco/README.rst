@@ -38,3 +38,63 @@ result to the base.
 ``rehearsal.eco`` is a function-neutral change that exercises the stage: one
 spare buffer is put into a net of a control unit with several nanoseconds of
 setup slack.
+
+Base rebuild and checks
+-----------------------
+
+``make base`` extracts the tree of the release commit (``BASE_COMMIT`` in the
+Makefile) with ``git archive`` into ``build/base/src`` and runs ``make synth
+place cts grt route eco gds`` there, with the release's own Makefile and its
+8 threads. Runs 066 and 070 gave the same DEF at that thread count, and no
+other count has been compared, so no variable of the calling make is passed
+down. The log is
+``build/base/make.log``. A base that was extracted from the same commit, has
+every file that ``make metal-eco`` reads and matches the digest is kept, and
+anything else is removed and built again.
+
+``flow/eco/base-1.3.digest`` is written by ``scripts/base_digest.py`` from the
+final DEF and GDS of release run 070. The digest is a SHA-256 over every byte
+of the GDS and every line of the DEF, except for two things. In the GDS, the
+24 data bytes of each BGNLIB and BGNSTR record (the modification and access
+dates) are left out, while the record headers stay in. In the DEF, a comment
+line that holds a date or a time of day is left out, and release 1.3 has
+none. The GDS of sign-off run 066 differs from that of run 070 in 1,662 bytes,
+all of them in those dates, and both runs give the same digest. ``make
+base-check`` compares the rebuilt base with the digest and prints PASS or
+FAIL for each file. ``BASE_DEF`` and ``BASE_GDS`` point it at other files. A
+GDS whose records do not parse up to ENDLIB, or a DEF without its VERSION,
+DESIGN and END DESIGN lines, fails as unreadable.
+
+``make eco-extent ECO_PATCH=...`` holds the final DEF of an ECO to that of
+its base and to its patch, and ``make metal-eco`` runs it as its last step
+into ``build/eco/eco_extent.txt``. The nets named by the patch are those of
+its ``net`` and ``connect`` lines, together with the net that each connected
+pin leaves in the base, such as the tie net of a spare input. Both groups are
+printed.
+
+===================================== ============================================================
+item                                  passes when
+===================================== ============================================================
+header, die area, rows, tracks, grid  every statement is unchanged, the GCell grid included
+blockages, nondefault rules, others   every statement is unchanged
+via definitions                       none is changed or removed; one that is added counts only
+                                      through the layers of the named nets that use it
+components                            master, place, orientation and status of every cell are
+                                      unchanged, and none is added or removed
+pins                                  every statement of the PINS section is unchanged
+special nets                          pins and shapes are unchanged, power grid included
+nets not named by the patch           pins, wire paths and options are unchanged, and none is
+                                      added or removed
+named nets                            every wire path or via that was added or removed lies on
+                                      Metal1 to Metal5 and Via1 to Via4
+pin moves                             the pins that join or leave a named net are exactly those
+                                      of the ``connect`` lines
+===================================== ============================================================
+
+Via names are resolved through the DEF's VIAS section and the VIA
+definitions of the kit's technology LEF. Pins and wire paths are compared as
+sets, so a net whose statement only lists them in another order passes. A
+changed option of a named net, such as its NONDEFAULTRULE, is printed but does
+not fail the check. The check reads the DEF alone, and the GDS layers are held
+to the base by the sign-off of the ECO. A line that does not parse, a section
+count that does not match its statements or a missing section fails it.
