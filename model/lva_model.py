@@ -7,7 +7,7 @@ LAST_ACTIVE = 27
 WORDS_PER_LINE = 64
 DEFAULT_STATE = (0, 0)
 
-Registers = namedtuple("Registers", "strip_x block_rows hysteresis penalty")
+Registers = namedtuple("Registers", "strip_x block_rows hysteresis penalty layer_mode")
 Record = namedtuple("Record", "mvx mvy layer x y")
 Cluster = namedtuple("Cluster", "neighbours seed_index seed_cluster mean_centre mean_seed px py dot foreground background decided")
 Pixel = namedtuple("Pixel", "strip x y sad0 sad1 left above state")
@@ -22,7 +22,7 @@ def decode_registers(raw):
     strip_x, block_rows, hysteresis, penalty = raw
     rows = block_rows & 0xFF
     rows = min(max(rows, 1), 135)
-    return Registers(strip_x & 0x7FF, rows, hysteresis & 0xFFF, penalty & 0xFFF)
+    return Registers(strip_x & 0x7FF, rows, hysteresis & 0xFFF, penalty & 0xFFF, (hysteresis >> 12) & 3)
 
 
 def clamp(value, low, high):
@@ -134,15 +134,21 @@ def assign(sad0, sad1, left, above, decided, hysteresis, penalty):
     return layer, new_front
 
 
+def emitted_layer(layer_mode, state):
+    layer, front = state
+    return (layer, front, 0, 1)[layer_mode]
+
+
 def seam_allowed(strip_index, strip_x, block_row, previous_rows):
     return strip_index > 0 and strip_x != 0 and block_row < previous_rows
 
 
 def run(width, strips, vectors, prev_words, next_words, trace=False, default_seam=False, default_above=False,
         stale_seam=False):
-    """strips holds each strip's register values as written (STRIP_X, BLOCK_ROWS, HYSTERESIS,
-    PENALTY) and vectors the (mvx, mvy, edge) of the west port. Returns the east records and,
-    with trace, every edge-band block's clustering and every pixel's SADs and states.
+    """strips holds each strip's register values as written (STRIP_X, BLOCK_ROWS, HYSTERESIS with
+    LAYER_MODE in bits 13:12, PENALTY) and vectors the (mvx, mvy, edge) of the west port. Returns
+    the east records and, with trace, every edge-band block's clustering and every pixel's SADs and
+    states, which the layer mode leaves alone.
     default_seam gives every block 4 the default left state, to show where a case needs the seam,
     and default_above the default front above at the top row of every block, to show where a case
     needs the depth-order map. stale_seam reads the last seam states that any earlier strip wrote
@@ -222,8 +228,9 @@ def run(width, strips, vectors, prev_words, next_words, trace=False, default_sea
                         sad1 = sad(previous, following, x, y, result.background, width)
                         state = assign(sad0, sad1, left, above, result.decided, registers.hysteresis, registers.penalty)
                         states[i][j] = state
-                        mvx, mvy = vectors_of_layer[state[0]]
-                        records.append(Record(mvx, mvy, state[0], (registers.strip_x + x - 32) % 2048, y))
+                        shown = emitted_layer(registers.layer_mode, state)
+                        mvx, mvy = vectors_of_layer[shown]
+                        records.append(Record(mvx, mvy, shown, (registers.strip_x + x - 32) % 2048, y))
                         if trace:
                             pixels.append(Pixel(strip_index, x, y, sad0, sad1, left, above, state))
                 produced[r, b] = states

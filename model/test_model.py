@@ -85,7 +85,9 @@ def test_clamp_and_packing():
     record = model.Record(-58, -8, 1, 2047, 1079)
     assert model.pack_record(record) == 0xC6C7FFC37
     assert model.unpack_record(0xC6C7FFC37) == record
-    assert model.decode_registers((0x0800, 0, 0x8005, 0xF00A)) == (0, 1, 5, 10)
+    assert model.decode_registers((0x0800, 0, 0x8005, 0xF00A)) == (0, 1, 5, 10, 0)
+    assert model.decode_registers((192, 3, 0x3ABC, 64)) == (192, 3, 0xABC, 64, 3)
+    assert model.decode_registers((192, 3, 0xD010, 64)) == (192, 3, 0x010, 64, 1)
     assert model.decode_registers((2047, 200, 16, 64)).block_rows == 135
 
 
