@@ -1,8 +1,11 @@
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import lva_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def test_interpolation():
@@ -152,6 +155,161 @@ def test_stale_seam():
     _, row0, row1 = seam_run(second_strip_x=0, stale_seam=True)
     assert all(r.layer == 1 for r in row0)
     assert all(r.layer == 0 for r in row1)
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+def load_case(folder, name):
+    path = os.path.join(ROOT, "tests", folder, name)
+    values = read_hex(os.path.join(path, "strips.hex"))
+    strips = [tuple(values[k:k + 4]) for k in range(0, len(values), 4)]
+    vectors = [model.unpack_vector(word) for word in read_hex(os.path.join(path, "vectors.hex"))]
+    prev_words = read_hex(os.path.join(path, "prev.hex"))
+    next_words = read_hex(os.path.join(path, "next.hex"))
+    records = [model.unpack_record(word) for word in read_hex(os.path.join(path, "expect.hex"))]
+    return strips, vectors, prev_words, next_words, records
+
+
+def with_modes(strips, modes):
+    return [(x, rows, (hysteresis & ~0x3000) | (mode << 12), penalty)
+            for (x, rows, hysteresis, penalty), mode in zip(strips, modes)]
+
+
+def run_modes(case, modes, trace=False):
+    strips, vectors, prev_words, next_words, _ = case
+    return model.run(3, with_modes(strips, modes), vectors, prev_words, next_words, trace=trace)
+
+
+# first and last record of each strip, from the edge-band blocks of its rows
+def record_ranges(strips, vectors):
+    ranges = []
+    vector_start = 0
+    record_start = 0
+    for registers in strips:
+        rows = model.decode_registers(registers).block_rows
+        blocks = vectors[vector_start:vector_start + 32 * rows]
+        count = 64 * sum(edge for index, (_, _, edge) in enumerate(blocks) if 4 <= index % 32 <= 27)
+        ranges.append((record_start, record_start + count))
+        vector_start += 32 * rows
+        record_start += count
+    return ranges
+
+
+def shown_layer(mode, state):
+    layer, front = state
+    if mode == 0:
+        return layer
+    if mode == 1:
+        return front
+    return mode - 2
+
+
+def test_layer_mode_zero_keeps_release_1_3():
+    case = load_case("cases", "seam")
+    strips = case[0]
+    assert all((hysteresis >> 12) & 3 == 0 for _, _, hysteresis, _ in strips)
+    records, _ = run_modes(case, [0] * len(strips))
+    assert records == case[4]
+
+    # bits 15:14 stay unused
+    unused = [(x, rows, hysteresis | 0xC000, penalty) for x, rows, hysteresis, penalty in strips]
+    records, _ = model.run(3, unused, *case[1:4])
+    assert records == case[4]
+
+
+def test_layer_mode_records():
+    case = load_case("cases", "seam")
+    modes = len(case[0])
+    plain, plain_trace = run_modes(case, [0] * modes, trace=True)
+    shown = {}
+    for mode in range(4):
+        records, trace = run_modes(case, [mode] * modes, trace=True)
+        assert trace["pixels"] == plain_trace["pixels"]
+        assert len(records) == len(plain)
+        for record, before, pixel in zip(records, plain, trace["pixels"]):
+            assert (record.x, record.y) == (before.x, before.y)
+            layer = shown_layer(mode, pixel.state)
+            result = trace["clusters"][pixel.strip, pixel.y // 8, pixel.x // 8]
+            assert record.layer == layer
+            assert (record.mvx, record.mvy) == (result.foreground, result.background)[layer]
+        shown[mode] = records
+
+    # the inputs tell every mode from the others
+    assert all(shown[a] != shown[b] for a in range(4) for b in range(a))
+
+
+def test_layer_mode_fixed_layers():
+    case = load_case("cases", "depth_map")
+    modes = len(case[0])
+    _, trace = run_modes(case, [0] * modes, trace=True)
+    for mode, layer in ((2, 0), (3, 1)):
+        records, _ = run_modes(case, [mode] * modes)
+        assert len(records) == len(trace["pixels"])
+        for record, pixel in zip(records, trace["pixels"]):
+            result = trace["clusters"][pixel.strip, pixel.y // 8, pixel.x // 8]
+            assert record.layer == layer
+            assert (record.mvx, record.mvy) == (result.foreground, result.background)[layer]
+
+
+def test_layer_mode_state_carried():
+    # a mode-0 strip gives the same records after a strip in another mode as after one in mode 0
+    case = load_case("cases", "seam")
+    ranges = record_ranges(case[0], case[1])
+    plain, _ = run_modes(case, [0] * len(ranges))
+    for modes in ([0, 1, 0, 3], [3, 0, 2, 0], [1, 2, 3, 1]):
+        records, _ = run_modes(case, modes)
+        for mode, (first, stop) in zip(modes, ranges):
+            if mode == 0:
+                assert records[first:stop] == plain[first:stop]
+            else:
+                assert records[first:stop] != plain[first:stop]
+        records, _ = run_modes(case, modes[:-1] + [0])
+        first, stop = ranges[-1]
+        assert records[first:stop] == plain[first:stop]
+
+    # the committed switch cases against release 1.3's seam case
+    for name, modes in (("mode_switch", [0, 1, 0, 3]), ("mode_switch_back", [3, 0, 2, 0])):
+        switched = load_case("mode_cases", name)
+        assert switched[0] == with_modes(case[0], modes)
+        for mode, (first, stop) in zip(modes, ranges):
+            assert (switched[4][first:stop] == case[4][first:stop]) == (mode == 0)
+
+
+def test_mode_cases_against_plain():
+    for name in sorted(os.listdir(os.path.join(ROOT, "tests", "mode_cases"))):
+        match = re.fullmatch(r"(\w+)_mode([1-3])", name)
+        if not match:
+            continue
+        base, mode = match.group(1), int(match.group(2))
+        moded = load_case("mode_cases", name)
+        plain = load_case("cases", base)
+        assert moded[0] == with_modes(plain[0], [mode] * len(plain[0]))
+        assert moded[1:4] == plain[1:4]
+        assert len(moded[4]) == len(plain[4])
+
+        # each record against release 1.3's record and the pixel's state
+        _, trace = run_modes(plain, [0] * len(plain[0]), trace=True)
+        changed = 0
+        for record, before, pixel in zip(moded[4], plain[4], trace["pixels"]):
+            layer = shown_layer(mode, pixel.state)
+            result = trace["clusters"][pixel.strip, pixel.y // 8, pixel.x // 8]
+            assert (record.x, record.y) == (before.x, before.y)
+            assert record.layer == layer
+            assert (record.mvx, record.mvy) == (result.foreground, result.background)[layer]
+            changed += record != before
+        assert changed > 0
+
+    # strip 1 of the first reset case is strip 0 of the second, with the same inputs
+    first = load_case("mode_cases", "reset_mode_first")
+    second = load_case("mode_cases", "reset_mode_second")
+    rows = model.decode_registers(second[0][0]).block_rows
+    assert first[0][1] == second[0][0]
+    assert first[1][-32 * rows:] == second[1][:32 * rows]
+    assert first[2][-512 * rows:] == second[2][:512 * rows]
+    assert first[3][-512 * rows:] == second[3][:512 * rows]
 
 
 if __name__ == "__main__":
