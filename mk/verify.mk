@@ -1,10 +1,12 @@
 .PHONY: model-check
 
 MODEL_CASES ?= tests/cases
+MODEL_MODE_CASES ?= tests/mode_cases
 
 # reference model and the committed cases
 model-check:
 	python3 model/make_cases.py --check --out $(MODEL_CASES)
+	python3 model/make_cases.py --mode-cases --check --out $(MODEL_MODE_CASES)
 	python3 model/test_model.py
 
 # Mutants that no output shows are proved so on their units, from the RTL of
