@@ -261,8 +261,9 @@ Everything is built into `build/`.
 | `rtl/` | SystemVerilog, one module per file; `lva.sv` is the top |
 | `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked as released at 1.0), the matcher's unit testbench, the survivor testbench (window last lines, a strip past 32 block rows, a core reset with a descriptor held), and the open items |
 | `formal/` | harness of the occlusion unit and the assigner, the models of the depth-order map and the vector pair memory over one shared SRAM model, and the clock gate cell, for the proofs of unobservable mutants |
-| `model/` | reference model and the generator of `tests/cases/` |
+| `model/` | reference model and the generator of `tests/cases/` and `tests/mode_cases/` |
 | `tests/cases/` | generated test cases, checked against their generator in CI |
+| `tests/mode_cases/` | generated cases of `LAYER_MODE` (release 1.3.1), checked against their generator in CI |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, power grid, pins, scan, spare cells, clock tree, gates, the metal-only ECO stage and its patches (`flow/eco/`), and reports |
 | `scripts/` | floorplan, spare cell, scan chain, views, layer-change, density and feed-point scripts, the ECO summary, the mutant copies of the RTL and their proofs |
