@@ -29,10 +29,13 @@ survivor-proof:
 	done; \
 	exit $$status
 
-# spare cell clusters against their plan, on the final DEF unless told
+# spare cell clusters against their plan, on the final DEF unless told, with
+# the spares that SPARE_PATCH connects counted as used
 SPARE_DEF ?= $(FLOW_DIR)/final/$(DESIGN_TOP).def
+SPARE_PATCH ?=
 
 .PHONY: spare-check
 
 spare-check:
-	python3 scripts/check_spares.py --def $(SPARE_DEF) --plan flow/spares.cfg --settings flow/config.mk
+	python3 scripts/check_spares.py --def $(SPARE_DEF) --plan flow/spares.cfg --settings flow/config.mk \
+		$(if $(SPARE_PATCH),--patch $(SPARE_PATCH))

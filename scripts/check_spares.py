@@ -8,6 +8,7 @@ from collections import Counter
 
 from check_floorplan import (PDK_ROOT, PLATFORM, SRAMS, check, failures, memory_key, read_def, read_lef, read_plan,
                              read_settings)
+from eco_patch import read_patch
 
 HOME = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TIE_HIGH_PINS = ("RESET_B",)
@@ -36,11 +37,92 @@ def planned_clusters(plan):
     return clusters
 
 
+def report_patch(patched, used, planned, components, masters, design, net_of):
+    """Other pins of the patch, the used spares by type and cluster, the spares left and the reach of each used spare."""
+    unknown = sorted("%s/%s" % (cell, pin) for cell, pin in patched
+                     if cell not in components or pin not in masters.get(components[cell][0], {}).get("pins", {}))
+    check(not unknown, "every pin that the patch names is in the DEF%s" % ((": " + ", ".join(unknown[:5])) if unknown else ""))
+    others = [(cell, pin) for cell, pin in patched if cell not in planned]
+    moved = sorted("%s/%s on %s, not on %s" % (cell, pin, net_of.get((cell, pin)), patched[(cell, pin)])
+                   for cell, pin in others if net_of.get((cell, pin)) != patched[(cell, pin)])
+    check(not moved, "%d pins of the design that the patch moves are on its nets%s"
+          % (len(others), (": " + "; ".join(moved[:5])) if moved else ""))
+    check(bool(used), "the patch uses %d spare cells" % len(used))
+
+    # used and left, by type and cluster
+    spare_masters = Counter(master for master, _, _ in planned.values() if not is_tie(master))
+    by_master = Counter(planned[cell][0] for cell in used)
+    by_cluster = {}
+    for cell in used:
+        by_cluster.setdefault(planned[cell][1], Counter())[planned[cell][0]] += 1
+    print("INFO %-20s %8s %8s %8s" % ("spares by type", "planned", "used", "left"))
+    for master in sorted(spare_masters):
+        print("INFO %-20s %8d %8d %8d" % (master, spare_masters[master], by_master[master], spare_masters[master] - by_master[master]))
+    print("INFO %-20s %8d %8d %8d" % ("total", sum(spare_masters.values()), len(used), sum(spare_masters.values()) - len(used)))
+    clusters = len({cluster for _, cluster, _ in planned.values()})
+    per_cluster = Counter({master: count // clusters for master, count in spare_masters.items()})
+    print("INFO used spares by cluster, %d of %d clusters touched, the others keep all %d spares"
+          % (len(by_cluster), clusters, sum(per_cluster.values())))
+    for cluster in sorted(by_cluster):
+        counts = by_cluster[cluster]
+        left = per_cluster - counts
+        print("INFO   %-14s used %2d: %s" % (cluster, sum(counts.values()),
+                                            ", ".join("%d %s" % (counts[master], master) for master in sorted(counts))))
+        print("INFO   %-14s left %2d: %s" % ("", sum(left.values()),
+                                            ", ".join("%d %s" % (left[master], master) for master in sorted(left))))
+
+    # reach of each used spare: cell centre to the farthest pin of its patch nets
+    def centre(cell, pin):
+        if cell == "PIN":
+            return design["pins"].get(pin, {}).get("location")
+        if cell not in components or components[cell][1] is None:
+            return None
+        width, height = masters[components[cell][0]]["size"]
+        x, y = components[cell][1][:2]
+        return (x + width / 2, y + height / 2)
+
+    reaches = []
+    unplaced = []
+    for cell in used:
+        here = centre(cell, None)
+        farthest = {"any": None, "design": None}
+        for net in sorted({net for (inst, _), net in patched.items() if inst == cell}):
+            for inst, pin in design["nets"].get(net, []):
+                if inst == cell:
+                    continue
+                there = centre(inst, pin)
+                if here is None or there is None:
+                    unplaced.append("%s/%s" % (inst, pin))
+                    continue
+                found = (math.hypot(there[0] - here[0], there[1] - here[1]), "%s/%s" % (inst, pin), net)
+                for kind in ("any", "design") if inst not in planned else ("any",):
+                    if farthest[kind] is None or found > farthest[kind]:
+                        farthest[kind] = found
+        if farthest["any"]:
+            reaches.append((cell, farthest["any"], farthest["design"]))
+    check(not unplaced, "every pin on the patch's nets of the used spares has a place%s" % ((": " + ", ".join(unplaced[:5])) if unplaced else ""))
+
+    # spare to spare hops count in the first figure, only cells and ports of the design in the second
+    print("INFO used spare, farthest pin on its nets of the patch, farthest pin there not on a spare (cell centres, straight line)")
+    for cell, anything, logic in sorted(reaches, key=lambda reach: reach[1], reverse=True):
+        print("INFO   %-16s %-18s %7.1f um to %s on %s; %s" % (
+            cell, planned[cell][0], anything[0], anything[1], anything[2],
+            "%.1f um to %s on %s" % logic if logic else "no pin off the spares"))
+    if reaches:
+        cell, anything, _ = max(reaches, key=lambda reach: reach[1])
+        print("INFO farthest used spare from a pin that it is joined to: %s, %.1f um to %s on %s" % ((cell,) + anything))
+        logic = [(reach[2], reach[0]) for reach in reaches if reach[2]]
+        if logic:
+            (distance, pin, net), cell = max(logic)
+            print("INFO farthest used spare from the logic that it joins: %s, %.1f um to %s on %s" % (cell, distance, pin, net))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--plan", default=os.path.join(HOME, "flow", "spares.cfg"))
     parser.add_argument("--settings", nargs="+", default=[os.path.join(HOME, "flow", "config.mk")])
+    parser.add_argument("--patch", help="metal-only patch whose spare cells are taken as used")
     args = parser.parse_args()
 
     # inputs
@@ -55,11 +137,17 @@ def main():
         settings = read_settings(args.settings)
         source = args.def_file
         design = read_def(args.def_file)
+        patched = {}
+        if args.patch:
+            source = args.patch
+            patched = read_patch(args.patch)[1]
     except Exception as error:
         check(False, "%s read: %s %s" % (source, type(error).__name__, error))
         print("check_spares: 1 failed")
         return 1
     print("INFO %s against %s" % (args.def_file, args.plan))
+    if args.patch:
+        print("INFO spare cells that %s connects are taken as used" % args.patch)
     unknown = sorted({master for cells in plan["cluster"] for master in cells} - set(masters))
     check(not unknown, "every planned master is in the cell library%s" % ((": " + ", ".join(unknown)) if unknown else ""))
     if unknown:
@@ -171,6 +259,10 @@ def main():
             continue
         for pin, direction in masters[master]["pins"].items():
             net = net_of.get((cell, pin))
+            if (cell, pin) in patched:
+                if net != patched[(cell, pin)]:
+                    wiring.append("%s/%s on %s, not on %s of the patch" % (cell, pin, net, patched[(cell, pin)]))
+                continue
             if direction == "OUTPUT" and net is not None:
                 wiring.append("%s/%s drives %s" % (cell, pin, net))
             if direction != "INPUT":
@@ -184,6 +276,9 @@ def main():
             if len(drivers) != 1 or net != drivers[0] + "_tie":
                 wiring.append("%s/%s on %s, not on a %s net of %s" % (cell, pin, net, want, cluster))
     fanouts = []
+    used = sorted({cell for cell, _ in patched if cell in planned and not is_tie(planned[cell][0])})
+    used_clusters = {planned[cell][1] for cell in used}
+    emptied = []
     for cell, (master, cluster, _) in planned.items():
         if not is_tie(master) or cell not in components:
             continue
@@ -193,18 +288,31 @@ def main():
             wiring.append("%s drives %s, not %s_tie" % (cell, net, cell))
             continue
         loads = [(inst, pin) for inst, pin in design["nets"][net] if inst != cell]
-        strangers = [inst for inst, _ in loads if inst not in planned or planned[inst][1] != cluster]
+        strangers = [inst for inst, pin in loads
+                     if (inst, pin) not in patched and (inst not in planned or planned[inst][1] != cluster)]
         if strangers:
             wiring.append("%s reaches %s outside %s" % (net, ", ".join(strangers[:3]), cluster))
+
+        # the patch may take every load off a tie net of a cluster that it uses
+        if not loads and cluster in used_clusters:
+            emptied.append(net)
+            continue
         fanouts.append((len(loads), net))
-    check(not wiring, "every input of a spare on a tie net of its cluster (RESET_B high, the rest low), every output open%s"
-          % ((": " + "; ".join(wiring[:5]) + (" and %d more" % (len(wiring) - 5) if len(wiring) > 5 else "")) if wiring else ""))
+    wiring_rule = "every input of a spare on a tie net of its cluster (RESET_B high, the rest low), every output open"
+    if args.patch:
+        wiring_rule = "every pin of a spare that the patch names on the patch's net, every other input on a tie net " \
+                      "of its cluster (RESET_B high, the rest low), every other output open"
+    check(not wiring, "%s%s" % (wiring_rule, (": " + "; ".join(wiring[:5]) + (" and %d more" % (len(wiring) - 5) if len(wiring) > 5 else ""))
+                                if wiring else ""))
     if fanouts:
         lowest, highest = min(fanouts), max(fanouts)
         check(lowest[0] >= 1 and highest[0] <= TIE_FANOUT,
               "%d tie nets drive 1 to %d pins each (%d to %d, the largest %s)" % (len(fanouts), TIE_FANOUT, lowest[0], highest[0], highest[1]))
     else:
         check(False, "tie nets found")
+    if args.patch:
+        print("INFO %d tie nets left without loads by the patch%s" % (len(emptied), (": " + " ".join(sorted(emptied))) if emptied else ""))
+        report_patch(patched, used, planned, components, masters, design, net_of)
 
     # reach from every register of the control units
     centres = [(cluster["name"], core_left + cluster["x"],
