@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+from eco_patch import read_patch
+
 
 def read_liberty(paths):
     cells = {}
@@ -181,6 +183,7 @@ def trace(args):
     loads = {}
     driver = {}
     flops = {}
+    scan_in_pin = {}
     plain_flops = []
     for cell, name, connections in instances:
         if cell not in kinds:
@@ -191,6 +194,7 @@ def trace(args):
             continue
         if role == "flop":
             flops[name] = (connections.get(output_pin), connections.get(clock_pin))
+            scan_in_pin[name] = input_pin
         if input_pin in connections:
             loads.setdefault(connections[input_pin], []).append((role, name, connections.get(output_pin)))
         if output_pin in connections and role != "flop":
@@ -276,9 +280,38 @@ def trace(args):
         chains.append((chain, order, clocks))
 
     spares = {name for name in flops if args.spare_prefix and name.startswith(args.spare_prefix)}
-    if spares & on_chain:
-        errors.append(f"{len(spares & on_chain)} spare flops on a chain, such as {sorted(spares & on_chain)[0]}")
-    if args.spare_prefix:
+    used = set()
+    if args.patch:
+        try:
+            patched = read_patch(args.patch)[1]
+        except (OSError, ValueError) as error:
+            sys.exit(f"scan chains: {error}")
+        names = {name for _, name, _ in instances}
+        absent = sorted({cell for cell, _ in patched if cell not in names})
+        if absent:
+            errors.append(f"{len(absent)} cells that the patch names are not in the netlist, such as {absent[0]}")
+        used = {name for name in spares if any(cell == name for cell, _ in patched)}
+        stitched = {name for name in used if (name, scan_in_pin[name]) in patched}
+        place = {name: (chain, position) for chain, order, _ in chains for position, name in enumerate(order, 1)}
+        length = {chain: len(order) for chain, order, _ in chains}
+        print(f"{len(used)} spare scan flops connected by the patch, {len(stitched)} of them stitched into a chain by it")
+        for name in sorted(used):
+            if name in place:
+                chain, position = place[name]
+                print(f"  {name}: chain {chain}, flop {position} of {length[chain]} from scan_in[{chain}]")
+            else:
+                print(f"  {name}: on no chain")
+        lost = sorted(stitched - on_chain)
+        if lost:
+            errors.append(f"{len(lost)} spare flops that the patch stitches are on no chain, such as {lost[0]}")
+    unused_on_chain = sorted((spares - used) & on_chain)
+    if unused_on_chain and args.patch:
+        errors.append(f"{len(unused_on_chain)} spare flops that the patch leaves unused on a chain, such as {unused_on_chain[0]}")
+    elif unused_on_chain:
+        errors.append(f"{len(unused_on_chain)} spare flops on a chain, such as {unused_on_chain[0]}")
+    if args.spare_prefix and args.patch:
+        print(f"{len(spares - used)} unused spare scan flops ({args.spare_prefix}*) on no chain, as planned")
+    elif args.spare_prefix:
         print(f"{len(spares)} spare scan flops ({args.spare_prefix}*) on no chain, as planned")
     off_chain = sorted(set(flops) - on_chain - spares)
     if off_chain:
@@ -298,7 +331,10 @@ def main():
     parser.add_argument("--scan-out-port", default="scan_out")
     parser.add_argument("--plusargs", help="file for the lengths as plusargs of the shift testbench")
     parser.add_argument("--spare-prefix", help="name prefix of the spare flops, which stay out of the chains")
+    parser.add_argument("--patch", help="metal-only patch whose spare flops may, and where it stitches them must, be on a chain")
     args = parser.parse_args()
+    if args.patch and not args.spare_prefix:
+        parser.error("--patch needs --spare-prefix")
     chains, errors = trace(args)
 
     for chain, order, clocks in chains:
