@@ -74,18 +74,21 @@ matcher-check:
 	grep -qx 'BENCH PASS' $(MATCHER_DIR)/sim.log
 	! grep -q 'BENCH FAIL' $(MATCHER_DIR)/sim.log
 
-# scan shift through every chain of the newer of the final and placed netlists
+# scan shift through every chain of the newer of the final and placed netlists,
+# with the spare flops that SCAN_PATCH stitches in their chains
 # Poppy loses no bit behind the clock tree with the zero-delay cell models, so
 # the flops' outputs are given no delay.
 SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final/$(DESIGN_TOP).v) $(FLOW_DIR)/placed.v)
 SCAN_DIR := $(VERIFY_DIR)/scan-shift
+SCAN_PATCH ?=
 
 SPARE_PREFIX := $(word 2,$(shell grep '^prefix ' flow/spares.cfg))
 
 scan-shift:
 	mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --top $(DESIGN_TOP) --chains $(SCAN_CHAINS) \
-		--liberty $(STDCELL_LIB) --plusargs $(SCAN_DIR)/lengths.f --spare-prefix $(SPARE_PREFIX) 2>&1 | tee $(SCAN_DIR)/chains.txt
+		--liberty $(STDCELL_LIB) --plusargs $(SCAN_DIR)/lengths.f --spare-prefix $(SPARE_PREFIX) \
+		$(if $(SCAN_PATCH),--patch $(SCAN_PATCH)) 2>&1 | tee $(SCAN_DIR)/chains.txt
 	$(SIMULATE) --top scan_shift_tb -f $(SCAN_DIR)/lengths.f $(SCAN_NETLIST) $(SIM_MODELS) tb/scan_shift_tb.sv \
 		2>&1 | tee $(SCAN_DIR)/sim.log
 	grep -qx 'SHIFT PASS' $(SCAN_DIR)/sim.log
