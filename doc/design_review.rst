@@ -37,6 +37,17 @@ netlist passed in each.
 A review of release 1.2 gave DR-41, which release 1.3 fixes before it adds
 the spare cells.
 
+Release 1.3.1 adds ``LAYER_MODE`` by a metal-only change. One reader who had
+only the requirements, the specification and the interface, with the change
+as commit c50f288 added it, and no RTL, testbench or model, worked cases of
+mode changes, resets and strip boundaries through the text before any of its
+RTL was written, and gave DR-42 to DR-57: one serious item (DR-42), nine
+minor faults of the text and six questions. DR-42 was a fault of the text
+alone: the release 1.3 netlist has the read data register's bits 13:12, with
+their input tied low, so the change gives them their select. The text was
+corrected for every item before the RTL, and each item names the test or run
+that covers it; the results are those of the release record of 1.3.1.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -508,6 +519,163 @@ the spare cells.
        measurement that gives 55.45%. Run 065: 46.79 mW on the workload and
        3.83 mW idle against 46.62 and 3.67 mW (run 053), 31,220 cells,
        52.38%.
+
+   * - DR-42
+     - The parts list of the change named no register for the read-back of
+       ``HYSTERESIS`` bits 13:12. If release 1.3 had no flip-flop for
+       ``cfg_rdata`` bits 13:12, a build that followed the list would read
+       0x0010 after a write of 0x3010.
+     - serious
+     - The release 1.3 netlist has ``cfg_rdata[12]`` and ``cfg_rdata[13]``
+       behind the read gate with their input on a tie-low cell. The text now
+       names them; the patch joins their inputs to ``(cfg_addr == 0x1) &
+       layer_mode`` from spares (a mux2 and a nand2 with an xor2 as
+       inverter), and the read register's own tie cell keeps a load.
+     - Bench ``+test=regport`` (HYSTERESIS reads back bits 13:0 as written
+       and 0 in bits 15:14) on the RTL and, in the sign-off's netlist
+       simulation, on the final netlist; the equivalence check of the final
+       netlist against the resynthesised RTL.
+   * - DR-43
+     - The text did not show that the change fits the spares near its logic:
+       twelve new flip-flops, ten of them near the register port and the
+       strip queue, where the two nearest clusters hold six.
+     - question
+     - The patch (``flow/eco/layer_mode.eco``, written by
+       ``scripts/eco_layer_mode.py``) lists each spare by role and cluster;
+       it uses 31 spares in seven clusters, the flip-flops in five. The
+       150 um reach of section Places holds for the base's registers; the
+       new bits' wires are longer, and the release record gives them.
+     - ``make spare-check SPARE_PATCH=flow/eco/layer_mode.eco``: used and
+       left spares by type and cluster, and the farthest pin that each used
+       spare joins.
+   * - DR-44
+     - "Behind the gate of its register" relied on gates that the tables did
+       not list. A new bit on a free clock would reload in every cycle, and
+       a later copy would change the mode of a strip still in the assigner.
+     - question
+     - The text names each gate (``u_file_gate``, ``u_hold_gate``,
+       ``u_data_gate``, ``u_entry_gate``, ``u_line_3_gate``). The patch
+       puts each new flip-flop on a leaf of its group's gated clock.
+     - Bench ``+test=seam +case=mode_switch`` and ``mode_switch_back``:
+       strips in modes 0, 1, 0, 3 and 3, 0, 2, 0 back to back, each copy
+       taken while the strip before is in the assigner, bit-exact against
+       the model on the RTL and the final netlist.
+   * - DR-45
+     - ``address_strip`` was not defined in a cycle without a take, and the
+       bound "at the latest with the pair of pixel 58" was not argued across
+       gaps of the pairs.
+     - minor
+     - ``address_strip`` is the strip entry of the block at ``take_entry`` in
+       every cycle; the text restates the proof, and an assertion in the
+       assigner checks at each load of ``layer_mode_3`` that ``entry_2`` is
+       ``take_entry``.
+     - The assertion in every bench run on the RTL, including the runs with
+       input gaps and east stalls; the mode cases bit-exact.
+   * - DR-46
+     - Where ``E`` is taken was ambiguous: taken before the column-0
+       selection, a pixel in column 0 would carry the state of the row's
+       last pixel instead of its left or seam state.
+     - minor
+     - ``E`` is formed from ``loop_result``, after the column-0 selection,
+       from the nets that drive ``loop_register``'s input.
+     - Bench ``+test=seam +case=mode_switch`` and the depth map cases in
+       modes 1 to 3, bit-exact against the model.
+   * - DR-47
+     - The setup slack of the new paths had no figure, and ``L'`` and
+       ``F'`` gain a load inside the loop.
+     - question
+     - The text states the added loads; the loads are taken beside the
+       nets that drive ``loop_register``, so the loop's own nets keep theirs.
+     - Sign-off timing of the ECO (slack at every corner in both modes),
+       ``make loop-report`` on it, and the new paths' slack in the release
+       record.
+   * - DR-48
+     - Hold, skew and slew of the new nets and of the new scan links were not
+       covered; the wires from the strip entries to ``layer_mode_3`` run
+       several hundred um from drive-1 cells.
+     - question
+     - Each new flip-flop takes a leaf of its group's gated clock and a scan
+       link whose next flip-flop is on that leaf; E's far loads get two
+       repeaters.
+     - Sign-off slack (hold at the fast corner in ``func`` and ``shift``)
+       and electrical check on the ECO; ``make scan-shift
+       SCAN_PATCH=flow/eco/layer_mode.eco`` on the final netlist.
+   * - DR-49
+     - ``cfg_wdata[13:12]`` have no load in release 1.3; a new route to a
+       gate may break the antenna rule, and no diode can be added.
+     - question
+     - The text says what the base holds (no buffer, no load); the patch
+       buffers each with a spare buf_1, and the ECO stage repairs antennas
+       by metal alone and fails on any violation left.
+     - The ECO stage's antenna count, the sign-off's antenna check and the
+       kit's DRC deck on the ECO's GDS.
+   * - DR-50
+     - The spare and scan checks required every spare flip-flop tied and on
+       no chain, and the text said a chain grows by one.
+     - minor
+     - ``scripts/check_spares.py`` and ``scripts/scan_chains.py`` take the
+       patch: used spares are held to the patch's nets and may be on a
+       chain, unused ones to the old rules. The text says "by one for each
+       new flip-flop".
+     - Both checks on the ECO, each seen to fail once on a used spare left
+       on its tie and without the patch; scan shift at the new chain lengths.
+   * - DR-51
+     - A spare clock gate keeps its test enable tied low, so a flip-flop
+       behind it would not shift.
+     - minor
+     - The text says that a used spare gate takes the chain's scan enable;
+       release 1.3.1 uses none.
+     - ``make spare-check SPARE_PATCH=...``: no slgcp_1 used.
+   * - DR-52
+     - "A net of the reset of its domain" also allowed the raw reset pins,
+       and the resets of ``layer_mode_3`` and the received bits were not
+       stated.
+     - minor
+     - The text names the synchronized reset net of each group, and the
+       resets of every new bit; the holding register keeps none.
+     - Bench ``+test=reset_core +cases=tests/mode_cases
+       +case=reset_mode_first +second_case=reset_mode_second`` (a mode
+       written during a core reset), the four-state check, and the
+       equivalence check (each register's reset).
+   * - DR-53
+     - Constraints and checks that find registers by name would miss the
+       new crossing bits, which are spare instances in the ECO.
+     - minor
+     - The crossing constraints are by clock, not by register; the
+       sign-off configuration of 1.3.1 lists the two spare holding bits
+       under the copy's qualified crossing; the equivalence check matches
+       registers, renamed ones included.
+     - The sign-off's crossings, constrained and equiv checks on the ECO.
+   * - DR-54
+     - "A register written in mid-strip affects the next strip only" is
+       wrong at the east port: a write during the last block row of strip k
+       can reach strip k + 2, and software cannot see when a copy is taken.
+     - question
+     - The text of section Registers and of the interface says which strip
+       a write reaches and when software must write.
+     - Bench ``+test=strip_registers`` and ``+test=regport`` (decoy writes
+       in mid-strip, which the release 1.3.1 bench also makes on the mode
+       bits); the copy window itself is not made by any run.
+   * - DR-55
+     - Two rules for freeing a strip entry (last record emitted, last record
+       transferred).
+     - minor
+     - One rule: after the last record is transferred at the east port, or
+       for a strip without records after its last block row.
+     - Text only; the existing runs ``+test=sparse_edge`` and
+       ``+test=short_strips`` have strips without records.
+   * - DR-56
+     - The port table still gave "vector of the chosen layer".
+     - minor
+     - "Vector of the layer in ``out_layer``", the layer that the mode
+       selects.
+     - Text only.
+   * - DR-57
+     - Software of release 1.3 that wrote ones into bits 15:12 gets mode 3.
+     - minor
+     - The interface, section Registers and the integration notes say that
+       bits 13:12 must be written as zero by such software.
+     - Bench ``+test=regport`` (0xFFFF reads back 0x3FFF).
 
 Limits of these runs: the sign-off bench reads unwritten SRAM contents as 0,
 which is the default state, so only the four-state check can show a read of

@@ -29,9 +29,10 @@ port                dir   width clock     meaning
 ``ref_next_data``   in    32    clk       four next-frame pixels, lowest column in bits 7:0
 ``out_valid``       out   1     clk       an assigned record is offered
 ``out_ready``       in    1     clk       the interpolator takes it
-``out_mvx``         out   8     clk       vector of the chosen layer
-``out_mvy``         out   5     clk       vector of the chosen layer
-``out_layer``       out   1     clk       0 foreground, 1 background
+``out_mvx``         out   8     clk       vector of the layer in ``out_layer``
+``out_mvy``         out   5     clk       vector of the layer in ``out_layer``
+``out_layer``       out   1     clk       0 foreground, 1 background: the layer
+                                          that ``LAYER_MODE`` selects
 ``out_x``           out   11    clk       frame column of the pixel
 ``out_y``           out   11    clk       frame line of the pixel
 ``cfg_req``         in    1     cfg_clk   an access is requested
@@ -121,9 +122,13 @@ records are those of mode 0, so a strip in mode 0 gives the records of
 release 1.3 whatever modes came before it. The mode is taken with the
 strip's register copy, like ``HYSTERESIS`` itself, and holds for the whole
 strip. Software that writes ``HYSTERESIS`` as in release 1.3, with bits
-13:12 zero, keeps release 1.3's output; to show one layer or the occlusion
-order for a strip, it writes the mode with the hysteresis before the strip's
-copy is taken (section Where requests meet). Addresses 0x6 to 0xF
+13:12 zero, keeps release 1.3's output. Release 1.3 ignored bits 15:12, so
+software that wrote ones there, such as 0xFFFF for the largest hysteresis,
+now gets mode 3 and must write bits 13:12 as zero. To show one layer or the
+occlusion order for a strip, software writes the mode with the hysteresis
+after the copy of the strip before it and before the strip's first input
+transfer (section Where requests meet); ``STATUS`` does not show when a
+copy is taken. Addresses 0x6 to 0xF
 read as 0, and writes to them or to ``ID`` and ``STATUS`` are acknowledged and
 ignored.
 

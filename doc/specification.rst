@@ -223,35 +223,60 @@ logic that it joins:
 
 * Register file: two register bits ``layer_mode`` beside ``hysteresis``,
   written with it at address 0x1 from ``cfg_wdata[13:12]`` behind the same
-  write gate, reset to 0 by the configuration reset, and read back in bits
-  13:12 of ``HYSTERESIS``.
+  write gate (``u_file_gate``, opened by ``write_enable``) and the same
+  address select, reset to 0 by the configuration reset, and read back in
+  bits 13:12 of ``HYSTERESIS``. The read data register's bits 13:12
+  (``cfg_rdata``, behind the read gate opened by ``access_start``) exist in
+  release 1.3 with their input tied low, since no register drove them; the
+  change gives them ``(cfg_addr == 0x1) & layer_mode``. ``cfg_wdata[13:12]``
+  have no load and no input buffer in release 1.3, so the change buffers
+  them.
 * Copy: the register copy grows from 43 to 45 bits, ``layer_mode`` in bits
-  44:43 of the holding register (``u_copy_sender.held_data``) and of the
-  received register (``u_copy_receiver.data_out``), each behind the gate of
-  its register. The holding register keeps no reset, as before.
+  44:43 of the holding register (``u_copy_sender.held_data``, behind its
+  gate ``u_hold_gate``) and of the received register
+  (``u_copy_receiver.data_out``, behind ``u_data_gate``, opened by
+  ``capture``). The holding register keeps no reset, as before; the received
+  bits are cleared by the core reset.
 * Strip queue: each of the two entries holds the copy's two mode bits beside
-  ``hysteresis``, behind the entry's gate, reset to 0 by the core reset.
+  ``hysteresis``, behind the entry's gate (``u_entry_gate``), cleared by the
+  core reset.
 * Assigner: a two-bit register ``layer_mode_3`` loads with ``y_3`` (stage 3,
-  a pixel in column 0) from the strip entry that the block of the pair being
-  taken names (``address_strip``), and a selection after the loop picks
-  ``E`` from the loop's result: ``E = LAYER_MODE[1] ? LAYER_MODE[0] :
-  (LAYER_MODE[0] ? F' : L')``. ``E`` selects the record's vector and is the
-  record's layer bit.
+  a pixel in column 0, behind ``u_line_3_gate``) from the strip entry that
+  ``address_strip`` names, and is cleared by the core reset. A selection
+  after the loop picks ``E`` from the loop's result: ``E = LAYER_MODE[1] ?
+  LAYER_MODE[0] : (LAYER_MODE[0] ? F' : L')``. ``E`` selects the record's
+  vector and is the record's layer bit.
+
+Every new register bit takes the synchronized reset of its domain on the
+reset net that the registers of its group use, after the ``test_mode``
+bypass. ``address_strip`` is in every cycle the strip entry of the block at
+``take_entry``, the block of the next pair to be taken, whether or not a
+pair is taken in that cycle.
 
 ``layer_mode_3`` holds the mode of the block whose pixel stage 3 holds. A
-pixel in column 0 of block B enters stage 3 at the earliest two edges after
-B's first pair was taken, and at the latest with the pair of pixel 58 of B,
-so at each such edge the pairs being taken belong to B, ``address_strip``
-names B's strip entry, and that entry cannot change while a pixel of the
-strip is in the assigner (section Clock gating in the assigner, the
-occlusion unit and the register port). Pixels 1 to 7 of a row keep the mode
-of their row's pixel 0, as they keep its ``y_3``.
+pixel in column 0 of block B enters stage 3 from stage 2 at an edge after
+B's first pair was taken, so ``take_entry`` no longer names an earlier
+block. Stage 1 holds at most the next pixel of B, so the next pair to be
+taken is at most pixel 58 of B, and B's pair 63, after which ``take_entry``
+moves on, has not been taken. At each such edge ``take_entry`` therefore
+names B, ``address_strip`` names B's strip entry, also across gaps of the
+pairs and stalls, and that entry cannot change while a pixel of the strip
+is in the assigner (section Clock gating in the assigner, the occlusion unit
+and the register port). An assertion in the assigner checks at each load of
+``layer_mode_3`` that the block of the pixel in stage 2 (``entry_2``) is the
+block at ``take_entry``. Pixels 1 to 7 of a row keep the mode of their row's
+pixel 0, as they keep its ``y_3``.
 
-The selection reads ``L'`` and ``F'`` where the occlusion unit and the east
-queue already read them, after the selection by ``loop_register``. No logic
-is added between the output of ``loop_register`` and its input, so the
-depth-order loop keeps one cycle, needs no timing exception, and is the loop
-of release 1.3.
+The selection reads ``L'`` and ``F'`` from the loop's result
+(``loop_result``), after the selection by ``loop_register`` and after the
+selection of ``column0_3`` in pixel column 0, from the nets that drive
+``loop_register``'s input, where the occlusion unit and the east queue
+already read them. No logic is added between the output of
+``loop_register`` and its input, so the depth-order loop keeps one cycle and
+needs no timing exception. ``L'`` and ``F'`` each gain one load, beside the
+nets that drive ``loop_register``, and the east record's loads of ``L'``
+move onto ``E``. The release record gives the loop's slack and that of the
+new paths.
 
 Registers
 ---------
@@ -261,14 +286,21 @@ The register file lives on ``cfg_clk``. The map and the port protocol are in
 
 ``HYSTERESIS`` carries the strip's layer mode in bits 13:12
 (``LAYER_MODE``, section Assigner and the depth-order loop), which is copied
-and held like the other fields.
+and held like the other fields. Release 1.3 ignored bits 15:12, so software
+of release 1.3 that wrote ones there now selects another mode, and must
+write bits 13:12 as zero.
 
 A strip uses one copy of the registers for its whole length. The copy is taken
 when the strip enters the line-buffer controller, that is ahead of its first
 input transfer on any stream, and it travels with the strip through a
 two-entry queue, so each unit switches to the new values when the strip
-reaches it. A register written in mid-strip therefore affects the next strip
-only.
+reaches it. A register written after a strip's copy was taken therefore
+affects only strips whose copy is taken later, which at the east port need
+not be the next strip: a strip's copy is taken ahead of its first input
+transfer, while records of the strip before may still be leaving. A write
+reaches a chosen strip when it is acknowledged before that strip's first
+input transfer on any stream and after the copy of the strip before it
+(interface, section Where requests meet).
 
 Resets
 ------
@@ -2020,7 +2052,11 @@ its clock domain by metal: ``SCD`` takes the output of a chain flip-flop
 near it, the scan input of that flip-flop's successor moves onto the new
 flip-flop's ``Q``, and ``SCE`` joins that chain's scan enable net. The chain
 grows by one and keeps its order otherwise, and the scan check and the scan
-shift simulation then hold the chain to its new length. A new flip-flop
+shift simulation then hold the chain to its new length, which grows by one
+for each new flip-flop in it. A change that clocks a new flip-flop from a
+spare clock gate moves the gate's ``SCE`` from its tie onto the scan enable
+net of the chain, as every other gate has it, so that the flip-flop shifts;
+release 1.3.1 uses no spare clock gate. A new flip-flop
 that cannot be stitched so is listed with the scan coverage that it loses:
 the scan test can neither load nor observe it, and the faults of the
 register, of the logic that feeds only it and of the logic that only it
@@ -2087,5 +2123,6 @@ pipeline, and a pair is taken in a cycle in which both its valid and
 The line-buffer controller asks for a register copy when it starts a strip.
 The copy enters the two-entry strip queue, from which the line buffer, the
 clusterer and the assigner each take the strip's values when the strip
-reaches them. An entry is freed when the assigner has emitted the strip's
-last record.
+reaches them. An entry is freed once the strip's last record has been
+transferred at the east port, or, for a strip without records, once its
+last block row has passed the assigner.
