@@ -32,6 +32,7 @@ module assigner #(
   input  logic [1:0][10:0]      entry_strip_x,
   input  logic [1:0][11:0]      entry_hysteresis,
   input  logic [1:0][11:0]      entry_penalty,
+  input  logic [1:0][1:0]       entry_layer_mode,
 
   input  logic                  desc_valid,
   input  logic                  desc_ready,
@@ -236,6 +237,7 @@ module assigner #(
   logic       first_column_3;
   logic [10:0] x_3;
   logic [10:0] y_3;
+  logic [1:0] layer_mode_3;
   logic [1:0] entry_3;
   logic [5:0] pixel_3;
   logic [3:0][1:0] next_2;
@@ -301,11 +303,23 @@ module assigner #(
     end
   end
 
+  // The layer mode of the pixel's strip loads with its line: at each load the
+  // block at take_entry is the pixel's own, so the looked-up strip entry is
+  // the pixel's strip.
+  always_ff @(posedge clk) begin
+    if (advance && valid_2 && first_column_2) begin
+      assert (entry_2 == take_entry)
+        else $error("layer mode of a line looked up for another block than its pixel's");
+    end
+  end
+
   always_ff @(posedge line_3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      y_3 <= 11'd0;
+      y_3          <= 11'd0;
+      layer_mode_3 <= 2'd0;
     end else begin
-      y_3 <= y_2;
+      y_3          <= y_2;
+      layer_mode_3 <= entry_layer_mode[address_strip];
     end
   end
 
@@ -335,13 +349,17 @@ module assigner #(
 
   // east queue
   logic [12:0] record_vector;
+  logic        record_layer;
   logic [2:0]  queue_count;
   logic        queue_pop;
   logic        room;
   logic        take_waiting;
 
+  // The layer mode picks the record's layer after the loop's selection, and
+  // touches neither the loop nor the state.
   assign record_index  = entry_3;
-  assign record_vector = loop_result[1] ? record_background : record_foreground;
+  assign record_layer  = layer_mode_3[1] ? layer_mode_3[0] : (layer_mode_3[0] ? loop_result[0] : loop_result[1]);
+  assign record_vector = record_layer ? record_background : record_foreground;
 
   east_queue #(
     .WIDTH (36)
@@ -350,7 +368,7 @@ module assigner #(
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (loop_valid),
-    .push_data ({record_vector, loop_result[1], x_3, y_3}),
+    .push_data ({record_vector, record_layer, x_3, y_3}),
     .out_valid (out_valid),
     .out_ready (out_ready),
     .out_data  ({out_mvy, out_mvx, out_layer, out_x, out_y}),

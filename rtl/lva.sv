@@ -67,6 +67,7 @@ module lva #(
   logic             copy_request;
   logic             copy_valid;
   logic [11:0]      copy_hysteresis;
+  logic [1:0]       copy_layer_mode;
   logic [11:0]      copy_penalty;
   logic [10:0]      copy_strip_x;
   logic [7:0]       copy_block_rows;
@@ -81,6 +82,7 @@ module lva #(
   logic [1:0][7:0]  entry_block_rows;
   logic [1:0][10:0] entry_strip_x;
   logic [1:0][11:0] entry_hysteresis;
+  logic [1:0][1:0]  entry_layer_mode;
   logic [1:0][11:0] entry_penalty;
   logic             strip_done;
 
@@ -99,6 +101,7 @@ module lva #(
     .copy_request     (copy_request),
     .copy_valid       (copy_valid),
     .copy_hysteresis  (copy_hysteresis),
+    .copy_layer_mode  (copy_layer_mode),
     .copy_penalty     (copy_penalty),
     .copy_strip_x     (copy_strip_x),
     .copy_block_rows  (copy_block_rows),
@@ -116,6 +119,7 @@ module lva #(
     .copy_request        (copy_request),
     .copy_valid          (copy_valid),
     .copy_hysteresis     (copy_hysteresis),
+    .copy_layer_mode     (copy_layer_mode),
     .copy_penalty        (copy_penalty),
     .copy_strip_x        (copy_strip_x),
     .copy_block_rows     (copy_block_rows),
@@ -125,6 +129,7 @@ module lva #(
     .entry_block_rows    (entry_block_rows),
     .entry_strip_x       (entry_strip_x),
     .entry_hysteresis    (entry_hysteresis),
+    .entry_layer_mode    (entry_layer_mode),
     .entry_penalty       (entry_penalty),
     .strip_done          (strip_done),
     .strips_completed    (strips_completed)
@@ -361,6 +366,7 @@ module lva #(
     .loop_state        (loop_state),
     .entry_strip_x     (entry_strip_x),
     .entry_hysteresis  (entry_hysteresis),
+    .entry_layer_mode  (entry_layer_mode),
     .entry_penalty     (entry_penalty),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),

@@ -15,6 +15,7 @@ module register_port (
   input  logic        copy_request,
   output logic        copy_valid,
   output logic [11:0] copy_hysteresis,
+  output logic [1:0]  copy_layer_mode,
   output logic [11:0] copy_penalty,
   output logic [10:0] copy_strip_x,
   output logic [7:0]  copy_block_rows,
@@ -31,9 +32,10 @@ module register_port (
   localparam logic [3:0] AddrBlockRows  = 4'h4;
   localparam logic [3:0] AddrStatus     = 4'h5;
 
-  localparam int CopyWidth = 43;
+  localparam int CopyWidth = 45;
 
   logic [11:0] hysteresis;
+  logic [1:0]  layer_mode;
   logic [11:0] penalty;
   logic [10:0] strip_x;
   logic [7:0]  block_rows;
@@ -61,7 +63,7 @@ module register_port (
   always_comb begin
     case (cfg_addr)
       AddrId:         read_value = IdValue;
-      AddrHysteresis: read_value = {4'd0, hysteresis};
+      AddrHysteresis: read_value = {2'd0, layer_mode, hysteresis};
       AddrPenalty:    read_value = {4'd0, penalty};
       AddrStripX:     read_value = {5'd0, strip_x};
       AddrBlockRows:  read_value = {8'd0, block_rows};
@@ -108,12 +110,14 @@ module register_port (
   always_ff @(posedge file_clk or negedge cfg_reset_n) begin
     if (!cfg_reset_n) begin
       hysteresis <= 12'h010;
+      layer_mode <= 2'd0;
       penalty    <= 12'h040;
       strip_x    <= 11'h000;
       block_rows <= 8'h87;
     end else begin
       if (cfg_addr == AddrHysteresis) begin
         hysteresis <= cfg_wdata[11:0];
+        layer_mode <= cfg_wdata[13:12];
       end
       if (cfg_addr == AddrPenalty) begin
         penalty <= cfg_wdata[11:0];
@@ -141,7 +145,7 @@ module register_port (
     .request     (copy_request_line),
     .enable      (1'b1),
     .changed     (write_enable),
-    .data_in     ({hysteresis, penalty, strip_x, block_rows}),
+    .data_in     ({layer_mode, hysteresis, penalty, strip_x, block_rows}),
     .acknowledge (copy_acknowledge),
     .held_data   (copy_held)
   );
@@ -160,6 +164,7 @@ module register_port (
     .data_out    (copy_data)
   );
 
+  assign copy_layer_mode = copy_data[44:43];
   assign copy_hysteresis = copy_data[42:31];
   assign copy_penalty    = copy_data[30:19];
   assign copy_strip_x    = copy_data[18:8];

@@ -11,6 +11,7 @@ module strip_queue (
   output logic             copy_request,
   input  logic             copy_valid,
   input  logic [11:0]      copy_hysteresis,
+  input  logic [1:0]       copy_layer_mode,
   input  logic [11:0]      copy_penalty,
   input  logic [10:0]      copy_strip_x,
   input  logic [7:0]       copy_block_rows,
@@ -22,6 +23,7 @@ module strip_queue (
   output logic [1:0][7:0]  entry_block_rows,
   output logic [1:0][10:0] entry_strip_x,
   output logic [1:0][11:0] entry_hysteresis,
+  output logic [1:0][1:0]  entry_layer_mode,
   output logic [1:0][11:0] entry_penalty,
 
   input  logic             strip_done,
@@ -66,6 +68,7 @@ module strip_queue (
     logic [7:0]  block_rows;
     logic [10:0] strip_x;
     logic [11:0] hysteresis;
+    logic [1:0]  layer_mode;
     logic [11:0] penalty;
 
     always_ff @(posedge entry_clk[entry] or negedge rst_n) begin
@@ -73,11 +76,13 @@ module strip_queue (
         block_rows <= 8'd0;
         strip_x    <= 11'd0;
         hysteresis <= 12'd0;
+        layer_mode <= 2'd0;
         penalty    <= 12'd0;
       end else begin
         block_rows <= rows_limited;
         strip_x    <= copy_strip_x;
         hysteresis <= copy_hysteresis;
+        layer_mode <= copy_layer_mode;
         penalty    <= copy_penalty;
       end
     end
@@ -85,6 +90,7 @@ module strip_queue (
     assign entry_block_rows[entry] = block_rows;
     assign entry_strip_x[entry]    = strip_x;
     assign entry_hysteresis[entry] = hysteresis;
+    assign entry_layer_mode[entry] = layer_mode;
     assign entry_penalty[entry]    = penalty;
   end
 
