@@ -60,7 +60,9 @@ foreach {number words} $lines {
     if {$iterm eq "NULL"} { error "metal_eco.tcl: $where: $instance_name has no pin $pin_name" }
     set net [$block findNet $net_name]
     if {$net eq "NULL"} { error "metal_eco.tcl: $where: no net $net_name" }
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL}} { error "metal_eco.tcl: $where: $net_name is not a signal net" }
+    # a clock pin may join a leaf net of the clock tree; every other pin a signal net
+    set kinds [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? {SIGNAL CLOCK} : {SIGNAL}}]
+    if {[$net isSpecial] || [$net getSigType] ni $kinds} { error "metal_eco.tcl: $where: $net_name is not a [join $kinds { or }] net" }
     set old [$iterm getNet]
     if {$old ne "NULL" && [$old getId] == [$net getId]} { error "metal_eco.tcl: $where: $instance_name/$pin_name is on $net_name already" }
 
@@ -100,9 +102,13 @@ dict for {name entry} $touched {
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
     }
-    if {$drivers != 1 || $loads == 0} {
+    # A spare cluster's tie net may lose all its loads when the patch takes
+    # every spare pin off it; the tie cell then stays in place, unloaded.
+    set tie_only [expr {$drivers == 1 && $loads == 0 && [string match spare_*_tie $name]}]
+    if {($drivers != 1 || $loads == 0) && !$tie_only} {
         error "metal_eco.tcl: after the patch $name has $drivers drivers and $loads loads"
     }
+    if {$tie_only} { puts $report "tie net $name left without loads" }
     if {$held} { $net setDoNotTouch 1 }
 }
 dict for {name net} $created {
