@@ -43,7 +43,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds final-reports base base-check metal-eco metal-eco-steps eco-extent loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
+.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds final-reports base base-check eco-patch eco-patch-check metal-eco metal-eco-steps eco-extent loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -241,6 +241,22 @@ metal-eco-steps:
 		--stage $(FLOW_DIR)/eco_stage.rpt --times $(FLOW_DIR)/eco_times.txt | tee $(FLOW_DIR)/eco_summary.txt
 	python3 scripts/eco_extent.py --base-def $(BASE_DIR)/final/$(DESIGN_TOP).def --eco-def $(FINAL)/$(DESIGN_TOP).def \
 		--patch $(ECO_PATCH) --tech-lef $(TECH_LEF) | tee $(FLOW_DIR)/eco_extent.txt
+
+# The layer mode patch of release 1.3.1, written by its script from the
+# rebuilt base; eco-patch-check holds the committed patch to what the script
+# writes.
+LAYER_MODE_PATCH := flow/eco/layer_mode.eco
+ECO_PATCH_DIR := build/eco-patch
+
+eco-patch:
+	python3 scripts/eco_layer_mode.py --netlist $(BASE_FINAL)/$(DESIGN_TOP).v --def $(BASE_FINAL)/$(DESIGN_TOP).def \
+		-o $(LAYER_MODE_PATCH)
+
+eco-patch-check:
+	mkdir -p $(ECO_PATCH_DIR)
+	python3 scripts/eco_layer_mode.py --netlist $(BASE_FINAL)/$(DESIGN_TOP).v --def $(BASE_FINAL)/$(DESIGN_TOP).def \
+		-o $(ECO_PATCH_DIR)/layer_mode.eco
+	diff $(LAYER_MODE_PATCH) $(ECO_PATCH_DIR)/layer_mode.eco && echo "eco-patch-check: $(LAYER_MODE_PATCH) is what the script writes from the base"
 
 # extent of a metal-only ECO against its base and patch
 EXTENT_BASE_DEF ?= $(BASE_FINAL)/$(DESIGN_TOP).def
