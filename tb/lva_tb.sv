@@ -670,7 +670,7 @@ module lva_tb;
     rows = clamp_rows(strip_value(strip, FieldBlockRows)) == 1 ? 16'd2 : 16'd1;
     cfg_write_register(AddrStripX, strip_value(strip, FieldStripX) ^ 16'h0400);
     cfg_write_register(AddrBlockRows, rows);
-    cfg_write_register(AddrHysteresis, ~strip_value(strip, FieldHysteresis) & 16'h0FFF);
+    cfg_write_register(AddrHysteresis, ~strip_value(strip, FieldHysteresis) & 16'h3FFF);
     cfg_write_register(AddrPenalty, ~strip_value(strip, FieldPenalty) & 16'h0FFF);
   endtask
 
@@ -782,20 +782,21 @@ module lva_tb;
     throughput = 1'b0;
     full_rate = 1'b1;
     case (test)
-      "workload":
+      "workload", "workload_mode1", "workload_mode2", "workload_mode3":
         throughput = 1'b1;
-      "random": begin
+      "random", "random_mode1", "random_mode2", "random_mode3": begin
         vectors_gaps = GapRandom;
         luma_gaps = GapRandom;
         sink = SinkRandom;
         full_rate = 1'b0;
       end
-      "extremes", "seam", "short_strips", "strip_registers", "seam_restart": ;
-      "diagonal", "depth_map": begin
+      "extremes", "seam", "short_strips", "strip_registers", "seam_restart",
+      "mode_switch", "mode_switch_back", "reset_mode_first", "reset_mode_second": ;
+      "diagonal", "depth_map", "depth_map_mode1", "depth_map_mode2", "depth_map_mode3": begin
         sink = SinkRandom;
         full_rate = 1'b0;
       end
-      "row_transition": begin
+      "row_transition", "row_transition_mode1", "row_transition_mode2", "row_transition_mode3": begin
         luma_gaps = GapTwoOfThree;
         throughput = 1'b1;
         full_rate = 1'b0;
@@ -849,7 +850,7 @@ module lva_tb;
     join_none
     wait_case_done();
     expect_strips_completed(strip_count);
-    if (figures)
+    if (figures || throughput)
       print_figures(throughput);
     else
       $display("case %s: %0d records in %0d cycles after the core reset", name, records_seen,
@@ -900,14 +901,26 @@ module lva_tb;
   // With reset_strip the reset falls in the middle block row of that strip, once
   // the rows above have written their seam entries, and the registers are given
   // that strip's values again.
-  task automatic run_reset_core(input string first_case, input string second_case, input int reset_strip);
+  task automatic run_reset_core(input string first_case, input string second_case, input int reset_strip,
+                                input bit from_power_up = 1'b1);
     int next_strip_values;
     int prefix;
     int target;
     logic [15:0] written [0:3];
 
-    start_case(first_case, GapNone, GapNone, SinkAlways);
-    power_up();
+    if (from_power_up) begin
+      start_case(first_case, GapNone, GapNone, SinkAlways);
+      power_up();
+    end else begin
+      @(posedge clk);
+      assert_core_reset();
+      start_case(first_case, GapNone, GapNone, SinkAlways);
+      write_strip_registers(0);
+      repeat (4) @(posedge clk);
+      flush_sources = 1'b0;
+      release_core_reset();
+      streams_on = 1'b1;
+    end
     if (reset_strip > 0) begin
       target = reset_strip < strip_count ? middle_row_record(reset_strip) : -1;
       if (target < 0) begin
@@ -946,7 +959,7 @@ module lva_tb;
     cfg_write_register(AddrPenalty, written[FieldPenalty]);
     cfg_expect(AddrStripX, written[FieldStripX] & 16'h07FF, "STRIP_X during the core reset");
     cfg_expect(AddrBlockRows, written[FieldBlockRows] & 16'h00FF, "BLOCK_ROWS during the core reset");
-    cfg_expect(AddrHysteresis, written[FieldHysteresis] & 16'h0FFF, "HYSTERESIS during the core reset");
+    cfg_expect(AddrHysteresis, written[FieldHysteresis] & 16'h3FFF, "HYSTERESIS during the core reset");
     cfg_expect(AddrPenalty, written[FieldPenalty] & 16'h0FFF, "PENALTY during the core reset");
 
     // the second case starts on the values written during the reset
@@ -980,7 +993,7 @@ module lva_tb;
     wait (strips_started >= 1);
     cfg_edges(1);
 
-    cfg_write_register(AddrHysteresis, ~strip_value(1, FieldHysteresis) & 16'h0FFF);
+    cfg_write_register(AddrHysteresis, ~strip_value(1, FieldHysteresis) & 16'h3FFF);
     cfg_write_register(AddrPenalty, ~strip_value(1, FieldPenalty) & 16'h0FFF);
     cfg_write_register(AddrStripX, strip_value(1, FieldStripX) ^ 16'h0200);
     cfg_write_register(AddrBlockRows, clamp_rows(strip_value(1, FieldBlockRows)) == 3 ? 16'd4 : 16'd3);
@@ -1031,7 +1044,7 @@ module lva_tb;
 
     // read after write, unused bits
     cfg_write_register(AddrHysteresis, 16'hFFFF);
-    cfg_expect(AddrHysteresis, 16'h0FFF, "HYSTERESIS unused bits");
+    cfg_expect(AddrHysteresis, 16'h3FFF, "HYSTERESIS unused bits");
     cfg_write_register(AddrPenalty, 16'hF5A5);
     cfg_expect(AddrPenalty, 16'h05A5, "PENALTY unused bits");
     cfg_write_register(AddrStripX, 16'hFFFF);
@@ -1083,8 +1096,8 @@ module lva_tb;
     $display("STATUS %h before the core reset, %h during it", previous_status, status);
     if (status[7:0] !== previous_status[7:0])
       fail($sformatf("STATUS strip count changed during the core reset from %h to %h", previous_status, status));
-    cfg_write_register(AddrHysteresis, 16'h0321);
-    cfg_expect(AddrHysteresis, 16'h0321, "HYSTERESIS written during the core reset");
+    cfg_write_register(AddrHysteresis, 16'h3321);
+    cfg_expect(AddrHysteresis, 16'h3321, "HYSTERESIS written during the core reset");
     cfg_edges(2);
     read_status(status);
     if (status[7:0] !== previous_status[7:0])
@@ -1094,7 +1107,7 @@ module lva_tb;
     @(posedge cfg_clk);
     #5;
     rst_n = 1'b1;
-    cfg_expect(AddrHysteresis, 16'h0321, "first cycle after the core reset");
+    cfg_expect(AddrHysteresis, 16'h3321, "first cycle after the core reset");
     cfg_idle(20);
     read_status(status);
     if (status[7:0] !== 8'h00)
@@ -1148,6 +1161,7 @@ module lva_tb;
         run_case(name, vectors_gaps, luma_gaps, sink, throughput, full_rate);
 
         // further cases in the same run, each after a core reset
+        void'($value$plusargs("then_cases=%s", case_root));
         if ($value$plusargs("then=%s", chain)) begin
           name = "";
           for (int position = 0; position <= chain.len(); position++) begin
@@ -1158,6 +1172,20 @@ module lva_tb;
               name = {name, chain[position]};
             end
           end
+        end
+
+        // then a core reset in mid-case between two further cases
+        if ($value$plusargs("then_reset_core=%s", chain)) begin
+          name = "";
+          for (int position = 0; position < chain.len(); position++)
+            if (chain[position] == ",")
+              name = chain.substr(0, position - 1);
+          second = chain.substr(name.len() + 1, chain.len() - 1);
+          if (name == "" || second == "") begin
+            fail($sformatf("then_reset_core=%s names no two cases", chain));
+            finish_run();
+          end
+          run_reset_core(name, second, 0, 1'b0);
         end
       end
     endcase
