@@ -11,9 +11,9 @@ module handshake_tb;
   localparam int WatchdogCycles = 200;
   localparam int StatusWatchdogCycles = 40;
 
-  localparam logic [42:0] ResetSet = {12'h010, 12'h040, 11'h000, 8'h87};
-  localparam logic [42:0] FirstSet = {12'h6C9, 12'h93A, 11'h4B5, 8'h5C};
-  localparam logic [42:0] SecondSet = ~FirstSet;
+  localparam logic [44:0] ResetSet = {2'd0, 12'h010, 12'h040, 11'h000, 8'h87};
+  localparam logic [44:0] FirstSet = {2'd2, 12'h6C9, 12'h93A, 11'h4B5, 8'h5C};
+  localparam logic [44:0] SecondSet = ~FirstSet;
 
   // checks
   typedef enum int {
@@ -164,7 +164,7 @@ module handshake_tb;
   end
 
   // configuration writes, driven 1 ns after the edge
-  logic [42:0] written_set = ResetSet;
+  logic [44:0] written_set = ResetSet;
   int          resets_at_write = 0;
   int          cfg_resets = 0;
   int          copy_resets = 0;
@@ -182,8 +182,8 @@ module handshake_tb;
     cfg_req = 1'b0;
   endtask
 
-  task automatic write_set(input logic [42:0] set);
-    cfg_write_register(4'h1, 16'(set[42:31]));
+  task automatic write_set(input logic [44:0] set);
+    cfg_write_register(4'h1, 16'(set[44:31]));
     cfg_write_register(4'h2, 16'(set[30:19]));
     cfg_write_register(4'h3, 16'(set[18:8]));
     cfg_write_register(4'h4, 16'(set[7:0]));
@@ -259,8 +259,8 @@ module handshake_tb;
   end
 
   always @(posedge clk) begin
-    logic [42:0] value;
-    value = {copy_hysteresis, copy_penalty, copy_strip_x, copy_block_rows};
+    logic [44:0] value;
+    value = {dut.u_copy_receiver.data_out[44:43], copy_hysteresis, copy_penalty, copy_strip_x, copy_block_rows};
     if (copy_valid === 1'b1) begin
       copies_taken++;
       last_copy_time = $realtime;
