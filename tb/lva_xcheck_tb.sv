@@ -109,6 +109,11 @@ module lva_xcheck_tb;
   localparam int StripCount = 3;
   int strip_rows [0:StripCount - 1] = '{2, 1, 3};
   logic [15:0] strip_x [0:StripCount - 1] = '{16'd1472, 16'd1664, 16'd1856};
+
+  // Strip 2 runs in layer mode 1, so that its records carry the front itself
+  // and a front taken from an unwritten map entry shows on out_layer.
+  logic [15:0] strip_hysteresis [0:StripCount - 1] = '{16'h0010, 16'h0010, 16'h1010};
+
   int vector_total = 0;
   int word_total = 0;
   int vec_index = 0;
@@ -226,7 +231,7 @@ module lva_xcheck_tb;
   task automatic write_strip(input int strip);
     cfg_write_register(4'h3, strip_x[strip]);
     cfg_write_register(4'h4, 16'(strip_rows[strip]));
-    cfg_write_register(4'h1, 16'h0010);
+    cfg_write_register(4'h1, strip_hysteresis[strip]);
     cfg_write_register(4'h2, 16'h0040);
     regs_written = strip + 1;
   endtask
