@@ -58,19 +58,20 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/mode_cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +then_cases=tests/mode_cases +then=random_mode1,random_mode2,random_mode3",
       "+test=extremes +then=short_strips,strip_registers,diagonal",
-      "+test=seam",
-      "+test=row_transition",
+      "+test=seam +then_cases=tests/mode_cases +then=mode_switch,mode_switch_back +then_reset_core=reset_mode_first,reset_mode_second",
+      "+test=row_transition +then_cases=tests/mode_cases +then=row_transition_mode1,row_transition_mode2,row_transition_mode3,workload_mode1,workload_mode2,workload_mode3",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=regport",
-      "+test=depth_map",
+      "+test=depth_map +then_cases=tests/mode_cases +then=depth_map_mode1,depth_map_mode2,depth_map_mode3",
       "+test=sparse_edge",
       "+test=seam_restart",
       "+test=reset_core +case=seam +reset_strip=3 +second_case=seam_restart"
