@@ -89,6 +89,7 @@ module handshake_tb;
   logic        copy_request;
   wire         copy_valid;
   wire  [11:0] copy_hysteresis;
+  wire  [1:0]  copy_layer_mode;
   wire  [11:0] copy_penalty;
   wire  [10:0] copy_strip_x;
   wire  [7:0]  copy_block_rows;
@@ -123,6 +124,7 @@ module handshake_tb;
     .copy_request     (copy_request),
     .copy_valid       (copy_valid),
     .copy_hysteresis  (copy_hysteresis),
+    .copy_layer_mode  (copy_layer_mode),
     .copy_penalty     (copy_penalty),
     .copy_strip_x     (copy_strip_x),
     .copy_block_rows  (copy_block_rows),
@@ -260,7 +262,7 @@ module handshake_tb;
 
   always @(posedge clk) begin
     logic [44:0] value;
-    value = {dut.u_copy_receiver.data_out[44:43], copy_hysteresis, copy_penalty, copy_strip_x, copy_block_rows};
+    value = {copy_layer_mode, copy_hysteresis, copy_penalty, copy_strip_x, copy_block_rows};
     if (copy_valid === 1'b1) begin
       copies_taken++;
       last_copy_time = $realtime;
