@@ -349,18 +349,28 @@ power-report:
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
+#
+# Release 1.3.1 is the layer mode patch in metal on the base of release 1.3:
+# the 1.3.1 RTL is synthesised as the reference of the equivalence check, the
+# base is rebuilt from release 1.3's commit (or kept where its digest holds),
+# the patch is held to its script and applied, and the checks then judge the
+# ECO's layout in $(ECO_DIR).
+ECO_LAYOUT = FLOW_DIR=$(ECO_DIR) FLOW_VARIANT=eco
+
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) synth place
-	$(MAKE) cts
-	$(MAKE) grt
-	$(MAKE) route
-	$(MAKE) eco
-	$(MAKE) gds
-	$(MAKE) views image
+	rm -rf $(ECO_DIR)
+	$(MAKE) synth
+	$(MAKE) base
+	$(MAKE) eco-patch-check
+	$(MAKE) metal-eco ECO_PATCH=$(LAYER_MODE_PATCH)
+	$(MAKE) $(ECO_LAYOUT) image
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan spare-check equiv-place scan-shift xcheck handshake-check matcher-check survivor-check model-check
-	$(MAKE) loop-report views-check workload density idle-power power-report
+	$(MAKE) spare-check SPARE_DEF=$(ECO_DIR)/final/$(DESIGN_TOP).def SPARE_PATCH=$(LAYER_MODE_PATCH)
+	$(MAKE) equiv-place EQUIV_NETLIST=$(ECO_DIR)/final/$(DESIGN_TOP).v
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/final/$(DESIGN_TOP).v SCAN_PATCH=$(LAYER_MODE_PATCH)
+	$(MAKE) xcheck handshake-check matcher-check survivor-check model-check
+	$(MAKE) $(ECO_LAYOUT) loop-report views-check workload density idle-power power-report
 
 # every landing: the bench, the flow through placement and the early sign-off
 ci: model-check

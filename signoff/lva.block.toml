@@ -1,5 +1,4 @@
-# modes, macros, crossings and listed cases of the block, shared by the
-# sign-off of the block and that of its metal-only changes
+# modes, macros, crossings and listed cases of the block
 
 [[mode]]
 name = "func"
@@ -60,5 +59,5 @@ plusargs = ["+test=last_line", "+test=long_strip", "+test=held_reset"]
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
-reason = "the registers hold at most 12 bits, and write data above bit 11 is ignored as the interface specifies"
+names = ["cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the registers hold at most 14 bits, and write data above bit 13 is ignored as the interface specifies"
