@@ -556,10 +556,11 @@ that covers it; the results are those of the release record of 1.3.1.
      - The text names each gate (``u_file_gate``, ``u_hold_gate``,
        ``u_data_gate``, ``u_entry_gate``, ``u_line_3_gate``). The patch
        puts each new flip-flop on a leaf of its group's gated clock.
-     - Bench ``+test=seam +case=mode_switch`` and ``mode_switch_back``:
-       strips in modes 0, 1, 0, 3 and 3, 0, 2, 0 back to back, each copy
-       taken while the strip before is in the assigner, bit-exact against
-       the model on the RTL and the final netlist.
+     - Bench run ``+test=seam`` with the chained cases ``mode_switch`` and
+       ``mode_switch_back`` of ``tests/mode_cases``: strips in modes 0, 1,
+       0, 3 and 3, 0, 2, 0 back to back, each copy taken while the strip
+       before is in the assigner, bit-exact against the model on the RTL and
+       the final netlist.
    * - DR-45
      - ``address_strip`` was not defined in a cycle without a take, and the
        bound "at the latest with the pair of pixel 58" was not argued across
@@ -578,8 +579,9 @@ that covers it; the results are those of the release record of 1.3.1.
      - minor
      - ``E`` is formed from ``loop_result``, after the column-0 selection,
        from the nets that drive ``loop_register``'s input.
-     - Bench ``+test=seam +case=mode_switch`` and the depth map cases in
-       modes 1 to 3, bit-exact against the model.
+     - Bench runs ``+test=seam`` (chained ``mode_switch`` cases) and
+       ``+test=depth_map`` (chained depth map cases in modes 1 to 3),
+       bit-exact against the model.
    * - DR-47
      - The setup slack of the new paths had no figure, and ``L'`` and
        ``F'`` gain a load inside the loop.
@@ -633,10 +635,10 @@ that covers it; the results are those of the release record of 1.3.1.
      - minor
      - The text names the synchronized reset net of each group, and the
        resets of every new bit; the holding register keeps none.
-     - Bench ``+test=reset_core +cases=tests/mode_cases
-       +case=reset_mode_first +second_case=reset_mode_second`` (a mode
-       written during a core reset), the four-state check, and the
-       equivalence check (each register's reset).
+     - Bench run ``+test=seam`` with the chained core reset
+       (``+then_reset_core=reset_mode_first,reset_mode_second``: a core
+       reset in a mode-1 strip, mode 3 written during the reset), the
+       four-state check, and the equivalence check (each register's reset).
    * - DR-53
      - Constraints and checks that find registers by name would miss the
        new crossing bits, which are spare instances in the ECO.

@@ -24,20 +24,39 @@ line                            effect
 
 An input of a spare cell leaves its tie net, and an output of a spare cell
 starts unconnected. A load pin of the design can also be moved to a new net,
-which is how a spare buffer takes over part of a net. The stage fails when a
-named instance, pin or net is missing, when an output is connected to a net
-that already has a driver, when a touched net ends with other than one driver
-or with no load, and when the change adds, removes or resizes a cell or
-leaves an antenna violation.
+which is how a spare buffer takes over part of a net. A clock pin may join a
+leaf net of the clock tree; every other pin joins a signal net. The stage
+fails when a named instance, pin or net is missing, when an output is
+connected to a net that already has a driver, when a touched net ends with
+other than one driver or with no load, and when the change adds, removes or
+resizes a cell or leaves an antenna violation. The one exception to the load
+rule is a tie net of a spare cluster whose loads the patch all took away:
+its tie cell stays in place, unloaded, and the stage report lists it.
 
-Only the nets whose pins change lose their wires and are routed again. Every
-other wire, cell and fill cell of the base is kept, so the base layers stay
-unchanged. The sign-off configuration ``signoff/lva-eco.toml`` holds the
-result to the base.
+Only the nets whose pins change lose their wires and are routed again. The
+router may still move a wire of another net where the new pins are hard to
+reach; ``make eco-extent`` finds that (below), and the patch then takes
+another spare of the same function. Every other wire, cell and fill cell of
+the base is kept, so the base layers stay unchanged. ``signoff/lva.toml``
+signs the change of release 1.3.1 off against the base.
 
-``rehearsal.eco`` is a function-neutral change that exercises the stage: one
-spare buffer is put into a net of a control unit with several nanoseconds of
-setup slack.
+``layer_mode.eco`` is release 1.3.1's change, ``LAYER_MODE`` (specification,
+section Assigner and the depth-order loop, subsection Layer mode in metal).
+``scripts/eco_layer_mode.py`` writes it from the rebuilt base's final
+netlist and DEF (``make eco-patch``), and ``make eco-patch-check`` holds the
+committed file to what the script writes. The script fixes which spare of
+which cluster takes each part, finds the base's nets from registers of the
+RTL and checks their cell types, and chooses for each new flip-flop the
+nearest leaf of its group's gated clock with room for one more sink, the
+group's reset net, and a scan chain link on that leaf. Where a spare of the
+kind was hard to reach, it takes another cell as an inverter: an a21oi_1
+with A1 and A2 tied low inverts B1, and an o21ai_1 with A1 on the tie high
+inverts B1. Its header lists every spare by role and each new flip-flop's
+clock, reset and chain link.
+
+``rehearsal.eco`` is a function-neutral change that exercised the stage in
+release 1.3: one spare buffer is put into a net of a control unit with
+several nanoseconds of setup slack.
 
 Base rebuild and checks
 -----------------------
