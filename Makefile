@@ -297,6 +297,16 @@ image:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=$(FLOW_DIR) \
 	DEF=$(FINAL)/$(DESIGN_TOP).def openroad -exit -no_splash flow/route_image.tcl > $(FLOW_DIR)/route_image.log 2>&1
 
+# pictures of a metal-only ECO's nets over its base, whole die and zoomed
+.PHONY: eco-image
+ECO_IMAGE_PATCH = $(or $(ECO_PATCH),$(LAYER_MODE_PATCH))
+ECO_IMAGE ?= doc/eco_$(basename $(notdir $(ECO_IMAGE_PATCH))).png
+
+eco-image:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) ECO_PATCH=$(ECO_IMAGE_PATCH) \
+	ECO_DEF=$(ECO_DIR)/final/$(DESIGN_TOP).def BASE_DEF=$(BASE_DEF) ECO_IMAGE=$(ECO_IMAGE) ECO_ZOOM_IMAGE=$(ECO_IMAGE:.png=_zoom.png) \
+	openroad -exit -no_splash flow/eco_image.tcl > $(ECO_DIR)/eco_image.log 2>&1
+
 # hand-off views, one timing view a session
 views:
 	mkdir -p $(HANDOFF)
