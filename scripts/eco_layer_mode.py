@@ -36,9 +36,9 @@ SPARES = {
     # register file: the two mode bits, their write selects, the read-back
     "reg_0": ("c5_r0", "sdfrbpq_1"), "reg_1": ("c5_r0", "sdfrbpq_1"),
     "reg_write_0": ("c5_r0", "a22oi_1"), "reg_write_1": ("c5_r0", "a22oi_1"),
-    "reg_write_inv_0": ("c5_r0", "o21ai_1"), "reg_write_inv_1": ("c5_r0", "a21oi_1"),
+    "reg_write_inv_0": ("c5_r0", "nand2_1"), "reg_write_inv_1": ("c5_r0", "a21oi_1"),
     "reg_select_inv": ("c5_r0", "nor2_1"),
-    "read_0": ("c5_r0", "mux2_1"), "read_1": ("c5_r0", "nand2_1"), "read_inv_1": ("c5_r0", "xor2_1"),
+    "read_0": ("c5_r0", "mux2_1"), "read_1": ("c6_r0", "mux2_1"),
     "wdata_buf_0": ("c5_r0", "buf_1"), "wdata_buf_1": ("c4_r0", "buf_1"),
     # copy: holding and received registers
     "held_0": ("c5_r0", "sdfrbpq_1"), "held_1": ("c6_r0", "sdfrbpq_1"),
@@ -58,12 +58,15 @@ SPARES = {
 }
 
 # Inverters, and the pin that takes the input. An a21oi_1 with A1 and A2 left
-# on their tie low inverts B1, and so does an o21ai_1 with A1 on the tie high.
-# They stand in for the inv_1 cells of cluster c5_r0 and the second inv_1 of
-# c8_r0, whose input pins the router reached only by moving a wire of another
-# net that passes over them (trials of the patch in run 077). The far branch
-# of E keeps the inv_1, whose rising edge is the stronger.
-INVERTER_INPUT = {"inv_1": "A", "a21oi_1": "B1", "o21ai_1": "B1"}
+# on their tie low inverts B1, a nand2_1 with B on the tie high inverts A, and
+# so does an o21ai_1 with A1 on the tie high for B1. They stand in for the
+# inv_1 cells of cluster c5_r0 and the second inv_1 of c8_r0, whose input pins
+# the router reached only by moving a wire of another net that passes over
+# them (trials of the patch in run 077). The o21ai_1 is not used: in front of
+# a register it left the hand-off timing view's setup arc of cfg_wdata[12]
+# 25 ps off the block's own timing (run 079). The far branch of E keeps the
+# inv_1, whose rising edge is the stronger.
+INVERTER_INPUT = {"inv_1": "A", "a21oi_1": "B1", "o21ai_1": "B1", "nand2_1": "A"}
 
 # new flip-flops: role -> (register group of the RTL whose clock, reset and chain it joins, has a reset)
 FLOPS = {
@@ -221,6 +224,8 @@ class Patch:
         cluster, kind = SPARES[role]
         if kind == "o21ai_1":
             self.connect(self.cells[role], "A1", "spare_%s_3_tie" % cluster, "tie high: with A2 low, an inverter of B1")
+        if kind == "nand2_1":
+            self.connect(self.cells[role], "B", "spare_%s_3_tie" % cluster, "tie high: an inverter of A")
         return INVERTER_INPUT[kind]
 
     def comment(self, text):
@@ -406,7 +411,7 @@ it through the HYSTERESIS select %s, read back in cfg_rdata[13:12].""" % select)
         lines.connect(cells["reg_write_inv_%d" % bit], "Y", q("reg_next_%d" % bit))
         lines.connect(flop, "D", q("reg_next_%d" % bit))
         lines.connect(flop, "Q", q("reg_%d" % bit))
-    # read-back: bit 12 by the mux (0 or the mode bit), bit 13 by nand2 and xor2 as inverter
+    # read-back: each bit by a mux2 (0 or the mode bit), bit 13 from cluster c6_r0
     flop12, tie12 = read_tie[0]
     flop13, _ = read_tie[1]
     lines.net(q("read_0"))
@@ -416,17 +421,11 @@ it through the HYSTERESIS select %s, read back in cfg_rdata[13:12].""" % select)
     base.add_load(select, "select")
     lines.connect(cells["read_0"], "X", q("read_0"))
     lines.connect(flop12, "D", q("read_0"))
-    lines.net(q("read_n_1"))
     lines.net(q("read_1"))
-    lines.connect(cells["read_1"], "A", select)
+    lines.connect(cells["read_1"], "A1", q("reg_1"), "A0 stays on its tie low")
+    lines.connect(cells["read_1"], "S", select)
     base.add_load(select, "select")
-    lines.connect(cells["read_1"], "B", q("reg_1"))
-    lines.connect(cells["read_1"], "Y", q("read_n_1"))
-    tie_high = "spare_%s_3_tie" % SPARES["read_inv_1"][0]
-    base.expect(tie_high, ("sg13g2_tiehi",), "tie high of the read inverter's cluster")
-    lines.connect(cells["read_inv_1"], "A", q("read_n_1"))
-    lines.connect(cells["read_inv_1"], "B", tie_high, "xor2 with 1: an inverter")
-    lines.connect(cells["read_inv_1"], "X", q("read_1"))
+    lines.connect(cells["read_1"], "X", q("read_1"))
     lines.connect(flop13, "D", q("read_1"))
 
     lines.comment("Copy: bits 44:43 of the holding register (cfg_clk, no reset) and of the received register (clk).")

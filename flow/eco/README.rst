@@ -50,8 +50,11 @@ RTL and checks their cell types, and chooses for each new flip-flop the
 nearest leaf of its group's gated clock with room for one more sink, the
 group's reset net, and a scan chain link on that leaf. Where a spare of the
 kind was hard to reach, it takes another cell as an inverter: an a21oi_1
-with A1 and A2 tied low inverts B1, and an o21ai_1 with A1 on the tie high
-inverts B1. Its header lists every spare by role and each new flip-flop's
+with A1 and A2 tied low inverts B1, and a nand2_1 with B on the tie high
+inverts A. An o21ai_1 with A1 on the tie high also inverts B1, but in front
+of a register it made the hand-off view's setup arc differ from the block's
+timing by more than ``make views-check`` allows (run 079), so the script
+does not use it. Its header lists every spare by role and each new flip-flop's
 clock, reset and chain link.
 
 ``rehearsal.eco`` is a function-neutral change that exercised the stage in

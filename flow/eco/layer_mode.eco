@@ -7,12 +7,11 @@
 #   reg_1              spare_c5_r0_6    sg13g2_sdfrbpq_1
 #   reg_write_0        spare_c5_r0_9    sg13g2_a22oi_1
 #   reg_write_1        spare_c5_r0_13   sg13g2_a22oi_1
-#   reg_write_inv_0    spare_c5_r0_14   sg13g2_o21ai_1
+#   reg_write_inv_0    spare_c5_r0_16   sg13g2_nand2_1
 #   reg_write_inv_1    spare_c5_r0_15   sg13g2_a21oi_1
 #   reg_select_inv     spare_c5_r0_17   sg13g2_nor2_1
 #   read_0             spare_c5_r0_7    sg13g2_mux2_1
-#   read_1             spare_c5_r0_16   sg13g2_nand2_1
-#   read_inv_1         spare_c5_r0_8    sg13g2_xor2_1
+#   read_1             spare_c6_r0_7    sg13g2_mux2_1
 #   wdata_buf_0        spare_c5_r0_18   sg13g2_buf_1
 #   wdata_buf_1        spare_c4_r0_18   sg13g2_buf_1
 #   held_0             spare_c5_r0_12   sg13g2_sdfrbpq_1
@@ -70,9 +69,9 @@ connect spare_c5_r0_9 A2 eco_lm_reg_0
 connect spare_c5_r0_9 B1 eco_lm_wdata_0
 connect spare_c5_r0_9 B2 net1317
 connect spare_c5_r0_9 Y eco_lm_reg_next_n_0
-connect spare_c5_r0_14 A1 spare_c5_r0_3_tie  # tie high: with A2 low, an inverter of B1
-connect spare_c5_r0_14 B1 eco_lm_reg_next_n_0
-connect spare_c5_r0_14 Y eco_lm_reg_next_0
+connect spare_c5_r0_16 B spare_c5_r0_3_tie  # tie high: an inverter of A
+connect spare_c5_r0_16 A eco_lm_reg_next_n_0
+connect spare_c5_r0_16 Y eco_lm_reg_next_0
 connect spare_c5_r0_1 D eco_lm_reg_next_0
 connect spare_c5_r0_1 Q eco_lm_reg_0
 net eco_lm_reg_1
@@ -93,14 +92,10 @@ connect spare_c5_r0_7 A1 eco_lm_reg_0
 connect spare_c5_r0_7 S net1317
 connect spare_c5_r0_7 X eco_lm_read_0
 connect u_regport.cfg_rdata[12]$_DFF_PP0_ D eco_lm_read_0
-net eco_lm_read_n_1
 net eco_lm_read_1
-connect spare_c5_r0_16 A net1317
-connect spare_c5_r0_16 B eco_lm_reg_1
-connect spare_c5_r0_16 Y eco_lm_read_n_1
-connect spare_c5_r0_8 A eco_lm_read_n_1
-connect spare_c5_r0_8 B spare_c5_r0_3_tie  # xor2 with 1: an inverter
-connect spare_c5_r0_8 X eco_lm_read_1
+connect spare_c6_r0_7 A1 eco_lm_reg_1  # A0 stays on its tie low
+connect spare_c6_r0_7 S net1317
+connect spare_c6_r0_7 X eco_lm_read_1
 connect u_regport.cfg_rdata[13]$_DFF_PP0_ D eco_lm_read_1
 
 # Copy: bits 44:43 of the holding register (cfg_clk, no reset) and of the received register (clk).
