@@ -375,6 +375,7 @@ signoff:
 	$(MAKE) eco-patch-check
 	$(MAKE) metal-eco ECO_PATCH=$(LAYER_MODE_PATCH)
 	$(MAKE) $(ECO_LAYOUT) image
+	$(MAKE) eco-image ECO_IMAGE=$(ECO_DIR)/eco_layer_mode.png
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
 	$(MAKE) spare-check SPARE_DEF=$(ECO_DIR)/final/$(DESIGN_TOP).def SPARE_PATCH=$(LAYER_MODE_PATCH)
 	$(MAKE) equiv-place EQUIV_NETLIST=$(ECO_DIR)/final/$(DESIGN_TOP).v
