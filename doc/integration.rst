@@ -220,12 +220,68 @@ wires and vias of Metal1 to Metal5. The cells and their places, every base
 layer, the power grid on Metal5 and TopMetal1 and the pins stay as
 released, so the chip can take the new GDS without new base masks and
 without a change to its floorplan or grid. A change is signed off by a
-whole run of ``signoff run signoff/lva-eco.toml``, which holds the result
-to the released layout for ports, pins, outline, placement, base layers,
-logic and the layers above Metal5. The configuration as committed serves a
-function-neutral change. A functional change takes ``logic`` out of the
-kept items and names the resynthesized netlist of the new RTL as the
-reference of the equivalence check.
+whole run of ``signoff run signoff/lva.toml``, which holds the result to
+the released layout for ports, pins, outline, placement, base layers and the
+layers above Metal5, and names the resynthesized netlist of the new RTL as
+the reference of the equivalence check. A function-neutral change would also
+keep ``logic``.
+
+Release 1.3.1: the layer mode
+-----------------------------
+
+Release 1.3.1 adds ``LAYER_MODE`` in bits 13:12 of ``HYSTERESIS``
+(:doc:`interface`, section Registers): 0 gives the records of release 1.3,
+1 the layer in front, 2 the foreground and 3 the background, each with the
+vector of that layer in ``out_mvx`` and ``out_mvy``. The assignment, the
+depth-order state and the timing of the records are those of mode 0 in
+every mode. Software writes the mode with the hysteresis before a strip's
+first input transfer and after the copy of the strip before it; the mode
+holds for the whole strip. Software of release 1.3 that wrote ones into
+bits 15:12 of ``HYSTERESIS`` must write bits 13:12 as zero, or its strips
+are shown in another mode. Bits 15:14 stay unused.
+
+Release 1.3.1 is release 1.3's layout with a change of Metal1 to Metal5 and
+Via1 to Via4 alone (``flow/eco/layer_mode.eco``): its GDS differs from 1.3's
+in those layers only, with the same cells in the same places, the same
+pins, the same power grid on Metal5 and TopMetal1 and nothing new above
+Metal5. A chip that holds 1.3 takes 1.3.1's GDS, LEF (unchanged pins and
+obstructions), Liberty files, netlist, SPEF and SDC, which ``make signoff``
+writes into ``build/eco/handoff/``, with no change of its floorplan, grid or
+base masks. The views are those of the ECO's layout; the netlist holds the
+used spare cells under their spare names.
+
+The change uses 32 of the 750 spare cells, in seven clusters: 12 of the 150
+``sdfrbpq_1``, 5 ``a22oi_1``, 4 ``buf_1``, 3 each of ``inv_1`` and
+``mux2_1``, 2 each of ``a21oi_1`` and ``nor2_1``, and 1 ``nand2_1``; no
+clock gate, ``o21ai_1`` or ``xor2_1``. Left for later changes are 718
+spares: 138 ``sdfrbpq_1``, 50 ``slgcp_1``, 95 ``a22oi_1``, 97 ``inv_1``, 50
+each of ``o21ai_1`` and ``xor2_1``, 49 ``nand2_1``, 48 each of ``a21oi_1``
+and ``nor2_1``, 47 ``mux2_1`` and 46 ``buf_1``. By cluster:
+
+========== ==== ================================================================
+cluster    used left
+========== ==== ================================================================
+c4_r0      1    14: all but its ``buf_1``
+c5_r0      10   5: 2 ``inv_1``, ``o21ai_1``, ``xor2_1``, ``slgcp_1``; no flip-flop
+c6_r0      9    6: ``a21oi_1``, ``nand2_1``, ``nor2_1``, ``o21ai_1``, ``xor2_1``,
+                ``slgcp_1``; no flip-flop
+c6_r1      1    14: 2 of its 3 flip-flops and all the rest
+c7_r0      4    11: no flip-flop and no ``buf_1``
+c8_r0      5    10: 3 flip-flops, ``a22oi_1``, ``inv_1``, ``buf_1``, ``nand2_1``,
+                ``o21ai_1``, ``xor2_1``, ``slgcp_1``
+c9_r1      2    13: 1 flip-flop and all the rest
+the other  0    15 each
+43
+========== ==== ================================================================
+
+The register port's clusters c5_r0 and c6_r0 have no spare flip-flop left,
+so a further register bit there reaches 200 um or more
+(``make spare-check SPARE_PATCH=flow/eco/layer_mode.eco`` prints what is
+left in each cluster). The 12 new flip-flops are in the scan chains: chain 4
+grows to 1,083 flip-flops, chain 5 to 1,079 and the ``cfg_clk`` chain 7 to
+133, so the chains of ``clk`` are no longer within one flip-flop of each
+other; the chip's scan patterns must take the new lengths from the
+hand-off netlist.
 
 Margins
 -------

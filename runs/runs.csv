@@ -78,3 +78,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 074,8352e31,route,,,,,,,make port-report on the layout of run 066: east outputs at most 0.085 ns transition, slack at least 1.788 ns (out_mvx[1]); ref_prev_ready 0.726 ns transition, 2.622 ns slack
 075,68fd5a4,release,,,,,,,release run started in a clean checkout of 68fd5a4 and stopped after about a minute, before any check: two figures of the documents (31228 cells, 585 fewer) counted the macros; mended in ba811b6, which run 070 released
 076,89fa6fd,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the spare plan reader was shared by the two checks: ci 11 passed in 7.4 min
+077,c474364,eco,0.484,,0.126,,,,five trials of the layer mode patch on the 1.3 base: unnamed nets moved by the router at two inv_1 pins (trials 1 to 3; holding other nets dont_touch changed nothing); setup +0.202 ns with an a21oi_1 driving E's far loads (trial 4); +0.484 ns with an inv_1 and two buf_1 repeaters (trial 5); trial 5's netlist equivalent to the 1.3.1 RTL
+078,ef49a48,base,0.632,,0.128,,,,make base rebuilt release 1.3 from commit ba811b6 in 5 min: DEF equal to run 070's; digest check passed and failed on a moved coordinate and a changed GDS byte; extent check passed on the rehearsal and failed on a moved unnamed wire and on TopMetal1
+079,9e8680d,signoff,0.485,,0.132,0,0,830897,first whole sign-off of 1.3.1 (--record): SIGNOFF PASS 30 checks; frozen 0 changes and 110 nets rerouted; own checks passed up to make views-check which failed: the view's setup arc of cfg_wdata[12] 25.3 ps off the block's (o21ai_1 as inverter); patch changed in cbb7859
+080,465b47b,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: ci 11 passed in 10.2 min (1.3.1 RTL through placement)
