@@ -286,24 +286,27 @@ hand-off netlist.
 Margins
 -------
 
-Sign-off run 066 gives, over both modes and all three corners:
+Sign-off run 081 (release 1.3.1) gives, over both modes and all three
+corners:
 
 =================================== ========== ================================================
 check                               worst      where
 =================================== ========== ================================================
-setup, slow corner                  +0.632 ns  ``out_ready`` into the gate of the east queue's
-                                               ring slot 2
+setup, slow corner                  +0.493 ns  the loop's result through the layer selection
+                                               of 1.3.1 into the east queue's head register
+                                               ``out_data[27]`` (1.3: +0.632 ns, ``out_ready``)
 hold, fast corner                   +0.132 ns  a window array's preload register into a band
                                                register's scan input, after the hold ECO
-output hold, fast corner            +0.157 ns  ``cfg_rdata[8]``
+output hold, fast corner            +0.157 ns  ``cfg_rdata[8]`` (run 066; the output paths
+                                               of 1.3.1 are those of 1.3)
 setup of the east outputs, slow     +1.788 ns  ``out_mvx[1]``, against the 65% budget (flow)
 static drop                         0.027%     ``VSS``, at the 200 um TopMetal2 feed
 =================================== ========== ================================================
 
 The flow's own routed report reads 15 ps less setup and 46 ps less hold
 than sign-off on the same layout in release 1.1, because its timing is not
-the sign-off's (runs 020 and 035); in run 066 the flow reads +0.632 ns of
-setup and +0.128 ns of hold, against +0.632 and +0.132 ns at sign-off.
+the sign-off's (runs 020 and 035); in run 081 the flow reads +0.492 ns of
+setup and +0.127 ns of hold, against +0.493 and +0.132 ns at sign-off.
 
 What was checked
 ----------------
