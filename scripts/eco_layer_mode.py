@@ -395,22 +395,24 @@ it through the HYSTERESIS select %s, read back in cfg_rdata[13:12].""" % select)
     lines.connect(cells["reg_select_inv"], "A", select, "B stays on its tie low: an inverter")
     base.add_load(select, "select")
     lines.connect(cells["reg_select_inv"], "Y", q("select_n"))
+    def selected_register(select_role, inverter_role, flop_role, inputs, inverse, following, output):
+        """A register loaded through an a22oi select and an inverter, its pins in order."""
+        for pin in ("A1", "A2", "B1", "B2"):
+            lines.connect(cells[select_role], pin, inputs[pin])
+        lines.connect(cells[select_role], "Y", inverse)
+        lines.connect(cells[inverter_role], patch.inverter_input(inverter_role), inverse)
+        lines.connect(cells[inverter_role], "Y", following)
+        lines.connect(cells[flop_role], "D", following)
+        lines.connect(cells[flop_role], "Q", output)
+
     for bit in (0, 1):
-        flop = cells["reg_%d" % bit]
         lines.net(q("reg_%d" % bit))
         lines.net(q("reg_next_n_%d" % bit))
         lines.net(q("reg_next_%d" % bit))
-        aoi = cells["reg_write_%d" % bit]
-        lines.connect(aoi, "A1", q("select_n"))
-        lines.connect(aoi, "A2", q("reg_%d" % bit))
-        lines.connect(aoi, "B1", q("wdata_%d" % bit))
-        lines.connect(aoi, "B2", select)
         base.add_load(select, "select")
-        lines.connect(aoi, "Y", q("reg_next_n_%d" % bit))
-        lines.connect(cells["reg_write_inv_%d" % bit], patch.inverter_input("reg_write_inv_%d" % bit), q("reg_next_n_%d" % bit))
-        lines.connect(cells["reg_write_inv_%d" % bit], "Y", q("reg_next_%d" % bit))
-        lines.connect(flop, "D", q("reg_next_%d" % bit))
-        lines.connect(flop, "Q", q("reg_%d" % bit))
+        selected_register("reg_write_%d" % bit, "reg_write_inv_%d" % bit, "reg_%d" % bit,
+                          {"A1": q("select_n"), "A2": q("reg_%d" % bit), "B1": q("wdata_%d" % bit), "B2": select},
+                          q("reg_next_n_%d" % bit), q("reg_next_%d" % bit), q("reg_%d" % bit))
     # read-back: each bit by a mux2 (0 or the mode bit), bit 13 from cluster c6_r0
     flop12, tie12 = read_tie[0]
     flop13, _ = read_tie[1]
@@ -448,21 +450,14 @@ it through the HYSTERESIS select %s, read back in cfg_rdata[13:12].""" % select)
     lines.comment("""Assigner: layer_mode_3 loads with y_3 from the strip entry that address_strip
 (%s, inverse %s) names.""" % (strip, strip_inverse))
     for bit in (0, 1):
-        aoi = cells["mode_select_%d" % bit]
         lines.net(q("mode_next_n_%d" % bit))
         lines.net(q("mode_next_%d" % bit))
         lines.net(q("mode3_%d" % bit))
-        lines.connect(aoi, "A1", strip)
         base.add_load(strip, "address_strip")
-        lines.connect(aoi, "A2", q("entry1_%d" % bit))
-        lines.connect(aoi, "B1", q("entry0_%d" % bit))
-        lines.connect(aoi, "B2", strip_inverse)
         base.add_load(strip_inverse, "address_strip inverse")
-        lines.connect(aoi, "Y", q("mode_next_n_%d" % bit))
-        lines.connect(cells["mode_select_inv_%d" % bit], patch.inverter_input("mode_select_inv_%d" % bit), q("mode_next_n_%d" % bit))
-        lines.connect(cells["mode_select_inv_%d" % bit], "Y", q("mode_next_%d" % bit))
-        lines.connect(cells["mode3_%d" % bit], "D", q("mode_next_%d" % bit))
-        lines.connect(cells["mode3_%d" % bit], "Q", q("mode3_%d" % bit))
+        selected_register("mode_select_%d" % bit, "mode_select_inv_%d" % bit, "mode3_%d" % bit,
+                          {"A1": strip, "A2": q("entry1_%d" % bit), "B1": q("entry0_%d" % bit), "B2": strip_inverse},
+                          q("mode_next_n_%d" % bit), q("mode_next_%d" % bit), q("mode3_%d" % bit))
 
     lines.comment("""E = mode[1] ? mode[0] : (mode[0] ? F' : L'), after the loop's selection:
 L' taken at %s and F' at %s, beside the loop register's D nets, which keep
