@@ -83,3 +83,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 079,9e8680d,signoff,0.485,,0.132,0,0,830897,first whole sign-off of 1.3.1 (--record): SIGNOFF PASS 30 checks; frozen 0 changes and 110 nets rerouted; own checks passed up to make views-check which failed: the view's setup arc of cfg_wdata[12] 25.3 ps off the block's (o21ai_1 as inverter); patch changed in cbb7859
 080,465b47b,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: ci 11 passed in 10.2 min (1.3.1 RTL through placement)
 081,4811572,signoff,0.493,,0.132,0,0,830897,whole sign-off of 1.3.1 from an empty build folder (--record): base rebuilt and digest passed; SIGNOFF PASS 30 checks; frozen 0 changes and 109 nets rerouted; equiv and rtl passed; power 47.22 mW; all own checks passed (views 12.4 ps)
+082,ea11f07,release,0.493,,0.132,0,0,830897,make signoff SIGNOFF_FLAGS=--release in a clean checkout of ea11f07 with an empty build folder: base rebuilt to its digest; SIGNOFF PASS 31 checks nothing open; record 22 of 22; own checks passed; ECO DEF equal to run 081's; tagged v1.3.1 (50 min)

@@ -48,8 +48,10 @@ Via4 (`make eco-extent`). ![Changed nets over the base](doc/eco_layer_mode.png)
 Run 081 (`make signoff SIGNOFF_FLAGS=--record` from an empty build folder
 at commit 4811572, [record](runs/081-signoff-1.3.1.rst), report lines in
 [runs/reports/081-signoff.txt](runs/reports/081-signoff.txt)) gave SIGNOFF
-PASS with 30 checks passed: the final netlist is proved equal to the
-resynthesised 1.3.1 RTL, and the frozen check finds ports, pins, pin order,
+PASS with 30 checks passed, and release run 082 from a clean checkout of
+ea11f07 (tag `v1.3.1`) gave SIGNOFF PASS under the release bars
+([record](runs/082-release-1.3.1.rst)): the final netlist is proved equal to
+the resynthesised 1.3.1 RTL, and the frozen check finds ports, pins, pin order,
 outline, placement, base layers and the layers above Metal5 unchanged
 against the rebuilt base. The new path from the loop's result through the
 mode selection into the east queue is the block's worst at +0.493 ns; the
@@ -68,7 +70,7 @@ metal-only changes). A stage after global placement places them and holds
 them through every later stage, and `make spare-check` holds the layout to
 the plan. `make metal-eco` applies a patch file of spare connections to
 the released routed database in a build folder of its own, and
-`signoff/lva-eco.toml` signs such a change off against the release with a
+`signoff/lva-eco.toml` (retired in 1.3.1, whose `signoff/lva.toml` does this) signed such a change off against the release with a
 frozen table (ports, pins, pin order, outline, placement, base layers and
 logic). A function-neutral rehearsal, a spare buffer put between two
 registers of the clusterer, passed its whole sign-off run with that
@@ -231,8 +233,13 @@ flow's own reports of the same build.
 The block is **signed off as 1.3.1**: the whole run 081 gives SIGNOFF PASS
 against the locked limits with all 30 checks passed and 4 not applicable
 (rebuilt views, hardened blocks, listed faults, earlier recorded figures),
-and the project's own checks in `make signoff` passed. The release run of
-1.3.1 from a clean checkout decides the tag `v1.3.1`.
+and the project's own checks in `make signoff` passed. Release 1.3.1 is
+commit ea11f07, tagged `v1.3.1`: from a clean checkout of it with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
+under the release bars with 31 checks passed and nothing open, the 22
+recorded figures of run 081 found again, the project's own checks passed,
+and the same ECO layout as run 081 ([run 082](runs/082-release-1.3.1.rst),
+report lines in [runs/reports/082-release.txt](runs/reports/082-release.txt)).
 Release 1.3 (tag `v1.3`, commit ba811b6) is the base of 1.3.1 and still
 builds from its commit: `make base` rebuilds it and its DEF and GDS match
 those of its release run 070 (runs 078 and 081). Releases 1.2 (tag `v1.2`),
