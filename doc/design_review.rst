@@ -46,7 +46,10 @@ minor faults of the text and six questions. DR-42 was a fault of the text
 alone: the release 1.3 netlist has the read data register's bits 13:12, with
 their input tied low, so the change gives them their select. The text was
 corrected for every item before the RTL, and each item names the test or run
-that covers it; the results are those of the release record of 1.3.1.
+that covers it. Every bench run, check and sign-off item named below passed
+in the whole sign-off of 1.3.1 (run 081) and its release run (run 082), and
+the own checks named passed in both; DR-54's copy window itself is made by
+no run.
 
 .. list-table::
    :header-rows: 1
