@@ -274,7 +274,10 @@ the other  0    15 each
 43
 ========== ==== ================================================================
 
-The register port's clusters c5_r0 and c6_r0 have no spare flip-flop left,
+The farthest used spare lies 327 um from the logic that it joins (the strip
+entry select of cluster c6_r0, from ``address_strip``), and 603 um from any
+pin that it joins (that select's inverter, to ``layer_mode_3`` in cluster
+c9_r1). The register port's clusters c5_r0 and c6_r0 have no spare flip-flop left,
 so a further register bit there reaches 200 um or more
 (``make spare-check SPARE_PATCH=flow/eco/layer_mode.eco`` prints what is
 left in each cluster). The 12 new flip-flops are in the scan chains: chain 4

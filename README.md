@@ -201,7 +201,7 @@ flow's own reports of the same build.
 | spare clusters | none | none | none | 50, on a 10 x 5 grid, 3 rows by about 37 um each | unchanged; 7 clusters touched |
 | spare cells by type | | | | 150 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 100 `inv_1`, 50 each of `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `buf_1`, `mux2_1`; ties: 50 `tiehi`, 300 `tielo` | 32 used (12 `sdfrbpq_1`, 5 `a22oi_1`, 4 `buf_1`, 3 each of `inv_1` and `mux2_1`, 2 each of `a21oi_1` and `nor2_1`, 1 `nand2_1`), 718 left |
 | spare and tie cell area | | | | 18,870 um2, 2.32% of the other standard cells | unchanged |
-| farthest control-unit register from a cluster | | | | 137.0 um (limit 150) | unchanged; the farthest used spare 603 um from a pin it joins (the strip entry select to `layer_mode_3`) |
+| farthest control-unit register from a cluster | | | | 137.0 um (limit 150) | unchanged; the farthest used spare 327 um from the logic that it joins (the strip entry select, from `address_strip`) and 603 um from any pin that it joins (that select's inverter to `layer_mode_3`) |
 
 | target | specification | measured, release 1.3.1 (run 081) | status |
 |---|---|---|---|
