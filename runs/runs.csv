@@ -85,3 +85,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 081,4811572,signoff,0.493,,0.132,0,0,830897,whole sign-off of 1.3.1 from an empty build folder (--record): base rebuilt and digest passed; SIGNOFF PASS 30 checks; frozen 0 changes and 109 nets rerouted; equiv and rtl passed; power 47.22 mW; all own checks passed (views 12.4 ps)
 082,ea11f07,release,0.493,,0.132,0,0,830897,make signoff SIGNOFF_FLAGS=--release in a clean checkout of ea11f07 with an empty build folder: base rebuilt to its digest; SIGNOFF PASS 31 checks nothing open; record 22 of 22; own checks passed; ECO DEF equal to run 081's; tagged v1.3.1 (50 min)
 083,74901fa,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after release 1.3.1: ci 11 passed in 8.7 min (1.3.1 RTL through placement, early sign-off of the placed design)
+084,53163ae,ci,,,,,,,.ci/run in a fresh clone with an empty HOME at the last change of the documents after release 1.3.1: ci 11 passed in 9.9 min
