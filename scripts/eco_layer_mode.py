@@ -57,16 +57,17 @@ SPARES = {
     "layer_far_repeat_1": ("c7_r0", "buf_1"), "layer_far_repeat_2": ("c6_r0", "buf_1"),
 }
 
-# Inverters, and the pin that takes the input. An a21oi_1 with A1 and A2 left
-# on their tie low inverts B1, a nand2_1 with B on the tie high inverts A, and
-# so does an o21ai_1 with A1 on the tie high for B1. They stand in for the
-# inv_1 cells of cluster c5_r0 and the second inv_1 of c8_r0, whose input pins
-# the router reached only by moving a wire of another net that passes over
-# them (trials of the patch in run 077). The o21ai_1 is not used: in front of
-# a register it left the hand-off timing view's setup arc of cfg_wdata[12]
-# 25 ps off the block's own timing (run 079). The far branch of E keeps the
-# inv_1, whose rising edge is the stronger.
-INVERTER_INPUT = {"inv_1": "A", "a21oi_1": "B1", "o21ai_1": "B1", "nand2_1": "A"}
+# Spare cells used as inverters: the pin that takes the input, and the pin
+# that goes to the cluster's tie high (the other inputs stay on their tie
+# low). An a21oi_1 inverts B1, and a nand2_1 with B high inverts A. They stand
+# in for the inv_1 cells of cluster c5_r0 and the second inv_1 of c8_r0,
+# whose input pins the router reached only by moving a wire of another net
+# that passes over them (trials of the patch in run 077). An o21ai_1 with A1
+# high would also invert B1, but in front of a register it left the hand-off
+# timing view's setup arc of cfg_wdata[12] 25 ps off the block's own timing
+# (run 079), so it is not offered. The far branch of E keeps the inv_1, whose
+# rising edge is the stronger.
+INVERTERS = {"inv_1": ("A", None), "a21oi_1": ("B1", None), "nand2_1": ("A", "B")}
 
 # new flip-flops: role -> (register group of the RTL whose clock, reset and chain it joins, has a reset)
 FLOPS = {
@@ -222,11 +223,12 @@ class Patch:
 
     def inverter_input(self, role):
         cluster, kind = SPARES[role]
-        if kind == "o21ai_1":
-            self.connect(self.cells[role], "A1", "spare_%s_3_tie" % cluster, "tie high: with A2 low, an inverter of B1")
-        if kind == "nand2_1":
-            self.connect(self.cells[role], "B", "spare_%s_3_tie" % cluster, "tie high: an inverter of A")
-        return INVERTER_INPUT[kind]
+        if kind not in INVERTERS:
+            raise BadBase("%s: %s is not a cell that the script uses as an inverter" % (role, kind))
+        data, tie_high = INVERTERS[kind]
+        if tie_high:
+            self.connect(self.cells[role], tie_high, "spare_%s_3_tie" % cluster, "tie high: an inverter of %s" % data)
+        return data
 
     def comment(self, text):
         self.lines.append("")
