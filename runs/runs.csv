@@ -86,3 +86,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 082,ea11f07,release,0.493,,0.132,0,0,830897,make signoff SIGNOFF_FLAGS=--release in a clean checkout of ea11f07 with an empty build folder: base rebuilt to its digest; SIGNOFF PASS 31 checks nothing open; record 22 of 22; own checks passed; ECO DEF equal to run 081's; tagged v1.3.1 (50 min)
 083,74901fa,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after release 1.3.1: ci 11 passed in 8.7 min (1.3.1 RTL through placement, early sign-off of the placed design)
 084,53163ae,ci,,,,,,,.ci/run in a fresh clone with an empty HOME at the last change of the documents after release 1.3.1: ci 11 passed in 9.9 min
+085,2bc2e4f,route,,,,,,,make port-report on the 1.3.1 layout of run 081: east outputs at most 0.085 ns transition and at least 1.788 ns slack; ref_prev_ready 0.726 ns and 2.623 ns
+086,2bc2e4f,checks,,,,,,,the checks that 1.3.1 added or changed seen failing on bad inputs (base digest, extent, patch check and script, spare and scan checks, model, bench on the 1.3 RTL, handshake, four-state, views) and passing on good ones

@@ -208,7 +208,7 @@ flow's own reports of the same build.
 | core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns setup uncertainty | 8.333 ns | worst setup slack +0.493 ns, in both modes at all three corners, on the new path from the loop's result through the layer selection into the east queue's head (1.3: +0.632 ns on `out_ready`) | met |
 | hold at the fast corner, 50 ps uncertainty | no negative slack | worst hold slack +0.132 ns, as in 1.3; the new paths keep at least +0.153 ns | met |
 | configuration clock | 50 MHz, asynchronous | 20 ns, crossings by four-phase handshake, crossings check passed | met |
-| port budgets | luma in 45%, vectors 40%, east port 65%, register port 50% of `cfg_clk` | sdc, constrained and slack checks passed; east outputs leave with at most 0.085 ns transition and keep 1.788 ns (flow, `make port-report` on the layout of run 066, run 074); `ref_prev_ready` leaves with 0.726 ns transition, within the limits, and keeps 2.622 ns | met |
+| port budgets | luma in 45%, vectors 40%, east port 65%, register port 50% of `cfg_clk` | sdc, constrained and slack checks passed; east outputs leave with at most 0.085 ns transition and keep 1.788 ns (flow, `make port-report` on the layout of run 081, run 085, [excerpt](runs/reports/085-ports.txt)); `ref_prev_ready` leaves with 0.726 ns transition, within the limits, and keeps 2.623 ns | met |
 | depth-order loop | one cycle, positive slack, no exception | +5.71 ns routed at the slow corner, no exception in either mode (1.3: +5.71 ns; flow, `make loop-report` on the ECO, [excerpt](runs/reports/loop-timing.txt)) | met |
 | throughput on alternating layers | one edge-band pixel per cycle | 1000 pixels per 1000 cycles, 0 stall cycles, in every layer mode, bit-exact on the RTL and the final netlist; 84.1% of pixels change layer from the one above | met |
 | power on the workload | at most 50.0 mW (goal of release 1.2) | 47.22 mW at the typical corner with parasitics, in mode 0; idle 3.91 mW (own script), of it 0.2 uW in the spare cells | met |
