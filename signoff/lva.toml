@@ -1,26 +1,20 @@
 include = ["signoff/lva.limits.toml", "signoff/lva.sources.toml", "signoff/lva.block.toml"]
 design = "design.json"
 
-# Release 1.3.1: LAYER_MODE, built from spare cells of release 1.3 by a
-# metal-only change (flow/eco/layer_mode.eco) on the base that make base
-# rebuilds from release 1.3's commit. The equivalence check compares the
-# final netlist with the resynthesised 1.3.1 RTL.
 [files]
 synth = "build/flow/synth/lva.v"
-def = "build/eco/final/lva.def"
-gds = "build/eco/final/lva.gds"
+def = "build/flow/final/lva.def"
+gds = "build/flow/final/lva.gds"
 
-# The change keeps every cell, place, pin and base layer of release 1.3, and
-# the layers above Metal5. logic is left out of keep because the change
-# alters the function: the equivalence and rtl checks judge the new logic.
+# Release 1.4 is a new layout of the 1.3.1 RTL that the chip takes in place of
+# 1.3 with no change at its top level, so the outline, the pins and the top
+# power layers are held to the base that make base rebuilds from release 1.3.
+# Placement, the base layers and logic are left out: every cell is placed
+# anew, every layer below TopMetal1 is drawn anew, and the layer mode is new
+# logic against 1.3, which the equivalence and rtl checks judge. TopVia1 lands
+# on Metal5, which is drawn anew, so it is left out with the base layers.
 [frozen]
 start = "build/base/src/build/flow/final/lva.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change from spare cells rewires and reroutes signals on Metal1 to Metal5 and Via1 to Via4 alone"
-
-# the copy's holding register bits 44:43 are spare flip-flops in the metal change
-[[crossing]]
-scheme = "qualified"
-from = ["spare_c5_r0_12", "spare_c6_r0_1"]
-reason = "LAYER_MODE bits of the copy's holding register (u_copy_sender.held_data[44:43] of the RTL), built from spare flip-flops on the holding register's gated clock; loaded and sampled as the other bits"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a new layout of the 1.3.1 RTL behind the chip-facing abstract of release 1.3"
