@@ -43,7 +43,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: width-count unit-counts synth floorplan place check-floorplan cts grt route eco gds final-reports base base-check eco-patch eco-patch-check metal-eco metal-eco-steps eco-extent loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
+.PHONY: width-count unit-counts synth floorplan place pin-table pin-check check-floorplan cts grt route eco gds final-reports base base-check eco-patch eco-patch-check metal-eco metal-eco-steps eco-extent loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -95,6 +95,17 @@ place: floorplan
 	RESULTS=$(RESULTS) FLOW_DIR=$(FLOW_DIR) $(PNR_SCRIPT) flow/write_floorplan_def.tcl > $(FLOW_DIR)/write_floorplan_def.log 2>&1
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FLOW_DIR=$(FLOW_DIR) \
 	openroad -exit -no_splash flow/place_image.tcl > $(FLOW_DIR)/place_image.log 2>&1
+
+# signal pins of the placed design against those of release 1.3
+PIN_TABLE := flow/pins-1.3.tsv
+PIN_DEF ?= $(FLOW_DIR)/placed.def
+
+pin-table:
+	python3 scripts/pin_table.py $(BASE_FINAL)/$(DESIGN_TOP).def -o $(PIN_TABLE) --source "the final DEF of release 1.3 (make base)"
+
+pin-check:
+	python3 scripts/pin_table.py $(PIN_DEF) -o $(FLOW_DIR)/pins.tsv --source $(PIN_DEF)
+	diff <(tail -n +2 $(PIN_TABLE)) <(tail -n +2 $(FLOW_DIR)/pins.tsv) && echo "pin-check: every signal pin of $(PIN_DEF) is as in $(PIN_TABLE)"
 
 # floorplan and scan targets on the placed design
 check-floorplan:
@@ -360,34 +371,29 @@ power-report:
 SIGNOFF_FLAGS ?=
 
 #
-# Release 1.3.1 is the layer mode patch in metal on the base of release 1.3:
-# the 1.3.1 RTL is synthesised as the reference of the equivalence check, the
-# base is rebuilt from release 1.3's commit (or kept where its digest holds),
-# the patch is held to its script and applied, and the checks then judge the
-# ECO's layout in $(ECO_DIR).
-ECO_LAYOUT = FLOW_DIR=$(ECO_DIR) FLOW_VARIANT=eco
-
+# Release 1.4 is the whole flow on the 1.3.1 RTL. The base that make base
+# rebuilds from release 1.3's commit is the start of the frozen check, which
+# holds the chip-facing abstract to it.
 signoff:
 	$(MAKE) clean-flow
-	rm -rf $(ECO_DIR)
-	$(MAKE) synth
+	$(MAKE) synth place
+	$(MAKE) pin-check
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) eco
+	$(MAKE) gds
+	$(MAKE) views image
 	$(MAKE) base
-	$(MAKE) eco-patch-check
-	$(MAKE) metal-eco ECO_PATCH=$(LAYER_MODE_PATCH)
-	$(MAKE) $(ECO_LAYOUT) image
-	$(MAKE) eco-image ECO_IMAGE=$(ECO_DIR)/eco_layer_mode.png
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
-	$(MAKE) spare-check SPARE_DEF=$(ECO_DIR)/final/$(DESIGN_TOP).def SPARE_PATCH=$(LAYER_MODE_PATCH)
-	$(MAKE) equiv-place EQUIV_NETLIST=$(ECO_DIR)/final/$(DESIGN_TOP).v
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/final/$(DESIGN_TOP).v SCAN_PATCH=$(LAYER_MODE_PATCH)
-	$(MAKE) xcheck handshake-check matcher-check survivor-check model-check
-	$(MAKE) $(ECO_LAYOUT) loop-report views-check workload density idle-power power-report
+	$(MAKE) check-floorplan spare-check equiv-place scan-shift xcheck handshake-check matcher-check survivor-check model-check
+	$(MAKE) loop-report port-report views-check workload density idle-power power-report
 
 # every landing: the bench, the flow through placement and the early sign-off
 ci: model-check
 	signoff run signoff/lva.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) synth place
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan pin-check
 	$(MAKE) spare-check SPARE_DEF=$(FLOW_DIR)/placed.def
 	$(MAKE) equiv-place
 	$(MAKE) xcheck
@@ -395,7 +401,7 @@ ci: model-check
 	$(MAKE) matcher-check
 	$(MAKE) survivor-bench
 	signoff run signoff/lva.toml --early $(FLOW_DIR)/placed.def --out build/signoff-early
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
