@@ -22,6 +22,9 @@ RESULTS := $(ROOT)/$(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 # register of the depth-order loop, for the report at placement
 LOOP_REGISTERS ?= u_assigner.loop_register*
 
+# the strip's layer mode in the assigner, for the routed timing report
+LAYER_MODE_REGISTERS ?= u_assigner.layer_mode_3*
+
 include tools/tools.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -37,7 +40,8 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # settings of the report and view scripts
 LAYOUT_ENV = LVA_ROOT=$(ROOT) RESULTS=$(RESULTS) FLOW_DIR=$(FLOW_DIR) \
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) LOOP_REGISTERS='$(LOOP_REGISTERS)'
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) LOOP_REGISTERS='$(LOOP_REGISTERS)' \
+	LAYER_MODE_REGISTERS='$(LAYER_MODE_REGISTERS)'
 LOGS := $(ROOT)/$(FLOW_DIR)/logs/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 FINAL := $(FLOW_DIR)/final

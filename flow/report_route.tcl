@@ -6,6 +6,9 @@ if {$corner eq "slow"} { write_sdc $env(FLOW_DIR)/lva_func.sdc }
 set loop [get_cells $env(LOOP_REGISTERS)]
 if {[llength $loop] == 0} { error "report_route.tcl: no cell matches $env(LOOP_REGISTERS)" }
 
+set layer_mode [get_cells $env(LAYER_MODE_REGISTERS)]
+if {[llength $layer_mode] == 0} { error "report_route.tcl: no cell matches $env(LAYER_MODE_REGISTERS)" }
+
 set report [open $env(REPORT) w]
 puts $report "[file tail $env(ODB)], corner $corner, parasitics $env(SPEF_DIR)/$corner.spef, propagated clocks, mode func\n"
 foreach check {max min} {
@@ -24,6 +27,16 @@ with_output_to_variable loop_path {
     report_checks -path_delay max -scenes $corner -from $loop -to $loop -fields {fanout cap slew} -digits 3
 }
 puts $report "\ndepth-order loop ($env(LOOP_REGISTERS)) as a single-cycle path, corner $corner\n$loop_path"
+
+# layer selection: the strip's mode registers, the record's layer behind them and their load
+foreach {way option} {from -from into -to} {
+    set worst [get_property [lindex [find_timing_paths -path_delay max -scenes $corner $option $layer_mode] 0] slack]
+    puts $report [format "layer selection %s %s, corner %s: worst setup slack %.3f ns" $way $env(LAYER_MODE_REGISTERS) $corner $worst]
+}
+with_output_to_variable layer_path {
+    report_checks -path_delay max -scenes $corner -from $layer_mode -fields {fanout cap slew} -digits 3
+}
+puts $report "\nworst layer selection path, corner $corner\n$layer_path"
 
 foreach check {max min} {
     with_output_to_variable paths {
