@@ -30,12 +30,14 @@ survivor-proof:
 	exit $$status
 
 # spare cell clusters against their plan, on the final DEF unless told, with
-# the spares that SPARE_PATCH connects counted as used
+# the spares that SPARE_PATCH connects counted as used; a layout on the 1.3
+# base is held to that base's own plan (SPARE_PLAN=$(BASE_TREE)/flow/spares.cfg)
 SPARE_DEF ?= $(FLOW_DIR)/final/$(DESIGN_TOP).def
 SPARE_PATCH ?=
+SPARE_PLAN ?= flow/spares.cfg
 
 .PHONY: spare-check
 
 spare-check:
-	python3 scripts/check_spares.py --def $(SPARE_DEF) --plan flow/spares.cfg --settings flow/config.mk \
+	python3 scripts/check_spares.py --def $(SPARE_DEF) --plan $(SPARE_PLAN) --settings flow/config.mk \
 		$(if $(SPARE_PATCH),--patch $(SPARE_PATCH))

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from spare_plan import read_plan
+
 HOME = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
@@ -277,40 +279,6 @@ def main():
         return 1
     print("check_floorplan: all passed")
     return 0
-
-
-def read_plan(path):
-    plan = {"cluster": {}}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split("#")[0].split()
-            if not words:
-                continue
-            key, values = words[0], words[1:]
-            try:
-                if key == "prefix" and len(values) == 1:
-                    plan["prefix"] = values[0]
-                elif key == "columns" and len(values) == 3:
-                    plan["columns"] = (float(values[0]), float(values[1]), int(values[2]))
-                elif key == "rows" and len(values) == 3:
-                    plan["rows"] = tuple(int(value) for value in values)
-                elif key == "row" and len(values) >= 2:
-                    plan["cluster"][int(values[0])] = values[1:]
-                elif key == "reach" and len(values) == 1:
-                    plan["reach"] = float(values[0])
-                elif key == "units" and values:
-                    plan["units"] = values
-                else:
-                    raise ValueError
-            except ValueError:
-                raise ValueError("%s line %d is not understood: %s" % (path, number, line.strip()))
-    missing = [key for key in ("prefix", "columns", "rows", "reach", "units") if key not in plan]
-    if missing:
-        raise ValueError("%s sets no %s" % (path, ", ".join(missing)))
-    if sorted(plan["cluster"]) != list(range(len(plan["cluster"]))) or not plan["cluster"]:
-        raise ValueError("%s: the cluster rows are not numbered 0 up" % path)
-    plan["cluster"] = [plan["cluster"][index] for index in range(len(plan["cluster"]))]
-    return plan
 
 
 def masters_row_height(masters):

@@ -6,9 +6,9 @@ import os
 import sys
 from collections import Counter
 
-from check_floorplan import (PDK_ROOT, PLATFORM, SRAMS, check, failures, memory_key, read_def, read_lef, read_plan,
-                             read_settings)
+from check_floorplan import PDK_ROOT, PLATFORM, SRAMS, check, failures, memory_key, read_def, read_lef, read_settings
 from eco_patch import read_patch
+from spare_plan import planned_clusters, read_plan, row_order
 
 HOME = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TIE_HIGH_PINS = ("RESET_B",)
@@ -20,24 +20,15 @@ def is_tie(master):
     return master.startswith("sg13g2_tie")
 
 
-def planned_clusters(plan):
-    """Name, grid point, first core row and cells (name, master, row offset) of every cluster."""
-    column_first, column_pitch, column_count = plan["columns"]
-    row_first, row_pitch, row_count = plan["rows"]
-    clusters = []
-    for column in range(column_count):
-        for row in range(row_count):
-            name = "%sc%d_r%d" % (plan["prefix"], column, row)
-            cells = []
-            for offset, masters in enumerate(plan["cluster"]):
-                for master in masters:
-                    cells.append(("%s_%d" % (name, len(cells) + 1), master, offset))
-            clusters.append({"name": name, "x": column_first + column * column_pitch,
-                             "row": row_first + row * row_pitch, "cells": cells})
-    return clusters
+def spare_count(cells):
+    return Counter(master for _, master, _ in cells if not is_tie(master))
 
 
-def report_patch(patched, used, planned, components, masters, design, net_of):
+def listing(counts):
+    return ", ".join("%d %s" % (counts[master], master) for master in sorted(counts, key=lambda name: (is_tie(name), name)))
+
+
+def report_patch(patched, used, planned, clusters, components, masters, design, net_of):
     """Other pins of the patch, the used spares by type and cluster, the spares left and the reach of each used spare."""
     unknown = sorted("%s/%s" % (cell, pin) for cell, pin in patched
                      if cell not in components or pin not in masters.get(components[cell][0], {}).get("pins", {}))
@@ -59,13 +50,12 @@ def report_patch(patched, used, planned, components, masters, design, net_of):
     for master in sorted(spare_masters):
         print("INFO %-20s %8d %8d %8d" % (master, spare_masters[master], by_master[master], spare_masters[master] - by_master[master]))
     print("INFO %-20s %8d %8d %8d" % ("total", sum(spare_masters.values()), len(used), sum(spare_masters.values()) - len(used)))
-    clusters = len({cluster for _, cluster, _ in planned.values()})
-    per_cluster = Counter({master: count // clusters for master, count in spare_masters.items()})
-    print("INFO used spares by cluster, %d of %d clusters touched, the others keep all %d spares"
-          % (len(by_cluster), clusters, sum(per_cluster.values())))
+    per_cluster = {cluster["name"]: spare_count(cluster["cells"]) for cluster in clusters}
+    print("INFO used spares by cluster, %d of %d clusters touched, the others keep all their spares"
+          % (len(by_cluster), len(clusters)))
     for cluster in sorted(by_cluster):
         counts = by_cluster[cluster]
-        left = per_cluster - counts
+        left = per_cluster[cluster] - counts
         print("INFO   %-14s used %2d: %s" % (cluster, sum(counts.values()),
                                             ", ".join("%d %s" % (counts[master], master) for master in sorted(counts))))
         print("INFO   %-14s left %2d: %s" % ("", sum(left.values()),
@@ -148,7 +138,8 @@ def main():
     print("INFO %s against %s" % (args.def_file, args.plan))
     if args.patch:
         print("INFO spare cells that %s connects are taken as used" % args.patch)
-    unknown = sorted({master for cells in plan["cluster"] for master in cells} - set(masters))
+    listed = {master for cells in plan["cluster"] for master in cells} | {master for _, _, extra in plan["extra"] for master in extra}
+    unknown = sorted(listed - set(masters))
     check(not unknown, "every planned master is in the cell library%s" % ((": " + ", ".join(unknown)) if unknown else ""))
     if unknown:
         print("check_spares: %d failed" % len(failures))
@@ -181,22 +172,53 @@ def main():
     strays = sorted(name for name in components if name.startswith(plan["prefix"]) and name not in planned)
     check(not strays, "no other cell named %s*%s" % (plan["prefix"], (": " + ", ".join(strays[:6])) if strays else ""))
 
+    # mix and its reason
+    common = Counter(master for cells in plan["cluster"] for master in cells)
+    print("INFO mix of every cluster: %s" % listing(common))
+    for named, row, extra in plan["extra"]:
+        print("INFO extra in %s, row %d: %s" % (", ".join(named), row, listing(Counter(extra))))
+    print("INFO reason: %s" % (plan["reason"] or "none given in the plan"))
+
     # count by master
     planned_count = Counter(master for master, _, _ in planned.values())
     found_count = Counter(components[cell][0] for cell in planned if cell in components)
-    per_cluster = Counter(master for cells in plan["cluster"] for master in cells)
-    print("INFO %-20s %8s %8s %8s" % ("master", "cluster", "planned", "found"))
+    extra_count = Counter(master for cluster in clusters for _, master, _ in cluster["cells"][len(cluster["cells"]) - cluster["extra"]:])
+    print("INFO %-20s %8s %8s %8s %8s" % ("master", "cluster", "extra", "planned", "found"))
     for master in sorted(planned_count, key=lambda name: (is_tie(name), name)):
-        print("INFO %-20s %8d %8d %8d" % (master, per_cluster[master], planned_count[master], found_count[master]))
+        print("INFO %-20s %8d %8d %8d %8d" % (master, common[master], extra_count[master], planned_count[master], found_count[master]))
     spares = sum(count for master, count in planned_count.items() if not is_tie(master))
     ties = sum(planned_count.values()) - spares
-    print("INFO %-20s %8d %8d %8d" % ("total", sum(per_cluster.values()), sum(planned_count.values()), sum(found_count.values())))
+    print("INFO %-20s %8d %8d %8d %8d" % ("total", sum(common.values()), sum(extra_count.values()),
+                                          sum(planned_count.values()), sum(found_count.values())))
     check(found_count == planned_count, "count by master as planned: %d spare cells and %d tie cells" % (spares, ties))
+
+    # count by master in each cluster, from the names that the DEF gives its cells
+    found_by_cluster = {}
+    for name, (master, _) in components.items():
+        cluster = name.rsplit("_", 1)[0]
+        found_by_cluster.setdefault(cluster, Counter())[master] += 1
+    groups = {}
+    wrong_clusters = []
+    for cluster in clusters:
+        want = Counter(master for _, master, _ in cluster["cells"])
+        found = found_by_cluster.get(cluster["name"], Counter())
+        groups.setdefault(tuple(sorted(want.items())), []).append(cluster["name"][len(plan["prefix"]):])
+        if found != want:
+            wrong_clusters.append("%s has %s more and %s less" % (cluster["name"], listing(found - want) or "nothing",
+                                                                   listing(want - found) or "nothing"))
+    for counts, names in sorted(groups.items(), key=lambda group: -len(group[1])):
+        counts = Counter(dict(counts))
+        print("INFO %2d clusters of %d spares and %d ties: %s" % (
+            len(names), sum(count for master, count in counts.items() if not is_tie(master)),
+            sum(count for master, count in counts.items() if is_tie(master)),
+            ", ".join(names) if len(names) < 10 else "every cluster" if len(groups) == 1 else "every other cluster"))
+    check(not wrong_clusters, "count by master in each of the %d clusters as planned%s"
+          % (len(clusters), (": " + "; ".join(wrong_clusters[:5])) if wrong_clusters else ""))
 
     # places: each row abutted from the cluster's left edge, the cluster centred on its grid point
     misplaced = []
-    widest = max(sum(size(master)[0] for master in row_masters) for row_masters in plan["cluster"])
     for cluster in clusters:
+        widest = max(sum(size(master)[0] for _, master, _ in cells) for cells in row_order(cluster).values())
         centre = core_left + cluster["x"]
         left = core_left + math.floor((centre - widest / 2 - core_left) / site + 1e-6) * site
         offset_x = {}
@@ -312,7 +334,7 @@ def main():
         check(False, "tie nets found")
     if args.patch:
         print("INFO %d tie nets left without loads by the patch%s" % (len(emptied), (": " + " ".join(sorted(emptied))) if emptied else ""))
-        report_patch(patched, used, planned, components, masters, design, net_of)
+        report_patch(patched, used, planned, clusters, components, masters, design, net_of)
 
     # reach from every register of the control units
     centres = [(cluster["name"], core_left + cluster["x"],
