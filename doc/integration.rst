@@ -176,7 +176,7 @@ run at 40 ns. Chains 0 to 6 are clocked by ``clk`` and hold 1,076 or 1,077
 flip-flops each, and chain 7 is clocked by ``cfg_clk`` and holds 129. Every
 clock gate is open while ``scan_en`` is high. Each
 chain runs from ``scan_in[i]`` to ``scan_out[i]`` with no inversion. The
-150 spare flip-flops are in no chain. In the
+spare flip-flops are in no chain. In the
 functional mode both test inputs must be held low.
 
 With ``test_mode`` high the reset pins bypass their synchronizers and reach
@@ -197,22 +197,48 @@ the metal layers (specification, section Spare cells and metal-only
 changes). The clusters stand on a grid of 10 columns and 5 rows in the band
 between the macro rows, centred at x = 120.16 + 200k um and y = 240.03 +
 181.44j um in the block's coordinates, each three rows high and about 37 um
-wide. None stands in a macro's keep-out, in the north channel or in the
-south pin gap. Each cluster holds three scan flip-flops with asynchronous
-reset (``sg13g2_sdfrbpq_1``), a clock gate (``sg13g2_slgcp_1``), two
-``sg13g2_a22oi_1``, two ``sg13g2_inv_1`` and one each of
-``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``, ``sg13g2_nand2_1``,
-``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_1`` and
-``sg13g2_mux2_1``, with one tie-high and six tie-low cells that hold every
-input. The 1,100 instances are named ``spare_c<column>_r<row>_<n>`` in the
-final netlist, the DEF and the hand-off netlist and SPEF. Their outputs are open
-and their flip-flops are clocked by nothing, so they draw only leakage.
+wide, or 55 um for c5_r0 and c6_r0. None stands in a macro's keep-out, in
+the north channel or in the south pin gap. In release 1.4 they hold these
+cells, with tie cells that hold every input:
+
+======================= ============= =============== =======
+cell                    each cluster  c5_r0, c6_r0    block
+                                      also
+======================= ============= =============== =======
+``sg13g2_sdfrbpq_1``    3             3               156
+``sg13g2_slgcp_1``      1                             50
+``sg13g2_a22oi_1``      2                             100
+``sg13g2_mux2_1``       1                             50
+``sg13g2_xor2_1``       1                             50
+``sg13g2_o21ai_1``      1                             50
+``sg13g2_a21oi_1``      1                             50
+``sg13g2_nand2_1``      1                             50
+``sg13g2_nor2_1``       1                             50
+``sg13g2_buf_4``        1                             50
+``sg13g2_inv_4``        1                             50
+``sg13g2_inv_1``        1                             50
+``sg13g2_tiehi``        1                             50
+``sg13g2_tielo``        6             1               302
+======================= ============= =============== =======
+
+That is 756 spare cells and 352 tie cells. Release 1.3 held three
+flip-flops in every cluster, and a ``buf_1`` and two ``inv_1`` where 1.4
+holds the ``buf_4``, the ``inv_4`` and one ``inv_1``. The two clusters
+nearest the register port and the strip queue hold six flip-flops because
+release 1.3.1 used all of theirs, and the drive-4 cells serve long new
+wires. The
+1,108 instances are named ``spare_c<column>_r<row>_<n>`` in the final
+netlist, the DEF and the hand-off netlist and SPEF, with ``n`` from 1 to 22
+for the cells of every cluster and 23 to 26 for the extra cells. Their
+outputs are open and their flip-flops are clocked by nothing, so they draw
+only leakage.
 
 A metal-only change is written as a patch that names which spare pins
 connect to which nets (``flow/eco/README.rst``). ``make metal-eco
 ECO_PATCH=...`` applies it to the routed database of the release, rebuilt
 by ``make base`` from the release's commit, in a build folder of its own
-(``build/eco``): it moves the named pins, removes the wires of the touched
+(``build/eco``), or with ``ECO_BASE_DIR=build/flow`` to the routed
+database of the full flow, which has no digest to match: it moves the named pins, removes the wires of the touched
 nets only, routes them again, repairs antennas with metal alone, and writes
 the GDS, the extraction, the routed timing at both corners and the views.
 It fails if a cell is added, removed or resized. The change may alter the

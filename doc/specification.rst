@@ -1846,13 +1846,16 @@ Spare cells and metal-only changes
 The layout carries unused cells so that a late logic fix can be made in the
 metal layers alone. They stand in 50 clusters on a regular grid over the
 logic band, each cluster holding 15 spare cells and the 7 tie cells that
-hold their inputs. Every input of a spare cell is tied to a supply through a
-tie cell of its own cluster and every output is left open, so the spares
-take no part in the function until a change connects them. The plan is
-written in ``flow/spares.cfg``, and ``flow/spares.tcl`` places it after
-global placement as the first step of the resize stage, which saves the
-result as ``3_3_spares.odb``. ``make spare-check`` holds a placed or routed
-DEF to the plan and to the rules of this section.
+hold their inputs, and the two clusters of the register port three more
+flip-flops and one more tie cell. Every input of a spare cell is tied to a
+supply through a tie cell of its own cluster and every output is left open,
+so the spares take no part in the function until a change connects them.
+The plan is written in ``flow/spares.cfg`` with the reason for its mix, and
+``scripts/spare_plan.py`` reads it for both of its users:
+``flow/spares.tcl`` places it after global placement as the first step of
+the resize stage, which saves the result as ``3_3_spares.odb``, and ``make
+spare-check`` holds a placed or routed DEF to the plan and to the rules of
+this section.
 
 Mix
 ~~~
@@ -1888,7 +1891,7 @@ or2                                 118     1.0%
 others, each below 1%               320     2.6%
 =================================== ======= ======
 
-The registers become ``sg13g2_sdfrbpq_1`` at the scan swap. One cluster
+The registers become ``sg13g2_sdfrbpq_1`` at the scan swap. Every cluster
 contains:
 
 ==================== ===== ===================================================
@@ -1896,13 +1899,14 @@ cell                 count use
 ==================== ===== ===================================================
 ``sg13g2_sdfrbpq_1`` 3     registers, about a fifth of the cells
 ``sg13g2_a22oi_1``   2     the most common gate after the registers
-``sg13g2_inv_1``     2     inversions, and an xnor together with the xor2
+``sg13g2_inv_1``     1     inversions, and an xnor together with the xor2
+``sg13g2_inv_4``     1     an inversion that drives a long wire
 ``sg13g2_o21ai_1``   1     the common AOI and OAI gates
 ``sg13g2_a21oi_1``   1
 ``sg13g2_nand2_1``   1     the common two-input gates
 ``sg13g2_nor2_1``    1
 ``sg13g2_xor2_1``    1     compares
-``sg13g2_buf_1``     1     a long new wire
+``sg13g2_buf_4``     1     a long new wire, or a net of several loads
 ``sg13g2_slgcp_1``   1     a clock gate for a new register group
 ``sg13g2_mux2_1``    1     a select in one cell
 ``sg13g2_tiehi``     1     drives the three ``RESET_B`` pins
@@ -1914,21 +1918,49 @@ these units, but a metal change needs a select that fits in one cell. Eight
 pins is the kit's fanout limit for a tie cell, and the cluster's other 41
 inputs need six tie-low cells.
 
+Clusters c5_r0 and c6_r0, nearest the register port and the strip queue,
+hold three more ``sg13g2_sdfrbpq_1`` and one more ``sg13g2_tielo``, which
+takes the 12 further inputs. Their six ``RESET_B`` pins share the one
+tie-high cell.
+
+Release 1.4 takes this mix from what the layer mode of release 1.3.1
+needed, since 1.4 builds that mode as ordinary logic and has the spares back.
+1.3 held three flip-flops, a ``buf_1`` and two ``inv_1`` in every cluster.
+The 1.3.1 patch used every flip-flop of c5_r0, c6_r0 and c7_r0 for the
+register file, the copy and the strip queue, and put the last bit of the
+strip queue in c6_r1, about 190 um from the logic that it joins. In the
+placed layout of the release 1.4 rehearsal, c5_r0 and c6_r0 are the nearest
+clusters to all 204 registers of ``u_regport`` and to 82 of the 109
+registers of ``u_strips``.
+The patch also drove two nets with cells of drive strength 1 over more than
+500 um: the far branch of the layer selection, with an ``inv_1`` and two
+``buf_1`` repeaters about 200 um apart, which left the block's worst setup
+slack at +0.493 ns where 1.3 kept more than 2 ns, and the strip entry
+select to ``layer_mode_3``, 603 um from its ``inv_1``. A cell of drive
+strength 4 can carry such a net with fewer repeaters and faster edges. No
+patch on release 1.4 has yet measured a net of that length.
+
 The cells of a cluster are abutted in three core rows, 11.34 um high and
-36.96 um wide (the third row), and the cluster is centred on its grid point
-within one site:
+36.48 um wide (the third row), and the cluster is centred on its grid point
+within one site. The extra cells of c5_r0 and c6_r0 stand at the east end
+of each row, so those two clusters are 55.20 um wide:
 
 ======= =====================================================================
 row     cells, west to east
 ======= =====================================================================
-first   sdfrbpq, slgcp, tiehi, 2 tielo
-second  sdfrbpq, mux2, xor2, a22oi, 2 tielo
-third   sdfrbpq, a22oi, o21ai, a21oi, nand2, nor2, buf, 2 inv, 2 tielo
+first   sdfrbpq, slgcp, buf_4, tiehi, 2 tielo; in c5_r0 and c6_r0 also
+        sdfrbpq
+second  sdfrbpq, mux2, xor2, a22oi, 2 tielo; in c5_r0 and c6_r0 also
+        sdfrbpq
+third   sdfrbpq, a22oi, o21ai, a21oi, nand2, nor2, inv_4, inv_1, 2 tielo;
+        in c5_r0 and c6_r0 also sdfrbpq, tielo
 ======= =====================================================================
 
 The instances are named ``spare_c<column>_r<row>_<n>``, where ``n`` counts
-1 to 22 through the cluster in the order of this table, and each tie net is
-named after its tie cell, ``<tie cell>_tie``. The cells are placed firm,
+1 to 22 through the cells that every cluster holds, in the order of this
+table, so that a number names the same cell type in every cluster, and 23
+to 26 through the extra cells of c5_r0 and c6_r0 in the same order. Each tie
+net is named after its tie cell, ``<tie cell>_tie``. The cells are placed firm,
 which the DEF writes as ``FIXED``, so that no later stage moves them. Every
 spare except the flip-flops and the clock gate is dont-touch, and so are the
 tie nets. The flip-flops are left free because a dont-touch flip-flop stops
@@ -1938,16 +1970,17 @@ touches them.
 Amount
 ~~~~~~
 
-The 50 clusters hold 1,100 cells, 750 spare cells and 350 tie cells, with
-18,870 um2 of cell area. That is 2.3% of the 811,293 um2 of standard cells
-of release 1.2 (run 053, fill cells left out). The spare and tie cells must
-take at least 1% of the area of the other standard cells, counted without
-fill cells. In the routed trial of run 064 the 1,100 cells with 18,870
-um2 are 2.34% of the other 806,633 um2 of standard cells.
+The 50 clusters hold 1,108 cells, 756 spare cells and 352 tie cells, with
+19,900 um2 of cell area. Release 1.3 held 1,100 cells, 750 spare cells and
+350 tie cells with 18,870 um2, and a later mix must hold at least as many of
+each. The spare and tie cells must take at least 1% of the area of the
+other standard cells, counted without fill cells. In the routed layout of
+the release 1.4 rehearsal (run record ECO rehearsal on the release 1.4
+layout) they are 2.46% of the other 809,752 um2 of standard cells.
 
 The spares are added after global placement, so the starting utilization,
 which is measured on the synthesized netlist (section Size), does not count
-them. They take 0.77% of the core area.
+them. They take 0.81% of the core area.
 
 Places
 ~~~~~~
@@ -1982,18 +2015,18 @@ centre, measured from the register's centre to the grid point at the middle
 of the cluster's three rows. The units are those of the mix, listed in
 ``flow/spares.cfg``. Inside the grid no point is farther than half a pitch
 each way from a centre, sqrt(100^2 + 90.72^2) = 135.0 um, and the band's
-top edge is 76.39 um above the last row's centres. In the routed trial of
-run 064:
+top edge is 76.39 um above the last row's centres. In the routed layout of
+the release 1.4 rehearsal:
 
 ========================= ========== =====================
 unit                      registers  farthest from a
                                      cluster centre (um)
 ========================= ========== =====================
-``u_assigner``            341        118.6
-``u_occlusion``           392        131.2
-``u_regport``             198        119.9
-``u_clusterer``           1,036      131.6
-``u_linebuf.u_scheduler`` 798        131.1
+``u_assigner``            343        133.4
+``u_occlusion``           392        128.6
+``u_regport``             204        127.4
+``u_clusterer``           1,036      130.8
+``u_linebuf.u_scheduler`` 798        129.3
 ========================= ========== =====================
 
 The control units also fill the south pin gap, which lies below the first
@@ -2068,13 +2101,15 @@ Changes the mix supports
 A cluster can make these changes near its place:
 
 * a new register bit with its next-state logic, up to three bits in one
-  cluster, with a new clock gate where the bits load together
+  cluster and six in c5_r0 or c6_r0, with a new clock gate where the bits
+  load together
 * a changed compare of one or two bits (xor2, with the inverter for an
   xnor and nand2 or nor2 to join the bits)
 * a changed select (mux2, or a22oi for a select with an inverted output)
 * an inverted condition, or a term added to or removed from an enable or a
   condition (inv, nand2, nor2, a21oi, o21ai)
-* a buffer on a long new wire
+* a new wire of several hundred micrometres or a net of several loads,
+  driven by the cluster's buf_4 or inv_4
 
 A metal change cannot make:
 
@@ -2083,9 +2118,9 @@ A metal change cannot make:
   cluster is at least 200 um away
 * new ports, since the pins are held
 * a change of an SRAM, its size or its organization
-* changes that need a stronger drive or a faster cell on a critical path,
-  because every spare has drive strength 1 and no placed cell can be
-  resized
+* changes that need a faster cell on a critical path, or more than one
+  cell of drive strength 4 in one place, because the other spares have
+  drive strength 1 and no placed cell can be resized
 * a change of the scan chains' order, other than a new flip-flop put into
   a chain next to one of its flip-flops
 * a change of the clock tree beyond connecting a register to one of its
