@@ -47,7 +47,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: width-count unit-counts synth floorplan place pin-table pin-check check-floorplan cts grt route eco gds final-reports base base-check eco-patch eco-patch-check metal-eco metal-eco-steps eco-extent loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
+.PHONY: width-count unit-counts synth floorplan place pin-table pin-check check-floorplan cts grt route eco gds final-reports base base-check eco-patch eco-patch-check metal-eco metal-eco-steps eco-extent eco-rehearsal loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -219,23 +219,29 @@ base:
 		&& $(call BASE_CHECK,$(BASE_FINAL)/$(DESIGN_TOP).def,$(BASE_FINAL)/$(DESIGN_TOP).gds); \
 	fi
 
-# Metal-only ECO on the rebuilt release base (make base, then make metal-eco
-# ECO_PATCH=flow/eco/NAME.eco), in a build folder of its own. The patch
-# connects spare cells by name, and the stage reroutes only the nets whose
-# pins it changes.
+# Metal-only ECO in a build folder of its own, on the rebuilt release 1.3 base
+# (make base, then make metal-eco ECO_PATCH=flow/eco/NAME.eco) or on another
+# routed layout named by ECO_BASE_DIR, such as the full flow's build/flow. The
+# digest holds only the 1.3 base. The patch connects spare cells by name, and
+# the stage reroutes only the nets whose pins it changes.
 ECO_DIR ?= build/eco
 ECO_PATCH ?=
+ECO_BASE_DIR ?= $(BASE_FLOW_DIR)
+ECO_BASE_RESULTS = $(ROOT)/$(ECO_BASE_DIR)/results/ihp-sg13g2/$(DESIGN_TOP)/base
+ECO_BASE_DEF = $(ECO_BASE_DIR)/final/$(DESIGN_TOP).def
+ECO_BASE_OUTPUTS = $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_BASE_DEF) \
+	$(ECO_BASE_DIR)/final/$(DESIGN_TOP).gds $(ECO_BASE_DIR)/final/$(DESIGN_TOP).v $(ECO_BASE_DIR)/parasitics/final/slow.spef
 
 metal-eco:
 	test -n "$(ECO_PATCH)" -a -f "$(ECO_PATCH)" || { echo "make metal-eco: ECO_PATCH must name a patch file, e.g. ECO_PATCH=flow/eco/rehearsal.eco" >&2; exit 1; }
-	test "$(abspath $(ECO_DIR))" != "$(abspath $(BASE_FLOW_DIR))" || { echo "make metal-eco: ECO_DIR must not be the base's build folder" >&2; exit 1; }
-	for file in $(BASE_OUTPUTS); do \
-		test -f $$file || { echo "make metal-eco: the base has no $$file; rebuild it with make base" >&2; exit 1; }; \
+	test "$(abspath $(ECO_DIR))" != "$(abspath $(ECO_BASE_DIR))" || { echo "make metal-eco: ECO_DIR must not be the base's build folder" >&2; exit 1; }
+	for file in $(ECO_BASE_OUTPUTS); do \
+		test -f $$file || { echo "make metal-eco: the base has no $$file; rebuild it with make base, or route the layout of ECO_BASE_DIR" >&2; exit 1; }; \
 	done
-	$(call BASE_CHECK,$(BASE_FINAL)/$(DESIGN_TOP).def,$(BASE_FINAL)/$(DESIGN_TOP).gds)
+	$(if $(filter $(abspath $(BASE_FLOW_DIR)),$(abspath $(ECO_BASE_DIR))),$(call BASE_CHECK,$(BASE_FINAL)/$(DESIGN_TOP).def,$(BASE_FINAL)/$(DESIGN_TOP).gds),@echo "make metal-eco: base $(ECO_BASE_DIR) is not the release 1.3 base, no digest check")
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR)
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) FLOW_VARIANT=eco BASE_DIR=$(BASE_FLOW_DIR) BASE_RESULTS=$(BASE_RESULTS) \
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) FLOW_VARIANT=eco BASE_DIR=$(ECO_BASE_DIR) BASE_RESULTS=$(ECO_BASE_RESULTS) \
 		ECO_PATCH=$(ECO_PATCH) metal-eco-steps
 
 # wall time of one ECO step, kept in the ECO's folder
@@ -257,6 +263,19 @@ metal-eco-steps:
 	python3 scripts/eco_extent.py --base-def $(BASE_DIR)/final/$(DESIGN_TOP).def --eco-def $(FINAL)/$(DESIGN_TOP).def \
 		--patch $(ECO_PATCH) --tech-lef $(TECH_LEF) | tee $(FLOW_DIR)/eco_extent.txt
 
+# Function-neutral rehearsal of the ECO stage on the routed layout of the
+# full flow (make synth place cts grt route eco gds), with its extent and
+# spare checks. It is recorded, not released.
+REHEARSAL_PATCH := flow/eco/rehearsal-1.4.eco
+REHEARSAL_DIR ?= build/eco-rehearsal
+REHEARSAL = ECO_BASE_DIR=$(FLOW_DIR) ECO_DIR=$(REHEARSAL_DIR) ECO_PATCH=$(REHEARSAL_PATCH)
+
+eco-rehearsal:
+	$(MAKE) --no-print-directory $(REHEARSAL) metal-eco
+	$(MAKE) --no-print-directory $(REHEARSAL) eco-extent | tee $(REHEARSAL_DIR)/extent_check.txt
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(REHEARSAL_DIR)/final/$(DESIGN_TOP).def SPARE_PATCH=$(REHEARSAL_PATCH) \
+		| tee $(REHEARSAL_DIR)/spare_check.txt
+
 # The layer mode patch of release 1.3.1, written by its script from the
 # rebuilt base; eco-patch-check holds the committed patch to what the script
 # writes.
@@ -274,7 +293,7 @@ eco-patch-check:
 	diff $(LAYER_MODE_PATCH) $(ECO_PATCH_DIR)/layer_mode.eco && echo "eco-patch-check: $(LAYER_MODE_PATCH) is what the script writes from the base"
 
 # extent of a metal-only ECO against its base and patch
-EXTENT_BASE_DEF ?= $(BASE_FINAL)/$(DESIGN_TOP).def
+EXTENT_BASE_DEF ?= $(ECO_BASE_DEF)
 EXTENT_ECO_DEF ?= $(ECO_DIR)/final/$(DESIGN_TOP).def
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
@@ -319,7 +338,7 @@ ECO_IMAGE ?= doc/eco_$(basename $(notdir $(ECO_IMAGE_PATCH))).png
 
 eco-image:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) ECO_PATCH=$(ECO_IMAGE_PATCH) \
-	ECO_DEF=$(ECO_DIR)/final/$(DESIGN_TOP).def BASE_DEF=$(BASE_DEF) ECO_IMAGE=$(ECO_IMAGE) ECO_ZOOM_IMAGE=$(ECO_IMAGE:.png=_zoom.png) \
+	ECO_DEF=$(ECO_DIR)/final/$(DESIGN_TOP).def BASE_DEF=$(ECO_BASE_DEF) ECO_IMAGE=$(ECO_IMAGE) ECO_ZOOM_IMAGE=$(ECO_IMAGE:.png=_zoom.png) \
 	openroad -exit -no_splash flow/eco_image.tcl > $(ECO_DIR)/eco_image.log 2>&1
 
 # hand-off views, one timing view a session

@@ -11,6 +11,12 @@ of the release commit, in ``build/base/src`` with its flow folder
 next release. ``make metal-eco`` stops when a file of the base is missing or
 its DEF and GDS do not match the committed digest.
 
+``ECO_BASE_DIR`` names another routed layout as the base, such as
+``build/flow`` after ``make synth place cts grt route eco gds`` of release
+1.4. The digest check then does not apply, since the digest holds the 1.3
+base alone, and every other step is the same. ``make eco-extent`` and ``make
+eco-image`` take the base's DEF from the same variable.
+
 A patch is plain text with one change a line, applied in order. Words are
 separated by blanks, and ``#`` starts a comment.
 
@@ -60,6 +66,14 @@ clock, reset and chain link.
 ``rehearsal.eco`` is a function-neutral change that exercised the stage in
 release 1.3: one spare buffer is put into a net of a control unit with
 several nanoseconds of setup slack.
+
+``rehearsal-1.4.eco`` does the same on the release 1.4 layout with the
+spares of its mix: the ``buf_4`` of c5_r0 goes between ``HYSTERESIS`` bit 2
+and its copy in the sender's holding register, and the ``inv_4`` and
+``inv_1`` of c6_r0, in series, between the received copy and strip entry 0.
+``make eco-rehearsal`` applies it to ``build/flow`` in
+``build/eco-rehearsal`` and runs the extent check and the spare check on
+the result. It is recorded, not released.
 
 Base rebuild and checks
 -----------------------

@@ -323,6 +323,7 @@ Everything is built into `build/`.
 | `make base base-check eco-extent` | the release 1.3 base rebuilt from the sources of its commit in `build/base/src`, kept when its DEF and GDS already match the committed digest; the digest check alone; the extent of an ECO against its base and patch (`ECO_PATCH`) |
 | `make eco-patch eco-patch-check` | the layer mode patch written by its script from the rebuilt base; the committed patch held to the script's output |
 | `make metal-eco ECO_PATCH=flow/eco/layer_mode.eco` | a metal-only change from spare cells on the rebuilt release base (`make base`), in `build/eco`, with GDS, extraction, timing against the base, views, and the extent check; `signoff run signoff/lva.toml` signs release 1.3.1 off against the base |
+| `make eco-rehearsal` | the function-neutral patch `flow/eco/rehearsal-1.4.eco` through the ECO stage on the routed layout of `build/flow` (`ECO_BASE_DIR`), in `build/eco-rehearsal`, with the extent check and the spare check |
 | `make eco-image` | the changed nets of a patch over the base, whole die and zoomed (`doc/eco_layer_mode.png`, committed) |
 | `make width-count WIDTH=5`, `make unit-counts` | synthesis counts at another width, and by unit |
 | `make unit-image power-sources` | the picture of the placed design by unit, and the feed points of the static drop (both committed) |
