@@ -8,8 +8,12 @@ PNR_EXE := $(LAYPNR)
 PNR_SCRIPT = $(LAYPNR) -exit -no_splash -threads $(NUM_CORES)
 
 # laypnr's tree builder spends skew on setup slack unless -max_skew bounds it,
-# and the bound is an option of its own.
-PNR_CTS_OPTIONS := -max_skew 0.15
+# and the bound is an option of its own. Left to itself it sizes the leaves
+# for a slew of 84 ps at the registers, and whether a placement lets it reach
+# that with buf_4 or needs buf_8 and buf_16 moved the tree's power by up to
+# 1.2 mW between layouts of one netlist (run 088); -max_slew 0.15 sets the aim
+# that the sign-off's 150 ps at the typical corner leaves room for.
+PNR_CTS_OPTIONS := -max_skew 0.15 -max_slew 0.15
 
 # laypnr's detailed route cures antennas with cells unless told to use metal
 # bridges alone, which a metal-only ECO must do.
