@@ -1668,6 +1668,16 @@ scan shift     both ports    40 ns       every scan chain, in mode ``shift``
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 their test enable on ``scan_en``.
 
+The tree of ``clk`` starts from a ``buf_8`` root at the centre of the logic
+band, clusters at most eight sinks on a leaf (the kit's fanout limit), and
+keeps skew within 0.15 ns. Its leaves are sized for a slew of 0.15 ns at the
+registers. The tree builder's own aim, 84 ps, made the tree's power depend
+on the placement: three placements of one netlist drew 7.00, 8.07 and 8.21
+mW, with 500 to 930 ``buf_8`` at the leaves, and release 1.3's 0.84 mW rise
+over 1.2 was such a draw. At 0.15 ns the same placements drew 5.68 to 5.97
+mW with the flip-flops' power unchanged, and the clock slew at the typical
+corner stays well inside the sign-off's 150 ps (89.5 ps, run 088).
+
 Test
 ----
 
@@ -1698,6 +1708,14 @@ than the east group (416.64 + 236.8 = 653 um), so the gap lies about 180 um
 east of the core's centre, and the clock runs from its pin to a root buffer at
 the centre of the logic band. Vector pins are on the west edge between the
 rows, and output pins on the east edge.
+
+Release 1.4 keeps the chip-facing abstract of release 1.3, so the pins are
+no longer placed by the pin placer. Every signal pin takes the layer, place
+and shape that it has in release 1.3's final DEF, from ``flow/pins-1.3.tsv``,
+which ``scripts/pin_table.py`` writes from that DEF (``make pin-table`` after
+``make base``). ``make pin-check`` compares the placed pins with the table,
+and the sign-off's frozen check compares the ports, pins, pin order, outline
+and the layers TopMetal1 to TopMetal2 with the rebuilt 1.3 base.
 
 The logic fills the band between the rows. No region or bound is set: the
 placer places the units from the netlist, and ``doc/units.png`` shows where
