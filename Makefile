@@ -311,14 +311,19 @@ loop-report:
 	done
 	cat $(FLOW_DIR)/loop_timing_func.rpt $(FLOW_DIR)/loop_timing_shift.rpt > $(FLOW_DIR)/loop_timing.rpt
 
-# east outputs and ready outputs on the routed database, slow corner
+# every output port on the routed database, slow corner, against the
+# specification's bar on the port transition (section Floorplan, Port drivers)
 PORT_ODB ?= $(RESULTS)/6_final.odb
 PORT_SPEF_DIR ?= $(FLOW_DIR)/parasitics/final
+PORT_TRANSITION_LIMIT ?= 0.15
 
 port-report:
-	CORNERS=slow ODB=$(PORT_ODB) SPEF_DIR=$(PORT_SPEF_DIR) REPORT=$(FLOW_DIR)/port_timing.rpt $(LAYOUT_ENV) \
-		$(PNR_SCRIPT) flow/report_port_paths.tcl > $(FLOW_DIR)/report_port_paths.log 2>&1 || { tail -n 3 $(FLOW_DIR)/report_port_paths.log; exit 1; }
-	cat $(FLOW_DIR)/port_timing.rpt
+	rm -f $(FLOW_DIR)/port_timing.rpt
+	CORNERS=slow ODB=$(PORT_ODB) SPEF_DIR=$(PORT_SPEF_DIR) REPORT=$(FLOW_DIR)/port_timing.rpt \
+		PORT_TRANSITION_LIMIT=$(PORT_TRANSITION_LIMIT) $(LAYOUT_ENV) \
+		$(PNR_SCRIPT) flow/report_port_paths.tcl > $(FLOW_DIR)/report_port_paths.log 2>&1; status=$$?; \
+	if [ -f $(FLOW_DIR)/port_timing.rpt ]; then cat $(FLOW_DIR)/port_timing.rpt; else tail -n 3 $(FLOW_DIR)/report_port_paths.log; fi; \
+	exit $$status
 
 # picture of the placed design coloured by unit, for the specification
 unit-image:

@@ -78,45 +78,58 @@ proc launch_times {port} {
     list $edge $latency $text
 }
 
-set ports {}
-foreach pattern {out_* *_ready} {
-    foreach port [get_ports $pattern] {
-        if {[get_property $port direction] eq "output"} { lappend ports [get_full_name $port] }
-    }
-}
-if {[llength $ports] == 0} { error "report_port_paths.tcl: no output matches out_* or *_ready" }
-set ports [lsort -dictionary -unique $ports]
+set limit $env(PORT_TRANSITION_LIMIT)
 
-# one row a port
+proc port_group {name} {
+    foreach {pattern group} {out_* "east outputs" *_ready "ready outputs" cfg_* "register port outputs" scan_out* "scan outputs"} {
+        if {[string match $pattern $name]} { return $group }
+    }
+    return "other outputs"
+}
+
+set ports [lsort -dictionary [lmap port [all_outputs] { get_full_name $port }]]
+if {[llength $ports] == 0} { error "report_port_paths.tcl: the design has no output port" }
+
+# one row a port, or the reason why it has none
 set rows {}
+set missing {}
 set worst_text {}
 set registers {}
 foreach name $ports {
-    set port [get_ports $name]
-    set ends [find_timing_paths -path_delay max -to $port]
-    if {[llength $ends] != 1} { error "report_port_paths.tcl: no constrained setup path to $name" }
-    set end [lindex $ends 0]
-    set start [get_cells -of_objects [get_property $end startpoint]]
-    if {![get_property $start is_sequential]} { error "report_port_paths.tcl: the worst path to $name starts at [get_full_name $start], not a register" }
-    lassign [launch_times $port] edge latency text
-    set arrival [expr {[get_property $end arrival] - $edge}]
-    set slack [get_property $end slack]
-    set transition [get_property $port slew_max]
+    set group [port_group $name]
+    set failed [catch {
+        set port [get_ports $name]
+        set ends [find_timing_paths -path_delay max -to $port]
+        if {[llength $ends] != 1} { error "no constrained setup path" }
+        set end [lindex $ends 0]
+        set start [get_cells -of_objects [get_property $end startpoint]]
+        if {![get_property $start is_sequential]} { error "the worst path starts at [get_full_name $start], not a register" }
+        lassign [launch_times $port] edge latency text
+        set arrival [expr {[get_property $end arrival] - $edge}]
+        set slack [get_property $end slack]
+        set transition [get_property $port slew_max]
+        if {$transition eq "" || $transition <= 0} { error "no transition at the port" }
 
-    set drivers [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==output"]
-    if {[llength $drivers] != 1} { error "report_port_paths.tcl: $name has [llength $drivers] drivers" }
-    set driver [get_cells -of_objects $drivers]
-    set wire [expr {[get_property [get_nets -of_objects $port] wire_capacitance] * 1000.0}]
+        set drivers [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==output"]
+        if {[llength $drivers] != 1} { error "[llength $drivers] drivers" }
+        set driver [get_cells -of_objects $drivers]
+        set wire [expr {[get_property [get_nets -of_objects $port] wire_capacitance] * 1000.0}]
+        set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
 
-    lassign [pin_place $name] pin edge_name
-    set distance [manhattan [instance_place $start] $pin]
-    set driver_distance [manhattan [instance_place $driver] $pin]
-    set chain [port_chain $port]
+        lassign [pin_place $name] pin edge_name
+        set distance [manhattan [instance_place $start] $pin]
+        set driver_distance [manhattan [instance_place $driver] $pin]
+        set kept [expr {[[$block findInst [get_full_name $driver]] isDoNotTouch] ? "kept" : "free"}]
+        set chain [port_chain $port]
+    } reason]
+    if {$failed} {
+        lappend missing [list $name $reason]
+        continue
+    }
     if {[llength $chain] && [string match out_* $name]} { dict set registers [get_full_name [lindex $chain 0]] [lindex $chain 0] }
 
-    set group [expr {[string match out_* $name] ? "east outputs" : "ready outputs"}]
     lappend rows [list $group $name $edge_name $transition $arrival $slack [get_property $driver ref_name] $wire \
-        $driver_distance $distance [get_full_name $start] $latency [llength $chain]]
+        $driver_distance $distance [get_full_name $start] $latency [llength $chain] [get_full_name $driver] $load $kept]
     if {![dict exists $worst_text $group] || $slack < [lindex [dict get $worst_text $group] 0]} {
         dict set worst_text $group [list $slack $text]
     }
@@ -150,32 +163,36 @@ if {[dict size $registers]} {
 
 # report
 set out [open $env(REPORT) w]
-puts $out "ports out_* and *_ready, mode func (constraints/func.sdc), corner $corner"
-puts $out "database [file tail $env(ODB)], parasitics $env(SPEF_DIR)/$corner.spef, propagated clocks\n"
+puts $out "every output port, mode func (constraints/func.sdc), corner $corner"
+puts $out "database [file tail $env(ODB)], parasitics $env(SPEF_DIR)/$corner.spef, propagated clocks"
+puts $out [format "bar: transition at most %.3f ns at every output port\n" $limit]
 puts $out "transition: the late slew at the port, ns"
 puts $out "clock to output: arrival at the port from the launching clock edge at its source, clock network included, ns"
 puts $out "slack: setup slack against the output delay of the constraints, ns"
-puts $out "wire: wire capacitance of the port net, fF (the constraints add the port load)"
+puts $out "load: port load of the constraints, and wire capacitance of the port net, fF"
 puts $out "to pin: distance from the port driver and from the launching register to the pin (centres, x plus y), um"
+puts $out "driver: cell and instance, kept when it is held from the repairs"
 puts $out "clock latency: clock arrival at the launching register, ns\n"
-puts $out [format "%-16s %-5s %10s %8s %7s %-14s %6s %17s" "" "" "" "" "" "" "" "to pin"]
-puts $out [format "%-16s %-5s %10s %8s %7s %-14s %6s %8s %8s  %s" port edge transition "clk-out" slack driver wire \
-    driver register "launching register (clock latency)"]
+puts $out [format "%-16s %-5s %10s %8s %7s %6s %6s %17s  %-14s %-14s" "" "" "" "" "" "" "" "to pin" "" ""]
+puts $out [format "%-16s %-5s %10s %8s %7s %6s %6s %8s %8s  %-14s %-14s %-5s %s" port edge transition "clk-out" slack load wire \
+    driver register "driver" "" "" "launching register (clock latency)"]
 foreach row $rows {
-    lassign $row group name edge_name transition arrival slack driver wire driver_distance distance start latency
-    puts $out [format "%-16s %-5s %10.3f %8.3f %7.3f %-14s %6.1f %8.1f %8.1f  %s (%.3f)" $name $edge_name $transition \
-        $arrival $slack $driver $wire $driver_distance $distance $start $latency]
+    lassign $row group name edge_name transition arrival slack cell wire driver_distance distance start latency length driver load kept
+    puts $out [format "%-16s %-5s %10.3f %8.3f %7.3f %6.1f %6.1f %8.1f %8.1f  %-14s %-14s %-5s %s (%.3f)" $name $edge_name $transition \
+        $arrival $slack $load $wire $driver_distance $distance $cell $driver $kept $start $latency]
 }
 
+set groups {"east outputs" "ready outputs" "register port outputs" "scan outputs" "other outputs"}
 puts $out "\nworst of each group"
-puts $out [format "%-14s %5s %10s %8s %7s %17s" group ports transition "clk-out" slack "register to pin"]
-foreach group {"east outputs" "ready outputs"} {
+puts $out [format "%-22s %5s %10s %8s %7s %15s %17s" group ports transition "clk-out" slack "driver to pin" "register to pin"]
+foreach group $groups {
     set members [lsearch -all -inline -exact -index 0 $rows $group]
     if {[llength $members] == 0} continue
-    puts $out [format "%-14s %5d %10.3f %8.3f %7.3f %17.1f" $group [llength $members] \
+    puts $out [format "%-22s %5d %10.3f %8.3f %7.3f %15.1f %17.1f" $group [llength $members] \
         [tcl::mathfunc::max {*}[lmap row $members { lindex $row 3 }]] \
         [tcl::mathfunc::max {*}[lmap row $members { lindex $row 4 }]] \
         [tcl::mathfunc::min {*}[lmap row $members { lindex $row 5 }]] \
+        [tcl::mathfunc::max {*}[lmap row $members { lindex $row 8 }]] \
         [tcl::mathfunc::max {*}[lmap row $members { lindex $row 9 }]]]
 }
 set buffered_count [llength [lsearch -all -not -index 12 $rows 0]]
@@ -193,8 +210,34 @@ foreach {label ends} $inside {
         [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
 }
 
-dict for {group item} $worst_text {
-    puts $out "\nworst path to the $group\n[lindex $item 1]"
+foreach group $groups {
+    if {[dict exists $worst_text $group]} { puts $out "\nworst path to the $group\n[lindex [dict get $worst_text $group] 1]" }
 }
+
+# verdict
+set faults {}
+foreach row $rows {
+    lassign $row group name edge_name transition
+    if {$transition > $limit} { lappend faults [format "%s: transition %.3f ns over the bar of %.3f ns" $name $transition $limit] }
+}
+foreach item $missing {
+    lassign $item name reason
+    lappend faults "$name: missing from the report, $reason"
+}
+set summary [format "%d of %d output ports reported" [llength $rows] [llength $ports]]
+if {[llength $rows]} {
+    set worst [lindex [lsort -real -decreasing -index 3 $rows] 0]
+    append summary [format ", worst transition %.3f ns at %s" [lindex $worst 3] [lindex $worst 1]]
+}
+append summary [format ", bar %.3f ns" $limit]
+puts $out ""
+foreach fault $faults { puts $out "FAIL $fault" }
+puts $out [expr {[llength $faults] ? "PORT CHECK FAIL: $summary" : "PORT CHECK PASS: $summary"}]
 close $out
 puts "port report: $env(REPORT)"
+if {[llength $faults]} {
+    foreach fault $faults { puts "FAIL $fault" }
+    puts "PORT CHECK FAIL: $summary"
+    exit 1
+}
+puts "PORT CHECK PASS: $summary"
