@@ -159,14 +159,14 @@ interface                       budget outside the block
 =============================== ===========================================
 
 Every input is captured in a flip-flop at the block's edge and every output
-leaves from one, so the block adds one cycle of latency at each port. The
-east outputs' flip-flops stand within 95 um of their pins and drive them
-through ``sg13g2_buf_2`` cells, which give at most 0.085 ns of transition
-into the 10 fF of the constraints, and at most 2.49 ns from the clock pin
-to the port at the slow corner (``make port-report`` on the layout of run
-066). The ready outputs of the north and west ports leave from flip-flops
-up to 1.4 mm from their pins, ``ref_prev_ready`` with 0.73 ns of
-transition and the others with at most 0.28 ns.
+leaves from one, so the block adds one cycle of latency at each port. Every
+output, the scan outputs included, is driven by a buffer at its pin, which
+gives at most 0.092 ns of transition into the 10 fF of the constraints at
+the slow corner. The east outputs' flip-flops stand within 87 um of their
+pins, and the east outputs leave at most 2.60 ns after the edge at the
+clock pin. The other outputs leave from flip-flops up to 1.6 mm from their
+pins, through drivers within 36 um of them, with at most 0.087 ns of
+transition (``make port-report`` on the layout of run 088).
 
 Test
 ----

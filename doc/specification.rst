@@ -1741,14 +1741,11 @@ The occlusion unit and the assigner share the south edge of the band. The
 depth-order loop and the map side of the occlusion unit lie in the east,
 next to the depth-order map. The context registers that hold each block's
 two vectors lie beside prev 2, close to the clusterer that fills them. The
-east queue's head registers, which drive the east outputs, are placed by
-``flow/port_registers.tcl`` at the ends of the rows next to their pins,
-before global placement, and each drives its pin through a driver beside it,
-chosen by ``flow/port_drivers.tcl`` for the earliest arrival under the
-port's 10 fF load. The vector therefore crosses the block inside the queue's
-input path, which keeps about 1.9 ns of slack, and the outputs leave with
-transitions under 0.1 ns (run 032). The register port and the reset
-synchronizers sit in the south gap beside their pins.
+east queue's head registers, which drive the east outputs, stand at the ends
+of the rows next to their pins (subsection Port drivers), so the vector
+crosses the block inside the queue's input path, which keeps about 1.9 ns of
+slack (run 032). The register port and the reset synchronizers sit in the
+south gap beside their pins.
 
 The long connections cost no timing. After routing, the east outputs keep
 1.77 ns of setup slack at the slow corner, the path from the loop register
@@ -1761,6 +1758,52 @@ across the SRAMs, whose supply pins are upright on Metal4) and TopMetal1
 stripes running north to south, with the block's supply pins on TopMetal1.
 TopMetal2 is left to the chip. Static drop must stay within 3% of the supply
 on each rail.
+
+Port drivers
+~~~~~~~~~~~~
+
+Every output port is driven by a buffer of its own that is placed at its pin
+and held from the timing repairs, so that the transition at the port is set
+by that buffer and the constraints' port load of 10 fF. The transition must
+be at most 0.15 ns at every output at the slow corner, on the routed layout
+with extracted parasitics. ``make port-report`` reads every output and fails
+when one exceeds this bar or cannot be measured.
+
+The east outputs leave from the east queue's head registers.
+``flow/port_registers.tcl`` fixes each of them at the end of the row nearest
+its pin before global placement, and ``flow/port_drivers.tcl`` then places
+the driver beside it on the pin side and chooses the buffer with the
+earliest arrival at the port, because the east budget leaves only 35% of the
+period to the block. The other outputs leave from registers that stay where
+the placer puts them, up to 1.6 mm from their pins. Their drivers are fixed
+in the core row nearest the pin after global placement, and each is the
+smallest buffer whose estimated transition at the port is within 0.10 ns,
+which leaves a third of the bar to the routed wire. The repairs then buffer
+the long net from the register to the driver.
+
+The drivers of the ready outputs stand in the top row of the north channel
+and on the west edge of the core. The 25 south outputs (``cfg_ack``,
+``cfg_rdata``, ``scan_out``) leave through the pin gap, whose lower
+90.72 um is blocked (section Spare cells and metal-only changes, subsection
+Places). Their drivers stand in the two lowest rows of the gap, and each is
+cut out of the blockage by its own outline. The detailed placer rejects a
+fixed cell under a hard blockage, and a driver at the blockage's top edge
+would leave about 113 um of wire to its pin. The cut-outs keep the wire
+short and leave no room for any other cell.
+
+========================= ===== =================== ========= ========== ===========
+outputs                   ports driver              driver to transition setup slack
+                                                    pin (um)  (ns)       (ns)
+========================= ===== =================== ========= ========== ===========
+east (``out_*``)          37    ``sg13g2_buf_2``    71.4      0.092      1.763
+ready (``*_ready``)       3     ``sg13g2_buf_2``    22.1      0.087      2.892
+register port (``cfg_*``) 17    ``sg13g2_buf_2``    28.2      0.064      9.014
+scan (``scan_out*``)      8     5 ``sg13g2_buf_2``, 35.5      0.083      2.042
+                                3 ``sg13g2_buf_8``
+========================= ===== =================== ========= ========== ===========
+
+The table gives the largest distance and transition and the smallest slack
+of each group, from ``make port-report`` on the routed layout of run 088.
 
 Size
 ----
@@ -2054,7 +2097,8 @@ the register port's ``cfg_ack`` register was 167.8 um from the nearest grid
 point. ``flow/macros.tcl`` therefore blocks placement in the lower 90.72 um
 (24 rows) of the gap between the keep-outs of prev 2 and next 2, from x =
 1053.04 to 1344.56 um and y = 22.68 to 113.40 um, and leaves that part to
-the wires of the pins. In run 064, 341 cells stand in the gap above the
+the wires of the pins and to the drivers of the south outputs, which are cut
+out of the blockage (section Floorplan, subsection Port drivers). In run 064, 341 cells stand in the gap above the
 blockage, 85 of them registers of the control units, and the farthest of
 these is 119.9 um from the cluster at x = 1120.16 um in the first grid row.
 
