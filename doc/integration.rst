@@ -166,7 +166,7 @@ the slow corner. The east outputs' flip-flops stand within 87 um of their
 pins, and the east outputs leave at most 2.60 ns after the edge at the
 clock pin. The other outputs leave from flip-flops up to 1.6 mm from their
 pins, through drivers within 36 um of them, with at most 0.087 ns of
-transition (``make port-report`` on the layout of run 088).
+transition (``make port-report`` on the layout of run 089).
 
 Test
 ----

@@ -1803,7 +1803,7 @@ scan (``scan_out*``)      8     5 ``sg13g2_buf_2``, 35.5      0.083      2.042
 ========================= ===== =================== ========= ========== ===========
 
 The table gives the largest distance and transition and the smallest slack
-of each group, from ``make port-report`` on the routed layout of run 088.
+of each group, from ``make port-report`` on the routed layout of run 089.
 
 Size
 ----
