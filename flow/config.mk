@@ -57,6 +57,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LVA_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
+# The repairs aim at the release's setup margin of 0.55 ns with 50 ps for the
+# difference between the flow's timing and the sign-off's. With no margin they
+# left the east ready input into record_sent on a nor2b_1 with 1.6 ns of
+# transition at +0.06 ns (run 090).
+export SETUP_SLACK_MARGIN = 0.6
+
 # routing and finishing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
