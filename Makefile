@@ -312,15 +312,17 @@ loop-report:
 	cat $(FLOW_DIR)/loop_timing_func.rpt $(FLOW_DIR)/loop_timing_shift.rpt > $(FLOW_DIR)/loop_timing.rpt
 
 # every output port on the routed database, slow corner, against the
-# specification's bar on the port transition (section Floorplan, Port drivers)
+# specification's bars on the port transition and the driver's distance from
+# its pin (section Floorplan, Port drivers)
 PORT_ODB ?= $(RESULTS)/6_final.odb
 PORT_SPEF_DIR ?= $(FLOW_DIR)/parasitics/final
 PORT_TRANSITION_LIMIT ?= 0.15
+PORT_DRIVER_REACH ?= 75.0
 
 port-report:
 	rm -f $(FLOW_DIR)/port_timing.rpt
 	CORNERS=slow ODB=$(PORT_ODB) SPEF_DIR=$(PORT_SPEF_DIR) REPORT=$(FLOW_DIR)/port_timing.rpt \
-		PORT_TRANSITION_LIMIT=$(PORT_TRANSITION_LIMIT) $(LAYOUT_ENV) \
+		PORT_TRANSITION_LIMIT=$(PORT_TRANSITION_LIMIT) PORT_DRIVER_REACH=$(PORT_DRIVER_REACH) $(LAYOUT_ENV) \
 		$(PNR_SCRIPT) flow/report_port_paths.tcl > $(FLOW_DIR)/report_port_paths.log 2>&1; status=$$?; \
 	if [ -f $(FLOW_DIR)/port_timing.rpt ]; then cat $(FLOW_DIR)/port_timing.rpt; else tail -n 3 $(FLOW_DIR)/report_port_paths.log; fi; \
 	exit $$status

@@ -1766,8 +1766,10 @@ Every output port is driven by a buffer of its own that is placed at its pin
 and held from the timing repairs, so that the transition at the port is set
 by that buffer and the constraints' port load of 10 fF. The transition must
 be at most 0.15 ns at every output at the slow corner, on the routed layout
-with extracted parasitics. ``make port-report`` reads every output and fails
-when one exceeds this bar or cannot be measured.
+with extracted parasitics, and the driver must stand within 75 um of its pin
+(centres, x plus y), which covers the east drivers beside their row-end
+registers. ``make port-report`` reads every output and fails when one
+exceeds either bar or cannot be measured.
 
 The east outputs leave from the east queue's head registers.
 ``flow/port_registers.tcl`` fixes each of them at the end of the row nearest

@@ -79,6 +79,7 @@ proc launch_times {port} {
 }
 
 set limit $env(PORT_TRANSITION_LIMIT)
+set reach $env(PORT_DRIVER_REACH)
 
 proc port_group {name} {
     foreach {pattern group} {out_* "east outputs" *_ready "ready outputs" cfg_* "register port outputs" scan_out* "scan outputs"} {
@@ -165,7 +166,7 @@ if {[dict size $registers]} {
 set out [open $env(REPORT) w]
 puts $out "every output port, mode func (constraints/func.sdc), corner $corner"
 puts $out "database [file tail $env(ODB)], parasitics $env(SPEF_DIR)/$corner.spef, propagated clocks"
-puts $out [format "bar: transition at most %.3f ns at every output port\n" $limit]
+puts $out [format "bar: transition at most %.3f ns at every output port, driver within %.1f um of its pin\n" $limit $reach]
 puts $out "transition: the late slew at the port, ns"
 puts $out "clock to output: arrival at the port from the launching clock edge at its source, clock network included, ns"
 puts $out "slack: setup slack against the output delay of the constraints, ns"
@@ -217,8 +218,9 @@ foreach group $groups {
 # verdict
 set faults {}
 foreach row $rows {
-    lassign $row group name edge_name transition
+    lassign $row group name edge_name transition arrival slack cell wire driver_distance
     if {$transition > $limit} { lappend faults [format "%s: transition %.3f ns over the bar of %.3f ns" $name $transition $limit] }
+    if {$driver_distance > $reach} { lappend faults [format "%s: driver %.1f um from the pin, over %.1f um" $name $driver_distance $reach] }
 }
 foreach item $missing {
     lassign $item name reason
@@ -229,7 +231,8 @@ if {[llength $rows]} {
     set worst [lindex [lsort -real -decreasing -index 3 $rows] 0]
     append summary [format ", worst transition %.3f ns at %s" [lindex $worst 3] [lindex $worst 1]]
 }
-append summary [format ", bar %.3f ns" $limit]
+append summary [format ", farthest driver %.1f um from its pin" [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 8 }]]]
+append summary [format ", bars %.3f ns and %.1f um" $limit $reach]
 puts $out ""
 foreach fault $faults { puts $out "FAIL $fault" }
 puts $out [expr {[llength $faults] ? "PORT CHECK FAIL: $summary" : "PORT CHECK PASS: $summary"}]
