@@ -11,10 +11,11 @@ gds = "build/flow/final/lva.gds"
 # power layers are held to the base that make base rebuilds from release 1.3.
 # Placement, the base layers and logic are left out: every cell is placed
 # anew, every layer below TopMetal1 is drawn anew, and the layer mode is new
-# logic against 1.3, which the equivalence and rtl checks judge. TopVia1 lands
-# on Metal5, which is drawn anew, so it is left out with the base layers.
+# logic against 1.3, which the equivalence and rtl checks judge. The grid
+# below TopMetal1 is drawn by the same script on the same outline, so TopVia1
+# is held too.
 [frozen]
 start = "build/base/src/build/flow/final/lva.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a new layout of the 1.3.1 RTL behind the chip-facing abstract of release 1.3"
