@@ -1669,9 +1669,13 @@ Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 their test enable on ``scan_en``.
 
 The tree of ``clk`` starts from a ``buf_8`` root at the centre of the logic
-band, clusters at most eight sinks on a leaf (the kit's fanout limit), and
-keeps skew within 0.15 ns. Its leaves are sized for a slew of 0.15 ns at the
-registers. The tree builder's own aim, 84 ps, made the tree's power depend
+band and clusters at most eight sinks on a leaf (the kit's fanout limit).
+The tree builder is given 0.15 ns for the skew that it builds, which leaves
+out the clock gates' own early arrival; over all registers the sign-off
+reads about 0.18 ns (run 088), and what binds is its window for the port
+registers and the hold and setup slack at every corner. The leaves of both
+trees are sized for a slew of 0.15 ns at the registers at the slow corner,
+as the tree builder times it. The tree builder's own aim, 84 ps, made the tree's power depend
 on the placement: three placements of one netlist drew 7.00, 8.07 and 8.21
 mW, with 500 to 930 ``buf_8`` at the leaves, and release 1.3's 0.84 mW rise
 over 1.2 was such a draw. At 0.15 ns the same placements drew 5.68 to 5.97
