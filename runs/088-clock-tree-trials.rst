@@ -9,7 +9,7 @@ and the placer's spread. Each trial below is the whole layout flow on the
 routing, hold ECO and GDS, at four threads), followed by the sign-off
 command's power group (``signoff run signoff/lva.toml --only power`` with an
 output folder of its own) and ``make power-report``. A trial changes one
-thing against the flow of commit 2daea39: ``PRE_RESIZE_TCL`` left empty (no
+thing against the flow of commit 6d33d6a: ``PRE_RESIZE_TCL`` left empty (no
 spares), the blockage taken out of ``flow/macros.tcl`` (no blockage), or the
 tree builder's leaf slew aim set on its command line, rebuilt from the
 clock tree on the trial's own placement.

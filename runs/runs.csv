@@ -89,6 +89,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 085,2bc2e4f,route,,,,,,,make port-report on the 1.3.1 layout of run 081: east outputs at most 0.085 ns transition and at least 1.788 ns slack; ref_prev_ready 0.726 ns and 2.623 ns
 086,2bc2e4f,checks,,,,,,,the checks that 1.3.1 added or changed seen failing on bad inputs (base digest, extent, patch check and script, spare and scan checks, model, bench on the 1.3 RTL, handshake, four-state, views) and passing on good ones
 087,bbc4505,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the inverter table of the patch script and runs 085 and 086: ci 11 passed in 9.6 min
-088,2daea39,cts,,,,,,,clock tree trials on the 1.3.1 RTL: spares or the pin gap blockage taken out raise the tree power (8.07 and 8.21 mW against 7.00); the leaf slew aim of 83.6 ps makes it swing with the placement; an aim of 0.15 ns gives 5.68 to 5.97 mW on all three placements
+088,6d33d6a,cts,,,,,,,clock tree trials on the 1.3.1 RTL: spares or the pin gap blockage taken out raise the tree power (8.07 and 8.21 mW against 7.00); the leaf slew aim of 83.6 ps makes it swing with the placement; an aim of 0.15 ns gives 5.68 to 5.97 mW on all three placements
 089,6d33d6a,route,0.290,,0.130,0,0,830338,port drivers at every output pin (unchanged flow beside it at 4 threads): outputs over 0.15 ns 20 of 65 before and 0 after (worst 0.092 ns); setup +0.807 before and +0.290 after on out_ready into record_sent (a nor2b_1; the unchanged flow at density 0.621 gives +0.201 on the same path); make port-report seen failing on five bad inputs
 090,1434acd,route,0.771,,0.109,0,,,first builds of 1.4 with all changes: setup +0.822 (no port drivers) and +0.064 (drivers; out_ready into record_sent on a nor2b_1) and +0.771 with the repairs' setup margin at 0.6 ns; power 44.97 45.43 45.41 mW, clock 5.86 6.26 6.26 mW
