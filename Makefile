@@ -424,7 +424,7 @@ ci: model-check
 	signoff run signoff/lva.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) synth place
 	$(MAKE) check-floorplan pin-check
-	$(MAKE) spare-check SPARE_DEF=$(FLOW_DIR)/placed.def
+	$(MAKE) spare-check SPARE_DEF=$(FLOW_DIR)/placed.def SPARE_LEAVES=
 	$(MAKE) equiv-place
 	$(MAKE) xcheck
 	$(MAKE) handshake-check

@@ -36,8 +36,12 @@ SPARE_DEF ?= $(FLOW_DIR)/final/$(DESIGN_TOP).def
 SPARE_PATCH ?=
 SPARE_PLAN ?= flow/spares.cfg
 
+# clock leaves with a free sink near each cluster, written next to the DEF;
+# left empty for a DEF placed before the clock tree
+SPARE_LEAVES ?= $(SPARE_DEF:.def=.spare_leaves.tsv)
+
 .PHONY: spare-check
 
 spare-check:
 	python3 scripts/check_spares.py --def $(SPARE_DEF) --plan $(SPARE_PLAN) --settings flow/config.mk \
-		$(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
+		$(if $(SPARE_PATCH),--patch $(SPARE_PATCH)) $(if $(SPARE_LEAVES),--clock-leaves $(SPARE_LEAVES))

@@ -13,7 +13,9 @@ from spare_plan import planned_clusters, read_plan, row_order
 HOME = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TIE_HIGH_PINS = ("RESET_B",)
 TIE_FANOUT = 8
+CLOCK_FANOUT = 8
 MINIMUM_SHARE = 0.01
+BUFFERS = ("sg13g2_buf_", "sg13g2_inv_")
 
 
 def is_tie(master):
@@ -107,12 +109,60 @@ def report_patch(patched, used, planned, clusters, components, masters, design, 
             print("INFO farthest used spare from the logic that it joins: %s, %.1f um to %s on %s" % (cell, distance, pin, net))
 
 
+def clock_leaves(design, components, masters, net_of):
+    """Every net that clocks a register, tie nets of spare flip-flops left out, with its group (the clock gate or clock port at the
+    head of its tree), its sink count, its register centres and whether a buffer drives it."""
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN" and masters.get(components[inst][0], {}).get("pins", {}).get(pin) == "OUTPUT":
+                drivers[net] = (inst, pin)
+
+    def group(net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            if net not in drivers:
+                ports = [pin for inst, pin in design["nets"][net] if inst == "PIN"]
+                return ports[0] if ports else net
+            inst, pin = drivers[net]
+            master = components[inst][0]
+            if not master.startswith(BUFFERS):
+                return inst
+            net = net_of.get((inst, "A"))
+            if net is None:
+                return inst
+        return net
+
+    leaves = []
+    for net, connections in design["nets"].items():
+        registers = []
+        for inst, pin in connections:
+            if inst == "PIN" or pin != "CLK" or "Q" not in masters.get(components[inst][0], {}).get("pins", {}):
+                continue
+            if components[inst][1] is None:
+                continue
+            width, height = masters[components[inst][0]]["size"]
+            registers.append((components[inst][1][0] + width / 2, components[inst][1][1] + height / 2))
+        if not registers:
+            continue
+        driver = drivers.get(net)
+        if driver is not None and is_tie(components[driver[0]][0]):
+            continue
+        buffered = driver is not None and components[driver[0]][0].startswith(BUFFERS)
+        sinks = len(connections) - (1 if driver else 0)
+        leaves.append({"net": net, "group": group(net), "sinks": sinks, "registers": registers, "buffered": buffered})
+    return leaves
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--plan", default=os.path.join(HOME, "flow", "spares.cfg"))
     parser.add_argument("--settings", nargs="+", default=[os.path.join(HOME, "flow", "config.mk")])
     parser.add_argument("--patch", help="metal-only patch whose spare cells are taken as used")
+    parser.add_argument("--clock-leaves", help="write the clock leaves within reach of each cluster to this table; "
+                        "needs a DEF with its clock tree")
     args = parser.parse_args()
 
     # inputs
@@ -244,6 +294,7 @@ def main():
     halo = settings.get("MACRO_PLACE_HALO", "").split()
     check(len(halo) == 2, "MACRO_PLACE_HALO is set in the flow settings (%s)" % " ".join(halo))
     memories = {}
+    gap = None
     for name, (master, location) in components.items():
         key = memory_key(name)
         if key and location:
@@ -258,6 +309,7 @@ def main():
         south_edge = max(memories["prev_2"][3], memories["next_2"][3]) + halo_y
         areas["north channel"] = (memories["prev_1"][2], north_edge, memories["next_0"][0], core_top)
         areas["south pin gap"] = (memories["prev_2"][2], core_bottom, memories["next_2"][0], south_edge)
+        gap = areas["south pin gap"]
         intruders = []
         for cell in planned:
             if cell not in components or components[cell][1] is None:
@@ -340,19 +392,21 @@ def main():
     centres = [(cluster["name"], core_left + cluster["x"],
                 core_bottom + (cluster["row"] + len(plan["cluster"]) / 2.0) * row_height) for cluster in clusters]
     worst = None
-    for unit in plan["units"]:
+    unit_registers = {}
+    for unit in plan["units"] + [unit for unit in plan["serves"] if unit not in plan["units"]]:
         registers = []
         for name, (master, location) in components.items():
             pins = masters.get(master, {}).get("pins", {})
             if not name.startswith(unit + ".") or "CLK" not in pins or "Q" not in pins or location is None:
                 continue
             width, height = size(master)
-            registers.append((name, location[0] + width / 2, location[1] + height / 2))
-        unit_worst = None
-        for name, x, y in registers:
-            distance, cluster = min((math.hypot(x - cx, y - cy), cluster) for cluster, cx, cy in centres)
-            if unit_worst is None or distance > unit_worst[0]:
-                unit_worst = (distance, name, x, y, cluster)
+            distance, cluster = min((math.hypot(location[0] + width / 2 - cx, location[1] + height / 2 - cy), cluster)
+                                    for cluster, cx, cy in centres)
+            registers.append((distance, name, location[0] + width / 2, location[1] + height / 2, cluster))
+        unit_registers[unit] = registers
+        if unit not in plan["units"]:
+            continue
+        unit_worst = max(registers) if registers else None
         check(bool(registers), "%s: %d registers found%s" % (unit, len(registers),
               ", the farthest %.1f um from a cluster centre" % unit_worst[0] if unit_worst else ""))
         if unit_worst and (worst is None or unit_worst[0] > worst[0]):
@@ -361,6 +415,73 @@ def main():
         distance, name, x, y, cluster = worst
         check(distance <= plan["reach"], "every register of the listed units within %.0f um of a cluster centre, worst %.1f um: %s at (%.1f, %.1f) from %s"
               % (plan["reach"], distance, name, x, y, cluster))
+
+    # registers in the open part of the south pin gap, below the first grid row's centres
+    if gap is None:
+        check(False, "the south pin gap found for the registers in it")
+    else:
+        in_gap = sorted(register for unit in plan["units"] for register in unit_registers[unit]
+                        if gap[0] <= register[2] <= gap[2] and register[3] <= gap[3])
+        if in_gap:
+            distance, name, x, y, cluster = in_gap[-1]
+            print("INFO %d registers of the listed units in the south pin gap (x %.2f to %.2f, y up to %.2f), "
+                  "the farthest %.1f um from a cluster centre: %s at (%.1f, %.1f) from %s"
+                  % (len(in_gap), gap[0], gap[2], gap[3], distance, name, x, y, cluster))
+        else:
+            print("INFO no register of the listed units in the south pin gap (x %.2f to %.2f, y up to %.2f)" % (gap[0], gap[2], gap[3]))
+
+    # the clusters with extra cells must be the nearest of most registers of the units that they serve
+    extra_clusters = sorted(cluster["name"] for cluster in clusters if cluster["extra"])
+    for unit in plan["serves"]:
+        registers = unit_registers[unit]
+        nearest = Counter(register[4] for register in registers)
+        served = sum(nearest[name] for name in extra_clusters)
+        print("INFO %s: registers by nearest cluster: %s" % (unit, ", ".join(
+            "%s %d" % (name[len(plan["prefix"]):], count) for name, count in nearest.most_common())))
+        check(bool(registers) and 2 * served > len(registers),
+              "%s: the clusters with extra cells (%s) are the nearest of more than half of its registers (%d of %d)"
+              % (unit, ", ".join(name[len(plan["prefix"]):] for name in extra_clusters), served, len(registers)))
+
+    # clock leaves with a free sink within reach of each cluster
+    if args.clock_leaves:
+        leaves = clock_leaves(design, components, masters, net_of)
+        buffered = [leaf for leaf in leaves if leaf["buffered"]]
+        check(bool(buffered), "the DEF has a clock tree: %d of %d leaf nets driven by a buffer or inverter"
+              % (len(buffered), len(leaves)))
+        free = [leaf for leaf in leaves if leaf["sinks"] < CLOCK_FANOUT]
+        print("INFO %d clock leaf nets in %d groups, %d with fewer than %d sinks"
+              % (len(leaves), len({leaf["group"] for leaf in leaves}), len(free), CLOCK_FANOUT))
+        table = []
+        print("INFO %-14s %7s %7s %7s %7s  (clock leaves with a register within %.0f um)"
+              % ("cluster", "groups", "leaves", "free", "full", plan["reach"]))
+        for name, cx, cy in centres:
+            groups = {}
+            for leaf in leaves:
+                if min(math.hypot(x - cx, y - cy) for x, y in leaf["registers"]) <= plan["reach"]:
+                    counts = groups.setdefault(leaf["group"], [0, 0])
+                    counts[0] += 1
+                    counts[1] += leaf["sinks"] < CLOCK_FANOUT
+            for group_name, (count, open_count) in sorted(groups.items()):
+                table.append((name, group_name, count, open_count))
+            full = sorted(group_name for group_name, (_, open_count) in groups.items() if open_count == 0)
+            print("INFO %-14s %7d %7d %7d %7d" % (name[len(plan["prefix"]):], len(groups),
+                  sum(count for count, _ in groups.values()), sum(open_count for _, open_count in groups.values()), len(full)))
+            if name not in extra_clusters:
+                continue
+            for unit in plan["serves"]:
+                mine = sorted((group_name, counts) for group_name, counts in groups.items() if group_name.startswith(unit + "."))
+                for group_name, (count, open_count) in mine:
+                    print("INFO %-14s   %s: %d leaves, %d with a free sink" % ("", group_name, count, open_count))
+                check(any(open_count for _, (_, open_count) in mine),
+                      "%s reaches a clock leaf of %s with fewer than %d sinks (%d of %d leaves in %d groups)"
+                      % (name[len(plan["prefix"]):], unit, CLOCK_FANOUT, sum(counts[1] for _, counts in mine),
+                         sum(counts[0] for _, counts in mine), len(mine)))
+        with open(args.clock_leaves, "w") as handle:
+            handle.write("cluster\tgroup\tleaves\tfree\n")
+            for row in table:
+                handle.write("%s\t%s\t%d\t%d\n" % row)
+        print("INFO clock leaves by cluster and group written to %s (%d rows; free: fewer than %d sinks)"
+              % (args.clock_leaves, len(table), CLOCK_FANOUT))
 
     # area against the standard cells, fill cells left out
     fill = set(settings.get("FILL_CELLS", "").split())

@@ -5,7 +5,7 @@ import sys
 
 
 def read_plan(path):
-    plan = {"cluster": {}, "extra": [], "reason": []}
+    plan = {"cluster": {}, "extra": [], "serves": [], "reason": []}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split("#")[0].split()
@@ -26,6 +26,8 @@ def read_plan(path):
                     if at == 0 or len(values) < at + 3:
                         raise ValueError
                     plan["extra"].append((values[:at], int(values[at + 1]), values[at + 2:]))
+                elif key == "serves" and values:
+                    plan["serves"].extend(values)
                 elif key == "reach" and len(values) == 1:
                     plan["reach"] = float(values[0])
                 elif key == "units" and values:
@@ -51,6 +53,10 @@ def read_plan(path):
             raise ValueError("%s: extra cells for %s, which is not a cluster of the grid" % (path, ", ".join(unknown)))
         if not 0 <= row < len(plan["cluster"]):
             raise ValueError("%s: extra cells for row %d, which the clusters do not have" % (path, row))
+    if plan["extra"] and not plan["serves"]:
+        raise ValueError("%s: extra cells, but no serves line names the units that they are for" % path)
+    if plan["serves"] and not plan["extra"]:
+        raise ValueError("%s: a serves line, but no extra cells" % path)
     return plan
 
 
