@@ -1892,7 +1892,8 @@ workload and 3.83 mW idle, against 46.62 and 3.67 mW for release 1.2 (run
 the netlist is then the smaller one. Its RTL synthesizes to 31,220 standard
 cells with 7,666 registers and measures 52.38% in the same core. The spare
 cells of section Spare cells and metal-only changes are placed after that
-measurement and add 0.77% of the core area.
+measurement. The 19,900 um2 of the release 1.4 mix add 0.81% of the core
+area (1.3 added 18,870 um2, 0.77%).
 
 The logic band between the macro rows is 1232.28 - 191.34 - 191.34 = 849.6
 um high where the 512x32 macros stand, 45 um less than in release 1.0. Both
@@ -1913,8 +1914,8 @@ Spare cells and metal-only changes
 The layout carries unused cells so that a late logic fix can be made in the
 metal layers alone. They stand in 50 clusters on a regular grid over the
 logic band, each cluster holding 15 spare cells and the 7 tie cells that
-hold their inputs, and the two clusters of the register port three more
-flip-flops and one more tie cell. Every input of a spare cell is tied to a
+hold their inputs, and the two clusters nearest the register port and the
+strip queue three more flip-flops and one more tie cell. Every input of a spare cell is tied to a
 supply through a tie cell of its own cluster and every output is left open,
 so the spares take no part in the function until a change connects them.
 The plan is written in ``flow/spares.cfg`` with the reason for its mix, and
@@ -1986,19 +1987,28 @@ pins is the kit's fanout limit for a tie cell, and the cluster's other 41
 inputs need six tie-low cells.
 
 Clusters c5_r0 and c6_r0, nearest the register port and the strip queue,
-hold three more ``sg13g2_sdfrbpq_1`` and one more ``sg13g2_tielo``, which
-takes the 12 further inputs. Their six ``RESET_B`` pins share the one
-tie-high cell.
+hold three more ``sg13g2_sdfrbpq_1`` and one more ``sg13g2_tielo``. The
+three flip-flops add 12 tie-low inputs. The new tie-low takes 8 of them and
+the six common tie-lows, which use 41 of their 48 pins, take the other 4, so
+the seven tie-lows drive 53 pins. Their six ``RESET_B`` pins share the one
+tie-high cell. ``make spare-check`` holds every tie net to at most 8 pins.
 
 Release 1.4 takes this mix from what the layer mode of release 1.3.1
 needed, since 1.4 builds that mode as ordinary logic and has the spares back.
 1.3 held three flip-flops, a ``buf_1`` and two ``inv_1`` in every cluster.
 The 1.3.1 patch used every flip-flop of c5_r0, c6_r0 and c7_r0 for the
 register file, the copy and the strip queue, and put the last bit of the
-strip queue in c6_r1, about 190 um from the logic that it joins. In the
-placed layout of the release 1.4 rehearsal, c5_r0 and c6_r0 are the nearest
-clusters to all 204 registers of ``u_regport`` and to 82 of the 109
-registers of ``u_strips``.
+strip queue in c6_r1, about 190 um from the logic that it joins.
+
+The layout is placed anew in every build, so the names c5_r0 and c6_r0 hold
+only while the register port and the strip queue stay near them. The
+``serves`` line of ``flow/spares.cfg`` names the units that the extra cells
+are for (``u_regport`` and ``u_strips``). For each of them ``make
+spare-check`` counts the registers by nearest cluster, and it fails when the
+clusters with extra cells are the nearest of no more than half of the
+unit's registers. The plan is then moved to the clusters that the count
+names. The counts of release 1.4 come from the first full run of 1.4 (run
+093).
 The patch also drove two nets with cells of drive strength 1 over more than
 500 um: the far branch of the layer selection, with an ``inv_1`` and two
 ``buf_1`` repeaters about 200 um apart, which left the block's worst setup
@@ -2039,11 +2049,12 @@ Amount
 
 The 50 clusters hold 1,108 cells, 756 spare cells and 352 tie cells, with
 19,900 um2 of cell area. Release 1.3 held 1,100 cells, 750 spare cells and
-350 tie cells with 18,870 um2, and a later mix must hold at least as many of
-each. The spare and tie cells must take at least 1% of the area of the
-other standard cells, counted without fill cells. In the routed layout of
-the release 1.4 rehearsal (run record ECO rehearsal on the release 1.4
-layout) they are 2.46% of the other 809,752 um2 of standard cells.
+350 tie cells with 18,870 um2. A later mix must hold at least as many spare
+cells in total and as many tie cells as its inputs need, but not as many of
+each type: 1.4 holds 50 ``inv_1`` where 1.3 held 100, and no ``buf_1``. The
+spare and tie cells must take at least 1% of the area of the other standard
+cells, counted without fill cells. The share of release 1.4 comes from the
+first full run of 1.4 (run 093).
 
 The spares are added after global placement, so the starting utilization,
 which is measured on the synthesized netlist (section Size), does not count
@@ -2082,18 +2093,20 @@ centre, measured from the register's centre to the grid point at the middle
 of the cluster's three rows. The units are those of the mix, listed in
 ``flow/spares.cfg``. Inside the grid no point is farther than half a pitch
 each way from a centre, sqrt(100^2 + 90.72^2) = 135.0 um, and the band's
-top edge is 76.39 um above the last row's centres. In the routed layout of
-the release 1.4 rehearsal:
+top edge is 76.39 um above the last row's centres. The farthest register of
+each unit is printed by ``make spare-check``, and the figures of release 1.4
+come from the first full run of 1.4 (run 093):
 
 ========================= ========== =====================
 unit                      registers  farthest from a
                                      cluster centre (um)
 ========================= ========== =====================
-``u_assigner``            343        133.4
-``u_occlusion``           392        128.6
-``u_regport``             204        127.4
-``u_clusterer``           1,036      130.8
-``u_linebuf.u_scheduler`` 798        129.3
+``u_assigner``            343
+``u_occlusion``           392
+``u_regport``             204
+``u_strips``              109
+``u_clusterer``           1,036
+``u_linebuf.u_scheduler`` 798
 ========================= ========== =====================
 
 The control units also fill the south pin gap, which lies below the first
@@ -2104,9 +2117,23 @@ point. ``flow/macros.tcl`` therefore blocks placement in the lower 90.72 um
 (24 rows) of the gap between the keep-outs of prev 2 and next 2, from x =
 1053.04 to 1344.56 um and y = 22.68 to 113.40 um, and leaves that part to
 the wires of the pins and to the drivers of the south outputs, which are cut
-out of the blockage (section Floorplan, subsection Port drivers). In run 064, 341 cells stand in the gap above the
-blockage, 85 of them registers of the control units, and the farthest of
-these is 119.9 um from the cluster at x = 1120.16 um in the first grid row.
+out of the blockage (section Floorplan, subsection Port drivers). In run 064
+(release 1.2), 341 cells stood in the gap above the blockage, 85 of them
+registers of the control units, and the farthest of these was 119.9 um from
+the cluster at x = 1120.16 um in the first grid row.
+
+The 135.0 um bound holds only inside the grid. The open part of the gap,
+from y = 113.40 um up to the keep-outs, lies below the first grid row's
+centres at y = 240.03 um, and the point (1220.16, 113.40) is sqrt(100^2 +
+126.63^2) = 161.4 um from both nearest centres. A register of a control unit
+placed in x = 1200.6 to 1239.7 um and y = 113.40 to 128.2 um therefore breaks
+the 150 um rule. The drivers of the south outputs at the bottom of the gap
+pull the register port's output registers toward that area. ``make
+spare-check`` prints the number of control unit registers in the gap and
+the farthest of them, and the reach rule fails the layout if one lies past
+150 um. The flow has no automatic remedy. The fix is a placement blockage
+over that patch, added to the gap's blockage in the floorplan, since no
+cluster may stand in the gap.
 
 The grid follows the placement of the units (section Floorplan and
 ``doc/units.png``). The control units lie in the south half of the band
@@ -2114,7 +2141,8 @@ around the pin gap (register port, strip queue, read scheduler, occlusion
 unit), toward the east (assigner, east queue, occlusion unit) and in the
 west half (clusterer). In run 064, 2,539 of their 2,765 registers are
 nearest to a cluster of the first two grid rows and 226 to one of the
-third. The upper rows serve the matcher and the line buffer, and keep the
+third. These are figures of release 1.2, and the first full run of 1.4
+(run 093) gives those of 1.4. The upper rows serve the matcher and the line buffer, and keep the
 grid regular so that a fix can be made anywhere in the band.
 
 Spare flip-flops
@@ -2146,7 +2174,19 @@ of the block, so no compare point depends on them.
 A metal change that uses a spare flip-flop connects ``CLK`` to the gated
 clock of the register group that the new bit joins, a leaf net of the clock
 tree behind that group's gate, or to ``GCLK`` of the cluster's clock gate,
-whose ``CLK`` then goes to such a leaf. ``RESET_B`` goes to a net of the
+whose ``CLK`` then goes to such a leaf. Either way the leaf takes one more
+sink, and a leaf that carries 8 sinks has no room for it. ``make
+spare-check`` writes, for every cluster and every clock group (the clock
+gate or clock port at the head of a tree) that has a leaf with a register
+within 150 um of the cluster's centre, the number of those leaves and how
+many of them carry fewer than 8 sinks, to a table beside the DEF
+(``lva.spare_leaves.tsv`` for the final DEF). A DEF placed before the clock
+tree has no leaves, so the continuous integration's check of the placed DEF
+leaves this part out. It prints the groups of ``u_regport`` and ``u_strips`` at c5_r0 and
+c6_r0, and it fails when one of these clusters reaches no leaf with a free
+sink in a group of one of those units. A group without a free leaf near
+the cluster can only take a new register through a leaf of its own that
+is farther away. ``RESET_B`` goes to a net of the
 reset of its domain where the register has a reset, and stays on the tie
 high net where it has none. The flip-flop is stitched into a scan chain of
 its clock domain by metal: ``SCD`` takes the output of a chain flip-flop
@@ -2186,13 +2226,26 @@ A metal change cannot make:
   cluster is at least 200 um away
 * new ports, since the pins are held
 * a change of an SRAM, its size or its organization
-* changes that need a faster cell on a critical path, or more than one
-  cell of drive strength 4 in one place, because the other spares have
-  drive strength 1 and no placed cell can be resized
+* changes that need a faster cell on a critical path, or more than the two
+  cells of drive strength 4 (the buf_4 and the inv_4) in one cluster,
+  because the other spares have drive strength 1 and no placed cell can be
+  resized
+* two inversions in one cluster with cells of drive strength 1, because a
+  cluster holds one inv_1, so the second must use the inv_4
+* a new register on a clock leaf that already carries 8 sinks, the kit's
+  fanout limit, which the sign-off holds on clock nets too
 * a change of the scan chains' order, other than a new flip-flop put into
   a chain next to one of its flip-flops
 * a change of the clock tree beyond connecting a register to one of its
   leaves
+
+Release 1.4 numbers the cells of a cluster anew (``n`` = 3 was the
+``tiehi`` in 1.3 and is the ``buf_4`` in 1.4), so a patch written for the
+names of release 1.3 must not be applied to a 1.4 layout. The gain of the
+buf_4 and the inv_4 on a net of more than 500 um is not measured, because
+the ECO rehearsal on 1.4 drives nets of about 10 and 170 um only. It holds
+as a gain once a rehearsal repeats such a net through them and reports its
+slack and slew before and after.
 
 Layers
 ~~~~~~
