@@ -110,8 +110,9 @@ def report_patch(patched, used, planned, clusters, components, masters, design, 
 
 
 def clock_leaves(design, components, masters, net_of):
-    """Every net that clocks a register, tie nets of spare flip-flops left out, with its group (the clock gate or clock port at the
-    head of its tree), its sink count, its register centres and whether a buffer drives it."""
+    """Every net that clocks a register, tie nets of spare flip-flops left out, with its group
+    (the clock gate or clock port at the head of its tree), its sink count, its register
+    centres, its unplaced registers and whether a buffer or inverter drives it."""
     drivers = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -137,21 +138,25 @@ def clock_leaves(design, components, masters, net_of):
     leaves = []
     for net, connections in design["nets"].items():
         registers = []
+        unplaced = []
         for inst, pin in connections:
             if inst == "PIN" or pin != "CLK" or "Q" not in masters.get(components[inst][0], {}).get("pins", {}):
                 continue
             if components[inst][1] is None:
+                unplaced.append(inst)
                 continue
             width, height = masters[components[inst][0]]["size"]
             registers.append((components[inst][1][0] + width / 2, components[inst][1][1] + height / 2))
-        if not registers:
+        if not registers and not unplaced:
             continue
         driver = drivers.get(net)
         if driver is not None and is_tie(components[driver[0]][0]):
             continue
         buffered = driver is not None and components[driver[0]][0].startswith(BUFFERS)
-        sinks = len(connections) - (1 if driver else 0)
-        leaves.append({"net": net, "group": group(net), "sinks": sinks, "registers": registers, "buffered": buffered})
+        # a clock port drives its own net, so it is no sink
+        sinks = len(connections) - (1 if driver else sum(1 for inst, _ in connections if inst == "PIN"))
+        leaves.append({"net": net, "group": group(net), "sinks": sinks, "registers": registers, "unplaced": unplaced,
+                       "buffered": buffered})
     return leaves
 
 
@@ -448,6 +453,8 @@ def main():
         buffered = [leaf for leaf in leaves if leaf["buffered"]]
         check(bool(buffered), "the DEF has a clock tree: %d of %d leaf nets driven by a buffer or inverter"
               % (len(buffered), len(leaves)))
+        unplaced = sorted(inst for leaf in leaves for inst in leaf["unplaced"])
+        check(not unplaced, "every register on a clock leaf is placed%s" % ((": " + ", ".join(unplaced[:5])) if unplaced else ""))
         free = [leaf for leaf in leaves if leaf["sinks"] < CLOCK_FANOUT]
         print("INFO %d clock leaf nets in %d groups, %d with fewer than %d sinks"
               % (len(leaves), len({leaf["group"] for leaf in leaves}), len(free), CLOCK_FANOUT))
@@ -457,7 +464,7 @@ def main():
         for name, cx, cy in centres:
             groups = {}
             for leaf in leaves:
-                if min(math.hypot(x - cx, y - cy) for x, y in leaf["registers"]) <= plan["reach"]:
+                if leaf["registers"] and min(math.hypot(x - cx, y - cy) for x, y in leaf["registers"]) <= plan["reach"]:
                     counts = groups.setdefault(leaf["group"], [0, 0])
                     counts[0] += 1
                     counts[1] += leaf["sinks"] < CLOCK_FANOUT
