@@ -92,3 +92,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 088,6d33d6a,cts,,,,,,,clock tree trials on the 1.3.1 RTL: spares or the pin gap blockage taken out raise the tree power (8.07 and 8.21 mW against 7.00); the leaf slew aim of 83.6 ps makes it swing with the placement; an aim of 0.15 ns gives 5.68 to 5.97 mW on all three placements
 089,6d33d6a,route,0.290,,0.130,0,0,830338,port drivers at every output pin (unchanged flow beside it at 4 threads): outputs over 0.15 ns 20 of 65 before and 0 after (worst 0.092 ns); setup +0.807 before and +0.290 after on out_ready into record_sent (a nor2b_1; the unchanged flow at density 0.621 gives +0.201 on the same path); make port-report seen failing on five bad inputs
 090,1434acd,route,0.771,,0.109,0,,,first builds of 1.4 with all changes: setup +0.822 (no port drivers) and +0.064 (drivers; out_ready into record_sent on a nor2b_1) and +0.771 with the repairs' setup margin at 0.6 ns; power 44.97 45.43 45.41 mW, clock 5.86 6.26 6.26 mW
+091,2daea39,cts,,,,,,,repeats of run 088's t0 at density 0.621 and 0.619 draw 8.24 and 7.29 mW of clock power against 7.00 (default aim); release 1.3's netlist with the 0.15 ns aim draws 5.90 mW against 8.12
