@@ -1675,12 +1675,14 @@ out the clock gates' own early arrival; over all registers the sign-off
 reads about 0.18 ns (run 088), and what binds is its window for the port
 registers and the hold and setup slack at every corner. The leaves of both
 trees are sized for a slew of 0.15 ns at the registers at the slow corner,
-as the tree builder times it. The tree builder's own aim, 84 ps, made the tree's power depend
-on the placement: three placements of one netlist drew 7.00, 8.07 and 8.21
-mW, with 500 to 930 ``buf_8`` at the leaves, and release 1.3's 0.84 mW rise
-over 1.2 was such a draw. At 0.15 ns the same placements drew 5.68 to 5.97
-mW with the flip-flops' power unchanged, and the clock slew at the typical
-corner stays well inside the sign-off's 150 ps (89.5 ps, run 088).
+as the tree builder times it. The tree builder's own aim, 84 ps, made the
+tree's power depend on the draw of placement: one netlist and configuration,
+with the placement density moved by a thousandth, drew 7.00 to 8.24 mW, with
+505 to 949 ``buf_8`` at the leaves (runs 088 and 091), and release 1.3's 0.84
+mW rise over 1.2 was such a draw. At 0.15 ns three placements drew 5.68 to
+5.97 mW and release 1.3's own netlist 5.90 mW, with the flip-flops' power
+unchanged, and the clock slew at the typical corner stays well inside the
+sign-off's 150 ps (89.5 ps, run 088).
 
 Test
 ----
