@@ -30,7 +30,9 @@ layout has no other cell in the blocked area, and the floorplan, spare,
 equivalence and early sign-off checks of the placed design passed.
 
 ``make port-report`` now reads every output port and fails when a transition
-is over the bar or a port cannot be measured. Both layouts were built with
+is over the bar or a port cannot be measured. Both layouts were built at
+commit 6d33d6a, with release 1.3's spare mix and the tree builder's default
+leaf slew aim, one without and one with the drivers, and both with
 ``make synth place cts grt route eco gds NUM_CORES=4`` side by side, four
 threads each, and read with the new report at the slow corner. Sign-off
 figures are from ``signoff run signoff/lva.toml --only slack,electrical``
@@ -68,7 +70,11 @@ worst path at +0.201 ns, with the same ``nor2b_1``, 41,995 cells (+374) and
 2,244 hold buffers at the clock tree stage. The drop of setup slack and most
 of the 522 added cells are therefore the flow's spread between layouts and
 not the drivers' cost. The added cells are mostly hold buffers spread over
-all units (line buffer +139, matcher +110, occlusion +53).
+all units (line buffer +139, matcher +110, occlusion +53). The two layouts
+have different clock trees (``clk`` latency at the port registers 1.637 to
+1.763 ns before and 1.766 to 1.832 ns after), the draw that runs 088 and 091
+show, so the setup and hold-buffer figures compare two draws as much as the
+drivers.
 
 Bad inputs. The report failed, with exit 2 from make, on the layout of the
 unchanged flow (20 ports over the bar), with the bar lowered on the command
