@@ -47,7 +47,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: width-count unit-counts synth floorplan place pin-table pin-check check-floorplan cts grt route eco gds final-reports base base-check eco-patch eco-patch-check metal-eco metal-eco-steps eco-extent eco-rehearsal loop-report port-report views views-check density image unit-image power-sources power-report signoff ci clean-flow
+.PHONY: width-count unit-counts synth floorplan place pin-table pin-check check-floorplan cts grt route eco gds final-reports base base-check eco-patch eco-patch-check metal-eco metal-eco-steps eco-extent eco-rehearsal loop-report port-report views views-check base-views views-compare density image unit-image power-sources power-report signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -373,6 +373,27 @@ views-check:
 		--def $(FINAL)/$(DESIGN_TOP).def --ports $(VIEWS_CHECK)/ports.rpt \
 		--pin-table $(VIEWS_CHECK)/pins.txt | tee $(VIEWS_CHECK)/check.log
 
+# hand-off views of the 1.3 base, written by the base's own make in its tree
+# and called as make base calls it. The views target only reads the routed
+# database, so the DEF and GDS stay as the digest holds them, which is checked.
+BASE_HANDOFF := $(BASE_FLOW_DIR)/handoff
+BASE_VIEWS := $(foreach view,.lef _slow.lib _fast.lib,$(BASE_HANDOFF)/$(DESIGN_TOP)$(view))
+VIEWS_COMPARE := build/views-compare
+
+base-views:
+	test "$$(cat $(BASE_ROOT)/commit 2>/dev/null)" = "$(BASE_COMMIT)" || { echo "make base-views: no base of $(BASE_COMMIT) in $(BASE_TREE); build it with make base" >&2; exit 1; }
+	if ls $(BASE_VIEWS) > /dev/null 2>&1; then \
+		echo "make base-views: the views in $(BASE_HANDOFF) kept"; \
+	else \
+		env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL make -C $(BASE_TREE) views 2>&1 | tee $(BASE_ROOT)/views.log; \
+	fi
+	$(call BASE_CHECK,$(BASE_FINAL)/$(DESIGN_TOP).def,$(BASE_FINAL)/$(DESIGN_TOP).gds)
+
+# arcs, pin capacitances, pins, antenna values and obstructions of release
+# 1.4's views against those of the 1.3 base
+views-compare: base-views
+	python3 scripts/compare_views.py --base $(BASE_HANDOFF) --new $(HANDOFF) -o $(VIEWS_COMPARE)/report.txt
+
 # layer densities of the merged GDS as drawn, against the kit's density rules
 PYTHON_EXE ?= python3
 
@@ -417,7 +438,7 @@ signoff:
 	$(MAKE) base
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan spare-check equiv-place scan-shift xcheck handshake-check matcher-check survivor-check model-check
-	$(MAKE) loop-report port-report views-check workload density idle-power power-report
+	$(MAKE) loop-report port-report views-check views-compare workload density idle-power power-report
 
 # every landing: the bench, the flow through placement and the early sign-off
 ci: model-check
