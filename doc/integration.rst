@@ -26,6 +26,51 @@ netlist, the final DEF and both Liberty files, the GDS's top cell and pin
 labels, and the slow view's setup and clock-to-output arcs against the
 block's own timing of the same ports, within 20 ps.
 
+Release 1.4 keeps release 1.3's pins, pin shapes, layers and outline, but
+its layout is new, and so are its Liberty files and the antenna values of
+its LEF. ``make views-compare`` sets the views of ``build/flow/handoff/``
+against those of the 1.3 base, which the base's own make writes after
+``make base``. Its report (``build/views-compare/report.txt``) lists every
+timing arc of either release at both corners, pin by pin, with its value in
+each release, and every pin's capacitance, shapes, layers and antenna values,
+and the obstructions by layer. Arcs are read at zero slew and at the pin's
+own capacitance plus the constraints' 10 fF load. The comparison has no bar
+on the values. It fails when a view cannot be read, when a pin is in one
+release only, or when a pin's direction, shape or layer differs.
+
+On a layout of commit 3c29bf1 built with ``make synth place cts grt route
+eco gds views`` (not the release run), it gave:
+
+============================================== ================= ================= =================================
+figure, slow corner unless noted               1.3               1.4               largest change of one arc or pin
+============================================== ================= ================= =================================
+``clk`` insertion delay (clock tree path arcs) 1.406 to 1.624 ns 1.260 to 1.495 ns -0.155 ns
+``clk`` insertion delay, fast corner           0.593 to 0.704 ns 0.564 to 0.657 ns -0.047 ns
+``cfg_clk`` insertion delay                    0.522 to 0.607 ns 0.496 to 0.603 ns -0.027 ns
+latest clock to output, ``out_*``              2.309 ns          2.184 ns          -0.175 ns (``out_mvy[0]``)
+latest clock to output, ``ref_*_ready``        3.080 ns          2.540 ns          -0.540 ns (``ref_prev_ready``)
+latest clock to output, ``vec_ready``          2.675 ns          2.672 ns          -0.014 ns
+latest clock to output, ``cfg_*``              1.344 ns          1.252 ns          -0.158 ns (``cfg_rdata[7]``)
+latest clock to output, ``scan_out``           3.534 ns          3.117 ns          -0.526 ns (``scan_out[0]``)
+largest setup, ``out_ready``                   0.315 ns          0.291 ns          +0.025 ns
+largest setup, ``ref_*``                       1.018 ns          0.878 ns          +0.500 ns (``ref_prev_data[28]``)
+largest setup, ``vec_*``                       1.292 ns          1.450 ns          +0.407 ns (``vec_mvx[2]``)
+largest setup, ``cfg_*``                       2.310 ns          1.854 ns          -0.651 ns (``cfg_addr[1]``)
+largest setup, ``scan_in``                     0.083 ns          0.106 ns          +0.308 ns (``scan_in[4]``)
+largest hold, fast corner, all inputs          0.469 ns          0.440 ns          +0.210 ns (``ref_prev_valid``)
+``clk`` pin capacitance                        25.0 fF           81.3 fF           +56.3 fF
+``ANTENNAGATEAREA``, 19 of 116 pins changed                                        +0.906 um2 (``cfg_clk``)
+``ANTENNADIFFAREA``, 50 of 97 pins changed                                         +2.119 um2 (``scan_out[2]``)
+============================================== ================= ================= =================================
+
+Release 1.4 adds setup and hold arcs for ``cfg_wdata[12]`` and
+``cfg_wdata[13]``, which drove nothing in 1.3 (0 fF), at both corners, and
+no arc is removed. The partial metal areas change at 178 of 181 pins,
+and the obstructions, one rectangle over the whole block on each of Metal1
+to TopMetal1, are unchanged. The chip must therefore time the block again
+with 1.4's Liberty files, balance its clock tree against 1.4's insertion
+delays, and rerun its antenna, DRC and LVS checks with 1.4's LEF and GDS.
+
 The extraction is OpenROAD's, with the technology LEF's layer and via
 values. The slow and fast corners take 1.12 and 0.88 times the nominal
 capacitance of ``lva.spef``, as the Liberty files and sign-off do. For flat

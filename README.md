@@ -321,6 +321,7 @@ Everything is built into `build/`.
 | `make loop-report port-report views-check workload density` | the depth-order loop report, the driver, transition and slack of every output port against the 0.15 ns transition bar, the read-back of the views, the alternating-layer workload on the RTL and the final netlist, the layer densities of the GDS |
 | `make power-report idle-power workload-power` | the power by class, unit and register group from the sign-off's power run, with the gating share and the registers with no gate; the idle power and the workload's power of the final netlist by the project's own script |
 | `make base base-check eco-extent` | the release 1.3 base rebuilt from the sources of its commit in `build/base/src`, kept when its DEF and GDS already match the committed digest; the digest check alone; the extent of an ECO against its base and patch (`ECO_PATCH`) |
+| `make base-views views-compare` | the 1.3 base's own hand-off views, written in its tree, with its digest checked again; release 1.4's views against them, arc by arc, pin by pin and layer by layer, in `build/views-compare/report.txt` (fails on an unreadable view, a pin in one release only, or a pin shape or layer that differs) |
 | `make eco-patch eco-patch-check` | the layer mode patch written by its script from the rebuilt base; the committed patch held to the script's output |
 | `make metal-eco ECO_PATCH=flow/eco/layer_mode.eco` | a metal-only change from spare cells on the rebuilt release base (`make base`), in `build/eco`, with GDS, extraction, timing against the base, views, and the extent check; `signoff run signoff/lva.toml` signs release 1.3.1 off against the base |
 | `make eco-rehearsal` | the function-neutral patch `flow/eco/rehearsal-1.4.eco` through the ECO stage on the routed layout of `build/flow` (`ECO_BASE_DIR`), in `build/eco-rehearsal`, with the extent check and the spare check |
