@@ -94,3 +94,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 090,1434acd,route,0.771,,0.109,0,,,first builds of 1.4 with all changes: setup +0.822 (no port drivers) and +0.064 (drivers; out_ready into record_sent on a nor2b_1) and +0.771 with the repairs' setup margin at 0.6 ns; power 44.97 45.43 45.41 mW, clock 5.86 6.26 6.26 mW
 091,2daea39,cts,,,,,,,repeats of run 088's t0 at density 0.621 and 0.619 draw 8.24 and 7.29 mW of clock power against 7.00 (default aim); release 1.3's netlist with the 0.15 ns aim draws 5.90 mW against 8.12
 095,3c29bf1,views,,,,,,,make views-compare on a layout of 3c29bf1 against the rebuilt 1.3 base: pins equal; clk insertion 0.13 ns lower at slow; clock to output up to 0.54 ns earlier; 8 new arcs (cfg_wdata[13:12]); clk pin 25.0 to 81.3 fF; antenna values changed at many pins; obstructions unchanged; seen failing on a moved pin, a changed layer, an unread LEF line, a renamed pin and a missing view
+096,3c29bf1,checks,,,,,,,spare check items of the 1.4 review (served clusters, registers in the pin gap, free clock leaves) pass on a 1.4 layout and fail on four bad inputs; one full leaf alone does not fail the leaf rule
