@@ -57,6 +57,32 @@ top = "survivor_tb"
 files = ["tb/survivor_tb.sv"]
 plusargs = ["+test=last_line", "+test=long_strip", "+test=held_reset"]
 
+# each mode case alone, so that a failing case hides no other
+[[extra_bench]]
+top = "lva_tb"
+files = ["tb/lva_tb.sv"]
+plusargs = ["+test=workload_mode1 +cases=tests/mode_cases", "+test=workload_mode2 +cases=tests/mode_cases",
+            "+test=workload_mode3 +cases=tests/mode_cases", "+test=random_mode1 +cases=tests/mode_cases",
+            "+test=random_mode2 +cases=tests/mode_cases", "+test=random_mode3 +cases=tests/mode_cases",
+            "+test=mode_switch +cases=tests/mode_cases", "+test=mode_switch_back +cases=tests/mode_cases"]
+
+[[extra_bench]]
+top = "lva_tb"
+files = ["tb/lva_tb.sv"]
+plusargs = ["+test=row_transition_mode1 +cases=tests/mode_cases", "+test=row_transition_mode2 +cases=tests/mode_cases",
+            "+test=row_transition_mode3 +cases=tests/mode_cases", "+test=depth_map_mode1 +cases=tests/mode_cases",
+            "+test=depth_map_mode2 +cases=tests/mode_cases", "+test=depth_map_mode3 +cases=tests/mode_cases",
+            "+test=reset_mode_first +cases=tests/mode_cases", "+test=reset_mode_second +cases=tests/mode_cases"]
+
+# LAYER_MODE written before, inside and after the copy window of each strip
+[[extra_bench]]
+top = "copy_window_tb"
+files = ["tb/copy_window_tb.sv"]
+plusargs = ["+case=workload +offsets=-20,-18,-16,-14,-12,-10,-8,-6,-4,-2,0,2,4,6",
+            "+case=random +offsets=-7,-6,-5,-4,-3,-2,-1,0,1,2,3,4",
+            "+case=row_transition +offsets=-17,-11,-5,-1,3",
+            "+case=depth_map +offsets=-13,-7,-3,1"]
+
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[14]", "cfg_wdata[15]"]
