@@ -189,3 +189,69 @@ survivor-check: survivor-bench
 	done; \
 	$(MAKE) --no-print-directory survivor-proof || status=1; \
 	exit $$status
+
+# every mode case in a run of its own, on the RTL and on MODE_NETLIST, with
+# each run's verdict; a run counts as passed only if its case was loaded
+MODE_CASES_DIR := $(VERIFY_DIR)/mode-cases
+MODE_CASE_NAMES = $(notdir $(wildcard tests/mode_cases/*))
+MODE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
+
+# bench runs that end without BENCH PASS, or with an error of the simulator or
+# an assertion, fail; $(1) is the log and $(2) the line that shows the run started
+BENCH_VERDICT = if grep -q "$(2)" $(1) && [ "$$(tail -n 1 $(1))" = "BENCH PASS" ] \
+	&& ! grep -q -e 'BENCH FAIL' -e '^ERROR' -e '^FATAL' $(1); then echo passed; else echo FAILED; fi
+
+.PHONY: mode-cases copy-window
+
+mode-cases:
+	rm -rf $(MODE_CASES_DIR)
+	mkdir -p $(MODE_CASES_DIR)/rtl $(MODE_CASES_DIR)/netlist
+	@test -n "$(MODE_CASE_NAMES)" || { echo "mode-cases: no case in tests/mode_cases"; exit 1; }
+	status=0; runs=0; passed=0; \
+	for design in rtl netlist; do \
+		if [ $$design = rtl ]; then sources="$(RTL_FILES)"; else sources="$(MODE_NETLIST)"; fi; \
+		if [ $$design = netlist ] && [ ! -f "$(MODE_NETLIST)" ]; then \
+			echo "mode-cases: netlist $(MODE_NETLIST) not found, its runs FAILED"; status=1; continue; fi; \
+		for name in $(MODE_CASE_NAMES); do \
+			log=$(MODE_CASES_DIR)/$$design/$$name.log; \
+			$(SIMULATE) --top lva_tb $$sources $(SIM_MODELS) tb/lva_tb.sv +test=$$name +cases=tests/mode_cases > $$log 2>&1; \
+			verdict=$$($(call BENCH_VERDICT,$$log,^case $$name:)); \
+			runs=$$((runs + 1)); \
+			if [ $$verdict = passed ]; then passed=$$((passed + 1)); else status=1; fi; \
+			printf 'mode-cases: %-8s %-22s %s\n' $$design $$name $$verdict; \
+		done; \
+	done; \
+	echo "mode-cases: $$passed of $$runs runs passed, netlist $(MODE_NETLIST)"; \
+	exit $$status
+
+# LAYER_MODE written around the copy window of each strip, on the RTL and on
+# COPY_WINDOW_NETLIST; the offsets are those of the sign-off's extra bench
+COPY_WINDOW_DIR := $(VERIFY_DIR)/copy-window
+COPY_WINDOW_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
+COPY_WINDOW_CASES := workload random row_transition depth_map
+COPY_WINDOW_OFFSETS_workload := -20,-18,-16,-14,-12,-10,-8,-6,-4,-2,0,2,4,6
+COPY_WINDOW_OFFSETS_random := -7,-6,-5,-4,-3,-2,-1,0,1,2,3,4
+COPY_WINDOW_OFFSETS_row_transition := -17,-11,-5,-1,3
+COPY_WINDOW_OFFSETS_depth_map := -13,-7,-3,1
+
+copy-window:
+	rm -rf $(COPY_WINDOW_DIR)
+	mkdir -p $(COPY_WINDOW_DIR)/rtl $(COPY_WINDOW_DIR)/netlist
+	status=0; runs=0; passed=0; \
+	for design in rtl netlist; do \
+		if [ $$design = rtl ]; then sources="$(RTL_FILES)"; else sources="$(COPY_WINDOW_NETLIST)"; fi; \
+		if [ $$design = netlist ] && [ ! -f "$(COPY_WINDOW_NETLIST)" ]; then \
+			echo "copy-window: netlist $(COPY_WINDOW_NETLIST) not found, its runs FAILED"; status=1; continue; fi; \
+		$(foreach name,$(COPY_WINDOW_CASES),\
+		log=$(COPY_WINDOW_DIR)/$$design/$(name).log; \
+		$(SIMULATE) --top copy_window_tb $$sources $(SIM_MODELS) tb/copy_window_tb.sv \
+			+case=$(name) +offsets=$(COPY_WINDOW_OFFSETS_$(name)) > $$log 2>&1; \
+		verdict=$$($(call BENCH_VERDICT,$$log,^case $(name):)); \
+		runs=$$((runs + 1)); \
+		if [ $$verdict = passed ]; then passed=$$((passed + 1)); else status=1; fi; \
+		printf 'copy-window: %-8s %-15s %s, %s\n' $$design $(name) $$verdict \
+			"$$(grep -m1 '^writes by place' $$log || echo 'no summary')"; \
+		) \
+	done; \
+	echo "copy-window: $$passed of $$runs runs passed, netlist $(COPY_WINDOW_NETLIST)"; \
+	exit $$status
