@@ -48,8 +48,8 @@ their input tied low, so the change gives them their select. The text was
 corrected for every item before the RTL, and each item names the test or run
 that covers it. Every bench run, check and sign-off item named below passed
 in the whole sign-off of 1.3.1 (run 081) and its release run (run 082), and
-the own checks named passed in both; DR-54's copy window itself is made by
-no run.
+the own checks named passed in both. DR-54's copy window was first made by
+``copy_window_tb`` in release 1.4, after those runs.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +660,11 @@ no run.
        a write reaches and when software must write.
      - Bench ``+test=strip_registers`` and ``+test=regport`` (decoy writes
        in mid-strip, which the release 1.3.1 bench also makes on the mode
-       bits); the copy window itself is not made by any run.
+       bits); ``copy_window_tb`` (an extra bench of the sign-off, and
+       ``make copy-window`` on the RTL and a netlist) writes the mode before
+       the copy window, early, in the middle and late in it, and after it,
+       and holds every strip's records to one mode, the new one for a write
+       before the window and the old one for a write after it.
    * - DR-55
      - Two rules for freeing a strip entry (last record emitted, last record
        transferred).

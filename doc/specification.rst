@@ -1691,6 +1691,41 @@ The modes are ``func`` and ``shift``. Every flip-flop is a scan flip-flop.
 Chains 0 to 6 are on ``clk`` and balanced, and chain 7 is on ``cfg_clk``, so
 no chain changes clock. No chain ends on a synchronizer's first stage.
 
+Runs of the layer mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+The main testbench chains the 16 cases of ``tests/mode_cases`` onto four of
+its runs, so a failing case would hide the later cases of its chain. Each
+case therefore also runs alone from a reset (``lva_tb`` with
+``+test=NAME +cases=tests/mode_cases``), in two further benches of the
+sign-off with eight runs each, and ``make mode-cases`` runs all 16 on the RTL
+and on a netlist (``MODE_NETLIST``, the final netlist unless given).
+
+``copy_window_tb`` writes ``LAYER_MODE`` around the copy window of a strip
+(interface, section Where requests meet). Each strip is given a mode with
+its registers. At each strip boundary the last luma word of the strip before
+is held back, and ``HYSTERESIS`` is written again with the same hysteresis
+and the other mode of the strip's pair. An offset in core cycles between the
+write's request and the release of that word moves the write across the
+window, from before it opens to after it closes. The pairs are 0 and 1 or 2
+and 3, and neighbouring strips take pairs that share no mode, so a strip
+that changes mode part way, or takes the next strip's mode, matches neither
+of its own. The window runs from the clock edge of the later of the two last
+luma transfers to that of the strip's first input transfer, and a write takes
+effect at the end of its acknowledge cycle.
+
+A strip passes when all its records match one mode of its pair. That must be
+the new mode if the write was acknowledged before the window opened, and the
+old mode if the acknowledge cycle began after the window closed. A write
+inside the window may give either. A run fails unless writes fell in each
+third of the window (early, middle, late). The records of each mode come from
+the model's cases on the same inputs, the plain case for mode 0 and its mode
+cases for modes 1 to 3, and the bench holds the four to the same inputs and
+registers before it starts. ``cfg_clk`` keeps its 20 ns period, as in the
+main testbench, and the offsets move the phase of the write against the core
+clock. ``make copy-window`` runs the four runs of the sign-off on the RTL and
+on a netlist (``COPY_WINDOW_NETLIST``).
+
 Floorplan
 ---------
 

@@ -270,10 +270,11 @@ avoids, and holding other nets does not stop that, so a later patch must be
 checked by `make eco-extent`; an `o21ai_1` used as an inverter made the
 hand-off view's setup arc of `cfg_wdata[12]` 25 ps optimistic (run 079), so
 the script does not use it, and `cfg_wdata[13]`'s arc still differs by
-12.4 ps (limit 20); the bench's mode cases are chained onto four existing
-runs within the twelve runs of `design.json`, so a failing case hides the
-later cases of its chain; no run writes a mode inside the copy window
-(DR-54); the spare check accepts emptied tie nets in any cluster that the
+12.4 ps (limit 20); the locked bench chains the mode cases onto four of
+the twelve runs of `design.json`, where a failing case hides the later cases
+of its chain, so each case also runs alone in an extra bench of release 1.4;
+the copy window bench of release 1.4 (DR-54) writes only the mode bits, so a
+copy that joined an old hysteresis to a new mode would not be seen; the spare check accepts emptied tie nets in any cluster that the
 patch touches, without the base at hand; the base's reproduction is shown at
 8 threads only. Of release 1.3: the
 clock tree of 1.3 has 122 buffers more than that of 1.2 and draws 0.84 mW
@@ -317,6 +318,7 @@ Everything is built into `build/`.
 | `make cts grt route eco gds views image` | clock tree, global and detailed routing, the hold ECO on the routed database, GDS with extraction and the routed timing report, hand-off views in `build/flow/handoff/`, layout picture |
 | `make signoff` | release 1.3.1 from an empty build folder: synthesis of the 1.3.1 RTL (the reference of the equivalence check), the 1.3 base rebuilt or kept by its digest, the patch held to its script and applied in metal, the pictures, the sign-off command and the project's own checks on the ECO in `build/eco` |
 | `make check-floorplan spare-check equiv-place xcheck handshake-check matcher-check scan-shift model-check` | the project's own checks, one by one (`spare-check` takes `SPARE_DEF`, the final DEF unless given) |
+| `make mode-cases copy-window` | each mode case in a run of its own, and the layer mode written around each strip's copy window, on the RTL and on a netlist (`MODE_NETLIST`, `COPY_WINDOW_NETLIST`, the final netlist unless given), with each run's verdict |
 | `make survivor-bench survivor-check survivor-proof` | the testbench for the mutants that survived the locked bench, on the RTL and on a copy with each change; the proofs that the others change no output of their unit |
 | `make loop-report port-report views-check workload density` | the depth-order loop report, the driver, transition and slack of every output port against the 0.15 ns transition bar, the read-back of the views, the alternating-layer workload on the RTL and the final netlist, the layer densities of the GDS |
 | `make power-report idle-power workload-power` | the power by class, unit and register group from the sign-off's power run, with the gating share and the registers with no gate; the idle power and the workload's power of the final netlist by the project's own script |
@@ -334,7 +336,7 @@ Everything is built into `build/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lva.sv` is the top |
-| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked from 1.0 to 1.3, changed for the layer mode in 1.3.1), the matcher's unit testbench, the survivor testbench (window last lines, a strip past 32 block rows, a core reset with a descriptor held), and the open items |
+| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked from 1.0 to 1.3, changed for the layer mode in 1.3.1), the matcher's unit testbench, the survivor testbench (window last lines, a strip past 32 block rows, a core reset with a descriptor held), the copy window testbench of the layer mode, and the open items |
 | `formal/` | harness of the occlusion unit and the assigner, the models of the depth-order map and the vector pair memory over one shared SRAM model, and the clock gate cell, for the proofs of unobservable mutants |
 | `model/` | reference model and the generator of `tests/cases/` and `tests/mode_cases/` |
 | `tests/cases/` | generated test cases, checked against their generator in CI |
