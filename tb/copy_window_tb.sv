@@ -84,7 +84,7 @@ module copy_window_tb;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
 
-  // both resets fall after two edges of each clock, so that the synchronized resets fall too
+  // resets, asserted once both clocks have run
   initial begin
     #45;
     rst_n = 1'b0;
@@ -413,18 +413,13 @@ module copy_window_tb;
     end
   end
 
-  // The last luma word of a strip waits for its release, which the write sweep
-  // places against the write to HYSTERESIS.
+  // luma sources, the last word of a strip held for the sweep
   function automatic bit luma_allowed(input int index, input int strip);
     if (regs_written <= strip)
       return 1'b0;
     if (strip == strip_count - 1 || index != word_start[strip + 1] - 1)
       return 1'b1;
     return released > strip;
-  endfunction
-
-  function automatic bit luma_held(input int index, input int strip);
-    return strip < strip_count - 1 && index == word_start[strip + 1] - 1;
   endfunction
 
   // both luma streams have ended a strip, which opens the next strip's copy window
@@ -600,8 +595,7 @@ module copy_window_tb;
     regs_written = strip + 1;
   endtask
 
-  // The mode of the strip after the boundary is written again, with the same
-  // hysteresis, around the moment at which both luma streams end the strip before.
+  // write sweep across one strip's copy window
   task automatic sweep_write(input int boundary, input int offset);
     int strip;
     logic [15:0] ignored;
@@ -660,8 +654,7 @@ module copy_window_tb;
              open_time[strip], close_time[strip], window, place_name(place));
   endtask
 
-  // A write acknowledged before the window reaches the strip, one acknowledged
-  // after it does not, and one inside it may do either for the whole strip.
+  // verdict of a strip
   task automatic judge_strip(input int strip);
     bit [Modes-1:0] allowed;
     int taken;
