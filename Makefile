@@ -438,6 +438,7 @@ signoff:
 	$(MAKE) base
 	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan spare-check equiv-place scan-shift xcheck handshake-check matcher-check survivor-check model-check
+	$(MAKE) mode-cases copy-window
 	$(MAKE) loop-report port-report views-check views-compare workload density idle-power power-report
 
 # every landing: the bench, the flow through placement and the early sign-off

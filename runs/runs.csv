@@ -95,3 +95,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 091,2daea39,cts,,,,,,,repeats of run 088's t0 at density 0.621 and 0.619 draw 8.24 and 7.29 mW of clock power against 7.00 (default aim); release 1.3's netlist with the 0.15 ns aim draws 5.90 mW against 8.12
 095,3c29bf1,views,,,,,,,make views-compare on a layout of 3c29bf1 against the rebuilt 1.3 base: pins equal; clk insertion 0.13 ns lower at slow; clock to output up to 0.54 ns earlier; 8 new arcs (cfg_wdata[13:12]); clk pin 25.0 to 81.3 fF; antenna values changed at many pins; obstructions unchanged; seen failing on a moved pin, a changed layer, an unread LEF line, a renamed pin and a missing view
 096,3c29bf1,checks,,,,,,,spare check items of the 1.4 review (served clusters, registers in the pin gap, free clock leaves) pass on a 1.4 layout and fail on four bad inputs; one full leaf alone does not fail the leaf rule
+092,f10cd63,bench,,,,,,,copy window bench (DR-54): 35 writes in 22 passes, 203008 records, 8 of 8 runs on the RTL and the synthesized netlist; every mode case alone: 32 of 32; both seen failing on an RTL copy with the newest copy's mode and on swapped expectations; coverage 98.9/97.5%, mutants 28/30 and 18/20 with and without the new benches (27/30 and 17/20 by the design's own bench)
