@@ -51,6 +51,19 @@ in the whole sign-off of 1.3.1 (run 081) and its release run (run 082), and
 the own checks named passed in both. DR-54's copy window was first made by
 ``copy_window_tb`` in release 1.4, after those runs.
 
+Release 1.4 lays the 1.3.1 RTL out anew behind release 1.3's chip-facing
+abstract, with a new spare mix, drivers at the output pins and a new leaf
+slew aim for the clock tree. One reader who had only the requirements, the
+changed sections of the specification, the integration notes, the plan
+files and the clock tree trials of run 088, and no RTL, testbench or
+script, worked cases through the changed plan before the first full run
+and gave DR-58 to DR-75: two serious items, eleven minor items and five
+questions. The serious items were DR-58, the chip-facing timing that no
+check compared with 1.3's, and DR-74, a metal-only change on 1.4 that no
+sign-off configuration held to its placement. Each item was answered
+before the first full run (run 093), and each names the check or run that
+covers it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -685,6 +698,180 @@ the own checks named passed in both. DR-54's copy window was first made by
      - The interface, section Registers and the integration notes say that
        bits 13:12 must be written as zero by such software.
      - Bench ``+test=regport`` (0xFFFF reads back 0x3FFF).
+   * - DR-58
+     - The chip-facing timing moves with the new layout: the clock latency at
+       the port registers, the clock-to-output and setup arcs of the Liberty
+       views and the pin capacitances, and nothing compares them with 1.3's.
+       The sign-off counts port budgets from the mean clock arrival, the
+       frozen check holds no timing, and the views read-back compares 1.4's
+       views with 1.4's own timing only.
+     - serious
+     - The chip takes 1.4's Liberty, SPEF and netlist and must time the
+       block again and balance its tree against 1.4's latencies. ``make
+       views-compare`` builds the 1.3 base's views and lists, pin by pin,
+       every arc and capacitance of both releases and their differences.
+       The integration notes give the changes by interface and say that the
+       chip re-times against 1.4.
+     - ``make views-compare`` in ``make signoff`` (run 093), seen failing on a
+       LEF with one pin moved and on a missing view (run 095); integration
+       notes, section Release 1.4.
+   * - DR-59
+     - The frozen check compares DEFs, while the chip reads the LEF: antenna
+       areas change at the outputs with new drivers and at the inputs,
+       obstructions may change, and the views read-back reads only the LEF's
+       size and each pin's name, direction, edge and layer.
+     - minor
+     - The same comparison lists each pin's antenna values and the
+       obstructions by layer of both LEFs, and fails when a pin's shape or
+       layer differs. The integration notes say that the chip reruns its
+       antenna, DRC and LVS checks with 1.4's LEF and GDS.
+     - ``make views-compare`` (runs 093 and 095).
+   * - DR-60
+     - TopVia1 was left out of the frozen layers, although the grid script,
+       macro placement and outline are those of 1.3. The block keeps the
+       specification's 3% drop bar while the integration notes leave 2.97%
+       to the chip.
+     - minor
+     - TopVia1 is held with TopMetal1 to TopMetal2. A tighter drop bar for
+       the block cannot be set in the project's configuration: the sign-off
+       command refuses a second value of a limit that the locked limits
+       file sets, and a tighter bar is the specification's to give. The
+       integration notes give the block's measured drop beside the chip's
+       share.
+     - Sign-off frozen (8 of 8 items on the layout of run 090, and run 093)
+       and ir (run 093).
+   * - DR-61
+     - The specification said that the tree keeps skew within 0.15 ns. The
+       sign-off reads 0.184 ns on trial t0 of run 088, and 166.5 ps on
+       release 1.3.
+     - minor
+     - The text says that 0.15 ns bounds the skew that the tree builder
+       builds, gives the sign-off's figure, and names what binds: the window
+       for the port registers and the slack at every corner.
+     - Sign-off clocks, figure ``clock_skew_ns`` (run 093).
+   * - DR-62
+     - The 0.15 ns aim gives no corner. If at the slow corner, slower clock
+       edges at the SRAMs raise their input hold by about 86 ps.
+     - question
+     - The aim is at the slow corner for both trees, as the tree builder
+       times it. The sign-off times hold at the SRAM inputs at every corner,
+       and the record gives the hold buffers and the clock slew.
+     - Sign-off slack and clocks, hold buffers of the flow (run 093).
+   * - DR-63
+     - The aim also applies to ``cfg_clk``; clock gate enables and hold in
+       scan shift were timed by the sign-off on one trial only.
+     - question
+     - The sign-off times both modes at every corner, clock gating checks
+       included, and the first full run records ``cfg_clk``'s tree.
+     - Sign-off slack in ``func`` and ``shift``, ``make scan-shift``, ``make
+       loop-report`` (run 093).
+   * - DR-64
+     - Run 088 placed each configuration once, so its cause rested on three
+       different configurations, and the recovery was measured only with
+       release 1.3's spare mix and no port drivers.
+     - minor
+     - Run 091 repeats one configuration at densities 0.621 and 0.619: 7.00,
+       8.24 and 7.29 mW, with 505 to 949 ``buf_8``, and 1.3's own netlist
+       with the 0.15 ns aim draws 5.90 mW. Run 090 measures the 1.4 mix with
+       the port drivers (5.86 and 6.26 mW).
+     - Runs 090, 091 and the power of run 093.
+   * - DR-65
+     - Run references and figures: run 089's row named a commit without the
+       later changes and said nothing of the two layouts' trees; the spare
+       figures of the first 1.4 rehearsal named no run; Size and Amount gave
+       0.77% and 0.81%.
+     - minor
+     - Run 089's record names the commit and configuration of both layouts
+       and their different trees. The spare text gives 0.81% for 1.4, and
+       its layout figures come from run 093.
+     - Runs 089 and 093.
+   * - DR-66
+     - "Placed at its pin" had no number, so the port report could not fail
+       on a far driver; three scan drivers were sized ``buf_8`` from an
+       input slew before the repairs; one scan output's driver is a repair
+       buffer taken over.
+     - minor
+     - ``make port-report`` also fails when a driver stands more than 75 um
+       from its pin (centres, x plus y). The sizing from an early input slew
+       and the taken-over buffer, whose only load is the port, are listed
+       as weaknesses.
+     - ``make port-report`` (runs 090 and 093), seen failing with the bar at
+       50 um (run 090's layout).
+   * - DR-67
+     - The south drivers' input nets cross the blocked rows, where no
+       antenna diode can stand; why the test inputs lost 1.47 ns with the gap
+       open was not traced.
+     - question
+     - The router's antenna repair takes layer hops there, and the sign-off's
+       antenna and DRC checks judge the result. The untraced loss stays
+       listed.
+     - Sign-off antenna and drc (run 093).
+   * - DR-68
+     - The strip queue was not held to the spares' reach, although the new
+       flip-flops are there for it.
+     - minor
+     - ``u_strips`` is in the plan's units.
+     - ``make spare-check`` (run 093).
+   * - DR-69
+     - The clusters with extra flip-flops are named in a layout that is
+       placed anew in every build.
+     - minor
+     - The plan names the units that they serve, and the spare check fails
+       when they are not the nearest clusters of most of those units'
+       registers.
+     - ``make spare-check`` (run 093), seen failing with the extra cells moved
+       to c0_r4 (run 096).
+   * - DR-70
+     - A register in the open part of the pin gap can be 161 um from the
+       nearest cluster centre.
+     - minor
+     - The spare check prints the farthest control register in the gap and
+       fails any register beyond 150 um. The remedy is a placement blockage
+       over that area, which the text gives.
+     - ``make spare-check`` (run 093), seen failing on a register moved into
+       that area (run 096).
+   * - DR-71
+     - A spare flip-flop must join a leaf of its group's clock, and a leaf
+       with 8 sinks has no room; other limits of the mix were not stated.
+     - question
+     - The spare check writes a table of clock leaves with a free sink by
+       cluster and group, and fails when c5_r0 or c6_r0 reaches no free leaf
+       of the units they serve. The text lists one ``inv_1`` per cluster,
+       the renumbered spares and the unmeasured gain of the drive-4 cells.
+     - ``make spare-check`` (run 093), seen failing with the free leaves
+       filled (run 096).
+   * - DR-72
+     - The worst path moved to ``out_ready`` into ``record_sent`` through a
+       ``nor2b_1`` with 1.34 ns of transition, and it moves by 0.6 ns between
+       layouts.
+     - question
+     - The repairs aim at 0.6 ns of setup slack (run 090: +0.064 ns without
+       the margin, +0.771 ns with it).
+     - Runs 090 and 093 (sign-off slack).
+   * - DR-73
+     - The spare text gave a tie-low 12 pins, named one drive-4 cell per
+       place where clusters hold two, and left "as many of each" ambiguous.
+     - minor
+     - Corrected; the spare check holds every tie net to 8 pins.
+     - ``make spare-check`` (run 093).
+   * - DR-74
+     - No sign-off configuration held a metal-only change on 1.4 to its
+       placement and base layers.
+     - serious
+     - ``signoff/lva-eco.toml`` signs a metal-only change on the 1.4 layout
+       off against it, with ports, pins, pin order, outline, placement, base
+       layers and logic kept, and TopVia1 to TopMetal2 held. The integration
+       notes name it. The project does not test the sign-off's own frozen
+       check on a bad input.
+     - ``signoff run signoff/lva-eco.toml --only frozen`` on the rehearsal
+       (run 094).
+   * - DR-75
+     - The integration notes still gave 1.3 and 1.3.1 figures and told no
+       chip that 1.4 changes every mask below TopMetal1 and the scan chains.
+     - minor
+     - Section Release 1.4 of the integration notes, with the figures of the
+       record and release runs.
+     - Runs 093 and 097.
 
 Limits of these runs: the sign-off bench reads unwritten SRAM contents as 0,
 which is the default state, so only the four-state check can show a read of

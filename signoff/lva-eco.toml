@@ -1,0 +1,18 @@
+include = ["signoff/lva.limits.toml", "signoff/lva.sources.toml", "signoff/lva.block.toml"]
+design = "design.json"
+
+# A metal-only change on release 1.4, as the rehearsal (make eco-rehearsal)
+# makes it in build/eco-rehearsal from the full flow's layout in build/flow.
+# The rehearsal is function-neutral, so the synthesized netlist stays the
+# reference of the equivalence check; a functional patch takes logic out of
+# keep and names its resynthesised RTL as files.synth.
+[files]
+synth = "build/flow/synth/lva.v"
+def = "build/eco-rehearsal/final/lva.def"
+gds = "build/eco-rehearsal/final/lva.gds"
+
+[frozen]
+start = "build/flow/final/lva.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "logic"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change from spare cells may rewire and reroute signals on Metal1 to Metal5 alone"
