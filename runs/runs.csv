@@ -96,3 +96,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 095,3c29bf1,views,,,,,,,make views-compare on a layout of 3c29bf1 against the rebuilt 1.3 base: pins equal; clk insertion 0.13 ns lower at slow; clock to output up to 0.54 ns earlier; 8 new arcs (cfg_wdata[13:12]); clk pin 25.0 to 81.3 fF; antenna values changed at many pins; obstructions unchanged; seen failing on a moved pin, a changed layer, an unread LEF line, a renamed pin and a missing view
 096,3c29bf1,checks,,,,,,,spare check items of the 1.4 review (served clusters, registers in the pin gap, free clock leaves) pass on a 1.4 layout and fail on four bad inputs; one full leaf alone does not fail the leaf rule
 092,f10cd63,bench,,,,,,,copy window bench (DR-54): 35 writes in 22 passes, 203008 records, 8 of 8 runs on the RTL and the synthesized netlist; every mode case alone: 32 of 32; both seen failing on an RTL copy with the newest copy's mode and on swapped expectations; coverage 98.9/97.5%, mutants 28/30 and 18/20 with and without the new benches (27/30 and 17/20 by the design's own bench)
+094,fa5d266,eco,0.771,,0.109,0,,,rehearsal of the metal-only ECO on the layout of run 093: 3 spares of the new mix (buf_4 of c5_r0; inv_4 and inv_1 of c6_r0), 8 nets rerouted, extent check and spare check pass, sign-off frozen with lva-eco.toml 11 of 11, timing as the base; 2 min 23 s; not released
