@@ -173,8 +173,21 @@ foreach item [lsort -integer -index 3 [lsort -integer -index 2 $pin_order]] {
 }
 
 # The detailed placer rejects a fixed cell under a hard placement blockage,
-# so the drivers in the south pin gap are cut out of its blockage, each by
-# its own outline, and no other cell can take their place.
+# so the drivers in the south pin gap are cut out of its blockage. Each row's
+# cut-out runs from its first driver to its last, because the gaps between
+# drivers must take fill cells: empty gaps of one or two sites left NWell and
+# pSD notches that the DRC deck flags (run 093).
+set spans [dict create]
+foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[dict exists $spans $y0]} {
+        lassign [dict get $spans $y0] left_x bottom_y right_x top_y
+        dict set spans $y0 [list [expr {min($left_x, $x0)}] $y0 [expr {max($right_x, $x1)}] [expr {max($top_y, $y1)}]]
+    } else {
+        dict set spans $y0 $box
+    }
+}
+set boxes [dict values $spans]
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set area [$blockage getBBox]
@@ -209,7 +222,7 @@ foreach blockage [$block getBlockages] {
             incr pieces
         }
     }
-    puts [format "placement blockage (%.2f, %.2f) to (%.2f, %.2f): %d port drivers cut out, %d pieces" \
+    puts [format "placement blockage (%.2f, %.2f) to (%.2f, %.2f): %d rows of port drivers cut out, %d pieces" \
         [expr {double($left) / $units}] [expr {double($bottom) / $units}] [expr {double($right) / $units}] \
         [expr {double($top) / $units}] [llength $inside] $pieces]
 }
