@@ -33,6 +33,11 @@ foreach inst [$block getInsts] {
 }
 source $env(LVA_ROOT)/flow/fastroute.tcl
 global_route -start_incremental
+
+# Setup first, with the extracted wires: a weak gate on a long net can read
+# well above the flow's margin at global route and below it once extracted
+# (run 097).
+repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
 detailed_placement
 check_placement
