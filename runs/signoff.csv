@@ -6,16 +6,16 @@ lva,bench_pixels_per_kcycle,1000
 lva,bench_seam_back_to_back,3
 lva,bench_stall_cycles,0
 lva,bench_window_cycles,9216
-lva,cell_area_um2,830897
+lva,cell_area_um2,819274
 lva,core_area_um2,2.46239e+06
 lva,die_area_um2,2.59888e+06
 lva,excepted_endpoints,15492
 lva,exceptions,12
-lva,hold_slack_ns,0.13179
+lva,hold_slack_ns,0.126863
 lva,max_delays_ns,68.333
 lva,period_ns,8.333
-lva,power_mw,47.2154
-lva,setup_slack_ns,0.493224
+lva,power_mw,44.9924
+lva,setup_slack_ns,0.705242
 lva,synth_cells,31338
 lva,timed_endpoints,47146
-lva,wire_length_um,2.19604e+06
+lva,wire_length_um,2.18569e+06
