@@ -295,9 +295,12 @@ class Design:
         self.functions = {name: cells[self.cell[name]]["function"] for name in instances}
 
     def is_buffer(self, name):
-        # one input, one output, and a function of that input alone
+        # one input, one output, and a function of that input alone; the
+        # library writes an inverter's function as !(A)
         functions = list(self.functions[name].values())
-        return len(self.inputs[name]) == 1 and len(functions) == 1 and functions[0].replace(" ", "") in ("A", "!A")
+        if len(self.inputs[name]) != 1 or len(functions) != 1:
+            return False
+        return re.sub(r"[\s()]", "", functions[0]) in ("A", "!A")
 
 
 # reach of each logic cell
