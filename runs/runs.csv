@@ -99,3 +99,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 094,fa5d266,eco,0.771,,0.109,0,,,rehearsal of the metal-only ECO on the layout of run 093: 3 spares of the new mix (buf_4 of c5_r0; inv_4 and inv_1 of c6_r0), 8 nets rerouted, extent check and spare check pass, sign-off frozen with lva-eco.toml 11 of 11, timing as the base; 2 min 23 s; not released
 093,fa5d266,signoff,0.780,,0.122,0,3,817358,first whole sign-off of 1.4 (--record from an empty build folder): SIGNOFF FAIL on DRC alone (NW.b 1 and pSD.b 2 between port drivers cut out one by one from the pin gap blockage); 29 checks passed; power 45.41 mW (clock 6.26); own checks not run
 097,8973229,eco,0.705,,0.089,0,,,south port drivers cut out of the pin gap blockage one span a row: the clip of the gap has no NW.b or pSD.b marker (run 093: 1 and 2); the hold ECO repairs setup first on the extracted wires: +0.356 to +0.705 ns
+098,8973229,signoff,0.705,,0.127,0,0,819274,whole sign-off of release 1.4 (--record from an empty build folder): SIGNOFF PASS 30 checks; own checks passed; power 44.99 mW (clock 5.76), idle 3.15 mW; setup +0.705 (out_ready into the ring slot 1 gate), hold +0.127; layer selection +3.26; loop +6.12; outputs at most 0.087 ns; IR 0.032%; DRC 0 with 862 rules; 103 min
