@@ -1789,10 +1789,13 @@ slack (run 032). The register port and the reset synchronizers sit in the
 south gap beside their pins.
 
 The long connections cost no timing. After routing, the east outputs keep
-1.77 ns of setup slack at the slow corner, the path from the loop register
-across the block to the east queue's head registers 2.28 ns, and the ready
-outputs at least 2.87 ns, in a layout whose worst path, an SRAM read, has
-about 0.8 ns (run 035).
+1.795 ns of setup slack at the slow corner, the path from the loop result
+across the block to the east queue's head registers 2.345 ns, and the ready
+outputs at least 3.08 ns (run 098). The block's worst path is the east
+ready input into the enable of the east queue's ring gates, at +0.705 ns,
+because the east budget leaves 35% of the period to the block; a weak gate
+on a long net from that input needed the repairs' setup margin and the
+setup repair of the routed ECO (runs 090 and 097).
 
 The power grid uses Metal1 rails, Metal5 stripes running east to west (also
 across the SRAMs, whose supply pins are upright on Metal4) and TopMetal1
@@ -2090,8 +2093,7 @@ The 50 clusters hold 1,108 cells, 756 spare cells and 352 tie cells, with
 cells in total and as many tie cells as its inputs need, but not as many of
 each type: 1.4 holds 50 ``inv_1`` where 1.3 held 100, and no ``buf_1``. The
 spare and tie cells must take at least 1% of the area of the other standard
-cells, counted without fill cells. The share of release 1.4 comes from the
-first full run of 1.4 (run 093).
+cells, counted without fill cells: 2.49% in release 1.4 (run 098).
 
 The spares are added after global placement, so the starting utilization,
 which is measured on the synthesized netlist (section Size), does not count
@@ -2131,19 +2133,18 @@ of the cluster's three rows. The units are those of the mix, listed in
 ``flow/spares.cfg``. Inside the grid no point is farther than half a pitch
 each way from a centre, sqrt(100^2 + 90.72^2) = 135.0 um, and the band's
 top edge is 76.39 um above the last row's centres. The farthest register of
-each unit is printed by ``make spare-check``, and the figures of release 1.4
-come from the first full run of 1.4 (run 093):
+each unit is printed by ``make spare-check``, here for release 1.4 (run 098):
 
 ========================= ========== =====================
 unit                      registers  farthest from a
                                      cluster centre (um)
 ========================= ========== =====================
-``u_assigner``            343
-``u_occlusion``           392
-``u_regport``             204
-``u_strips``              109
-``u_clusterer``           1,036
-``u_linebuf.u_scheduler`` 798
+``u_assigner``            343        133.8
+``u_occlusion``           392        128.6
+``u_regport``             204        127.1
+``u_strips``              109        127.7
+``u_clusterer``           1,036      132.1
+``u_linebuf.u_scheduler`` 798        129.6
 ========================= ========== =====================
 
 The control units also fill the south pin gap, which lies below the first
@@ -2178,8 +2179,11 @@ around the pin gap (register port, strip queue, read scheduler, occlusion
 unit), toward the east (assigner, east queue, occlusion unit) and in the
 west half (clusterer). In run 064, 2,539 of their 2,765 registers are
 nearest to a cluster of the first two grid rows and 226 to one of the
-third. These are figures of release 1.2, and the first full run of 1.4
-(run 093) gives those of 1.4. The upper rows serve the matcher and the line buffer, and keep the
+third. These are figures of release 1.2. In release 1.4 (run 098) 141
+registers of the control units stand in the gap above the blockage, the
+farthest 127.1 um from a cluster centre, and the register port's 204
+registers are all nearest c5_r0 or c6_r0, as are 82 of the strip queue's
+109. The upper rows serve the matcher and the line buffer, and keep the
 grid regular so that a fix can be made anywhere in the band.
 
 Spare flip-flops
