@@ -38,36 +38,37 @@ own capacitance plus the constraints' 10 fF load. The comparison has no bar
 on the values. It fails when a view cannot be read, when a pin is in one
 release only, or when a pin's direction, shape or layer differs.
 
-On a layout of commit 3c29bf1 built with ``make synth place cts grt route
-eco gds views`` (not the release run), it gave:
+On the layout of run 098 (release 1.4) it gave:
 
 ============================================== ================= ================= =================================
 figure, slow corner unless noted               1.3               1.4               largest change of one arc or pin
 ============================================== ================= ================= =================================
-``clk`` insertion delay (clock tree path arcs) 1.406 to 1.624 ns 1.260 to 1.495 ns -0.155 ns
-``clk`` insertion delay, fast corner           0.593 to 0.704 ns 0.564 to 0.657 ns -0.047 ns
-``cfg_clk`` insertion delay                    0.522 to 0.607 ns 0.496 to 0.603 ns -0.027 ns
-latest clock to output, ``out_*``              2.309 ns          2.184 ns          -0.175 ns (``out_mvy[0]``)
-latest clock to output, ``ref_*_ready``        3.080 ns          2.540 ns          -0.540 ns (``ref_prev_ready``)
-latest clock to output, ``vec_ready``          2.675 ns          2.672 ns          -0.014 ns
-latest clock to output, ``cfg_*``              1.344 ns          1.252 ns          -0.158 ns (``cfg_rdata[7]``)
-latest clock to output, ``scan_out``           3.534 ns          3.117 ns          -0.526 ns (``scan_out[0]``)
-largest setup, ``out_ready``                   0.315 ns          0.291 ns          +0.025 ns
-largest setup, ``ref_*``                       1.018 ns          0.878 ns          +0.500 ns (``ref_prev_data[28]``)
-largest setup, ``vec_*``                       1.292 ns          1.450 ns          +0.407 ns (``vec_mvx[2]``)
-largest setup, ``cfg_*``                       2.310 ns          1.854 ns          -0.651 ns (``cfg_addr[1]``)
-largest setup, ``scan_in``                     0.083 ns          0.106 ns          +0.308 ns (``scan_in[4]``)
-largest hold, fast corner, all inputs          0.469 ns          0.440 ns          +0.210 ns (``ref_prev_valid``)
-``clk`` pin capacitance                        25.0 fF           81.3 fF           +56.3 fF
-``ANTENNAGATEAREA``, 19 of 116 pins changed                                        +0.906 um2 (``cfg_clk``)
-``ANTENNADIFFAREA``, 50 of 97 pins changed                                         +2.119 um2 (``scan_out[2]``)
+``clk`` insertion delay (clock tree path arcs) 1.406 to 1.624 ns 1.144 to 1.373 ns -0.294 ns
+``clk`` insertion delay, fast corner           0.593 to 0.704 ns 0.498 to 0.636 ns -0.105 ns
+``cfg_clk`` insertion delay                    0.522 to 0.607 ns 0.397 to 0.489 ns -0.127 ns
+latest clock to output, ``out_*``              2.309 ns          2.000 ns          -0.410 ns (``out_mvx[5]``)
+latest clock to output, ``ref_*_ready``        3.080 ns          2.363 ns          -0.718 ns (``ref_prev_ready``)
+latest clock to output, ``vec_ready``          2.675 ns          2.472 ns          -0.204 ns
+latest clock to output, ``cfg_*``              1.344 ns          1.151 ns          -0.273 ns (``cfg_rdata[7]``)
+latest clock to output, ``scan_out``           3.534 ns          3.032 ns          -0.744 ns (``scan_out[0]``)
+largest setup, ``out_ready``                   0.315 ns          0.592 ns          +0.423 ns
+largest setup, ``ref_*``                       1.018 ns          1.110 ns          +0.690 ns (``ref_prev_data[28]``)
+largest setup, ``vec_*``                       1.292 ns          1.317 ns          +0.554 ns (``vec_mvx[2]``)
+largest setup, ``cfg_*``                       2.310 ns          1.813 ns          -0.497 ns (``cfg_addr[1]``)
+largest setup, ``scan_in``                     0.083 ns          0.234 ns          +0.433 ns (``scan_in[4]``)
+largest hold, fast corner, all inputs          0.469 ns          0.391 ns          -0.195 ns (``vec_mvx[2]``)
+``clk`` pin capacitance                        25.0 fF           82.1 fF           +57.1 fF
+``ANTENNAGATEAREA``, 6 of 116 pins changed                                         -0.324 um2 (``cfg_clk``)
+``ANTENNADIFFAREA``, 49 of 97 pins changed                                         +2.119 um2 (``scan_out[2]``)
 ============================================== ================= ================= =================================
 
 Release 1.4 adds setup and hold arcs for ``cfg_wdata[12]`` and
 ``cfg_wdata[13]``, which drove nothing in 1.3 (0 fF), at both corners, and
-no arc is removed. The partial metal areas change at 178 of 181 pins,
+no arc is removed. The partial metal areas change at 179 of 181 pins,
 and the obstructions, one rectangle over the whole block on each of Metal1
-to TopMetal1, are unchanged. The chip must therefore time the block again
+to TopMetal1, are unchanged. The ``clk`` pin's capacitance rises because the
+pin now drives the root buffer at the centre of the logic band directly.
+The chip must therefore time the block again
 with 1.4's Liberty files, balance its clock tree against 1.4's insertion
 delays, and rerun its antenna, DRC and LVS checks with 1.4's LEF and GDS.
 
@@ -96,29 +97,30 @@ leaves TopMetal2 free.
 The chip's grid must join the block with TopMetal2 straps running east to
 west, crossing every TopMetal1 stripe, with the straps of each net at most
 200 um apart. Fed only at those crossings, the block's static drop on the
-workload (47.2 mW) is 0.024% on ``VDD`` and 0.027% on ``VSS`` (sign-off run 066),
+workload (45.0 mW) is 0.032% on ``VDD`` and 0.023% on ``VSS`` (sign-off run 098),
 so 2.97% of the 3% allowed for each rail is left to the chip's grid and
-package. A sparser feed also passed in the block of release 1.0: with one
+package. The sign-off holds the block to the specification's 3% per rail,
+and the chip's share follows from the block's measured drop. A sparser feed also passed in the block of release 1.0: with one
 strap for each net the drop was 0.17% and 0.29% (run 022).
 
 The block has one supply, ``VDD`` at 1.2 V nominal, returned on ``VSS``,
 which also feeds the SRAMs' array and periphery pins. At the typical
-corner (1.20 V, 25 C) with the parasitics of the final layout (run 066) it
+corner (1.20 V, 25 C) with the parasitics of the final layout (run 098) it
 draws:
 
 =============================================== ========== ===========
 state                                           power      ``VDD``
                                                            current
 =============================================== ========== ===========
-active, alternating-layer workload, 120 MHz     47.21 mW   39.3 mA
-idle, clocks running, no vectors, no luma       3.91 mW    3.3 mA
+active, alternating-layer workload, 120 MHz     44.99 mW   37.5 mA
+idle, clocks running, no vectors, no luma       3.15 mW    2.6 mA
 leakage alone                                   0.012 mW   0.01 mA
 =============================================== ========== ===========
 
 The idle figure comes from the project's own script (``make
 idle-power``), which simulates the final netlist for as long as the
 workload and reads 0.2 mW below the sign-off on the workload itself. Of the
-idle power the clock network takes 2.71 mW, since every clock gate is shut.
+idle power the clock network takes 1.95 mW, since every clock gate is shut.
 The spare cells draw 0.2 uW, all of it leakage.
 Neither figure holds glitch power, and the slow and fast corners were not
 measured.
@@ -148,19 +150,19 @@ The block carries no metal fill and no Activ or GatPoly fill. Fill and the
 density rules belong to the chip, which fills the whole die after the block
 is placed, over the block too, so the sign-off does not run the kit's
 density rules on the block. Its own densities as drawn (``make density`` on
-the GDS of run 066; the method is that of ``runs/024-layer-density.rst``) are:
+the GDS of run 098; the method is that of ``runs/024-layer-density.rst``) are:
 
 ========== ======= ===================== =================================
 layer      die %   800 um windows, %     the chip's fill must reach
 ========== ======= ===================== =================================
-Activ      31.7    31.4 to 35.5          35% over the die (AFil.g)
-GatPoly    22.1    --                    met (GFil.g, 15%)
-Metal1     26.3    24.7 to 29.1          35% over the die (M1.j), 25% in
+Activ      31.6    31.7 to 35.3          35% over the die (AFil.g)
+GatPoly    22.2    --                    met (GFil.g, 15%)
+Metal1     26.1    25.3 to 28.9          35% over the die (M1.j), 25% in
                                          every window (M1Fil.h)
-Metal2     13.1    10.9 to 14.0          as Metal1
-Metal3     15.2    12.7 to 16.4          as Metal1
-Metal4     15.0    11.6 to 16.9          as Metal1
-Metal5     12.8    11.5 to 14.9          as Metal1
+Metal2     13.2    11.3 to 14.3          as Metal1
+Metal3     15.1    13.1 to 16.5          as Metal1
+Metal4     15.2    12.6 to 17.0          as Metal1
+Metal5     12.5    11.3 to 14.3          as Metal1
 TopMetal1  16.6    --                    25% over the die (TM1.c)
 TopMetal2  0       --                    the chip's own layer
 ========== ======= ===================== =================================
@@ -175,8 +177,11 @@ Clocks and resets
 
 ``clk`` and ``cfg_clk`` each enter a clock tree of the block. At the slow
 corner the tree of ``clk`` reaches its flip-flops and SRAM clock pins after
-1.46 to 1.79 ns, and the tree of ``cfg_clk`` its flip-flops after 0.69 to
-0.79 ns (the flow's report after the clock tree, run 066). Most leaves of
+1.42 to 1.57 ns, and the tree of ``cfg_clk`` its flip-flops after 0.58 to
+0.62 ns (the tree builder's report, run 098; release 1.3: 1.46 to 1.79 and
+0.69 to 0.79 ns). The ``clk`` pin drives the root buffer at the centre of
+the logic band over about 640 um with no buffer at the pin, so the chip's
+clock driver sees a larger load than in 1.3 (``make views-compare``). Most leaves of
 ``clk`` sit behind one of the block's 205 clock gates. The
 Liberty files carry these latencies in their arcs, so the chip's tree must
 be balanced against them, not against zero.
@@ -217,8 +222,10 @@ Test
 ----
 
 For scan shift, ``test_mode`` and ``scan_en`` are held high and both clocks
-run at 40 ns. Chains 0 to 6 are clocked by ``clk`` and hold 1,076 or 1,077
-flip-flops each, and chain 7 is clocked by ``cfg_clk`` and holds 129. Every
+run at 40 ns. Chains 0 to 6 are clocked by ``clk`` and hold 1,077 or 1,078
+flip-flops each, and chain 7 is clocked by ``cfg_clk`` and holds 133 (release
+1.4, run 098; the chains differ from 1.3's, so the patterns must be generated
+again from 1.4's netlist). Every
 clock gate is open while ``scan_en`` is high. Each
 chain runs from ``scan_in[i]`` to ``scan_out[i]`` with no inversion. The
 spare flip-flops are in no chain. In the
@@ -357,30 +364,57 @@ grows to 1,083 flip-flops, chain 5 to 1,079 and the ``cfg_clk`` chain 7 to
 other; the chip's scan patterns must take the new lengths from the
 hand-off netlist.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the 1.3.1 RTL that the chip takes in place of
+1.3 or 1.3.1 with no change of its floorplan or grid. Its outline, ports,
+pins (layer, place and shape) and pin order, and the layers TopVia1 to
+TopMetal2, are those of release 1.3: the sign-off's frozen check holds them
+against the 1.3 base that ``make base`` rebuilds from its commit, and
+``make pin-check`` holds the placed pins to ``flow/pins-1.3.tsv``. Every
+layer below TopMetal1 is new, so the chip takes 1.4's GDS in every layer
+with its new Liberty files, SPEF and netlist, and times the block again.
+``make views-compare`` lists what changes in the views against 1.3 (the
+views section above). ``LAYER_MODE`` is now built in the base logic, with
+the behaviour and register map of 1.3.1 unchanged. The scan chains are
+stitched anew (section Test), so the chip's scan patterns must be generated
+again from 1.4's netlist.
+
+A metal-only change on 1.4 is made with ``make metal-eco
+ECO_BASE_DIR=build/flow ECO_PATCH=...`` on the routed layout of the release
+and signed off with ``signoff/lva-eco.toml``, which holds the ports, pins,
+pin order, outline, placement, base layers and TopVia1 to TopMetal2 to that
+layout. A functional patch takes ``logic`` out of the configuration's
+``keep`` and names its resynthesised RTL as ``files.synth``. The spares
+left for such a change are all 756 of the mix, by type and cluster in the
+section above. The chip can take release 1.3.1 or 1.4 in the same place:
+both have the same abstract and register map, and only 1.4 frees the 32
+spares that 1.3.1 used.
+
 Margins
 -------
 
-Sign-off run 081 (release 1.3.1) gives, over both modes and all three
+Sign-off run 098 (release 1.4) gives, over both modes and all three
 corners:
 
 =================================== ========== ================================================
 check                               worst      where
 =================================== ========== ================================================
-setup, slow corner                  +0.493 ns  the loop's result through the layer selection
-                                               of 1.3.1 into the east queue's head register
-                                               ``out_data[27]`` (1.3: +0.632 ns, ``out_ready``)
-hold, fast corner                   +0.132 ns  a window array's preload register into a band
-                                               register's scan input, after the hold ECO
-output hold, fast corner            +0.157 ns  ``cfg_rdata[8]`` (run 066; the output paths
-                                               of 1.3.1 are those of 1.3)
-setup of the east outputs, slow     +1.788 ns  ``out_mvx[1]``, against the 65% budget (flow)
-static drop                         0.027%     ``VSS``, at the 200 um TopMetal2 feed
+setup, slow corner                  +0.705 ns  ``out_ready`` into the enable of the east
+                                               queue's ring slot 1 gate (1.3.1: +0.493 ns, the
+                                               layer selection, now +3.26 ns in the flow)
+hold, fast corner                   +0.127 ns  the occlusion unit's edge state into the
+                                               depth-order map's data input
+output hold, fast corner            +0.153 ns  ``cfg_rdata[15]``
+setup of the east outputs, slow     +1.795 ns  against the 65% budget (flow, ``make
+                                               port-report``)
+static drop                         0.032%     ``VDD``, at the 200 um TopMetal2 feed
 =================================== ========== ================================================
 
-The flow's own routed report reads 15 ps less setup and 46 ps less hold
-than sign-off on the same layout in release 1.1, because its timing is not
-the sign-off's (runs 020 and 035); in run 081 the flow reads +0.492 ns of
-setup and +0.127 ns of hold, against +0.493 and +0.132 ns at sign-off.
+The flow's own routed report reads the same setup as the sign-off in run
+098 (+0.705 ns) and 38 ps less hold (+0.089 against +0.127 ns), because its
+timing is not the sign-off's (runs 020 and 035).
 
 What was checked
 ----------------
@@ -391,14 +425,16 @@ starts, equivalence with each other and with the RTL, structure, crossings),
 the layout (placement, macros, grid, routing, antennas, power and static
 drop, the kit's DRC with its main and extra rules, LVS) and timing in both
 modes at the slow, typical and fast corners. The project's own checks add
-the floorplan and scan targets, the spare cells against their plan,
-equivalence of the placed netlist with the
-RTL, a four-state check of the RTL after reset, the register port's
+the floorplan and scan targets, the placed pins against release 1.3's,
+the spare cells against their plan, equivalence of the placed netlist with
+the RTL, a four-state check of the RTL after reset, the register port's
 handshake under short resets, the matcher alone with late band moves,
-shift through every chain of the final netlist, the depth-order loop as a
-single-cycle path, the timing of the east and ready outputs, the read-back
-of the views and the alternating-layer workload on the RTL and the final
-netlist.
+shift through every chain of the final netlist, each mode case alone and
+the layer mode written around the copy window on the RTL and the final
+netlist, the depth-order loop as a single-cycle path, the driver,
+transition and timing of every output, the read-back of the views and
+their comparison with release 1.3's, and the alternating-layer workload on
+the RTL and the final netlist (run 098 for release 1.4).
 
 Not checked here: the density rules (no fill), crosstalk and signal
 integrity, current density and electromigration (the static drop run writes
