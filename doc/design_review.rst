@@ -61,8 +61,9 @@ and gave DR-58 to DR-75: two serious items, eleven minor items and five
 questions. The serious items were DR-58, the chip-facing timing that no
 check compared with 1.3's, and DR-74, a metal-only change on 1.4 that no
 sign-off configuration held to its placement. Each item was answered
-before the first full run (run 093), and each names the check or run that
-covers it.
+before the first full run (run 093, which failed its DRC on a fault of the
+port drivers), and each names the check or run that covers it; run 098, the
+whole sign-off of release 1.4, passed every one of them.
 
 .. list-table::
    :header-rows: 1
@@ -712,7 +713,7 @@ covers it.
        every arc and capacitance of both releases and their differences.
        The integration notes give the changes by interface and say that the
        chip re-times against 1.4.
-     - ``make views-compare`` in ``make signoff`` (run 093), seen failing on a
+     - ``make views-compare`` in ``make signoff`` (run 098), seen failing on a
        LEF with one pin moved and on a missing view (run 095); integration
        notes, section Release 1.4.
    * - DR-59
@@ -738,8 +739,8 @@ covers it.
        file sets, and a tighter bar is the specification's to give. The
        integration notes give the block's measured drop beside the chip's
        share.
-     - Sign-off frozen (8 of 8 items on the layout of run 090, and run 093)
-       and ir (run 093).
+     - Sign-off frozen (8 of 8 items on the layout of run 090, and run 098)
+       and ir (run 098).
    * - DR-61
      - The specification said that the tree keeps skew within 0.15 ns. The
        sign-off reads 0.184 ns on trial t0 of run 088, and 166.5 ps on
@@ -748,7 +749,7 @@ covers it.
      - The text says that 0.15 ns bounds the skew that the tree builder
        builds, gives the sign-off's figure, and names what binds: the window
        for the port registers and the slack at every corner.
-     - Sign-off clocks, figure ``clock_skew_ns`` (run 093).
+     - Sign-off clocks, figure ``clock_skew_ns`` (run 098).
    * - DR-62
      - The 0.15 ns aim gives no corner. If at the slow corner, slower clock
        edges at the SRAMs raise their input hold by about 86 ps.
@@ -756,7 +757,7 @@ covers it.
      - The aim is at the slow corner for both trees, as the tree builder
        times it. The sign-off times hold at the SRAM inputs at every corner,
        and the record gives the hold buffers and the clock slew.
-     - Sign-off slack and clocks, hold buffers of the flow (run 093).
+     - Sign-off slack and clocks, hold buffers of the flow (run 098).
    * - DR-63
      - The aim also applies to ``cfg_clk``; clock gate enables and hold in
        scan shift were timed by the sign-off on one trial only.
@@ -764,7 +765,7 @@ covers it.
      - The sign-off times both modes at every corner, clock gating checks
        included, and the first full run records ``cfg_clk``'s tree.
      - Sign-off slack in ``func`` and ``shift``, ``make scan-shift``, ``make
-       loop-report`` (run 093).
+       loop-report`` (run 098).
    * - DR-64
      - Run 088 placed each configuration once, so its cause rested on three
        different configurations, and the recovery was measured only with
@@ -774,7 +775,7 @@ covers it.
        8.24 and 7.29 mW, with 505 to 949 ``buf_8``, and 1.3's own netlist
        with the 0.15 ns aim draws 5.90 mW. Run 090 measures the 1.4 mix with
        the port drivers (5.86 and 6.26 mW).
-     - Runs 090, 091 and the power of run 093.
+     - Runs 090, 091 and the power of run 098.
    * - DR-65
      - Run references and figures: run 089's row named a commit without the
        later changes and said nothing of the two layouts' trees; the spare
@@ -783,7 +784,7 @@ covers it.
      - minor
      - Run 089's record names the commit and configuration of both layouts
        and their different trees. The spare text gives 0.81% for 1.4, and
-       its layout figures come from run 093.
+       its layout figures come from run 098.
      - Runs 089 and 093.
    * - DR-66
      - "Placed at its pin" had no number, so the port report could not fail
@@ -805,13 +806,13 @@ covers it.
      - The router's antenna repair takes layer hops there, and the sign-off's
        antenna and DRC checks judge the result. The untraced loss stays
        listed.
-     - Sign-off antenna and drc (run 093).
+     - Sign-off antenna and drc (run 098).
    * - DR-68
      - The strip queue was not held to the spares' reach, although the new
        flip-flops are there for it.
      - minor
      - ``u_strips`` is in the plan's units.
-     - ``make spare-check`` (run 093).
+     - ``make spare-check`` (run 098).
    * - DR-69
      - The clusters with extra flip-flops are named in a layout that is
        placed anew in every build.
@@ -819,7 +820,7 @@ covers it.
      - The plan names the units that they serve, and the spare check fails
        when they are not the nearest clusters of most of those units'
        registers.
-     - ``make spare-check`` (run 093), seen failing with the extra cells moved
+     - ``make spare-check`` (run 098), seen failing with the extra cells moved
        to c0_r4 (run 096).
    * - DR-70
      - A register in the open part of the pin gap can be 161 um from the
@@ -828,7 +829,7 @@ covers it.
      - The spare check prints the farthest control register in the gap and
        fails any register beyond 150 um. The remedy is a placement blockage
        over that area, which the text gives.
-     - ``make spare-check`` (run 093), seen failing on a register moved into
+     - ``make spare-check`` (run 098), seen failing on a register moved into
        that area (run 096).
    * - DR-71
      - A spare flip-flop must join a leaf of its group's clock, and a leaf
@@ -838,7 +839,7 @@ covers it.
        cluster and group, and fails when c5_r0 or c6_r0 reaches no free leaf
        of the units they serve. The text lists one ``inv_1`` per cluster,
        the renumbered spares and the unmeasured gain of the drive-4 cells.
-     - ``make spare-check`` (run 093), seen failing with the free leaves
+     - ``make spare-check`` (run 098), seen failing with the free leaves
        filled (run 096).
    * - DR-72
      - The worst path moved to ``out_ready`` into ``record_sent`` through a
@@ -846,14 +847,15 @@ covers it.
        layouts.
      - question
      - The repairs aim at 0.6 ns of setup slack (run 090: +0.064 ns without
-       the margin, +0.771 ns with it).
+       the margin, +0.771 ns with it), and the routed ECO repairs setup to
+       that margin with the extracted wires (run 097: +0.356 to +0.705 ns).
      - Runs 090 and 093 (sign-off slack).
    * - DR-73
      - The spare text gave a tie-low 12 pins, named one drive-4 cell per
        place where clusters hold two, and left "as many of each" ambiguous.
      - minor
      - Corrected; the spare check holds every tie net to 8 pins.
-     - ``make spare-check`` (run 093).
+     - ``make spare-check`` (run 098).
    * - DR-74
      - No sign-off configuration held a metal-only change on 1.4 to its
        placement and base layers.
@@ -871,7 +873,7 @@ covers it.
      - minor
      - Section Release 1.4 of the integration notes, with the figures of the
        record and release runs.
-     - Runs 093 and 097.
+     - Runs 098 and 099.
 
 Limits of these runs: the sign-off bench reads unwritten SRAM contents as 0,
 which is the default state, so only the four-state check can show a read of

@@ -9,13 +9,83 @@ It is one flat block, `lva`, in IHP SG13G2 with eight SRAM macros, delivered
 to the chip integrator as GDS, LEF, slow and fast Liberty, netlist, SPEF and
 SDC.
 
-![Routed layout of run 081, release 1.3.1](doc/layout.png)
+![Routed layout of run 098, release 1.4, with the spare clusters marked](doc/layout.png)
 
 The function, arithmetic, memories, clocks and floorplan are specified in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review of the plan with the
 runs that cover it in [doc/design_review.rst](doc/design_review.rst), and
 what the chip integrator needs in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.4
+
+Version 1.4 lays the 1.3.1 RTL out anew, so that `LAYER_MODE`, built from
+spare cells in 1.3.1, is ordinary logic of the base layers, behind the
+chip-facing abstract of release 1.3. The outline, the ports, the pins with
+their layers, places and shapes, the pin order and the layers TopVia1 to
+TopMetal2 are those of 1.3: every signal pin is placed from a table of
+1.3's final DEF (`flow/pins-1.3.tsv`, `make pin-check`), and the sign-off's
+frozen check holds them against the 1.3 base that `make base` rebuilds.
+Every layer below TopMetal1 is new, with the function of 1.3.1 bit for bit,
+and the respin mends what the records of 1.3 and 1.3.1 left open:
+
+- Clock tree. Trials at the clock tree stage ([run
+  088](runs/088-clock-tree-trials.rst), [run 091](runs/091-clock-tree-draws.rst))
+  found the cause of 1.3's rise of 0.84 mW. It was neither the spare clusters
+  nor the pin gap's blockage, but the tree builder's own leaf slew aim of 84
+  ps: one netlist and configuration, with the placement density moved by a
+  thousandth, drew 7.00 to 8.24 mW as the builder met that aim with 505 to
+  949 `buf_8` at the leaves. The leaves are now sized for 0.15 ns at the
+  slow corner, inside the sign-off's 150 ps at the typical corner (91.7 ps
+  measured), and the tree draws 5.76 mW (1.3: 8.12 mW).
+- Port drivers. Every output port is driven by a buffer of its own at its
+  pin, sized for the constraints' 10 fF and held from the repairs, with at
+  most 0.15 ns of transition at the slow corner and the driver within 75 um
+  of the pin (`make port-report`, [run 089](runs/089-port-drivers.rst)). The
+  drivers of the south outputs stand in spans cut out of the pin gap's
+  blockage, one span a row, so that fill closes the gaps between them ([run
+  093](runs/093-signoff-1.4-first.rst) failed its DRC on three markers where
+  the first version left them open; [run 097](runs/097-south-driver-fill.rst)).
+- Spares. 756 spare cells and 352 ties in 50 clusters, 2.49% of the other
+  standard cells. Every cluster holds a `buf_4` and an `inv_4` for long nets
+  in place of a `buf_1` and one `inv_1`, and c5_r0 and c6_r0, the clusters of
+  the register port and the strip queue, six flip-flops each, from what the
+  1.3.1 patch needed (`flow/spares.cfg`; specification, section Spare cells
+  and metal-only changes). The spare check also holds those two clusters to
+  the units they serve and counts the free clock leaves near them ([run
+  096](runs/096-spare-checks-bad-inputs.rst)). The metal-only ECO stage works on the
+  1.4 layout: a rehearsal with the new drive-4 spares passed the extent,
+  spare and frozen checks ([run 094](runs/094-eco-rehearsal-1.4.rst)), and
+  `signoff/lva-eco.toml` signs such a change off against the layout.
+- Timing margin. The repairs aim at 0.6 ns of setup slack, and the hold ECO
+  on the routed database repairs setup to it first with the extracted wires,
+  which mended the east ready input into `record_sent`, where a weak gate on a
+  long net had kept +0.06 to +0.36 ns ([run 090](runs/090-integration-builds.rst),
+  run 097). The layer selection's worst path now keeps +3.26 ns (1.3.1:
+  +0.493 ns).
+- Scan. The chains are stitched anew with the layer mode's registers as
+  ordinary logic: seven chains of 1,077 and 1,078 flip-flops on `clk`, one
+  of 133 on `cfg_clk`, and no spare on a chain.
+- Tests, in new files beside the locked testbench: `copy_window_tb` writes
+  `LAYER_MODE` before, inside and after each strip's copy window (DR-54), and
+  every mode case runs on its own in two extra benches and in `make
+  mode-cases` ([run 092](runs/092-layer-mode-tests.rst)).
+
+The changed plan was reviewed before the first whole run (DR-58 to DR-75 in
+[doc/design_review.rst](doc/design_review.rst)). Of its two serious items,
+DR-58 found that nothing compared the chip-facing timing with 1.3's: `make
+views-compare` now sets 1.4's views against the rebuilt base's, and the
+integration notes say that the chip times the block again ([run
+095](runs/095-views-compare.rst)). DR-74 found no sign-off configuration for a
+metal-only change on 1.4, which `signoff/lva-eco.toml` now is.
+
+Run 098 (`make signoff SIGNOFF_FLAGS=--record` from an empty build folder at
+commit 8973229, [record](runs/098-signoff-1.4.rst), report lines in
+[runs/reports/098-signoff.txt](runs/reports/098-signoff.txt)) gave SIGNOFF
+PASS with 30 checks passed, and the project's own checks passed: setup
++0.705 ns and hold +0.127 ns in both modes at every corner, 44.99 mW on the
+workload, static drop 0.032%, DRC, LVS and antennas clean, the frozen items
+unchanged against the 1.3 base. @@RELEASE@@
 
 ## Release 1.3.1
 
@@ -167,7 +237,9 @@ Release 1.0 is commit 4e16f81, tagged `v1.0` (run 027).
 
 ## Targets and results
 
-The figures of 1.3.1 come from run 081, `make signoff
+The figures of 1.4 come from run 098, `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder at commit 8973229 (record
+[runs/098-signoff-1.4.rst](runs/098-signoff-1.4.rst)); those of 1.3.1 from run 081, `make signoff
 SIGNOFF_FLAGS=--record` from an empty build folder at commit 4811572 (record
 [runs/081-signoff-1.3.1.rst](runs/081-signoff-1.3.1.rst)); those of 1.3
 from run 066, `make signoff SIGNOFF_FLAGS=--record`
@@ -180,77 +252,75 @@ Idle power comes from the project's own script (`make idle-power`), the
 other power figures from the sign-off. Rows marked "flow" are the layout
 flow's own reports of the same build.
 
-| figure | release 1.0 (runs 023, 027, 043) | release 1.1 (runs 035, 043) | release 1.2 (run 053) | release 1.3 (run 066) | release 1.3.1 (run 081) |
-|---|---|---|---|---|---|
-| synthesized cells at W = 3 (limit 34,100) | 40,595 | 33,387 | 31,813 | 31,220 | 31,338 (the resynthesised 1.3.1 RTL; the layout keeps 1.3's cells) |
-| registers | 8,359 | 7,694 | 7,666 | 7,666 | 7,678 (12 spare flip-flops) |
-| standard cell area, routed | 920,700 um2 | 818,050 um2 | 811,293 um2 | 830,897 um2, of it 18,870 um2 of spare and tie cells | 830,897 um2, unchanged |
-| die | 2112.32 x 1320.32 um, 2,788,938 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | unchanged |
-| core | 2072.16 x 1277.64 um, 2,647,475 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | unchanged |
-| starting utilization | 53.10% | 53.09% | 52.60% | 52.38% | unchanged (1.3's placement) |
-| worst setup slack, slow corner, both modes | +0.852 ns | +0.834 ns | +0.689 ns | +0.632 ns | +0.493 ns (the new layer selection into the east queue's head) |
-| worst hold slack, fast corner | +0.129 ns | +0.132 ns | +0.130 ns | +0.132 ns | +0.132 ns |
-| power on the workload (limit 50.0 mW) | 57.08 mW | 59.09 mW | 46.62 mW | 47.21 mW | 47.22 mW (mode 0) |
-| of it clock tree, flip-flops, logic, SRAMs | 10.14, 27.76, 6.98, 12.20 mW | 10.99, 29.73, 6.16, 12.21 mW | 7.28, 20.88, 6.26, 12.21 mW | 8.12, 20.75, 6.11, 12.22 mW | 8.13, 20.75, 6.12, 12.22 mW |
-| of it internal, switching, leakage | 45.47, 11.59, 0.013 mW | 47.43, 11.64, 0.012 mW | 36.67, 9.93, 0.012 mW | 37.56, 9.64, 0.012 mW | 37.56, 9.65, 0.012 mW |
-| idle power, clock running (own script) | 30.98 mW | 23.20 mW | 3.67 mW | 3.91 mW, of it 0.2 uW in the spare cells | 3.91 mW, of it 0.2 uW in the spare cells |
-| register clock cycles stopped by gates | | 42.7% | 69.8% | 69.8% | 69.8% (the 12 used spare flip-flops, all behind gates, counted with the spares) |
-| signal wire length | 2,581.8 mm | 2,202.0 mm | 2,342.7 mm | 2,186.8 mm | 2,196.0 mm (+9.2 mm of new and rerouted wire) |
-| hold buffers of the ECO on the routed database | 199 | 98 | 171 | 113 | 113, as 1.3 (no cell added) |
-| placed utilization, spare cells included | | | | 54.74% (0.77 points of spares) | 54.74%, unchanged |
-| spare clusters | none | none | none | 50, on a 10 x 5 grid, 3 rows by about 37 um each | unchanged; 7 clusters touched |
-| spare cells by type | | | | 150 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 100 `inv_1`, 50 each of `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `buf_1`, `mux2_1`; ties: 50 `tiehi`, 300 `tielo` | 32 used (12 `sdfrbpq_1`, 5 `a22oi_1`, 4 `buf_1`, 3 each of `inv_1` and `mux2_1`, 2 each of `a21oi_1` and `nor2_1`, 1 `nand2_1`), 718 left |
-| spare and tie cell area | | | | 18,870 um2, 2.32% of the other standard cells | unchanged |
-| farthest control-unit register from a cluster | | | | 137.0 um (limit 150) | unchanged; the farthest used spare 327 um from the logic that it joins (the strip entry select, from `address_strip`) and 603 um from any pin that it joins (that select's inverter to `layer_mode_3`) |
+| figure | release 1.0 (runs 023, 027, 043) | release 1.1 (runs 035, 043) | release 1.2 (run 053) | release 1.3 (run 066) | release 1.3.1 (run 081) | release 1.4 (run 098) |
+|---|---|---|---|---|---|---|
+| synthesized cells at W = 3 (limit 34,100) | 40,595 | 33,387 | 31,813 | 31,220 | 31,338 (the resynthesised 1.3.1 RTL; the layout keeps 1.3's cells) | 31,338 (the 1.3.1 RTL) |
+| registers | 8,359 | 7,694 | 7,666 | 7,666 | 7,678 (12 spare flip-flops) | 7,678 (the layer mode's 12 in the base logic) |
+| standard cell area, routed | 920,700 um2 | 818,050 um2 | 811,293 um2 | 830,897 um2, of it 18,870 um2 of spare and tie cells | 830,897 um2, unchanged | 819,274 um2, of it 19,900 um2 of spare and tie cells |
+| die | 2112.32 x 1320.32 um, 2,788,938 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | unchanged | unchanged (1.3's) |
+| core | 2072.16 x 1277.64 um, 2,647,475 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | unchanged | unchanged (1.3's) |
+| starting utilization | 53.10% | 53.09% | 52.60% | 52.38% | unchanged (1.3's placement) | 52.45% |
+| worst setup slack, slow corner, both modes | +0.852 ns | +0.834 ns | +0.689 ns | +0.632 ns | +0.493 ns (the new layer selection into the east queue's head) | +0.705 ns (the east ready input into the enable of the east queue's ring slot 1 gate; the layer selection +3.26 ns) |
+| worst hold slack, fast corner | +0.129 ns | +0.132 ns | +0.130 ns | +0.132 ns | +0.132 ns | +0.127 ns |
+| power on the workload (limit 50.0 mW) | 57.08 mW | 59.09 mW | 46.62 mW | 47.21 mW | 47.22 mW (mode 0) | 44.99 mW (mode 0) |
+| of it clock tree, flip-flops, logic, SRAMs | 10.14, 27.76, 6.98, 12.20 mW | 10.99, 29.73, 6.16, 12.21 mW | 7.28, 20.88, 6.26, 12.21 mW | 8.12, 20.75, 6.11, 12.22 mW | 8.13, 20.75, 6.12, 12.22 mW | 5.76, 20.68, 6.34, 12.22 mW |
+| of it internal, switching, leakage | 45.47, 11.59, 0.013 mW | 47.43, 11.64, 0.012 mW | 36.67, 9.93, 0.012 mW | 37.56, 9.64, 0.012 mW | 37.56, 9.65, 0.012 mW | 35.09, 9.89, 0.012 mW |
+| idle power, clock running (own script) | 30.98 mW | 23.20 mW | 3.67 mW | 3.91 mW, of it 0.2 uW in the spare cells | 3.91 mW, of it 0.2 uW in the spare cells | 3.15 mW, of it 1.95 mW in the clock network and 0.2 uW in the spare cells |
+| register clock cycles stopped by gates | | 42.7% | 69.8% | 69.8% | 69.8% (the 12 used spare flip-flops, all behind gates, counted with the spares) | 69.9% |
+| signal wire length | 2,581.8 mm | 2,202.0 mm | 2,342.7 mm | 2,186.8 mm | 2,196.0 mm (+9.2 mm of new and rerouted wire) | 2,185.7 mm |
+| hold buffers of the ECO on the routed database | 199 | 98 | 171 | 113 | 113, as 1.3 (no cell added) | 141 cells of setup and hold repair |
+| placed utilization, spare cells included | | | | 54.74% (0.77 points of spares) | 54.74%, unchanged | 54.89% |
+| spare clusters | none | none | none | 50, on a 10 x 5 grid, 3 rows by about 37 um each | unchanged; 7 clusters touched | 50, on a 10 x 5 grid; c5_r0 and c6_r0 18 spares, the others 15 |
+| spare cells by type | | | | 150 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 100 `inv_1`, 50 each of `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `buf_1`, `mux2_1`; ties: 50 `tiehi`, 300 `tielo` | 32 used (12 `sdfrbpq_1`, 5 `a22oi_1`, 4 `buf_1`, 3 each of `inv_1` and `mux2_1`, 2 each of `a21oi_1` and `nor2_1`, 1 `nand2_1`), 718 left | 156 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 50 each of `buf_4`, `inv_4`, `inv_1`, `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `mux2_1`; ties: 50 `tiehi`, 302 `tielo` |
+| spare and tie cell area | | | | 18,870 um2, 2.32% of the other standard cells | unchanged | 19,900 um2, 2.49% of the other standard cells |
+| farthest control-unit register from a cluster | | | | 137.0 um (limit 150) | unchanged; the farthest used spare 327 um from the logic that it joins (the strip entry select, from `address_strip`) and 603 um from any pin that it joins (that select's inverter to `layer_mode_3`) | 133.8 um (limit 150), `u_assigner.strip_both[1]` |
 
-| target | specification | measured, release 1.3.1 (run 081) | status |
+| target | specification | measured, release 1.4 (run 098) | status |
 |---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns setup uncertainty | 8.333 ns | worst setup slack +0.493 ns, in both modes at all three corners, on the new path from the loop's result through the layer selection into the east queue's head (1.3: +0.632 ns on `out_ready`) | met |
-| hold at the fast corner, 50 ps uncertainty | no negative slack | worst hold slack +0.132 ns, as in 1.3; the new paths keep at least +0.153 ns | met |
+| function | every locked case, in every mode, on the RTL and the final netlist; equivalence with the RTL | the sign-off's bench and netlist simulation (the 12 runs of the locked `lva_tb` with the chained mode cases, and the extra benches with every mode case alone and the copy window) passed; `make mode-cases` and `make copy-window` passed on the RTL and the final netlist; equivalence proved by the sign-off (7,678 registers) and by the equivalence checker on its own (`make equiv-place`) | met |
+| abstract of release 1.3 | outline, ports, pins, pin order, TopMetal1, TopVia2 and TopMetal2 unchanged against the rebuilt 1.3 base | frozen check 8 of 8 items (ports, pins, pin order, outline, and the layers TopVia1 to TopMetal2), base rebuilt to its digest; `make pin-check` passed | met |
+| core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns setup uncertainty | 8.333 ns, at least +0.55 ns of setup slack in both modes at every corner (goal of release 1.4) | +0.705 ns, on the east ready input into the enable of the east queue's ring slot 1 gate; typical +1.460 ns, fast +1.889 ns; shift mode at least +16.7 ns; the layer selection from `layer_mode_3` keeps +3.26 ns (flow, routed report) | met |
+| hold at the fast corner, 50 ps uncertainty | no negative slack | +0.127 ns | met |
 | configuration clock | 50 MHz, asynchronous | 20 ns, crossings by four-phase handshake, crossings check passed | met |
-| port budgets | luma in 45%, vectors 40%, east port 65%, register port 50% of `cfg_clk` | sdc, constrained and slack checks passed; east outputs leave with at most 0.085 ns transition and keep 1.788 ns (flow, `make port-report` on the layout of run 081, run 085, [excerpt](runs/reports/085-ports.txt)); `ref_prev_ready` leaves with 0.726 ns transition, within the limits, and keeps 2.623 ns | met |
-| depth-order loop | one cycle, positive slack, no exception | +5.71 ns routed at the slow corner, no exception in either mode (1.3: +5.71 ns; flow, `make loop-report` on the ECO, [excerpt](runs/reports/loop-timing.txt)) | met |
-| throughput on alternating layers | one edge-band pixel per cycle | 1000 pixels per 1000 cycles, 0 stall cycles, in every layer mode, bit-exact on the RTL and the final netlist; 84.1% of pixels change layer from the one above | met |
-| power on the workload | at most 50.0 mW (goal of release 1.2) | 47.22 mW at the typical corner with parasitics, in mode 0; idle 3.91 mW (own script), of it 0.2 uW in the spare cells | met |
+| port budgets and drivers | luma in 45%, vectors 40%, east port 65%, register port 50% of `cfg_clk`; every output driven by a buffer at its pin with at most 0.15 ns of transition at the slow corner | sdc, constrained and slack checks passed; every output's driver is a buffer at its pin: the worst transition 0.087 ns (`out_mvy[4]`), `ref_prev_ready` 0.086 ns (1.3.1: 0.726 ns), the farthest driver 69.5 um from its pin, east outputs at least 1.795 ns of slack (flow, `make port-report`, [excerpt](runs/reports/098/port-timing.txt)) | met |
+| depth-order loop | one cycle, positive slack, no exception | +6.12 ns routed at the slow corner, no exception in either mode (1.3: +5.71 ns; flow, `make loop-report`, [excerpt](runs/reports/098/loop-timing.txt)) | met |
+| throughput on alternating layers | one edge-band pixel per cycle | 1000 pixels per 1000 cycles, 0 stall cycles, bit-exact on the RTL and the final netlist | met |
+| power on the workload | at most 46.8 mW in mode 0 (goal of release 1.4), split into clock tree, flip-flops, logic and SRAMs | 44.99 mW at the typical corner with parasitics: clock tree 5.76, flip-flops 20.68, logic 6.34, SRAMs 12.22 mW; idle 3.15 mW (own script) | met |
+| clock tree power | at most 7.5 mW, with its cause named | 5.76 mW (1.3: 8.12 mW); cause and recovery in runs 088 and 091 | met |
 | modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast | met |
-| full scan and clock gating | every flop a scan flop | 8 chains: on `clk` 1,076 to 1,083 flops (chains 4 and 5 grew by 6 and 2), on `cfg_clk` 133 (grew by 4), all shifting on the final netlist; the 12 new flip-flops stitched into them, 138 unused spare flip-flops outside; 205 clock gates, open in scan shift | met |
-| outline | 1.6 to 1, 53% starting utilization where the outline is derived, 1.1's die | die and core fixed at 2038.40 x 1274.96 um and 1998.24 x 1232.28 um (goal met); 52.38% measured in the fixed core and reported | met |
+| full scan and clock gating | every functional flop on a chain of its domain, no spare on one, `clk` chains within one flop | 8 chains: on `clk` 1,077 and 1,078 flops, on `cfg_clk` 133, all shifting on the final netlist (`make scan-shift`); 156 spare flip-flops on no chain; 205 clock gates, open in scan shift | met |
+| outline | 1.3's die and core | die and core 2038.40 x 1274.96 um and 1998.24 x 1232.28 um; 52.45% starting utilization measured in the fixed core | met |
 | layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, supply pins on TopMetal1, nothing on TopMetal2 | met |
-| static IR drop | 3% per rail | 0.0242% on `VDD` and 0.0272% on `VSS`, fed only where TopMetal2 straps at 200 um cross the TopMetal1 stripes | met |
-| DRC, LVS, antennas | clean | 0 markers with the kit's rules (862 rules, main and extra), LVS clean, no antenna violation; density rules not run (no fill, see below) | met |
-| size | about 31,000 cells, synthesized count within 10% (34,100) | 31,338 cells at W = 3 for the resynthesised 1.3.1 RTL; the layout keeps 1.3's 31,220 and uses 32 spares | met |
+| static IR drop | 3% per rail | 0.032% (0.38 mV), fed only where TopMetal2 straps at 200 um cross the TopMetal1 stripes | met |
+| DRC, LVS, antennas | clean | 0 markers with the kit's main and extra rules, LVS clean, no antenna violation; density rules not run (no fill, see below) | met |
+| size | about 31,000 cells, synthesized count within 10% (34,100) | 31,338 cells at W = 3 | met |
 | macros | eight SRAMs, 577,296 um2 | eight placed, 577,296 um2 | met |
 | coverage | 90% of lines and branches | 98.9% and 97.5% | met |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20); 90.0% and 85.0% (27 of 30, 17 of 20) by the bench alone | met |
-| hand-off views | GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC | all seven built by `make views`, read back without a mismatch (`make views-check`) | met |
-| spare cells | at least 1% of the standard-cell area, a cluster within 150 um of every control-unit register, the listed kinds | 2.32%, farthest register 137.0 um, 13 kinds in 50 clusters; 32 used by 1.3.1, 718 left (`make spare-check SPARE_PATCH=flow/eco/layer_mode.eco`) | met |
-| metal-only ECO | a scripted stage, signed off against the release | `LAYER_MODE` in Metal1 to Metal5 and Via1 to Via4 alone on the rebuilt 1.3 base: frozen ports, pins, pin order, outline, placement, base layers and the layers above Metal5 unchanged, cells added, removed, resized and moved 0, 109 nets rerouted, no other net changed (`make eco-extent`), final netlist proved equal to the resynthesised RTL (run 081) | met |
-| layer mode (release 1.3.1) | `LAYER_MODE` in `HYSTERESIS` bits 13:12, built from the 1.3 spares | the 66 locked cases unchanged and passing in mode 0, the 16 cases of modes 1 to 3, mode changes and a mode written during a core reset bit-exact on the RTL and the final netlist (sign-off bench and netlist simulation) | met |
-| equivalence of the ECO | final netlist against the resynthesised 1.3.1 RTL | proved by the sign-off (7,678 registers, 57 outputs) and by the equivalence checker on its own (`make equiv-place` on the final netlist) | met |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20); 90.0% and 85.0% (27 of 30, 17 of 20) by the locked bench alone (run 092) | met |
+| hand-off views | GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC | all seven built by `make views`, read back without a mismatch (`make views-check`) and set against the 1.3 base's (`make views-compare`) | met |
+| spare cells | at least 750 spares and 350 ties, at least 1% of the standard-cell area, a cluster within 150 um of every control-unit register, the mix stated | 756 and 352, 2.49%, farthest register 133.8 um, the mix and its reason in `flow/spares.cfg` and printed by `make spare-check` | met |
+| metal-only ECO | the stage works on the 1.4 layout, shown by a rehearsal through the ECO stage, the extent check and the spare check | run 094: 3 spares of the new mix, 8 nets rerouted, extent and spare checks passed, frozen 11 of 11 items with `signoff/lva-eco.toml`; recorded, not released | met |
 
 ## Status
 
-The block is **signed off as 1.3.1**: the whole run 081 gives SIGNOFF PASS
-against the locked limits with all 30 checks passed and 4 not applicable
-(rebuilt views, hardened blocks, listed faults, earlier recorded figures),
-and the project's own checks in `make signoff` passed. Release 1.3.1 is
-commit ea11f07, tagged `v1.3.1`: from a clean checkout of it with an empty
-build folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
-under the release bars with 31 checks passed and nothing open, the 22
-recorded figures of run 081 found again, the project's own checks passed,
-and the same ECO layout as run 081 ([run 082](runs/082-release-1.3.1.rst),
-report lines in [runs/reports/082-release.txt](runs/reports/082-release.txt)).
-Release 1.3 (tag `v1.3`, commit ba811b6) is the base of 1.3.1 and still
-builds from its commit: `make base` rebuilds it and its DEF and GDS match
-those of its release run 070 (runs 078 and 081). Releases 1.2 (tag `v1.2`),
-1.1 (tag `v1.1`) and 1.0 (tag `v1.0`) are the earlier signed-off releases.
-Nothing is listed in [tb/pending](tb/pending).
+The block is **signed off as 1.4**: run 098, `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder at commit 8973229, gives
+SIGNOFF PASS against the locked limits with all 30 checks passed and 4 not
+applicable (rebuilt views, hardened blocks, listed faults, earlier recorded
+figures), and the project's own checks in `make signoff` passed. @@RELEASE_STATUS@@
+Release 1.3.1 (tag `v1.3.1`, commit ea11f07) is the metal-only change of
+release 1.3 (tag `v1.3`, commit ba811b6), which `make base` still rebuilds
+to the digest of its release run and which is the start of 1.4's frozen
+check. Releases 1.2 (tag `v1.2`), 1.1 (tag `v1.1`) and 1.0 (tag `v1.0`) are
+the earlier signed-off releases. Nothing is listed in [tb/pending](tb/pending),
+and `signoff lock` passes with the testbench, the cases and the mode cases
+locked as they stood at release 1.3.1.
 
-The review of the layer mode (DR-42 to DR-57) found one serious item, DR-42:
-the text named no register for the read-back of `HYSTERESIS` bits 13:12.
-The 1.3 netlist has them, with their input tied low, and the patch gives
-them their select; `+test=regport` reads the field back on the RTL and the
-final netlist.
+Every target of release 1.4 is met. The review of the 1.4 plan (DR-58 to
+DR-75) found two serious items, DR-58 (the chip-facing timing compared with
+nothing) and DR-74 (no sign-off configuration for a metal-only change on
+1.4), each answered with a check (`make views-compare`,
+`signoff/lva-eco.toml`) before the first whole run.
 
 Open against the requirements:
 
@@ -260,45 +330,43 @@ Open against the requirements:
   [doc/integration.rst](doc/integration.rst).
 
 Weaknesses that remain are listed with the runs that found them. Of release
-1.3.1: the new path through the layer selection into the east queue keeps
-+0.493 ns where 1.3's path from the loop's result kept more than 2 ns, since
-spare cells of drive strength 1 and two repeaters carry it about 550 um; the
-register port's clusters c5_r0 and c6_r0 have no spare flip-flop left; the
-chains of `clk` are no longer balanced (1,076 to 1,083 flops); the router
-moved wires of other nets at two `inv_1` spares, which the patch therefore
-avoids, and holding other nets does not stop that, so a later patch must be
-checked by `make eco-extent`; an `o21ai_1` used as an inverter made the
-hand-off view's setup arc of `cfg_wdata[12]` 25 ps optimistic (run 079), so
-the script does not use it, and `cfg_wdata[13]`'s arc still differs by
-12.4 ps (limit 20); the locked bench chains the mode cases onto four of
-the twelve runs of `design.json`, where a failing case hides the later cases
-of its chain, so each case also runs alone in an extra bench of release 1.4;
-the copy window bench of release 1.4 (DR-54) writes only the mode bits, so a
-copy that joined an old hysteresis to a new mode would not be seen; the spare check accepts emptied tie nets in any cluster that the
-patch touches, without the base at hand; the base's reproduction is shown at
-8 threads only. Of release 1.3: the
-clock tree of 1.3 has 122 buffers more than that of 1.2 and draws 0.84 mW
-more on the workload, and what the spare clusters, the blockage of the pin
-gap and the placer's spread each add is not separated (run 066); the ready
-output `ref_prev_ready` leaves with 0.726 ns of transition, within the
-limits, because only the east outputs' drivers are sized by arrival (run
-066); the rehearsal patch names registers of the 1.3 RTL, so a change of
-the RTL may need its net picked again; the frozen check of the ECO
-configuration takes the base as DEF, since the sign-off command cannot read
-the layout tool's database; glitch power is left out of every figure
-(zero-delay activity), and no run shows how the removed hold selects change
-the glitches of the logic in front of the gated registers (runs 053, 065);
-the window arrays' band rows, about 15 mW on the workload, are the largest
-consumer after the SRAMs and were not changed (run 043); a single routed
-trial is good to about 0.4 mW (runs 044 to 049); two lost-reset mutants
-survive the sign-off's own proof in run 066 (four of that kind over the
-draws seen), and are shown to change no output only by the project's
-proofs on their units, which start from zeros (run 056); the locked bench
-never makes a late band move, which only the matcher's unit testbench
-covers (DR-16); the clusterer's `strip_seen` term cannot be shown by any
-test, the sign-off bench reads unwritten SRAM as 0, the RTL's immediate
-assertions are not held off by reset, and the handshake testbench has zero
-delay ([doc/design_review.rst](doc/design_review.rst),
+1.4: the `clk` pin drives the root buffer at the centre of the band over
+about 640 um with no buffer at the pin, so its capacitance in the views rose
+from 25 to 82 fF (runs 095 and 098); about 2,000 pins carry transitions
+over 0.6 ns, within the Liberty limits, and one such weak gate on the east
+ready input needed the routed ECO's setup repair (runs 090 and 097), since
+a flow-wide slew limit was judged too large a change; the tree's power still
+varies by about 0.3 mW between placements with the 0.15 ns aim, and the
+trials ran at four threads against the release's eight (runs 088 and 091);
+why the test inputs lost 1.47 ns with the pin gap open was not traced (run
+088); three scan output drivers were sized `buf_8` from an estimate made
+before the repairs, and the drivers of the east outputs and of the others
+are sized by different rules (run 089); the spare check's leaf rule fails
+only where a served cluster reaches no free leaf at all, counts a leaf as
+reachable by its registers' distance, and the remedy for a register in the
+open pin gap is written, not built (run 096); the gain of the drive-4
+spares on a long net is not measured (run 094); the ECO rehearsal ran only
+the sign-off's frozen group; the views comparison reads each arc at one
+point of its table and compares against views rebuilt from the 1.3 base,
+not those of release run 070 (run 095); the copy window bench writes only
+the mode bits, with `cfg_clk` at 20 ns, and its rule for a write before the
+window was never seen failing on a bad input, and the new benches add no
+line, branch or caught mutant (run 092); the block's drop bar cannot be
+tightened in the project's configuration, since the sign-off command
+refuses a second value of a limit that the locked limits set (DR-60).
+Earlier weaknesses stay: glitch power is left out of every figure
+(zero-delay activity); the window arrays' band rows, about 13 mW on the
+workload, are the largest consumer after the SRAMs and were not changed
+(run 043); four lost-reset mutants of the sign-off's draw survive (two of
+30 and two of 20 in control: the occlusion unit's context 3 background, the
+read scheduler's strip entry 1 row count and held valid, the clusterer's
+class valid) and are shown to change no output only by the project's
+proofs on their units, which start from zeros (runs 056 and 098); the locked bench never makes a late band
+move, which only the matcher's unit testbench covers (DR-16); the
+clusterer's `strip_seen` term cannot be shown by any test, the sign-off
+bench reads unwritten SRAM as 0, the RTL's immediate assertions are not
+held off by reset, and the handshake testbench has zero delay
+([doc/design_review.rst](doc/design_review.rst),
 [runs/008](runs/008-depth-map-runs.rst)); the static drop is fed from ideal
 supplies and current density is not judged ([run
 022](runs/022-ir-drop-feed.rst)).
@@ -313,10 +381,11 @@ Everything is built into `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check; the sign-off command's bench, coverage and mutant checks; synthesis and placement with the placement gate; the floorplan and scan check; the spare cell check of the placed design; equivalence of the placed netlist; the four-state check; the register port's handshake testbench; the matcher's unit testbench; the survivor testbench; the early sign-off of the placed design |
+| `make ci` | the test command: model check; the sign-off command's bench, coverage and mutant checks (with the extra benches of the mode cases and the copy window); synthesis and placement with the placement gate; the floorplan and scan check and the pin check against release 1.3; the spare cell check of the placed design; equivalence of the placed netlist; the four-state check; the register port's handshake testbench; the matcher's unit testbench; the survivor testbench; the early sign-off of the placed design |
 | `make synth place` | synthesis, starting utilization in the fixed outline, and placement, with the placed DEF, the timing report and the picture |
-| `make cts grt route eco gds views image` | clock tree, global and detailed routing, the hold ECO on the routed database, GDS with extraction and the routed timing report, hand-off views in `build/flow/handoff/`, layout picture |
-| `make signoff` | release 1.3.1 from an empty build folder: synthesis of the 1.3.1 RTL (the reference of the equivalence check), the 1.3 base rebuilt or kept by its digest, the patch held to its script and applied in metal, the pictures, the sign-off command and the project's own checks on the ECO in `build/eco` |
+| `make cts grt route eco gds views image` | clock tree, global and detailed routing, the setup and hold ECO on the routed database, GDS with extraction and the routed timing report (with the layer selection's slack), hand-off views in `build/flow/handoff/`, layout picture |
+| `make signoff` | release 1.4 from an empty build folder: the whole flow on the 1.3.1 RTL with the pin check, the views and the picture, the 1.3 base rebuilt or kept by its digest (the start of the frozen check), the sign-off command, and the project's own checks |
+| `make pin-table pin-check` | the table of release 1.3's signal pins written from the rebuilt base's DEF (`flow/pins-1.3.tsv`, committed); the placed pins held to it |
 | `make check-floorplan spare-check equiv-place xcheck handshake-check matcher-check scan-shift model-check` | the project's own checks, one by one (`spare-check` takes `SPARE_DEF`, the final DEF unless given) |
 | `make mode-cases copy-window` | each mode case in a run of its own, and the layer mode written around each strip's copy window, on the RTL and on a netlist (`MODE_NETLIST`, `COPY_WINDOW_NETLIST`, the final netlist unless given), with each run's verdict |
 | `make survivor-bench survivor-check survivor-proof` | the testbench for the mutants that survived the locked bench, on the RTL and on a copy with each change; the proofs that the others change no output of their unit |
@@ -325,8 +394,8 @@ Everything is built into `build/`.
 | `make base base-check eco-extent` | the release 1.3 base rebuilt from the sources of its commit in `build/base/src`, kept when its DEF and GDS already match the committed digest; the digest check alone; the extent of an ECO against its base and patch (`ECO_PATCH`) |
 | `make base-views views-compare` | the 1.3 base's own hand-off views, written in its tree, with its digest checked again; release 1.4's views against them, arc by arc, pin by pin and layer by layer, in `build/views-compare/report.txt` (fails on an unreadable view, a pin in one release only, or a pin shape or layer that differs) |
 | `make eco-patch eco-patch-check` | the layer mode patch written by its script from the rebuilt base; the committed patch held to the script's output |
-| `make metal-eco ECO_PATCH=flow/eco/layer_mode.eco` | a metal-only change from spare cells on the rebuilt release base (`make base`), in `build/eco`, with GDS, extraction, timing against the base, views, and the extent check; `signoff run signoff/lva.toml` signs release 1.3.1 off against the base |
-| `make eco-rehearsal` | the function-neutral patch `flow/eco/rehearsal-1.4.eco` through the ECO stage on the routed layout of `build/flow` (`ECO_BASE_DIR`), in `build/eco-rehearsal`, with the extent check and the spare check |
+| `make metal-eco ECO_PATCH=...` | a metal-only change from spare cells on the rebuilt 1.3 base (`make base`), or on the routed layout named by `ECO_BASE_DIR` such as `build/flow`, in `build/eco`, with GDS, extraction, timing against the base, views, and the extent check; `signoff/lva-eco.toml` signs a change on the 1.4 layout off against it (release 1.3.1's patch is `flow/eco/layer_mode.eco` on the 1.3 base) |
+| `make eco-rehearsal` | the function-neutral patch `flow/eco/rehearsal-1.4.eco` through the ECO stage on the routed layout of `build/flow` (`ECO_BASE_DIR`), in `build/eco-rehearsal`, with the extent check and the spare check; `signoff run signoff/lva-eco.toml --only frozen` then holds it to that layout |
 | `make eco-image` | the changed nets of a patch over the base, whole die and zoomed (`doc/eco_layer_mode.png`, committed) |
 | `make width-count WIDTH=5`, `make unit-counts` | synthesis counts at another width, and by unit |
 | `make unit-image power-sources` | the picture of the placed design by unit, and the feed points of the static drop (both committed) |
@@ -336,14 +405,14 @@ Everything is built into `build/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lva.sv` is the top |
-| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked from 1.0 to 1.3, changed for the layer mode in 1.3.1), the matcher's unit testbench, the survivor testbench (window last lines, a strip past 32 block rows, a core reset with a descriptor held), the copy window testbench of the layer mode, and the open items |
+| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked from 1.0 to 1.3, changed for the layer mode in 1.3.1 and locked again for 1.4 with the idle, matcher and survivor testbenches), the matcher's unit testbench, the survivor testbench (window last lines, a strip past 32 block rows, a core reset with a descriptor held), the copy window testbench of the layer mode, and the open items |
 | `formal/` | harness of the occlusion unit and the assigner, the models of the depth-order map and the vector pair memory over one shared SRAM model, and the clock gate cell, for the proofs of unobservable mutants |
 | `model/` | reference model and the generator of `tests/cases/` and `tests/mode_cases/` |
 | `tests/cases/` | generated test cases, checked against their generator in CI |
 | `tests/mode_cases/` | generated cases of `LAYER_MODE` (release 1.3.1), checked against their generator in CI |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, power grid, pins, scan, spare cells, clock tree, gates, the metal-only ECO stage and its patches (`flow/eco/`), and reports |
-| `scripts/` | floorplan, spare cell, scan chain, views, layer-change, density and feed-point scripts, the ECO summary, the mutant copies of the RTL and their proofs |
-| `signoff/` | sign-off configuration of release 1.3.1, the block's modes, macros and crossings, the feed points, and the locked limits |
+| `flow/` | floorplan, power grid, the pin table of release 1.3, scan, spare cells, port drivers, clock tree, gates, the metal-only ECO stage and its patches (`flow/eco/`), and reports |
+| `scripts/` | floorplan, pin table, spare plan and spare cell, scan chain, views and views comparison, layer-change, density and feed-point scripts, the ECO summary, the mutant copies of the RTL and their proofs |
+| `signoff/` | sign-off configuration of release 1.4 (`lva.toml`) and of a metal-only change on it (`lva-eco.toml`), the block's modes, macros, crossings and extra benches, the feed points, and the locked limits |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
