@@ -726,7 +726,7 @@ whole sign-off of release 1.4, passed every one of them.
        obstructions by layer of both LEFs, and fails when a pin's shape or
        layer differs. The integration notes say that the chip reruns its
        antenna, DRC and LVS checks with 1.4's LEF and GDS.
-     - ``make views-compare`` (runs 093 and 095).
+     - ``make views-compare`` (runs 095 and 098).
    * - DR-60
      - TopVia1 was left out of the frozen layers, although the grid script,
        macro placement and outline are those of 1.3. The block keeps the
@@ -785,7 +785,7 @@ whole sign-off of release 1.4, passed every one of them.
      - Run 089's record names the commit and configuration of both layouts
        and their different trees. The spare text gives 0.81% for 1.4, and
        its layout figures come from run 098.
-     - Runs 089 and 093.
+     - Runs 089 and 098.
    * - DR-66
      - "Placed at its pin" had no number, so the port report could not fail
        on a far driver; three scan drivers were sized ``buf_8`` from an
@@ -796,7 +796,7 @@ whole sign-off of release 1.4, passed every one of them.
        from its pin (centres, x plus y). The sizing from an early input slew
        and the taken-over buffer, whose only load is the port, are listed
        as weaknesses.
-     - ``make port-report`` (runs 090 and 093), seen failing with the bar at
+     - ``make port-report`` (runs 090 and 098), seen failing with the bar at
        50 um (run 090's layout).
    * - DR-67
      - The south drivers' input nets cross the blocked rows, where no
@@ -849,7 +849,7 @@ whole sign-off of release 1.4, passed every one of them.
      - The repairs aim at 0.6 ns of setup slack (run 090: +0.064 ns without
        the margin, +0.771 ns with it), and the routed ECO repairs setup to
        that margin with the extracted wires (run 097: +0.356 to +0.705 ns).
-     - Runs 090 and 093 (sign-off slack).
+     - Runs 090, 097 and 098 (sign-off slack).
    * - DR-73
      - The spare text gave a tie-low 12 pins, named one drive-4 cell per
        place where clusters hold two, and left "as many of each" ambiguous.
