@@ -100,3 +100,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 093,fa5d266,signoff,0.780,,0.122,0,3,817358,first whole sign-off of 1.4 (--record from an empty build folder): SIGNOFF FAIL on DRC alone (NW.b 1 and pSD.b 2 between port drivers cut out one by one from the pin gap blockage); 29 checks passed; power 45.41 mW (clock 6.26); own checks not run
 097,8973229,eco,0.705,,0.089,0,,,south port drivers cut out of the pin gap blockage one span a row: the clip of the gap has no NW.b or pSD.b marker (run 093: 1 and 2); the hold ECO repairs setup first on the extracted wires: +0.356 to +0.705 ns
 098,8973229,signoff,0.705,,0.127,0,0,819274,whole sign-off of release 1.4 (--record from an empty build folder): SIGNOFF PASS 30 checks; own checks passed; power 44.99 mW (clock 5.76), idle 3.15 mW; setup +0.705 (out_ready into the ring slot 1 gate), hold +0.127; layer selection +3.26; loop +6.12; outputs at most 0.087 ns; IR 0.032%; DRC 0 with 862 rules; 103 min
+099,200d2ab,release,0.705,,0.127,0,0,819274,release 1.4: make signoff --release in a clean checkout with an empty build folder: SIGNOFF PASS 31 checks, record 22 of 22, own checks passed, final DEF and netlist identical to run 098; 57 min; tagged v1.4
+100,686ad30,ci,,,,,,,.ci/run in a fresh clone with an empty HOME (1.4 flow through placement): ci 12 passed in 10.7 min
+101,24e83e0,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the documents of run 098: ci 12 passed in 10.0 min

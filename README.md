@@ -85,7 +85,14 @@ commit 8973229, [record](runs/098-signoff-1.4.rst), report lines in
 PASS with 30 checks passed, and the project's own checks passed: setup
 +0.705 ns and hold +0.127 ns in both modes at every corner, 44.99 mW on the
 workload, static drop 0.032%, DRC, LVS and antennas clean, the frozen items
-unchanged against the 1.3 base. @@RELEASE@@
+unchanged against the 1.3 base.
+Release 1.4 is commit 200d2ab, tagged `v1.4`: from a clean checkout of it
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS under the release bars with 31 checks passed and nothing open,
+the 22 recorded figures of run 098 found again, the project's own checks
+passed, and the same final DEF and netlist as run 098 ([run
+099](runs/099-release-1.4.rst), report lines in
+[runs/reports/099-release.txt](runs/reports/099-release.txt)).
 
 ## Release 1.3.1
 
@@ -307,7 +314,14 @@ The block is **signed off as 1.4**: run 098, `make signoff
 SIGNOFF_FLAGS=--record` from an empty build folder at commit 8973229, gives
 SIGNOFF PASS against the locked limits with all 30 checks passed and 4 not
 applicable (rebuilt views, hardened blocks, listed faults, earlier recorded
-figures), and the project's own checks in `make signoff` passed. @@RELEASE_STATUS@@
+figures), and the project's own checks in `make signoff` passed.
+Release 1.4 is commit 200d2ab, tagged `v1.4`: from a clean checkout of it
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS under the release bars with 31 checks passed and nothing open,
+the 22 recorded figures of run 098 found again, the project's own checks
+passed, and the same final DEF and netlist ([run
+099](runs/099-release-1.4.rst)). CI (`.ci/run` in a fresh clone with an
+empty HOME, the 1.4 flow through placement) passed at 24e83e0 (run 101).
 Release 1.3.1 (tag `v1.3.1`, commit ea11f07) is the metal-only change of
 release 1.3 (tag `v1.3`, commit ba811b6), which `make base` still rebuilds
 to the digest of its release run and which is the start of 1.4's frozen
