@@ -197,6 +197,24 @@ def bus_bits(library, type_name):
     raise ViewError(f"bus type {type_name} is not defined")
 
 
+def cell_pins(library, cell, path, inherited_keys):
+    """Each pin of a cell, bus bits one by one, with the attributes that a bit takes from its bus."""
+    for group in cell.children("pin"):
+        yield group.name(), group, {}
+    for bus in cell.children("bus"):
+        bits = bus_bits(library, bus.simple.get("bus_type", ""))
+        inherited = {key: value for key, value in bus.simple.items() if key in inherited_keys}
+        for group in bus.children("pin"):
+            found = re.match(r"(.*)\[(\d+)(?::(\d+))?\]$", group.name())
+            if not found:
+                raise ViewError(f"{path}: bus {bus.name()} holds the pin {group.name()}")
+            low, high = sorted((int(found.group(2)), int(found.group(3) or found.group(2))))
+            for bit in range(low, high + 1):
+                if bit not in bits:
+                    raise ViewError(f"{path}: bit {bit} is outside the bus {bus.name()}")
+                yield f"{bus.name()}[{bit}]", group, inherited
+
+
 def read_liberty(path):
     library = parse_liberty(path)
     templates = {}
@@ -224,20 +242,8 @@ def read_liberty(path):
                       "capacitance": float(attributes.get("capacitance", "0")),
                       "timings": timings}
 
-    for group in cell.children("pin"):
-        add_pin(group.name(), group, {})
-    for bus in cell.children("bus"):
-        bits = bus_bits(library, bus.simple.get("bus_type", ""))
-        inherited = {key: value for key, value in bus.simple.items() if key in ("direction", "capacitance")}
-        for group in bus.children("pin"):
-            found = re.match(r"(.*)\[(\d+)(?::(\d+))?\]$", group.name())
-            if not found:
-                raise ViewError(f"{path}: bus {bus.name()} holds the pin {group.name()}")
-            low, high = sorted((int(found.group(2)), int(found.group(3) or found.group(2))))
-            for bit in range(low, high + 1):
-                if bit not in bits:
-                    raise ViewError(f"{path}: bit {bit} is outside the bus {bus.name()}")
-                add_pin(f"{bus.name()}[{bit}]", group, inherited)
+    for name, group, inherited in cell_pins(library, cell, path, ("direction", "capacitance")):
+        add_pin(name, group, inherited)
     power = [group.name() for group in cell.children("pg_pin")]
     return {"pins": pins, "power": power, "path": path}
 

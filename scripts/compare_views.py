@@ -2,10 +2,9 @@
 """Compares the chip-facing views of two releases: Liberty arcs and pin capacitances, LEF pins, antenna values and obstructions."""
 import argparse
 import os
-import re
 import sys
 
-from check_views import DESIGN, Table, ViewError, bit_order, bus_bits, parse_liberty, read_output_load, read_text
+from check_views import DESIGN, Table, ViewError, bit_order, cell_pins, parse_liberty, read_output_load, read_text
 
 CORNERS = ("slow", "fast")
 DELAY_TABLES = {"cell_rise": "rise", "cell_fall": "fall", "rise_constraint": "rise", "fall_constraint": "fall"}
@@ -79,20 +78,8 @@ def read_arcs(path, load):
         pins[name] = {"direction": attributes.get("direction", ""), "capacitance": capacitance, "arcs": arcs}
 
     cell = cells[0]
-    for group in cell.children("pin"):
-        add_pin(group.name(), group, {})
-    for bus in cell.children("bus"):
-        bits = bus_bits(library, bus.simple.get("bus_type", ""))
-        inherited = {key: value for key, value in bus.simple.items() if key == "direction"}
-        for group in bus.children("pin"):
-            found = re.match(r"(.*)\[(\d+)(?::(\d+))?\]$", group.name())
-            if not found:
-                raise ViewError(f"{path}: bus {bus.name()} holds the pin {group.name()}")
-            low, high = sorted((int(found.group(2)), int(found.group(3) or found.group(2))))
-            for bit in range(low, high + 1):
-                if bit not in bits:
-                    raise ViewError(f"{path}: bit {bit} is outside the bus {bus.name()}")
-                add_pin(f"{bus.name()}[{bit}]", group, inherited)
+    for name, group, inherited in cell_pins(library, cell, path, ("direction",)):
+        add_pin(name, group, inherited)
     if not pins:
         raise ViewError(f"{path}: no pins")
     return pins
