@@ -297,12 +297,15 @@ It fails if a cell is added, removed or resized. The change may alter the
 wires and vias of Metal1 to Metal5. The cells and their places, every base
 layer, the power grid on Metal5 and TopMetal1 and the pins stay as
 released, so the chip can take the new GDS without new base masks and
-without a change to its floorplan or grid. A change is signed off by a
-whole run of ``signoff run signoff/lva.toml``, which holds the result to
-the released layout for ports, pins, outline, placement, base layers and the
-layers above Metal5, and names the resynthesized netlist of the new RTL as
-the reference of the equivalence check. A function-neutral change would also
-keep ``logic``.
+without a change to its floorplan or grid. A change on release 1.4 is
+signed off by a whole run of ``signoff run signoff/lva-eco.toml``, which
+holds the result to the released layout for ports, pins, pin order,
+outline, placement, base layers and the layers TopVia1 to TopMetal2. As
+committed it keeps ``logic`` too, for a function-neutral change such as the
+rehearsal of run 094; a functional change takes ``logic`` out and names the
+resynthesized netlist of the new RTL as the reference of the equivalence
+check. Release 1.3.1 was signed off against the 1.3 base in the same way by
+the ``signoff/lva.toml`` of its commit.
 
 Release 1.3.1: the layer mode
 -----------------------------

@@ -147,7 +147,7 @@ metal-only changes). A stage after global placement places them and holds
 them through every later stage, and `make spare-check` holds the layout to
 the plan. `make metal-eco` applies a patch file of spare connections to
 the released routed database in a build folder of its own, and
-`signoff/lva-eco.toml` (retired in 1.3.1, whose `signoff/lva.toml` does this) signed such a change off against the release with a
+`signoff/lva-eco.toml` (retired in 1.3.1, whose `signoff/lva.toml` did this, and written anew for a change on 1.4) signed such a change off against the release with a
 frozen table (ports, pins, pin order, outline, placement, base layers and
 logic). A function-neutral rehearsal, a spare buffer put between two
 registers of the clusterer, passed its whole sign-off run with that
