@@ -321,7 +321,8 @@ SIGNOFF PASS under the release bars with 31 checks passed and nothing open,
 the 22 recorded figures of run 098 found again, the project's own checks
 passed, and the same final DEF and netlist ([run
 099](runs/099-release-1.4.rst)). CI (`.ci/run` in a fresh clone with an
-empty HOME, the 1.4 flow through placement) passed at 24e83e0 (run 101).
+empty HOME, the 1.4 flow through placement) passed at 24e83e0 (run 101)
+and at fbf6883 (run 102), after which only documents changed.
 Release 1.3.1 (tag `v1.3.1`, commit ea11f07) is the metal-only change of
 release 1.3 (tag `v1.3`, commit ba811b6), which `make base` still rebuilds
 to the digest of its release run and which is the start of 1.4's frozen
