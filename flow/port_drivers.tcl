@@ -156,9 +156,10 @@ foreach {name inst} [concat {*}[lmap item $pin_order { lrange $item 0 1 }]] {
 }
 
 # Drivers at the pins are fixed, in order of their pins along the edge so
-# that neighbours keep their order.
+# that neighbours keep their order. Each row's span, from its first driver
+# to its last, is kept for the blockage below.
 set taken {}
-set boxes {}
+set spans [dict create]
 foreach item [lsort -integer -index 3 [lsort -integer -index 2 $pin_order]] {
     lassign $item name inst
     set width [[$inst getMaster] getWidth]
@@ -167,7 +168,14 @@ foreach item [lsort -integer -index 3 [lsort -integer -index 2 $pin_order]] {
     place_inst -name [$inst getName] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -orientation [$row getOrient] -status FIRM
     dict lappend taken $row [list $x [expr {$x + $width}]]
-    lappend boxes [list $x $y [expr {$x + $width}] [expr {$y + [[$inst getMaster] getHeight]}]]
+    set right_x [expr {$x + $width}]
+    set left_x $x
+    if {[dict exists $spans $y]} {
+        lassign [dict get $spans $y] first - last
+        set left_x [expr {min($first, $x)}]
+        set right_x [expr {max($last, $right_x)}]
+    }
+    dict set spans $y [list $left_x $y $right_x [expr {$y + [[$inst getMaster] getHeight]}]]
     puts [format "port driver %s for %s at (%.2f, %.2f), %.1f um from the pin" [$inst getName] $name \
         [expr {double($x) / $units}] [expr {double($y) / $units}] [expr {double($cost) / $units}]]
 }
@@ -177,16 +185,6 @@ foreach item [lsort -integer -index 3 [lsort -integer -index 2 $pin_order]] {
 # cut-out runs from its first driver to its last, because the gaps between
 # drivers must take fill cells: empty gaps of one or two sites left NWell and
 # pSD notches that the DRC deck flags (run 093).
-set spans [dict create]
-foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {[dict exists $spans $y0]} {
-        lassign [dict get $spans $y0] left_x bottom_y right_x top_y
-        dict set spans $y0 [list [expr {min($left_x, $x0)}] $y0 [expr {max($right_x, $x1)}] [expr {max($top_y, $y1)}]]
-    } else {
-        dict set spans $y0 $box
-    }
-}
 set boxes [dict values $spans]
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
