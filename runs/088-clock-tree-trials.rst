@@ -48,6 +48,10 @@ mW against 20.71 to 20.77). An aim of 0.12 ns gave 6.68 to 7.16 mW. On t0
 with 0.15 ns the sign-off's clocks, slack and electrical groups passed
 (``--only clocks,slack,electrical``): clock slew 89.5 ps at the typical
 corner, skew 0.184 ns, setup +0.759 ns, hold +0.124 ns.
+The sign-off's frozen group on t0 with the default aim (``--only frozen``,
+against the rebuilt 1.3 base) passed all 7 items: placed from the table of
+release 1.3's pins, the layout keeps its ports, pins, pin order, outline and
+TopMetal1 to TopMetal2.
 
 ======== ====== ======== ======= ======================================= ======= ======= ======== ======= ======
 trial    spares blockage aim     clock cells, final                      clock   total   flip-    setup   hold

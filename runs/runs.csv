@@ -20,8 +20,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 019,100e0ee,bench,,,,,,,workload on the RTL (sign-off bench and simulator): 9216 records bit-exact; 1000 pixels per 1000 cycles; 0 stall cycles; layer differs from the pixel above at 84.1% of pixels
 019,100e0ee,gatesim,,,,,,,workload on the routed netlist (simulator) and every bench run on the synthesized and final netlists from 4 starts (sign-off gatesim): pass; 1000 pixels per 1000 cycles; 0 stall cycles
 019,100e0ee,goals,,,,,,,signoff --only bench,goals: workload goals pass; SIGNOFF FAIL because the macro and die area goals need the layout checks left out
-020,3f8e9ff,eco,0.841,0,0.125,0,0,,routed report with OpenROAD extraction x1.12/x0.88 now equals sign-off's hold (+0.029 before); ECO 199 hold buffers: sign-off hold +0.129 setup +0.852
 020,100e0ee,eco,,,,,,,first make eco stopped on a script error before the repair (procedure reading a script variable); mended; no result taken
+020,3f8e9ff,eco,0.841,0,0.125,0,0,,routed report with OpenROAD extraction x1.12/x0.88 now equals sign-off's hold (+0.029 before); ECO 199 hold buffers: sign-off hold +0.129 setup +0.852
 021,100e0ee,placement,,,,,,,units by connectivity on the placed DEF; vector outputs 1.4 mm and luma writers 0.9 mm from their pins with over 1.4 ns slack; no region set
 022,100e0ee,ir,,,,,,,static drop fed at TopMetal2 crossings: 200 um 0.0285%/0.028%; 800 um 0.065%/0.1095%; 1600 um 0.173%/0.287% (VDD/VSS)
 023,42d1574,signoff,0.852,0,0.129,0,0,920699,make signoff from an empty build folder with the corrected limits: SIGNOFF PASS 29 checks; IR 0.0285%/0.028% fed at TopMetal2 crossings (200 um); own checks passed
@@ -93,11 +93,11 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 089,6d33d6a,route,0.290,,0.130,0,0,830338,port drivers at every output pin (unchanged flow beside it at 4 threads): outputs over 0.15 ns 20 of 65 before and 0 after (worst 0.092 ns); setup +0.807 before and +0.290 after on out_ready into record_sent (a nor2b_1; the unchanged flow at density 0.621 gives +0.201 on the same path); make port-report seen failing on five bad inputs
 090,1434acd,route,0.771,,0.109,0,,,first builds of 1.4 with all changes: setup +0.822 (no port drivers) and +0.064 (drivers; out_ready into record_sent on a nor2b_1) and +0.771 with the repairs' setup margin at 0.6 ns; power 44.97 45.43 45.41 mW, clock 5.86 6.26 6.26 mW
 091,2daea39,cts,,,,,,,repeats of run 088's t0 at density 0.621 and 0.619 draw 8.24 and 7.29 mW of clock power against 7.00 (default aim); release 1.3's netlist with the 0.15 ns aim draws 5.90 mW against 8.12
+092,f10cd63,bench,,,,,,,copy window bench (DR-54): 35 writes in 22 passes, 203008 records, 8 of 8 runs on the RTL and the synthesized netlist; every mode case alone: 32 of 32; both seen failing on an RTL copy with the newest copy's mode and on swapped expectations; coverage 98.9/97.5%, mutants 28/30 and 18/20 with and without the new benches (27/30 and 17/20 by the design's own bench)
+093,fa5d266,signoff,0.780,,0.122,0,3,817358,first whole sign-off of 1.4 (--record from an empty build folder): SIGNOFF FAIL on DRC alone (NW.b 1 and pSD.b 2 between port drivers cut out one by one from the pin gap blockage); 29 checks passed; power 45.41 mW (clock 6.26); own checks not run
+094,fa5d266,eco,0.771,,0.109,0,,,rehearsal of the metal-only ECO on the layout of run 093: 3 spares of the new mix (buf_4 of c5_r0; inv_4 and inv_1 of c6_r0), 8 nets rerouted, extent check and spare check pass, sign-off frozen with lva-eco.toml 11 of 11, timing as the base; 2 min 23 s; not released
 095,3c29bf1,views,,,,,,,make views-compare on a layout of 3c29bf1 against the rebuilt 1.3 base: pins equal; clk insertion 0.13 ns lower at slow; clock to output up to 0.54 ns earlier; 8 new arcs (cfg_wdata[13:12]); clk pin 25.0 to 81.3 fF; antenna values changed at many pins; obstructions unchanged; seen failing on a moved pin, a changed layer, an unread LEF line, a renamed pin and a missing view
 096,3c29bf1,checks,,,,,,,spare check items of the 1.4 review (served clusters, registers in the pin gap, free clock leaves) pass on a 1.4 layout and fail on four bad inputs; one full leaf alone does not fail the leaf rule
-092,f10cd63,bench,,,,,,,copy window bench (DR-54): 35 writes in 22 passes, 203008 records, 8 of 8 runs on the RTL and the synthesized netlist; every mode case alone: 32 of 32; both seen failing on an RTL copy with the newest copy's mode and on swapped expectations; coverage 98.9/97.5%, mutants 28/30 and 18/20 with and without the new benches (27/30 and 17/20 by the design's own bench)
-094,fa5d266,eco,0.771,,0.109,0,,,rehearsal of the metal-only ECO on the layout of run 093: 3 spares of the new mix (buf_4 of c5_r0; inv_4 and inv_1 of c6_r0), 8 nets rerouted, extent check and spare check pass, sign-off frozen with lva-eco.toml 11 of 11, timing as the base; 2 min 23 s; not released
-093,fa5d266,signoff,0.780,,0.122,0,3,817358,first whole sign-off of 1.4 (--record from an empty build folder): SIGNOFF FAIL on DRC alone (NW.b 1 and pSD.b 2 between port drivers cut out one by one from the pin gap blockage); 29 checks passed; power 45.41 mW (clock 6.26); own checks not run
 097,8973229,eco,0.705,,0.089,0,,,south port drivers cut out of the pin gap blockage one span a row: the clip of the gap has no NW.b or pSD.b marker (run 093: 1 and 2); the hold ECO repairs setup first on the extracted wires: +0.356 to +0.705 ns
 098,8973229,signoff,0.705,,0.127,0,0,819274,whole sign-off of release 1.4 (--record from an empty build folder): SIGNOFF PASS 30 checks; own checks passed; power 44.99 mW (clock 5.76), idle 3.15 mW; setup +0.705 (out_ready into the ring slot 1 gate), hold +0.127; layer selection +3.26; loop +6.12; outputs at most 0.087 ns; IR 0.032%; DRC 0 with 862 rules; 103 min
 099,200d2ab,release,0.705,,0.127,0,0,819274,release 1.4: make signoff --release in a clean checkout with an empty build folder: SIGNOFF PASS 31 checks, record 22 of 22, own checks passed, final DEF and netlist identical to run 098; 57 min; tagged v1.4

@@ -315,12 +315,8 @@ SIGNOFF_FLAGS=--record` from an empty build folder at commit 8973229, gives
 SIGNOFF PASS against the locked limits with all 30 checks passed and 4 not
 applicable (rebuilt views, hardened blocks, listed faults, earlier recorded
 figures), and the project's own checks in `make signoff` passed.
-Release 1.4 is commit 200d2ab, tagged `v1.4`: from a clean checkout of it
-with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` gave
-SIGNOFF PASS under the release bars with 31 checks passed and nothing open,
-the 22 recorded figures of run 098 found again, the project's own checks
-passed, and the same final DEF and netlist ([run
-099](runs/099-release-1.4.rst)). CI (`.ci/run` in a fresh clone with an
+Release 1.4 is commit 200d2ab, tagged `v1.4`, whose release run 099 passed
+as the section Release 1.4 above gives. CI (`.ci/run` in a fresh clone with an
 empty HOME, the 1.4 flow through placement) passed at 24e83e0 (run 101)
 and at fbf6883 (run 102), after which only documents changed.
 Release 1.3.1 (tag `v1.3.1`, commit ea11f07) is the metal-only change of
