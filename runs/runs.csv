@@ -103,4 +103,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 099,200d2ab,release,0.705,,0.127,0,0,819274,release 1.4: make signoff --release in a clean checkout with an empty build folder: SIGNOFF PASS 31 checks, record 22 of 22, own checks passed, final DEF and netlist identical to run 098; 57 min; tagged v1.4
 100,686ad30,ci,,,,,,,.ci/run in a fresh clone with an empty HOME (1.4 flow through placement): ci 12 passed in 10.7 min
 101,24e83e0,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the documents of run 098: ci 12 passed in 10.0 min
-102,fbf6883,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the views scripts shared their Liberty pin reader: ci 12 passed in 9.8 min; only documents and this row follow
+102,fbf6883,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the views scripts shared their Liberty pin reader: ci 12 passed in 9.8 min; the port driver script changed after it (run 103)
+103,2ebd907,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the port driver script kept each row's span of drivers as they are fixed: ci 12 passed in 7.8 min; only documents and this row follow

@@ -317,8 +317,9 @@ applicable (rebuilt views, hardened blocks, listed faults, earlier recorded
 figures), and the project's own checks in `make signoff` passed.
 Release 1.4 is commit 200d2ab, tagged `v1.4`, whose release run 099 passed
 as the section Release 1.4 above gives. CI (`.ci/run` in a fresh clone with an
-empty HOME, the 1.4 flow through placement) passed at 24e83e0 (run 101)
-and at fbf6883 (run 102), after which only documents changed.
+empty HOME, the 1.4 flow through placement) passed at 24e83e0 (run 101),
+at fbf6883 (run 102) and at 2ebd907 (run 103), after the port driver script's
+last change; only documents and the runs table follow it.
 Release 1.3.1 (tag `v1.3.1`, commit ea11f07) is the metal-only change of
 release 1.3 (tag `v1.3`, commit ba811b6), which `make base` still rebuilds
 to the digest of its release run and which is the start of 1.4's frozen
