@@ -678,7 +678,9 @@ whole sign-off of release 1.4, passed every one of them.
        ``make copy-window`` on the RTL and a netlist) writes the mode before
        the copy window, early, in the middle and late in it, and after it,
        and holds every strip's records to one mode, the new one for a write
-       before the window and the old one for a write after it.
+       before the window and the old one for a write after it (run 092; the
+       rule for a write before the window seen failing on a bad input in
+       run 104).
    * - DR-55
      - Two rules for freeing a strip entry (last record emitted, last record
        transferred).

@@ -113,9 +113,10 @@ Not checked
 * The window is measured at the ports. The bench cannot see the handshake's
   own request and capture, so "in flight" is inferred from the cut-off
   between new and old modes.
-* A write before the window was not seen failing on a bad input. The bad
+* A write before the window was not seen failing on a bad input here. The bad
   expectations fired the rule for a write after the window, and the bad RTL
-  the rule of one mode for a whole strip.
+  the rule of one mode for a whole strip. Run 104 later gave that rule a bad
+  input of its own.
 * No final netlist existed in this build, so the netlist runs used the
   synthesized netlist. The runs on the final netlist and in the sign-off's
   netlist simulation (gatesim) were not made.

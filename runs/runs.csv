@@ -105,3 +105,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 101,24e83e0,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the documents of run 098: ci 12 passed in 10.0 min
 102,fbf6883,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the views scripts shared their Liberty pin reader: ci 12 passed in 9.8 min; the port driver script changed after it (run 103)
 103,2ebd907,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the port driver script kept each row's span of drivers as they are fixed: ci 12 passed in 7.8 min; only documents and this row follow
+104,61e6f77,bench,,,,,,,copy window bench on a bad RTL copy that hands the copy sender the layer mode 80 ns late: FAIL by the rule for a write before the window alone (workload and random; row_transition and depth_map pass: no write before the window)
