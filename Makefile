@@ -47,7 +47,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: width-count unit-counts synth floorplan place pin-table pin-check check-floorplan cts grt route eco gds final-reports base base-check eco-patch eco-patch-check metal-eco metal-eco-steps eco-extent eco-rehearsal loop-report port-report views views-check base-views views-compare density image unit-image power-sources power-report signoff ci clean-flow
+.PHONY: width-count unit-counts synth floorplan place pin-table pin-check check-floorplan cts grt route eco gds final-reports base base-check eco-patch eco-patch-check metal-eco metal-eco-steps eco-extent eco-rehearsal eco-drive loop-report port-report views views-check base-views views-compare density image unit-image power-sources power-report signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -244,6 +244,13 @@ metal-eco:
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) FLOW_VARIANT=eco BASE_DIR=$(ECO_BASE_DIR) BASE_RESULTS=$(ECO_BASE_RESULTS) \
 		ECO_PATCH=$(ECO_PATCH) metal-eco-steps
 
+# worst setup and hold paths through the design pins that the patch moves,
+# on the base ($(1) = base) or the ECO's layout ($(1) = eco), one corner a session
+ECO_PATHS = for corner in slow fast; do \
+	CORNERS=$$corner REPORT=$(FLOW_DIR)/eco_paths_$(1)_$$corner.rpt $(LAYOUT_ENV) ODB=$(2) SPEF_DIR=$(3) ECO_PATCH=$(ECO_PATCH) \
+	$(PNR_SCRIPT) flow/report_eco_paths.tcl > $(FLOW_DIR)/eco_paths_$(1)_$$corner.log 2>&1 || exit 1; \
+	sed -n 's/^\(setup\|hold\) through /$(1) &/p' $(FLOW_DIR)/eco_paths_$(1)_$$corner.rpt; done
+
 # wall time of one ECO step, kept in the ECO's folder
 ECO_STEP = start=$$(date +%s) && { $(2); } && echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/eco_times.txt
 
@@ -255,6 +262,8 @@ metal-eco-steps:
 	$(call ECO_STEP,finish,$(FLOW) do-6_report do-gds)
 	$(call ECO_STEP,extraction and timing,$(MAKE) --no-print-directory final-reports)
 	$(call ECO_STEP,base timing,$(call REPORT_ROUTED,base,$(BASE_RESULTS)/6_final.odb,$(BASE_DIR)/parasitics/final) > $(FLOW_DIR)/report_base.log)
+	$(call ECO_STEP,paths,{ $(call ECO_PATHS,base,$(BASE_RESULTS)/6_final.odb,$(BASE_DIR)/parasitics/final); \
+		$(call ECO_PATHS,eco,$(RESULTS)/6_final.odb,$(FLOW_DIR)/parasitics/final); } > $(FLOW_DIR)/eco_paths.txt)
 	$(call ECO_STEP,views,$(MAKE) --no-print-directory views > $(FLOW_DIR)/views.log)
 	python3 scripts/eco_summary.py --base-def $(BASE_DIR)/final/$(DESIGN_TOP).def --eco-def $(FINAL)/$(DESIGN_TOP).def \
 		--base-timing $(FLOW_DIR)/base_timing_slow.rpt $(FLOW_DIR)/base_timing_fast.rpt \
@@ -275,6 +284,19 @@ eco-rehearsal:
 	$(MAKE) --no-print-directory $(REHEARSAL) eco-extent | tee $(REHEARSAL_DIR)/extent_check.txt
 	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(REHEARSAL_DIR)/final/$(DESIGN_TOP).def SPARE_PATCH=$(REHEARSAL_PATCH) \
 		| tee $(REHEARSAL_DIR)/spare_check.txt
+
+# Drive measurement on the routed layout of the full flow: the same hop taken
+# through one cluster's inv_1 and inv_4 in both orders, so that the last one
+# drives about 575 um (flow/eco/drive-1.eco, drive-4.eco). Recorded, not released.
+ECO_DRIVES := 1 4
+
+eco-drive:
+	for drive in $(ECO_DRIVES); do \
+		$(MAKE) --no-print-directory ECO_BASE_DIR=$(FLOW_DIR) ECO_DIR=build/eco-drive-$$drive \
+			ECO_PATCH=flow/eco/drive-$$drive.eco metal-eco > build/eco-drive-$$drive.log 2>&1 \
+			|| { echo "make eco-drive: drive-$$drive.eco FAILED, see build/eco-drive-$$drive.log"; exit 1; }; \
+		sed 's/^/drive-'$$drive' /' build/eco-drive-$$drive/eco_paths.txt; \
+	done
 
 # The layer mode patch of release 1.3.1, written by its script from the
 # rebuilt base; eco-patch-check holds the committed patch to what the script

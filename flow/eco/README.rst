@@ -5,7 +5,11 @@ A patch names the spare cell pins and the nets that a metal-only change
 connects. ``make metal-eco ECO_PATCH=flow/eco/NAME.eco`` applies it with
 ``flow/metal_eco.tcl`` to the routed database of the release 1.3 base and
 writes the changed layout, its extraction, timing reports and hand-off views
-to ``build/eco``. The base is rebuilt first by ``make base`` from the sources
+to ``build/eco``. ``flow/report_eco_paths.tcl`` reports the worst setup and
+hold path through each design pin that a ``connect`` line moves, with each
+stage's slew, load and delay, on the base and on the ECO's layout at both
+corners, one corner a session (``eco_paths_base_CORNER.rpt``,
+``eco_paths_eco_CORNER.rpt``, and their slack lines in ``eco_paths.txt``). The base is rebuilt first by ``make base`` from the sources
 of the release commit, in ``build/base/src`` with its flow folder
 ``build/base/src/build/flow``, because the working tree's RTL is that of the
 next release. ``make metal-eco`` stops when a file of the base is missing or
@@ -74,6 +78,15 @@ and its copy in the sender's holding register, and the ``inv_4`` and
 ``make eco-rehearsal`` applies it to ``build/flow`` in
 ``build/eco-rehearsal`` and runs the extent check and the spare check on
 the result. It is recorded, not released.
+
+``drive-1.eco`` and ``drive-4.eco`` measure what a drive-4 spare gains over
+a drive-1 spare on a long net. Both take the assigner's ``x_2[10]`` to
+``x_3[10]`` hop, a register-to-register net of about 430 um, through the
+``inv_1`` and ``inv_4`` of c6_r0, so that the second inverter drives about
+575 um to ``x_3[10]``; they differ only in the order of the two inverters.
+``make eco-drive`` applies each to ``build/flow`` in
+``build/eco-drive-1`` and ``build/eco-drive-4`` and prints the slack lines
+of both path reports. It is a measurement, not a change of any release.
 
 Base rebuild and checks
 -----------------------
