@@ -840,9 +840,10 @@ whole sign-off of release 1.4, passed every one of them.
      - The spare check writes a table of clock leaves with a free sink by
        cluster and group, and fails when c5_r0 or c6_r0 reaches no free leaf
        of the units they serve. The text lists one ``inv_1`` per cluster,
-       the renumbered spares and the unmeasured gain of the drive-4 cells.
+       the renumbered spares and the gain of the drive-4 cells.
      - ``make spare-check`` (run 098), seen failing with the free leaves
-       filled (run 096).
+       filled (run 096); ``make eco-drive`` measured the ``inv_4`` against
+       the ``inv_1`` on a 600 um net (run 105).
    * - DR-72
      - The worst path moved to ``out_ready`` into ``record_sent`` through a
        ``nor2b_1`` with 1.34 ns of transition, and it moves by 0.6 ns between

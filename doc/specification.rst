@@ -2282,11 +2282,11 @@ A metal change cannot make:
 
 Release 1.4 numbers the cells of a cluster anew (``n`` = 3 was the
 ``tiehi`` in 1.3 and is the ``buf_4`` in 1.4), so a patch written for the
-names of release 1.3 must not be applied to a 1.4 layout. The gain of the
-buf_4 and the inv_4 on a net of more than 500 um is not measured, because
-the ECO rehearsal on 1.4 drives nets of about 10 and 170 um only. It holds
-as a gain once a rehearsal repeats such a net through them and reports its
-slack and slew before and after.
+names of release 1.3 must not be applied to a 1.4 layout. On a net of
+about 600 um at the slow corner, the inv_4 drives 76 fF in 0.149 ns with
+0.151 ns of transition at the load, against 0.386 ns and 0.481 ns for the
+inv_1, and the path gains 0.307 ns of setup slack (``make eco-drive``,
+run 105). The buf_4 was not measured on a long net.
 
 Layers
 ~~~~~~

@@ -356,8 +356,9 @@ before the repairs, and the drivers of the east outputs and of the others
 are sized by different rules (run 089); the spare check's leaf rule fails
 only where a served cluster reaches no free leaf at all, counts a leaf as
 reachable by its registers' distance, and the remedy for a register in the
-open pin gap is written, not built (run 096); the gain of the drive-4
-spares on a long net is not measured (run 094); the ECO rehearsal ran only
+open pin gap is written, not built (run 096); the drive-4 gain was
+measured on one 600 um net with the `inv_4` alone (0.307 ns of setup slack
+over the `inv_1`, run 105), not with the `buf_4`; the ECO rehearsal ran only
 the sign-off's frozen group; the views comparison reads each arc at one
 point of its table and compares against views rebuilt from the 1.3 base,
 not those of release run 070 (run 095); the copy window bench writes only
@@ -407,8 +408,9 @@ Everything is built into `build/`.
 | `make base base-check eco-extent` | the release 1.3 base rebuilt from the sources of its commit in `build/base/src`, kept when its DEF and GDS already match the committed digest; the digest check alone; the extent of an ECO against its base and patch (`ECO_PATCH`) |
 | `make base-views views-compare` | the 1.3 base's own hand-off views, written in its tree, with its digest checked again; release 1.4's views against them, arc by arc, pin by pin and layer by layer, in `build/views-compare/report.txt` (fails on an unreadable view, a pin in one release only, or a pin shape or layer that differs) |
 | `make eco-patch eco-patch-check` | the layer mode patch written by its script from the rebuilt base; the committed patch held to the script's output |
-| `make metal-eco ECO_PATCH=...` | a metal-only change from spare cells on the rebuilt 1.3 base (`make base`), or on the routed layout named by `ECO_BASE_DIR` such as `build/flow`, in `build/eco`, with GDS, extraction, timing against the base, views, and the extent check; `signoff/lva-eco.toml` signs a change on the 1.4 layout off against it (release 1.3.1's patch is `flow/eco/layer_mode.eco` on the 1.3 base) |
+| `make metal-eco ECO_PATCH=...` | a metal-only change from spare cells on the rebuilt 1.3 base (`make base`), or on the routed layout named by `ECO_BASE_DIR` such as `build/flow`, in `build/eco`, with GDS, extraction, timing against the base, the paths through each pin that the patch moves, views, and the extent check; `signoff/lva-eco.toml` signs a change on the 1.4 layout off against it (release 1.3.1's patch is `flow/eco/layer_mode.eco` on the 1.3 base) |
 | `make eco-rehearsal` | the function-neutral patch `flow/eco/rehearsal-1.4.eco` through the ECO stage on the routed layout of `build/flow` (`ECO_BASE_DIR`), in `build/eco-rehearsal`, with the extent check and the spare check; `signoff run signoff/lva-eco.toml --only frozen` then holds it to that layout |
+| `make eco-drive` | the drive measurement: the same register hop through one cluster's `inv_1` and `inv_4` in both orders (`flow/eco/drive-1.eco`, `drive-4.eco`), each through the ECO stage on `build/flow` in `build/eco-drive-1` and `build/eco-drive-4`, with the slack lines of the paths through the moved pin; not a release change |
 | `make eco-image` | the changed nets of a patch over the base, whole die and zoomed (`doc/eco_layer_mode.png`, committed) |
 | `make width-count WIDTH=5`, `make unit-counts` | synthesis counts at another width, and by unit |
 | `make unit-image power-sources` | the picture of the placed design by unit, and the feed points of the static drop (both committed) |
