@@ -20,10 +20,10 @@ the ``inv_4`` in the other. Both are function-neutral.
 Run. The layout of commit 61e6f77 (``make synth place cts grt route eco gds
 views``, 8 threads, setup +0.705 ns and hold +0.089 ns in the flow's
 report, as run 098), then ``make eco-drive NUM_CORES=4`` with the files of
-commit 33b1888, which applies each
-patch by ``make metal-eco`` with ``ECO_BASE_DIR=build/flow`` and reports the
-paths through the moved pin with ``flow/report_eco_paths.tcl``, new in this
-run, on the base and on each ECO. Each ECO took about 1 min 35 s; both
+commit 33b1888, which applies each patch by ``make metal-eco`` with
+``ECO_BASE_DIR=build/flow`` and reports the paths through the moved pin with
+``flow/report_eco_paths.tcl``, new in this run, on the base and on each
+ECO. Each ECO took about 1 min 35 s; both
 changed 5 nets, 3 of them rerouted, with no antenna violation, no cell
 added, removed or resized, and the extent check passing. The worst slack of
 the block stayed +0.705 / +1.889 ns (setup, slow / fast) and +0.265 /
