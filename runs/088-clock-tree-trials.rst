@@ -76,7 +76,8 @@ after the hold ECO; (2) release runs 053 and 066, sign-off figures.
 Without the blockage, global route ended at -1.47 ns of setup on paths
 from the test inputs (``test_mode``, ``scan_en``), and the routed layout kept
 +0.268 ns. The blockage stays. Why the open gap slows those paths was not
-traced.
+traced here; run 106 traced it to a chain of 44 buffers that global
+placement puts on the test mode's reset select path.
 
 The trials use release 1.3's spare mix. The spread of about 0.3 mW that
 remains between placements with the 0.15 ns aim is not resolved further.

@@ -350,8 +350,9 @@ ready input needed the routed ECO's setup repair (runs 090 and 097), since
 a flow-wide slew limit was judged too large a change; the tree's power still
 varies by about 0.3 mW between placements with the 0.15 ns aim, and the
 trials ran at four threads against the release's eight (runs 088 and 091);
-why the test inputs lost 1.47 ns with the pin gap open was not traced (run
-088); three scan output drivers were sized `buf_8` from an estimate made
+with the pin gap open, global placement strings 44 buffers on the test
+mode's reset select path, which only the later repair's setup margin takes
+out again (run 106); three scan output drivers were sized `buf_8` from an estimate made
 before the repairs, and the drivers of the east outputs and of the others
 are sized by different rules (run 089); the spare check's leaf rule fails
 only where a served cluster reaches no free leaf at all, counts a leaf as
