@@ -231,8 +231,8 @@ COPY_WINDOW_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
 COPY_WINDOW_CASES := workload random row_transition depth_map
 COPY_WINDOW_OFFSETS_workload := -20,-18,-16,-14,-12,-10,-8,-6,-4,-2,0,2,4,6
 COPY_WINDOW_OFFSETS_random := -7,-6,-5,-4,-3,-2,-1,0,1,2,3,4
-COPY_WINDOW_OFFSETS_row_transition := -17,-11,-5,-1,3
-COPY_WINDOW_OFFSETS_depth_map := -13,-7,-3,1
+COPY_WINDOW_OFFSETS_row_transition := -17,-11,-5,-1,3,6,9
+COPY_WINDOW_OFFSETS_depth_map := -13,-7,-3,1,5,8
 
 copy-window:
 	rm -rf $(COPY_WINDOW_DIR)
