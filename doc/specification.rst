@@ -1723,8 +1723,10 @@ the model's cases on the same inputs, the plain case for mode 0 and its mode
 cases for modes 1 to 3, and the bench holds the four to the same inputs and
 registers before it starts. ``cfg_clk`` keeps its 20 ns period, as in the
 main testbench, and the offsets move the phase of the write against the core
-clock. ``make copy-window`` runs the four runs of the sign-off on the RTL and
-on a netlist (``COPY_WINDOW_NETLIST``).
+clock. The offsets of every case place at least two writes before the
+window, so a copy that takes a write late fails each case (runs 104 and 108).
+``make copy-window`` runs the four runs of the sign-off on the RTL and on a
+netlist (``COPY_WINDOW_NETLIST``).
 
 Floorplan
 ---------

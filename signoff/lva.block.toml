@@ -80,8 +80,8 @@ top = "copy_window_tb"
 files = ["tb/copy_window_tb.sv"]
 plusargs = ["+case=workload +offsets=-20,-18,-16,-14,-12,-10,-8,-6,-4,-2,0,2,4,6",
             "+case=random +offsets=-7,-6,-5,-4,-3,-2,-1,0,1,2,3,4",
-            "+case=row_transition +offsets=-17,-11,-5,-1,3",
-            "+case=depth_map +offsets=-13,-7,-3,1"]
+            "+case=row_transition +offsets=-17,-11,-5,-1,3,6,9",
+            "+case=depth_map +offsets=-13,-7,-3,1,5,8"]
 
 [[allow]]
 what = "unread_input"

@@ -363,10 +363,8 @@ over the `inv_1`, run 105), not with the `buf_4`; the ECO rehearsal ran only
 the sign-off's frozen group; the views comparison reads each arc at one
 point of its table and compares against views rebuilt from the 1.3 base,
 not those of release run 070 (run 095); the copy window bench writes only
-the mode bits, with `cfg_clk` at 20 ns, only two of its four cases place a
-write before the window, so a copy that takes writes 80 ns late passes the
-other two (run 104), and the new benches add no line, branch or caught
-mutant (run 092); the block's drop bar cannot be
+the mode bits, with `cfg_clk` at 20 ns, and the new benches add no line,
+branch or caught mutant (run 092); the block's drop bar cannot be
 tightened in the project's configuration, since the sign-off command
 refuses a second value of a limit that the locked limits set (DR-60).
 Earlier weaknesses stay: glitch power is left out of every figure
