@@ -869,7 +869,8 @@ whole sign-off of release 1.4, passed every one of them.
        notes name it. The project does not test the sign-off's own frozen
        check on a bad input.
      - ``signoff run signoff/lva-eco.toml --only frozen`` on the rehearsal
-       (run 094).
+       (run 094); the whole sign-off with it on the rehearsal, SIGNOFF PASS
+       (run 107).
    * - DR-75
      - The integration notes still gave 1.3 and 1.3.1 figures and told no
        chip that 1.4 changes every mask below TopMetal1 and the scan chains.

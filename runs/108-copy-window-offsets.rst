@@ -39,3 +39,10 @@ example ``pass 5 strip 1 took mode 0, but the write before the window asks
 for mode 1`` (row_transition) and ``pass 4 strip 1 took mode 2, but the
 write before the window asks for mode 3`` (depth_map); the netlist runs,
 on the unchanged final netlist, passed.
+
+The sign-off ran the extra bench with these offsets inside its coverage and
+mutant checks in run 107 (``signoff/lva-eco.toml``, which includes the same
+``signoff/lva.block.toml``): both passed with the figures of run 098, and
+its own simulator's runs of the bench gave the same places (2 writes before
+the window in each case). No whole sign-off of ``signoff/lva.toml`` was run
+with them; release 1.4's run 099 used the offsets of run 092.

@@ -19,3 +19,23 @@ lva,setup_slack_ns,0.705242
 lva,synth_cells,31338
 lva,timed_endpoints,47146
 lva,wire_length_um,2.18569e+06
+lva-eco,bench_below_back_to_back,9
+lva-eco,bench_block_stall_cycles,0
+lva-eco,bench_cycles,10097
+lva-eco,bench_pixels_per_kcycle,1000
+lva-eco,bench_seam_back_to_back,3
+lva-eco,bench_stall_cycles,0
+lva-eco,bench_window_cycles,9216
+lva-eco,cell_area_um2,819274
+lva-eco,core_area_um2,2.46239e+06
+lva-eco,die_area_um2,2.59888e+06
+lva-eco,excepted_endpoints,15492
+lva-eco,exceptions,12
+lva-eco,hold_slack_ns,0.126863
+lva-eco,max_delays_ns,68.333
+lva-eco,period_ns,8.333
+lva-eco,power_mw,44.9924
+lva-eco,setup_slack_ns,0.705242
+lva-eco,synth_cells,31338
+lva-eco,timed_endpoints,47146
+lva-eco,wire_length_um,2.18583e+06

@@ -56,7 +56,9 @@ and the respin mends what the records of 1.3 and 1.3.1 left open:
   096](runs/096-spare-checks-bad-inputs.rst)). The metal-only ECO stage works on the
   1.4 layout: a rehearsal with the new drive-4 spares passed the extent,
   spare and frozen checks ([run 094](runs/094-eco-rehearsal-1.4.rst)), and
-  `signoff/lva-eco.toml` signs such a change off against the layout.
+  `signoff/lva-eco.toml` signs such a change off against the layout (the
+  whole sign-off of the rehearsal: SIGNOFF PASS, [run
+  107](runs/107-eco-rehearsal-signoff.rst)).
 - Timing margin. The repairs aim at 0.6 ns of setup slack, and the hold ECO
   on the routed database repairs setup to it first with the extracted wires,
   which mended the east ready input into `record_sent`, where a weak gate on a
@@ -93,6 +95,22 @@ the 22 recorded figures of run 098 found again, the project's own checks
 passed, and the same final DEF and netlist as run 098 ([run
 099](runs/099-release-1.4.rst), report lines in
 [runs/reports/099-release.txt](runs/reports/099-release.txt)).
+
+After the release, with the released layout unchanged, the rule of the copy
+window bench for a write before the window was seen failing on an RTL copy
+that takes the layer mode 80 ns late ([run
+104](runs/104-copy-window-before-rule.rst)), and every case of the bench now
+places such a write, so that this copy fails all four ([run
+108](runs/108-copy-window-offsets.rst)). `make eco-drive` measured the
+`inv_4` spare against the `inv_1` on a 600 um net: 0.149 against 0.386 ns,
+and 0.307 ns more setup slack ([run 105](runs/105-spare-drive.rst)). The
+1.47 ns that the test input lost with the pin gap open (run 088) came from 44
+buffers that global placement strings on the test mode's reset select path,
+which the 1.4 flow's repair margin removes ([run
+106](runs/106-open-gap-test-input.rst)). The ECO rehearsal passed the whole
+sign-off with `signoff/lva-eco.toml` ([run
+107](runs/107-eco-rehearsal-signoff.rst), report lines in
+[runs/reports/107-eco-rehearsal-signoff.txt](runs/reports/107-eco-rehearsal-signoff.txt)).
 
 ## Release 1.3.1
 
@@ -306,7 +324,7 @@ flow's own reports of the same build.
 | mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20); 90.0% and 85.0% (27 of 30, 17 of 20) by the locked bench alone (run 092) | met |
 | hand-off views | GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC | all seven built by `make views`, read back without a mismatch (`make views-check`) and set against the 1.3 base's (`make views-compare`) | met |
 | spare cells | at least 750 spares and 350 ties, at least 1% of the standard-cell area, a cluster within 150 um of every control-unit register, the mix stated | 756 and 352, 2.49%, farthest register 133.8 um, the mix and its reason in `flow/spares.cfg` and printed by `make spare-check` | met |
-| metal-only ECO | the stage works on the 1.4 layout, shown by a rehearsal through the ECO stage, the extent check and the spare check | run 094: 3 spares of the new mix, 8 nets rerouted, extent and spare checks passed, frozen 11 of 11 items with `signoff/lva-eco.toml`; recorded, not released | met |
+| metal-only ECO | the stage works on the 1.4 layout, shown by a rehearsal through the ECO stage, the extent check and the spare check | run 094: 3 spares of the new mix, 8 nets rerouted, extent and spare checks passed, frozen 11 of 11 items with `signoff/lva-eco.toml`; run 107: the whole sign-off of the same rehearsal with `signoff/lva-eco.toml`, SIGNOFF PASS with 30 checks; recorded, not released | met |
 
 ## Status
 
@@ -359,8 +377,8 @@ only where a served cluster reaches no free leaf at all, counts a leaf as
 reachable by its registers' distance, and the remedy for a register in the
 open pin gap is written, not built (run 096); the drive-4 gain was
 measured on one 600 um net with the `inv_4` alone (0.307 ns of setup slack
-over the `inv_1`, run 105), not with the `buf_4`; the ECO rehearsal ran only
-the sign-off's frozen group; the views comparison reads each arc at one
+over the `inv_1`, run 105), not with the `buf_4`; the ECO rehearsal's views
+were not read back and its scan shift not run (run 107); the views comparison reads each arc at one
 point of its table and compares against views rebuilt from the 1.3 base,
 not those of release run 070 (run 095); the copy window bench writes only
 the mode bits, with `cfg_clk` at 20 ns, and the new benches add no line,
