@@ -225,16 +225,19 @@ mode-cases:
 	exit $$status
 
 # LAYER_MODE written around the copy window of each strip, on the RTL and on
-# COPY_WINDOW_NETLIST; the offsets are those of the sign-off's extra bench
+# COPY_WINDOW_NETLIST; the cases and offsets are read from the sign-off's
+# extra bench in COPY_WINDOW_CONFIG, one CASE:OFFSETS word a run
 COPY_WINDOW_DIR := $(VERIFY_DIR)/copy-window
 COPY_WINDOW_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
-COPY_WINDOW_CASES := workload random row_transition depth_map
-COPY_WINDOW_OFFSETS_workload := -20,-18,-16,-14,-12,-10,-8,-6,-4,-2,0,2,4,6
-COPY_WINDOW_OFFSETS_random := -7,-6,-5,-4,-3,-2,-1,0,1,2,3,4
-COPY_WINDOW_OFFSETS_row_transition := -17,-11,-5,-1,3,6,9
-COPY_WINDOW_OFFSETS_depth_map := -13,-7,-3,1,5,8
+COPY_WINDOW_CONFIG ?= signoff/lva.block.toml
+COPY_WINDOW_RUNS = $(shell python3 -c 'import sys, tomllib; \
+	benches = [b for b in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []) if b["top"] == "copy_window_tb"]; \
+	runs = [dict(word[1:].split("=", 1) for word in line.split()) for bench in benches for line in bench["plusargs"]]; \
+	print(" ".join(run["case"] + ":" + run["offsets"] for run in runs))' $(COPY_WINDOW_CONFIG))
 
+copy-window: runs = $(COPY_WINDOW_RUNS)
 copy-window:
+	@test -n "$(runs)" || { echo "copy-window: no copy_window_tb run read from $(COPY_WINDOW_CONFIG), FAILED"; exit 1; }
 	rm -rf $(COPY_WINDOW_DIR)
 	mkdir -p $(COPY_WINDOW_DIR)/rtl $(COPY_WINDOW_DIR)/netlist
 	status=0; runs=0; passed=0; \
@@ -242,16 +245,16 @@ copy-window:
 		if [ $$design = rtl ]; then sources="$(RTL_FILES)"; else sources="$(COPY_WINDOW_NETLIST)"; fi; \
 		if [ $$design = netlist ] && [ ! -f "$(COPY_WINDOW_NETLIST)" ]; then \
 			echo "copy-window: netlist $(COPY_WINDOW_NETLIST) not found, its runs FAILED"; status=1; continue; fi; \
-		$(foreach name,$(COPY_WINDOW_CASES),\
+		$(foreach run,$(runs),$(foreach name,$(firstword $(subst :, ,$(run))),\
 		log=$(COPY_WINDOW_DIR)/$$design/$(name).log; \
 		$(SIMULATE) --top copy_window_tb $$sources $(SIM_MODELS) tb/copy_window_tb.sv \
-			+case=$(name) +offsets=$(COPY_WINDOW_OFFSETS_$(name)) > $$log 2>&1; \
+			+case=$(name) +offsets=$(lastword $(subst :, ,$(run))) > $$log 2>&1; \
 		verdict=$$($(call BENCH_VERDICT,$$log,^case $(name):)); \
 		runs=$$((runs + 1)); \
 		if [ $$verdict = passed ]; then passed=$$((passed + 1)); else status=1; fi; \
 		printf 'copy-window: %-8s %-15s %s, %s\n' $$design $(name) $$verdict \
 			"$$(grep -m1 '^writes by place' $$log || echo 'no summary')"; \
-		) \
+		)) \
 	done; \
 	echo "copy-window: $$passed of $$runs runs passed, netlist $(COPY_WINDOW_NETLIST)"; \
 	exit $$status
