@@ -26,8 +26,7 @@ foreach name $names {
     lassign [split $name "/"] instance_name pin_name
     set inst [$block findInst $instance_name]
     if {$inst eq "NULL"} { error "report_eco_paths.tcl: no instance $instance_name" }
-    set pin [sta::db_inst_to_sta $inst]
-    set pin [get_pins -of_objects $pin -filter "name==$pin_name"]
+    set pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "name==$pin_name"]
     if {[llength $pin] != 1} { error "report_eco_paths.tcl: no pin $name" }
     foreach check {max min} {
         set paths [find_timing_paths -path_delay $check -scenes $corner -through $pin]

@@ -4,9 +4,10 @@ Run 108: a write before the copy window in every case of the window bench
 Run 104 found that only the workload and random cases of the copy window
 bench place a write before the window, so an RTL copy that hands the copy
 sender the layer mode 80 ns late passed ``row_transition`` and
-``depth_map``. Each of the two now gets two more offsets, in
-``tools/verify.mk`` (``make copy-window``) and in the sign-off's extra bench
-(``signoff/lva.block.toml``), with the bench file unchanged:
+``depth_map``. Each of the two now gets two more offsets in the sign-off's
+extra bench (``signoff/lva.block.toml``), which ``make copy-window`` reads
+its cases and offsets from since commit c59adb3 (before it, it held a copy
+of them), with the bench file unchanged:
 
 =============== ========================== ==================================
 case            offsets before             offsets now

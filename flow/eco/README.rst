@@ -9,8 +9,9 @@ to ``build/eco``. ``flow/report_eco_paths.tcl`` reports the worst setup and
 hold path through each design pin that a ``connect`` line moves, with each
 stage's slew, load and delay, on the base and on the ECO's layout at both
 corners, one corner a session (``eco_paths_base_CORNER.rpt``,
-``eco_paths_eco_CORNER.rpt``, and their slack lines in ``eco_paths.txt``). The base is rebuilt first by ``make base`` from the sources
-of the release commit, in ``build/base/src`` with its flow folder
+``eco_paths_eco_CORNER.rpt``, and their slack lines in ``eco_paths.txt``).
+The base is rebuilt first by ``make base`` from the sources of the release
+commit, in ``build/base/src`` with its flow folder
 ``build/base/src/build/flow``, because the working tree's RTL is that of the
 next release. ``make metal-eco`` stops when a file of the base is missing or
 its DEF and GDS do not match the committed digest.
