@@ -108,9 +108,11 @@ and 0.307 ns more setup slack ([run 105](runs/105-spare-drive.rst)). The
 buffers that global placement strings on the test mode's reset select path,
 which the 1.4 flow's repair margin removes ([run
 106](runs/106-open-gap-test-input.rst)). The ECO rehearsal passed the whole
-sign-off with `signoff/lva-eco.toml` ([run
-107](runs/107-eco-rehearsal-signoff.rst), report lines in
-[runs/reports/107-eco-rehearsal-signoff.txt](runs/reports/107-eco-rehearsal-signoff.txt)).
+sign-off with `signoff/lva-eco.toml` at 21e3968, with the block file and the
+bench of the last commit ([run 107](runs/107-eco-rehearsal-signoff.rst),
+report lines in
+[runs/reports/107-eco-rehearsal-signoff.txt](runs/reports/107-eco-rehearsal-signoff.txt));
+no whole sign-off of `signoff/lva.toml` has run since the release.
 
 ## Release 1.3.1
 
@@ -339,9 +341,7 @@ empty HOME, the 1.4 flow through placement) passed at 24e83e0 (run 101),
 at fbf6883 (run 102), at 2ebd907 (run 103), after the port driver script's
 last change, and at 727f320 (run 109), after the copy window offsets and
 the ECO stage's path report of runs 105 to 108; only documents and the runs
-table follow it. The ECO rehearsal passed the whole sign-off with
-`signoff/lva-eco.toml` at 21e3968 (run 107), with the block file and the
-bench of the last commit.
+table follow it.
 Release 1.3.1 (tag `v1.3.1`, commit ea11f07) is the metal-only change of
 release 1.3 (tag `v1.3`, commit ba811b6), which `make base` still rebuilds
 to the digest of its release run and which is the start of 1.4's frozen
