@@ -110,4 +110,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 106,61e6f77,grt,0.71,,,0,,,trace of the open pin gap trial (run 088 t2) at 6d33d6a and 61e6f77: global placement strings 44 buffers on test_mode -> reset select mux at the gap foot -> east queue recovery (-1.47 ns at grt in the 1.3.1 flow); the 1.4 flow's repair after the tree (setup margin 0.6) removes the chain (+0.71 ns at grt with the gap open; +0.73 with the blockage)
 107,21e3968,signoff,0.705,,0.127,0,0,819274,whole sign-off of the ECO rehearsal on the 1.4 layout with signoff/lva-eco.toml: first run 30 passed and record failed (no lva-eco figures); --record run SIGNOFF PASS 30 checks; frozen 11/11, cells changed 0, nets rerouted 8; figures as the base; 70 min
 108,8cffadf,bench,,,,,,,copy window bench: row_transition and depth_map get offsets 6,9 and 5,8 (a write before the window in every case); 8 of 8 runs on the RTL and the final netlist (39 writes in 26 passes, 249600 records); the 80 ns late copy of run 104 now fails all four cases
-109,727f320,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the copy window offsets (run 108) and the ECO path report: ci 12 passed in 10.6 min; only documents and this row follow
+109,727f320,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the copy window offsets (run 108) and the ECO path report: ci 12 passed in 10.6 min; make copy-window and the ECO path report changed after it (run 110)
+110,94d65e9,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after make copy-window read its offsets from the block file: ci 12 passed in 11.3 min; only this row and the README's CI sentence follow

@@ -339,9 +339,10 @@ Release 1.4 is commit 200d2ab, tagged `v1.4`, whose release run 099 passed
 as the section Release 1.4 above gives. CI (`.ci/run` in a fresh clone with an
 empty HOME, the 1.4 flow through placement) passed at 24e83e0 (run 101),
 at fbf6883 (run 102), at 2ebd907 (run 103), after the port driver script's
-last change, and at 727f320 (run 109), after the copy window offsets and
-the ECO stage's path report of runs 105 to 108; only documents and the runs
-table follow it.
+last change, at 727f320 (run 109), after the copy window offsets and
+the ECO stage's path report of runs 105 to 108, and at 94d65e9 (run 110),
+after `make copy-window` took its offsets from the block file; only the runs
+table and this sentence follow it.
 Release 1.3.1 (tag `v1.3.1`, commit ea11f07) is the metal-only change of
 release 1.3 (tag `v1.3`, commit ba811b6), which `make base` still rebuilds
 to the digest of its release run and which is the start of 1.4's frozen
