@@ -13,7 +13,10 @@ PNR_SCRIPT = $(LAYPNR) -exit -no_splash -threads $(NUM_CORES)
 # that with buf_4 or needs buf_8 and buf_16 moved the tree's power by up to
 # 1.2 mW between layouts of one netlist (run 088); -max_slew 0.15 sets the aim
 # that the sign-off's 150 ps at the typical corner leaves room for.
-PNR_CTS_OPTIONS := -max_skew 0.15 -max_slew 0.15
+# -latency_as_skew builds the clock latency that flow/clock_root.tcl sets on
+# the 512 x 32 SRAMs' clock pins as skew and then removes it (CTS-9357);
+# without it the pins would be timed as ideal.
+PNR_CTS_OPTIONS := -max_skew 0.15 -max_slew 0.15 -latency_as_skew
 
 # laypnr's detailed route cures antennas with cells unless told to use metal
 # bridges alone, which a metal-only ECO must do.
