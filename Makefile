@@ -12,6 +12,15 @@ SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist R
 RTL_FILES ?= $(wildcard rtl/*.sv)
 FLOW_SDC := constraints/flow.sdc
 
+# Speed grades (specification, section Speed grades): one layout, closed at
+# 144 MHz by constraints/flow.sdc and signed off at each grade with its own
+# functional SDC, constraints/func-GRADE.sdc, and sign-off configuration.
+# GRADE selects the grade of the reports, views and power runs; make signoff
+# runs the configurations of every grade in SIGNOFF_GRADES.
+GRADES := 144 120
+GRADE ?= 144
+SIGNOFF_GRADES ?= $(GRADES)
+
 # build folders
 FLOW_DIR ?= build/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
@@ -39,7 +48,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # settings of the report and view scripts
-LAYOUT_ENV = LVA_ROOT=$(ROOT) RESULTS=$(RESULTS) FLOW_DIR=$(FLOW_DIR) \
+LAYOUT_ENV = LVA_ROOT=$(ROOT) LVA_GRADE=$(GRADE) RESULTS=$(RESULTS) FLOW_DIR=$(FLOW_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) LOOP_REGISTERS='$(LOOP_REGISTERS)' \
 	LAYER_MODE_REGISTERS='$(LAYER_MODE_REGISTERS)'
 LOGS := $(ROOT)/$(FLOW_DIR)/logs/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)

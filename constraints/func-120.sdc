@@ -1,9 +1,5 @@
+# functional mode of the 120 MHz grade
 set lva_mode func
+set lva_grade 120
 source constraints/lva.sdc
-
-# functional mode
-# Scan and test mode are held inactive, as the interface requires in normal
-# operation.
-set_case_analysis 0 [get_ports scan_en]
-# the reset synchronizers are in use, not bypassed
-set_case_analysis 0 [get_ports test_mode]
+source constraints/func_cases.sdc

@@ -1,11 +1,19 @@
 source /opt/signoff/sdc.tcl
 
+# The block has two speed grades on one layout (specification, section Speed
+# grades): 120 MHz for a 120 Hz panel and 144 MHz for a 144 Hz panel. The
+# functional files of the grades set lva_grade and differ in nothing else;
+# the period moves the port budgets, the reset bounds and the crossing bound
+# with it. Scan shift runs at 25 MHz in both grades.
+set grade_periods {120 8.333 144 6.944}
 if {$lva_mode eq "shift"} {
     set clk_period 40.0
     set cfg_period 40.0
-} else {
-    set clk_period 8.333
+} elseif {[info exists lva_grade] && [dict exists $grade_periods $lva_grade]} {
+    set clk_period [dict get $grade_periods $lva_grade]
     set cfg_period 20.0
+} else {
+    error "constraints/lva.sdc: set lva_grade to one of [dict keys $grade_periods] for the functional mode"
 }
 
 # clocks
@@ -31,6 +39,10 @@ if {![info exists lva_port_driver] || $lva_port_driver} {
 }
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
+# Maximum transition on every net, set for the data nets at the 144 MHz
+# period (specification, section Speed grades, subsection Maximum
+# transition); the clock trees are built far sharper.
+set_max_transition 0.6 [current_design]
 
 # budgets in percent of the period
 proc port_budget {share period} {

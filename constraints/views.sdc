@@ -1,2 +1,2 @@
 set lva_port_driver 0
-source constraints/func.sdc
+source constraints/func-$::env(LVA_GRADE).sdc

@@ -1,13 +1,15 @@
 Sidneyia-LVA specification
 ==========================
 
-Sidneyia-LVA is the layered vector assigner of a 1080p, 120 Hz frame-rate
-converter. For every pixel of every edge-band block it chooses one of two
-motion layers, foreground or background, and sends that layer's vector to the
-interpolator. The block is one flat design, ``lva``, in IHP SG13G2, clocked at
-120 MHz, with eight single-port SRAM macros. It sustains one edge-band pixel
-per cycle, 120 Mpixel/s, which is above the boundary detector's cap of 90% of
-an interpolated 1080p stream at 60 frames/s (112 Mpixel/s).
+Sidneyia-LVA is the layered vector assigner of a 1080p frame-rate converter
+for 120 Hz and 144 Hz panels. For every pixel of every edge-band block it
+chooses one of two motion layers, foreground or background, and sends that
+layer's vector to the interpolator. The block is one flat design, ``lva``, in
+IHP SG13G2, with eight single-port SRAM macros. It sustains one edge-band
+pixel per cycle. One layout serves two speed grades (section Speed grades):
+120 MHz, 120 Mpixel/s, above the boundary detector's cap of 90% of an
+interpolated 1080p stream at 60 frames/s (112 Mpixel/s), and 144 MHz,
+144 Mpixel/s, above the same cap at 72 frames/s (134.4 Mpixel/s).
 
 The port and register level behaviour is in :doc:`interface`. This document
 defines the function, which the reference model in ``model/`` follows bit for
@@ -1650,7 +1652,9 @@ Each SRAM's read data is captured in a register beside its pins, with no
 logic in between. The macro's clock-to-output is 6.4 to 6.6 ns at the slow
 corner. After the 0.25 ns uncertainty, the 5% derate and the capture
 flip-flop's setup, about 0.9 ns of the 8.333 ns period is left for the wire
-and the clock skew. The SRAM inputs need about 0.9 ns of hold at the slow
+and the clock skew. The 6.944 ns period of the 144 MHz grade leaves less than
+nothing, so the 512 x 32 SRAMs are clocked early (section Speed grades,
+subsection Plan, SRAM clock lead). The SRAM inputs need about 0.9 ns of hold at the slow
 corner, which costs about two delay cells on each input.
 
 Clocks
@@ -1660,6 +1664,8 @@ Clocks
 clock          port          period      domain
 ============== ============= =========== =========================================
 core           ``clk``       8.333 ns    everything but the register file
+                             or 6.944 ns
+                             by grade
 configuration  ``cfg_clk``   20 ns       register port and register file,
                                          asynchronous to ``clk``
 scan shift     both ports    40 ns       every scan chain, in mode ``shift``
@@ -1683,6 +1689,138 @@ mW rise over 1.2 was such a draw. At 0.15 ns three placements drew 5.68 to
 5.97 mW and release 1.3's own netlist 5.90 mW, with the flip-flops' power
 unchanged, and the clock slew at the typical corner stays well inside the
 sign-off's 150 ps (89.5 ps, run 088).
+
+Speed grades
+------------
+
+One layout serves a 120 Hz panel and a 144 Hz panel. A panel that doubles its
+source shows as many interpolated frames a second as the source has: 60 at
+120 Hz and 72 at 144 Hz. The boundary detector caps the edge band at 90% of
+an interpolated 1080p stream, so the block takes at most
+
+* 1920 x 1080 x 60 x 0.9 = 112.0 Mpixel/s at 120 Hz, and
+* 1920 x 1080 x 72 x 0.9 = 134.4 Mpixel/s at 144 Hz.
+
+At one edge-band pixel a cycle, which the block sustains with no stall
+(section Cycle budgets of the changed units), the grades are 120 MHz
+(8.333 ns) and 144 MHz (6.944 ns), each 7% above its rate. The function,
+the memories, the window width, the outline and the pins are the same in
+both, and so is every latency: the 144 MHz grade changes no register stage.
+
+============ ========== ================= ============================== =======================
+grade        period     constraints       sign-off configuration         power on the workload
+============ ========== ================= ============================== =======================
+120 MHz      8.333 ns   ``func-120.sdc``  ``signoff/lva.toml``           at most 50 mW
+144 MHz      6.944 ns   ``func-144.sdc``  ``signoff/lva-144.toml``       at most 56 mW
+============ ========== ================= ============================== =======================
+
+Both functional constraint files set the grade and source
+``constraints/lva.sdc``, which takes the period from the grade; the port
+budgets, the reset bounds and the crossing bound follow from the period, and
+nothing else differs. Scan shift (``constraints/shift.sdc``) runs at 40 ns in
+both grades, and ``cfg_clk`` keeps 20 ns. The layout is closed at 144 MHz
+(``constraints/flow.sdc``) and signed off at both grades.
+
+The power budget of the 144 MHz grade follows from energy. The 120 MHz
+budget of 50 mW is 0.417 nJ a pixel, and release 1.4 drew 0.375 nJ a pixel
+(44.99 mW, run 098). At 144 MHz, 56 mW is 0.389 nJ a pixel: 1.4's energy and
+3.7% for the upsizing that the shorter period needs. The same layout stays
+within 46.8 mW at 120 MHz.
+
+Trial at 144 MHz
+~~~~~~~~~~~~~~~~
+
+Release 1.4's flow and netlist were taken through global route with the
+constraints at 6.944 ns (run 111). Every setup endpoint was timed at the
+slow corner with the wires of the global route and sorted into classes
+(``flow/report_classes.tcl``):
+
+====================================== ========= ======= ========= ========= =====================
+class                                  endpoints failing TNS (ns)  worst     note
+                                                                   (ns)
+====================================== ========= ======= ========= ========= =====================
+SRAM access                            591       192     -58.936   -0.461    read data of the six
+                                                                             512 x 32 SRAMs
+register to register, read scheduler   1,586     0       0         +0.551    26 stages
+ports                                  276       0       0         +0.561    ``out_ready`` into
+                                                                             the east queue's gate
+clock gate enables                     192       0       0         +0.577    read scheduler
+register to register, matcher          6,996     0       0         +0.666
+register to register, assigner         378       0       0         +0.801
+depth-order loop                       4         0       0         +4.505    one cycle
+asynchronous resets (recovery)         7,620     0       0         +3.730
+====================================== ========= ======= ========= ========= =====================
+
+Every failing endpoint takes the read data of a 512 x 32 SRAM, with no logic
+in between. Every other class met the release's repair margin of 0.6 ns,
+within 0.05 ns: the repairs of 1.4 reached the 144 MHz period everywhere
+else. The miss is the macro's own access time and not logic depth, so no
+register stage is added.
+
+Plan
+~~~~
+
+Each fix goes at the cause that the trial shows, or at an item of the
+release:
+
+SRAM clock lead
+  The 512 x 32 SRAMs give their read data 6.38 to 6.55 ns after the clock at
+  the slow corner, 6.70 to 6.88 ns with the 5% derate, so the register beside
+  the pins needs the SRAM's clock well before its own. Their clock pins get a
+  latency of -0.9 ns before the tree is built, and the tree builder builds it
+  as skew and removes it (``flow/clock_root.tcl``, ``LVA_SRAM_CLOCK_LEAD`` in
+  ``flow/config.mk``). The SRAMs' inputs had 4.65 to 5.07 ns of setup slack
+  in the trial and lose the lead from it; their hold gains it. The read data
+  reaches its registers at least 2 ns after the fast corner's clock, so the
+  hold there is not at risk. The 256 x 48 and 256 x 16 SRAMs read in less
+  time and met by +0.60 and +0.96 ns; they keep no lead. A trial of the
+  tree alone on the trial's placement (run 111) moved the worst read to
+  +0.177 ns with a lead of 0.8 ns.
+
+Repair aim
+  The repairs aim at +0.15 ns at 144 MHz, with 0.05 ns for the difference
+  between the flow's timing and the sign-off's (``SETUP_SLACK_MARGIN`` 0.2
+  in place of 0.6). At 120 MHz the same paths gain at least 35% of the
+  1.389 ns longer period, the east budget's share, so the layout keeps at
+  least 0.64 ns there, above the grade's 0.55 ns. A smaller margin buys
+  fewer upsized cells, and the power budget has 2 mW over 1.4's energy.
+
+Maximum transition
+  ``constraints/lva.sdc`` sets a maximum transition of 0.6 ns on every net
+  at every corner. Release 1.4 left about 2,000 pins above 0.6 ns at the slow
+  corner, within the Liberty's 2.5 ns. At 144 MHz, 0.6 ns is 8.6% of the
+  period, under the usual tenth. A slower edge makes the cell that it drives
+  slow and steep in its delay table (the kit's tables have no point between
+  0.64 and 1.26 ns), so a small change of load moves the path much. The
+  slow edges also draw short-circuit current, and run 090 showed one
+  at 1.6 ns left by the repairs at +0.06 ns of slack. The clock trees are
+  built for 0.15 ns and meet the limit by far.
+
+Clock pins
+  In 1.4, ``clk`` drives about 640 um of wire to the root buffer, and its
+  pin's capacitance in the timing views was 82 fF; ``cfg_clk``'s was 40 fF.
+  Each clock pin gets a ``sg13g2_buf_8`` (8.0 fF at its input) in the core
+  row nearest it, placed and cut out of the pin gap's blockage as the
+  output drivers are (section Port drivers), and kept from the tree builder
+  and the repairs. The root buffer of ``clk`` follows it. The pin's
+  capacitance in the views must be at most 30 fF.
+
+Scan output drivers
+  Release 1.4 sized three scan output drivers ``buf_8``. The rule (section
+  Port drivers) takes the smallest buffer whose transition at the port is
+  within 0.10 ns, but it was applied before the repairs had buffered the
+  long net into the driver, so the estimate of those three met no size and
+  the largest was kept. The driver's input is now taken at the constraints'
+  maximum transition, the most that the repairs leave on that net.
+
+No register transfer level change
+  The trial shows no miss from logic depth, so the RTL of release 1.3.1
+  stays, bit for bit, with every latency. The depth-order loop stays one
+  cycle with no exception (+4.505 ns at 144 MHz in the trial).
+
+Synthesis
+  Synthesis reads the flow's constraints, now at 144 MHz, and the netlist
+  may map differently; ``synth_cells`` must stay at most 34,100.
 
 Test
 ----

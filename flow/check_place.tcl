@@ -32,7 +32,8 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
     } $query]
 }
 
-foreach mode {func shift} {
+# the functional mode of each speed grade, and scan shift
+foreach mode {func-144 func-120 shift} {
     read_sdc constraints/$mode.sdc
     foreach entry $unmatched {
         puts "FAIL $mode: constraint matches nothing: $entry"

@@ -52,16 +52,23 @@ export TNS_END_PERCENT = 100
 # the kit's fanout limit of 8 is repeated here. A buffer distance is left out
 # because, given one, the tree builder replaced the root buffer.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 $(PNR_CTS_OPTIONS)
+# The 512 x 32 SRAMs are clocked earlier than the registers behind them, by
+# this lead in ns that the tree builder builds as skew (flow/clock_root.tcl).
+export LVA_SRAM_LEAD_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist
+export LVA_SRAM_CLOCK_LEAD = 0.9
 export PRE_CTS_TCL = $(LVA_ROOT)/flow/clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LVA_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 
-# The repairs aim at the release's setup margin of 0.55 ns with 50 ps for the
-# difference between the flow's timing and the sign-off's. With no margin they
+# The repairs aim at the 144 MHz grade's setup margin of 0.15 ns with 50 ps
+# for the difference between the flow's timing and the sign-off's. The same
+# layout then keeps at least 0.15 ns plus 35% of the 1.389 ns longer period,
+# 0.64 ns, at 120 MHz, whose target is 0.55 ns. With no margin the repairs
 # left the east ready input into record_sent on a nor2b_1 with 1.6 ns of
-# transition at +0.06 ns (run 090).
-export SETUP_SLACK_MARGIN = 0.6
+# transition at +0.06 ns (run 090); the constraints' maximum transition now
+# bars such a cell.
+export SETUP_SLACK_MARGIN = 0.2
 
 # routing and finishing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -108,6 +108,21 @@ foreach port [all_outputs] {
     set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
     lappend pin_order [list $name $inst [$pin_box xMin] [$pin_box yMin]]
 }
+
+# A clock buffer at each clock pin (specification, sections Clocks and Port
+# drivers), so that the chip's clock driver sees this buffer's input and a
+# short wire, in place of the wire to the tree's root. It is placed with the
+# output drivers in the row nearest its pin and kept from the tree builder
+# and the repairs; the root buffer follows it (flow/clock_root.tcl).
+set clock_pin_buffer sg13g2_buf_8
+foreach clock {clk cfg_clk} {
+    set buffer [insert_buffer -net $clock -buffer_cell $clock_pin_buffer -buffer_name ${clock}_pin -net_name ${clock}_pin]
+    set_dont_touch $buffer
+    set inst [$block findInst [get_full_name $buffer]]
+    set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    lappend pin_order [list $clock $inst [$pin_box xMin] [$pin_box yMin]]
+    puts "clock pin buffer [get_full_name $buffer] ($clock_pin_buffer) on $clock"
+}
 estimate_parasitics -placement
 
 # Each east driver becomes the buffer with the earliest arrival at its port,
@@ -132,11 +147,18 @@ foreach {name driver} $drivers {
 # yet buffered, so an arrival here says little. Each becomes the smallest
 # buffer that keeps the transition at its port within 0.10 ns under the
 # constraints' load, which leaves a third of the 0.15 ns bar to the routed
-# wire. The input transition is still unrepaired, so the estimate is high.
+# wire. The transition at the driver's input is taken as the constraints'
+# maximum for data nets, the most that the repairs leave on the net from the
+# register, and not as the unrepaired net gives it: with that, release 1.4
+# sized three scan output drivers buf_8 on estimates that no buffer met. The
+# session ends with this step, so the assigned transitions go with it.
 set transition_target 0.10
+set driver_input_transition 0.6
 foreach {name inst} [concat {*}[lmap item $pin_order { lrange $item 0 1 }]] {
+    if {$name in {clk cfg_clk}} continue
     set driver [get_cells [$inst getName]]
     set port [get_ports $name]
+    set_assigned_transition $driver_input_transition [get_pins -of_objects $driver -filter direction==input]
     set sizes {}
     foreach cell [sta::find_equiv_cells [get_lib_cells -of_objects $driver]] {
         if {![get_property $cell dont_use]} { lappend sizes [list [get_property $cell area] $cell] }

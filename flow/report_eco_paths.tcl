@@ -3,7 +3,7 @@
 # hold path through each pin, with each stage's slew, load and delay. Run on
 # the base and on the ECO's layout, it shows what the patch did to those paths.
 source $env(LVA_ROOT)/flow/routed_session.tcl
-source constraints/func.sdc
+source constraints/func-$::env(LVA_GRADE).sdc
 
 set block [ord::get_db_block]
 set spare_prefix spare_

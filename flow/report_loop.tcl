@@ -1,6 +1,11 @@
 source $env(LVA_ROOT)/flow/corners.tcl
 set mode $env(LOOP_MODE)
-set sdc constraints/$mode.sdc
+# the functional mode of the grade in LVA_GRADE, or scan shift
+if {$mode eq "func"} {
+    set sdc constraints/func-$env(LVA_GRADE).sdc
+} else {
+    set sdc constraints/$mode.sdc
+}
 if {[info exists env(LOOP_SDC)]} { set sdc $env(LOOP_SDC) }
 
 # The extracted wires are read ahead of the constraints, so that the port

@@ -1,5 +1,5 @@
 source $env(LVA_ROOT)/flow/routed_session.tcl
-source constraints/func.sdc
+source constraints/func-$::env(LVA_GRADE).sdc
 
 source $env(LVA_ROOT)/flow/port_trace.tcl
 
@@ -164,7 +164,7 @@ if {[dict size $registers]} {
 
 # report
 set out [open $env(REPORT) w]
-puts $out "every output port, mode func (constraints/func.sdc), corner $corner"
+puts $out "every output port, mode func (constraints/func-$::env(LVA_GRADE).sdc), corner $corner"
 puts $out "database [file tail $env(ODB)], parasitics $env(SPEF_DIR)/$corner.spef, propagated clocks"
 puts $out [format "bar: transition at most %.3f ns at every output port, driver within %.1f um of its pin\n" $limit $reach]
 puts $out "transition: the late slew at the port, ns"

@@ -14,7 +14,7 @@ read_def $env(DEF)
 read_spef $env(SPEF)
 
 set ::clock_tree_built 1
-source constraints/func.sdc
+source constraints/func-$::env(LVA_GRADE).sdc
 
 # activity of the run
 read_vcd -scope $env(VCD_SCOPE) $env(VCD)

@@ -1,7 +1,7 @@
 # One corner a session, each with its own parasitics, as sign-off times them.
 source $env(LVA_ROOT)/flow/routed_session.tcl
-source constraints/func.sdc
-if {$corner eq "slow"} { write_sdc $env(FLOW_DIR)/lva_func.sdc }
+source constraints/func-$::env(LVA_GRADE).sdc
+if {$corner eq "slow"} { write_sdc $env(FLOW_DIR)/lva_func_$::env(LVA_GRADE).sdc }
 
 set loop [get_cells $env(LOOP_REGISTERS)]
 if {[llength $loop] == 0} { error "report_route.tcl: no cell matches $env(LOOP_REGISTERS)" }

@@ -1,6 +1,10 @@
 include = ["signoff/lva.limits.toml", "signoff/lva.sources.toml", "signoff/lva.block.toml"]
 design = "design.json"
 
+# the speed grade, which selects the functional SDC of signoff/lva.block.toml
+[vars]
+grade = "120"
+
 # A metal-only change on release 1.4, as the rehearsal (make eco-rehearsal)
 # makes it in build/eco-rehearsal from the full flow's layout in build/flow.
 # The rehearsal is function-neutral, so the synthesized netlist stays the

@@ -2,7 +2,7 @@
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func-$grade.sdc"]
 
 [[mode]]
 name = "shift"

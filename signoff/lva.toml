@@ -1,6 +1,10 @@
 include = ["signoff/lva.limits.toml", "signoff/lva.sources.toml", "signoff/lva.block.toml"]
 design = "design.json"
 
+# the speed grade, which selects the functional SDC of signoff/lva.block.toml
+[vars]
+grade = "120"
+
 [files]
 synth = "build/flow/synth/lva.v"
 def = "build/flow/final/lva.def"
