@@ -333,14 +333,14 @@ eco-extent:
 	python3 scripts/eco_extent.py --base-def $(EXTENT_BASE_DEF) --eco-def $(EXTENT_ECO_DEF) \
 		--patch $(ECO_PATCH) --tech-lef $(TECH_LEF)
 
-# the depth-order loop as a single-cycle path, one session a mode
+# the depth-order loop as a single-cycle path, one session a mode, at GRADE
 loop-report:
-	rm -f $(FLOW_DIR)/loop_timing.rpt
+	rm -f $(FLOW_DIR)/loop_timing_$(GRADE).rpt
 	for mode in func shift; do \
 		LOOP_MODE=$$mode CORNERS=slow SPEF_DIR=$(FLOW_DIR)/parasitics/final $(LAYOUT_ENV) $(PNR_SCRIPT) flow/report_loop.tcl \
 			> $(FLOW_DIR)/report_loop_$$mode.log 2>&1 || { tail -n 3 $(FLOW_DIR)/report_loop_$$mode.log; exit 1; }; \
 	done
-	cat $(FLOW_DIR)/loop_timing_func.rpt $(FLOW_DIR)/loop_timing_shift.rpt > $(FLOW_DIR)/loop_timing.rpt
+	cat $(FLOW_DIR)/loop_timing_func.rpt $(FLOW_DIR)/loop_timing_shift.rpt > $(FLOW_DIR)/loop_timing_$(GRADE).rpt
 
 # every output port on the routed database, slow corner, against the
 # specification's bars on the port transition and the driver's distance from
@@ -351,11 +351,11 @@ PORT_TRANSITION_LIMIT ?= 0.15
 PORT_DRIVER_REACH ?= 75.0
 
 port-report:
-	rm -f $(FLOW_DIR)/port_timing.rpt
-	CORNERS=slow ODB=$(PORT_ODB) SPEF_DIR=$(PORT_SPEF_DIR) REPORT=$(FLOW_DIR)/port_timing.rpt \
+	rm -f $(FLOW_DIR)/port_timing_$(GRADE).rpt
+	CORNERS=slow ODB=$(PORT_ODB) SPEF_DIR=$(PORT_SPEF_DIR) REPORT=$(FLOW_DIR)/port_timing_$(GRADE).rpt \
 		PORT_TRANSITION_LIMIT=$(PORT_TRANSITION_LIMIT) PORT_DRIVER_REACH=$(PORT_DRIVER_REACH) $(LAYOUT_ENV) \
 		$(PNR_SCRIPT) flow/report_port_paths.tcl > $(FLOW_DIR)/report_port_paths.log 2>&1; status=$$?; \
-	if [ -f $(FLOW_DIR)/port_timing.rpt ]; then cat $(FLOW_DIR)/port_timing.rpt; else tail -n 3 $(FLOW_DIR)/report_port_paths.log; fi; \
+	if [ -f $(FLOW_DIR)/port_timing_$(GRADE).rpt ]; then cat $(FLOW_DIR)/port_timing_$(GRADE).rpt; else tail -n 3 $(FLOW_DIR)/report_port_paths.log; fi; \
 	exit $$status
 
 # picture of the placed design coloured by unit, for the specification
@@ -379,16 +379,21 @@ eco-image:
 	ECO_DEF=$(ECO_DIR)/final/$(DESIGN_TOP).def BASE_DEF=$(ECO_BASE_DEF) ECO_IMAGE=$(ECO_IMAGE) ECO_ZOOM_IMAGE=$(ECO_IMAGE:.png=_zoom.png) \
 	openroad -exit -no_splash flow/eco_image.tcl > $(ECO_DIR)/eco_image.log 2>&1
 
-# hand-off views, one timing view a session
+# hand-off views, one timing view a session, written with the constraints of
+# GRADE (the timing arcs do not depend on the period), and the functional
+# constraints of each grade
 views:
 	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
 		CORNERS=$$corner HANDOFF=$(HANDOFF) ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(FLOW_DIR)/parasitics/final $(LAYOUT_ENV) $(PNR_SCRIPT) flow/write_views.tcl \
 			> $(FLOW_DIR)/write_views_$$corner.log 2>&1 || exit 1; \
 	done
+	for grade in $(GRADES); do \
+		CORNERS=slow SDC_OUT=$(HANDOFF)/$(DESIGN_TOP)_$$grade.sdc ODB=$(RESULTS)/6_final.odb SPEF_DIR=$(FLOW_DIR)/parasitics/final \
+			$(LAYOUT_ENV) LVA_GRADE=$$grade $(PNR_SCRIPT) flow/write_sdc.tcl > $(FLOW_DIR)/write_sdc_$$grade.log 2>&1 || exit 1; \
+	done
 	cp -p $(FINAL)/$(DESIGN_TOP).gds $(FINAL)/$(DESIGN_TOP).v $(HANDOFF)/
 	cp -p $(FLOW_DIR)/parasitics/final/nominal.spef $(HANDOFF)/$(DESIGN_TOP).spef
-	cp -p $(FLOW_DIR)/lva_func.sdc $(HANDOFF)/$(DESIGN_TOP).sdc
 	ls -l $(HANDOFF)
 
 # read-back of the hand-off views against the final layout and the block's own
@@ -437,9 +442,11 @@ power-sources:
 
 # power by class and unit, clock gating and ungated registers, from a sign-off
 # power run and the final netlist
-POWER_SIGNOFF ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_NAME_120 := $(DESIGN_TOP)
+SIGNOFF_NAME_144 := $(DESIGN_TOP)-144
+POWER_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME_$(GRADE))
 POWER_NETLIST ?= $(FINAL)/$(DESIGN_TOP).v
-POWER_REPORT ?= build/power/power_report.txt
+POWER_REPORT ?= build/power/power_report_$(GRADE).txt
 TYPICAL_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
@@ -448,14 +455,29 @@ power-report:
 	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
 		--liberty $(TYPICAL_LIBS) -o $(POWER_REPORT)
 
-# the whole block from a clean build folder, the sign-off command and our own checks
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# the whole block from a clean build folder, the sign-off command at each grade
+# of SIGNOFF_GRADES and our own checks (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv)
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIG_120 := signoff/lva.toml
+SIGNOFF_CONFIG_144 := signoff/lva-144.toml
 
-#
-# Release 1.4 is the whole flow on the 1.3.1 RTL. The base that make base
-# rebuilds from release 1.3's commit is the start of the frozen check, which
-# holds the chip-facing abstract to it.
+# The grades' sign-offs run side by side, each in its own folder under
+# build/signoff and with its log in build; with --record one after the other,
+# since each rewrites runs/signoff.csv.
+SIGNOFF_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,$(words $(SIGNOFF_GRADES)))
+.PHONY: signoff-grades $(addprefix signoff-grade-,$(GRADES))
+
+signoff-grades: $(addprefix signoff-grade-,$(SIGNOFF_GRADES))
+
+signoff-grade-%:
+	test -n "$(SIGNOFF_CONFIG_$*)" || { echo "make signoff: no sign-off configuration for grade $*" >&2; exit 1; }
+	signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_FLAGS) > build/signoff-$*.log 2>&1; status=$$?; \
+		echo "== $(SIGNOFF_CONFIG_$*)"; tail -n 3 build/signoff-$*.log; exit $$status
+
+# Release 1.5 is the whole flow on the 1.3.1 RTL, closed at 144 MHz. The base
+# that make base rebuilds from release 1.3's commit is the start of the
+# frozen check, which holds the chip-facing abstract to it.
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) synth place
@@ -467,10 +489,11 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) views image
 	$(MAKE) base
-	signoff run signoff/lva.toml $(SIGNOFF_FLAGS)
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff-grades
 	$(MAKE) check-floorplan spare-check equiv-place scan-shift xcheck handshake-check matcher-check survivor-check model-check
 	$(MAKE) mode-cases copy-window
-	$(MAKE) loop-report port-report views-check views-compare workload density idle-power power-report
+	$(MAKE) views-check views-compare workload density idle-power
+	for grade in $(SIGNOFF_GRADES); do $(MAKE) GRADE=$$grade loop-report port-report power-report || exit 1; done
 
 # every landing: the bench, the flow through placement and the early sign-off
 ci: model-check
@@ -484,7 +507,8 @@ ci: model-check
 	$(MAKE) matcher-check
 	$(MAKE) survivor-bench
 	signoff run signoff/lva.toml --early $(FLOW_DIR)/placed.def --out build/signoff-early
-	@echo "ci: 12 passed, 0 failed"
+	signoff run signoff/lva-144.toml --early $(FLOW_DIR)/placed.def --out build/signoff-early-144
+	@echo "ci: 13 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -88,7 +88,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func-144.sdc"
     ]
   },
   "goal": {

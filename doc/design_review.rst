@@ -65,6 +65,15 @@ before the first full run (run 093, which failed its DRC on a fault of the
 port drivers), and each names the check or run that covers it; run 098, the
 whole sign-off of release 1.4, passed every one of them.
 
+Release 1.5 adds a 144 MHz grade on the same layout. One reader who had the
+requirements, the changed plan of commit 95a2cc2 (specification, section
+Speed grades), its constraints, scripts and sign-off configurations, and the
+trial's logs, and who ran nothing, read the plan before the first whole run
+and gave DR-76 to DR-84: two serious items, five moderate and two minor.
+The serious items were DR-76, that nothing ran the 144 MHz sign-off, and
+DR-77, that the SRAM clock lead as the tree builder built it inflated the
+whole tree. Each item names the change and the check or run that covers it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -878,6 +887,93 @@ whole sign-off of release 1.4, passed every one of them.
      - Section Release 1.4 of the integration notes, with the figures of the
        record and release runs.
      - Runs 098 and 099.
+
+   * - DR-76
+     - Nothing ran the 144 MHz sign-off: ``make signoff`` ran only
+       ``signoff/lva.toml``, ``make views`` copied a constraints file that
+       the grades' split had removed, and ``design.json`` still named
+       ``constraints/func.sdc``.
+     - serious
+     - ``make signoff`` runs the configuration of each grade in
+       ``SIGNOFF_GRADES`` (both by default) side by side, one after the
+       other with ``--record``; the views write the functional constraints
+       of both grades (``lva_120.sdc``, ``lva_144.sdc``); ``design.json``
+       names ``constraints/func-144.sdc``; CI runs the early sign-off of both
+       configurations.
+     - ``make -n signoff``; the whole runs of both configurations (runs 114
+       and 115).
+   * - DR-77
+     - The SRAM clock lead, built as skew by the tree builder, made the
+       registers' clock late rather than the SRAMs' early: more buffers,
+       more wire, a wider spread and more hold buffers, with the tree's
+       7.2 mW at risk.
+     - serious
+     - Run 112 measured it: 9.11 mW in the tree at 144 MHz. The tree is now
+       built balanced and the six clock pins are taken from a tap higher up
+       it (``flow/sram_clock_tap.tcl``), with the leaf slew aim at 0.2 ns.
+     - Runs 112 and 113; the sign-off's ``clock_power_mw`` goal of 7.2 mW in
+       ``signoff/lva-144.toml``; its clocks check at both grades.
+   * - DR-78
+     - Several targets of the release were judged by nothing: setup of
+       +0.55 ns and 46.8 mW at 120 MHz, 7.2 mW in the tree at 144 MHz, and
+       30 fF at the clock pins.
+     - moderate
+     - Goals in the project's configurations: ``setup_slack_ns`` at least
+       0.55 and ``power_mw`` at most 46.8 in ``signoff/lva.toml``,
+       ``clock_power_mw`` at most 7.2 in ``signoff/lva-144.toml``. The views
+       check fails a clock pin above 30 fF in either timing view; release
+       1.4's views fail it (82.1 fF at ``clk``).
+     - ``make views-check``; the goals of the whole runs (runs 114 and
+       115).
+   * - DR-79
+     - The 144 MHz power was measured at the bench's default period of
+       8.333 ns, with 17% too little switching.
+     - moderate
+     - The 144 MHz configurations name the workload run with
+       ``+period_ns=6.944``; the bench takes the first ``+period_ns`` it is
+       given. The idle bench is locked at 8.333 ns, so the own idle figure
+       at 144 MHz scales its dynamic power by 144/120 and says so.
+     - The power check's bench log at 144 MHz prints a period of 6.944 ns
+       (run 112); ``make idle-power``.
+   * - DR-80
+     - The chip-facing timing changes again (clock pin buffers, the lead,
+       the insertion delay), the hand-off had constraints for one grade, and
+       the integration notes were unchanged.
+     - moderate
+     - ``make views-compare`` against the 1.3 base, both grades' constraints
+       in the hand-off, and the integration notes' section on release 1.5
+       with the new insertion delay and clock pin capacitance. The
+       ``cfg_clk`` pin's 40 fF broke the release's 30 fF bar too, so it has
+       a buffer.
+     - ``make views-compare`` (run 114); the integration notes.
+   * - DR-81
+     - The trial's tree runs were unrecorded, and the plan said "the tree
+       alone" of runs that included the tree's repair.
+     - moderate
+     - Run 111 records the trial and the tree runs with their settings; the
+       plan's text says what was run.
+     - Run 111.
+   * - DR-82
+     - The SRAM inputs' hold gains the lead only at the slow corner; at the
+       fast corner the tree is about half as slow.
+     - minor
+     - The plan says so; the SRAM inputs' hold is timed at every corner by
+       the sign-off's slack check.
+     - The slack check of the whole runs (runs 114 and 115).
+   * - DR-83
+     - The maximum transition's repairs, the upsizing and synthesis at
+       144 MHz were not costed against the power margin.
+     - minor
+     - Synthesis at 144 MHz gave 31,285 cells; run 112 split the power by
+       class at both grades, run 113 again with the taps.
+     - Runs 112 and 113.
+   * - DR-84
+     - The scan output drivers' assigned input transition was set without a
+       scene in a session with two.
+     - minor
+     - It is set in each scene; all eight scan output drivers are
+       ``sg13g2_buf_2``.
+     - ``make port-report`` (run 113).
 
 Limits of these runs: the sign-off bench reads unwritten SRAM contents as 0,
 which is the default state, so only the four-state check can show a read of

@@ -1675,13 +1675,16 @@ Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 their test enable on ``scan_en``.
 
 The tree of ``clk`` starts from a ``buf_8`` root at the centre of the logic
-band and clusters at most eight sinks on a leaf (the kit's fanout limit).
+band, behind a ``buf_8`` at the ``clk`` pin, and clusters at most eight sinks
+on a leaf (the kit's fanout limit). ``cfg_clk`` also has a ``buf_8`` at its
+pin (section Speed grades, subsection Plan, Clock pins).
 The tree builder is given 0.15 ns for the skew that it builds, which leaves
 out the clock gates' own early arrival; over all registers the sign-off
 reads about 0.18 ns (run 088), and what binds is its window for the port
 registers and the hold and setup slack at every corner. The leaves of both
-trees are sized for a slew of 0.15 ns at the registers at the slow corner,
-as the tree builder times it. The tree builder's own aim, 84 ps, made the
+trees are sized for a slew of 0.2 ns at the registers at the slow corner, as
+the tree builder times it (0.15 ns until release 1.4; section Speed grades,
+subsection Plan, Clock tree). The tree builder's own aim, 84 ps, made the
 tree's power depend on the draw of placement: one netlist and configuration,
 with the placement density moved by a thousandth, drew 7.00 to 8.24 mW, with
 505 to 949 ``buf_8`` at the leaves (runs 088 and 091), and release 1.3's 0.84
@@ -1766,23 +1769,49 @@ release:
 SRAM clock lead
   The 512 x 32 SRAMs give their read data 6.38 to 6.55 ns after the clock at
   the slow corner, 6.70 to 6.88 ns with the 5% derate, so the register beside
-  the pins needs the SRAM's clock well before its own. Their clock pins get a
-  latency of -0.9 ns before the tree is built, and the tree builder builds it
-  as skew and removes it (``flow/clock_root.tcl``, ``LVA_SRAM_CLOCK_LEAD`` in
-  ``flow/config.mk``). The SRAMs' inputs had 4.65 to 5.07 ns of setup slack
-  in the trial and lose the lead from it; their hold gains it. The read data
-  reaches its registers at least 2 ns after the fast corner's clock, so the
-  hold there is not at risk. The 256 x 48 and 256 x 16 SRAMs read in less
-  time and met by +0.60 and +0.96 ns; they keep no lead. A trial of the
-  tree alone on the trial's placement (run 111) moved the worst read to
-  +0.177 ns with a lead of 0.8 ns.
+  the pins needs the SRAM's clock well before its own. The tree of ``clk`` is
+  built balanced, and then the six clock pins are taken off their leaves and
+  given a small tree of their own from the buffer at the ``clk`` pin, ahead
+  of the root buffer: for each macro a ``sg13g2_buf_16`` beside the pin
+  buffer and a second one halfway to the macro, which cuts the long wire in
+  two (``flow/sram_clock_tap.tcl``, before the tree's repair). The stage
+  fails if a pin leads its old leaf by less than 0.6 ns at the slow corner
+  (``LVA_SRAM_CLOCK_LEAD_MIN`` in ``flow/config.mk``); the read paths kept
+  about the lead less 0.27 ns after the tree's repair (run 113). The SRAMs'
+  inputs had 4.65 to 5.07 ns of setup slack in the trial and lose the lead
+  from it; their hold gains it, by about half the lead at the fast corner,
+  where the tree is about half as slow. The read data reaches its registers
+  at least 2 ns after the fast corner's clock, so the hold there is not at
+  risk. The 256 x 48 and 256 x 16 SRAMs read in less time and met by +0.60
+  and +0.96 ns; they keep no lead.
+
+  A lead built as skew by the tree builder (a clock latency on the pins,
+  ``-latency_as_skew``) gave -0.026 ns of worst setup at 0.6 ns and +0.177 ns
+  at 0.8 ns on the trial's placement (run 111), and +0.294 ns on the routed
+  layout at 0.9 ns (run 112). The builder made the registers' clock late
+  rather than the SRAMs' early, and the tree drew 9.11 mW at 144 MHz. Taps
+  from the root buffer's net, with a buffer beside each macro or beside the
+  root, led by 0.38 to 0.56 ns only, since the root slowed under their load;
+  the SRAMs' own tree from the pin buffer leaves the registers' tree as
+  built (run 113).
+
+Clock tree
+  Release 1.4's leaf slew aim of 0.15 ns at the slow corner built a tree of
+  buffers alone on the 1.5 placement, which drew 7.97 mW at 144 MHz with the
+  taps (run 113). An aim of 0.2 ns cut its estimate by 15%, with 177 ps at
+  the slowest register at the slow corner; the sign-off bars 150 ps at the
+  typical corner, where the same tree is about a third faster. A tree of
+  inverters alone (``-buf_list``) gave 636 ps of skew and 390 ps of slew and
+  was not taken.
 
 Repair aim
   The repairs aim at +0.15 ns at 144 MHz, with 0.05 ns for the difference
   between the flow's timing and the sign-off's (``SETUP_SLACK_MARGIN`` 0.2
   in place of 0.6). At 120 MHz the same paths gain at least 35% of the
   1.389 ns longer period, the east budget's share, so the layout keeps at
-  least 0.64 ns there, above the grade's 0.55 ns. A smaller margin buys
+  least 0.64 ns there, above the grade's 0.55 ns. This holds for the paths
+  of ``clk``; those of ``cfg_clk`` keep their 20 ns and gain nothing, and
+  had 4 ns and more in the trial. A smaller margin buys
   fewer upsized cells, and the power budget has 2 mW over 1.4's energy.
 
 Maximum transition

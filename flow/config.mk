@@ -39,6 +39,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LVA_ROOT)/flow/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(LVA_ROOT)/flow/pre_global_place.tcl
+# the ports are buffered in flow/pre_global_place.tcl
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(LVA_ROOT)/flow/port_drivers.tcl
 export PRE_IO_PLACEMENT_TCL = $(LVA_ROOT)/flow/pins.tcl
 export PRE_RESIZE_TCL = $(LVA_ROOT)/flow/spares.tcl
@@ -52,10 +54,13 @@ export TNS_END_PERCENT = 100
 # the kit's fanout limit of 8 is repeated here. A buffer distance is left out
 # because, given one, the tree builder replaced the root buffer.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 $(PNR_CTS_OPTIONS)
-# The 512 x 32 SRAMs are clocked earlier than the registers behind them, by
-# this lead in ns that the tree builder builds as skew (flow/clock_root.tcl).
+# The 512 x 32 SRAMs are clocked earlier than the registers behind them by a
+# small tree of their own from the clk pin's buffer (flow/sram_clock_tap.tcl),
+# by at least this lead in ns at the slow corner. The read paths kept about
+# the lead less 0.27 ns after the tree's repair (run 113), so 0.6 ns leaves
+# them about 0.3 ns.
 export LVA_SRAM_LEAD_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist
-export LVA_SRAM_CLOCK_LEAD = 0.9
+export LVA_SRAM_CLOCK_LEAD_MIN = 0.6
 export PRE_CTS_TCL = $(LVA_ROOT)/flow/clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LVA_ROOT)/flow/post_cts.tcl

@@ -51,7 +51,14 @@ proc report_clocks {report} {
     set root_found 0
     while {1} {
         set loads [get_pins -of_objects $net -filter direction==input]
-        if {[llength $loads] != 1} break
+        if {[llength $loads] != 1} {
+            # the pin buffer's net also feeds the SRAMs' own tree (flow/sram_clock_tap.tcl)
+            set root_loads [lsearch -all -inline -glob [lmap load $loads { get_full_name $load }] clk_root*]
+            if {[llength $root_loads] != 1 || $root_found} break
+            set others [lsearch -all -inline -not -glob [lmap load $loads { get_full_name $load }] clk_root*]
+            puts $report "  [llength $others] other loads on [get_full_name $net]: [join $others { }]"
+            set loads [get_pins [lindex $root_loads 0]]
+        }
         set cell [get_cells -of_objects $loads]
         if {[string match clk_root* [get_full_name $cell]]} { set root_found 1 }
         lassign [[$block findInst [get_full_name $cell]] getLocation] x y

@@ -3,6 +3,16 @@ source [file join [file dirname [info script]] port_trace.tcl]
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# The input port buffers were kept from the removal of buffers ahead of
+# global placement (flow/pre_global_place.tcl); the repairs may size them
+# from here on.
+foreach port [all_inputs] {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter direction==input]
+    if {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] is_buffer]} {
+        unset_dont_touch [get_cells -of_objects $loads]
+    }
+}
+
 # drivers beside their registers, on the pin side
 set drivers {}
 foreach port [get_ports out_*] {
@@ -130,6 +140,7 @@ estimate_parasitics -placement
 # little to the block.
 foreach {name driver} $drivers {
     set port [get_ports $name]
+    unset_dont_touch $driver
     set best ""
     foreach cell [sta::find_equiv_cells [get_lib_cells -of_objects $driver]] {
         if {[get_property $cell dont_use]} continue
@@ -158,7 +169,10 @@ foreach {name inst} [concat {*}[lmap item $pin_order { lrange $item 0 1 }]] {
     if {$name in {clk cfg_clk}} continue
     set driver [get_cells [$inst getName]]
     set port [get_ports $name]
-    set_assigned_transition $driver_input_transition [get_pins -of_objects $driver -filter direction==input]
+    foreach scene [get_scenes *] {
+        set_assigned_transition -scene [get_name $scene] $driver_input_transition [get_pins -of_objects $driver -filter direction==input]
+    }
+    unset_dont_touch $driver
     set sizes {}
     foreach cell [sta::find_equiv_cells [get_lib_cells -of_objects $driver]] {
         if {![get_property $cell dont_use]} { lappend sizes [list [get_property $cell area] $cell] }

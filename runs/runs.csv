@@ -112,3 +112,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 108,8cffadf,bench,,,,,,,copy window bench: row_transition and depth_map get offsets 6,9 and 5,8 (a write before the window in every case); 8 of 8 runs on the RTL and the final netlist (39 writes in 26 passes, 249600 records); the 80 ns late copy of run 104 now fails all four cases
 109,727f320,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the copy window offsets (run 108) and the ECO path report: ci 12 passed in 10.6 min; make copy-window and the ECO path report changed after it (run 110)
 110,94d65e9,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after make copy-window read its offsets from the block file: ci 12 passed in 11.3 min; only this row and the README's CI sentence follow
+111,350d4f6,global route,-0.461,-58.936,0.15,0,,,trial at 144 MHz: release 1.4's netlist and flow with the constraints at 6.944 ns; all 192 failing endpoints take the read data of the six 512 x 32 SRAMs; every other class at least +0.551 ns; loop +4.505 ns; tree-stage runs of the SRAM lead on its placement
+112,95a2cc2,signoff,0.294,,0.123,0,,,first flow at 144 MHz with the SRAM lead built as tree skew: 144 MHz 56.37 mW (clock 9.11) and 120 MHz 47.04 mW (clock 7.60) miss their bars; setup +0.917 ns at 120 MHz; --only power clocks slack electrical sdc on both configurations
+113,9cf8793,signoff,0.425,,0.127,0,,,SRAMs' own clock tree from the clk pin's buffer (a trunk buf_16 each at the pin buffer and a second halfway) and a 0.2 ns leaf slew aim: 144 MHz 53.94 mW (clock 6.83) and +0.425 ns; 120 MHz 45.01 mW (clock 5.71) and +0.964 ns; --only power clocks slack electrical sdc goals on both configurations

@@ -240,6 +240,7 @@ def read_liberty(path):
                             "early": "sdf_cond" in timing.simple, "tables": tables})
         pins[name] = {"direction": attributes.get("direction", ""),
                       "capacitance": float(attributes.get("capacitance", "0")),
+                      "has_capacitance": "capacitance" in attributes,
                       "timings": timings}
 
     for name, group, inherited in cell_pins(library, cell, path, ("direction", "capacitance")):
@@ -544,6 +545,22 @@ def clock_pins(liberty):
     return {timing["related"] for pin in liberty["pins"].values() for timing in pin["timings"]}
 
 
+def check_clock_pin_capacitance(liberties, limit):
+    """Each clock pin's capacitance in each timing view, against the bar of the
+    specification (section Speed grades, subsection Plan, Clock pins)."""
+    for corner, liberty in liberties:
+        clocks = sorted(name for name in clock_pins(liberty) if name)
+        if not clocks:
+            check(False, f"clock pin capacitance: no clock pin in the {corner} view")
+        for name in clocks:
+            pin = liberty["pins"].get(name)
+            if pin is None or not pin.get("has_capacitance"):
+                check(False, f"clock pin {name}: no capacitance in the {corner} view")
+                continue
+            check(pin["capacitance"] <= limit, f"clock pin {name}: {1000 * pin['capacitance']:.1f} fF in the {corner} view, "
+                  f"limit {1000 * limit:.1f} fF")
+
+
 def untimed_note(untimed):
     if not untimed:
         return ""
@@ -733,6 +750,7 @@ def main():
     parser.add_argument("--layer-map", default=os.path.join(PLATFORM, "sg13g2.map"))
     parser.add_argument("--cell-lef", default=os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"))
     parser.add_argument("--pin-table", help="file for the edge, layer and centre of every LEF pin")
+    parser.add_argument("--clock-pin-cap", type=float, default=0.030, help="largest capacitance of a clock pin, pF")
     args = parser.parse_args()
     view = {key: value or os.path.join(args.handoff, f"{DESIGN}{suffix}") for key, value, suffix in (
         ("lef", args.lef, ".lef"), ("slow", args.slow_lib, "_slow.lib"), ("fast", args.fast_lib, "_fast.lib"),
@@ -759,6 +777,7 @@ def main():
     check_pin_placement(lef, def_pins, die, signal, args.pin_table)
     check_gds(view["gds"], args.layer_map, lef, die)
     check_parasitics(unmatched, spef, components, classes)
+    check_clock_pin_capacitance((("slow", slow), ("fast", fast)), args.clock_pin_cap)
     try:
         check_setup(slow, setups, exceptions, signal)
         check_clock_to_output(slow, outputs, signal, load)

@@ -58,7 +58,7 @@ NAMED_UNITS = [
     ("u_cfg_reset.", "reset synchronizers"),
     ("spare_", "spare cells"),
 ]
-CLOCK_PREFIXES = ("clkbuf", "clk_root", "clkload", "clk_pin", "cfg_clk_pin")
+CLOCK_PREFIXES = ("clkbuf", "clk_root", "clkload", "clk_pin", "cfg_clk_pin", "clk_lead")
 
 
 def row_order(window_rows):

@@ -5,6 +5,17 @@ design = "design.json"
 [vars]
 grade = "144"
 
+# the workload's run at the grade's clock period; the bench takes the first
+# +period_ns that it is given, and the sign-off adds design.json's 8.333 ns
+# after this one
+[power]
+workload = "test=workload +period_ns=6.944"
+
+# target of release 1.5: the clock trees draw at most 7.2 mW at 144 MHz
+[[goal]]
+figure = "clock_power_mw"
+max = 7.2
+
 [files]
 synth = "build/flow/synth/lva.v"
 def = "build/flow/final/lva.def"

@@ -5,7 +5,11 @@ design = "design.json"
 [vars]
 grade = "120"
 
-# A metal-only change on release 1.4, as the rehearsal (make eco-rehearsal)
+# the workload's run, at the bench's default clock period of 8.333 ns
+[power]
+workload = "test=workload"
+
+# A metal-only change on release 1.5 at 120 MHz, as the rehearsal (make eco-rehearsal)
 # makes it in build/eco-rehearsal from the full flow's layout in build/flow.
 # The rehearsal is function-neutral, so the synthesized netlist stays the
 # reference of the equivalence check; a functional patch takes logic out of

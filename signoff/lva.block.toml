@@ -47,9 +47,6 @@ scheme = "qualified"
 from = ["u_regport.u_copy_sender.held_data", "u_regport.u_status_sender.held_data"]
 reason = "holding registers change only while the acknowledge is low, stay unchanged for a quiet period after a reset of their domain, and are sampled only under the synchronized acknowledge"
 
-[power]
-workload = "test=workload"
-
 # block starts against the last line of each window, a strip of more than 32
 # block rows, and a core reset while the read scheduler holds a descriptor
 [[extra_bench]]

@@ -5,6 +5,20 @@ design = "design.json"
 [vars]
 grade = "120"
 
+# the workload's run, at the bench's default clock period of 8.333 ns
+[power]
+workload = "test=workload"
+
+# targets of release 1.5 for this layout at 120 MHz, tighter than the locked
+# limits: setup slack of at least 0.55 ns and at most 46.8 mW on the workload
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.55
+
+[[goal]]
+figure = "power_mw"
+max = 46.8
+
 [files]
 synth = "build/flow/synth/lva.v"
 def = "build/flow/final/lva.def"
