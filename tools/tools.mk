@@ -1,7 +1,8 @@
 # command lines of the synthesis and layout tools
 
 GATESYN ?= gatesyn
-LAYPNR ?= /usr/local/bin/laypnr
+# found on PATH, so that no path of the build machine is written here
+LAYPNR ?= $(or $(shell command -v laypnr),laypnr)
 
 # place and route, also as the stock flow's OPENROAD_EXE
 PNR_EXE := $(LAYPNR)
