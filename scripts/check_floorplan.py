@@ -9,8 +9,18 @@ import sys
 from spare_plan import read_plan
 
 HOME = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+
+
+def required_environment(name):
+    """A setting of the build machine, which the Makefile or the shell must give."""
+    value = os.environ.get(name)
+    if not value:
+        sys.exit(f"{os.path.basename(__file__)}: {name} is not set")
+    return value
+
+
+FLOW_HOME = required_environment("FLOW_HOME")
+PDK_ROOT = required_environment("PDK_ROOT")
 PLATFORM = os.path.join(FLOW_HOME, "platforms", "ihp-sg13g2")
 SRAMS = ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist")
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")

@@ -7,8 +7,8 @@ import re
 import sys
 
 DESIGN = "lva"
-FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(FLOW_HOME, "platforms", "ihp-sg13g2"))
+PLATFORM = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME") or sys.exit(
+    "check_views.py: neither PLATFORM_DIR nor FLOW_HOME is set"), "platforms", "ihp-sg13g2")
 INTERFACES = ("out", "ref", "vec", "cfg")
 TOLERANCE = 0.020
 EDGE_TOLERANCE = 0.01

@@ -15,7 +15,7 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+PDK_ROOT = os.environ.get("PDK_ROOT") or sys.exit("layer_density.py: PDK_ROOT is not set")
 KIT = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.tech", "klayout")
 
 # die outline layers by preference (the flow writes its DIEAREA on prBoundary.boundary)
