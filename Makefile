@@ -56,7 +56,7 @@ REPORTS := $(ROOT)/$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_TOP)/$(FLOW_VARIANT)
 FINAL := $(FLOW_DIR)/final
 HANDOFF := $(FLOW_DIR)/handoff
 
-.PHONY: width-count unit-counts synth floorplan place pin-table pin-check check-floorplan cts grt route eco gds final-reports base base-check eco-patch eco-patch-check metal-eco metal-eco-steps eco-extent eco-rehearsal eco-drive loop-report port-report views views-check base-views views-compare density image unit-image power-sources power-report signoff ci clean-flow
+.PHONY: slew-count width-count unit-counts synth floorplan place pin-table pin-check check-floorplan cts grt route eco gds final-reports base base-check eco-patch eco-patch-check metal-eco metal-eco-steps eco-extent eco-rehearsal eco-drive loop-report port-report views views-check base-views views-compare density image unit-image power-sources power-report signoff ci clean-flow
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -284,7 +284,7 @@ metal-eco-steps:
 # Function-neutral rehearsal of the ECO stage on the routed layout of the
 # full flow (make synth place cts grt route eco gds), with its extent and
 # spare checks. It is recorded, not released.
-REHEARSAL_PATCH := flow/eco/rehearsal-1.4.eco
+REHEARSAL_PATCH := flow/eco/rehearsal-1.5.eco
 REHEARSAL_DIR ?= build/eco-rehearsal
 REHEARSAL = ECO_BASE_DIR=$(FLOW_DIR) ECO_DIR=$(REHEARSAL_DIR) ECO_PATCH=$(REHEARSAL_PATCH)
 
@@ -357,6 +357,16 @@ port-report:
 		$(PNR_SCRIPT) flow/report_port_paths.tcl > $(FLOW_DIR)/report_port_paths.log 2>&1; status=$$?; \
 	if [ -f $(FLOW_DIR)/port_timing_$(GRADE).rpt ]; then cat $(FLOW_DIR)/port_timing_$(GRADE).rpt; else tail -n 3 $(FLOW_DIR)/report_port_paths.log; fi; \
 	exit $$status
+
+# pins above a transition bar at the slow corner on the routed database,
+# whatever limit the constraints set
+SLEW_BAR ?= 0.6
+SLEW_ODB ?= $(RESULTS)/6_final.odb
+
+slew-count:
+	CORNERS=slow SLEW_BAR=$(SLEW_BAR) REPORT=$(FLOW_DIR)/slews_slow.rpt ODB=$(SLEW_ODB) SPEF_DIR=$(FLOW_DIR)/parasitics/final \
+		$(LAYOUT_ENV) $(PNR_SCRIPT) flow/report_slews.tcl > $(FLOW_DIR)/report_slews.log 2>&1 || { tail -n 3 $(FLOW_DIR)/report_slews.log; exit 1; }
+	head -n 2 $(FLOW_DIR)/slews_slow.rpt
 
 # picture of the placed design coloured by unit, for the specification
 unit-image:
@@ -470,7 +480,8 @@ SIGNOFF_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,$(words $(SIGNOFF_
 
 signoff-grades: $(addprefix signoff-grade-,$(SIGNOFF_GRADES))
 
-signoff-grade-%:
+# a static pattern rule, since make looks up no implicit rule for a phony target
+$(addprefix signoff-grade-,$(GRADES)): signoff-grade-%:
 	test -n "$(SIGNOFF_CONFIG_$*)" || { echo "make signoff: no sign-off configuration for grade $*" >&2; exit 1; }
 	signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_FLAGS) > build/signoff-$*.log 2>&1; status=$$?; \
 		echo "== $(SIGNOFF_CONFIG_$*)"; tail -n 3 build/signoff-$*.log; exit $$status
@@ -492,7 +503,7 @@ signoff:
 	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff-grades
 	$(MAKE) check-floorplan spare-check equiv-place scan-shift xcheck handshake-check matcher-check survivor-check model-check
 	$(MAKE) mode-cases copy-window
-	$(MAKE) views-check views-compare workload density idle-power
+	$(MAKE) views-check views-compare slew-count workload density idle-power
 	for grade in $(SIGNOFF_GRADES); do $(MAKE) GRADE=$$grade loop-report port-report power-report || exit 1; done
 
 # every landing: the bench, the flow through placement and the early sign-off

@@ -14,7 +14,9 @@ file             contents
 ``lva_fast.lib`` timing at fast 1.32 V -40 C
 ``lva.v``        final netlist, scan chains stitched
 ``lva.spef``     parasitics of the final layout, nominal capacitance
-``lva.sdc``      the block's functional constraints as timed
+``lva_144.sdc``  the block's functional constraints of the 144 MHz grade,
+                 as timed on the final layout
+``lva_120.sdc``  the same of the 120 MHz grade
 ================ =========================================================
 
 The views are not kept in the repository. They are rebuilt from it, and
@@ -175,16 +177,22 @@ fill over the block with the kit's spacing to signal wires.
 Clocks and resets
 -----------------
 
-``clk`` and ``cfg_clk`` each enter a clock tree of the block. At the slow
-corner the tree of ``clk`` reaches its flip-flops and SRAM clock pins after
-1.42 to 1.57 ns, and the tree of ``cfg_clk`` its flip-flops after 0.58 to
-0.62 ns (the tree builder's report, run 098; release 1.3: 1.46 to 1.79 and
-0.69 to 0.79 ns). The ``clk`` pin drives the root buffer at the centre of
-the logic band over about 640 um with no buffer at the pin, so the chip's
-clock driver sees a larger load than in 1.3 (``make views-compare``). Most leaves of
-``clk`` sit behind one of the block's 205 clock gates. The
-Liberty files carry these latencies in their arcs, so the chip's tree must
-be balanced against them, not against zero.
+``clk`` and ``cfg_clk`` each enter a clock tree of the block through a
+``sg13g2_buf_8`` at the pin, so the chip's clock driver sees that buffer's
+input and a short wire: 12.0 fF at ``clk`` and 10.8 fF at ``cfg_clk`` in the
+slow view (release 1.4: 82.1 and 39.5 fF; ``make views-check`` bars 30 fF).
+From release 1.5, at the slow corner the tree of ``clk`` reaches its
+flip-flops after 1.45 to 1.80 ns (1.4: 1.25 to 1.59 ns) and the six
+512 x 32 SRAMs of the line buffer after 0.49 to 0.84 ns, through a small
+tree of their own from the pin's buffer, so that their read data is in time
+at 144 MHz; the other two SRAMs are on the registers' tree. At the fast
+corner the flip-flops are reached after 0.60 to 0.76 ns. The sign-off's
+mean arrival at the port registers is 1.624 ns at the slow corner, 1.017 ns
+at the typical and 0.670 ns at the fast one (the routed reports and the
+sign-off of run 113). The tree of ``cfg_clk`` reaches its flip-flops after
+about 0.6 ns at the slow corner. Most leaves of ``clk`` sit behind one of the
+block's 205 clock gates. The Liberty files carry these latencies in their
+arcs, so the chip's tree must be balanced against them, not against zero.
 
 ``rst_n`` and ``cfg_rst_n`` may be asserted at any time, with no relation to
 their clocks. Each is released through a two-stage synchronizer in its own
@@ -394,6 +402,35 @@ left for such a change are all 756 of the mix, by type and cluster in the
 section above. The chip can take release 1.3.1 or 1.4 in the same place:
 both have the same abstract and register map, and only 1.4 frees the 32
 spares that 1.3.1 used.
+
+Release 1.5
+-----------
+
+Release 1.5 is one layout for two panels: it is signed off at 144 MHz for a
+144 Hz panel (``signoff/lva-144.toml``) and at 120 MHz for a 120 Hz panel
+(``signoff/lva.toml``). The chip takes the one block for both, with the
+functional constraints of the grade that it runs (``lva_144.sdc`` or
+``lva_120.sdc`` in the hand-off, from ``constraints/func-144.sdc`` and
+``constraints/func-120.sdc``, which differ only in the period and what
+follows from it: the port budgets, the reset bounds and the crossing
+bound). The function, the register map, the latencies and the scan
+protocol are those of 1.4.
+
+The abstract is that of 1.3 and 1.4: outline, ports, pins with their layers,
+places and shapes, pin order, and the layers TopVia1 to TopMetal2. Both
+sign-off configurations hold them against the 1.3 base that ``make base``
+rebuilds, and ``make pin-check`` holds the placed pins to
+``flow/pins-1.3.tsv``. Every layer below TopMetal1 is new, so the chip
+takes 1.5's GDS, Liberty files, SPEF and netlist, and times the block again,
+at the grade it runs. The Liberty files are written with the 144 MHz
+constraints; their arcs do not depend on the period. The chip's clock sees
+a buffer at each clock pin and a new insertion delay (section Clocks and
+resets), and the scan chains are stitched anew, so the chip's scan patterns
+must be generated again from 1.5's netlist.
+
+A metal-only change on 1.5 is made as on 1.4 (``make metal-eco
+ECO_BASE_DIR=build/flow``) and signed off with ``signoff/lva-144-eco.toml``
+at 144 MHz and ``signoff/lva-eco.toml`` at 120 MHz.
 
 Margins
 -------
