@@ -123,7 +123,7 @@ WORKLOAD_POWER_DIR ?= $(VERIFY_DIR)/workload-power
 # On the same workload dump laypnr 0.25.0 gave the flip-flops 9.5 mW less internal
 # power than OpenROAD, which agrees with the sign-off, so the power runs in
 # OpenROAD. The dump is about a gigabyte and is removed once it has been read.
-REPORT_POWER = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$(POWER_DEF) SPEF=$(POWER_SPEF) \
+REPORT_POWER = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$(POWER_DEF) SPEF=$(POWER_SPEF) LVA_GRADE=$(GRADE) \
 	VCD=$(1)/activity.vcd VCD_SCOPE=$(2) REPORT=$(1)/power.rpt INSTANCES=$(1)/instances.tsv \
 	FIGURES=$(1)/power.json PINS=$(1)/pins.tsv \
 	openroad -exit -no_splash -threads $(NUM_CORES) flow/report_power.tcl > $(1)/power.log 2>&1 || { tail -n 5 $(1)/power.log; exit 1; }; \
@@ -133,6 +133,10 @@ REPORT_POWER = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$(POWER_DEF
 		--netlist $(WORKLOAD_NETLIST) --liberty $(TYPICAL_LIBS) -o $(1)/units.txt
 
 .PHONY: idle-power workload-power
+
+# Both benches run the core clock at their default 8.333 ns, the 120 MHz
+# grade's period, so their power is timed with that grade's constraints.
+idle-power workload-power: GRADE = 120
 
 idle-power:
 	mkdir -p $(IDLE_DIR)
