@@ -900,8 +900,8 @@ whole tree. Each item names the change and the check or run that covers it.
        of both grades (``lva_120.sdc``, ``lva_144.sdc``); ``design.json``
        names ``constraints/func-144.sdc``; CI runs the early sign-off of both
        configurations.
-     - ``make -n signoff``; the whole runs of both configurations (runs 114
-       and 115).
+     - ``make -n signoff``; the whole runs of both configurations (runs 115
+       and 116).
    * - DR-77
      - The SRAM clock lead, built as skew by the tree builder, made the
        registers' clock late rather than the SRAMs' early: more buffers,
@@ -923,8 +923,8 @@ whole tree. Each item names the change and the check or run that covers it.
        ``clock_power_mw`` at most 7.2 in ``signoff/lva-144.toml``. The views
        check fails a clock pin above 30 fF in either timing view; release
        1.4's views fail it (82.1 fF at ``clk``).
-     - ``make views-check``; the goals of the whole runs (runs 114 and
-       115).
+     - ``make views-check``; the goals of the whole runs (runs 115 and
+       116).
    * - DR-79
      - The 144 MHz power was measured at the bench's default period of
        8.333 ns, with 17% too little switching.
@@ -945,7 +945,7 @@ whole tree. Each item names the change and the check or run that covers it.
        with the new insertion delay and clock pin capacitance. The
        ``cfg_clk`` pin's 40 fF broke the release's 30 fF bar too, so it has
        a buffer.
-     - ``make views-compare`` (run 114); the integration notes.
+     - ``make views-compare`` (run 115); the integration notes.
    * - DR-81
      - The trial's tree runs were unrecorded, and the plan said "the tree
        alone" of runs that included the tree's repair.
@@ -959,7 +959,7 @@ whole tree. Each item names the change and the check or run that covers it.
      - minor
      - The plan says so; the SRAM inputs' hold is timed at every corner by
        the sign-off's slack check.
-     - The slack check of the whole runs (runs 114 and 115).
+     - The slack check of the whole runs (runs 115 and 116).
    * - DR-83
      - The maximum transition's repairs, the upsizing and synthesis at
        144 MHz were not costed against the power margin.

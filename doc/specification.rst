@@ -1816,8 +1816,9 @@ Repair aim
 
 Maximum transition
   ``constraints/lva.sdc`` sets a maximum transition of 0.6 ns on every net
-  at every corner. Release 1.4 left about 2,000 pins above 0.6 ns at the slow
-  corner, within the Liberty's 2.5 ns. At 144 MHz, 0.6 ns is 8.6% of the
+  at every corner. Release 1.4 left 1,999 pins above 0.6 ns at the slow
+  corner, the largest 1.38 ns, within the Liberty's 2.5 ns; release 1.5
+  leaves none (``make slew-count``, run 113). At 144 MHz, 0.6 ns is 8.6% of the
   period, under the usual tenth. A slower edge makes the cell that it drives
   slow and steep in its delay table (the kit's tables have no point between
   0.64 and 1.26 ns), so a small change of load moves the path much. The
@@ -1993,7 +1994,10 @@ period to the block. The other outputs leave from registers that stay where
 the placer puts them, up to 1.6 mm from their pins. Their drivers are fixed
 in the core row nearest the pin after global placement, and each is the
 smallest buffer whose estimated transition at the port is within 0.10 ns,
-which leaves a third of the bar to the routed wire. The repairs then buffer
+which leaves a third of the bar to the routed wire, with the driver's input
+taken at the constraints' maximum transition of 0.6 ns. Every port gets its
+buffer before global placement (``flow/pre_global_place.tcl``), and the
+output buffers are kept from the placement's repairs. The repairs then buffer
 the long net from the register to the driver.
 
 The drivers of the ready outputs stand in the top row of the north channel
@@ -2006,19 +2010,22 @@ fixed cell under a hard blockage, and a driver at the blockage's top edge
 would leave about 113 um of wire to its pin. The cut-outs keep the wire
 short and leave no room for any other cell.
 
-========================= ===== =================== ========= ========== ===========
-outputs                   ports driver              driver to transition setup slack
-                                                    pin (um)  (ns)       (ns)
-========================= ===== =================== ========= ========== ===========
-east (``out_*``)          37    ``sg13g2_buf_2``    71.4      0.092      1.763
-ready (``*_ready``)       3     ``sg13g2_buf_2``    22.1      0.087      2.892
-register port (``cfg_*``) 17    ``sg13g2_buf_2``    28.2      0.064      9.014
-scan (``scan_out*``)      8     5 ``sg13g2_buf_2``, 35.5      0.083      2.042
-                                3 ``sg13g2_buf_8``
-========================= ===== =================== ========= ========== ===========
+========================= ===== =================== ========= ========== =========== ===========
+outputs                   ports driver              driver to transition setup slack setup slack
+                                                    pin (um)  (ns)       at 144 MHz  at 120 MHz
+                                                                         (ns)        (ns)
+========================= ===== =================== ========= ========== =========== ===========
+east (``out_*``)          37    ``sg13g2_buf_2``    70.8      0.090      1.303       1.789
+ready (``*_ready``)       3     ``sg13g2_buf_2``    22.1      0.064      2.238       3.002
+register port (``cfg_*``) 17    ``sg13g2_buf_2``    27.3      0.063      9.038       9.038
+scan (``scan_out*``)      8     ``sg13g2_buf_2``    33.6      0.071      1.410       2.104
+========================= ===== =================== ========= ========== =========== ===========
 
 The table gives the largest distance and transition and the smallest slack
-of each group, from ``make port-report`` on the routed layout of run 089.
+of each group, from ``make port-report`` at each grade on the routed layout
+of run 113 (``GRADE=144`` and ``GRADE=120``). Release 1.4 (run 089) had
+three scan output drivers ``sg13g2_buf_8`` (section Speed grades,
+subsection Plan, Scan output drivers).
 
 Size
 ----

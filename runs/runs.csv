@@ -115,3 +115,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 111,350d4f6,global route,-0.461,-58.936,0.15,0,,,trial at 144 MHz: release 1.4's netlist and flow with the constraints at 6.944 ns; all 192 failing endpoints take the read data of the six 512 x 32 SRAMs; every other class at least +0.551 ns; loop +4.505 ns; tree-stage runs of the SRAM lead on its placement
 112,95a2cc2,signoff,0.294,,0.123,0,,,first flow at 144 MHz with the SRAM lead built as tree skew: 144 MHz 56.37 mW (clock 9.11) and 120 MHz 47.04 mW (clock 7.60) miss their bars; setup +0.917 ns at 120 MHz; --only power clocks slack electrical sdc on both configurations
 113,9cf8793,signoff,0.425,,0.127,0,,,SRAMs' own clock tree from the clk pin's buffer (a trunk buf_16 each at the pin buffer and a second halfway) and a 0.2 ns leaf slew aim: 144 MHz 53.94 mW (clock 6.83) and +0.425 ns; 120 MHz 45.01 mW (clock 5.71) and +0.964 ns; --only power clocks slack electrical sdc goals on both configurations
+114,95a2cc2,review,,,,,,,review of the 144 MHz plan before the first whole run: DR-76 to DR-84 (2 serious: no 144 MHz sign-off was run; the SRAM lead built as skew inflates the tree)
+115,2632964,signoff,0.425,,0.127,0,0,829560,whole sign-off at 144 MHz with signoff/lva-144.toml and --record on a build from an empty folder: SIGNOFF PASS 29 checks; 53.94 mW (clock 6.83); loop +4.980 ns; goals 8 of 8; the make's grade step had done nothing (phony pattern rule) and the run was started by hand
+116,2632964,signoff,0.964,,0.127,0,0,829560,whole sign-off at 120 MHz with signoff/lva.toml and --record on the same build, side by side with run 115: SIGNOFF PASS 29 checks; 45.01 mW (clock 5.71); loop +6.369 ns; goals 9 of 9
+120,d8762f5,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the record runs: ci 13 passed in 13.4 min (the early sign-off of both grades on the placed design)

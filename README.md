@@ -1,10 +1,11 @@
 # Sidneyia-LVA
 
-Sidneyia-LVA is the layered vector assigner of a 1080p, 120 Hz frame-rate
-converter. It splits the block vectors around every edge-band block into a
-foreground and a background layer, matches each layer bidirectionally on the
-previous and next frames, orders the layers by occlusion, and gives every
-pixel of the block the vector of its layer, one pixel per cycle at 120 MHz.
+Sidneyia-LVA is the layered vector assigner of a 1080p frame-rate converter
+for 120 Hz and 144 Hz panels. It splits the block vectors around every
+edge-band block into a foreground and a background layer, matches each layer
+bidirectionally on the previous and next frames, orders the layers by
+occlusion, and gives every pixel of the block the vector of its layer, one
+pixel per cycle, at 144 MHz or at 120 MHz on the same layout.
 It is one flat block, `lva`, in IHP SG13G2 with eight SRAM macros, delivered
 to the chip integrator as GDS, LEF, slow and fast Liberty, netlist, SPEF and
 SDC.
@@ -16,6 +17,62 @@ The function, arithmetic, memories, clocks and floorplan are specified in
 [doc/interface.rst](doc/interface.rst), the review of the plan with the
 runs that cover it in [doc/design_review.rst](doc/design_review.rst), and
 what the chip integrator needs in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.5
+
+Version 1.5 adds a 144 MHz grade for a 144 Hz panel. A panel that doubles a
+72 frames/s source shows 72 interpolated frames a second, and the boundary
+detector's cap of 90% of an interpolated 1080p stream is then 134.4
+Mpixel/s; at one edge-band pixel a cycle that is 144 MHz (6.944 ns), 7%
+above the rate, as 120 MHz is above 112 Mpixel/s. The chip takes one block
+for both panels, so one layout is closed at 144 MHz and signed off at both
+grades: `signoff/lva-144.toml` at 144 MHz on the locked 144 MHz limits and
+`signoff/lva.toml` at 120 MHz, each with the same `[frozen]` abstract of
+release 1.3. The constraints of the grades are `constraints/func-144.sdc`
+and `constraints/func-120.sdc`, made from `constraints/lva.sdc` and differing
+only in the period and what follows from it. `make signoff` runs both
+configurations, side by side, or one after the other with `--record`;
+`SIGNOFF_GRADES=144` (or `120`) selects one, and `GRADE` selects the grade of
+the reports, views and power runs. The function, the RTL (1.3.1's), the
+eight SRAMs, the outline and the pins stay.
+
+What changed for 144 MHz, and why (specification, section Speed grades):
+
+- Trial ([run 111](runs/111-trial-144.rst)). Release 1.4's netlist and flow
+  at 6.944 ns failed only on the read data of the six 512 x 32 SRAMs: 192
+  endpoints, -0.461 ns worst, -58.94 ns in total, with every other class,
+  the ports and the depth-order loop (+4.505 ns) above +0.55 ns. The
+  macros' own access time, 6.70 to 6.88 ns with the derate at the slow
+  corner, leaves no room in the period, so no register stage was added and
+  the RTL stays.
+- SRAM clock lead ([runs 112](runs/112-first-flow-144.rst) and
+  [113](runs/113-sram-clock-tree.rst)). Those six SRAMs are clocked 0.68 to
+  0.96 ns before their leaves of the registers' tree, by a small tree of
+  their own from the `clk` pin's buffer (`flow/sram_clock_tap.tcl`). Built
+  as skew by the tree builder instead, the lead made the registers late and
+  the tree drew 9.11 mW at 144 MHz (run 112).
+- Clock tree. The leaf slew aim is 0.2 ns at the slow corner (1.4: 0.15 ns):
+  on the 1.5 placement the 0.15 ns tree, built of buffers alone, drew
+  7.97 mW at 144 MHz, and 0.2 ns cut its estimate by 15% with 108 ps of
+  clock slew at the typical corner against the sign-off's 150 ps (run 113).
+- Clock pins. A `buf_8` at the `clk` and `cfg_clk` pins: 12.0 and 10.8 fF
+  in the slow view (1.4: 82.1 and 39.5 fF), and `make views-check` bars
+  30 fF.
+- Maximum transition. `constraints/lva.sdc` sets 0.6 ns on every net, met
+  at every corner: release 1.4 had about 2,000 pins above it at the slow
+  corner, 1.5 has none.
+- Scan outputs. The port driver rule now takes the driver's input at the
+  constraints' maximum transition, and all eight scan output drivers are
+  `buf_2` (1.4: three `buf_8`).
+- Repairs aim at +0.15 ns at 144 MHz (`SETUP_SLACK_MARGIN` 0.2), which leaves
+  at least 0.64 ns on every `clk` path at 120 MHz.
+- Ports are buffered ahead of placement by the flow's own hook, so that the
+  output buffers stay for the drivers (at 144 MHz the placement's repairs
+  had replaced a scan output's buffer by two inverters, run 112).
+- Tool paths. Report excerpts, the base digest's command and the scripts no
+  longer hold paths of the build machine.
+
+RECORD_AND_RELEASE_PLACEHOLDER
 
 ## Release 1.4
 
@@ -264,7 +321,10 @@ Release 1.0 is commit 4e16f81, tagged `v1.0` (run 027).
 
 ## Targets and results
 
-The figures of 1.4 come from run 098, `make signoff SIGNOFF_FLAGS=--record`
+The figures of 1.5 come from runs 115 (144 MHz) and 116 (120 MHz), the
+sign-off of both grades with `--record` on one build from an empty build
+folder at commit 2632964 (record
+[runs/115-signoff-1.5.rst](runs/115-signoff-1.5.rst)); the figures of 1.4 come from run 098, `make signoff SIGNOFF_FLAGS=--record`
 from an empty build folder at commit 8973229 (record
 [runs/098-signoff-1.4.rst](runs/098-signoff-1.4.rst)); those of 1.3.1 from run 081, `make signoff
 SIGNOFF_FLAGS=--record` from an empty build folder at commit 4811572 (record
@@ -279,54 +339,50 @@ Idle power comes from the project's own script (`make idle-power`), the
 other power figures from the sign-off. Rows marked "flow" are the layout
 flow's own reports of the same build.
 
-| figure | release 1.0 (runs 023, 027, 043) | release 1.1 (runs 035, 043) | release 1.2 (run 053) | release 1.3 (run 066) | release 1.3.1 (run 081) | release 1.4 (run 098) |
-|---|---|---|---|---|---|---|
-| synthesized cells at W = 3 (limit 34,100) | 40,595 | 33,387 | 31,813 | 31,220 | 31,338 (the resynthesised 1.3.1 RTL; the layout keeps 1.3's cells) | 31,338 (the 1.3.1 RTL) |
-| registers | 8,359 | 7,694 | 7,666 | 7,666 | 7,678 (12 spare flip-flops) | 7,678 (the layer mode's 12 in the base logic) |
-| standard cell area, routed | 920,700 um2 | 818,050 um2 | 811,293 um2 | 830,897 um2, of it 18,870 um2 of spare and tie cells | 830,897 um2, unchanged | 819,274 um2, of it 19,900 um2 of spare and tie cells |
-| die | 2112.32 x 1320.32 um, 2,788,938 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | unchanged | unchanged (1.3's) |
-| core | 2072.16 x 1277.64 um, 2,647,475 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | unchanged | unchanged (1.3's) |
-| starting utilization | 53.10% | 53.09% | 52.60% | 52.38% | unchanged (1.3's placement) | 52.45% |
-| worst setup slack, slow corner, both modes | +0.852 ns | +0.834 ns | +0.689 ns | +0.632 ns | +0.493 ns (the new layer selection into the east queue's head) | +0.705 ns (the east ready input into the enable of the east queue's ring slot 1 gate; the layer selection +3.26 ns) |
-| worst hold slack, fast corner | +0.129 ns | +0.132 ns | +0.130 ns | +0.132 ns | +0.132 ns | +0.127 ns |
-| power on the workload (limit 50.0 mW) | 57.08 mW | 59.09 mW | 46.62 mW | 47.21 mW | 47.22 mW (mode 0) | 44.99 mW (mode 0) |
-| of it clock tree, flip-flops, logic, SRAMs | 10.14, 27.76, 6.98, 12.20 mW | 10.99, 29.73, 6.16, 12.21 mW | 7.28, 20.88, 6.26, 12.21 mW | 8.12, 20.75, 6.11, 12.22 mW | 8.13, 20.75, 6.12, 12.22 mW | 5.76, 20.68, 6.34, 12.22 mW |
-| of it internal, switching, leakage | 45.47, 11.59, 0.013 mW | 47.43, 11.64, 0.012 mW | 36.67, 9.93, 0.012 mW | 37.56, 9.64, 0.012 mW | 37.56, 9.65, 0.012 mW | 35.09, 9.89, 0.012 mW |
-| idle power, clock running (own script) | 30.98 mW | 23.20 mW | 3.67 mW | 3.91 mW, of it 0.2 uW in the spare cells | 3.91 mW, of it 0.2 uW in the spare cells | 3.15 mW, of it 1.95 mW in the clock network and 0.2 uW in the spare cells |
-| register clock cycles stopped by gates | | 42.7% | 69.8% | 69.8% | 69.8% (the 12 used spare flip-flops, all behind gates, counted with the spares) | 69.9% |
-| signal wire length | 2,581.8 mm | 2,202.0 mm | 2,342.7 mm | 2,186.8 mm | 2,196.0 mm (+9.2 mm of new and rerouted wire) | 2,185.7 mm |
-| hold buffers of the ECO on the routed database | 199 | 98 | 171 | 113 | 113, as 1.3 (no cell added) | 141 cells of setup and hold repair |
-| placed utilization, spare cells included | | | | 54.74% (0.77 points of spares) | 54.74%, unchanged | 54.89% |
-| spare clusters | none | none | none | 50, on a 10 x 5 grid, 3 rows by about 37 um each | unchanged; 7 clusters touched | 50, on a 10 x 5 grid; c5_r0 and c6_r0 18 spares, the others 15 |
-| spare cells by type | | | | 150 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 100 `inv_1`, 50 each of `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `buf_1`, `mux2_1`; ties: 50 `tiehi`, 300 `tielo` | 32 used (12 `sdfrbpq_1`, 5 `a22oi_1`, 4 `buf_1`, 3 each of `inv_1` and `mux2_1`, 2 each of `a21oi_1` and `nor2_1`, 1 `nand2_1`), 718 left | 156 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 50 each of `buf_4`, `inv_4`, `inv_1`, `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `mux2_1`; ties: 50 `tiehi`, 302 `tielo` |
-| spare and tie cell area | | | | 18,870 um2, 2.32% of the other standard cells | unchanged | 19,900 um2, 2.49% of the other standard cells |
-| farthest control-unit register from a cluster | | | | 137.0 um (limit 150) | unchanged; the farthest used spare 327 um from the logic that it joins (the strip entry select, from `address_strip`) and 603 um from any pin that it joins (that select's inverter to `layer_mode_3`) | 133.8 um (limit 150), `u_assigner.strip_both[1]` |
+| figure | release 1.0 (runs 023, 027, 043) | release 1.1 (runs 035, 043) | release 1.2 (run 053) | release 1.3 (run 066) | release 1.3.1 (run 081) | release 1.4 (run 098) | release 1.5 (runs 115, 116) |
+|---|---|---|---|---|---|---|---|
+| synthesized cells at W = 3 (limit 34,100) | 40,595 | 33,387 | 31,813 | 31,220 | 31,338 (the resynthesised 1.3.1 RTL; the layout keeps 1.3's cells) | 31,338 (the 1.3.1 RTL) | 31,277 (the 1.3.1 RTL, synthesized at 144 MHz) |
+| registers | 8,359 | 7,694 | 7,666 | 7,666 | 7,678 (12 spare flip-flops) | 7,678 (the layer mode's 12 in the base logic) | 7,678 |
+| standard cell area, routed | 920,700 um2 | 818,050 um2 | 811,293 um2 | 830,897 um2, of it 18,870 um2 of spare and tie cells | 830,897 um2, unchanged | 819,274 um2, of it 19,900 um2 of spare and tie cells | 829,560 um2, of it 19,900 um2 of spare and tie cells |
+| die | 2112.32 x 1320.32 um, 2,788,938 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | unchanged | unchanged (1.3's) | unchanged (1.3's) |
+| core | 2072.16 x 1277.64 um, 2,647,475 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | unchanged | unchanged (1.3's) | unchanged (1.3's) |
+| starting utilization | 53.10% | 53.09% | 52.60% | 52.38% | unchanged (1.3's placement) | 52.45% | 52.39% |
+| worst setup slack, slow corner, both modes | +0.852 ns | +0.834 ns | +0.689 ns | +0.632 ns | +0.493 ns (the new layer selection into the east queue's head) | +0.705 ns (the east ready input into the enable of the east queue's ring slot 1 gate; the layer selection +3.26 ns) | 144 MHz: +0.425 ns (the read data of the 512 x 32 SRAM `u_ref_next_0`); 120 MHz: +0.964 ns (the east ready input into the enable of the east queue's head gate); the layer selection +2.32 ns at 144 MHz |
+| worst hold slack, fast corner | +0.129 ns | +0.132 ns | +0.130 ns | +0.132 ns | +0.132 ns | +0.127 ns | +0.127 ns |
+| power on the workload (limit 50.0 mW) | 57.08 mW | 59.09 mW | 46.62 mW | 47.21 mW | 47.22 mW (mode 0) | 44.99 mW (mode 0) | 144 MHz: 53.94 mW (limit 56.0 mW); 120 MHz: 45.01 mW |
+| of it clock tree, flip-flops, logic, SRAMs | 10.14, 27.76, 6.98, 12.20 mW | 10.99, 29.73, 6.16, 12.21 mW | 7.28, 20.88, 6.26, 12.21 mW | 8.12, 20.75, 6.11, 12.22 mW | 8.13, 20.75, 6.12, 12.22 mW | 5.76, 20.68, 6.34, 12.22 mW | 144 MHz: 6.83, 24.49, 7.98, 14.63 mW; 120 MHz: 5.71, 20.44, 6.66, 12.21 mW |
+| of it internal, switching, leakage | 45.47, 11.59, 0.013 mW | 47.43, 11.64, 0.012 mW | 36.67, 9.93, 0.012 mW | 37.56, 9.64, 0.012 mW | 37.56, 9.65, 0.012 mW | 35.09, 9.89, 0.012 mW | 144 MHz: 42.13, 11.80, 0.012 mW; 120 MHz: 35.16, 9.84, 0.012 mW |
+| idle power, clock running (own script) | 30.98 mW | 23.20 mW | 3.67 mW | 3.91 mW, of it 0.2 uW in the spare cells | 3.91 mW, of it 0.2 uW in the spare cells | 3.15 mW, of it 1.95 mW in the clock network and 0.2 uW in the spare cells | 3.57 mW with the idle bench at its fixed 8.333 ns, 2.34 mW of it in the clock network; about 4.28 mW at 144 MHz with the same activity a cycle (its dynamic part scaled by 144/120, not simulated) |
+| register clock cycles stopped by gates | | 42.7% | 69.8% | 69.8% | 69.8% (the 12 used spare flip-flops, all behind gates, counted with the spares) | 69.9% | 69.9% |
+| signal wire length | 2,581.8 mm | 2,202.0 mm | 2,342.7 mm | 2,186.8 mm | 2,196.0 mm (+9.2 mm of new and rerouted wire) | 2,185.7 mm | 2,259.3 mm |
+| hold buffers of the ECO on the routed database | 199 | 98 | 171 | 113 | 113, as 1.3 (no cell added) | 141 cells of setup and hold repair | 92 cells of setup and hold repair |
+| placed utilization, spare cells included | | | | 54.74% (0.77 points of spares) | 54.74%, unchanged | 54.89% | 55.71% |
+| spare clusters | none | none | none | 50, on a 10 x 5 grid, 3 rows by about 37 um each | unchanged; 7 clusters touched | 50, on a 10 x 5 grid; c5_r0 and c6_r0 18 spares, the others 15 | as 1.4 |
+| spare cells by type | | | | 150 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 100 `inv_1`, 50 each of `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `buf_1`, `mux2_1`; ties: 50 `tiehi`, 300 `tielo` | 32 used (12 `sdfrbpq_1`, 5 `a22oi_1`, 4 `buf_1`, 3 each of `inv_1` and `mux2_1`, 2 each of `a21oi_1` and `nor2_1`, 1 `nand2_1`), 718 left | 156 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 50 each of `buf_4`, `inv_4`, `inv_1`, `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `mux2_1`; ties: 50 `tiehi`, 302 `tielo` | as 1.4, none used |
+| spare and tie cell area | | | | 18,870 um2, 2.32% of the other standard cells | unchanged | 19,900 um2, 2.49% of the other standard cells | 19,900 um2, 2.46% of the other standard cells |
+| farthest control-unit register from a cluster | | | | 137.0 um (limit 150) | unchanged; the farthest used spare 327 um from the logic that it joins (the strip entry select, from `address_strip`) and 603 um from any pin that it joins (that select's inverter to `layer_mode_3`) | 133.8 um (limit 150), `u_assigner.strip_both[1]` | 134.5 um (limit 150), `u_linebuf.u_scheduler.g_slot[0].lowest[10]` |
 
-| target | specification | measured, release 1.4 (run 098) | status |
+| target | specification | measured, release 1.5 (runs 115, 116) | status |
 |---|---|---|---|
-| function | every locked case, in every mode, on the RTL and the final netlist; equivalence with the RTL | the sign-off's bench and netlist simulation (the 12 runs of the locked `lva_tb` with the chained mode cases, and the extra benches with every mode case alone and the copy window) passed; `make mode-cases` and `make copy-window` passed on the RTL and the final netlist; equivalence proved by the sign-off (7,678 registers) and by the equivalence checker on its own (`make equiv-place`) | met |
-| abstract of release 1.3 | outline, ports, pins, pin order, TopMetal1, TopVia2 and TopMetal2 unchanged against the rebuilt 1.3 base | frozen check 8 of 8 items (ports, pins, pin order, outline, and the layers TopVia1 to TopMetal2), base rebuilt to its digest; `make pin-check` passed | met |
-| core clock at the slow corner (1.08 V, 125 C), 5% OCV, 0.25 ns setup uncertainty | 8.333 ns, at least +0.55 ns of setup slack in both modes at every corner (goal of release 1.4) | +0.705 ns, on the east ready input into the enable of the east queue's ring slot 1 gate; typical +1.460 ns, fast +1.889 ns; shift mode at least +16.7 ns; the layer selection from `layer_mode_3` keeps +3.26 ns (flow, routed report) | met |
-| hold at the fast corner, 50 ps uncertainty | no negative slack | +0.127 ns | met |
-| configuration clock | 50 MHz, asynchronous | 20 ns, crossings by four-phase handshake, crossings check passed | met |
-| port budgets and drivers | luma in 45%, vectors 40%, east port 65%, register port 50% of `cfg_clk`; every output driven by a buffer at its pin with at most 0.15 ns of transition at the slow corner | sdc, constrained and slack checks passed; every output's driver is a buffer at its pin: the worst transition 0.087 ns (`out_mvy[4]`), `ref_prev_ready` 0.086 ns (1.3.1: 0.726 ns), the farthest driver 69.5 um from its pin, east outputs at least 1.795 ns of slack (flow, `make port-report`, [excerpt](runs/reports/098/port-timing.txt)) | met |
-| depth-order loop | one cycle, positive slack, no exception | +6.12 ns routed at the slow corner, no exception in either mode (1.3: +5.71 ns; flow, `make loop-report`, [excerpt](runs/reports/098/loop-timing.txt)) | met |
-| throughput on alternating layers | one edge-band pixel per cycle | 1000 pixels per 1000 cycles, 0 stall cycles, bit-exact on the RTL and the final netlist | met |
-| power on the workload | at most 46.8 mW in mode 0 (goal of release 1.4), split into clock tree, flip-flops, logic and SRAMs | 44.99 mW at the typical corner with parasitics: clock tree 5.76, flip-flops 20.68, logic 6.34, SRAMs 12.22 mW; idle 3.15 mW (own script) | met |
-| clock tree power | at most 7.5 mW, with its cause named | 5.76 mW (1.3: 8.12 mW); cause and recovery in runs 088 and 091 | met |
-| modes | functional, and scan shift at 25 MHz | both timed at slow, typical and fast | met |
-| full scan and clock gating | every functional flop on a chain of its domain, no spare on one, `clk` chains within one flop | 8 chains: on `clk` 1,077 and 1,078 flops, on `cfg_clk` 133, all shifting on the final netlist (`make scan-shift`); 156 spare flip-flops on no chain; 205 clock gates, open in scan shift | met |
-| outline | 1.3's die and core | die and core 2038.40 x 1274.96 um and 1998.24 x 1232.28 um; 52.45% starting utilization measured in the fixed core | met |
-| layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5, supply pins on TopMetal1, nothing on TopMetal2 | met |
-| static IR drop | 3% per rail | 0.032% (0.38 mV), fed only where TopMetal2 straps at 200 um cross the TopMetal1 stripes | met |
-| DRC, LVS, antennas | clean | 0 markers with the kit's main and extra rules, LVS clean, no antenna violation; density rules not run (no fill, see below) | met |
-| size | about 31,000 cells, synthesized count within 10% (34,100) | 31,338 cells at W = 3 | met |
-| macros | eight SRAMs, 577,296 um2 | eight placed, 577,296 um2 | met |
-| coverage | 90% of lines and branches | 98.9% and 97.5% | met |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20); 90.0% and 85.0% (27 of 30, 17 of 20) by the locked bench alone (run 092) | met |
-| hand-off views | GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC | all seven built by `make views`, read back without a mismatch (`make views-check`) and set against the 1.3 base's (`make views-compare`) | met |
-| spare cells | at least 750 spares and 350 ties, at least 1% of the standard-cell area, a cluster within 150 um of every control-unit register, the mix stated | 756 and 352, 2.49%, farthest register 133.8 um, the mix and its reason in `flow/spares.cfg` and printed by `make spare-check` | met |
-| metal-only ECO | the stage works on the 1.4 layout, shown by a rehearsal through the ECO stage, the extent check and the spare check | run 094: 3 spares of the new mix, 8 nets rerouted, extent and spare checks passed, frozen 11 of 11 items with `signoff/lva-eco.toml`; run 107: the whole sign-off of the same rehearsal with `signoff/lva-eco.toml`, SIGNOFF PASS with 30 checks; recorded, not released | met |
+| function | every locked case, in every mode, on the RTL and the final netlist; equivalence of the final netlist with the RTL | the sign-off's bench and netlist simulation (the 12 runs of the locked `lva_tb` with the chained mode cases, and the extra benches with every mode case alone and the copy window) passed in both configurations; `make mode-cases` and `make copy-window` passed on the RTL and the final netlist; equivalence proved by the sign-off (equiv and rtl checks) and by the equivalence checker on its own (`make equiv-place`) | met |
+| abstract | `[frozen]` unchanged against the rebuilt 1.3 base, in both configurations | frozen check 8 of 8 items in each configuration (ports, pins, pin order, outline, TopVia1 to TopMetal2), base rebuilt to its digest; `make pin-check` passed | met |
+| setup at 144 MHz, both modes, every corner | at least 0 with the 0.25 ns uncertainty; repairs aim at +0.15 ns; the worst path named with its class | +0.425 ns, class SRAM access: the read data of `u_linebuf.u_ref_next_0` into its capture register (the next class: ports, `out_ready` into the east queue's head gate, +0.478 ns in the flow); shift mode at least +16.7 ns | met |
+| setup at 120 MHz, the same layout | at least +0.55 ns (1.4: +0.705) | +0.964 ns, class ports: `out_ready` into the east queue's head gate (a goal of `signoff/lva.toml`) | met |
+| hold at the fast corner | at least 0 in both configurations | +0.127 ns in both | met |
+| depth-order loop | one cycle at 144 MHz, positive slack, no exception, with its slack named | +4.980 ns at 144 MHz, +6.369 ns at 120 MHz, routed at the slow corner, no exception in either mode (flow, `make loop-report`, [excerpt](runs/reports/115/115-loop-timing-144.txt)) | met |
+| throughput | 1,000 pixels a kcycle and no stall on the workload, so 144 Mpixel/s at 144 MHz | 1000 pixels per 1000 cycles, 0 stall cycles, bit-exact on the RTL and the final netlist | met |
+| power on the workload, mode 0, 144 MHz | at most 56.0 mW, split into clock tree, flip-flops, logic and SRAMs; idle power reported | 53.94 mW at the typical corner with parasitics, the workload run at 6.944 ns: clock tree 6.83, flip-flops 24.49, logic 7.98, SRAMs 14.63 mW; idle 3.57 mW at the idle bench's fixed 8.333 ns, about 4.28 mW scaled to 144 MHz (own script) | met |
+| power on the workload, mode 0, 120 MHz, the same layout | at most 46.8 mW (1.4: 44.99) | 45.01 mW: clock tree 5.71, flip-flops 20.44, logic 6.66, SRAMs 12.21 mW (a goal of `signoff/lva.toml`) | met |
+| clock tree power at 144 MHz | at most 7.2 mW | 6.83 mW (a goal of `signoff/lva-144.toml`); the leaf slew aim 0.2 ns at the slow corner, with its reason in the specification (section Speed grades, subsection Plan, Clock tree) and run 113 | met |
+| `clk` pin | a buffer at the pin; pin capacitance at most 30 fF in the views (1.4: 82 fF) | a `sg13g2_buf_8` at the pin, 12.1 fF in the slow view and 12.5 fF in the fast one (`cfg_clk`: 10.7 and 11.4 fF, also buffered); `make views-check` bars 30 fF; insertion delay to the flip-flops 1.45 to 1.80 ns at the slow corner (1.4: 1.25 to 1.59 ns) | met |
+| output transitions | at most 0.15 ns at the slow corner on every output, the scan outputs included | worst 0.090 ns (`out_y[6]`), scan outputs at most 0.071 ns, all eight scan drivers `buf_2`, the farthest driver 70.8 um from its pin (`make port-report`, [excerpt](runs/reports/115/115-port-timing-144.txt)) | met |
+| data net transitions | the specification's maximum, 0.6 ns, met at the slow corner | no pin above 0.6 ns (1.4: 1,999, `make slew-count`); the sign-off's electrical check passed with the constraints' limit | met |
+| spares | at least 750 and 350 ties; every control register within 150 um; the rehearsal signed off whole at 144 MHz | 756 and 352, 2.46% of the other standard cells, farthest control register 134.5 um; REHEARSAL_PLACEHOLDER | REHEARSAL_STATUS |
+| static IR drop; DRC, LVS, antennas | at most 3% per rail; clean | 0.081% on `VDD` and 0.060% on `VSS` at 144 MHz (0.068% and 0.050% at 120 MHz), the largest at the clock pin buffer and the SRAM lead trunks beside it; 0 DRC markers with the kit's main and extra rules, LVS clean, no antenna violation, in both configurations; density rules not run (no fill) | met |
+| `synth_cells` | at most 34,100 (1.4: 31,338) | 31,277 | met |
+| coverage and mutants | at least 90% of lines and branches; at least 85% of 30 and 70% of 20 in control, with the bench alone's count given | coverage 98.9% and 97.5%; mutants 93.3% (28 of 30) and 90% (18 of 20), by the locked bench alone 90.0% and 85.0% (27 of 30, 17 of 20), as 1.4 (the RTL is unchanged) | met |
+| scan | every functional flip-flop on a chain of its domain, no spare on one, `clk` chains within one; scan check and scan shift | 7 chains on `clk` of 1,077 and 1,078, one of 133 on `cfg_clk`, 156 spare flip-flops on no chain; `make check-floorplan` and `make scan-shift` passed | met |
+| release 1.5 | `--record` of both configurations from an empty build folder, then `--release` of both from a clean checkout, each SIGNOFF PASS; tagged v1.5, with v1.0 to v1.4 kept | RELEASE_PLACEHOLDER | RELEASE_STATUS |
 
 ## Status
 
@@ -419,19 +475,19 @@ Everything is built into `build/`.
 |---|---|
 | `make ci` | the test command: model check; the sign-off command's bench, coverage and mutant checks (with the extra benches of the mode cases and the copy window); synthesis and placement with the placement gate; the floorplan and scan check and the pin check against release 1.3; the spare cell check of the placed design; equivalence of the placed netlist; the four-state check; the register port's handshake testbench; the matcher's unit testbench; the survivor testbench; the early sign-off of the placed design |
 | `make synth place` | synthesis, starting utilization in the fixed outline, and placement, with the placed DEF, the timing report and the picture |
-| `make cts grt route eco gds views image` | clock tree, global and detailed routing, the setup and hold ECO on the routed database, GDS with extraction and the routed timing report (with the layer selection's slack), hand-off views in `build/flow/handoff/`, layout picture |
-| `make signoff` | release 1.4 from an empty build folder: the whole flow on the 1.3.1 RTL with the pin check, the views and the picture, the 1.3 base rebuilt or kept by its digest (the start of the frozen check), the sign-off command, and the project's own checks |
+| `make cts grt route eco gds views image` | clock tree with the SRAMs' own clock tree, global and detailed routing, the setup and hold ECO on the routed database, GDS with extraction and the routed timing report at 144 MHz (with the layer selection's slack), hand-off views in `build/flow/handoff/` with the constraints of both grades, layout picture |
+| `make signoff` | release 1.5 from an empty build folder: the whole flow on the 1.3.1 RTL, closed at 144 MHz, with the pin check, the views and the picture, the 1.3 base rebuilt or kept by its digest (the start of the frozen check), the sign-off command at each grade of `SIGNOFF_GRADES` (`144 120` by default; `signoff/lva-144.toml` and `signoff/lva.toml` side by side, one after the other with `SIGNOFF_FLAGS=--record`; logs in `build/signoff-144.log` and `build/signoff-120.log`), and the project's own checks, those that depend on the period at each grade |
 | `make pin-table pin-check` | the table of release 1.3's signal pins written from the rebuilt base's DEF (`flow/pins-1.3.tsv`, committed); the placed pins held to it |
 | `make check-floorplan spare-check equiv-place xcheck handshake-check matcher-check scan-shift model-check` | the project's own checks, one by one (`spare-check` takes `SPARE_DEF`, the final DEF unless given) |
 | `make mode-cases copy-window` | each mode case in a run of its own, and the layer mode written around each strip's copy window, on the RTL and on a netlist (`MODE_NETLIST`, `COPY_WINDOW_NETLIST`, the final netlist unless given), with each run's verdict |
 | `make survivor-bench survivor-check survivor-proof` | the testbench for the mutants that survived the locked bench, on the RTL and on a copy with each change; the proofs that the others change no output of their unit |
-| `make loop-report port-report views-check workload density` | the depth-order loop report, the driver, transition and slack of every output port against the 0.15 ns transition bar, the read-back of the views, the alternating-layer workload on the RTL and the final netlist, the layer densities of the GDS |
+| `make loop-report port-report views-check slew-count workload density` | the depth-order loop report and the driver, transition and slack of every output port against the 0.15 ns transition bar, at the grade in `GRADE` (144 unless given); the read-back of the views, with the clock pins' capacitance against 30 fF; the pins above 0.6 ns of transition at the slow corner; the alternating-layer workload on the RTL and the final netlist; the layer densities of the GDS |
 | `make power-report idle-power workload-power` | the power by class, unit and register group from the sign-off's power run, with the gating share and the registers with no gate; the idle power and the workload's power of the final netlist by the project's own script |
 | `make base base-check eco-extent` | the release 1.3 base rebuilt from the sources of its commit in `build/base/src`, kept when its DEF and GDS already match the committed digest; the digest check alone; the extent of an ECO against its base and patch (`ECO_PATCH`) |
 | `make base-views views-compare` | the 1.3 base's own hand-off views, written in its tree, with its digest checked again; release 1.4's views against them, arc by arc, pin by pin and layer by layer, in `build/views-compare/report.txt` (fails on an unreadable view, a pin in one release only, or a pin shape or layer that differs) |
 | `make eco-patch eco-patch-check` | the layer mode patch written by its script from the rebuilt base; the committed patch held to the script's output |
-| `make metal-eco ECO_PATCH=...` | a metal-only change from spare cells on the rebuilt 1.3 base (`make base`), or on the routed layout named by `ECO_BASE_DIR` such as `build/flow`, in `build/eco`, with GDS, extraction, timing against the base, the paths through each pin that the patch moves, views, and the extent check; `signoff/lva-eco.toml` signs a change on the 1.4 layout off against it (release 1.3.1's patch is `flow/eco/layer_mode.eco` on the 1.3 base) |
-| `make eco-rehearsal` | the function-neutral patch `flow/eco/rehearsal-1.4.eco` through the ECO stage on the routed layout of `build/flow` (`ECO_BASE_DIR`), in `build/eco-rehearsal`, with the extent check and the spare check; `signoff run signoff/lva-eco.toml --only frozen` then holds it to that layout |
+| `make metal-eco ECO_PATCH=...` | a metal-only change from spare cells on the rebuilt 1.3 base (`make base`), or on the routed layout named by `ECO_BASE_DIR` such as `build/flow`, in `build/eco`, with GDS, extraction, timing against the base, the paths through each pin that the patch moves, views, and the extent check; `signoff/lva-144-eco.toml` and `signoff/lva-eco.toml` sign a change on the 1.5 layout off against it at 144 and 120 MHz (release 1.3.1's patch is `flow/eco/layer_mode.eco` on the 1.3 base) |
+| `make eco-rehearsal` | the function-neutral patch `flow/eco/rehearsal-1.5.eco` through the ECO stage on the routed layout of `build/flow` (`ECO_BASE_DIR`), in `build/eco-rehearsal`, with the extent check and the spare check; `signoff run signoff/lva-144-eco.toml` (or `signoff/lva-eco.toml` at 120 MHz) then signs it off against that layout |
 | `make eco-drive` | the drive measurement: the same register hop through one cluster's `inv_1` and `inv_4` in both orders (`flow/eco/drive-1.eco`, `drive-4.eco`), each through the ECO stage on `build/flow` in `build/eco-drive-1` and `build/eco-drive-4`, with the slack lines of the paths through the moved pin; not a release change |
 | `make eco-image` | the changed nets of a patch over the base, whole die and zoomed (`doc/eco_layer_mode.png`, committed) |
 | `make width-count WIDTH=5`, `make unit-counts` | synthesis counts at another width, and by unit |
@@ -447,9 +503,9 @@ Everything is built into `build/`.
 | `model/` | reference model and the generator of `tests/cases/` and `tests/mode_cases/` |
 | `tests/cases/` | generated test cases, checked against their generator in CI |
 | `tests/mode_cases/` | generated cases of `LAYER_MODE` (release 1.3.1), checked against their generator in CI |
-| `constraints/` | SDC by mode |
-| `flow/` | floorplan, power grid, the pin table of release 1.3, scan, spare cells, port drivers, clock tree, gates, the metal-only ECO stage and its patches (`flow/eco/`), and reports |
+| `constraints/` | SDC by mode and speed grade: `lva.sdc`, the one source; `func-144.sdc` and `func-120.sdc`, the functional mode of each grade; `shift.sdc`; `flow.sdc`, the flow's, at 144 MHz; `views.sdc` |
+| `flow/` | floorplan, power grid, the pin table of release 1.3, scan, spare cells, port buffers and drivers, clock pin buffers, clock tree and the SRAMs' own clock tree, gates, the metal-only ECO stage and its patches (`flow/eco/`), and reports (endpoints by class, congestion pictures, transitions) |
 | `scripts/` | floorplan, pin table, spare plan and spare cell, scan chain, views and views comparison, layer-change, density and feed-point scripts, the ECO summary, the mutant copies of the RTL and their proofs |
-| `signoff/` | sign-off configuration of release 1.4 (`lva.toml`) and of a metal-only change on it (`lva-eco.toml`), the block's modes, macros, crossings and extra benches, the feed points, and the locked limits |
+| `signoff/` | sign-off configurations of release 1.5 at 144 MHz (`lva-144.toml`) and at 120 MHz (`lva.toml`) and of a metal-only change on it at each grade (`lva-144-eco.toml`, `lva-eco.toml`), the block's modes, macros, crossings and extra benches, the feed points, and the locked limits of both grades |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
