@@ -219,12 +219,14 @@ interface                       budget outside the block
 Every input is captured in a flip-flop at the block's edge and every output
 leaves from one, so the block adds one cycle of latency at each port. Every
 output, the scan outputs included, is driven by a buffer at its pin, which
-gives at most 0.092 ns of transition into the 10 fF of the constraints at
-the slow corner. The east outputs' flip-flops stand within 87 um of their
-pins, and the east outputs leave at most 2.60 ns after the edge at the
+gives at most 0.090 ns of transition into the 10 fF of the constraints at
+the slow corner. The east outputs' flip-flops stand within 97 um of their
+pins, and the east outputs leave at most 2.48 ns after the edge at the
 clock pin. The other outputs leave from flip-flops up to 1.6 mm from their
-pins, through drivers within 36 um of them, with at most 0.087 ns of
-transition (``make port-report`` on the layout of run 089).
+pins, through drivers within 34 um of them, with at most 0.071 ns of
+transition (``make port-report`` on the layout of runs 115 and 116). The
+budgets are shares of the period, so they move with the grade; the
+constraints of each grade give them in ns.
 
 Test
 ----
@@ -435,26 +437,29 @@ at 144 MHz and ``signoff/lva-eco.toml`` at 120 MHz.
 Margins
 -------
 
-Sign-off run 098 (release 1.4) gives, over both modes and all three
-corners:
+Sign-off runs 115 (144 MHz) and 116 (120 MHz) of release 1.5 give, over
+both modes and all three corners:
 
 =================================== ========== ================================================
 check                               worst      where
 =================================== ========== ================================================
-setup, slow corner                  +0.705 ns  ``out_ready`` into the enable of the east
-                                               queue's ring slot 1 gate (1.3.1: +0.493 ns, the
-                                               layer selection, now +3.26 ns in the flow)
-hold, fast corner                   +0.127 ns  the occlusion unit's edge state into the
-                                               depth-order map's data input
-output hold, fast corner            +0.153 ns  ``cfg_rdata[15]``
-setup of the east outputs, slow     +1.795 ns  against the 65% budget (flow, ``make
-                                               port-report``)
-static drop                         0.032%     ``VDD``, at the 200 um TopMetal2 feed
+setup at 144 MHz, slow corner       +0.425 ns  the read data of the line buffer's SRAM
+                                               ``u_ref_next_0`` into its capture register
+setup at 120 MHz, slow corner       +0.964 ns  ``out_ready`` into the enable of the east
+                                               queue's head gate (1.4: +0.705 ns, the same
+                                               input into its ring slot 1 gate)
+hold, fast corner                   +0.127 ns  a window row of the matcher into the scan
+                                               input of the next, in both grades
+output hold, fast corner            +0.150 ns  ``cfg_rdata[14]``
+setup of the east outputs, slow     +1.303 ns  against the 65% budget at 144 MHz; +1.789 ns
+                                               at 120 MHz (flow, ``make port-report``)
+depth-order loop, slow              +4.980 ns  one cycle at 144 MHz; +6.369 ns at 120 MHz
+static drop                         0.081%     ``VDD``, at the ``clk`` pin's buffer, 144 MHz
 =================================== ========== ================================================
 
-The flow's own routed report reads the same setup as the sign-off in run
-098 (+0.705 ns) and 38 ps less hold (+0.089 against +0.127 ns), because its
-timing is not the sign-off's (runs 020 and 035).
+The flow's own routed report reads +0.417 ns of setup at 144 MHz against
+the sign-off's +0.425 ns, and +0.116 ns of hold against +0.127 ns, because
+its timing is not the sign-off's (runs 020 and 035).
 
 What was checked
 ----------------
@@ -473,8 +478,10 @@ shift through every chain of the final netlist, each mode case alone and
 the layer mode written around the copy window on the RTL and the final
 netlist, the depth-order loop as a single-cycle path, the driver,
 transition and timing of every output, the read-back of the views and
-their comparison with release 1.3's, and the alternating-layer workload on
-the RTL and the final netlist (run 098 for release 1.4).
+their comparison with release 1.3's, the pins above the maximum transition,
+and the alternating-layer workload on the RTL and the final netlist (runs
+115 and 116 for release 1.5, each sign-off at its grade; the checks that
+depend on the period at each grade).
 
 Not checked here: the density rules (no fill), crosstalk and signal
 integrity, current density and electromigration (the static drop run writes

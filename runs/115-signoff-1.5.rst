@@ -16,7 +16,7 @@ ECO stage had the same digest as that of run 113, so the layout is run
 113's.
 
 Both gave SIGNOFF PASS with 29 checks passed; not applicable: lock (the
-clone had no ``../shared/lock`` beside it; ``signoff lock`` passes in the
+clone had no lock folder beside it; ``signoff lock`` passes in the
 main checkout), rebuilt views, hardened blocks, listed faults and the record,
 which wrote its figures. Report lines in
 ``runs/reports/115/115-signoff-144.txt`` and

@@ -72,7 +72,28 @@ What changed for 144 MHz, and why (specification, section Speed grades):
 - Tool paths. Report excerpts, the base digest's command and the scripts no
   longer hold paths of the build machine.
 
-RECORD_AND_RELEASE_PLACEHOLDER
+The changed plan was reviewed before the first whole run (DR-76 to DR-84 in
+[doc/design_review.rst](doc/design_review.rst), [run 114](runs/114-plan-review.rst)).
+Of its two serious items, DR-76 found that nothing ran the 144 MHz
+sign-off: `make signoff` now runs both configurations, the views carry both
+grades' constraints, and CI runs the early sign-off of both. DR-77 found
+that the lead built as skew inflated the tree, which run 112 measured and
+run 113 mended with the SRAMs' own tree. The 144 MHz power runs the
+workload at 6.944 ns (DR-79), and the release's own targets at 120 MHz and
+on the tree's power are goals of the project's configurations (DR-78).
+
+Runs 115 and 116 (`--record` of both configurations on one build from an
+empty build folder at commit 2632964, [record](runs/115-signoff-1.5.rst),
+report lines in [runs/reports/115/115-signoff-144.txt](runs/reports/115/115-signoff-144.txt)
+and [runs/reports/116/116-signoff-120.txt](runs/reports/116/116-signoff-120.txt))
+gave SIGNOFF PASS with 29 checks passed each, and the project's own checks
+passed: at 144 MHz setup +0.425 ns and 53.94 mW (clock tree 6.83 mW), at
+120 MHz setup +0.964 ns and 45.01 mW, hold +0.127 ns, static drop at most
+0.081%, DRC, LVS and antennas clean, the frozen items unchanged against the
+1.3 base in both. The make's step for the grades' sign-off did nothing at
+that commit (a pattern rule for phony targets), so both runs were started
+by hand on its build; the rule is mended.
+RELEASE_PARAGRAPH
 
 ## Release 1.4
 
@@ -386,32 +407,38 @@ flow's own reports of the same build.
 
 ## Status
 
-The block is **signed off as 1.4**: run 098, `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder at commit 8973229, gives
-SIGNOFF PASS against the locked limits with all 30 checks passed and 4 not
-applicable (rebuilt views, hardened blocks, listed faults, earlier recorded
-figures), and the project's own checks in `make signoff` passed.
-Release 1.4 is commit 200d2ab, tagged `v1.4`, whose release run 099 passed
-as the section Release 1.4 above gives. CI (`.ci/run` in a fresh clone with an
-empty HOME, the 1.4 flow through placement) passed at 24e83e0 (run 101),
-at fbf6883 (run 102), at 2ebd907 (run 103), after the port driver script's
-last change, at 727f320 (run 109), after the copy window offsets and
-the ECO stage's path report of runs 105 to 108, and at 94d65e9 (run 110),
-after `make copy-window` took its offsets from the block file; only the runs
-table and this sentence follow it.
-Release 1.3.1 (tag `v1.3.1`, commit ea11f07) is the metal-only change of
-release 1.3 (tag `v1.3`, commit ba811b6), which `make base` still rebuilds
-to the digest of its release run and which is the start of 1.4's frozen
-check. Releases 1.2 (tag `v1.2`), 1.1 (tag `v1.1`) and 1.0 (tag `v1.0`) are
-the earlier signed-off releases. Nothing is listed in [tb/pending](tb/pending),
-and `signoff lock` passes with the testbench, the cases and the mode cases
-locked as they stood at release 1.3.1.
+The block is **signed off as 1.5** at both grades on one layout: run 115
+(144 MHz, `signoff/lva-144.toml`) and run 116 (120 MHz, `signoff/lva.toml`),
+with `--record` on one build from an empty build folder at commit 2632964,
+each give SIGNOFF PASS against the locked limits with 29 checks passed and 5
+not applicable (lock, since that clone had no lock beside it, while `signoff
+lock` passes in the main checkout; rebuilt views, hardened blocks, listed
+faults, earlier recorded figures), and the project's own checks passed
+([runs/115-signoff-1.5.rst](runs/115-signoff-1.5.rst)).
+RELEASE_STATUS_SENTENCE
+CI_SENTENCE
+Nothing is listed in [tb/pending](tb/pending) or `signoff/pending`, and
+`signoff lock` passes with the testbench, the copy window bench, the cases
+and the mode cases locked, and both grades' limits.
 
-Every target of release 1.4 is met. The review of the 1.4 plan (DR-58 to
-DR-75) found two serious items, DR-58 (the chip-facing timing compared with
-nothing) and DR-74 (no sign-off configuration for a metal-only change on
-1.4), each answered with a check (`make views-compare`,
-`signoff/lva-eco.toml`) before the first whole run.
+| release | commit | tag | record run | release run |
+|---|---|---|---|---|
+| 1.0 | 4e16f81 | `v1.0` | runs 023, 043 | run 027 |
+| 1.1 | ff1eeb1 | `v1.1` | run 035 | run 036 |
+| 1.2 | 0f6330d | `v1.2` | run 053 | run 054 |
+| 1.3 | ba811b6 | `v1.3` | run 066 | run 070 |
+| 1.3.1 | ea11f07 | `v1.3.1` | run 081 | run 082 |
+| 1.4 | 200d2ab | `v1.4` | run 098 | run 099 |
+| 1.5 | RELEASE_COMMIT | `v1.5` | runs 115, 116 | runs 118, 119 |
+
+Each release builds from its own commit: `make base` rebuilds 1.3 from
+ba811b6 to the digest of its release run, and 1.4 and 1.5 are the whole
+flow of their commits.
+
+TARGETS_SENTENCE The review of the 1.5 plan (DR-76 to DR-84) found two
+serious items, DR-76 (nothing ran the 144 MHz sign-off) and DR-77 (the SRAM
+lead built as skew inflated the tree), each answered before the whole runs
+(run 114).
 
 Open against the requirements:
 
@@ -419,46 +446,56 @@ Open against the requirements:
   belong to the chip, so the density rules were not run. The block's layer
   densities as drawn, and what the chip's fill must make up over it, are in
   [doc/integration.rst](doc/integration.rst).
+OPEN_EXTRA
 
 Weaknesses that remain are listed with the runs that found them. Of release
-1.4: the `clk` pin drives the root buffer at the centre of the band over
-about 640 um with no buffer at the pin, so its capacitance in the views rose
-from 25 to 82 fF (runs 095 and 098); about 2,000 pins carry transitions
-over 0.6 ns, within the Liberty limits, and one such weak gate on the east
-ready input needed the routed ECO's setup repair (runs 090 and 097), since
-a flow-wide slew limit was judged too large a change; the tree's power still
-varies by about 0.3 mW between placements with the 0.15 ns aim, and the
-trials ran at four threads against the release's eight (runs 088 and 091);
-with the pin gap open, global placement strings 44 buffers on the test
-mode's reset select path, which only the later repair's setup margin takes
-out again (run 106); three scan output drivers were sized `buf_8` from an estimate made
-before the repairs, and the drivers of the east outputs and of the others
-are sized by different rules (run 089); the spare check's leaf rule fails
-only where a served cluster reaches no free leaf at all, counts a leaf as
-reachable by its registers' distance, and the remedy for a register in the
-open pin gap is written, not built (run 096); the drive-4 gain was
-measured on one 600 um net with the `inv_4` alone (0.307 ns of setup slack
-over the `inv_1`, run 105), not with the `buf_4`; the ECO rehearsal's views
-were not read back and its scan shift not run (run 107); the views comparison reads each arc at one
-point of its table and compares against views rebuilt from the 1.3 base,
-not those of release run 070 (run 095); the copy window bench writes only
-the mode bits, with `cfg_clk` at 20 ns, and the new benches add no line,
-branch or caught mutant (run 092); the block's drop bar cannot be
-tightened in the project's configuration, since the sign-off command
-refuses a second value of a limit that the locked limits set (DR-60).
+1.5: the six 512 x 32 SRAMs' clock is a small tree of the project's own from
+the `clk` pin's buffer, which the tree builder does not balance; its lead
+over their old leaves is 0.68 to 0.96 ns on this layout and the stage fails
+below 0.6 ns, so a new placement may need the lead looked at again (run
+113); with the pin buffer and that tree, the registers' clock comes 0.2 to
+0.35 ns later than in 1.4 at the slow corner, which the port budgets, counted
+from the mean arrival, do not see but the chip's tree must balance against;
+the tree of buffers alone that the 1.5 placement drew at the 0.15 ns aim
+shows that the tree's power still depends on the draw of placement, and the
+0.2 ns aim leaves 108 ps of clock slew at the typical corner against the
+sign-off's 150 ps (run 113); the idle figure at 144 MHz is the 8.333 ns
+idle run's dynamic power scaled by 144/120, since the locked idle bench has
+a fixed period, and `make workload-power` also runs at 8.333 ns (the
+sign-off's power at 144 MHz runs the workload at 6.944 ns); the Liberty
+views are written once, with the 144 MHz constraints, and views written with the 120 MHz constraints on the same layout matched them, the slow view in every value and the fast one within 0.01 ps at one table point;
+the hand-off constraints of both grades are written from the same layout,
+but only the 144 MHz grade's are the flow's own; the ECO rehearsal of 1.5
+takes two `buf_4` spares, since the 1.4 patch's `inv_1` of c6_r0 made the
+router move a scan enable net's wires on this layout, so the drive-4
+inverters are not rehearsed on 1.5 (run 117); `signoff/lva-eco.toml` was
+not run whole on 1.5, and its recorded figures in `runs/signoff.csv` are
+still 1.4's; the project's goals on the 120 MHz setup and power and on the
+tree's power are in its own configurations, not in the locked limits.
+Of release 1.4: the spare check's leaf rule fails only where a served cluster
+reaches no free leaf at all, counts a leaf as reachable by its registers'
+distance, and the remedy for a register in the open pin gap is written, not
+built (run 096); the drive-4 gain was measured on one 600 um net with the
+`inv_4` alone (run 105), not with the `buf_4`; the views comparison reads
+each arc at one point of its table and compares against views rebuilt from
+the 1.3 base, not those of release run 070 (run 095); the copy window bench
+writes only the mode bits, with `cfg_clk` at 20 ns, and the new benches add
+no line, branch or caught mutant (run 092); the block's drop bar cannot be
+tightened in the project's configuration, since the sign-off command refuses
+a second value of a limit that the locked limits set (DR-60).
 Earlier weaknesses stay: glitch power is left out of every figure
 (zero-delay activity); the window arrays' band rows, about 13 mW on the
-workload, are the largest consumer after the SRAMs and were not changed
-(run 043); four lost-reset mutants of the sign-off's draw survive (two of
-30 and two of 20 in control: the occlusion unit's context 3 background, the
-read scheduler's strip entry 1 row count and held valid, the clusterer's
-class valid) and are shown to change no output only by the project's
-proofs on their units, which start from zeros (runs 056 and 098); the locked bench never makes a late band
-move, which only the matcher's unit testbench covers (DR-16); the
-clusterer's `strip_seen` term cannot be shown by any test, the sign-off
-bench reads unwritten SRAM as 0, the RTL's immediate assertions are not
-held off by reset, and the handshake testbench has zero delay
-([doc/design_review.rst](doc/design_review.rst),
+workload at 120 MHz, are the largest consumer after the SRAMs and were not
+changed (run 043); four lost-reset mutants of the sign-off's draw survive
+(two of 30 and two of 20 in control: the occlusion unit's context 3
+background, the read scheduler's strip entry 1 row count and held valid, the
+clusterer's class valid) and are shown to change no output only by the
+project's proofs on their units, which start from zeros (runs 056 and 115);
+the locked bench never makes a late band move, which only the matcher's
+unit testbench covers (DR-16); the clusterer's `strip_seen` term cannot be
+shown by any test, the sign-off bench reads unwritten SRAM as 0, the RTL's
+immediate assertions are not held off by reset, and the handshake testbench
+has zero delay ([doc/design_review.rst](doc/design_review.rst),
 [runs/008](runs/008-depth-map-runs.rst)); the static drop is fed from ideal
 supplies and current density is not judged ([run
 022](runs/022-ir-drop-feed.rst)).
