@@ -118,4 +118,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 114,95a2cc2,review,,,,,,,review of the 144 MHz plan before the first whole run: DR-76 to DR-84 (2 serious: no 144 MHz sign-off was run; the SRAM lead built as skew inflates the tree)
 115,2632964,signoff,0.425,,0.127,0,0,829560,whole sign-off at 144 MHz with signoff/lva-144.toml and --record on a build from an empty folder: SIGNOFF PASS 29 checks; 53.94 mW (clock 6.83); loop +4.980 ns; goals 8 of 8; the make's grade step had done nothing (phony pattern rule) and the run was started by hand
 116,2632964,signoff,0.964,,0.127,0,0,829560,whole sign-off at 120 MHz with signoff/lva.toml and --record on the same build, side by side with run 115: SIGNOFF PASS 29 checks; 45.01 mW (clock 5.71); loop +6.369 ns; goals 9 of 9
+117,964083f,eco,0.417,,0.116,0,,,ECO rehearsal on the 1.5 layout: release 1.4's patch moved a scan enable net's wires beside c6_r0's inv_1 (extent check failed); rehearsal-1.5.eco with c6_r0's buf_4 passed the ECO stage (6 nets rerouted, no cell changed), the extent and spare checks and the frozen check 11 of 11 with signoff/lva-144-eco.toml
+118,d8762f5,release,0.425,,0.127,0,0,829560,release run at 144 MHz: make signoff SIGNOFF_FLAGS=--release in a clean checkout with an empty build folder; SIGNOFF PASS 31 checks, record 22 of 22, nothing open; same final DEF and netlist as run 115; tagged v1.5
+119,d8762f5,release,0.964,,0.127,0,0,829560,release run at 120 MHz, side by side with run 118: SIGNOFF PASS 31 checks, record 22 of 22, nothing open
 120,d8762f5,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the record runs: ci 13 passed in 13.4 min (the early sign-off of both grades on the placed design)

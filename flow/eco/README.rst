@@ -76,7 +76,10 @@ several nanoseconds of setup slack.
 spares of its mix: the ``buf_4`` of c5_r0 goes between ``HYSTERESIS`` bit 2
 and its copy in the sender's holding register, and the ``inv_4`` and
 ``inv_1`` of c6_r0, in series, between the received copy and strip entry 0.
-``make eco-rehearsal`` applies it to ``build/flow`` in
+On the release 1.5 layout that patch made the router move a scan enable
+net's wires beside the ``inv_1`` (run 117), so ``rehearsal-1.5.eco`` takes
+the ``buf_4`` of c6_r0 for the second hop. ``make eco-rehearsal`` applies
+the patch of the current release to ``build/flow`` in
 ``build/eco-rehearsal`` and runs the extent check and the spare check on
 the result. It is recorded, not released.
 

@@ -93,7 +93,14 @@ passed: at 144 MHz setup +0.425 ns and 53.94 mW (clock tree 6.83 mW), at
 1.3 base in both. The make's step for the grades' sign-off did nothing at
 that commit (a pattern rule for phony targets), so both runs were started
 by hand on its build; the rule is mended.
-RELEASE_PARAGRAPH
+Release 1.5 is commit d8762f5, tagged `v1.5`: from a clean checkout of it
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS under the release bars for both configurations, side by side,
+with 31 checks passed each and nothing open, the 22 recorded figures of runs
+115 and 116 found again, and the same final DEF and netlist ([runs 118 and
+119](runs/118-release-1.5.rst), report lines in
+[runs/reports/118/](runs/reports/118/)). The ECO rehearsal on the 1.5 layout
+is [run 117](runs/117-eco-rehearsal-1.5.rst).
 
 ## Release 1.4
 
@@ -403,7 +410,7 @@ flow's own reports of the same build.
 | `synth_cells` | at most 34,100 (1.4: 31,338) | 31,277 | met |
 | coverage and mutants | at least 90% of lines and branches; at least 85% of 30 and 70% of 20 in control, with the bench alone's count given | coverage 98.9% and 97.5%; mutants 93.3% (28 of 30) and 90% (18 of 20), by the locked bench alone 90.0% and 85.0% (27 of 30, 17 of 20), as 1.4 (the RTL is unchanged) | met |
 | scan | every functional flip-flop on a chain of its domain, no spare on one, `clk` chains within one; scan check and scan shift | 7 chains on `clk` of 1,077 and 1,078, one of 133 on `cfg_clk`, 156 spare flip-flops on no chain; `make check-floorplan` and `make scan-shift` passed | met |
-| release 1.5 | `--record` of both configurations from an empty build folder, then `--release` of both from a clean checkout, each SIGNOFF PASS; tagged v1.5, with v1.0 to v1.4 kept | RELEASE_PLACEHOLDER | RELEASE_STATUS |
+| release 1.5 | `--record` of both configurations from an empty build folder, then `--release` of both from a clean checkout, each SIGNOFF PASS; tagged v1.5, with v1.0 to v1.4 kept | runs 115 and 116 with `--record` from an empty build folder, SIGNOFF PASS each; runs 118 and 119 with `--release` from a clean checkout of d8762f5, SIGNOFF PASS each, nothing open, every recorded figure found again; tagged `v1.5`; `v1.0` to `v1.4` on their commits | met |
 
 ## Status
 
@@ -415,8 +422,11 @@ not applicable (lock, since that clone had no lock beside it, while `signoff
 lock` passes in the main checkout; rebuilt views, hardened blocks, listed
 faults, earlier recorded figures), and the project's own checks passed
 ([runs/115-signoff-1.5.rst](runs/115-signoff-1.5.rst)).
-RELEASE_STATUS_SENTENCE
-CI_SENTENCE
+Release 1.5 is commit d8762f5, tagged `v1.5`, whose release runs 118 and
+119 passed as the section Release 1.5 above gives.
+CI (`.ci/run` in a fresh clone with an empty HOME, the 1.5 flow through
+placement and the early sign-off of both grades) passed at d8762f5 (run
+120).
 Nothing is listed in [tb/pending](tb/pending) or `signoff/pending`, and
 `signoff lock` passes with the testbench, the copy window bench, the cases
 and the mode cases locked, and both grades' limits.
@@ -429,7 +439,7 @@ and the mode cases locked, and both grades' limits.
 | 1.3 | ba811b6 | `v1.3` | run 066 | run 070 |
 | 1.3.1 | ea11f07 | `v1.3.1` | run 081 | run 082 |
 | 1.4 | 200d2ab | `v1.4` | run 098 | run 099 |
-| 1.5 | RELEASE_COMMIT | `v1.5` | runs 115, 116 | runs 118, 119 |
+| 1.5 | d8762f5 | `v1.5` | runs 115, 116 | runs 118, 119 |
 
 Each release builds from its own commit: `make base` rebuilds 1.3 from
 ba811b6 to the digest of its release run, and 1.4 and 1.5 are the whole
