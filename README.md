@@ -8,9 +8,9 @@ occlusion, and gives every pixel of the block the vector of its layer, one
 pixel per cycle, at 144 MHz or at 120 MHz on the same layout.
 It is one flat block, `lva`, in IHP SG13G2 with eight SRAM macros, delivered
 to the chip integrator as GDS, LEF, slow and fast Liberty, netlist, SPEF and
-SDC.
+an SDC for each speed grade.
 
-![Routed layout of run 098, release 1.4, with the spare clusters marked](doc/layout.png)
+![Routed layout of run 115, release 1.5, with the spare clusters marked](doc/layout.png)
 
 The function, arithmetic, memories, clocks and floorplan are specified in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
@@ -441,9 +441,10 @@ and the mode cases locked, and both grades' limits.
 | 1.4 | 200d2ab | `v1.4` | run 098 | run 099 |
 | 1.5 | d8762f5 | `v1.5` | runs 115, 116 | runs 118, 119 |
 
-Each release builds from its own commit: `make base` rebuilds 1.3 from
-ba811b6 to the digest of its release run, and 1.4 and 1.5 are the whole
-flow of their commits.
+Each release is built by the flow of its own commit: `make base` rebuilds
+1.3 from ba811b6 to the digest of its release run for every sign-off of 1.5,
+and 1.5 was built from d8762f5 by runs 118 and 119; 1.4 was not rebuilt
+during release 1.5.
 
 TARGETS_SENTENCE The review of the 1.5 plan (DR-76 to DR-84) found two
 serious items, DR-76 (nothing ran the 144 MHz sign-off) and DR-77 (the SRAM
