@@ -28,9 +28,9 @@ netlist, the final DEF and both Liberty files, the GDS's top cell and pin
 labels, and the slow view's setup and clock-to-output arcs against the
 block's own timing of the same ports, within 20 ps.
 
-Release 1.4 keeps release 1.3's pins, pin shapes, layers and outline, but
-its layout is new, and so are its Liberty files and the antenna values of
-its LEF. ``make views-compare`` sets the views of ``build/flow/handoff/``
+Releases 1.4 and 1.5 keep release 1.3's pins, pin shapes, layers and
+outline, but each layout is new, and so are its Liberty files and the
+antenna values of its LEF. ``make views-compare`` sets the views of ``build/flow/handoff/``
 against those of the 1.3 base, which the base's own make writes after
 ``make base``. Its report (``build/views-compare/report.txt``) lists every
 timing arc of either release at both corners, pin by pin, with its value in

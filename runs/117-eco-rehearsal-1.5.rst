@@ -35,4 +35,15 @@ Second attempt, passed:
   passed (ports, pins, pin order, outline, placement, base layers, logic,
   TopVia1 to TopMetal2).
 
-WHOLE_SIGNOFF_PLACEHOLDER
+Whole sign-off (run 121): ``signoff run signoff/lva-144-eco.toml --record``
+on that rehearsal in the main checkout, after the release runs had ended,
+gave SIGNOFF PASS with 30 checks passed; not applicable: rebuilt views,
+hardened blocks, listed faults, and the record, which wrote the 20 figures
+of ``lva-144-eco`` to ``runs/signoff.csv``. The frozen check held 11 of 11
+items to the layout of ``build/flow``: cells added, removed, resized and
+moved 0, nets rerouted 6. Setup +0.425 ns, hold +0.127 ns and 53.94 mW at
+144 MHz, as the base; wire length 2,259.5 mm against 2,259.3 mm. DRC took 61
+minutes. Report lines in ``runs/reports/117/117-eco-signoff-144.txt``. The
+rehearsal's views were written by the stage and not read back, and scan
+shift was not run on it. ``signoff/lva-eco.toml`` (120 MHz) was not run
+whole on it; its rows in ``runs/signoff.csv`` are still release 1.4's.

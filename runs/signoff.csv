@@ -39,6 +39,26 @@ lva-144,setup_slack_ns,0.425142
 lva-144,synth_cells,31277
 lva-144,timed_endpoints,47146
 lva-144,wire_length_um,2.25934e+06
+lva-144-eco,bench_below_back_to_back,9
+lva-144-eco,bench_block_stall_cycles,0
+lva-144-eco,bench_cycles,10097
+lva-144-eco,bench_pixels_per_kcycle,1000
+lva-144-eco,bench_seam_back_to_back,3
+lva-144-eco,bench_stall_cycles,0
+lva-144-eco,bench_window_cycles,9216
+lva-144-eco,cell_area_um2,829558
+lva-144-eco,core_area_um2,2.46239e+06
+lva-144-eco,die_area_um2,2.59888e+06
+lva-144-eco,excepted_endpoints,15492
+lva-144-eco,exceptions,12
+lva-144-eco,hold_slack_ns,0.126524
+lva-144-eco,max_delays_ns,66.944
+lva-144-eco,period_ns,6.944
+lva-144-eco,power_mw,53.938
+lva-144-eco,setup_slack_ns,0.425142
+lva-144-eco,synth_cells,31277
+lva-144-eco,timed_endpoints,47146
+lva-144-eco,wire_length_um,2.25951e+06
 lva-eco,bench_below_back_to_back,9
 lva-eco,bench_block_stall_cycles,0
 lva-eco,bench_cycles,10097

@@ -100,7 +100,11 @@ with 31 checks passed each and nothing open, the 22 recorded figures of runs
 115 and 116 found again, and the same final DEF and netlist ([runs 118 and
 119](runs/118-release-1.5.rst), report lines in
 [runs/reports/118/](runs/reports/118/)). The ECO rehearsal on the 1.5 layout
-is [run 117](runs/117-eco-rehearsal-1.5.rst).
+is [run 117](runs/117-eco-rehearsal-1.5.rst): the 1.4 patch failed the
+extent check on the new layout, and the 1.5 patch passed it and the whole
+sign-off with `signoff/lva-144-eco.toml` (run 121, SIGNOFF PASS with 30
+checks, report lines in
+[runs/reports/117/117-eco-signoff-144.txt](runs/reports/117/117-eco-signoff-144.txt)).
 
 ## Release 1.4
 
@@ -405,7 +409,7 @@ flow's own reports of the same build.
 | `clk` pin | a buffer at the pin; pin capacitance at most 30 fF in the views (1.4: 82 fF) | a `sg13g2_buf_8` at the pin, 12.1 fF in the slow view and 12.5 fF in the fast one (`cfg_clk`: 10.7 and 11.4 fF, also buffered); `make views-check` bars 30 fF; insertion delay to the flip-flops 1.45 to 1.80 ns at the slow corner (1.4: 1.25 to 1.59 ns) | met |
 | output transitions | at most 0.15 ns at the slow corner on every output, the scan outputs included | worst 0.090 ns (`out_y[6]`), scan outputs at most 0.071 ns, all eight scan drivers `buf_2`, the farthest driver 70.8 um from its pin (`make port-report`, [excerpt](runs/reports/115/115-port-timing-144.txt)) | met |
 | data net transitions | the specification's maximum, 0.6 ns, met at the slow corner | no pin above 0.6 ns (1.4: 1,999, `make slew-count`); the sign-off's electrical check passed with the constraints' limit | met |
-| spares | at least 750 and 350 ties; every control register within 150 um; the rehearsal signed off whole at 144 MHz | 756 and 352, 2.46% of the other standard cells, farthest control register 134.5 um; REHEARSAL_PLACEHOLDER | REHEARSAL_STATUS |
+| spares | at least 750 and 350 ties; every control register within 150 um; the rehearsal signed off whole at 144 MHz | 756 and 352, 2.46% of the other standard cells, farthest control register 134.5 um; the rehearsal (`flow/eco/rehearsal-1.5.eco`, two `buf_4` spares) passed the ECO stage, the extent, spare and frozen checks (run 117) and the whole sign-off with `signoff/lva-144-eco.toml`, SIGNOFF PASS with 30 checks (run 121); recorded, not released | met |
 | static IR drop; DRC, LVS, antennas | at most 3% per rail; clean | 0.081% on `VDD` and 0.060% on `VSS` at 144 MHz (0.068% and 0.050% at 120 MHz), the largest at the clock pin buffer and the SRAM lead trunks beside it; 0 DRC markers with the kit's main and extra rules, LVS clean, no antenna violation, in both configurations; density rules not run (no fill) | met |
 | `synth_cells` | at most 34,100 (1.4: 31,338) | 31,277 | met |
 | coverage and mutants | at least 90% of lines and branches; at least 85% of 30 and 70% of 20 in control, with the bench alone's count given | coverage 98.9% and 97.5%; mutants 93.3% (28 of 30) and 90% (18 of 20), by the locked bench alone 90.0% and 85.0% (27 of 30, 17 of 20), as 1.4 (the RTL is unchanged) | met |
@@ -446,7 +450,7 @@ Each release is built by the flow of its own commit: `make base` rebuilds
 and 1.5 was built from d8762f5 by runs 118 and 119; 1.4 was not rebuilt
 during release 1.5.
 
-TARGETS_SENTENCE The review of the 1.5 plan (DR-76 to DR-84) found two
+Every target of release 1.5 is met. The review of the 1.5 plan (DR-76 to DR-84) found two
 serious items, DR-76 (nothing ran the 144 MHz sign-off) and DR-77 (the SRAM
 lead built as skew inflated the tree), each answered before the whole runs
 (run 114).
@@ -457,7 +461,6 @@ Open against the requirements:
   belong to the chip, so the density rules were not run. The block's layer
   densities as drawn, and what the chip's fill must make up over it, are in
   [doc/integration.rst](doc/integration.rst).
-OPEN_EXTRA
 
 Weaknesses that remain are listed with the runs that found them. Of release
 1.5: the six 512 x 32 SRAMs' clock is a small tree of the project's own from
@@ -479,7 +482,8 @@ the hand-off constraints of both grades are written from the same layout,
 but only the 144 MHz grade's are the flow's own; the ECO rehearsal of 1.5
 takes two `buf_4` spares, since the 1.4 patch's `inv_1` of c6_r0 made the
 router move a scan enable net's wires on this layout, so the drive-4
-inverters are not rehearsed on 1.5 (run 117); `signoff/lva-eco.toml` was
+inverters are not rehearsed on 1.5 (run 117), and the rehearsal's views
+were not read back nor scan shift run on it (run 121); `signoff/lva-eco.toml` was
 not run whole on 1.5, and its recorded figures in `runs/signoff.csv` are
 still 1.4's; the project's goals on the 120 MHz setup and power and on the
 tree's power are in its own configurations, not in the locked limits.
