@@ -55,12 +55,12 @@ What changed for 144 MHz, and why (specification, section Speed grades):
   on the 1.5 placement the 0.15 ns tree, built of buffers alone, drew
   7.97 mW at 144 MHz, and 0.2 ns cut its estimate by 15% with 108 ps of
   clock slew at the typical corner against the sign-off's 150 ps (run 113).
-- Clock pins. A `buf_8` at the `clk` and `cfg_clk` pins: 12.0 and 10.8 fF
-  in the slow view (1.4: 82.1 and 39.5 fF), and `make views-check` bars
-  30 fF.
+- Clock pins. A `buf_8` at the `clk` and `cfg_clk` pins: 12.1 and 10.7 fF
+  in the slow view of run 115 (1.4: 82.1 and 39.5 fF), and `make
+  views-check` bars 30 fF.
 - Maximum transition. `constraints/lva.sdc` sets 0.6 ns on every net, met
-  at every corner: release 1.4 had about 2,000 pins above it at the slow
-  corner, 1.5 has none.
+  at every corner: release 1.4 had 1,999 pins above it at the slow corner,
+  1.5 has none (`make slew-count`).
 - Scan outputs. The port driver rule now takes the driver's input at the
   constraints' maximum transition, and all eight scan output drivers are
   `buf_2` (1.4: three `buf_8`).
