@@ -123,4 +123,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 119,d8762f5,release,0.964,,0.127,0,0,829560,release run at 120 MHz, side by side with run 118: SIGNOFF PASS 31 checks, record 22 of 22, nothing open
 120,d8762f5,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the record runs: ci 13 passed in 13.4 min (the early sign-off of both grades on the placed design)
 121,c4abdf1,signoff,0.425,,0.127,0,0,829560,whole sign-off of the ECO rehearsal of run 117 with signoff/lva-144-eco.toml and --record: SIGNOFF PASS 30 checks; frozen 11 of 11, cells changed 0, nets rerouted 6; figures as the base; 61 min of DRC
-122,c75b40a,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the release records: ci 13 passed in 11.7 min; only the runs table, run 121's record and the README follow it
+122,c75b40a,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the release records: ci 13 passed in 11.7 min; only records, excerpts, the rehearsal rows of runs/signoff.csv and documents follow it

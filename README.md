@@ -430,8 +430,9 @@ Release 1.5 is commit d8762f5, tagged `v1.5`, whose release runs 118 and
 119 passed as the section Release 1.5 above gives.
 CI (`.ci/run` in a fresh clone with an empty HOME, the 1.5 flow through
 placement and the early sign-off of both grades) passed at d8762f5 (run
-120) and at c75b40a (run 122); only the runs table, run 121's record and
-the README follow it.
+120) and at c75b40a (run 122); only run records, report excerpts, the
+rehearsal's figures in `runs/signoff.csv`, the integration notes and the
+README follow it.
 Nothing is listed in [tb/pending](tb/pending) or `signoff/pending`, and
 `signoff lock` passes with the testbench, the copy window bench, the cases
 and the mode cases locked, and both grades' limits.
