@@ -24,12 +24,8 @@ set root_y [expr {($band_bottom + $band_top) / 2.0}]
 # the tree builder's and the repairs' hands.
 # The buffer at the clk pin (flow/port_drivers.tcl) drives the net that the
 # root buffer takes over.
-set pin_loads [get_pins -of_objects [get_nets clk] -filter direction==input]
-if {[llength $pin_loads] != 1 || ![string match clk_pin* [get_full_name [get_cells -of_objects $pin_loads]]]} {
-    error "clock_root.tcl: clk does not end at its pin buffer"
-}
-set pin_buffer [get_cells -of_objects $pin_loads]
-set pin_net [get_nets -of_objects [get_pins -of_objects $pin_buffer -filter direction==output]]
+source [file join [file dirname [info script]] port_trace.tcl]
+lassign [clk_pin_buffer clock_root.tcl] pin_buffer pin_net
 unset_dont_touch $pin_buffer
 set clock_root [insert_buffer -net $pin_net -buffer_cell sg13g2_buf_8 -buffer_name clk_root \
     -net_name clk_root -location [list $root_x $root_y]]

@@ -6,11 +6,8 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 # The input port buffers were kept from the removal of buffers ahead of
 # global placement (flow/pre_global_place.tcl); the repairs may size them
 # from here on.
-foreach port [all_inputs] {
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter direction==input]
-    if {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] is_buffer]} {
-        unset_dont_touch [get_cells -of_objects $loads]
-    }
+foreach buffer [input_port_buffers] {
+    unset_dont_touch $buffer
 }
 
 # drivers beside their registers, on the pin side

@@ -26,12 +26,6 @@ foreach port [all_outputs] {
     set_dont_touch [get_cells -of_objects $drivers]
     incr kept
 }
-set inputs {}
-foreach port [all_inputs] {
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter direction==input]
-    if {[llength $loads] != 1} continue
-    set cell [get_cells -of_objects $loads]
-    if {[get_property $cell is_buffer]} { lappend inputs $cell }
-}
+set inputs [input_port_buffers]
 set_dont_touch $inputs
 puts "pre_global_place.tcl: $kept output port buffers kept from the repairs, [llength $inputs] input port buffers kept from removal"

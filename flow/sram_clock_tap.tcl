@@ -3,9 +3,9 @@
 # LVA_SRAM_LEAD_MACROS are taken off their leaves and given a small tree of
 # their own from the buffer at the clk pin, ahead of the root buffer: for
 # each macro a trunk buffer beside the pin buffer and a second buffer
-# halfway to the macro. The tree of the registers stays as built. The stage fails if a pin leads its
-# old leaf by less than LVA_SRAM_CLOCK_LEAD_MIN ns at the slow corner. Run
-# after the tree, before its repair.
+# halfway to the macro. The tree of the registers stays as built. The stage
+# fails if a pin leads its old leaf by less than LVA_SRAM_CLOCK_LEAD_MIN ns
+# at the slow corner. Run after the tree, before its repair.
 set lead_min $::env(LVA_SRAM_CLOCK_LEAD_MIN)
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_16
@@ -30,13 +30,8 @@ foreach macro $::env(LVA_SRAM_LEAD_MACROS) {
 }
 if {[llength $pins] == 0} { error "sram_clock_tap.tcl: no clock pin of $::env(LVA_SRAM_LEAD_MACROS)" }
 
-# the buffer at the clk pin (flow/port_drivers.tcl) and the net that it drives
-set pin_loads [get_pins -of_objects [get_nets clk] -filter direction==input]
-if {[llength $pin_loads] != 1 || ![string match clk_pin* [get_full_name [get_cells -of_objects $pin_loads]]]} {
-    error "sram_clock_tap.tcl: clk does not end at its pin buffer"
-}
-set pin_buffer [get_cells -of_objects $pin_loads]
-set pin_net [get_nets -of_objects [get_pins -of_objects $pin_buffer -filter direction==output]]
+source [file join [file dirname [info script]] port_trace.tcl]
+lassign [clk_pin_buffer sram_clock_tap.tcl] pin_buffer pin_net
 
 set before {}
 foreach pin $pins { dict set before [get_full_name $pin] [list [get_full_name [get_nets -of_objects $pin]] [tap_arrival $pin]] }
