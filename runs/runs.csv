@@ -124,3 +124,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 120,d8762f5,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the record runs: ci 13 passed in 13.4 min (the early sign-off of both grades on the placed design)
 121,c4abdf1,signoff,0.425,,0.127,0,0,829560,whole sign-off of the ECO rehearsal of run 117 with signoff/lva-144-eco.toml and --record: SIGNOFF PASS 30 checks; frozen 11 of 11, cells changed 0, nets rerouted 6; figures as the base; 61 min of DRC
 122,c75b40a,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the release records: ci 13 passed in 11.7 min; only records, excerpts, the rehearsal rows of runs/signoff.csv and documents follow it
+123,363bbfe,signoff,0.417,,0.116,0,,,after the last read: the flow with the port and clk pin buffer lookups as shared procedures rebuilt from placement (make place cts grt route eco gds, 8 threads) gave the final DEF and netlist digests of release runs 118 and 119
+124,363bbfe,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the last read's mend: ci 13 passed in 11.2 min; only this row and the README's CI sentence follow it

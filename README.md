@@ -430,9 +430,10 @@ Release 1.5 is commit d8762f5, tagged `v1.5`, whose release runs 118 and
 119 passed as the section Release 1.5 above gives.
 CI (`.ci/run` in a fresh clone with an empty HOME, the 1.5 flow through
 placement and the early sign-off of both grades) passed at d8762f5 (run
-120) and at c75b40a (run 122); only run records, report excerpts, the
-rehearsal's figures in `runs/signoff.csv`, the integration notes and the
-README follow it.
+120), at c75b40a (run 122) and at 363bbfe (run 124), after a last read
+moved two lookups of the flow's hooks into shared procedures, with the
+released DEF and netlist rebuilt to the same digests (run 123); only the
+runs table and this sentence follow it.
 Nothing is listed in [tb/pending](tb/pending) or `signoff/pending`, and
 `signoff lock` passes with the testbench, the copy window bench, the cases
 and the mode cases locked, and both grades' limits.
