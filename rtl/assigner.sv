@@ -57,6 +57,7 @@ module assigner #(
   logic block_clk;
   logic loop_clk;
   logic take;
+  logic stage_advance;
   logic block_start;
   logic pipeline_busy;
   logic [1:0] take_entry;
@@ -93,13 +94,15 @@ module assigner #(
     end
   end
 
-  // The valid bits move with advance, so a stall holds the whole pipeline.
-  // Each stage's data load only with a valid pixel from the stage before.
+  // The stages behind the take move with stage_advance, which waits only for
+  // room in the east queue, so a pair that is not taken leaves a bubble and
+  // the pixels ahead of it still leave. Each stage's data load only with a
+  // valid pixel from the stage before.
   logic valid_1;
   logic valid_2;
   logic valid_3;
 
-  assign pipeline_busy = advance && (sad_valid || valid_1 || valid_2 || valid_3);
+  assign pipeline_busy = stage_advance && (take || valid_1 || valid_2 || valid_3);
 
   clock_gate u_pipeline_gate (
     .clk         (clk),
@@ -114,7 +117,7 @@ module assigner #(
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
     end else begin
-      valid_1 <= sad_valid;
+      valid_1 <= take;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
     end
@@ -193,7 +196,7 @@ module assigner #(
 
   clock_gate u_stage_2_gate (
     .clk         (clk),
-    .enable      (advance && valid_1),
+    .enable      (stage_advance && valid_1),
     .scan_enable (scan_en),
     .gated_clk   (stage_2_clk)
   );
@@ -201,7 +204,7 @@ module assigner #(
   // the frame line changes only at pixel column 0
   clock_gate u_line_2_gate (
     .clk         (clk),
-    .enable      (advance && valid_1 && (pixel_1[2:0] == 3'd0)),
+    .enable      (stage_advance && valid_1 && (pixel_1[2:0] == 3'd0)),
     .scan_enable (scan_en),
     .gated_clk   (line_2_clk)
   );
@@ -273,14 +276,14 @@ module assigner #(
 
   clock_gate u_stage_3_gate (
     .clk         (clk),
-    .enable      (advance && valid_2),
+    .enable      (stage_advance && valid_2),
     .scan_enable (scan_en),
     .gated_clk   (stage_3_clk)
   );
 
   clock_gate u_line_3_gate (
     .clk         (clk),
-    .enable      (advance && valid_2 && first_column_2),
+    .enable      (stage_advance && valid_2 && first_column_2),
     .scan_enable (scan_en),
     .gated_clk   (line_3_clk)
   );
@@ -307,7 +310,7 @@ module assigner #(
   // block at take_entry is the pixel's own, so the looked-up strip entry is
   // the pixel's strip.
   always_ff @(posedge clk) begin
-    if (advance && valid_2 && first_column_2) begin
+    if (stage_advance && valid_2 && first_column_2) begin
       assert (entry_2 == take_entry)
         else $error("layer mode of a line looked up for another block than its pixel's");
     end
@@ -328,7 +331,7 @@ module assigner #(
   logic [1:0] loop_result;
 
   assign loop_result = first_column_3 ? column0_3 : next_3[loop_register];
-  assign loop_valid  = advance && valid_3;
+  assign loop_valid  = stage_advance && valid_3;
   assign loop_state  = loop_result;
   assign loop_pixel  = pixel_3;
 
@@ -377,17 +380,21 @@ module assigner #(
   );
 
   // Back pressure is registered and ignores this cycle's pop, so out_ready never
-  // reaches the pipeline. The pipeline also waits while the next block's
-  // depth-order entries are still being fetched.
+  // reaches the pipeline. The take and the matcher also wait while the
+  // depth-order entries of the next pair's block are still being fetched; the
+  // stages behind the take do not, so the last pixels of a block leave while
+  // the next block's entries are fetched.
   assign room            = (queue_count + {2'd0, loop_valid}) <= 3'd3;
   assign take_entry_next = (take && (take_pixel == 6'd63)) ? take_entry + 2'd1 : take_entry;
   assign take_waiting    = entry_waiting[take_entry_next];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      advance <= 1'b0;
+      stage_advance <= 1'b0;
+      advance       <= 1'b0;
     end else begin
-      advance <= room && !take_waiting;
+      stage_advance <= room;
+      advance       <= room && !take_waiting;
     end
   end
 

@@ -1,5 +1,6 @@
 module handshake_receiver #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int SETTLE_CYCLES = 2
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -18,8 +19,10 @@ module handshake_receiver #(
     REQUESTING
   } state_t;
 
-  state_t     state;
-  logic [1:0] settle_count;
+  localparam int SettleWidth = $clog2(SETTLE_CYCLES + 1);
+
+  state_t                 state;
+  logic [SettleWidth-1:0] settle_count;
   logic       settled;
   logic       acknowledge_synced;
   logic   capture;
@@ -35,9 +38,13 @@ module handshake_receiver #(
   );
 
   // The synchronizer leaves reset at 0, whatever the acknowledge is, so it is
-  // trusted only once it has sampled for two cycles. After a reset the acknowledge
-  // must then be seen low before the first request.
-  assign settled = settle_count == 2'd2;
+  // trusted only after SETTLE_CYCLES cycles, and the acknowledge must then be
+  // seen low before the first request. A request that the reset dropped can
+  // still be answered by an acknowledge up to three cycles of the sending clock
+  // later, so SETTLE_CYCLES, with the three cycles of the shortest reset and
+  // the cycle of the reset synchronizer, must span three sending cycles and
+  // the time to sample the acknowledge (specification, Clock-domain crossing).
+  assign settled = settle_count == SettleWidth'(SETTLE_CYCLES);
 
   logic settle_clk;
 
@@ -50,9 +57,9 @@ module handshake_receiver #(
 
   always_ff @(posedge settle_clk or negedge reset_n) begin
     if (!reset_n) begin
-      settle_count <= 2'd0;
+      settle_count <= '0;
     end else begin
-      settle_count <= settle_count + 2'd1;
+      settle_count <= settle_count + 1'b1;
     end
   end
 

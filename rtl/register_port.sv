@@ -132,8 +132,13 @@ module register_port (
   end
 
   // register copy for the core
-  // quiet periods of the senders after a reset, over three periods of the
-  // receiving clock: 3 x 20 ns for status, 3 x 8.333 ns for the copy
+  // Quiet periods of the senders after a reset, over three periods of the
+  // receiving clock: 3 x 20 ns for status, 3 x 8.333 ns for the copy at
+  // 120 MHz. Settle periods of the receivers after a reset: a receiver's
+  // first trusted sample comes more than SETTLE_CYCLES + 3 of its cycles
+  // after its reset began, over three periods of the sending clock:
+  // (8 + 3) x 6.944 ns over 3 x 20 ns for the copy at 144 MHz,
+  // (2 + 3) x 20 ns over 3 x 8.333 ns for status.
   handshake_sender #(
     .WIDTH        (CopyWidth),
     .QUIET_CYCLES (2),
@@ -151,7 +156,8 @@ module register_port (
   );
 
   handshake_receiver #(
-    .WIDTH (CopyWidth)
+    .WIDTH         (CopyWidth),
+    .SETTLE_CYCLES (8)
   ) u_copy_receiver (
     .clk         (clk),
     .reset_n     (rst_n),
@@ -201,7 +207,8 @@ module register_port (
   );
 
   handshake_receiver #(
-    .WIDTH (9)
+    .WIDTH         (9),
+    .SETTLE_CYCLES (2)
   ) u_status_receiver (
     .clk         (cfg_clk),
     .reset_n     (cfg_reset_n),
