@@ -198,7 +198,10 @@ arcs, so the chip's tree must be balanced against them, not against zero.
 their clocks. Each is released through a two-stage synchronizer in its own
 domain. The clocks must run while a reset is held for at least three cycles
 of its domain, so that the released state reaches every flip-flop. Either
-reset may be applied alone, with the behaviour given in :doc:`interface`.
+clock may stop while the other runs, outside a reset: its domain holds its
+state, and the copies and status updates that cross to or from it wait
+until it runs again. Either reset may be applied alone, with the behaviour
+given in :doc:`interface`.
 
 Port timing
 -----------
@@ -325,9 +328,9 @@ Release 1.3.1 adds ``LAYER_MODE`` in bits 13:12 of ``HYSTERESIS``
 1 the layer in front, 2 the foreground and 3 the background, each with the
 vector of that layer in ``out_mvx`` and ``out_mvy``. The assignment, the
 depth-order state and the timing of the records are those of mode 0 in
-every mode. Software writes the mode with the hysteresis before a strip's
-first input transfer and after the copy of the strip before it; the mode
-holds for the whole strip. Software of release 1.3 that wrote ones into
+every mode. Software writes the mode with the hysteresis after the strip
+before it has started and before the last luma words of that strip have
+been accepted on both streams; the mode holds for the whole strip. Software of release 1.3 that wrote ones into
 bits 15:12 of ``HYSTERESIS`` must write bits 13:12 as zero, or its strips
 are shown in another mode. Bits 15:14 stay unused.
 

@@ -12,7 +12,7 @@ Ports
 =================== ===== ===== ========= ==================================================
 port                dir   width clock     meaning
 =================== ===== ===== ========= ==================================================
-``clk``             in    1     --        core clock, 120 MHz
+``clk``             in    1     --        core clock, 120 MHz or 144 MHz by grade
 ``rst_n``           in    1     async     core reset, active low
 ``cfg_clk``         in    1     --        configuration clock, 50 MHz
 ``cfg_rst_n``       in    1     async     configuration reset, active low
@@ -75,8 +75,9 @@ The order of a record at the east port is exact (see the specification,
 Processing order). When the block holds a ready low, and for how long, is free
 within these rules, except that at full input rate with every active block
 edge-band and ``out_ready`` high the east port carries one record in every
-cycle, from the first record after a reset to the last record of the run.
-Within a block the records follow each other without a gap whenever
+cycle, from the first record after a reset to the last record of the run,
+except before the first record of a strip that follows a strip of one block
+row. Within a block the records follow each other without a gap whenever
 ``out_ready`` is high.
 
 Register port
@@ -84,7 +85,7 @@ Register port
 
 An access starts when the host raises ``cfg_req`` with ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata`` stable. The block raises ``cfg_ack`` for one
-cycle, one or more cycles later. The access completes in that cycle: a write
+cycle, one cycle after the access starts. The access completes in that cycle: a write
 takes effect at its end, and a read returns ``cfg_rdata`` in it. The host must
 hold the request until the acknowledge, and may then drop ``cfg_req`` or
 present the next access in the following cycle. The block never acknowledges
@@ -106,8 +107,9 @@ register         addr  access   reset     meaning
                        write              reads back as written; the strip takes
                                           0 as 1 and above 135 as 135
 ``STATUS``       0x5   read     0x0000    bits 7:0, strips completed since the core
-                                          left reset, modulo 256; bit 15, the core is
-                                          out of reset and has taken a register copy
+                                          left reset, modulo 256; bit 15, the core has
+                                          taken a register copy (held through a core
+                                          reset, as below)
 ================ ===== ======== ========= ===============================================
 
 Unused bits read as 0, and writes to them are ignored. Bits 15:14 of
@@ -126,21 +128,22 @@ strip. Software that writes ``HYSTERESIS`` as in release 1.3, with bits
 software that wrote ones there, such as 0xFFFF for the largest hysteresis,
 now gets mode 3 and must write bits 13:12 as zero. To show one layer or the
 occlusion order for a strip, software writes the mode with the hysteresis
-after the copy of the strip before it and before the strip's first input
-transfer (section Where requests meet); ``STATUS`` does not show when a
+after the strip before it has started and before the last luma words of
+that strip have been accepted on both streams (section Where requests
+meet); ``STATUS`` does not show when a
 copy is taken. Addresses 0x6 to 0xF
 read as 0, and writes to them or to ``ID`` and ``STATUS`` are acknowledged and
 ignored.
 
-A strip is completed when its last record has been transferred at the east
-port, or, for a strip without records, when its last block row has passed the
-assigner. ``STATUS`` is copied from the core by a handshake and lags the core
-by a few cycles of each clock. During a core reset it holds its last value,
+A strip is completed when its last block row has passed the assigner and its
+last record, if it has one, has been transferred at the east port.
+``STATUS`` is copied from the core by a handshake and lags the core by at
+most 12 ``clk`` cycles plus 11 ``cfg_clk`` cycles. During a core reset it holds its last value,
 both fields. After the reset it keeps that value until the core has taken
 its first register copy, and then shows a count of 0 with bit 15 set. The
 core sends its status continuously once it has a copy. A configuration reset
-sets ``STATUS`` to 0x0000 until the core's next update, which follows about
-ten ``cfg_clk`` cycles after the reset ends, or, while the core is in reset
+sets ``STATUS`` to 0x0000 until the core's next update, which follows within
+12 ``cfg_clk`` cycles after the reset ends, or, while the core is in reset
 or has not yet taken a copy, once it has.
 
 Where requests meet
@@ -167,8 +170,10 @@ Register write during a configuration reset
 
 Configuration reset during a register copy
   The strip takes either the values held when the copy started or the reset
-  values, never a mix. After the reset the first copy waits about three
-  ``cfg_clk`` cycles longer than usual.
+  values, never a mix. No port shows which; where a configuration reset may
+  have met a copy, the system resets the core before it sends the next strip.
+  After the reset the first copy waits about three ``cfg_clk`` cycles longer
+  than usual.
 
 Register access during a core reset
   Reads and writes proceed. Writes are taken by the first strip after the core

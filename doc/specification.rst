@@ -300,9 +300,9 @@ reaches it. A register written after a strip's copy was taken therefore
 affects only strips whose copy is taken later, which at the east port need
 not be the next strip: a strip's copy is taken ahead of its first input
 transfer, while records of the strip before may still be leaving. A write
-reaches a chosen strip when it is acknowledged before that strip's first
-input transfer on any stream and after the copy of the strip before it
-(interface, section Where requests meet).
+reaches a chosen strip when it is acknowledged after the strip before it
+has started and before the last luma words of that strip have been
+accepted on both streams (interface, section Where requests meet).
 
 Resets
 ------
@@ -331,10 +331,10 @@ handshake, in which both signals return to zero and each passes a two-stage
 synchronizer. The configuration side loads a holding register only while the
 acknowledge is low, and the core samples it only while the synchronized
 acknowledge is high, so the copy is a qualified crossing with data stable for
-at least two ``cfg_clk`` cycles before it is sampled. A core leaving reset
-waits for a low acknowledge before its first request, and a configuration
-reset drops the acknowledge, so a reset of either side alone cannot put the
-two out of step.
+at least two ``cfg_clk`` cycles before it is sampled. A receiver leaving
+reset waits for a settle period and then for a low acknowledge before its
+first request, and a reset of the sending side drops the acknowledge, so a
+reset of either side alone cannot put the two out of step.
 
 Status flows from the core to the configuration domain by a second handshake
 of the same kind.
@@ -348,15 +348,44 @@ request before the register has loaded once after that period. The receiver
 thus takes either the values held before the reset or values loaded after it,
 never a mix of the two.
 
+A reset of the receiving side drops the request at once, but a sender that
+has seen the request still shows it through its synchronizer for two more
+edges, and can raise an acknowledge for it up to three cycles of its own
+clock after the drop. After a reset the receiver therefore trusts its
+acknowledge synchronizer only once a settle period is over, and its first
+trusted sample is taken more than the settle period plus three cycles of its
+own clock after the reset began: the reset lasts three cycles at least, and
+its synchronizer releases it a cycle later. That span is longer than three
+cycles of the sending clock, so the low acknowledge that the receiver then
+waits for answers no request from before the reset. Its first request is
+answered from a holding register loaded after the stale acknowledge, so the
+first copy after a core reset holds every write acknowledged before the
+reset ended.
+
 ============ =============== =================== ===================================
 handshake    sender's clock  quiet period        three receiving cycles
 ============ =============== =================== ===================================
-copy         ``cfg_clk``     3 cycles, 60 ns     25 ns
-status       ``clk``         9 cycles, 75 ns     60 ns
+copy         ``cfg_clk``     3 cycles, 60 ns     25.0 ns at 120 MHz, 20.8 ns at 144 MHz
+status       ``clk``         9 cycles, 75.0 ns   60 ns
+                             at 120 MHz, 62.5 ns
+                             at 144 MHz
+============ =============== =================== ===================================
+
+============ =============== =================== ===================================
+handshake    receiver's      settle period and   three sending cycles
+             clock           three cycles
+============ =============== =================== ===================================
+copy         ``clk``         8 + 3 cycles,       60 ns
+                             91.7 ns at 120 MHz,
+                             76.4 ns at 144 MHz
+status       ``cfg_clk``     2 + 3 cycles,       25.0 ns at 120 MHz, 20.8 ns at 144 MHz
+                             100 ns
 ============ =============== =================== ===================================
 
 The quiet period counts from the release of the sender's reset synchronizer
-to the first load, so it holds for a reset pulse of any width.
+to the first load, so it holds for a reset pulse of any width, and the
+settle period from the release of the receiver's, so a longer reset only
+adds to it.
 
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``. There is no false or multicycle path inside one
@@ -400,7 +429,8 @@ through the last line and word that the block reads, so a block, once
 started, never waits for luma and emits its 64 records in 64 cycles while
 ``out_ready`` stays high. In steady state the streams run far enough ahead
 that this costs nothing. It delays only the first block after a reset, or
-after an input gap longer than the slack of the line buffer.
+after an input gap longer than the slack of the line buffer, except before
+the first record of a strip that follows a strip of one block row.
 
 The depth-order loop closes in one cycle. The stage ahead of it computes, for
 each of the four states ``(L, F)``, the switch decision and ``F'`` from the
@@ -450,7 +480,11 @@ their budget (``runs/reports/loop-timing.txt``, ``make loop-report``, run
 Back pressure is registered. The pixel pipeline advances while the queue has
 room for everything already in flight, and that enable drives the clock gates
 of the pipeline, so a stall costs no pixel and no path runs from
-``out_ready`` into the pipeline.
+``out_ready`` into the pipeline. The take of a SAD pair and the matcher also
+wait (``advance``) while the depth-order entries of the next pair's block
+are still being fetched; the stages behind the take, the loop and the push
+into the queue wait for room alone (``stage_advance``), so the last pixels
+of a block leave while the next block's entries are fetched.
 
 Window arrays
 ~~~~~~~~~~~~~
@@ -1320,10 +1354,11 @@ and pixel, stage 2 the four switch decisions and the frame position, stage 3
 the four next states, and ``loop_register`` the state of the last pixel. A
 stage's data are read only in a cycle in which its valid bit is high:
 stage 1 and 2 data by the load of the next stage, which happens only with
-``advance`` and that valid bit, and stage 3 data by the loop and the east
-queue, which take them only with ``loop_valid`` (``advance`` and
-``valid_3``). A stage therefore loads its data only with ``advance`` and the
-valid bit of the stage before it.
+``stage_advance`` and that valid bit, and stage 3 data by the loop and the
+east queue, which take them only with ``loop_valid`` (``stage_advance`` and
+``valid_3``). A stage therefore loads its data only with ``stage_advance``
+and the valid bit of the stage before it, and a cycle without a take puts a
+bubble into stage 1.
 
 ================================== ===============================================
 assigner registers                 gate opens (the group loads) when
@@ -1334,16 +1369,16 @@ assigner registers                 gate opens (the group loads) when
 ``row_1``, ``col_1``,              the first pair of a block is taken (``take``
 ``strip_both``, ``strip_gap``,     with ``take_pixel`` 0)
 ``strip_origin``
-``switch_2``, ``x_2``,             ``advance`` and ``valid_1``
+``switch_2``, ``x_2``,             ``stage_advance`` and ``valid_1``
 ``entry_2``, ``pixel_2``
-``y_2``                            ``advance`` and ``valid_1``, with ``pixel_1``
-                                   in pixel column 0
-``next_3``, ``column0_3``,         ``advance`` and ``valid_2``
+``y_2``                            ``stage_advance`` and ``valid_1``, with
+                                   ``pixel_1`` in pixel column 0
+``next_3``, ``column0_3``,         ``stage_advance`` and ``valid_2``
 ``first_column_3``, ``x_3``,
 ``entry_3``, ``pixel_3``
-``y_3``, ``layer_mode_3``          ``advance`` and ``valid_2``, with ``pixel_2``
-                                   in pixel column 0
-``valid_1``, ``valid_2``,          ``advance``, and ``sad_valid`` or one of the
+``y_3``, ``layer_mode_3``          ``stage_advance`` and ``valid_2``, with
+                                   ``pixel_2`` in pixel column 0
+``valid_1``, ``valid_2``,          ``stage_advance``, and ``take`` or one of the
 ``valid_3``                        three valid bits is high
 ``loop_register``                  ``loop_valid``, as in release 1.1
 ``marker`` entry 0 and entry 1     a strip end is pushed into that entry
