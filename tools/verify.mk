@@ -205,7 +205,83 @@ MODE_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
 BENCH_VERDICT = if grep -q "$(2)" $(1) && [ "$$(tail -n 1 $(1))" = "BENCH PASS" ] \
 	&& ! grep -q -e 'BENCH FAIL' -e '^ERROR' -e '^FATAL' $(1); then echo passed; else echo FAILED; fi
 
-.PHONY: mode-cases copy-window
+.PHONY: mode-cases copy-window block-gap copy-reset fault-check
+
+# a block's records without a gap inside it (interface, Valid/ready
+# transfers): a strip of one block row whose next strip's vectors come late,
+# released over a range of offsets, and random traffic, at both widths and
+# both grades' clock periods, on the RTL or on BLOCK_GAP_RTL; the other width
+# runs on a copy of those files whose top takes it as its default
+BLOCK_GAP_DIR ?= $(VERIFY_DIR)/block-gap
+BLOCK_GAP_RTL ?= $(RTL_FILES)
+BLOCK_GAP_WIDTHS := 3 7
+BLOCK_GAP_PERIODS := 6.944 8.333
+BLOCK_GAP_RUNS := named:+offsets=-40:20 random:+seed=1 random:+seed=2
+
+block-gap:
+	rm -rf $(BLOCK_GAP_DIR)
+	mkdir -p $(BLOCK_GAP_DIR)
+	status=0; runs=0; passed=0; \
+	for width in $(BLOCK_GAP_WIDTHS); do \
+		mkdir -p $(BLOCK_GAP_DIR)/rtl-w$$width && cp $(BLOCK_GAP_RTL) $(BLOCK_GAP_DIR)/rtl-w$$width/ \
+		&& sed -i "s/^\(  parameter int W = \)[0-9]*\$$/\1$$width/" $(BLOCK_GAP_DIR)/rtl-w$$width/$(DESIGN_TOP).sv \
+		&& grep -q "^  parameter int W = $$width\$$" $(BLOCK_GAP_DIR)/rtl-w$$width/$(DESIGN_TOP).sv \
+		|| { echo "block-gap: no copy of the RTL at width $$width, FAILED"; status=1; continue; }; \
+	for period in $(BLOCK_GAP_PERIODS); do for run in $(BLOCK_GAP_RUNS); do \
+		name=$${run%%:*}; args=$${run#*:}; \
+		log=$(BLOCK_GAP_DIR)/w$$width-$$period-$$name$${args##*=}.log; \
+		$(SIMULATE) --top block_gap_tb $(BLOCK_GAP_DIR)/rtl-w$$width/*.sv $(SIM_MODELS) tb/block_gap_tb.sv \
+			+case=$$name $$args +period_ns=$$period > $$log 2>&1; \
+		verdict=$$($(call BENCH_VERDICT,$$log,^block_gap_tb: case $$name,)); \
+		runs=$$((runs + 1)); \
+		if [ $$verdict = passed ]; then passed=$$((passed + 1)); else status=1; fi; \
+		printf 'block-gap: W %s, %s ns, %-6s %-14s %s, %s\n' $$width $$period $$name "$$args" $$verdict \
+			"$$(grep -m1 '^checks:' $$log || echo 'no count of checks')"; \
+	done; done; done; \
+	echo "block-gap: $$passed of $$runs runs passed"; \
+	exit $$status
+
+# the register copy and status handshakes under short resets of either side,
+# at both grades' clock periods, on the RTL or on COPY_RESET_RTL
+COPY_RESET_DIR ?= $(VERIFY_DIR)/copy-reset
+COPY_RESET_RTL ?= $(HANDSHAKE_RTL)
+COPY_RESET_PERIODS := 6.944 8.333
+COPY_RESET_SEEDS := 1 2 3
+
+copy-reset:
+	rm -rf $(COPY_RESET_DIR)
+	mkdir -p $(COPY_RESET_DIR)
+	status=0; runs=0; passed=0; \
+	for period in $(COPY_RESET_PERIODS); do for seed in $(COPY_RESET_SEEDS); do \
+		log=$(COPY_RESET_DIR)/$$period-$$seed.log; \
+		$(SIMULATE) --top copy_reset_tb $(COPY_RESET_RTL) -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v \
+			tb/copy_reset_tb.sv +period_ns=$$period +seed=$$seed > $$log 2>&1; \
+		verdict=$$($(call BENCH_VERDICT,$$log,^copy_reset_tb: clk)); \
+		runs=$$((runs + 1)); \
+		if [ $$verdict = passed ]; then passed=$$((passed + 1)); else status=1; fi; \
+		printf 'copy-reset: %s ns, seed %s, %s\n' $$period $$seed $$verdict; \
+	done; done; \
+	echo "copy-reset: $$passed of $$runs runs passed"; \
+	exit $$status
+
+# each of the two benches above on a copy of the RTL with the fault of release
+# 1.5 that it was written for (scripts/mutate_rtl.py); every run must fail
+FAULT_DIR := $(VERIFY_DIR)/faults
+
+fault-check:
+	rm -rf $(FAULT_DIR)
+	python3 scripts/mutate_rtl.py stages_wait_for_entries --out $(FAULT_DIR)/stages_wait_for_entries/rtl
+	python3 scripts/mutate_rtl.py copy_settle_short --out $(FAULT_DIR)/copy_settle_short/rtl
+	$(MAKE) --no-print-directory block-gap BLOCK_GAP_DIR=$(FAULT_DIR)/stages_wait_for_entries/runs \
+		BLOCK_GAP_RTL="$(FAULT_DIR)/stages_wait_for_entries/rtl/*.sv" > $(FAULT_DIR)/stages_wait_for_entries.txt 2>&1; \
+		grep '^block-gap:' $(FAULT_DIR)/stages_wait_for_entries.txt; \
+		grep -q '^block-gap: 0 of [1-9][0-9]* runs passed' $(FAULT_DIR)/stages_wait_for_entries.txt
+	$(MAKE) --no-print-directory copy-reset COPY_RESET_DIR=$(FAULT_DIR)/copy_settle_short/runs COPY_RESET_PERIODS=6.944 \
+		COPY_RESET_RTL="$(addprefix $(FAULT_DIR)/copy_settle_short/rtl/,$(notdir $(HANDSHAKE_RTL)))" \
+		> $(FAULT_DIR)/copy_settle_short.txt 2>&1; \
+		grep '^copy-reset:' $(FAULT_DIR)/copy_settle_short.txt; \
+		grep -q '^copy-reset: 0 of [1-9][0-9]* runs passed' $(FAULT_DIR)/copy_settle_short.txt
+	@echo "fault-check: the block gap and copy reset benches fail on every run on the RTL with the faults of release 1.5"
 
 mode-cases:
 	rm -rf $(MODE_CASES_DIR)
