@@ -75,6 +75,17 @@ CONTROLS = {
         "the count of the clusterer's input buffer is never reset"),
 }
 
+# the RTL of release 1.5 at the two faults that release 1.6 mends, which the
+# block gap and copy reset benches must catch
+FAULTS = {
+    "stages_wait_for_entries": Change(
+        "assigner.sv", r"^([ \t]*stage_advance[ \t]*<=[ \t]*room)[ \t]*;", r"\1 && !take_waiting;",
+        "stages 1 to 3, the loop and the push wait for the depth-order entries of the next pair's block"),
+    "copy_settle_short": Change(
+        "register_port.sv", r"(\.SETTLE_CYCLES[ \t]*\()8(\))", r"\g<1>2\2",
+        "the copy receiver trusts its acknowledge synchronizer two cycles after its reset"),
+}
+
 # bit 0 of the clamped reach held at 1, in one window of the preparation
 for layer_name, layer in LAYERS.items():
     for frame_name, frame in FRAMES.items():
@@ -85,7 +96,7 @@ for layer_name, layer in LAYERS.items():
 
 
 def make_copy(name, rtl, out):
-    change = MUTANTS[name] if name in MUTANTS else CONTROLS[name]
+    change = {**MUTANTS, **CONTROLS, **FAULTS}[name]
     out.mkdir(parents=True, exist_ok=True)
     for source in sorted(rtl.glob("*.sv")):
         shutil.copyfile(source, out / source.name)
@@ -100,14 +111,14 @@ def make_copy(name, rtl, out):
 
 def main():
     parser = argparse.ArgumentParser(description="Copy the RTL with one named change.")
-    parser.add_argument("name", nargs="?", choices=sorted(MUTANTS) + sorted(CONTROLS))
+    parser.add_argument("name", nargs="?", choices=sorted(MUTANTS) + sorted(CONTROLS) + sorted(FAULTS))
     parser.add_argument("--rtl", type=Path, default=Path("rtl"))
     parser.add_argument("--out", type=Path)
     parser.add_argument("--list", action="store_true", help="print the names and changes")
     arguments = parser.parse_args()
 
     if arguments.list:
-        for name, change in {**MUTANTS, **CONTROLS}.items():
+        for name, change in {**MUTANTS, **CONTROLS, **FAULTS}.items():
             print(f"{name}: {change.description} ({change.file})")
         return
     if arguments.name is None or arguments.out is None:

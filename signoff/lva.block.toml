@@ -80,6 +80,14 @@ plusargs = ["+case=workload +offsets=-20,-18,-16,-14,-12,-10,-8,-6,-4,-2,0,2,4,6
             "+case=row_transition +offsets=-17,-11,-5,-1,3,6,9",
             "+case=depth_map +offsets=-13,-7,-3,1,5,8"]
 
+# a block's records without a gap inside it (interface, Valid/ready
+# transfers): a strip of one block row whose next strip's vectors come late,
+# over a range of offsets, and random traffic
+[[extra_bench]]
+top = "block_gap_tb"
+files = ["tb/block_gap_tb.sv"]
+plusargs = ["+case=named +offsets=-40:20 +period_ns=6.944", "+case=random +seed=1"]
+
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[14]", "cfg_wdata[15]"]
