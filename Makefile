@@ -283,7 +283,9 @@ metal-eco-steps:
 
 # Function-neutral rehearsal of the ECO stage on the routed layout of the
 # full flow (make synth place cts grt route eco gds), with its extent and
-# spare checks. It is recorded, not released.
+# spare checks. It is recorded, not released. The patch was written for the
+# release 1.5 layout and runs at commit 9424c5e; release 1.6 needs no patch
+# (flow/eco/README.rst).
 REHEARSAL_PATCH := flow/eco/rehearsal-1.5.eco
 REHEARSAL_DIR ?= build/eco-rehearsal
 REHEARSAL = ECO_BASE_DIR=$(FLOW_DIR) ECO_DIR=$(REHEARSAL_DIR) ECO_PATCH=$(REHEARSAL_PATCH)
@@ -296,7 +298,8 @@ eco-rehearsal:
 
 # Drive measurement on the routed layout of the full flow: the same hop taken
 # through one cluster's inv_1 and inv_4 in both orders, so that the last one
-# drives about 575 um (flow/eco/drive-1.eco, drive-4.eco). Recorded, not released.
+# drives about 575 um (flow/eco/drive-1.eco, drive-4.eco). Recorded, not
+# released; written for the release 1.4 layout, it runs at commit 33b1888.
 ECO_DRIVES := 1 4
 
 eco-drive:
@@ -486,9 +489,9 @@ $(addprefix signoff-grade-,$(GRADES)): signoff-grade-%:
 	signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_FLAGS) > build/signoff-$*.log 2>&1; status=$$?; \
 		echo "== $(SIGNOFF_CONFIG_$*)"; tail -n 3 build/signoff-$*.log; exit $$status
 
-# Release 1.5 is the whole flow on the 1.3.1 RTL, closed at 144 MHz. The base
-# that make base rebuilds from release 1.3's commit is the start of the
-# frozen check, which holds the chip-facing abstract to it.
+# Release 1.6 is the whole flow on the RTL of this commit, closed at 144 MHz.
+# The base that make base rebuilds from release 1.3's commit is the start of
+# the frozen check, which holds the chip-facing abstract to it.
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) synth place
@@ -502,7 +505,7 @@ signoff:
 	$(MAKE) base
 	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff-grades
 	$(MAKE) check-floorplan spare-check equiv-place scan-shift xcheck handshake-check matcher-check survivor-check model-check
-	$(MAKE) mode-cases copy-window
+	$(MAKE) mode-cases copy-window block-gap copy-reset fault-check
 	$(MAKE) views-check views-compare slew-count workload density idle-power
 	for grade in $(SIGNOFF_GRADES); do $(MAKE) GRADE=$$grade loop-report port-report power-report || exit 1; done
 
@@ -517,9 +520,12 @@ ci: model-check
 	$(MAKE) handshake-check
 	$(MAKE) matcher-check
 	$(MAKE) survivor-bench
+	$(MAKE) block-gap
+	$(MAKE) copy-reset
+	$(MAKE) fault-check
 	signoff run signoff/lva.toml --early $(FLOW_DIR)/placed.def --out build/signoff-early
 	signoff run signoff/lva-144.toml --early $(FLOW_DIR)/placed.def --out build/signoff-early-144
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 16 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

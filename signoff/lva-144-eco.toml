@@ -11,7 +11,8 @@ grade = "144"
 [power]
 workload = "test=workload +period_ns=6.944"
 
-# A metal-only change on release 1.5 at 144 MHz, as the rehearsal (make
+# A metal-only change on release 1.5 at 144 MHz (run at commit 9424c5e;
+# release 1.6 needs no patch), as the rehearsal (make
 # eco-rehearsal) makes it in build/eco-rehearsal from the full flow's layout
 # in build/flow; signoff/lva-eco.toml judges the same change at 120 MHz. The
 # rehearsal is function-neutral, so the synthesized netlist stays the

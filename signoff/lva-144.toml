@@ -11,7 +11,7 @@ grade = "144"
 [power]
 workload = "test=workload +period_ns=6.944"
 
-# target of release 1.5: the clock trees draw at most 7.2 mW at 144 MHz
+# target of releases 1.5 and 1.6: the clock trees draw at most 7.2 mW at 144 MHz
 [[goal]]
 figure = "clock_power_mw"
 max = 7.2
@@ -21,17 +21,17 @@ synth = "build/flow/synth/lva.v"
 def = "build/flow/final/lva.def"
 gds = "build/flow/final/lva.gds"
 
-# Release 1.5 signs one layout off at 144 MHz with this file and at 120 MHz
-# with signoff/lva.toml. The chip takes it in place of 1.3 and 1.4 with no
+# Release 1.6 signs one layout off at 144 MHz with this file and at 120 MHz
+# with signoff/lva.toml. The chip takes it in place of 1.3 to 1.5 with no
 # change at its top level, so the outline, the pins and the top power layers
 # are held to the base that make base rebuilds from release 1.3, as in
 # signoff/lva.toml. Placement, the base layers and logic are left out: every
 # cell is placed anew, every layer below TopMetal1 is drawn anew, and the
-# layer mode is new logic against 1.3, which the equivalence and rtl checks
-# judge. The grid below TopMetal1 is drawn by the same script on the same
+# layer mode and the mends of release 1.6 are new logic against 1.3, which
+# the equivalence and rtl checks judge. The grid below TopMetal1 is drawn by the same script on the same
 # outline, so TopVia1 is held too.
 [frozen]
 start = "build/base/src/build/flow/final/lva.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "one layout of the 1.3.1 RTL at two speed grades, behind the chip-facing abstract of release 1.3"
+reason = "one layout of the release 1.6 RTL at two speed grades, behind the chip-facing abstract of release 1.3"

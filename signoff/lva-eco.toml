@@ -9,7 +9,8 @@ grade = "120"
 [power]
 workload = "test=workload"
 
-# A metal-only change on release 1.5 at 120 MHz, as the rehearsal (make eco-rehearsal)
+# A metal-only change on release 1.5 at 120 MHz (run at commit 9424c5e; release
+# 1.6 needs no patch), as the rehearsal (make eco-rehearsal)
 # makes it in build/eco-rehearsal from the full flow's layout in build/flow.
 # The rehearsal is function-neutral, so the synthesized netlist stays the
 # reference of the equivalence check; a functional patch takes logic out of

@@ -79,9 +79,9 @@ and its copy in the sender's holding register, and the ``inv_4`` and
 On the release 1.5 layout that patch made the router move a scan enable
 net's wires beside the ``inv_1`` (run 117), so ``rehearsal-1.5.eco`` takes
 the ``buf_4`` of c6_r0 for the second hop. ``make eco-rehearsal`` applies
-the patch of the current release to ``build/flow`` in
-``build/eco-rehearsal`` and runs the extent check and the spare check on
-the result. It is recorded, not released.
+``rehearsal-1.5.eco`` to ``build/flow`` in ``build/eco-rehearsal`` and runs
+the extent check and the spare check on the result. It is recorded, not
+released.
 
 ``drive-1.eco`` and ``drive-4.eco`` measure what a drive-4 spare gains over
 a drive-1 spare on a long net. Both take the assigner's ``x_2[10]`` to
@@ -91,6 +91,24 @@ a drive-1 spare on a long net. Both take the assigner's ``x_2[10]`` to
 ``make eco-drive`` applies each to ``build/flow`` in
 ``build/eco-drive-1`` and ``build/eco-drive-4`` and prints the slack lines
 of both path reports. It is a measurement, not a change of any release.
+
+Release 1.6 is a new layout of new RTL and needs none of these patches.
+They stay in the tree, outside ``make signoff`` and CI, and each runs on
+the layout of the commit named here, built by that commit's own ``make``:
+
+======================= ==================================================
+patch                   layout and commit
+======================= ==================================================
+``layer_mode.eco``      the release 1.3 base, which ``make base`` rebuilds
+                        from ba811b6 at any later commit
+``rehearsal.eco``       release 1.3, commit ba811b6
+``rehearsal-1.4.eco``   release 1.4, commit 200d2ab
+``drive-1.eco``,        release 1.4's flow, commit 33b1888 (run 105)
+``drive-4.eco``
+``rehearsal-1.5.eco``   release 1.5, commit 9424c5e (release 1.5 is
+                        d8762f5), with ``signoff/lva-144-eco.toml`` and
+                        ``signoff/lva-eco.toml``
+======================= ==================================================
 
 Base rebuild and checks
 -----------------------
