@@ -115,11 +115,16 @@ whole tree. Each item names the change and the check or run that covers it.
        the request only, and every later strip copies stale registers.
      - serious
      - A four-phase request and acknowledge that return to zero, a holding
-       register that changes only while the acknowledge is low, and a core
-       that waits for a low acknowledge after its reset.
+       register that changes only while the acknowledge is low, and a
+       receiver that waits for a settle period and a low acknowledge after
+       its reset (specification, Clock-domain crossing).
      - Bench runs ``+test=reset_core`` and ``+test=reset_cfg``: each reset
        alone in mid-handshake and mid-traffic, register writes before and
        after, and a check of the values that the next strip uses. Both pass.
+       ``make copy-reset``: resets of either side of both handshakes against
+       the request and the acknowledge, at 6.944 and 8.333 ns, passes;
+       ``make fault-check`` shows it failing at 6.944 ns with the copy
+       receiver's settle period of release 1.5 (run 126).
    * - DR-4
      - Block (r, 10) is edge-band and block (r-1, 10) is not. Entry 10 of the
        depth-order map holds an older row's state, or an unknown value after

@@ -28,7 +28,7 @@ netlist, the final DEF and both Liberty files, the GDS's top cell and pin
 labels, and the slow view's setup and clock-to-output arcs against the
 block's own timing of the same ports, within 20 ps.
 
-Releases 1.4 and 1.5 keep release 1.3's pins, pin shapes, layers and
+Releases 1.4 to 1.6 keep release 1.3's pins, pin shapes, layers and
 outline, but each layout is new, and so are its Liberty files and the
 antenna values of its LEF. ``make views-compare`` sets the views of ``build/flow/handoff/``
 against those of the 1.3 base, which the base's own make writes after
@@ -436,6 +436,24 @@ must be generated again from 1.5's netlist.
 A metal-only change on 1.5 is made as on 1.4 (``make metal-eco
 ECO_BASE_DIR=build/flow``) and signed off with ``signoff/lva-144-eco.toml``
 at 144 MHz and ``signoff/lva-eco.toml`` at 120 MHz.
+
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of the RTL on a new layout with the settings,
+abstract, register map, grades and constraints of 1.5: a block's last
+records no longer wait for the next block's depth-order entries, so no
+record is missing inside a block while ``out_ready`` is high, and the first
+register copy after a short core reset holds every write acknowledged
+before the reset ended, at both grades. The chip takes 1.6's GDS, Liberty
+files, SPEF and netlist and times the block again; the scan chains are
+stitched anew, so the scan patterns are generated again from 1.6's netlist.
+After a core reset the first copy is requested 6 ``clk`` cycles later than
+in 1.5, since the copy receiver now waits a settle period of 8 cycles
+(specification, Clock-domain crossing); no other latency changes, and
+software is unchanged. A metal-only change on 1.6 is made and signed off as
+on 1.5, with a patch written for the 1.6 layout; the patches in
+``flow/eco/`` name nets of earlier layouts.
 
 Margins
 -------

@@ -126,3 +126,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 122,c75b40a,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the release records: ci 13 passed in 11.7 min; only records, excerpts, the rehearsal rows of runs/signoff.csv and documents follow it
 123,363bbfe,signoff,0.417,,0.116,0,,,after the last read: the flow with the port and clk pin buffer lookups as shared procedures rebuilt from placement (make place cts grt route eco gds, 8 threads) gave the final DEF and netlist digests of release runs 118 and 119
 124,363bbfe,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the last read's mend: ci 13 passed in 11.2 min; only this row and the README's CI sentence follow it
+125,f15c4dc,route,0.456,0.000,0.128,0,,,the mended RTL of release 1.6 (stage_advance in the assigner; the copy receiver's settle period of 8 cycles) through make synth place cts grt route eco gds at 8 threads with the settings of release 1.5 in about three minutes; ECO stage 88 nets; signoff run signoff/lva-144.toml --only slack electrical clocks power passed: setup +0.457 hold +0.128 54.08 mW
+126,d93ec03,bench,,,,,,,block gap and copy reset benches on the RTL of 9424c5e and on the mended RTL: block gap fails at both widths and periods on the old RTL (named offsets 3 to 10: 3 gaps; random seed 1: 7 or 8 gaps) and passes on the mended; copy reset fails at 6.944 ns on every seed on the old RTL (first copy wrong in 14 to 24 of 105 resets) and passes at 8.333; passes on the mended at both; make fault-check 12 of 12 and 3 of 3 runs fail; make block-gap 12 of 12 and copy-reset 6 of 6 pass; bench coverage mutants with the block gap extra bench 98.9/97.5 93.3/90.0; survivor-check passed
