@@ -10,7 +10,10 @@ foreach buffer [input_port_buffers] {
     unset_dont_touch $buffer
 }
 
-# drivers beside their registers, on the pin side
+# Drivers beside their registers, on the pin side. Both stay fixed, so that
+# the detailed placer's improvement cannot move them away from the pin: with
+# the register free it once moved one a row and 13 um west, which left its
+# driver 84 um from the pin (run 127).
 set drivers {}
 foreach port [get_ports out_*] {
     if {[get_property $port direction] ne "output"} continue
@@ -26,8 +29,7 @@ foreach port [get_ports out_*] {
     set width [[$driver getMaster] getWidth]
     set x [expr {$east ? [$box xMax] : [$box xMin] - $width}]
     place_inst -name [$driver getName] -location [list [expr {double($x) / $units}] [expr {double([$box yMin]) / $units}]] \
-        -orientation [$register getOrient] -status PLACED
-    $register setPlacementStatus PLACED
+        -orientation [$register getOrient] -status FIRM
     lappend drivers $name [lindex $chain end]
 
     # The register's other loads, mostly the scan input of a chain neighbour
