@@ -128,3 +128,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 124,363bbfe,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the last read's mend: ci 13 passed in 11.2 min; only this row and the README's CI sentence follow it
 125,f15c4dc,route,0.456,0.000,0.128,0,,,the mended RTL of release 1.6 (stage_advance in the assigner; the copy receiver's settle period of 8 cycles) through make synth place cts grt route eco gds at 8 threads with the settings of release 1.5 in about three minutes; ECO stage 88 nets; signoff run signoff/lva-144.toml --only slack electrical clocks power passed: setup +0.457 hold +0.128 54.08 mW
 126,d93ec03,bench,,,,,,,block gap and copy reset benches on the RTL of 9424c5e and on the mended RTL: block gap fails at both widths and periods on the old RTL (named offsets 3 to 10: 3 gaps; random seed 1: 7 or 8 gaps) and passes on the mended; copy reset fails at 6.944 ns on every seed on the old RTL (first copy wrong in 14 to 24 of 105 resets) and passes at 8.333; passes on the mended at both; make fault-check 12 of 12 and 3 of 3 runs fail; make block-gap 12 of 12 and copy-reset 6 of 6 pass; bench coverage mutants with the block gap extra bench 98.9/97.5 93.3/90.0; survivor-check passed
+127,d93ec03,signoff,0.457,,0.128,0,0,825033,first record of release 1.6 at 144 MHz (make signoff SIGNOFF_GRADES=144 SIGNOFF_FLAGS=--record in a clone beside the lock with an empty build folder): SIGNOFF PASS 30 checks (lock applicable); 54.07 mW clock 7.06; own checks passed up to make port-report which FAILED: out_mvy[4]'s driver 84.3 um from its pin (bar 75) after the detailed placer's improvement moved its east queue register a row and 13 um west; flow mended in 2fe1bc5 and the records not kept
+128,d93ec03,signoff,0.990,,0.128,0,0,825033,first record of release 1.6 at 120 MHz in a second clone of the same commit (same DEF digest): SIGNOFF PASS 30 checks; 45.12 mW clock 5.90; the make stopped at the same port report; records not kept
+129,2fe1bc5,signoff,0.435,,0.131,0,0,828992,record of release 1.6 at 144 MHz (make signoff SIGNOFF_GRADES=144 SIGNOFF_FLAGS=--record in a clone beside the lock with an empty build folder): SIGNOFF PASS 30 checks; 54.08 mW clock 7.06 flops 24.50 logic 7.90 SRAMs 14.62; own checks passed; port drivers 0.086 ns and 67.6 um; loop +4.728
+130,2fe1bc5,signoff,0.921,,0.131,0,0,828992,record of release 1.6 at 120 MHz in a second clone of the same commit (same DEF digest): SIGNOFF PASS 30 checks; 45.13 mW clock 5.89; own checks passed; loop +6.117

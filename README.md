@@ -10,13 +10,78 @@ It is one flat block, `lva`, in IHP SG13G2 with eight SRAM macros, delivered
 to the chip integrator as GDS, LEF, slow and fast Liberty, netlist, SPEF and
 an SDC for each speed grade.
 
-![Routed layout of run 115, release 1.5, with the spare clusters marked](doc/layout.png)
+![Routed layout of run 129, release 1.6, with the spare clusters marked](doc/layout.png)
 
 The function, arithmetic, memories, clocks and floorplan are specified in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review of the plan with the
 runs that cover it in [doc/design_review.rst](doc/design_review.rst), and
 what the chip integrator needs in [doc/integration.rst](doc/integration.rst).
+
+## Release 1.6
+
+Version 1.6 mends two faults of the RTL and corrects the documents where they
+stated what the design does not do; it adds no function. One new layout of
+the mended RTL, with every setting of release 1.5, is signed off at both
+grades behind the same chip-facing abstract.
+
+- A block's last records no longer wait for the next block's depth-order
+  entries (interface, Valid/ready transfers: within a block the records
+  follow each other without a gap while `out_ready` is high). In 1.5 the
+  assigner's one enable held the take, the matcher, stages 1 to 3, the loop
+  and the push into the east queue while the entries of the next pair's
+  block were fetched, so when a block's descriptor came just before the
+  block before it ended (a strip of one block row whose next strip's
+  vectors came late) `out_valid` fell for one or two cycles inside the
+  ending block. Stages 1 to 3, the loop and the push now wait for room in
+  the queue alone; the take and the matcher still wait for the entries. The
+  depth-order loop is unchanged: one cycle, no timing exception.
+- The first copy after a short core reset holds every write acknowledged
+  before the reset ended. In 1.5 the copy receiver trusted its acknowledge
+  synchronizer two cycles after its reset, so at 144 MHz it could raise its
+  new request before the configuration side's stale acknowledge for the
+  request that the reset dropped, and capture the holding register of
+  before the reset. The receiver now waits a settle period of 8 cycles, so
+  its first trusted sample comes more than 11 `clk` cycles after the reset
+  began (76.4 ns at 144 MHz) against the stale acknowledge's 60 ns; the
+  status receiver keeps its 2 `cfg_clk` cycles, 100 ns against 25 ns
+  (specification, Clock-domain crossing, with the table of both grades).
+- Tests. `tb/block_gap_tb.sv` (`make block-gap`, and an extra bench of the
+  sign-off) and `tb/copy_reset_tb.sv` (`make copy-reset`) fail on the RTL of
+  release 1.5 and pass on 1.6 (run 126); `make fault-check` writes each
+  fault back into a copy of the RTL and requires every run of its bench to
+  fail. Both targets and the fault check run in CI and in `make signoff`.
+- Documents (interface, specification, integration notes): full rate except
+  before the first record of a strip that follows a strip of one block row;
+  when a strip is completed; `STATUS` bit 15 through a core reset; when a
+  write reaches a strip; `clk` by grade; the quiet and settle periods at
+  both grades; the bounds of the `STATUS` lag, of its first update after a
+  configuration reset and of `cfg_ack`; a clock stopped while the other
+  runs; and the core reset that follows a configuration reset which may have
+  met a copy.
+- The patches of earlier layouts (`flow/eco/`) stay in the tree, outside
+  `make signoff` and CI, each with the commit at which it runs
+  ([flow/eco/README.rst](flow/eco/README.rst)): `rehearsal-1.5.eco` and
+  `signoff/lva-144-eco.toml` and `signoff/lva-eco.toml` at 9424c5e, the
+  drive patches at 33b1888, `rehearsal-1.4.eco` at 200d2ab.
+
+Runs 129 (144 MHz) and 130 (120 MHz), `make signoff SIGNOFF_FLAGS=--record`
+with `SIGNOFF_GRADES` of one grade each, in two clones of commit 2fe1bc5
+beside the lock with empty build folders, built the same final DEF and gave
+SIGNOFF PASS with 30 checks passed each (lock included), and every project
+check passed ([record](runs/127-signoff-1.6.rst), report lines in
+[runs/reports/129/](runs/reports/129/)): at 144 MHz setup +0.435 ns and
+54.08 mW (clock tree 7.06 mW), at 120 MHz setup +0.921 ns and 45.13 mW,
+hold +0.131 ns, static drop at most 0.080%, DRC, LVS and antennas clean, the
+frozen items unchanged against the 1.3 base. The first record build of
+commit d93ec03 (runs 127 and 128) passed the sign-off but failed the
+project's port report: the detailed placer had moved the register of
+`out_mvy[4]` a row and 13 um west, which left its driver 84.3 um from the
+pin against the specification's 75 um; the east port registers and their
+drivers now stay fixed after global placement (commit 2fe1bc5), and the
+farthest driver stands 67.6 um from its pin.
+Release 1.6 is made from the commit that holds these records, with `make
+signoff SIGNOFF_FLAGS=--release` in a clean checkout.
 
 ## Release 1.5
 
@@ -353,7 +418,10 @@ Release 1.0 is commit 4e16f81, tagged `v1.0` (run 027).
 
 ## Targets and results
 
-The figures of 1.5 come from runs 115 (144 MHz) and 116 (120 MHz), the
+The figures of 1.6 come from runs 129 (144 MHz) and 130 (120 MHz), the
+sign-off of both grades with `--record` from empty build folders at commit
+2fe1bc5, which built the same final DEF (record
+[runs/127-signoff-1.6.rst](runs/127-signoff-1.6.rst)); those of 1.5 from runs 115 (144 MHz) and 116 (120 MHz), the
 sign-off of both grades with `--record` on one build from an empty build
 folder at commit 2632964 (record
 [runs/115-signoff-1.5.rst](runs/115-signoff-1.5.rst)); the figures of 1.4 come from run 098, `make signoff SIGNOFF_FLAGS=--record`
@@ -371,69 +439,63 @@ Idle power comes from the project's own script (`make idle-power`), the
 other power figures from the sign-off. Rows marked "flow" are the layout
 flow's own reports of the same build.
 
-| figure | release 1.0 (runs 023, 027, 043) | release 1.1 (runs 035, 043) | release 1.2 (run 053) | release 1.3 (run 066) | release 1.3.1 (run 081) | release 1.4 (run 098) | release 1.5 (runs 115, 116) |
-|---|---|---|---|---|---|---|---|
-| synthesized cells at W = 3 (limit 34,100) | 40,595 | 33,387 | 31,813 | 31,220 | 31,338 (the resynthesised 1.3.1 RTL; the layout keeps 1.3's cells) | 31,338 (the 1.3.1 RTL) | 31,277 (the 1.3.1 RTL, synthesized at 144 MHz) |
-| registers | 8,359 | 7,694 | 7,666 | 7,666 | 7,678 (12 spare flip-flops) | 7,678 (the layer mode's 12 in the base logic) | 7,678 |
-| standard cell area, routed | 920,700 um2 | 818,050 um2 | 811,293 um2 | 830,897 um2, of it 18,870 um2 of spare and tie cells | 830,897 um2, unchanged | 819,274 um2, of it 19,900 um2 of spare and tie cells | 829,560 um2, of it 19,900 um2 of spare and tie cells |
-| die | 2112.32 x 1320.32 um, 2,788,938 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | unchanged | unchanged (1.3's) | unchanged (1.3's) |
-| core | 2072.16 x 1277.64 um, 2,647,475 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | unchanged | unchanged (1.3's) | unchanged (1.3's) |
-| starting utilization | 53.10% | 53.09% | 52.60% | 52.38% | unchanged (1.3's placement) | 52.45% | 52.39% |
-| worst setup slack, slow corner, both modes | +0.852 ns | +0.834 ns | +0.689 ns | +0.632 ns | +0.493 ns (the new layer selection into the east queue's head) | +0.705 ns (the east ready input into the enable of the east queue's ring slot 1 gate; the layer selection +3.26 ns) | 144 MHz: +0.425 ns (the read data of the 512 x 32 SRAM `u_ref_next_0`); 120 MHz: +0.964 ns (the east ready input into the enable of the east queue's head gate); the layer selection +2.32 ns at 144 MHz |
-| worst hold slack, fast corner | +0.129 ns | +0.132 ns | +0.130 ns | +0.132 ns | +0.132 ns | +0.127 ns | +0.127 ns |
-| power on the workload (limit 50.0 mW) | 57.08 mW | 59.09 mW | 46.62 mW | 47.21 mW | 47.22 mW (mode 0) | 44.99 mW (mode 0) | 144 MHz: 53.94 mW (limit 56.0 mW); 120 MHz: 45.01 mW |
-| of it clock tree, flip-flops, logic, SRAMs | 10.14, 27.76, 6.98, 12.20 mW | 10.99, 29.73, 6.16, 12.21 mW | 7.28, 20.88, 6.26, 12.21 mW | 8.12, 20.75, 6.11, 12.22 mW | 8.13, 20.75, 6.12, 12.22 mW | 5.76, 20.68, 6.34, 12.22 mW | 144 MHz: 6.83, 24.49, 7.98, 14.63 mW; 120 MHz: 5.71, 20.44, 6.66, 12.21 mW |
-| of it internal, switching, leakage | 45.47, 11.59, 0.013 mW | 47.43, 11.64, 0.012 mW | 36.67, 9.93, 0.012 mW | 37.56, 9.64, 0.012 mW | 37.56, 9.65, 0.012 mW | 35.09, 9.89, 0.012 mW | 144 MHz: 42.13, 11.80, 0.012 mW; 120 MHz: 35.16, 9.84, 0.012 mW |
-| idle power, clock running (own script) | 30.98 mW | 23.20 mW | 3.67 mW | 3.91 mW, of it 0.2 uW in the spare cells | 3.91 mW, of it 0.2 uW in the spare cells | 3.15 mW, of it 1.95 mW in the clock network and 0.2 uW in the spare cells | 3.57 mW with the idle bench at its fixed 8.333 ns, 2.34 mW of it in the clock network; about 4.28 mW at 144 MHz with the same activity a cycle (its dynamic part scaled by 144/120, not simulated) |
-| register clock cycles stopped by gates | | 42.7% | 69.8% | 69.8% | 69.8% (the 12 used spare flip-flops, all behind gates, counted with the spares) | 69.9% | 69.9% |
-| signal wire length | 2,581.8 mm | 2,202.0 mm | 2,342.7 mm | 2,186.8 mm | 2,196.0 mm (+9.2 mm of new and rerouted wire) | 2,185.7 mm | 2,259.3 mm |
-| hold buffers of the ECO on the routed database | 199 | 98 | 171 | 113 | 113, as 1.3 (no cell added) | 141 cells of setup and hold repair | 92 cells of setup and hold repair |
-| placed utilization, spare cells included | | | | 54.74% (0.77 points of spares) | 54.74%, unchanged | 54.89% | 55.71% |
-| spare clusters | none | none | none | 50, on a 10 x 5 grid, 3 rows by about 37 um each | unchanged; 7 clusters touched | 50, on a 10 x 5 grid; c5_r0 and c6_r0 18 spares, the others 15 | as 1.4 |
-| spare cells by type | | | | 150 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 100 `inv_1`, 50 each of `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `buf_1`, `mux2_1`; ties: 50 `tiehi`, 300 `tielo` | 32 used (12 `sdfrbpq_1`, 5 `a22oi_1`, 4 `buf_1`, 3 each of `inv_1` and `mux2_1`, 2 each of `a21oi_1` and `nor2_1`, 1 `nand2_1`), 718 left | 156 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 50 each of `buf_4`, `inv_4`, `inv_1`, `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `mux2_1`; ties: 50 `tiehi`, 302 `tielo` | as 1.4, none used |
-| spare and tie cell area | | | | 18,870 um2, 2.32% of the other standard cells | unchanged | 19,900 um2, 2.49% of the other standard cells | 19,900 um2, 2.46% of the other standard cells |
-| farthest control-unit register from a cluster | | | | 137.0 um (limit 150) | unchanged; the farthest used spare 327 um from the logic that it joins (the strip entry select, from `address_strip`) and 603 um from any pin that it joins (that select's inverter to `layer_mode_3`) | 133.8 um (limit 150), `u_assigner.strip_both[1]` | 134.5 um (limit 150), `u_linebuf.u_scheduler.g_slot[0].lowest[10]` |
+| figure | release 1.0 (runs 023, 027, 043) | release 1.1 (runs 035, 043) | release 1.2 (run 053) | release 1.3 (run 066) | release 1.3.1 (run 081) | release 1.4 (run 098) | release 1.5 (runs 115, 116) | release 1.6 (runs 129, 130) |
+|---|---|---|---|---|---|---|---| --- |
+| synthesized cells at W = 3 (limit 34,100) | 40,595 | 33,387 | 31,813 | 31,220 | 31,338 (the resynthesised 1.3.1 RTL; the layout keeps 1.3's cells) | 31,338 (the 1.3.1 RTL) | 31,277 (the 1.3.1 RTL, synthesized at 144 MHz) | 31,165 (the release 1.6 RTL, synthesized at 144 MHz) |
+| registers | 8,359 | 7,694 | 7,666 | 7,666 | 7,678 (12 spare flip-flops) | 7,678 (the layer mode's 12 in the base logic) | 7,678 | 7,681 (`stage_advance` and the wider settle count of the copy receiver) |
+| standard cell area, routed | 920,700 um2 | 818,050 um2 | 811,293 um2 | 830,897 um2, of it 18,870 um2 of spare and tie cells | 830,897 um2, unchanged | 819,274 um2, of it 19,900 um2 of spare and tie cells | 829,560 um2, of it 19,900 um2 of spare and tie cells | 828,992 um2, of it 19,900 um2 of spare and tie cells |
+| die | 2112.32 x 1320.32 um, 2,788,938 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | 2038.40 x 1274.96 um, 2,598,878 um2 | unchanged | unchanged (1.3's) | unchanged (1.3's) | unchanged (1.3's) |
+| core | 2072.16 x 1277.64 um, 2,647,475 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | 1998.24 x 1232.28 um, 2,462,391 um2 | unchanged | unchanged (1.3's) | unchanged (1.3's) | unchanged (1.3's) |
+| starting utilization | 53.10% | 53.09% | 52.60% | 52.38% | unchanged (1.3's placement) | 52.45% | 52.39% | 52.39% |
+| worst setup slack, slow corner, both modes | +0.852 ns | +0.834 ns | +0.689 ns | +0.632 ns | +0.493 ns (the new layer selection into the east queue's head) | +0.705 ns (the east ready input into the enable of the east queue's ring slot 1 gate; the layer selection +3.26 ns) | 144 MHz: +0.425 ns (the read data of the 512 x 32 SRAM `u_ref_next_0`); 120 MHz: +0.964 ns (the east ready input into the enable of the east queue's head gate); the layer selection +2.32 ns at 144 MHz | 144 MHz: +0.435 ns (the east ready input into the enable of the east queue's ring slot 1 gate); 120 MHz: +0.921 ns (the same path); the layer selection +2.40 ns at 144 MHz |
+| worst hold slack, fast corner | +0.129 ns | +0.132 ns | +0.130 ns | +0.132 ns | +0.132 ns | +0.127 ns | +0.127 ns | +0.131 ns |
+| power on the workload (limit 50.0 mW) | 57.08 mW | 59.09 mW | 46.62 mW | 47.21 mW | 47.22 mW (mode 0) | 44.99 mW (mode 0) | 144 MHz: 53.94 mW (limit 56.0 mW); 120 MHz: 45.01 mW | 144 MHz: 54.08 mW (limit 56.0 mW); 120 MHz: 45.13 mW |
+| of it clock tree, flip-flops, logic, SRAMs | 10.14, 27.76, 6.98, 12.20 mW | 10.99, 29.73, 6.16, 12.21 mW | 7.28, 20.88, 6.26, 12.21 mW | 8.12, 20.75, 6.11, 12.22 mW | 8.13, 20.75, 6.12, 12.22 mW | 5.76, 20.68, 6.34, 12.22 mW | 144 MHz: 6.83, 24.49, 7.98, 14.63 mW; 120 MHz: 5.71, 20.44, 6.66, 12.21 mW | 144 MHz: 7.06, 24.50, 7.90, 14.62 mW; 120 MHz: 5.89, 20.45, 6.59, 12.20 mW |
+| of it internal, switching, leakage | 45.47, 11.59, 0.013 mW | 47.43, 11.64, 0.012 mW | 36.67, 9.93, 0.012 mW | 37.56, 9.64, 0.012 mW | 37.56, 9.65, 0.012 mW | 35.09, 9.89, 0.012 mW | 144 MHz: 42.13, 11.80, 0.012 mW; 120 MHz: 35.16, 9.84, 0.012 mW | 144 MHz: 42.20, 11.87, 0.012 mW; 120 MHz: 35.21, 9.91, 0.012 mW |
+| idle power, clock running (own script) | 30.98 mW | 23.20 mW | 3.67 mW | 3.91 mW, of it 0.2 uW in the spare cells | 3.91 mW, of it 0.2 uW in the spare cells | 3.15 mW, of it 1.95 mW in the clock network and 0.2 uW in the spare cells | 3.57 mW with the idle bench at its fixed 8.333 ns, 2.34 mW of it in the clock network; about 4.28 mW at 144 MHz with the same activity a cycle (its dynamic part scaled by 144/120, not simulated) | 3.72 mW with the idle bench at its fixed 8.333 ns, 2.46 mW of it in the clock network; about 4.46 mW at 144 MHz (dynamic part scaled by 144/120, not simulated) |
+| register clock cycles stopped by gates | | 42.7% | 69.8% | 69.8% | 69.8% (the 12 used spare flip-flops, all behind gates, counted with the spares) | 69.9% | 69.9% | 69.9% |
+| signal wire length | 2,581.8 mm | 2,202.0 mm | 2,342.7 mm | 2,186.8 mm | 2,196.0 mm (+9.2 mm of new and rerouted wire) | 2,185.7 mm | 2,259.3 mm | 2,259.1 mm |
+| hold buffers of the ECO on the routed database | 199 | 98 | 171 | 113 | 113, as 1.3 (no cell added) | 141 cells of setup and hold repair | 92 cells of setup and hold repair | 129 cells of setup and hold repair |
+| placed utilization, spare cells included | | | | 54.74% (0.77 points of spares) | 54.74%, unchanged | 54.89% | 55.71% | 55.68% |
+| spare clusters | none | none | none | 50, on a 10 x 5 grid, 3 rows by about 37 um each | unchanged; 7 clusters touched | 50, on a 10 x 5 grid; c5_r0 and c6_r0 18 spares, the others 15 | as 1.4 | as 1.4 |
+| spare cells by type | | | | 150 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 100 `inv_1`, 50 each of `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `buf_1`, `mux2_1`; ties: 50 `tiehi`, 300 `tielo` | 32 used (12 `sdfrbpq_1`, 5 `a22oi_1`, 4 `buf_1`, 3 each of `inv_1` and `mux2_1`, 2 each of `a21oi_1` and `nor2_1`, 1 `nand2_1`), 718 left | 156 `sdfrbpq_1`, 50 `slgcp_1`, 100 `a22oi_1`, 50 each of `buf_4`, `inv_4`, `inv_1`, `o21ai_1`, `a21oi_1`, `nand2_1`, `nor2_1`, `xor2_1`, `mux2_1`; ties: 50 `tiehi`, 302 `tielo` | as 1.4, none used | as 1.4, none used |
+| spare and tie cell area | | | | 18,870 um2, 2.32% of the other standard cells | unchanged | 19,900 um2, 2.49% of the other standard cells | 19,900 um2, 2.46% of the other standard cells | 19,900 um2, 2.46% of the other standard cells |
+| farthest control-unit register from a cluster | | | | 137.0 um (limit 150) | unchanged; the farthest used spare 327 um from the logic that it joins (the strip entry select, from `address_strip`) and 603 um from any pin that it joins (that select's inverter to `layer_mode_3`) | 133.8 um (limit 150), `u_assigner.strip_both[1]` | 134.5 um (limit 150), `u_linebuf.u_scheduler.g_slot[0].lowest[10]` | 133.7 um (limit 150), `u_clusterer.u_divide.steps_left[2]` |
 
-| target | specification | measured, release 1.5 (runs 115, 116) | status |
+| target | specification | measured, release 1.6 (runs 129, 130) | status |
 |---|---|---|---|
-| function | every locked case, in every mode, on the RTL and the final netlist; equivalence of the final netlist with the RTL | the sign-off's bench and netlist simulation (the 12 runs of the locked `lva_tb` with the chained mode cases, and the extra benches with every mode case alone and the copy window) passed in both configurations; `make mode-cases` and `make copy-window` passed on the RTL and the final netlist; equivalence proved by the sign-off (equiv and rtl checks) and by the equivalence checker on its own (`make equiv-place`) | met |
+| function | every locked case, in every mode, on the RTL and the final netlist; equivalence of the final netlist with the RTL | the sign-off's bench and netlist simulation (the 12 runs of the locked `lva_tb` with the chained mode cases, and the extra benches with every mode case alone, the copy window and the block gap) passed in both configurations; `make mode-cases` (32 of 32) and `make copy-window` (8 of 8) passed on the RTL and the final netlist; equivalence proved by the sign-off (equiv and rtl checks) and by the equivalence checker on its own (`make equiv-place`) | met |
+| records without a gap inside a block | within a block the records follow each other without a gap whenever `out_ready` is high (interface, Valid/ready transfers) | `make block-gap` passed 12 of 12 runs (both widths, both grades' periods, a strip of one block row whose next strip's vectors come late over offsets -40 to 20, random traffic); on the RTL of release 1.5 it fails every run (`make fault-check`, run 126) | met |
+| first copy after a core reset | holds every write acknowledged before the reset ended (interface, Where requests meet), at both grades | `make copy-reset` passed 6 of 6 runs at 6.944 and 8.333 ns, with resets of either side of both handshakes; with the copy receiver of release 1.5 it fails every run at 6.944 ns (`make fault-check`, run 126) | met |
 | abstract | `[frozen]` unchanged against the rebuilt 1.3 base, in both configurations | frozen check 8 of 8 items in each configuration (ports, pins, pin order, outline, TopVia1 to TopMetal2), base rebuilt to its digest; `make pin-check` passed | met |
-| setup at 144 MHz, both modes, every corner | at least 0 with the 0.25 ns uncertainty; repairs aim at +0.15 ns; the worst path named with its class | +0.425 ns, class SRAM access: the read data of `u_linebuf.u_ref_next_0` into its capture register (the next class: ports, `out_ready` into the east queue's head gate, +0.478 ns in the flow); shift mode at least +16.7 ns | met |
-| setup at 120 MHz, the same layout | at least +0.55 ns (1.4: +0.705) | +0.964 ns, class ports: `out_ready` into the east queue's head gate (a goal of `signoff/lva.toml`) | met |
-| hold at the fast corner | at least 0 in both configurations | +0.127 ns in both | met |
-| depth-order loop | one cycle at 144 MHz, positive slack, no exception, with its slack named | +4.980 ns at 144 MHz, +6.369 ns at 120 MHz, routed at the slow corner, no exception in either mode (flow, `make loop-report`, [excerpt](runs/reports/115/115-loop-timing-144.txt)) | met |
+| setup at 144 MHz, both modes, every corner | at least 0 with the 0.25 ns uncertainty; repairs aim at +0.15 ns; the worst path named with its class | +0.435 ns, class ports: `out_ready` into the enable of the east queue's ring slot 1 gate; shift mode at least +17.08 ns | met |
+| setup at 120 MHz, the same layout | at least +0.55 ns | +0.921 ns, the same path (a goal of `signoff/lva.toml`) | met |
+| hold at the fast corner | at least 0 in both configurations | +0.131 ns in both | met |
+| depth-order loop | one cycle at 144 MHz, positive slack, no exception, with its slack named | +4.728 ns at 144 MHz, +6.117 ns at 120 MHz, routed at the slow corner, no exception in either mode (flow, `make loop-report`, [excerpt](runs/reports/129/129-loop-timing-144.txt)) | met |
 | throughput | 1,000 pixels a kcycle and no stall on the workload, so 144 Mpixel/s at 144 MHz | 1000 pixels per 1000 cycles, 0 stall cycles, bit-exact on the RTL and the final netlist | met |
-| power on the workload, mode 0, 144 MHz | at most 56.0 mW, split into clock tree, flip-flops, logic and SRAMs; idle power reported | 53.94 mW at the typical corner with parasitics, the workload run at 6.944 ns: clock tree 6.83, flip-flops 24.49, logic 7.98, SRAMs 14.63 mW; idle 3.57 mW at the idle bench's fixed 8.333 ns, about 4.28 mW scaled to 144 MHz (own script) | met |
-| power on the workload, mode 0, 120 MHz, the same layout | at most 46.8 mW (1.4: 44.99) | 45.01 mW: clock tree 5.71, flip-flops 20.44, logic 6.66, SRAMs 12.21 mW (a goal of `signoff/lva.toml`) | met |
-| clock tree power at 144 MHz | at most 7.2 mW | 6.83 mW (a goal of `signoff/lva-144.toml`); the leaf slew aim 0.2 ns at the slow corner, with its reason in the specification (section Speed grades, subsection Plan, Clock tree) and run 113 | met |
-| `clk` pin | a buffer at the pin; pin capacitance at most 30 fF in the views (1.4: 82 fF) | a `sg13g2_buf_8` at the pin, 12.1 fF in the slow view and 12.5 fF in the fast one (`cfg_clk`: 10.7 and 11.4 fF, also buffered); `make views-check` bars 30 fF; insertion delay to the flip-flops 1.45 to 1.80 ns at the slow corner (1.4: 1.25 to 1.59 ns) | met |
-| output transitions | at most 0.15 ns at the slow corner on every output, the scan outputs included | worst 0.090 ns (`out_y[6]`), scan outputs at most 0.071 ns, all eight scan drivers `buf_2`, the farthest driver 70.8 um from its pin (`make port-report`, [excerpt](runs/reports/115/115-port-timing-144.txt)) | met |
-| data net transitions | the specification's maximum, 0.6 ns, met at the slow corner | no pin above 0.6 ns (1.4: 1,999, `make slew-count`); the sign-off's electrical check passed with the constraints' limit | met |
-| spares | at least 750 and 350 ties; every control register within 150 um; the rehearsal signed off whole at 144 MHz | 756 and 352, 2.46% of the other standard cells, farthest control register 134.5 um; the rehearsal (`flow/eco/rehearsal-1.5.eco`, two `buf_4` spares) passed the ECO stage, the extent, spare and frozen checks (run 117) and the whole sign-off with `signoff/lva-144-eco.toml`, SIGNOFF PASS with 30 checks (run 121); recorded, not released | met |
-| static IR drop; DRC, LVS, antennas | at most 3% per rail; clean | 0.081% on `VDD` and 0.060% on `VSS` at 144 MHz (0.068% and 0.050% at 120 MHz), the largest at the clock pin buffer and the SRAM lead trunks beside it; 0 DRC markers with the kit's main and extra rules, LVS clean, no antenna violation, in both configurations; density rules not run (no fill) | met |
-| `synth_cells` | at most 34,100 (1.4: 31,338) | 31,277 | met |
-| coverage and mutants | at least 90% of lines and branches; at least 85% of 30 and 70% of 20 in control, with the bench alone's count given | coverage 98.9% and 97.5%; mutants 93.3% (28 of 30) and 90% (18 of 20), by the locked bench alone 90.0% and 85.0% (27 of 30, 17 of 20), as 1.4 (the RTL is unchanged) | met |
-| scan | every functional flip-flop on a chain of its domain, no spare on one, `clk` chains within one; scan check and scan shift | 7 chains on `clk` of 1,077 and 1,078, one of 133 on `cfg_clk`, 156 spare flip-flops on no chain; `make check-floorplan` and `make scan-shift` passed | met |
-| release 1.5 | `--record` of both configurations from an empty build folder, then `--release` of both from a clean checkout, each SIGNOFF PASS; tagged v1.5, with v1.0 to v1.4 kept | runs 115 and 116 with `--record` from an empty build folder, SIGNOFF PASS each; runs 118 and 119 with `--release` from a clean checkout of d8762f5, SIGNOFF PASS each, nothing open, every recorded figure found again; tagged `v1.5`; `v1.0` to `v1.4` on their commits | met |
+| power on the workload, mode 0, 144 MHz | at most 56.0 mW, split into clock tree, flip-flops, logic and SRAMs; idle power reported | 54.08 mW at the typical corner with parasitics, the workload run at 6.944 ns: clock tree 7.06, flip-flops 24.50, logic 7.90, SRAMs 14.62 mW; idle 3.72 mW at the idle bench's fixed 8.333 ns, about 4.46 mW scaled to 144 MHz (own script) | met |
+| power on the workload, mode 0, 120 MHz, the same layout | at most 46.8 mW | 45.13 mW: clock tree 5.89, flip-flops 20.45, logic 6.59, SRAMs 12.20 mW (a goal of `signoff/lva.toml`) | met |
+| clock tree power at 144 MHz | at most 7.2 mW | 7.06 mW (a goal of `signoff/lva-144.toml`; 1.5: 6.83 mW); the leaf slew aim 0.2 ns at the slow corner; 114 ps of clock slew at the typical corner against the sign-off's 150 ps | met |
+| `clk` pin | a buffer at the pin; pin capacitance at most 30 fF in the views | a `sg13g2_buf_8` at the pin, 12.3 fF in the slow view (`cfg_clk`: 10.8 fF, also buffered); `make views-check` bars 30 fF | met |
+| output transitions | at most 0.15 ns at the slow corner on every output, the scan outputs included, and the driver within 75 um of its pin | worst 0.086 ns (`out_x[6]`), the farthest driver 67.6 um from its pin (`make port-report`, [excerpt](runs/reports/129/129-port-timing-144.txt)) | met |
+| data net transitions | the specification's maximum, 0.6 ns, met at the slow corner | no pin above 0.6 ns (`make slew-count`); the sign-off's electrical check passed with the constraints' limit | met |
+| spares | at least 750 and 350 ties; every control register within 150 um | 756 and 352, 2.46% of the other standard cells, farthest control register 133.7 um; the rehearsal patch of 1.5 is not run on this layout | met |
+| static IR drop; DRC, LVS, antennas | at most 3% per rail; clean | 0.080% on `VDD` and 0.070% on `VSS` at 144 MHz (0.067% and 0.058% at 120 MHz), the largest at the clock pin buffer; 0 DRC markers with the kit's main and extra rules, LVS clean, no antenna violation, in both configurations; density rules not run (no fill) | met |
+| `synth_cells` | at most 34,100 | 31,165 | met |
+| coverage and mutants | at least 90% of lines and branches; at least 85% of 30 and 70% of 20 in control, with the bench alone's count given | coverage 98.9% and 97.5%; mutants 93.3% (28 of 30) and 90% (18 of 20), by the locked bench alone 90.0% and 85.0% (27 of 30, 17 of 20) | met |
+| scan | every functional flip-flop on a chain of its domain, no spare on one, `clk` chains within one; scan check and scan shift | 7 chains on `clk` of 1,078 and 1,079, one of 133 on `cfg_clk`, 156 spare flip-flops on no chain; `make check-floorplan` and `make scan-shift` passed | met |
+| release 1.6 | `--record` of both configurations from empty build folders, then `--release` of both from a clean checkout, each SIGNOFF PASS; tagged v1.6, with v1.0 to v1.5 kept | runs 129 and 130 with `--record` from empty build folders, SIGNOFF PASS each; the release runs follow | open until the release runs |
 
 ## Status
 
-The block is **signed off as 1.5** at both grades on one layout: run 115
-(144 MHz, `signoff/lva-144.toml`) and run 116 (120 MHz, `signoff/lva.toml`),
-with `--record` on one build from an empty build folder at commit 2632964,
-each give SIGNOFF PASS against the locked limits with 29 checks passed and 5
-not applicable (lock, since that clone had no lock beside it, while `signoff
-lock` passes in the main checkout; rebuilt views, hardened blocks, listed
-faults, earlier recorded figures), and the project's own checks passed
-([runs/115-signoff-1.5.rst](runs/115-signoff-1.5.rst)).
-Release 1.5 is commit d8762f5, tagged `v1.5`, whose release runs 118 and
-119 passed as the section Release 1.5 above gives.
-CI (`.ci/run` in a fresh clone with an empty HOME, the 1.5 flow through
-placement and the early sign-off of both grades) passed at d8762f5 (run
-120), at c75b40a (run 122) and at 363bbfe (run 124), after a last read
-moved two lookups of the flow's hooks into shared procedures, with the
-released DEF and netlist rebuilt to the same digests (run 123); only the
-runs table and this sentence follow it.
+The block is **signed off as 1.6** at both grades on one layout: run 129
+(144 MHz, `signoff/lva-144.toml`) and run 130 (120 MHz, `signoff/lva.toml`),
+with `--record` from empty build folders at commit 2fe1bc5, each give
+SIGNOFF PASS against the locked limits with 30 checks passed and 4 not
+applicable (rebuilt views, hardened blocks, listed faults, and the record,
+which wrote its figures), and the project's own checks passed
+([runs/127-signoff-1.6.rst](runs/127-signoff-1.6.rst)).
+The release runs of 1.6 follow the commit that holds these records.
 Nothing is listed in [tb/pending](tb/pending) or `signoff/pending`, and
 `signoff lock` passes with the testbench, the copy window bench, the cases
 and the mode cases locked, and both grades' limits.
@@ -449,14 +511,16 @@ and the mode cases locked, and both grades' limits.
 | 1.5 | d8762f5 | `v1.5` | runs 115, 116 | runs 118, 119 |
 
 Each release is built by the flow of its own commit: `make base` rebuilds
-1.3 from ba811b6 to the digest of its release run for every sign-off of 1.5,
-and 1.5 was built from d8762f5 by runs 118 and 119; 1.4 was not rebuilt
-during release 1.5.
+1.3 from ba811b6 to the digest of its release run for every sign-off of 1.6;
+1.4 and 1.5 were not rebuilt during release 1.6. The patches of earlier
+layouts run at the commits that [flow/eco/README.rst](flow/eco/README.rst)
+names: `rehearsal-1.5.eco`, with `signoff/lva-144-eco.toml` and
+`signoff/lva-eco.toml`, at 9424c5e; `drive-1.eco` and `drive-4.eco` at
+33b1888; `rehearsal-1.4.eco` at 200d2ab; `rehearsal.eco` at ba811b6; and
+`layer_mode.eco` on the rebuilt 1.3 base at any commit. None of them is in
+`make signoff` or CI.
 
-Every target of release 1.5 is met. The review of the 1.5 plan (DR-76 to DR-84) found two
-serious items, DR-76 (nothing ran the 144 MHz sign-off) and DR-77 (the SRAM
-lead built as skew inflated the tree), each answered before the whole runs
-(run 114).
+Every target of release 1.6 is met but the release runs, which follow.
 
 Open against the requirements:
 
@@ -466,6 +530,21 @@ Open against the requirements:
   [doc/integration.rst](doc/integration.rst).
 
 Weaknesses that remain are listed with the runs that found them. Of release
+1.6: the block gap bench meets the fault only where the next strip's vectors
+are all equal and come 2 to 5 cycles after the first record of the ending
+block, so its sweep covers -40 to 20 cycles, and it checks positions, not
+vectors, against the documents (run 126); the copy reset bench runs the
+register port alone, with zero delay, so it shows a holding register load
+that meets a capture but not the margins of the specification's tables:
+shortening the copy sender's quiet period from 2 to 1 cycles is not caught,
+and the status sender's only below 4 cycles, and one branch of its status
+order check was never seen failing (run 126); at 144 MHz the status sender's
+quiet period, 62.5 ns, exceeds three `cfg_clk` cycles by 2.5 ns; the
+interface leaves open what a copy that meets a configuration reset takes
+when a write is held across that reset (the reset values with that write,
+in simulation); the tree drew 7.06 mW at 144 MHz against 6.83 mW in 1.5 and
+the goal's 7.2 mW, on a placement drawn anew; no ECO patch was written or
+rehearsed for the 1.6 layout, whose spares are as in 1.5. Of release
 1.5: the six 512 x 32 SRAMs' clock is a small tree of the project's own from
 the `clk` pin's buffer, which the tree builder does not balance; its lead
 over their old leaves is 0.68 to 0.96 ns on this layout and the stage fails
@@ -528,13 +607,14 @@ Everything is built into `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check; the sign-off command's bench, coverage and mutant checks (with the extra benches of the mode cases and the copy window); synthesis and placement with the placement gate; the floorplan and scan check and the pin check against release 1.3; the spare cell check of the placed design; equivalence of the placed netlist; the four-state check; the register port's handshake testbench; the matcher's unit testbench; the survivor testbench; the early sign-off of the placed design |
+| `make ci` | the test command: model check; the sign-off command's bench, coverage and mutant checks (with the extra benches of the mode cases, the copy window and the block gap); synthesis and placement with the placement gate; the floorplan and scan check and the pin check against release 1.3; the spare cell check of the placed design; equivalence of the placed netlist; the four-state check; the register port's handshake testbench; the matcher's unit testbench; the survivor testbench; the block gap and copy reset testbenches and the fault check; the early sign-off of the placed design at both grades |
 | `make synth place` | synthesis, starting utilization in the fixed outline, and placement, with the placed DEF, the timing report and the picture |
 | `make cts grt route eco gds views image` | clock tree with the SRAMs' own clock tree, global and detailed routing, the setup and hold ECO on the routed database, GDS with extraction and the routed timing report at 144 MHz (with the layer selection's slack), hand-off views in `build/flow/handoff/` with the constraints of both grades, layout picture |
-| `make signoff` | release 1.5 from an empty build folder: the whole flow on the 1.3.1 RTL, closed at 144 MHz, with the pin check, the views and the picture, the 1.3 base rebuilt or kept by its digest (the start of the frozen check), the sign-off command at each grade of `SIGNOFF_GRADES` (`144 120` by default; `signoff/lva-144.toml` and `signoff/lva.toml` side by side, one after the other with `SIGNOFF_FLAGS=--record`; logs in `build/signoff-144.log` and `build/signoff-120.log`), and the project's own checks, those that depend on the period at each grade |
+| `make signoff` | release 1.6 from an empty build folder: the whole flow on the RTL, closed at 144 MHz, with the pin check, the views and the picture, the 1.3 base rebuilt or kept by its digest (the start of the frozen check), the sign-off command at each grade of `SIGNOFF_GRADES` (`144 120` by default; `signoff/lva-144.toml` and `signoff/lva.toml` side by side, one after the other with `SIGNOFF_FLAGS=--record`; logs in `build/signoff-144.log` and `build/signoff-120.log`), and the project's own checks, those that depend on the period at each grade |
 | `make pin-table pin-check` | the table of release 1.3's signal pins written from the rebuilt base's DEF (`flow/pins-1.3.tsv`, committed); the placed pins held to it |
 | `make check-floorplan spare-check equiv-place xcheck handshake-check matcher-check scan-shift model-check` | the project's own checks, one by one (`spare-check` takes `SPARE_DEF`, the final DEF unless given) |
 | `make mode-cases copy-window` | each mode case in a run of its own, and the layer mode written around each strip's copy window, on the RTL and on a netlist (`MODE_NETLIST`, `COPY_WINDOW_NETLIST`, the final netlist unless given), with each run's verdict |
+| `make block-gap copy-reset fault-check` | the block gap testbench (a strip of one block row whose next strip's vectors come late, over offsets -40 to 20, and random traffic) at both widths and both grades' periods; the copy reset testbench (resets of either side of both handshakes) at both periods, seeds 1 to 3; both on copies of the RTL with the faults of release 1.5 (`scripts/mutate_rtl.py`), where every run must fail |
 | `make survivor-bench survivor-check survivor-proof` | the testbench for the mutants that survived the locked bench, on the RTL and on a copy with each change; the proofs that the others change no output of their unit |
 | `make loop-report port-report views-check slew-count workload density` | the depth-order loop report and the driver, transition and slack of every output port against the 0.15 ns transition bar, at the grade in `GRADE` (144 unless given); the read-back of the views, with the clock pins' capacitance against 30 fF; the pins above 0.6 ns of transition at the slow corner; the alternating-layer workload on the RTL and the final netlist; the layer densities of the GDS |
 | `make power-report idle-power workload-power` | the power by class, unit and register group from the sign-off's power run, with the gating share and the registers with no gate; the idle power and the workload's power of the final netlist by the project's own script |
@@ -542,8 +622,8 @@ Everything is built into `build/`.
 | `make base-views views-compare` | the 1.3 base's own hand-off views, written in its tree, with its digest checked again; release 1.4's views against them, arc by arc, pin by pin and layer by layer, in `build/views-compare/report.txt` (fails on an unreadable view, a pin in one release only, or a pin shape or layer that differs) |
 | `make eco-patch eco-patch-check` | the layer mode patch written by its script from the rebuilt base; the committed patch held to the script's output |
 | `make metal-eco ECO_PATCH=...` | a metal-only change from spare cells on the rebuilt 1.3 base (`make base`), or on the routed layout named by `ECO_BASE_DIR` such as `build/flow`, in `build/eco`, with GDS, extraction, timing against the base, the paths through each pin that the patch moves, views, and the extent check; `signoff/lva-144-eco.toml` and `signoff/lva-eco.toml` sign a change on the 1.5 layout off against it at 144 and 120 MHz (release 1.3.1's patch is `flow/eco/layer_mode.eco` on the 1.3 base) |
-| `make eco-rehearsal` | the function-neutral patch `flow/eco/rehearsal-1.5.eco` through the ECO stage on the routed layout of `build/flow` (`ECO_BASE_DIR`), in `build/eco-rehearsal`, with the extent check and the spare check; `signoff run signoff/lva-144-eco.toml` (or `signoff/lva-eco.toml` at 120 MHz) then signs it off against that layout |
-| `make eco-drive` | the drive measurement: the same register hop through one cluster's `inv_1` and `inv_4` in both orders (`flow/eco/drive-1.eco`, `drive-4.eco`), each through the ECO stage on `build/flow` in `build/eco-drive-1` and `build/eco-drive-4`, with the slack lines of the paths through the moved pin; not a release change |
+| `make eco-rehearsal` | the function-neutral patch `flow/eco/rehearsal-1.5.eco` through the ECO stage on the routed layout of `build/flow` (`ECO_BASE_DIR`), in `build/eco-rehearsal`, with the extent check and the spare check; `signoff run signoff/lva-144-eco.toml` (or `signoff/lva-eco.toml` at 120 MHz) then signs it off against that layout; written for the release 1.5 layout, it runs at commit 9424c5e |
+| `make eco-drive` | the drive measurement: the same register hop through one cluster's `inv_1` and `inv_4` in both orders (`flow/eco/drive-1.eco`, `drive-4.eco`), each through the ECO stage on `build/flow` in `build/eco-drive-1` and `build/eco-drive-4`, with the slack lines of the paths through the moved pin; not a release change; written for the release 1.4 layout, it runs at commit 33b1888 |
 | `make eco-image` | the changed nets of a patch over the base, whole die and zoomed (`doc/eco_layer_mode.png`, committed) |
 | `make width-count WIDTH=5`, `make unit-counts` | synthesis counts at another width, and by unit |
 | `make unit-image power-sources` | the picture of the placed design by unit, and the feed points of the static drop (both committed) |
@@ -553,14 +633,14 @@ Everything is built into `build/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lva.sv` is the top |
-| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked from 1.0 to 1.3, changed for the layer mode in 1.3.1 and locked again for 1.4 with the idle, matcher and survivor testbenches), the matcher's unit testbench, the survivor testbench (window last lines, a strip past 32 block rows, a core reset with a descriptor held), the copy window testbench of the layer mode, and the open items |
+| `tb/` | testbench, four-state check, register port handshake testbench and scan shift testbench (locked from 1.0 to 1.3, changed for the layer mode in 1.3.1 and locked again for 1.4 with the idle, matcher and survivor testbenches), the matcher's unit testbench, the survivor testbench (window last lines, a strip past 32 block rows, a core reset with a descriptor held), the copy window testbench of the layer mode, the block gap testbench and the copy reset testbench of release 1.6, and the open items |
 | `formal/` | harness of the occlusion unit and the assigner, the models of the depth-order map and the vector pair memory over one shared SRAM model, and the clock gate cell, for the proofs of unobservable mutants |
 | `model/` | reference model and the generator of `tests/cases/` and `tests/mode_cases/` |
 | `tests/cases/` | generated test cases, checked against their generator in CI |
 | `tests/mode_cases/` | generated cases of `LAYER_MODE` (release 1.3.1), checked against their generator in CI |
 | `constraints/` | SDC by mode and speed grade: `lva.sdc`, the one source; `func-144.sdc` and `func-120.sdc`, the functional mode of each grade; `shift.sdc`; `flow.sdc`, the flow's, at 144 MHz; `views.sdc` |
 | `flow/` | floorplan, power grid, the pin table of release 1.3, scan, spare cells, port buffers and drivers, clock pin buffers, clock tree and the SRAMs' own clock tree, gates, the metal-only ECO stage and its patches (`flow/eco/`), and reports (endpoints by class, congestion pictures, transitions) |
-| `scripts/` | floorplan, pin table, spare plan and spare cell, scan chain, views and views comparison, layer-change, density and feed-point scripts, the ECO summary, the mutant copies of the RTL and their proofs |
-| `signoff/` | sign-off configurations of release 1.5 at 144 MHz (`lva-144.toml`) and at 120 MHz (`lva.toml`) and of a metal-only change on it at each grade (`lva-144-eco.toml`, `lva-eco.toml`), the block's modes, macros, crossings and extra benches, the feed points, and the locked limits of both grades |
+| `scripts/` | floorplan, pin table, spare plan and spare cell, scan chain, views and views comparison, layer-change, density and feed-point scripts, the ECO summary, the mutant copies of the RTL and their proofs, and the copies with the faults of release 1.5 |
+| `signoff/` | sign-off configurations of release 1.6 at 144 MHz (`lva-144.toml`) and at 120 MHz (`lva.toml`) and of a metal-only change on the release 1.5 layout at each grade (`lva-144-eco.toml`, `lva-eco.toml`), the block's modes, macros, crossings and extra benches, the feed points, and the locked limits of both grades |
 | `runs/` | table of runs, a record of each run that decided something, report excerpts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
