@@ -132,3 +132,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 128,d93ec03,signoff,0.990,,0.128,0,0,825033,first record of release 1.6 at 120 MHz in a second clone of the same commit (same DEF digest): SIGNOFF PASS 30 checks; 45.12 mW clock 5.90; the make stopped at the same port report; records not kept
 129,2fe1bc5,signoff,0.435,,0.131,0,0,828992,record of release 1.6 at 144 MHz (make signoff SIGNOFF_GRADES=144 SIGNOFF_FLAGS=--record in a clone beside the lock with an empty build folder): SIGNOFF PASS 30 checks; 54.08 mW clock 7.06 flops 24.50 logic 7.90 SRAMs 14.62; own checks passed; port drivers 0.086 ns and 67.6 um; loop +4.728
 130,2fe1bc5,signoff,0.921,,0.131,0,0,828992,record of release 1.6 at 120 MHz in a second clone of the same commit (same DEF digest): SIGNOFF PASS 30 checks; 45.13 mW clock 5.89; own checks passed; loop +6.117
+131,07a8a6a,ci,,,,,,,.ci/run in a fresh clone with an empty HOME at the record commit of release 1.6: ci 16 passed in 11.6 min (the block gap and copy reset benches and the fault check added)
+132,07a8a6a,release,0.435,,0.131,0,0,828992,release 1.6 at 144 MHz: make signoff SIGNOFF_FLAGS=--release in a clean clone beside the lock with an empty build folder: SIGNOFF PASS 31 checks under the release bars with record 22 of 22 and nothing open; same final DEF and netlist as runs 129 and 130; make exit 0 with every own check; tagged v1.6
+133,07a8a6a,release,0.921,,0.131,0,0,828992,release 1.6 at 120 MHz in the same make, side by side with run 132: SIGNOFF PASS 31 checks, record 22 of 22, nothing open

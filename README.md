@@ -80,8 +80,14 @@ project's port report: the detailed placer had moved the register of
 pin against the specification's 75 um; the east port registers and their
 drivers now stay fixed after global placement (commit 2fe1bc5), and the
 farthest driver stands 67.6 um from its pin.
-Release 1.6 is made from the commit that holds these records, with `make
-signoff SIGNOFF_FLAGS=--release` in a clean checkout.
+Release 1.6 is commit 07a8a6a, tagged `v1.6`: from a clean checkout of it
+beside the lock with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS under the release bars for both
+configurations, side by side, with 31 checks passed each and nothing open,
+the 22 recorded figures of runs 129 and 130 found again, the same final DEF
+and netlist, and every project check passed ([runs 132 and
+133](runs/132-release-1.6.rst), report lines in
+[runs/reports/132/](runs/reports/132/)).
 
 ## Release 1.5
 
@@ -484,7 +490,7 @@ flow's own reports of the same build.
 | `synth_cells` | at most 34,100 | 31,165 | met |
 | coverage and mutants | at least 90% of lines and branches; at least 85% of 30 and 70% of 20 in control, with the bench alone's count given | coverage 98.9% and 97.5%; mutants 93.3% (28 of 30) and 90% (18 of 20), by the locked bench alone 90.0% and 85.0% (27 of 30, 17 of 20) | met |
 | scan | every functional flip-flop on a chain of its domain, no spare on one, `clk` chains within one; scan check and scan shift | 7 chains on `clk` of 1,078 and 1,079, one of 133 on `cfg_clk`, 156 spare flip-flops on no chain; `make check-floorplan` and `make scan-shift` passed | met |
-| release 1.6 | `--record` of both configurations from empty build folders, then `--release` of both from a clean checkout, each SIGNOFF PASS; tagged v1.6, with v1.0 to v1.5 kept | runs 129 and 130 with `--record` from empty build folders, SIGNOFF PASS each; the release runs follow | open until the release runs |
+| release 1.6 | `--record` of both configurations from empty build folders, then `--release` of both from a clean checkout, each SIGNOFF PASS; tagged v1.6, with v1.0 to v1.5 kept | runs 129 and 130 with `--record` from empty build folders, SIGNOFF PASS each; runs 132 and 133 with `--release` from a clean checkout of 07a8a6a, SIGNOFF PASS each, nothing open, every recorded figure found again; tagged `v1.6`; `v1.0` to `v1.5` on their commits | met |
 
 ## Status
 
@@ -495,7 +501,10 @@ SIGNOFF PASS against the locked limits with 30 checks passed and 4 not
 applicable (rebuilt views, hardened blocks, listed faults, and the record,
 which wrote its figures), and the project's own checks passed
 ([runs/127-signoff-1.6.rst](runs/127-signoff-1.6.rst)).
-The release runs of 1.6 follow the commit that holds these records.
+Release 1.6 is commit 07a8a6a, tagged `v1.6`, whose release runs 132 and
+133 passed as the section Release 1.6 above gives. CI (`.ci/run` in a fresh
+clone with an empty HOME) passed at 07a8a6a (run 131, ci 16 passed in 11.6
+min); only the release record, the runs table and the README follow it.
 Nothing is listed in [tb/pending](tb/pending) or `signoff/pending`, and
 `signoff lock` passes with the testbench, the copy window bench, the cases
 and the mode cases locked, and both grades' limits.
@@ -509,6 +518,7 @@ and the mode cases locked, and both grades' limits.
 | 1.3.1 | ea11f07 | `v1.3.1` | run 081 | run 082 |
 | 1.4 | 200d2ab | `v1.4` | run 098 | run 099 |
 | 1.5 | d8762f5 | `v1.5` | runs 115, 116 | runs 118, 119 |
+| 1.6 | 07a8a6a | `v1.6` | runs 129, 130 | runs 132, 133 |
 
 Each release is built by the flow of its own commit: `make base` rebuilds
 1.3 from ba811b6 to the digest of its release run for every sign-off of 1.6;
@@ -520,7 +530,7 @@ names: `rehearsal-1.5.eco`, with `signoff/lva-144-eco.toml` and
 `layer_mode.eco` on the rebuilt 1.3 base at any commit. None of them is in
 `make signoff` or CI.
 
-Every target of release 1.6 is met but the release runs, which follow.
+Every target of release 1.6 is met.
 
 Open against the requirements:
 
