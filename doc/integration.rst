@@ -179,17 +179,17 @@ Clocks and resets
 
 ``clk`` and ``cfg_clk`` each enter a clock tree of the block through a
 ``sg13g2_buf_8`` at the pin, so the chip's clock driver sees that buffer's
-input and a short wire: 12.0 fF at ``clk`` and 10.8 fF at ``cfg_clk`` in the
-slow view (release 1.4: 82.1 and 39.5 fF; ``make views-check`` bars 30 fF).
-From release 1.5, at the slow corner the tree of ``clk`` reaches its
+input and a short wire: 12.3 fF at ``clk`` and 10.8 fF at ``cfg_clk`` in the
+slow view of release 1.6 (release 1.4: 82.1 and 39.5 fF; ``make
+views-check`` bars 30 fF). On the release 1.5 layout (run 113; the ranges
+were not measured again on 1.6), at the slow corner the tree of ``clk`` reaches its
 flip-flops after 1.45 to 1.80 ns (1.4: 1.25 to 1.59 ns) and the six
 512 x 32 SRAMs of the line buffer after 0.49 to 0.84 ns, through a small
 tree of their own from the pin's buffer, so that their read data is in time
 at 144 MHz; the other two SRAMs are on the registers' tree. At the fast
-corner the flip-flops are reached after 0.60 to 0.76 ns. The sign-off's
-mean arrival at the port registers is 1.624 ns at the slow corner, 1.017 ns
-at the typical and 0.670 ns at the fast one (the routed reports and the
-sign-off of run 113). The tree of ``cfg_clk`` reaches its flip-flops after
+corner the flip-flops are reached after 0.60 to 0.76 ns. On release 1.6
+the sign-off's mean arrival at the port registers is 1.634 ns at the slow
+corner, 1.034 ns at the typical and 0.689 ns at the fast one (run 129). The tree of ``cfg_clk`` reaches its flip-flops after
 about 0.6 ns at the slow corner. Most leaves of ``clk`` sit behind one of the
 block's 205 clock gates. The Liberty files carry these latencies in their
 arcs, so the chip's tree must be balanced against them, not against zero.
@@ -222,12 +222,12 @@ interface                       budget outside the block
 Every input is captured in a flip-flop at the block's edge and every output
 leaves from one, so the block adds one cycle of latency at each port. Every
 output, the scan outputs included, is driven by a buffer at its pin, which
-gives at most 0.090 ns of transition into the 10 fF of the constraints at
-the slow corner. The east outputs' flip-flops stand within 97 um of their
-pins, and the east outputs leave at most 2.48 ns after the edge at the
+gives at most 0.086 ns of transition into the 10 fF of the constraints at
+the slow corner. The east outputs' flip-flops stand within 78 um of their
+pins, and the east outputs leave at most 2.50 ns after the edge at the
 clock pin. The other outputs leave from flip-flops up to 1.6 mm from their
-pins, through drivers within 34 um of them, with at most 0.071 ns of
-transition (``make port-report`` on the layout of runs 115 and 116). The
+pins, through drivers within 34 um of them, with at most 0.076 ns of
+transition (``make port-report`` on the layout of runs 129 and 130). The
 budgets are shares of the period, so they move with the grade; the
 constraints of each grade give them in ns.
 
@@ -458,29 +458,27 @@ on 1.5, with a patch written for the 1.6 layout; the patches in
 Margins
 -------
 
-Sign-off runs 115 (144 MHz) and 116 (120 MHz) of release 1.5 give, over
+Sign-off runs 129 (144 MHz) and 130 (120 MHz) of release 1.6 give, over
 both modes and all three corners:
 
 =================================== ========== ================================================
 check                               worst      where
 =================================== ========== ================================================
-setup at 144 MHz, slow corner       +0.425 ns  the read data of the line buffer's SRAM
-                                               ``u_ref_next_0`` into its capture register
-setup at 120 MHz, slow corner       +0.964 ns  ``out_ready`` into the enable of the east
-                                               queue's head gate (1.4: +0.705 ns, the same
-                                               input into its ring slot 1 gate)
-hold, fast corner                   +0.127 ns  a window row of the matcher into the scan
-                                               input of the next, in both grades
-output hold, fast corner            +0.150 ns  ``cfg_rdata[14]``
-setup of the east outputs, slow     +1.303 ns  against the 65% budget at 144 MHz; +1.789 ns
-                                               at 120 MHz (flow, ``make port-report``)
-depth-order loop, slow              +4.980 ns  one cycle at 144 MHz; +6.369 ns at 120 MHz
-static drop                         0.081%     ``VDD``, at the ``clk`` pin's buffer, 144 MHz
+setup at 144 MHz, slow corner       +0.435 ns  ``out_ready`` into the enable of the east
+                                               queue's ring slot 1 gate
+setup at 120 MHz, slow corner       +0.921 ns  the same path
+hold, fast corner                   +0.131 ns  the occlusion unit's bottom states into the
+                                               depth-order map's write data, in both grades
+output hold, fast corner            +0.150 ns  ``cfg_rdata[6]``
+setup of the east outputs, slow     +1.283 ns  against the 65% budget at 144 MHz; +1.770 ns
+                                               at 120 MHz (flow, ``make loop-report``)
+depth-order loop, slow              +4.728 ns  one cycle at 144 MHz; +6.117 ns at 120 MHz
+static drop                         0.080%     ``VDD``, at the ``clk`` pin's buffer, 144 MHz
 =================================== ========== ================================================
 
-The flow's own routed report reads +0.417 ns of setup at 144 MHz against
-the sign-off's +0.425 ns, and +0.116 ns of hold against +0.127 ns, because
-its timing is not the sign-off's (runs 020 and 035).
+The flow's own routed report reads +0.435 ns of setup at 144 MHz, as the
+sign-off does, and +0.127 ns of hold against +0.131 ns, because its timing
+is not the sign-off's (runs 020 and 035).
 
 What was checked
 ----------------
@@ -500,9 +498,11 @@ the layer mode written around the copy window on the RTL and the final
 netlist, the depth-order loop as a single-cycle path, the driver,
 transition and timing of every output, the read-back of the views and
 their comparison with release 1.3's, the pins above the maximum transition,
-and the alternating-layer workload on the RTL and the final netlist (runs
-115 and 116 for release 1.5, each sign-off at its grade; the checks that
-depend on the period at each grade).
+the alternating-layer workload on the RTL and the final netlist, the
+block gap and copy reset benches at both grades' periods with the fault
+check, and the layer densities (runs 129 and 130 for release 1.6, each
+sign-off at its grade; the checks that depend on the period at each
+grade).
 
 Not checked here: the density rules (no fill), crosstalk and signal
 integrity, current density and electromigration (the static drop run writes
