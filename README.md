@@ -20,45 +20,33 @@ what the chip integrator needs in [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.6
 
-Version 1.6 mends two faults of the RTL and corrects the documents where they
-stated what the design does not do; it adds no function. One new layout of
-the mended RTL, with every setting of release 1.5, is signed off at both
-grades behind the same chip-facing abstract.
+Version 1.6 mends two faults of the RTL, and the documents say what the
+design does; it adds no function. One new layout of the RTL, with every
+setting of release 1.5, is signed off at both grades behind the same
+chip-facing abstract. Records: [runs 125 and 126](runs/125-mends-1.6.rst),
+[runs 127 to 130](runs/127-signoff-1.6.rst), [runs 132 and
+133](runs/132-release-1.6.rst).
 
-- A block's last records no longer wait for the next block's depth-order
-  entries (interface, Valid/ready transfers: within a block the records
-  follow each other without a gap while `out_ready` is high). In 1.5 the
-  assigner's one enable held the take, the matcher, stages 1 to 3, the loop
-  and the push into the east queue while the entries of the next pair's
-  block were fetched, so when a block's descriptor came just before the
-  block before it ended (a strip of one block row whose next strip's
-  vectors came late) `out_valid` fell for one or two cycles inside the
-  ending block. Stages 1 to 3, the loop and the push now wait for room in
-  the queue alone; the take and the matcher still wait for the entries. The
-  depth-order loop is unchanged: one cycle, no timing exception.
-- The first copy after a short core reset holds every write acknowledged
-  before the reset ended. In 1.5 the copy receiver trusted its acknowledge
-  synchronizer two cycles after its reset, so at 144 MHz it could raise its
-  new request before the configuration side's stale acknowledge for the
-  request that the reset dropped, and capture the holding register of
-  before the reset. The receiver now waits a settle period of 8 cycles, so
-  its first trusted sample comes more than 11 `clk` cycles after the reset
-  began (76.4 ns at 144 MHz) against the stale acknowledge's 60 ns; the
-  status receiver keeps its 2 `cfg_clk` cycles, 100 ns against 25 ns
-  (specification, Clock-domain crossing, with the table of both grades).
+- Records without a gap inside a block (interface, Valid/ready transfers).
+  The assigner's stages 1 to 3, the loop and the push into the east queue
+  wait for room in the queue alone; the take of a SAD pair and the matcher
+  also wait for the depth-order entries of the next pair's block
+  (specification, Units). The depth-order loop
+  is one cycle with no timing exception.
+- The first register copy after a core reset holds every write
+  acknowledged before the reset ended, at both grades. A handshake receiver
+  trusts its acknowledge synchronizer only after a settle period, 8 cycles
+  for the copy and 2 for status, whose span covers a stale acknowledge of
+  the other side (specification, Clock-domain crossing, with the quiet and
+  settle periods of both grades).
 - Tests. `tb/block_gap_tb.sv` (`make block-gap`, and an extra bench of the
-  sign-off) and `tb/copy_reset_tb.sv` (`make copy-reset`) fail on the RTL of
-  release 1.5 and pass on 1.6 (run 126); `make fault-check` writes each
-  fault back into a copy of the RTL and requires every run of its bench to
-  fail. Both targets and the fault check run in CI and in `make signoff`.
-- Documents (interface, specification, integration notes): full rate except
-  before the first record of a strip that follows a strip of one block row;
-  when a strip is completed; `STATUS` bit 15 through a core reset; when a
-  write reaches a strip; `clk` by grade; the quiet and settle periods at
-  both grades; the bounds of the `STATUS` lag, of its first update after a
-  configuration reset and of `cfg_ack`; a clock stopped while the other
-  runs; and the core reset that follows a configuration reset which may have
-  met a copy.
+  sign-off) and `tb/copy_reset_tb.sv` (`make copy-reset`) pass on this RTL
+  and fail on release 1.5's; `make fault-check` writes each fault back into
+  a copy of the RTL (`scripts/mutate_rtl.py`) and requires every run of its
+  bench to fail. All three run in CI and in `make signoff`.
+- The east port registers and their drivers stay fixed from global
+  placement on, so that every east driver stands within the specification's
+  75 um of its pin (specification, Port drivers).
 - The patches of earlier layouts (`flow/eco/`) stay in the tree, outside
   `make signoff` and CI, each with the commit at which it runs
   ([flow/eco/README.rst](flow/eco/README.rst)): `rehearsal-1.5.eco` and
@@ -69,24 +57,17 @@ Runs 129 (144 MHz) and 130 (120 MHz), `make signoff SIGNOFF_FLAGS=--record`
 with `SIGNOFF_GRADES` of one grade each, in two clones of commit 2fe1bc5
 beside the lock with empty build folders, built the same final DEF and gave
 SIGNOFF PASS with 30 checks passed each (lock included), and every project
-check passed ([record](runs/127-signoff-1.6.rst), report lines in
-[runs/reports/129/](runs/reports/129/)): at 144 MHz setup +0.435 ns and
+check passed (report lines in [runs/reports/129/](runs/reports/129/) and
+[runs/reports/130/](runs/reports/130/)): at 144 MHz setup +0.435 ns and
 54.08 mW (clock tree 7.06 mW), at 120 MHz setup +0.921 ns and 45.13 mW,
 hold +0.131 ns, static drop at most 0.080%, DRC, LVS and antennas clean, the
-frozen items unchanged against the 1.3 base. The first record build of
-commit d93ec03 (runs 127 and 128) passed the sign-off but failed the
-project's port report: the detailed placer had moved the register of
-`out_mvy[4]` a row and 13 um west, which left its driver 84.3 um from the
-pin against the specification's 75 um; the east port registers and their
-drivers now stay fixed after global placement (commit 2fe1bc5), and the
-farthest driver stands 67.6 um from its pin.
+frozen items unchanged against the 1.3 base.
 Release 1.6 is commit 07a8a6a, tagged `v1.6`: from a clean checkout of it
 beside the lock with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS under the release bars for both
 configurations, side by side, with 31 checks passed each and nothing open,
 the 22 recorded figures of runs 129 and 130 found again, the same final DEF
-and netlist, and every project check passed ([runs 132 and
-133](runs/132-release-1.6.rst), report lines in
+and netlist, and every project check passed (report lines in
 [runs/reports/132/](runs/reports/132/)).
 
 ## Release 1.5
