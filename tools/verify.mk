@@ -265,22 +265,19 @@ copy-reset:
 	exit $$status
 
 # each of the two benches above on a copy of the RTL with the fault of release
-# 1.5 that it was written for (scripts/mutate_rtl.py); every run must fail
+# 1.5 that it was written for (scripts/mutate_rtl.py); every run must fail.
+# $(1) is the fault, $(2) the target and $(3) its variables.
 FAULT_DIR := $(VERIFY_DIR)/faults
+FAULT_RUN = python3 scripts/mutate_rtl.py $(1) --out $(FAULT_DIR)/$(1)/rtl \
+	&& { $(MAKE) --no-print-directory $(2) $(3) > $(FAULT_DIR)/$(1).txt 2>&1; \
+	grep '^$(2):' $(FAULT_DIR)/$(1).txt; grep -q '^$(2): 0 of [1-9][0-9]* runs passed' $(FAULT_DIR)/$(1).txt; }
 
 fault-check:
 	rm -rf $(FAULT_DIR)
-	python3 scripts/mutate_rtl.py stages_wait_for_entries --out $(FAULT_DIR)/stages_wait_for_entries/rtl
-	python3 scripts/mutate_rtl.py copy_settle_short --out $(FAULT_DIR)/copy_settle_short/rtl
-	$(MAKE) --no-print-directory block-gap BLOCK_GAP_DIR=$(FAULT_DIR)/stages_wait_for_entries/runs \
-		BLOCK_GAP_RTL="$(FAULT_DIR)/stages_wait_for_entries/rtl/*.sv" > $(FAULT_DIR)/stages_wait_for_entries.txt 2>&1; \
-		grep '^block-gap:' $(FAULT_DIR)/stages_wait_for_entries.txt; \
-		grep -q '^block-gap: 0 of [1-9][0-9]* runs passed' $(FAULT_DIR)/stages_wait_for_entries.txt
-	$(MAKE) --no-print-directory copy-reset COPY_RESET_DIR=$(FAULT_DIR)/copy_settle_short/runs COPY_RESET_PERIODS=6.944 \
-		COPY_RESET_RTL="$(addprefix $(FAULT_DIR)/copy_settle_short/rtl/,$(notdir $(HANDSHAKE_RTL)))" \
-		> $(FAULT_DIR)/copy_settle_short.txt 2>&1; \
-		grep '^copy-reset:' $(FAULT_DIR)/copy_settle_short.txt; \
-		grep -q '^copy-reset: 0 of [1-9][0-9]* runs passed' $(FAULT_DIR)/copy_settle_short.txt
+	$(call FAULT_RUN,stages_wait_for_entries,block-gap,BLOCK_GAP_DIR=$(FAULT_DIR)/stages_wait_for_entries/runs \
+		BLOCK_GAP_RTL="$(FAULT_DIR)/stages_wait_for_entries/rtl/*.sv")
+	$(call FAULT_RUN,copy_settle_short,copy-reset,COPY_RESET_DIR=$(FAULT_DIR)/copy_settle_short/runs COPY_RESET_PERIODS=6.944 \
+		COPY_RESET_RTL="$(addprefix $(FAULT_DIR)/copy_settle_short/rtl/,$(notdir $(HANDSHAKE_RTL)))")
 	@echo "fault-check: the block gap and copy reset benches fail on every run on the RTL with the faults of release 1.5"
 
 mode-cases:
