@@ -95,8 +95,12 @@ for layer_name, layer in LAYERS.items():
             f"bit 0 of the {frame_name} frame's reach held at 1 in the {layer_name} window")
 
 
+def all_changes():
+    return {**MUTANTS, **CONTROLS, **FAULTS}
+
+
 def make_copy(name, rtl, out):
-    change = {**MUTANTS, **CONTROLS, **FAULTS}[name]
+    change = all_changes()[name]
     out.mkdir(parents=True, exist_ok=True)
     for source in sorted(rtl.glob("*.sv")):
         shutil.copyfile(source, out / source.name)
@@ -111,14 +115,14 @@ def make_copy(name, rtl, out):
 
 def main():
     parser = argparse.ArgumentParser(description="Copy the RTL with one named change.")
-    parser.add_argument("name", nargs="?", choices=sorted(MUTANTS) + sorted(CONTROLS) + sorted(FAULTS))
+    parser.add_argument("name", nargs="?", choices=sorted(all_changes()))
     parser.add_argument("--rtl", type=Path, default=Path("rtl"))
     parser.add_argument("--out", type=Path)
     parser.add_argument("--list", action="store_true", help="print the names and changes")
     arguments = parser.parse_args()
 
     if arguments.list:
-        for name, change in {**MUTANTS, **CONTROLS, **FAULTS}.items():
+        for name, change in all_changes().items():
             print(f"{name}: {change.description} ({change.file})")
         return
     if arguments.name is None or arguments.out is None:

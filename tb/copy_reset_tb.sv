@@ -360,13 +360,10 @@ module copy_reset_tb;
   int offset_counts [-1:5];
   int offset_other = 0;
 
-  task automatic take_copy(output bit arrived);
-    int copies_before;
+  // waits up to CopyWaitCycles clk cycles for a copy after the first
+  // COPIES_BEFORE, and fails the hang check without one
+  task automatic wait_copy(input int copies_before, input string after, output bit arrived);
     int cycles;
-    copies_before = copies_taken;
-    @(posedge clk);
-    #0.2;
-    copy_asked = 1'b1;
     cycles = 0;
     while (copies_taken == copies_before && cycles < CopyWaitCycles) begin
       @(posedge clk);
@@ -374,7 +371,16 @@ module copy_reset_tb;
       cycles++;
     end
     arrived = copies_taken != copies_before;
-    expect_that(CopyHang, arrived, $sformatf("no copy_valid in %0d clk cycles after the request", CopyWaitCycles));
+    expect_that(CopyHang, arrived, $sformatf("no copy_valid in %0d clk cycles after %s", CopyWaitCycles, after));
+  endtask
+
+  task automatic take_copy(output bit arrived);
+    int copies_before;
+    copies_before = copies_taken;
+    @(posedge clk);
+    #0.2;
+    copy_asked = 1'b1;
+    wait_copy(copies_before, "the request", arrived);
   endtask
 
   // One write of the pair is acknowledged in the cfg_clk cycle that starts
@@ -626,6 +632,28 @@ module copy_reset_tb;
     endcase
   endfunction
 
+  // A reset of the sending side (the core's for status, the configuration
+  // side's for the copy) falls in one of twelve steps of SPAN after the
+  // sender sees a request, 0.2 ns at the earliest, and lasts
+  // sender_reset_width. FROM_RISE is its time after the edge at which the
+  // acknowledge rises or would rise, two sending cycles after the request is
+  // seen.
+  task automatic sender_reset(input bit core, input int trial, input realtime seen_time, input real span,
+                              input real sending_period, output realtime reset_fall, output real from_rise);
+    reset_fall = seen_time + 0.2 + span * (real'(trial % 12) + random_between(0.0, 1.0)) / 12.0;
+    #(reset_fall - $realtime);
+    if (core)
+      rst_n = 1'b0;
+    else
+      cfg_rst_n = 1'b0;
+    from_rise = reset_fall - seen_time - 2.0 * sending_period;
+    #(sender_reset_width(trial, sending_period));
+    if (core)
+      rst_n = 1'b1;
+    else
+      cfg_rst_n = 1'b1;
+  endtask
+
   // Core resets while a status update is in flight (interface, Where requests
   // meet, Core reset during a status update). The count steps to its own
   // complement, so that a mix of the old and the new value shows in every bit
@@ -683,14 +711,9 @@ module copy_reset_tb;
     expect_that(StatusEither, carried, $sformatf("the status sender did not take the count %02h in 8 requests", ~old_count));
 
     // core reset
-    reset_fall = seen_time + 0.2 + (2.0 * clk_period + 3.0 * CfgPeriod + 5.0) * (real'(trial % 12) + random_between(0.0, 1.0)) / 12.0;
-    #(reset_fall - $realtime);
-    rst_n = 1'b0;
-    from_rise = reset_fall - seen_time - 2.0 * clk_period;
+    sender_reset(1'b1, trial, seen_time, 2.0 * clk_period + 3.0 * CfgPeriod + 5.0, clk_period, reset_fall, from_rise);
     status_sender_earliest = from_rise < status_sender_earliest ? from_rise : status_sender_earliest;
     status_sender_latest = from_rise > status_sender_latest ? from_rise : status_sender_latest;
-    #(sender_reset_width(trial, clk_period));
-    rst_n = 1'b1;
 
     // STATUS holds until the core's first copy after the reset
     repeat (random_below(24)) @(posedge clk);
@@ -754,7 +777,6 @@ module copy_reset_tb;
     realtime       ignored;
     real           from_rise;
     int            copies_before;
-    int            cycles;
     bit            arrived;
 
     if (trial % 2 == 0) begin
@@ -781,24 +803,12 @@ module copy_reset_tb;
     copy_asked = 1'b1;
     @(posedge dut.u_copy_sender.request_synced);
     seen_time = $realtime;
-    reset_fall = seen_time + 0.2 + (2.0 * CfgPeriod + 3.0 * clk_period + 2.0) * (real'(trial % 12) + random_between(0.0, 1.0)) / 12.0;
-    #(reset_fall - $realtime);
-    cfg_rst_n = 1'b0;
-    from_rise = reset_fall - seen_time - 2.0 * CfgPeriod;
+    sender_reset(1'b0, trial, seen_time, 2.0 * CfgPeriod + 3.0 * clk_period + 2.0, CfgPeriod, reset_fall, from_rise);
     copy_sender_earliest = from_rise < copy_sender_earliest ? from_rise : copy_sender_earliest;
     copy_sender_latest = from_rise > copy_sender_latest ? from_rise : copy_sender_latest;
-    #(sender_reset_width(trial, CfgPeriod));
-    cfg_rst_n = 1'b1;
 
     // copy across the reset
-    cycles = 0;
-    while (copies_taken == copies_before && cycles < CopyWaitCycles) begin
-      @(posedge clk);
-      #0.01;
-      cycles++;
-    end
-    arrived = copies_taken != copies_before;
-    expect_that(CopyHang, arrived, $sformatf("no copy_valid in %0d clk cycles after the configuration reset", CopyWaitCycles));
+    wait_copy(copies_before, "the configuration reset", arrived);
     if (arrived) begin
       expect_that(CopyEither, last_copy === old_set || last_copy === ResetSet,
                   $sformatf("copy %s across the configuration reset at %.3f ns, held when the copy started %s",

@@ -48,10 +48,8 @@ chip-facing abstract. Records: [runs 125 and 126](runs/125-mends-1.6.rst),
   placement on, so that every east driver stands within the specification's
   75 um of its pin (specification, Port drivers).
 - The patches of earlier layouts (`flow/eco/`) stay in the tree, outside
-  `make signoff` and CI, each with the commit at which it runs
-  ([flow/eco/README.rst](flow/eco/README.rst)): `rehearsal-1.5.eco` and
-  `signoff/lva-144-eco.toml` and `signoff/lva-eco.toml` at 9424c5e, the
-  drive patches at 33b1888, `rehearsal-1.4.eco` at 200d2ab.
+  `make signoff` and CI; section Status names the commit at which each
+  runs.
 
 Runs 129 (144 MHz) and 130 (120 MHz), `make signoff SIGNOFF_FLAGS=--record`
 with `SIGNOFF_GRADES` of one grade each, in two clones of commit 2fe1bc5
