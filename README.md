@@ -483,8 +483,10 @@ which wrote its figures), and the project's own checks passed
 Release 1.6 is commit 07a8a6a, tagged `v1.6`, whose release runs 132 and
 133 passed as the section Release 1.6 above gives. CI (`.ci/run` in a fresh
 clone with an empty HOME) passed at 07a8a6a (run 131, ci 16 passed in 11.6
-min) and at 7d43f97 (run 134, 7.7 min), after the release record and the
-integration notes; only the README and the runs table follow it.
+min), at 7d43f97 (run 134, 7.7 min), after the release record and the
+integration notes, and at 769010e (run 135, 6.6 min), after a last read
+that turned repeated code of the fault check and the copy reset bench into
+shared parts; only the runs table and this sentence follow it.
 Nothing is listed in [tb/pending](tb/pending) or `signoff/pending`, and
 `signoff lock` passes with the testbench, the copy window bench, the cases
 and the mode cases locked, and both grades' limits.
