@@ -76,7 +76,7 @@ Processing order). When the block holds a ready low, and for how long, is free
 within these rules, except that at full input rate with every active block
 edge-band and ``out_ready`` high the east port carries one record in every
 cycle, from the first record after a reset to the last record of the run,
-except before the first record of a strip that follows a strip of one block
+except in the first block row of a strip that follows a strip of one block
 row. Within a block the records follow each other without a gap whenever
 ``out_ready`` is high.
 

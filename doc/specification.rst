@@ -429,8 +429,8 @@ through the last line and word that the block reads, so a block, once
 started, never waits for luma and emits its 64 records in 64 cycles while
 ``out_ready`` stays high. In steady state the streams run far enough ahead
 that this costs nothing. It delays only the first block after a reset, or
-after an input gap longer than the slack of the line buffer, except before
-the first record of a strip that follows a strip of one block row.
+after an input gap longer than the slack of the line buffer, and the blocks
+of the first block row of a strip that follows a strip of one block row.
 
 The depth-order loop closes in one cycle. The stage ahead of it computes, for
 each of the four states ``(L, F)``, the switch decision and ``F'`` from the

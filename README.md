@@ -536,7 +536,10 @@ interface leaves open what a copy that meets a configuration reset takes
 when a write is held across that reset (the reset values with that write,
 in simulation); the tree drew 7.06 mW at 144 MHz against 6.83 mW in 1.5 and
 the goal's 7.2 mW, on a placement drawn anew; no ECO patch was written or
-rehearsed for the 1.6 layout, whose spares are as in 1.5. Of release
+rehearsed for the 1.6 layout, whose spares are as in 1.5; at full input
+rate the east port may lose cycles before any block of the first block row
+of a strip that follows a strip of one block row, as the interface and the
+specification say, and neither they nor any bench bound that loss. Of release
 1.5: the six 512 x 32 SRAMs' clock is a small tree of the project's own from
 the `clk` pin's buffer, which the tree builder does not balance; its lead
 over their old leaves is 0.68 to 0.96 ns on this layout and the stage fails
