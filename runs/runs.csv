@@ -137,3 +137,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 133,07a8a6a,release,0.921,,0.131,0,0,828992,release 1.6 at 120 MHz in the same make, side by side with run 132: SIGNOFF PASS 31 checks, record 22 of 22, nothing open
 134,7d43f97,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the release records and the integration notes of 1.6: ci 16 passed in 7.7 min; only the README and this row follow it
 135,769010e,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the last read of the change (the fault check as one make function; the copy reset bench with its copy wait and sender reset sweep as tasks; its six runs print the same lines as before; the function seen failing on a bench that passes): ci 16 passed in 6.6 min
+136,befbe11,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the documents named the whole first block row of a strip that follows a strip of one block row in the full-rate exception: ci 16 passed in 9.4 min
