@@ -11,9 +11,9 @@ foreach buffer [input_port_buffers] {
 }
 
 # Drivers beside their registers, on the pin side. Both stay fixed, so that
-# the detailed placer's improvement cannot move them away from the pin: with
-# the register free it once moved one a row and 13 um west, which left its
-# driver 84 um from the pin (run 127).
+# the detailed placer's improvement cannot move a register and leave its
+# driver farther from the pin than the specification's 75 um (specification,
+# Port drivers).
 set drivers {}
 foreach port [get_ports out_*] {
     if {[get_property $port direction] ne "output"} continue

@@ -425,7 +425,7 @@ other power figures from the sign-off. Rows marked "flow" are the layout
 flow's own reports of the same build.
 
 | figure | release 1.0 (runs 023, 027, 043) | release 1.1 (runs 035, 043) | release 1.2 (run 053) | release 1.3 (run 066) | release 1.3.1 (run 081) | release 1.4 (run 098) | release 1.5 (runs 115, 116) | release 1.6 (runs 129, 130) |
-|---|---|---|---|---|---|---|---| --- |
+|---|---|---|---|---|---|---|---|---|
 | synthesized cells at W = 3 (limit 34,100) | 40,595 | 33,387 | 31,813 | 31,220 | 31,338 (the resynthesised 1.3.1 RTL; the layout keeps 1.3's cells) | 31,338 (the 1.3.1 RTL) | 31,277 (the 1.3.1 RTL, synthesized at 144 MHz) | 31,165 (the release 1.6 RTL, synthesized at 144 MHz) |
 | registers | 8,359 | 7,694 | 7,666 | 7,666 | 7,678 (12 spare flip-flops) | 7,678 (the layer mode's 12 in the base logic) | 7,678 | 7,681 (`stage_advance` and the wider settle count of the copy receiver) |
 | standard cell area, routed | 920,700 um2 | 818,050 um2 | 811,293 um2 | 830,897 um2, of it 18,870 um2 of spare and tie cells | 830,897 um2, unchanged | 819,274 um2, of it 19,900 um2 of spare and tie cells | 829,560 um2, of it 19,900 um2 of spare and tie cells | 828,992 um2, of it 19,900 um2 of spare and tie cells |
@@ -473,15 +473,12 @@ flow's own reports of the same build.
 
 ## Status
 
-The block is **signed off as 1.6** at both grades on one layout: run 129
-(144 MHz, `signoff/lva-144.toml`) and run 130 (120 MHz, `signoff/lva.toml`),
-with `--record` from empty build folders at commit 2fe1bc5, each give
-SIGNOFF PASS against the locked limits with 30 checks passed and 4 not
-applicable (rebuilt views, hardened blocks, listed faults, and the record,
-which wrote its figures), and the project's own checks passed
-([runs/127-signoff-1.6.rst](runs/127-signoff-1.6.rst)).
-Release 1.6 is commit 07a8a6a, tagged `v1.6`, whose release runs 132 and
-133 passed as the section Release 1.6 above gives. CI (`.ci/run` in a fresh
+The block is **signed off as 1.6** at both grades on one layout, by record
+runs 129 (144 MHz, `signoff/lva-144.toml`) and 130 (120 MHz,
+`signoff/lva.toml`) and release runs 132 and 133 of commit 07a8a6a, tagged
+`v1.6`, as section Release 1.6 above gives; of the record runs' checks, 4
+were not applicable (rebuilt views, hardened blocks, listed faults, and the
+record, which wrote its figures). CI (`.ci/run` in a fresh
 clone with an empty HOME) passed at 07a8a6a (run 131, ci 16 passed in 11.6
 min), at 7d43f97 (run 134, 7.7 min), after the release record and the
 integration notes, at 769010e (run 135, 6.6 min), after a last read
@@ -619,8 +616,8 @@ Everything is built into `build/`.
 | `make base-views views-compare` | the 1.3 base's own hand-off views, written in its tree, with its digest checked again; release 1.4's views against them, arc by arc, pin by pin and layer by layer, in `build/views-compare/report.txt` (fails on an unreadable view, a pin in one release only, or a pin shape or layer that differs) |
 | `make eco-patch eco-patch-check` | the layer mode patch written by its script from the rebuilt base; the committed patch held to the script's output |
 | `make metal-eco ECO_PATCH=...` | a metal-only change from spare cells on the rebuilt 1.3 base (`make base`), or on the routed layout named by `ECO_BASE_DIR` such as `build/flow`, in `build/eco`, with GDS, extraction, timing against the base, the paths through each pin that the patch moves, views, and the extent check; `signoff/lva-144-eco.toml` and `signoff/lva-eco.toml` sign a change on the 1.5 layout off against it at 144 and 120 MHz (release 1.3.1's patch is `flow/eco/layer_mode.eco` on the 1.3 base) |
-| `make eco-rehearsal` | the function-neutral patch `flow/eco/rehearsal-1.5.eco` through the ECO stage on the routed layout of `build/flow` (`ECO_BASE_DIR`), in `build/eco-rehearsal`, with the extent check and the spare check; `signoff run signoff/lva-144-eco.toml` (or `signoff/lva-eco.toml` at 120 MHz) then signs it off against that layout; written for the release 1.5 layout, it runs at commit 9424c5e |
-| `make eco-drive` | the drive measurement: the same register hop through one cluster's `inv_1` and `inv_4` in both orders (`flow/eco/drive-1.eco`, `drive-4.eco`), each through the ECO stage on `build/flow` in `build/eco-drive-1` and `build/eco-drive-4`, with the slack lines of the paths through the moved pin; not a release change; written for the release 1.4 layout, it runs at commit 33b1888 |
+| `make eco-rehearsal` | the function-neutral patch `flow/eco/rehearsal-1.5.eco` through the ECO stage on the routed layout of `build/flow` (`ECO_BASE_DIR`), in `build/eco-rehearsal`, with the extent check and the spare check; `signoff run signoff/lva-144-eco.toml` (or `signoff/lva-eco.toml` at 120 MHz) then signs it off against that layout; written for the release 1.5 layout, it runs at the commit that section Status names |
+| `make eco-drive` | the drive measurement: the same register hop through one cluster's `inv_1` and `inv_4` in both orders (`flow/eco/drive-1.eco`, `drive-4.eco`), each through the ECO stage on `build/flow` in `build/eco-drive-1` and `build/eco-drive-4`, with the slack lines of the paths through the moved pin; not a release change; written for the release 1.4 layout, it runs at the commit that section Status names |
 | `make eco-image` | the changed nets of a patch over the base, whole die and zoomed (`doc/eco_layer_mode.png`, committed) |
 | `make width-count WIDTH=5`, `make unit-counts` | synthesis counts at another width, and by unit |
 | `make unit-image power-sources` | the picture of the placed design by unit, and the feed points of the static drop (both committed) |
