@@ -138,3 +138,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 134,7d43f97,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the release records and the integration notes of 1.6: ci 16 passed in 7.7 min; only the README and this row follow it
 135,769010e,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the last read of the change (the fault check as one make function; the copy reset bench with its copy wait and sender reset sweep as tasks; its six runs print the same lines as before; the function seen failing on a bench that passes): ci 16 passed in 6.6 min
 136,befbe11,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the documents named the whole first block row of a strip that follows a strip of one block row in the full-rate exception: ci 16 passed in 9.4 min
+137,2ca978a,ci,,,,,,,.ci/run in a fresh clone with an empty HOME after the last read of the change (the README status points to section Release 1.6 in place of a second account of its runs; the command table points to section Status for the earlier patches' commits; the port driver hook's comment states its rule and bar): ci 16 passed in 9.4 min

@@ -483,9 +483,11 @@ clone with an empty HOME) passed at 07a8a6a (run 131, ci 16 passed in 11.6
 min), at 7d43f97 (run 134, 7.7 min), after the release record and the
 integration notes, at 769010e (run 135, 6.6 min), after a last read
 that turned repeated code of the fault check and the copy reset bench into
-shared parts, and at befbe11 (run 136, 9.4 min), after the interface and
+shared parts, at befbe11 (run 136, 9.4 min), after the interface and
 the specification named the whole first block row in the full-rate
-exception; only the runs table and this sentence follow it.
+exception, and at 2ca978a (run 137, 9.4 min), after a last read that left
+the runs of release 1.6 and the earlier patches' commits named once in this
+README; only the runs table and this sentence follow it.
 Nothing is listed in [tb/pending](tb/pending) or `signoff/pending`, and
 `signoff lock` passes with the testbench, the copy window bench, the cases
 and the mode cases locked, and both grades' limits.
